@@ -1,0 +1,470 @@
+==========================
+Kuduro-MCD specification
+==========================
+
+Kuduro-MCD finds microcracks in electroluminescence images of solar cells.
+It takes one corrected 16-bit pixel per cycle of ``clk_pix``, computes a
+Hessian ridge response at every pixel, thins it by non-maximum suppression,
+links the surviving pixels into labelled segments in raster order, and sends
+a crack mask with a 9-bit label per pixel on one stream, and segment, tile
+and frame records on a 64-bit valid/ready link. Thresholds and status are
+reached through a request/acknowledge register port on ``clk_reg``.
+
+The block is one flat level, ``kuduro_mcd``, in IHP SG13G2 at 120 MHz, with
+eleven RM_IHPSG13_1P_512x64 and two RM_IHPSG13_2P_512x32 SRAMs. Ports,
+registers and their timing are given in the interface specification. This
+document gives the function, the memories, the clocking and the sizes.
+
+Image format
+============
+
+Pixels are unsigned 16-bit values. A frame has ``W`` columns and ``H`` rows.
+``W`` is a multiple of 4 from 16 to 2,048 and ``H`` is from 1 to 2,048.
+Pixel (x, y) is column x of row y, with x counting right from 0 and y
+counting down from 0, and arrives in raster order.
+
+The input is line-synchronous. Within a frame every row has ``W`` pixels on
+consecutive cycles, and each row starts exactly 64 cycles after the previous
+one ends, so rows start on a grid of period ``P = W + 64``. The width of a
+frame is taken from its first row. A frame may start on the grid point after
+the previous frame's last row (back-to-back) or on a later grid point, with
+the same width. A frame of another width must start after the block has gone
+idle, which is at least five line periods after the end of the previous
+frame's last row.
+
+The block is idle from reset, and again from the cycle after the last mask
+pixel of the last frame has been presented, until the next accepted
+``pix_sof``. A ``pix_sof`` that arrives while the block is idle is accepted
+and starts a new grid. While the block is not idle, ``pix_sof`` is accepted
+only on a grid point.
+
+Protocol errors
+---------------
+
+Each of the following is a protocol error:
+
+* ``pix_sof`` off the grid while the block is not idle,
+* ``pix_sof`` on a grid point while a frame is still in progress (its
+  ``pix_eof`` never came),
+* no pixel at a grid point where the frame's next row must start, or a
+  missing pixel (``pix_valid`` low) inside a row,
+* ``pix_eol`` on a pixel other than column ``W - 1`` of the frame, or a first
+  row whose width is not a multiple of 4 from 16 to 2,048,
+* ``pix_eof`` without ``pix_eol``, or a row longer than ``W``.
+
+A protocol error sets the sticky error bit and increments the error counter
+(see the interface specification). A ``pix_sof`` that is refused is ignored
+with its whole frame. An error inside an accepted frame aborts that frame in
+its row ``r``: rows 0 to ``r - 1`` are presented on the mask stream, the last
+of them with ``mask_eof``, and row ``r`` and every later pixel of the frame
+are not. The mask bits and labels of the five rows before row ``r``, and the
+segment, merge and tile records of an aborted frame, are not specified. Its
+frame record carries the abort flag. After an error the block ignores input
+until a ``pix_sof`` arrives while it is idle.
+
+Pixels outside an accepted frame (``pix_valid`` high with no frame in
+progress) are ignored without an error.
+
+Border margin
+-------------
+
+Pixels within five rows or five columns of a frame edge form the border
+margin: x < 5, x >= W - 5, y < 5 or y >= H - 5. Their mask bit is always 0,
+they are never candidates and never dark. Every candidate is therefore
+computed from pixels of its own frame alone, the window needs no padding,
+and rows of the next frame may enter the line buffers while the last rows of
+the previous one leave. Settings change only at a frame start (see
+Registers), and the margin makes every candidate of a frame use one set of
+settings.
+
+Window
+======
+
+The window is the 9 x 9 neighbourhood ``p(i, j)`` of the centre pixel
+(xc, yc), with ``p(i, j)`` the pixel (xc + j - 4, yc + i - 4), i and j from
+0 to 8. Row i = 0 is the oldest row.
+
+Eight line buffers LB0 to LB7 hold the eight rows above the newest. Each is
+a 512 x 64 single-port SRAM holding four pixels per word: pixel x of a row
+is in word ``x >> 2``, bits ``16 * (x & 3) + 15`` down to ``16 * (x & 3)``.
+Each buffer is read once and written once in every four cycles, on fixed
+phases of a four-cycle slot, and the read of a word comes before the write
+to the same word. The buffers form a cascade: the word read from LB(k) is
+written into LB(k + 1) at the same address, and LB0 takes the newest row,
+packed from four input pixels. A buffer's read word is held next to its
+macro and serialised there, so that one 16-bit pixel per cycle leaves each
+buffer tile. Because a buffer is read at most once in four cycles, its read
+data is captured two cycles after the read edge (a two-cycle path, see
+Timing), and the testbench asserts the access schedule that makes this true.
+
+Hessian bank
+============
+
+The Hessian is computed at ``NUM_SCALES`` scales (1 to 3, built with 2). For
+scale ``s`` the three 9-tap filters are the smoothing filter ``G``, the first
+derivative ``D`` and the second derivative ``E``. Coefficient ``c[k]``
+multiplies the pixel at offset ``k = index - 4`` from the centre, as a
+correlation. Each set has a shift ``a`` that divides its sums.
+
+===== ======= ============================================= ===
+Scale Filter  Coefficients, k = -4 to 4                     a
+===== ======= ============================================= ===
+0     G       0, 0, 4, 20, 32, 20, 4, 0, 0                  5
+0     D       0, 1, 8, 20, 0, -20, -8, -1, 0                5
+0     E       0, 4, 12, 0, -32, 0, 12, 4, 0                 5
+1     G       4, 10, 20, 28, 32, 28, 20, 10, 4              5
+1     D       8, 16, 20, 14, 0, -14, -20, -16, -8           6
+1     E       16, 16, 0, -16, -32, -16, 0, 16, 16           7
+2     G       1, 4, 12, 24, 32, 24, 12, 4, 1                5
+2     D       4, 12, 24, 24, 0, -24, -24, -12, -4           6
+2     E       4, 12, 8, -12, -24, -12, 8, 12, 4             6
+===== ======= ============================================= ===
+
+Scale 0 approximates sigma 1, scale 1 sigma 2 and scale 2 sigma 1.5. Every
+coefficient has at most two signed digits, so the filters are built from
+shifts and adds, with symmetric taps added first.
+
+The vertical filters act on each column of the window, and ``floor`` rounds
+towards minus infinity (an arithmetic right shift)::
+
+    VG[j] = floor( sum_i G[i-4] * p(i, j) / 2^aG )
+    VD[j] = floor( sum_i D[i-4] * p(i, j) / 2^aD )
+    VE[j] = floor( sum_i E[i-4] * p(i, j) / 2^aE )
+
+and the horizontal filters complete the three second derivatives::
+
+    Dxx = floor( sum_j E[j-4] * VG[j] / 2^aE )
+    Dyy = floor( sum_j G[j-4] * VE[j] / 2^aG )
+    Dxy = floor( sum_j D[j-4] * VD[j] / 2^aD )
+
+Every intermediate value fits in 21 bits, two's complement. The vertical
+results of each column pass through 9-tap horizontal delay lines.
+
+Ridge response
+==============
+
+For each scale::
+
+    a = floor((Dxx - Dyy) / 2)
+    b = Dxy
+    t = floor((Dxx + Dyy) / 2)
+    hi = max(|a|, |b|)
+    lo = min(|a|, |b|)
+    m = hi + (lo >> 2) + (lo >> 3)
+    lambda = t + m
+
+``m`` approximates the magnitude of (a, b) to within 7%, and ``lambda`` is
+then the larger eigenvalue of the Hessian, which is large and positive
+across a dark line such as a crack. It is normalised by sigma squared with
+shifts: scale 0 takes ``lambda``, scale 1 ``4 * lambda``, scale 2
+``2 * lambda + floor(lambda / 4)``. The response of the scale is::
+
+    r = min(8191, max(0, floor(lambda_normalised / 4)))
+
+The orientation bin ``o`` (0 to 7) is the direction of the eigenvector of
+``lambda``, the normal of the ridge, in steps of 22.5 degrees, found from the
+signs and ratio of ``a`` and ``b``. With ``f(v) = (v >> 2) + (v >> 3) +
+(v >> 5)`` (0.406 v, near tan 22.5 degrees)::
+
+    if |b| <= f(|a|):        o = 0 if a >= 0 else 4
+    else if |a| <= f(|b|):   o = 2 if b >= 0 else 6
+    else:                    o = 1 (a >= 0, b >= 0), 3 (a < 0, b >= 0),
+                                 5 (a < 0, b < 0),  7 (a >= 0, b < 0)
+
+The pixel's response ``R`` is the largest ``r`` over the scales, and its bin
+is that scale's ``o``. On equal responses the lower scale number wins.
+
+Non-maximum suppression
+=======================
+
+Responses and bins are kept for two rows in NMS0 and NMS1, single-port
+512 x 64 SRAMs with four 16-bit entries per word (``R`` in bits 15 to 3, the
+bin in bits 2 to 0), under the same access schedule as the line buffers.
+
+Each response is compared with its two neighbours across the ridge. The
+direction ``(dx, dy)`` follows from the bin by ``n = ((o + 1) >> 1) & 3``:
+
+=== ========== ====================
+n   (dx, dy)   bins
+=== ========== ====================
+0   (1, 0)     0, 7
+1   (1, 1)     1, 2
+2   (0, 1)     3, 4
+3   (-1, 1)    5, 6
+=== ========== ====================
+
+A pixel c survives if ``R(c) > R(c - d)`` and ``R(c) >= R(c + d)``. A
+survivor outside the border margin with ``R(c) >= LOW_THRESHOLD`` is a
+candidate, and a candidate with ``R(c) >= HIGH_THRESHOLD`` is strong. The
+thresholds are 13-bit values.
+
+Dark pixels
+===========
+
+A pixel outside the border margin is an isolated dark pixel when its value
+plus ``DARK_THRESHOLD`` is less than every one of its eight neighbours (an
+exact 17-bit comparison). Dark pixels are counted per tile and do not enter
+the mask.
+
+Linker
+======
+
+The linker labels candidates in raster order, one pixel per cycle, and
+treats the image as 8-connected. A candidate P has a left neighbour L at
+(x - 1, y) and three upper neighbours at (x - 1, y - 1), (x, y - 1) and
+(x + 1, y - 1). A neighbour qualifies when it is a linked candidate (it holds
+a label) and its bin differs from P's by at most one, modulo 8.
+
+Only one upper neighbour is used: the pixel straight above if it qualifies,
+else the upper left, else the upper right. P therefore meets at most two
+labels, and records at most one merge.
+
+Label choice:
+
+1. If L qualifies, P takes L's label. If the chosen upper neighbour also
+   qualifies and its current label differs, the merge (upper label into L's
+   label) is recorded.
+2. Otherwise, if the chosen upper neighbour qualifies, P takes its current
+   label.
+3. Otherwise P opens a new label.
+
+The label that P takes always wins a merge, and every label that P takes is
+current, so a loser is never taken again.
+
+Labels and merge tables
+-----------------------
+
+Labels are 9-bit numbers, all 512 of them usable. Whether a pixel holds a
+label is kept in its own candidate bit, so label 0 is an ordinary label. The
+row above is held in LINK, a single-port 512 x 64 SRAM with four 14-bit
+entries per word (label, bin, candidate bit, strong bit), under the line
+buffers' access schedule.
+
+A merge recorded in the current row enters the pending table of 32 entries
+(loser, winner). When it is recorded, every pending entry whose winner is
+the new loser is redirected to the new winner, so one lookup always gives a
+current label. In the line blanking after the row the pending merges are
+applied to the segment table, and the pending table then becomes the
+last-row table for one more row.
+
+The current label of an upper neighbour is its label from LINK, translated
+first through the last-row table and then through the pending table. The
+left neighbour's label is always current. A merge that finds the pending
+table full is lost and counted; the pixel still takes its label.
+
+This is done one stage before the loop, and the loop (label choice, the
+pending-table lookup of a label just merged, and the merge record) closes in
+one cycle, because each pixel's label depends on the previous pixel's.
+
+Allocation and refusal
+----------------------
+
+New labels are allocated in circular order across frames, starting from 0
+after reset. A new label is refused when it would reach a label whose
+segment-table entry has not yet been read out, which includes a frame's own
+first label after 512 allocations. A refused candidate is counted as a label
+loss, is presented with mask bit 0, and is treated as no neighbour, left or
+above, so a loss never changes another segment.
+
+Segment table
+-------------
+
+SEG0 and SEG1 are two-port 512 x 32 SRAMs that together hold a 64-bit entry
+at each label's address (SEG1 the upper half). A live entry holds:
+
+========= ======= ===============================================
+Bits      Field   Meaning
+========= ======= ===============================================
+63        merged  0
+62        strong  some pixel of the segment is strong
+61..44    length  pixel count, saturating at 262,143
+43..33    xmin    smallest x
+32..22    xmax    largest x
+21..11    ymin    smallest y
+10..0     ymax    largest y
+========= ======= ===============================================
+
+An entry merged away holds 1 in bit 63 and the winner's label in bits 8..0.
+A merge adds the loser's length to the winner's (saturating), ORs the strong
+flags and joins the boxes. The record of the current run of one label is
+kept in registers and written back when the label changes, and the last two
+writes are forwarded, so that no read ever meets a write to the same address
+on the other port.
+
+Readout
+-------
+
+After a frame's last row has passed the linker, its labels are read out in
+allocation order, on port cycles that the next frame leaves free and at the
+pace of the record link. Each gives a segment record (live entry) or a merge
+record (merged entry). The border margin gives this readout at least five
+line periods before the next frame can have a candidate. The frame record
+follows the last of them.
+
+Statistics
+==========
+
+A frame is divided into 64 x 64 tiles from its top left corner, the last
+tiles of a row or column being narrower where ``W`` or ``H`` is not a
+multiple of 64. For each tile the block counts candidates (linked or
+refused, since the counts close before the segments are final) and dark
+pixels. A tile record is sent as the tile's last pixel passes, so a frame's
+tile records come in raster order of tiles.
+
+Records
+=======
+
+Records are one or two 64-bit beats. Bits 63 to 60 of the first beat hold
+the type and bits 59 to 52 the frame number (frames accepted since reset,
+modulo 256). Unused bits are 0.
+
+============ ===== ==========================================================
+Record       Beats First beat fields below bit 52; second beat
+============ ===== ==========================================================
+segment      2     type 1, label 51..43, strong 42, length 41..24;
+                   second beat xmin 63..53, xmax 52..42, ymin 41..31,
+                   ymax 30..20
+merge        1     type 2, label 51..43, winner 42..34
+tile         1     type 3, tile row 51..47, tile column 46..42,
+                   candidates 41..29, dark pixels 28..16
+frame        1     type 4, aborted 51, label losses 50..41, merge losses
+                   40..31, record losses 30..23 (each saturating)
+============ ===== ==========================================================
+
+Per frame there is one segment or merge record for each label allocated,
+in allocation order, one tile record per tile in tile raster order, and then
+one frame record. The two beats of a segment record are consecutive on the
+link. Records of different types may interleave in any order, except that a
+frame's frame record follows all of that frame's other records. The merge
+record's winner is the label named by the entry, which may itself have a
+merge record, so a label is resolved downstream by following the chain.
+
+Label and merge losses count the frame's refused labels and lost merges.
+Record losses count tile records dropped because the record FIFO was full,
+since the previous frame record. Segment, merge and frame records wait for
+room in the FIFO and are never dropped.
+
+Mask stream
+===========
+
+The mask stream presents one beat for every pixel of every presented row,
+in raster order, with ``mask_valid`` high. Pixel (x, y) accepted in cycle
+``t`` is presented in cycle ``t + L`` with ``L = 5 * P + 28``. ``mask_bit``
+is 1 for a candidate that holds a label, and ``mask_label`` is that label
+(0 when ``mask_bit`` is 0). ``mask_sof`` marks pixel (0, 0), ``mask_eol``
+the last pixel of each row and ``mask_eof`` the last presented pixel of the
+frame. The mask label is the label at the time of linking, and merge records
+resolve it.
+
+At 2,048-pixel lines ``L`` is 10,588 cycles, the specification's limit of
+five lines plus 28 cycles.
+
+Stage budget
+------------
+
+The window centre trails the newest pixel by four lines and four pixels, and
+non-maximum suppression needs one more line and pixel, so 5P + 5 cycles of
+``L`` are fixed by the image and 23 cycles are left for logic.
+
+=================================== ====== ==========
+Unit                                Cycles Cumulative
+=================================== ====== ==========
+input register, window, Hessian,
+ridge and NMS (u_pixin to u_nms)    16     5P + 21
+linker, mask output (u_linker)      7      5P + 28
+=================================== ====== ==========
+
+The candidate stream between u_nms and the back end (see Unit boundaries)
+carries pixel (x, y) in cycle ``t + 5P + 21``.
+
+Throughput
+----------
+
+The workload of two back-to-back frames of 2,048 x 16 pixels takes
+``32 * 2,112 - 64 = 67,520`` input cycles, and its last mask pixel follows
+its last input pixel by ``L``, so ``stream_cycles`` (first pixel accepted to
+last mask pixel, both counted) is 78,108, and ``mask_latency_cycles`` is
+10,588.
+
+Registers and settings
+======================
+
+The register file is in the ``clk_pix`` domain. The settings
+(``CONTROL``, ``HIGH_THRESHOLD``, ``DARK_THRESHOLD``) are applied at the next
+accepted ``pix_sof``, or at once when the block is idle, and ``reg_ack``
+follows the application. A write to ``LOW_THRESHOLD`` goes into a holding
+register and is acknowledged at once, and the holding value is applied
+together with the next write to ``HIGH_THRESHOLD``, so a frame never runs
+with a threshold pair that was not asked for. A write that reaches the pixel
+domain in the same cycle as an accepted ``pix_sof`` applies from that frame.
+The register map is in the interface specification.
+
+Clocks, resets and modes
+========================
+
+========== =========================== ======================================
+Clock      Period                      Registers
+========== =========================== ======================================
+clk_pix    8.333 ns (120 MHz)          data path, register file, SRAMs
+clk_reg    25 ns (40 MHz), async       register port front end
+both       40 ns (25 MHz) in shift     every scan chain
+========== =========================== ======================================
+
+The ``clk_reg`` front end registers the port, holds the address, direction
+and write data, and passes a four-phase request to ``clk_pix`` through a
+two-flop synchroniser. The acknowledge returns the same way. Address, data
+and read data are held stable by the handshake and cross as qualified data.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser of its own domain. A ``rst_pix_n`` reset alone clears the data
+path, the register file and all counters, drops every frame in progress, holds
+``mask_valid`` and ``rec_valid`` low, and leaves a pending register request
+unacknowledged until it ends. A ``rst_reg_n`` reset alone clears only the
+request and acknowledge flops of the front end and holds ``reg_ack`` low.
+The data path keeps running with its registers unchanged. The holding
+registers for address, write data and read data have no reset.
+
+When the synchronised request falls before a waiting write has been applied
+(a ``clk_reg`` reset while the write waits for a frame start), the pixel side
+drops that write. Every register then holds its old value or the new one.
+
+Minimum reset length is 200 ns for either reset, which is 8 cycles of
+``clk_reg`` and 24 of ``clk_pix``: enough for both synchronisers, and for the
+other side to see a request or acknowledge fall and drop its own. A
+``pix_sof`` is accepted from the 8th ``clk_pix`` cycle after ``rst_pix_n``
+rises. A request raised while ``rst_reg_n`` is low or just after it rises is
+served once the front end leaves reset.
+
+The modes are ``func`` and ``shift``. ``scan_mode`` is static in test and
+bypasses the reset synchronisers. ``scan_en`` selects shift. There are eight
+chains: seven on ``clk_pix``, balanced in length, and one on ``clk_reg``. No
+chain mixes clocks or ends on a synchroniser's first stage. Clock gates are
+sg13g2_slgcp_1 cells behind a wrapper, with ``scan_en`` on the test enable,
+one for each group of registers that loads together (line-buffer words, tile
+counters, register file, record FIFO). SRAM wrappers hold every memory
+enable low while ``scan_mode`` is 1.
+
+Unit boundaries
+===============
+
+========== ================================================================
+Unit       Function
+========== ================================================================
+u_pixin    input register, frame and row tracking, line grid and flush rows,
+           protocol errors, border margin flags
+u_window   LB0 to LB7, word packing and serialising, 9-pixel column per cycle
+u_hessian  separable filters per scale, Dxx, Dyy, Dxy
+u_ridge    eigenvalue, orientation, normalisation, maximum over scales
+u_nms      NMS0 and NMS1, suppression, thresholds, dark pixels, candidate
+           stream
+u_linker   LINK, SEG0, SEG1, linking, merges, segment table, readout,
+           mask output
+u_stats    tile counters, tile records
+u_records  record FIFO (16 beats), frame record losses, valid/ready link
+u_regs     register port front end, handshake, register file, counters
+========== ================================================================
+
+The candidate stream carries, for every presented pixel, a valid bit, the
+marks (start of frame, end of row, end of frame, with an abort flag on the
+end of an aborted frame), x, y, the frame number, and the candidate, strong,
+bin and dark values. The linker and statistics take it in the same cycle.
