@@ -1,0 +1,181 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers with no part in it, who worked concrete cases through it. A second
+review of the plan followed. Each failing case below is given with its
+severity, the fix that the specification now holds (or the reason for none)
+and the test or run that covers it. Runs named ``+test=NAME`` are runs of the
+top-level testbench on ``tests/cases/NAME``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A straight crack of slope 1/8, thinned to one pixel per column, has
+       neither a left candidate nor one straight above at each row step, so
+       a 4-connected rule opens a new label at every step and two such cracks
+       overflow the label pool.
+     - serious
+     - 8-connected linking: the left neighbour and the row above.
+     - ``+test=slopes``: cracks at slopes 1/8 to 8, one segment each, no
+       label loss.
+   * - R2
+     - A run of one label reads the segment table at n + 1, captures at
+       n + 2 and writes at n + 3, so the next pixels read stale data or
+       meet a write on the other port in one cycle.
+     - serious
+     - The current run's record is held in registers, the last two writes
+       are forwarded, and no read meets a write to its address.
+     - Assertion in the segment-table wrapper; ``+test=segtable``
+       (2,048-pixel run, alternating labels).
+   * - R3
+     - A merge recorded late in a row leaves the row's earlier labels dead
+       in the row buffer, so the next row splits or double-counts the
+       segment.
+     - serious
+     - Applied merges stay one more row in a last-row table, through which
+       every label read from the row buffer is translated.
+     - ``+test=arch`` and random branched cracks against the model.
+   * - R4
+     - Back-to-back frames leave 64 cycles between one frame's last row and
+       the next frame's first, too few to apply merges and read out 511
+       labels.
+     - serious
+     - Five-pixel border margin, circular allocation, readout at the link's
+       pace on free port cycles, losses counted.
+     - ``+test=backtoback``, with ``rec_ready`` high and held low for
+       stretches.
+   * - R5
+     - A workload of 2,048 x 8 frames has no pixel outside the margin, so
+       the linker idles and power reads low.
+     - serious
+     - Workload of two back-to-back 2,048 x 16 frames with cracks inside
+       the margin.
+     - ``+test=workload``
+   * - R6
+     - A frame gap that is not a whole number of line periods shifts the
+       line-buffer cascade, or adds latency to every later frame.
+     - serious
+     - Line-synchronous input on a grid of period W + 64; an off-grid line
+       is a counted protocol error.
+     - ``+test=gaps``: gaps of 0, 1, 2 and 5 periods, off-grid starts 65
+       and 1,065 cycles after a frame.
+   * - R7
+     - A ``rst_reg_n`` reset between the request synchroniser and the write
+       clears the held address and data, so register 0 is written with 0.
+     - serious
+     - Only request and acknowledge flops are reset; holding registers have
+       none; minimum reset lengths are given.
+     - ``+test=resets``: ``rst_reg_n`` swept over every cycle of a write
+       and a read.
+   * - R8
+     - A write in mid-row reaches the pixel domain after two or three
+       cycles depending on phase, so labels differ from run to run.
+     - serious
+     - Settings apply at the next accepted ``pix_sof``, or at once when
+       idle.
+     - ``+test=regs`` at two ``clk_reg`` phases 1 ns apart.
+   * - R9
+     - The spine holds its logic at about 74% before the clock tree, with
+       40 um channels that fail global routing.
+     - serious
+     - 80 um pin channels, units assigned to regions, no region above 65%
+       at global placement, soft blockages at channel mouths.
+     - Floorplan check in CI reports density by region after global
+       placement.
+   * - R10
+     - IHP's fanout limit of 8 binds clock nets, so the ECO's new flop makes
+       a leaf of 9 on a frozen tree.
+     - serious
+     - Linker clock leaves carry at most seven sinks; the leaf that takes
+       the new flop is named in the specification.
+     - Sink count per clock net in u_linker after the clock tree.
+   * - R11
+     - SRAM data-input hold at the slow corner is 1.05 to 1.1 ns, so about
+       1,000 inputs need two delay cells each that no budget counted.
+     - serious
+     - Hold figures corrected, delay cells budgeted, bit-mask and BIST
+       inputs tied.
+     - Slow-corner hold report to SRAM inputs after the clock tree.
+   * - R12
+     - The locked cell limit of 64,000 lets synthesis reach 96,000 cells.
+     - serious
+     - None: the lock is a ceiling; the planned 32,000 is held by the
+       sizing parameter and the outline.
+     - ``logic_cells`` of the first synthesis against 32,000 in the
+       README.
+
+Lesser findings of the first review, each answered in the specification:
+the NMS entry width (13-bit response and 3-bit bin), the saturating segment
+length, the 16-bit LB5 to LB6 stream, tile counts of candidates, the constant
+mask latency with its own marks, counted record losses, the five-period gap
+for a width change, the lead time after reset, SRAM enables held low in
+scan, the 2P read margin, the SRAM fast views at -55 C and the input budget
+of ``rec_ready``.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A candidate whose left, upper-left and upper-right neighbours hold
+       three labels needs two merges in one cycle, and three after the ECO,
+       but the loop records one.
+     - serious
+     - One upper neighbour is used: straight above, else upper left, else
+       upper right. At most one merge per pixel, also after the ECO.
+     - ``+test=arch`` and ``+test=random`` against the model.
+   * - S2
+     - Chained merges in one row return a label that is already merged
+       away, and the segment table is corrupted. The winner was not defined.
+     - serious
+     - The label that the candidate takes wins; recording a merge
+       redirects every pending entry that points to the loser.
+     - ``+test=arch``, ``+test=backtoback`` (32 merges into one root).
+   * - S3
+     - A ``clk_reg`` reset while a write waits for ``pix_sof`` either lets
+       the next write overwrite it or loses the next write.
+     - serious
+     - The pixel side drops a waiting write when its synchronised request
+       falls; the register keeps its old value.
+     - ``+test=resets``
+   * - S4
+     - A candidate refused a label keeps label 0, still links, and merges a
+       good segment with 'none'. 511 usable labels against the 512 asked.
+     - serious
+     - A refused candidate is presented with mask bit 0 and is no
+       neighbour; label 0 is an ordinary label.
+     - ``+test=backtoback``
+   * - S5
+     - A frame that stops early never ends, the data path never goes idle
+       and a waiting write hangs the register port.
+     - serious
+     - A missing row or pixel inside a frame is a protocol error that
+       aborts the frame, which then flushes and goes idle.
+     - ``+test=gaps``
+   * - S6
+     - Both thresholds cannot change for the same frame in a continuous
+       stream, so a frame runs with a pair that was never asked for.
+     - serious
+     - A LOW_THRESHOLD write is held and applied together with the next
+       HIGH_THRESHOLD write.
+     - ``+test=regs``
