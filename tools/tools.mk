@@ -1,0 +1,13 @@
+# tool commands and their options; everything else in the flow is tool-neutral
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+PNR = $(PNR_TOOL) -exit
+EQUIV = $(EQUIV_TOOL)
+# writes the equivalence reference: gatesyn ref, scan outputs removed
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS) --remove-port scan_out
+EQUIV_JOB = python3 tools/equiv_job.py
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; poppy --version
