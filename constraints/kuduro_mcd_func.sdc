@@ -1,0 +1,89 @@
+source /opt/signoff/sdc.tcl
+
+# pixel clock
+create_clock -name clk_pix -period 8.333 [get_ports clk_pix]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
+
+# register port clock
+create_clock -name clk_reg -period 25.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# pixel input, west edge
+set pixel_in [at_mean_arrival clk_pix]
+set_input_delay {*}$pixel_in -max 3.3 [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof}]
+set_input_delay {*}$pixel_in -min 0.0 [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof}]
+
+# crack mask, east edge
+set mask_out [at_mean_arrival clk_pix]
+set_output_delay {*}$mask_out -max 4.2 [get_ports {mask_valid mask_bit mask_label[*] mask_sof mask_eol mask_eof}]
+set_output_delay {*}$mask_out -min 0.0 [get_ports {mask_valid mask_bit mask_label[*] mask_sof mask_eol mask_eof}]
+
+# record link, east edge
+set record_link [at_mean_arrival clk_pix]
+set_input_delay {*}$record_link -max 3.8 [get_ports rec_ready]
+set_input_delay {*}$record_link -min 0.0 [get_ports rec_ready]
+set_output_delay {*}$record_link -max 3.8 [get_ports {rec_valid rec_data[*]}]
+set_output_delay {*}$record_link -min 0.0 [get_ports {rec_valid rec_data[*]}]
+
+# register port, south edge
+set register_port [at_mean_arrival clk_reg]
+set_input_delay {*}$register_port -max 12.5 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register_port -max 12.5 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# scan ports at the shift budget's share of the period, seven chains on clk_pix and one on clk_reg
+set pixel_scan [at_mean_arrival clk_pix]
+set_input_delay {*}$pixel_scan -max 3.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$pixel_scan -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$pixel_scan -max 3.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$pixel_scan -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set register_scan [at_mean_arrival clk_reg]
+set_input_delay {*}$register_scan -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_scan -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_scan -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_scan -min 0.0 [get_ports {scan_out[7]}]
+
+# crossings between clk_pix and clk_reg
+# The request and acknowledge pass two-flop synchronisers, and address, write data and read data are held
+# by the handshake, so only the skew between bits counts. One pixel period bounds it.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+# Hold has no meaning between asynchronous clocks, while the bound above stays.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+
+# raw resets
+# Assertion is asynchronous and release passes the reset synchronisers, so the raw inputs only need a bound.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
+# The synchronisers take care of release, so hold is not checked from the raw inputs.
+set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]
+
+# line-buffer reads
+set line_buffers [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist && full_name !~ *u_link*"]
+set line_buffer_reads [get_pins -of_objects $line_buffers -filter "name =~ A_DOUT*"]
+# Each line buffer is read at most once in four cycles, and the testbench asserts that schedule, so the
+# read word may be captured two cycles after the read edge.
+set_multicycle_path 2 -setup -through $line_buffer_reads
+# The capture stays on the edge that follows the read for hold.
+set_multicycle_path 1 -hold -through $line_buffer_reads
