@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# scan twins, so that the outline allows for scan insertion
+SCAN_TWINS = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+
+LINE_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SEGMENT_TABLE = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# macro instance patterns, found in the netlist by master and name
+MACROS = {
+    "LB0": (LINE_BUFFER, "u_window?u_lb0?*"),
+    "LB1": (LINE_BUFFER, "u_window?u_lb1?*"),
+    "LB2": (LINE_BUFFER, "u_window?u_lb2?*"),
+    "LB3": (LINE_BUFFER, "u_window?u_lb3?*"),
+    "LB4": (LINE_BUFFER, "u_window?u_lb4?*"),
+    "LB5": (LINE_BUFFER, "u_window?u_lb5?*"),
+    "LB6": (LINE_BUFFER, "u_window?u_lb6?*"),
+    "LB7": (LINE_BUFFER, "u_window?u_lb7?*"),
+    "NMS0": (LINE_BUFFER, "u_nms?u_nms0?*"),
+    "NMS1": (LINE_BUFFER, "u_nms?u_nms1?*"),
+    "LINK": (LINE_BUFFER, "u_linker?u_link?*"),
+    "SEG0": (SEGMENT_TABLE, "u_linker?u_seg0?*"),
+    "SEG1": (SEGMENT_TABLE, "u_linker?u_seg1?*"),
+}
+
+# unit regions: home zones in order of preference, and the spine side they grow from
+UNITS = {
+    "u_pixin": (["west_bottom"], "west"),
+    "u_window": (["west_channel_0", "west_channel_1", "west_channel_2", "east_channel_0"], "west"),
+    "u_nms": (["east_channel_1"], "east"),
+    "u_linker": (["segment_channel"], "east"),
+    "u_stats": (["east_bottom"], "east"),
+    "u_records": (["east_bottom"], "east"),
+}
+
+# ports by name prefix
+PIN_SIDES = {
+    "pix_": "west",
+    "mask_": "east",
+    "rec_": "east",
+    "reg_": "south",
+    "clk_": "south",
+    "rst_": "south",
+    "scan_": "south",
+}
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if found:
+                sizes[name] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def netlist_cells(path):
+    counts = {}
+    units = {}
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\(")
+    for line in open(path):
+        found = pattern.match(line)
+        if found:
+            master, name = found.groups()
+            name = name.lstrip("\\")
+            counts[master] = counts.get(master, 0) + 1
+            unit = name.split(".")[0] if "." in name else ""
+            units.setdefault(unit, {}).setdefault(master, 0)
+            units[unit][master] += 1
+    return counts, units
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def cell_area(counts, sizes):
+    total = 0.0
+    for master, count in counts.items():
+        if master.startswith("RM_IHPSG13"):
+            continue
+        width, height = sizes[SCAN_TWINS.get(master, master)]
+        total += width * height * count
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, default=0.56)
+    parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--channel", type=float, default=80.0)
+    parser.add_argument("--pair-gap", type=float, default=10.0)
+    parser.add_argument("--halo", type=float, default=5.0)
+    parser.add_argument("--margin-x", type=float, default=10.08)
+    parser.add_argument("--margin-y", type=float, default=11.34)
+    parser.add_argument("--min-spine", type=float, default=600.0)
+    parser.add_argument("--min-strip", type=float, default=40.0)
+    parser.add_argument("--region-density", type=float, default=0.60)
+    parser.add_argument("--placement-growth", type=float, default=1.12)
+    parser.add_argument("--mouth", type=float, default=20.0)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    counts, units = netlist_cells(args.netlist)
+    line_width, line_height = sizes[LINE_BUFFER]
+    table_width, table_height = sizes[SEGMENT_TABLE]
+
+    # outline from cell area
+    cells = cell_area(counts, sizes)
+    macro_count = {role: 0 for role in MACROS}
+    macro_area = sum(sizes[m][0] * sizes[m][1] * counts.get(m, 0) for m in (LINE_BUFFER, SEGMENT_TABLE))
+    core_area = cells / args.utilization + macro_area
+    width = math.sqrt(core_area * args.aspect)
+    height = width / args.aspect
+    print(f"standard cells after scan swap: {cells / 1e6:.4f} mm2")
+    print(f"macros: {counts.get(LINE_BUFFER, 0)} x {line_width} x {line_height} + "
+          f"{counts.get(SEGMENT_TABLE, 0)} x {table_width} x {table_height} = {macro_area / 1e6:.4f} mm2")
+    print(f"core = cells / {args.utilization} + macros = {core_area / 1e6:.4f} mm2")
+    print(f"at {args.aspect}:1: {width:.1f} x {height:.1f} um")
+
+    # the macro columns set a lower bound
+    pair = 2 * line_height + args.channel
+    west_column = 3 * pair + 2 * args.pair_gap + args.min_strip
+    east_column = (table_height + args.channel + line_height + args.pair_gap + pair + args.pair_gap + pair
+                   + args.min_strip)
+    least_width = max(2 * line_width + args.min_spine, line_width + 2 * table_width)
+    least_height = max(west_column, east_column)
+    if width < least_width or height < least_height:
+        print(f"macro columns need at least {least_width:.1f} x {least_height:.1f} um")
+    width = snap_up(max(width, least_width), SITE_WIDTH)
+    height = snap_up(max(height, least_height), ROW_HEIGHT)
+    free = width * height - macro_area
+    print(f"core: {width:.2f} x {height:.2f} um, utilization over core minus macros "
+          f"{100 * cells / free:.1f}%")
+
+    x0 = args.margin_x
+    y0 = args.margin_y
+    x1 = x0 + width
+    y1 = y0 + height
+    die = (0.0, 0.0, x1 + args.margin_x, y1 + args.margin_y)
+
+    def macro_x(x):
+        return x0 + math.floor((x - x0) / SITE_WIDTH + 1e-9) * SITE_WIDTH
+
+    def macro_y(y):
+        return y0 + math.floor((y - y0) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+
+    placements = {}
+
+    # west column: three facing pairs from the top, the pixel input below
+    top = y1
+    for index, (upper, lower) in enumerate((("LB5", "LB4"), ("LB3", "LB2"), ("LB1", "LB0"))):
+        upper_y = macro_y(top - line_height)
+        lower_y = macro_y(upper_y - args.channel - line_height)
+        placements[upper] = (x0, upper_y, "R0")
+        placements[lower] = (x0, lower_y, "MX")
+        top = lower_y - args.pair_gap
+
+    # north strip: segment tables facing down
+    table_y = macro_y(y1 - table_height)
+    placements["SEG1"] = (macro_x(x1 - table_width), table_y, "R0")
+    placements["SEG0"] = (macro_x(placements["SEG1"][0] - table_width), table_y, "R0")
+
+    # east column: LINK facing up into the segment channel, then two facing pairs
+    east_x = macro_x(x1 - line_width)
+    link_y = macro_y(table_y - args.channel - line_height)
+    placements["LINK"] = (east_x, link_y, "MX")
+    top = link_y - args.pair_gap
+    for upper, lower in (("LB6", "LB7"), ("NMS0", "NMS1")):
+        upper_y = macro_y(top - line_height)
+        lower_y = macro_y(upper_y - args.channel - line_height)
+        placements[upper] = (east_x, upper_y, "R0")
+        placements[lower] = (east_x, lower_y, "MX")
+        top = lower_y - args.pair_gap
+
+    def box(role):
+        x, y, _ = placements[role]
+        master = MACROS[role][0]
+        return (x, y, x + sizes[master][0], y + sizes[master][1])
+
+    # zones between the macros, inside the halo
+    halo = args.halo
+    zones = {}
+    for index, (upper, lower) in enumerate((("LB1", "LB0"), ("LB3", "LB2"), ("LB5", "LB4"))):
+        zones[f"west_channel_{index}"] = (x0, box(lower)[3] + halo, box(lower)[2] + halo, box(upper)[1] - halo)
+    zones["west_bottom"] = (x0, y0, box("LB0")[2] + halo, box("LB0")[1] - halo)
+    for index, (upper, lower) in enumerate((("LB6", "LB7"), ("NMS0", "NMS1"))):
+        zones[f"east_channel_{index}"] = (box(lower)[0] - halo, box(lower)[3] + halo, x1, box(upper)[1] - halo)
+    zones["east_bottom"] = (box("NMS1")[0] - halo, y0, x1, box("NMS1")[1] - halo)
+    zones["segment_channel"] = (box("SEG0")[0], box("LINK")[3] + halo, x1, box("SEG0")[1] - halo)
+    spine = (box("LB0")[2] + halo, y0, box("LINK")[0] - halo, box("SEG0")[1] - halo)
+    zones["spine"] = spine
+
+    # gaps between back-to-back macros take no cells
+    blockages = []
+    for upper, lower in (("LB2", "LB1"), ("LB4", "LB3")):
+        blockages.append((x0, box(lower)[3], box(lower)[2] + halo, box(upper)[1]))
+    for upper, lower in (("LINK", "LB6"), ("LB7", "NMS0")):
+        blockages.append((box(lower)[0] - halo, box(lower)[3], x1, box(upper)[1]))
+    blockages = [b for b in blockages if b[3] > b[1]]
+
+    # soft blockages at the channel mouths on the spine
+    mouths = []
+    for name, zone in zones.items():
+        if "channel" not in name or name == "segment_channel":
+            continue
+        if name.startswith("west"):
+            mouths.append((spine[0], zone[1], spine[0] + args.mouth, zone[3]))
+        else:
+            mouths.append((spine[2] - args.mouth, zone[1], spine[2], zone[3]))
+
+    # regions at the block's own density after placement growth, so that the spine keeps its share
+    blocked = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blockages)
+    density = min(args.region_density, args.placement_growth * cells / (free - blocked))
+    print(f"region density: {args.placement_growth} x {cells / 1e6:.4f} / {(free - blocked) / 1e6:.4f} mm2 "
+          f"= {density:.3f}, at most {args.region_density}")
+
+    # regions from cell area
+    unit_areas = {}
+    for unit, masters in units.items():
+        unit_areas[unit] = sum(sizes[SCAN_TWINS.get(m, m)][0] * sizes[SCAN_TWINS.get(m, m)][1] * n
+                               for m, n in masters.items() if not m.startswith("RM_IHPSG13"))
+    claims = {}
+    for unit, (homes, _) in UNITS.items():
+        for home in homes:
+            claims.setdefault(home, []).append(unit)
+    regions = {}
+    side_used = {"west": 0.0, "east": 0.0}
+    for unit, (homes, side) in UNITS.items():
+        need = unit_areas.get(unit, 0.0) / density
+        if need <= 0:
+            continue
+        boxes = []
+        anchors = []
+        have = 0.0
+        for home in homes:
+            zx0, zy0, zx1, zy1 = zones[home]
+            sharers = claims[home]
+            share = (zx1 - zx0) / len(sharers)
+            bx0 = zx0 + share * sharers.index(unit)
+            part = (bx0, zy0, bx0 + share, zy1)
+            boxes.append(part)
+            anchors.append(home.startswith("west"))
+            have += (part[2] - part[0]) * (part[3] - part[1])
+        # a unit that needs less keeps the spine end of each home, and leaves the rest to other logic
+        if have > need:
+            scale = need / have
+            trimmed = []
+            for (bx0, by0, bx1, by1), west in zip(boxes, anchors):
+                length = snap_up((bx1 - bx0) * scale, SITE_WIDTH)
+                if west:
+                    trimmed.append((bx1 - length, by0, bx1, by1))
+                else:
+                    trimmed.append((bx0, by0, bx0 + length, by1))
+            boxes = trimmed
+        if have < need:
+            low = min(b[1] for b in boxes)
+            high = max(b[3] for b in boxes)
+            low, high = max(low, spine[1]), min(high, spine[3])
+            if high - low < 200:
+                high = min(spine[3], low + 600)
+            strip = snap_up((need - have) / (high - low), SITE_WIDTH)
+            if side == "west":
+                sx0 = spine[0] + side_used["west"]
+                boxes.append((sx0, low, sx0 + strip, high))
+            else:
+                sx1 = spine[2] - side_used["east"]
+                boxes.append((sx1 - strip, low, sx1, high))
+            side_used[side] += strip
+        regions[unit] = [tuple(round(v, 3) for v in b) for b in boxes]
+        print(f"region {unit}: {unit_areas[unit] / 1e6:.4f} mm2 of cells in {len(boxes)} boxes")
+
+    # pin spans: edge stretches that no macro covers
+    def free_spans(edge_low, edge_high, covered):
+        spans = []
+        cursor = edge_low
+        for low, high in sorted(covered):
+            if low - cursor > 10:
+                spans.append((cursor + 2, low - 2))
+            cursor = max(cursor, high)
+        if edge_high - cursor > 10:
+            spans.append((cursor + 2, edge_high - 2))
+        return spans
+
+    west_covered = [(box(r)[1] - halo, box(r)[3] + halo) for r in ("LB0", "LB1", "LB2", "LB3", "LB4", "LB5")]
+    east_covered = [(box(r)[1] - halo, box(r)[3] + halo) for r in ("LINK", "LB6", "LB7", "NMS0", "NMS1", "SEG1")]
+    pin_spans = {
+        "west": [s for s in free_spans(y0, y1, west_covered) if s[1] < box("LB0")[1]],
+        "east": [s for s in free_spans(y0, y1, east_covered) if s[1] < box("LB6")[1]],
+        "south": [(spine[0] + 20, spine[2] - 20)],
+    }
+
+    plan = {
+        "die": die,
+        "core": (x0, y0, x1, y1),
+        "cell_area": cells,
+        "macro_area": macro_area,
+        "macros": {role: {"master": MACROS[role][0], "pattern": MACROS[role][1],
+                          "x": round(p[0], 3), "y": round(p[1], 3), "orient": p[2]}
+                   for role, p in placements.items()},
+        "zones": zones,
+        "blockages": blockages,
+        "mouths": mouths,
+        "regions": regions,
+        "pin_sides": PIN_SIDES,
+        "pin_spans": pin_spans,
+        "halo": halo,
+        "region_density": args.region_density,
+    }
+    with open(args.json, "w") as handle:
+        json.dump(plan, handle, indent=1)
+
+    with open(args.tcl, "w") as handle:
+        handle.write("# generated by flow/floorplan.py\n")
+        handle.write(f"set plan_die {{{' '.join(f'{v:.3f}' for v in die)}}}\n")
+        handle.write(f"set plan_core {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}\n")
+        handle.write(f"set plan_halo {halo}\n")
+        handle.write("set plan_macros {\n")
+        for role, entry in plan["macros"].items():
+            handle.write(f"  {role} {{{entry['master']} {entry['pattern']} {entry['x']} {entry['y']} {entry['orient']}}}\n")
+        handle.write("}\n")
+        handle.write("set plan_blockages {\n")
+        for b in blockages:
+            handle.write("  {" + " ".join(f"{v:.3f}" for v in b) + "}\n")
+        handle.write("}\n")
+        handle.write("set plan_mouths {\n")
+        for b in mouths:
+            handle.write("  {" + " ".join(f"{v:.3f}" for v in b) + "}\n")
+        handle.write("}\n")
+        handle.write("set plan_regions {\n")
+        for unit, boxes in regions.items():
+            handle.write(f"  {unit} {{" + " ".join("{" + " ".join(f"{v:.3f}" for v in b) + "}" for b in boxes) + "}\n")
+        handle.write("}\n")
+        handle.write("set plan_pins {\n")
+        for prefix, side in PIN_SIDES.items():
+            spans = " ".join(f"{{{a:.2f} {b:.2f}}}" for a, b in pin_spans[side])
+            handle.write(f"  {prefix} {{{side} {{{spans}}}}}\n")
+        handle.write("}\n")
+
+
+if __name__ == "__main__":
+    main()

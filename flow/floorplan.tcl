@@ -1,0 +1,95 @@
+source flow/read_design.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+set_thread_count $::env(THREADS)
+
+source flow/scan_swap.tcl
+source $::env(PLAN)
+
+initialize_floorplan -die_area $plan_die -core_area $plan_core -site CoreSite
+source flow/tracks.tcl
+
+# macros by master and instance name
+set block [ord::get_db_block]
+foreach {role entry} $plan_macros {
+    lassign $entry master pattern x y orient
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "$role: [llength $found] instances of $master match $pattern"
+    }
+    place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orient -exact
+    [$block findInst [lindex $found 0]] setPlacementStatus FIRM
+    puts "$role [lindex $found 0] $x $y $orient"
+}
+cut_rows -halo_width_x $plan_halo -halo_width_y $plan_halo
+
+# gaps between back-to-back macros
+set dbu [$block getDbUnitsPerMicron]
+foreach area $plan_blockages {
+    lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# channel mouths keep unrelated logic out
+foreach area $plan_mouths {
+    lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
+
+# unit regions
+foreach {unit boxes} $plan_regions {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    foreach area $boxes {
+        lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "region $unit: $members cells"
+}
+
+# pins by name prefix, shared out over the free stretches of their edge
+foreach {prefix entry} $plan_pins {
+    lassign $entry side spans
+    set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+        if {![string match "$prefix*" [$bterm getName]]} continue
+        $bterm getName
+    }]]
+    set edge [dict get {west left east right south bottom north top} $side]
+    set total 0.0
+    foreach span $spans {
+        set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
+    }
+    set start 0
+    foreach span $spans {
+        lassign $span low high
+        set count [expr {int(ceil([llength $names] * ($high - $low) / $total))}]
+        set chunk [lrange $names $start [expr {$start + $count - 1}]]
+        if {[llength $chunk]} {
+            set_io_pin_constraint -pin_names $chunk -region "$edge:$low-$high"
+        }
+        incr start $count
+    }
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+source flow/pdn.tcl
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+report_design_area
+
+write_db $::env(OUT_DIR)/floorplan.odb
+write_def $::env(OUT_DIR)/floorplan.def
+write_verilog $::env(OUT_DIR)/floorplan.v

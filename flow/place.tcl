@@ -1,0 +1,35 @@
+source flow/read_design.tcl
+read_db $::env(IN_DIR)/floorplan.odb
+set_thread_count $::env(THREADS)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
+
+# first placement, for the scan order
+# The placer's own repair strings rebuffer chains along the reset net, so repair is left to repair_design.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+source flow/scan_stitch.tcl
+
+# placement with the chains in
+global_placement -incremental -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+# planned buffer trees for every net, since slew-only repair left buf_1 chains on the reset net
+repair_design -pre_placement -max_wire_length 300
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+check_setup -verbose -unconstrained_endpoints
+
+write_db $::env(OUT_DIR)/placed.odb
+write_def $::env(OUT_DIR)/placed.def
+write_verilog $::env(OUT_DIR)/placed.v
