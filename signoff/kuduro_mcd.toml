@@ -1,0 +1,61 @@
+include = "signoff/kuduro_mcd.limits.toml"
+design = "$design_json"
+
+[vars]
+design_json = "design.json"
+build = "build/kuduro_mcd"
+
+[files]
+synth = "$build/synth/synth.v"
+def = "$build/place/placed.def"
+
+# functional mode: scan_mode and scan_en low
+[[mode]]
+name = "func"
+sdc = ["constraints/kuduro_mcd_func.sdc"]
+
+# scan shift: both clocks at 25 MHz, scan_mode and scan_en high
+[[mode]]
+name = "shift"
+sdc = ["constraints/kuduro_mcd_shift.sdc"]
+
+# line buffers, LINK and NMS rows; the fast view is characterised at -55 C against the cells' -40 C
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# segment table
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q"]
+reason = "four-phase request from the clk_reg front end into clk_pix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_pix_q"]
+reason = "acknowledge from the clk_pix register file back to the clk_reg front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q", "u_regs.rdata_hold_q"]
+reason = "address, write data and read data are held stable by the handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "raw resets, released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, and the resets are held inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
