@@ -21,7 +21,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
+# scan_mode is static in test and low in use, so the reset synchronisers and SRAM enables are live.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low outside shift, so every scan flop loads its functional data.
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary drive and load

@@ -19,7 +19,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift mode
+# scan_mode bypasses the reset synchronisers and holds the SRAM enables low while shifting.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en selects the scan data of every flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
 # boundary drive and load
