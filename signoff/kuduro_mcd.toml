@@ -27,6 +27,36 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# scan ports in functional mode, at the shift budget's share of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# functional ports keep their budgets at the shift clocks
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mask_*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_q"]
