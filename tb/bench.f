@@ -1,0 +1,2 @@
+tb/cell_models.sv
+tb/tb_kuduro_mcd.sv
