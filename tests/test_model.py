@@ -1,0 +1,231 @@
+import os
+import sys
+import unittest
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', 'model'))
+sys.path.insert(0, os.path.join(HERE, 'cases'))
+
+import kuduro_mcd as km  # noqa: E402
+
+
+def linker_features(rows):
+    """Features from a picture: '.' none, a digit is a candidate's bin."""
+    height, width = len(rows), len(rows[0])
+    candidate = np.zeros((height, width), dtype=bool)
+    bins = np.zeros((height, width), dtype=np.int64)
+    for y, row in enumerate(rows):
+        for x, char in enumerate(row):
+            if char != '.':
+                candidate[y, x] = True
+                bins[y, x] = int(char)
+    return km.Features(candidate, candidate.copy(), bins,
+                       np.zeros_like(candidate), np.zeros_like(bins))
+
+
+def flat_trace(frames, gap_cycles=0, lead=64, tail=None, value=30000):
+    """Frames of (height, width) on one grid, gap_cycles after each."""
+    words = [0] * lead
+    for height, width in frames:
+        for y in range(height):
+            for x in range(width):
+                word = (1 << 19) | value
+                if x == 0 and y == 0:
+                    word |= 1 << 18
+                if x == width - 1:
+                    word |= 1 << 17
+                    if y == height - 1:
+                        word |= 1 << 16
+                words.append(word)
+            if y < height - 1:
+                words.extend([0] * km.BLANKING)
+        words.extend([0] * (km.BLANKING + gap_cycles))
+    width = frames[-1][1]
+    words.extend([0] * (tail if tail is not None else km.mask_latency(width)))
+    return km.Trace.from_words(words)
+
+
+class Filters(unittest.TestCase):
+    def test_intermediates_fit_21_bits(self):
+        rng = np.random.default_rng(3)
+        patterns = [np.indices((40, 40)).sum(axis=0) % 2 * 65535,
+                    (np.indices((40, 40))[0] % 2) * 65535,
+                    (np.indices((40, 40))[1] % 3 == 0) * 65535,
+                    rng.integers(0, 65536, (40, 40))]
+        for image in patterns:
+            for scale in range(3):
+                g, sg, d, sd, e, se = km.FILTERS[scale]
+                for coefficients, shift in ((g, sg), (d, sd), (e, se)):
+                    vertical = km._correlate(np.asarray(image, np.int64),
+                                             coefficients, shift, 0)
+                    self.assertLess(np.abs(vertical).max(), 1 << 20)
+                for value in km.hessian(image, scale):
+                    self.assertLess(np.abs(value).max(), 1 << 20)
+
+    def test_flat_image_is_quiet(self):
+        image = np.full((32, 32), 30000)
+        feat = km.features(image, km.Settings())
+        self.assertFalse(feat.candidate.any())
+        self.assertFalse(feat.dark.any())
+
+    def test_vertical_line_has_bin_0_and_horizontal_bin_4(self):
+        image = np.full((40, 40), 30000)
+        image[:, 20] -= 3000
+        response, bins = km.response_map(image)
+        self.assertEqual(bins[20, 20], 0)
+        self.assertGreater(response[20, 20], response[20, 19])
+        response, bins = km.response_map(image.T)
+        self.assertEqual(bins[20, 20], 4)
+
+    def test_dark_pixel_needs_every_neighbour(self):
+        image = np.full((20, 20), 30000)
+        image[10, 10] = 30000 - 4097
+        feat = km.features(image, km.Settings())
+        self.assertTrue(feat.dark[10, 10])
+        image[10, 10] = 30000 - 4096
+        self.assertFalse(km.features(image, km.Settings()).dark[10, 10])
+
+    def test_margin_has_no_candidates(self):
+        image = np.full((30, 30), 30000)
+        image[:, 3] -= 4000
+        image[:, 15] -= 4000
+        feat = km.features(image, km.Settings())
+        self.assertFalse(feat.candidate[:, :5].any())
+        self.assertTrue(feat.candidate[5:25, 15].all())
+        self.assertFalse(feat.candidate[25:, :].any())
+
+
+class Linker(unittest.TestCase):
+    def test_label_zero_is_ordinary(self):
+        result = km.link(linker_features(['.0..', '.0..']), 0)
+        self.assertEqual(result.allocated, [0])
+        self.assertEqual(result.labels[1, 1], 0)
+
+    def test_upper_neighbour_order(self):
+        # straight above wins over upper left and upper right
+        feat = linker_features(['0.0.0', '.....', '0.0.0', '...0.'])
+        result = km.link(feat, 0)
+        self.assertEqual(result.labels[3, 3], result.labels[2, 2])
+        feat = linker_features(['0...0', '.....', '0.0.0', '.0...'])
+        result = km.link(feat, 0)
+        self.assertEqual(result.labels[3, 1], result.labels[2, 0])
+
+    def test_bins_must_be_close(self):
+        result = km.link(linker_features(['02', '30', '7.']), 0)
+        self.assertEqual(len(result.allocated), 2)
+        self.assertEqual(result.labels[1, 1], result.labels[2, 0])
+
+    def test_taken_label_wins_and_pending_entries_redirect(self):
+        # three legs joined left to right in the last row
+        feat = linker_features(['0.0.0', '0.0.0', '00000'])
+        result = km.link(feat, 0)
+        self.assertEqual(result.allocated, [0, 1, 2])
+        segments = result.segments
+        self.assertEqual((segments[1].merged, segments[1].winner), (True, 0))
+        self.assertEqual((segments[2].merged, segments[2].winner), (True, 0))
+        self.assertEqual(segments[0].length, 11)
+        self.assertEqual(result.merges_per_row, {2: 2})
+
+    def test_redirect_on_record(self):
+        # B merges into A's row run, then that run merges into C
+        feat = linker_features(['..0.0', '..0.0', '0.000', '00000'])
+        result = km.link(feat, 0)
+        roots = set()
+        for label in result.allocated:
+            while result.segments[label].merged:
+                label = result.segments[label].winner
+            roots.add(label)
+        self.assertEqual(len(roots), 1)
+
+    def test_last_row_table(self):
+        # A loses to C late in row 2, after row 2's first pixel took A
+        feat = linker_features(['0000000', '0..2..0', '0..1111', '0......'])
+        result = km.link(feat, 7)
+        self.assertEqual(result.allocated, [7, 8])
+        self.assertEqual(result.labels[2, 0], 7)
+        self.assertEqual((result.segments[7].merged, result.segments[7].winner),
+                         (True, 8))
+        self.assertEqual(result.labels[3, 0], 8)
+        self.assertEqual(result.segments[8].length, 16)
+
+    def test_refusal_after_512_labels(self):
+        width = 2 * 600
+        row = ''.join('0.' for _ in range(600))
+        result = km.link(linker_features([row, row]), 100)
+        self.assertEqual(len(result.allocated), 512)
+        self.assertEqual(result.label_losses, 176)
+        self.assertEqual(result.allocated[0], 100)
+        self.assertEqual(result.next_label, 100)
+        # a refused candidate is no neighbour, so row 1 finds row 0's labels
+        self.assertEqual(result.labels[0, width - 2], -1)
+        self.assertEqual(result.labels[1, width - 2], -1)
+        self.assertEqual(result.labels[1, 0], 100)
+
+    def test_pending_table_full(self):
+        top = ''.join('0.' for _ in range(40))
+        bottom = '0' * 80
+        result = km.link(linker_features([top, bottom]), 0)
+        self.assertEqual(result.merges_per_row, {1: 32})
+        self.assertEqual(result.merge_losses, 14)
+
+
+class Stream(unittest.TestCase):
+    def test_workload_figures(self):
+        trace = flat_trace([(16, 2048), (16, 2048)])
+        model = km.Model(trace).run()
+        first = model.mask[0] >> 40
+        last = model.mask[-1] >> 40
+        latency = (model.mask[-1] >> 24) & 0xFFFF
+        self.assertEqual(latency, 10588)
+        self.assertEqual(last - first + 1, 67520)
+        self.assertEqual(last + latency - first + 1, 78108)
+        self.assertEqual(len(model.mask), 2 * 16 * 2048)
+        self.assertEqual(len(model.frame_beats), 2)
+
+    def test_gap_on_grid_and_off_grid(self):
+        for gap, errors in ((0, 0), (2 * (64 + 64), 0), (1, 1), (300, 1)):
+            trace = flat_trace([(12, 64), (12, 64)], gap_cycles=0)
+            words = trace.words().tolist()
+            if gap:
+                first_end = 64 + 12 * 128
+                second = words[first_end:first_end + 12 * 128]
+                words = words[:first_end] + [0] * gap + second + \
+                    [0] * 2000
+            model = km.Model(km.Trace.from_words(words)).run()
+            self.assertEqual(len(model.errors), errors, gap)
+            self.assertEqual(len(model.frames), 2 - errors, gap)
+
+    def test_frame_that_stops_is_aborted(self):
+        trace = flat_trace([(20, 64)])
+        words = trace.words().tolist()
+        cut = 64 + 12 * 128
+        words = words[:cut] + [0] * 3000
+        model = km.Model(km.Trace.from_words(words)).run()
+        self.assertEqual(len(model.errors), 1)
+        frame = model.frames[0]
+        self.assertTrue(frame.aborted)
+        self.assertEqual(frame.abort_row, 12)
+        self.assertEqual(len(model.mask), 12 * 64)
+        self.assertTrue((model.mask[-1] >> 13) & 1)
+        self.assertTrue((model.mask[-1] >> 23) & 1)
+        self.assertFalse((model.mask[-5 * 64 - 1] >> 23) & 1)
+        self.assertEqual(model.unchecked, 1)
+        self.assertEqual(model.frame_beats[0] >> 51 & 1, 1)
+
+
+class Cases(unittest.TestCase):
+    def test_generation_is_deterministic(self):
+        import generate
+        first = generate.case_slopes()
+        second = generate.case_slopes()
+        self.assertTrue(all(first.checks))
+        self.assertEqual(first.model.mask, second.model.mask)
+        self.assertEqual(first.model.segments, second.model.segments)
+        self.assertTrue(np.array_equal(first.model.trace.words(),
+                                       second.model.trace.words()))
+
+
+if __name__ == '__main__':
+    unittest.main()
