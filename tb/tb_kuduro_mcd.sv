@@ -15,6 +15,7 @@ module tb_kuduro_mcd;
   localparam longint RESET_MIN_PS = 300000;
   localparam longint REG_PERIOD_PS = 25000;
   localparam longint REG_HALF_PS = 12500;
+  localparam real EVENT_DELAY_NS = 0.001;
 
   localparam int DRAIN_CYCLES = 2000;
   localparam int RECORD_WAIT_CYCLES = 40000;
@@ -123,7 +124,7 @@ module tb_kuduro_mcd;
 
   // run state, pixel side
   int     cycle = 0;
-  longint pix_now_ps = 0;
+  longint event_now_ps = 0;
   longint pix_reset_until_ps = 0;
   longint reg_reset_until_ps = 0;
   longint reg_reset_start_ps = 0;
@@ -135,7 +136,6 @@ module tb_kuduro_mcd;
   int     watchdog_limit = 0;
   int     drain_start = -1;
   int     last_record_cycle = 0;
-  bit     reset_was_low = 1'b1;
 
   // expected streams
   int     mask_index = 0;
@@ -344,7 +344,7 @@ module tb_kuduro_mcd;
     reg_first_ps = (cycle0_ps + reg_phase_ps) % REG_PERIOD_PS;
     if (reg_first_ps == 0)
       reg_first_ps = REG_PERIOD_PS;
-    pix_reset_until_ps = cycle_start_ps(-RESET_LEAD) + pix_high_ps;
+    pix_reset_until_ps = cycle_start_ps(-RESET_LEAD) + longint'(EVENT_DELAY_NS * 1000.0);
     reg_reset_until_ps = pix_reset_until_ps;
 
     watchdog_limit = pixel_count;
@@ -450,7 +450,7 @@ module tb_kuduro_mcd;
 
   function automatic void check_mask();
     logic [63:0] expected;
-    if (reset_was_low && mask_valid !== 1'b0)
+    if (rst_pix_n === 1'b0 && mask_valid !== 1'b0)
       mismatch("mask_valid not low during rst_pix_n");
     if (mask_valid === 1'b1) begin
       check_mask_beat();
@@ -538,7 +538,7 @@ module tb_kuduro_mcd;
   endfunction
 
   function automatic void check_record_hold(input logic valid, input logic [63:0] data);
-    if (reset_was_low && valid !== 1'b0)
+    if (rst_pix_n === 1'b0 && valid !== 1'b0)
       mismatch("rec_valid not low during rst_pix_n");
     if (valid !== 1'b0 && valid !== 1'b1)
       mismatch("rec_valid unknown");
@@ -549,44 +549,48 @@ module tb_kuduro_mcd;
 
   // events on the pixel side
 
-  function automatic void apply_events();
+  function automatic void apply_events(input int event_cycle);
     logic [63:0] word;
     int duration;
-    while (event_index < event_count && int'(event_word[event_index][63:32]) <= cycle) begin
+    longint both_ps;
+    while (event_index < event_count && int'(event_word[event_index][63:32]) <= event_cycle) begin
       word = event_word[event_index];
       duration = int'(word[15:0]);
       case (word[31:28])
         4'd0, 4'd1, 4'd2, 4'd3: ;
         4'd4: begin
           rst_pix_n = 1'b0;
-          if (pix_now_ps + longint'(duration) * period_ps > pix_reset_until_ps)
-            pix_reset_until_ps = pix_now_ps + longint'(duration) * period_ps;
+          if (event_now_ps + longint'(duration) * period_ps > pix_reset_until_ps)
+            pix_reset_until_ps = event_now_ps + longint'(duration) * period_ps;
           pix_reset_count++;
           skip_to_marker();
         end
         4'd5, 4'd6: begin
           rst_reg_n = 1'b0;
-          reg_reset_start_ps = pix_now_ps;
+          reg_reset_start_ps = event_now_ps;
           reg_reset_since_sample = 1'b1;
           if (host_state == HOST_WAIT_ACK)
             host_cut = 1'b1;
-          if (pix_now_ps + longint'(duration) * REG_PERIOD_PS > reg_reset_until_ps)
-            reg_reset_until_ps = pix_now_ps + longint'(duration) * REG_PERIOD_PS;
+          if (event_now_ps + longint'(duration) * REG_PERIOD_PS > reg_reset_until_ps)
+            reg_reset_until_ps = event_now_ps + longint'(duration) * REG_PERIOD_PS;
           if (word[31:28] == 4'd6) begin
+            // the pixel side is released on the clk_pix edge nearest to the
+            // end, so that three cycles stand for one clk_reg cycle
+            both_ps = (longint'(duration) * REG_PERIOD_PS + period_ps / 2) / period_ps * period_ps;
             rst_pix_n = 1'b0;
-            if (pix_now_ps + longint'(duration) * REG_PERIOD_PS > pix_reset_until_ps)
-              pix_reset_until_ps = pix_now_ps + longint'(duration) * REG_PERIOD_PS;
+            if (event_now_ps + both_ps > pix_reset_until_ps)
+              pix_reset_until_ps = event_now_ps + both_ps;
             pix_reset_count++;
             skip_to_marker();
           end
         end
         4'd7: begin
-          if (cycle + duration > ready_low_until)
-            ready_low_until = cycle + duration;
+          if (event_cycle + duration > ready_low_until)
+            ready_low_until = event_cycle + duration;
         end
         4'd8: begin
-          if (cycle + duration > ready_random_until)
-            ready_random_until = cycle + duration;
+          if (event_cycle + duration > ready_random_until)
+            ready_random_until = event_cycle + duration;
         end
         default: mismatch($sformatf("event %0d has unknown kind %0d", event_index, word[31:28]));
       endcase
@@ -678,6 +682,19 @@ module tb_kuduro_mcd;
     end
   endfunction
 
+  // resets and the other events start just after the edge that opens their
+  // cycle, so that the outputs of that cycle are already held low
+
+  always @(posedge clk_pix) begin
+    if (setup_done && !finished) begin
+      #(EVENT_DELAY_NS);
+      event_now_ps = now_in_ps();
+      if (event_now_ps >= pix_reset_until_ps)
+        rst_pix_n = 1'b1;
+      apply_events(cycle + 1);
+    end
+  end
+
   // pixel clock: sample the outputs of this cycle, then drive its inputs
 
   always @(negedge clk_pix) begin
@@ -685,7 +702,6 @@ module tb_kuduro_mcd;
     logic [63:0] sampled_data;
     if (setup_done && !finished) begin
       cycle++;
-      pix_now_ps = now_in_ps();
       sampled_valid = rec_valid;
       sampled_data = rec_data;
 
@@ -694,9 +710,6 @@ module tb_kuduro_mcd;
         check_record_hold(sampled_valid, sampled_data);
       end
 
-      if (pix_now_ps >= pix_reset_until_ps)
-        rst_pix_n = 1'b1;
-      apply_events();
       drive_pixel();
       drive_ready();
 
@@ -709,7 +722,6 @@ module tb_kuduro_mcd;
           stall_data = sampled_data;
         end
       end
-      reset_was_low = !rst_pix_n;
 
       check_end();
     end
