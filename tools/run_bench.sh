@@ -21,7 +21,7 @@ root=$(pwd)
     echo "$sram_models/$model.v"
   done
   if [ -f design.json ]; then
-    python3 flow/design_files.py design.json | sed "s|^|$root/|"
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^|$root/|"
   else
     ls rtl/*_pkg.sv 2>/dev/null | sed "s|^|$root/|"
     ls rtl/*.sv | grep -v '_pkg\.sv$' | sed "s|^|$root/|"
