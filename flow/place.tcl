@@ -13,8 +13,7 @@ source flow/scan_stitch.tcl
 # placement with the chains in
 global_placement -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-# planned buffer trees for every net, since slew-only repair left buf_1 chains on the reset net
-repair_design -pre_placement -max_wire_length 300
+repair_design
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
