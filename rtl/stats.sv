@@ -1,0 +1,113 @@
+module stats (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cs_valid,
+  input  logic        cs_eol,
+  input  logic        cs_last_row,
+  input  logic [10:0] cs_x,
+  input  logic [10:0] cs_y,
+  input  logic [7:0]  cs_frame,
+  input  logic        cs_cand,
+  input  logic        cs_dark,
+  output logic        trec_valid,
+  output logic [63:0] trec_beat
+);
+
+  localparam int COLUMNS = 32;
+
+  logic [4:0]               column;
+  logic                     tile_left;
+  logic                     tile_top;
+  logic                     tile_right;
+  logic                     tile_bottom;
+  logic                     segment_end;
+  logic                     tile_end;
+  logic [12:0]              cand_base;
+  logic [12:0]              dark_base;
+  logic [12:0]              cand_sum;
+  logic [12:0]              dark_sum;
+  logic [12:0]              cand_run_q;
+  logic [12:0]              dark_run_q;
+  logic                     counters_clk;
+  logic [COLUMNS-1:0][12:0] cand_count_q;
+  logic [COLUMNS-1:0][12:0] dark_count_q;
+  logic [7:0]               frame_q;
+  logic [4:0]               tile_row_q;
+  logic [4:0]               tile_column_q;
+  logic [12:0]              cand_total_q;
+  logic [12:0]              dark_total_q;
+
+  // tile position
+  assign column = cs_x[10:6];
+  assign tile_left = cs_x[5:0] == 6'd0;
+  assign tile_top = cs_y[5:0] == 6'd0;
+  assign tile_right = (cs_x[5:0] == 6'd63) | cs_eol;
+  assign tile_bottom = (cs_y[5:0] == 6'd63) | cs_last_row;
+  assign segment_end = cs_valid & tile_right;
+  assign tile_end = segment_end & tile_bottom;
+
+  // running counts of the tile's row segment
+  // the first row of a tile starts from zero instead of clearing at the tile's end, which also covers an aborted frame
+  always_comb begin
+    if (!tile_left) begin
+      cand_base = cand_run_q;
+      dark_base = dark_run_q;
+    end else if (tile_top) begin
+      cand_base = 13'd0;
+      dark_base = 13'd0;
+    end else begin
+      cand_base = cand_count_q[column];
+      dark_base = dark_count_q[column];
+    end
+  end
+
+  assign cand_sum = cand_base + {12'd0, cs_cand};
+  assign dark_sum = dark_base + {12'd0, cs_dark};
+
+  always_ff @(posedge clk) begin
+    if (cs_valid) begin
+      cand_run_q <= cand_sum;
+      dark_run_q <= dark_sum;
+    end
+  end
+
+  // tile counters, stored at the end of each row segment
+  clock_gate u_counters_gate (
+    .clk         (clk),
+    .enable      (segment_end),
+    .test_enable (scan_en),
+    .gclk        (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk) begin
+    for (int index = 0; index < COLUMNS; index++) begin
+      if (column == index[4:0]) begin
+        cand_count_q[index] <= cand_sum;
+        dark_count_q[index] <= dark_sum;
+      end
+    end
+  end
+
+  // tile record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trec_valid <= 1'b0;
+    end else begin
+      trec_valid <= tile_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_end) begin
+      frame_q <= cs_frame;
+      tile_row_q <= cs_y[10:6];
+      tile_column_q <= column;
+      cand_total_q <= cand_sum;
+      dark_total_q <= dark_sum;
+    end
+  end
+
+  assign trec_beat = {4'd3, frame_q, tile_row_q, tile_column_q, cand_total_q, dark_total_q, 16'd0};
+
+endmodule
