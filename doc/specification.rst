@@ -100,7 +100,7 @@ Timing), and the testbench asserts the access schedule that makes this true.
 Hessian bank
 ============
 
-The Hessian is computed at ``NUM_SCALES`` scales (1 to 3, built with 2). For
+The Hessian is computed at ``NUM_SCALES`` scales (1 to 3). For
 scale ``s`` the three 9-tap filters are the smoothing filter ``G``, the first
 derivative ``D`` and the second derivative ``E``. Coefficient ``c[k]``
 multiplies the pixel at offset ``k = index - 4`` from the centre, as a
@@ -123,6 +123,12 @@ Scale Filter  Coefficients, k = -4 to 4                     a
 Scale 0 approximates sigma 1, scale 1 sigma 2 and scale 2 sigma 1.5. Every
 coefficient has at most two signed digits, so the filters are built from
 shifts and adds, with symmetric taps added first.
+
+``NUM_SCALES`` is the sizing parameter. It is set to the value whose
+synthesized logic cell count (buffers and ties aside) is nearest the
+planned 32,000. The first full synthesis gave 32,376 logic cells at one
+scale, 39,413 at two and 47,034 at three, so the block is built with one
+scale, sigma 1.
 
 The vertical filters act on each column of the window, and ``floor`` rounds
 towards minus infinity (an arithmetic right shift)::
