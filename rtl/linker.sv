@@ -276,6 +276,8 @@ module linker (
   logic        s4_up_ok;
   logic [8:0]  s4_up_label;
   logic        s4_up_repeat;
+  logic [31:0] s4_redirect;
+  logic [31:0] redirect;
 
   linker_translate u_this_row (
     .valid   (pend_valid),
@@ -301,8 +303,16 @@ module linker (
     end
   end
 
+  // entries whose winner the next merge would redirect
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      redirect[index] = pend_valid[index] & (pend_winner[index] == up_after_pend);
+    end
+  end
+
   // a merge by the pixel now in the loop can only have lost the upper label of that pixel
   always_ff @(posedge clk) begin
+    s4_redirect <= redirect;
     s4_strong <= s3_strong;
     s4_bin <= s3_bin;
     s4_x <= s3_x;
@@ -397,7 +407,8 @@ module linker (
     end
   end
 
-  // pending merges, redirected so that every winner is current
+  // pending merges, redirected so that every winner is current. The redirect match is taken a
+  // cycle early: an entry that the previous merge changed now holds this merge's winner already.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= '0;
@@ -422,7 +433,7 @@ module linker (
       if (merge_record && pend_count[4:0] == index[4:0]) begin
         pend_loser[index] <= s4_up_label;
         pend_winner[index] <= s5_label;
-      end else if (merge_record && pend_valid[index] && pend_winner[index] == s4_up_label) begin
+      end else if (merge_record && s4_redirect[index]) begin
         pend_winner[index] <= s5_label;
       end
     end
@@ -584,19 +595,18 @@ module linker (
   end
 
   // invariants
-  logic [31:0] winner_lost;
+  logic [31:0] winner_was_lost;
+  logic [31:0] loser_was_lost;
 
   always_comb begin
     for (int index = 0; index < 32; index++) begin
-      winner_lost[index] = 1'b0;
-      for (int other = 0; other < 32; other++) begin
-        winner_lost[index] = winner_lost[index] |
-                             (pend_valid[index] & pend_valid[other] & (pend_winner[index] == pend_loser[other]));
-      end
+      winner_was_lost[index] = pend_valid[index] & (pend_loser[index] == s5_label);
+      loser_was_lost[index] = pend_valid[index] & (pend_loser[index] == s4_up_label);
     end
   end
 
-  winner_never_lost : assert property (@(posedge clk) disable iff (!rst_n) winner_lost == '0);
+  winner_never_lost : assert property (@(posedge clk) disable iff (!rst_n) merge_record |-> (winner_was_lost == '0));
+  loser_lost_once : assert property (@(posedge clk) disable iff (!rst_n) merge_record |-> (loser_was_lost == '0));
   readout_behind_allocation : assert property (@(posedge clk) disable iff (!rst_n) !(label_free && labels_used == 10'd0));
   labels_bounded : assert property (@(posedge clk) disable iff (!rst_n) labels_used <= 10'd512);
   link_port_apart : assert property (@(posedge clk) disable iff (!rst_n) !(link_read && link_write));

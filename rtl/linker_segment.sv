@@ -177,22 +177,27 @@ module linker_segment (
   // merge order: all merges into one winner in a row, so that a winner is read and written once
   logic        apply_active;
   logic [31:0] apply_todo;
+  logic [31:0] apply_same;
   logic        apply_open;
   logic [8:0]  apply_winner;
-  logic [31:0] same_winner;
   logic [31:0] same_first;
   logic [31:0] todo_first;
+  logic [31:0] same_next;
   logic [8:0]  loser_pick;
   logic [8:0]  winner_pick;
 
-  always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      same_winner[index] = apply_todo[index] & apply_open & (merge_winner[index] == apply_winner);
+  // lowest set bit by a prefix OR, since a borrow chain is too slow for one cycle
+  function automatic logic [31:0] lowest(input logic [31:0] vector);
+    logic [31:0] below;
+    below = vector;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      below = below | (below << shift);
     end
-  end
+    return vector & ~(below << 1);
+  endfunction
 
-  assign same_first = same_winner & (~same_winner + 32'd1);
-  assign todo_first = apply_todo & (~apply_todo + 32'd1);
+  assign same_first = lowest(apply_same);
+  assign todo_first = lowest(apply_todo);
 
   always_comb begin
     loser_pick = '0;
@@ -200,6 +205,9 @@ module linker_segment (
     for (int index = 0; index < 32; index++) begin
       loser_pick = loser_pick | ({9{same_first[index]}} & merge_loser[index]);
       winner_pick = winner_pick | ({9{todo_first[index]}} & merge_winner[index]);
+    end
+    for (int index = 0; index < 32; index++) begin
+      same_next[index] = apply_todo[index] & (merge_winner[index] == winner_pick);
     end
   end
 
@@ -209,10 +217,12 @@ module linker_segment (
   logic [8:0] issue_label;
   logic [8:0] issue_target;
 
+  // a winner read also finds the other merges into that winner, for the cycles after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_active <= 1'b0;
       apply_todo <= '0;
+      apply_same <= '0;
       apply_open <= 1'b0;
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
@@ -220,6 +230,7 @@ module linker_segment (
     end else if (row_done) begin
       apply_active <= 1'b1;
       apply_todo <= row_merges;
+      apply_same <= '0;
       apply_open <= 1'b0;
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
@@ -229,11 +240,13 @@ module linker_segment (
       issue_loser <= 1'b0;
       issue_flush <= 1'b0;
       if (apply_active) begin
-        if (|same_winner) begin
+        if (|apply_same) begin
           issue_loser <= 1'b1;
+          apply_same <= apply_same & ~same_first;
           apply_todo <= apply_todo & ~same_first;
         end else if (|apply_todo) begin
           issue_winner <= 1'b1;
+          apply_same <= same_next;
           apply_open <= 1'b1;
         end else if (apply_open) begin
           issue_flush <= 1'b1;
@@ -246,7 +259,7 @@ module linker_segment (
   end
 
   always_ff @(posedge clk) begin
-    if (|same_winner) begin
+    if (|apply_same) begin
       issue_label <= loser_pick;
     end else begin
       issue_label <= winner_pick;
