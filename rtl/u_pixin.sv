@@ -1,0 +1,291 @@
+module u_pixin (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pix_valid,
+  input  logic [15:0] pix_data,
+  input  logic        pix_sof,
+  input  logic        pix_eol,
+  input  logic        pix_eof,
+  output logic [15:0] pixel,
+  output logic [11:0] lead,
+  output logic        sof_accepted,
+  output logic        idle,
+  output logic        protocol_error,
+  output logic        mark_valid,
+  output logic        mark_sof,
+  output logic        mark_eol,
+  output logic        mark_eof,
+  output logic        mark_abort,
+  output logic        mark_last_row,
+  output logic        mark_margin,
+  output logic [10:0] mark_x,
+  output logic [10:0] mark_y,
+  output logic [7:0]  mark_frame
+);
+
+  localparam int FIELDS = 12;
+
+  // row descriptor fields
+  localparam int PRESENTED = 0;
+  localparam int FIRST     = 1;
+  localparam int LAST      = 2;
+  localparam int ABORT     = 3;
+
+  logic        in_valid;
+  logic        in_sof;
+  logic        in_eol;
+  logic        in_eof;
+  logic        accepted;
+  logic [11:0] column;
+  logic [11:0] period_last;
+  logic [11:0] width_last;
+  logic [11:0] width_margin;
+  logic        width_known;
+  logic        in_frame;
+  logic        row_open;
+  logic        locked;
+  logic [7:0]  frame_count;
+  logic [1:0]  frames_open;
+
+  logic [5:0][FIELDS-1:0] descriptor;
+  logic [5:0][FIELDS-1:0] descriptor_next;
+  logic [FIELDS-1:0]      new_row;
+
+  logic [16:0]       start_delay;
+  logic [FIELDS-1:0] out_row;
+  logic [11:0]       out_x;
+  logic [10:0]       out_y;
+  logic              out_bottom;
+  logic              frame_done;
+  logic [7:0]        done_delay;
+
+  logic accept;
+  logic grid_point;
+  logic in_row;
+  logic eol_allowed;
+  logic row_limit;
+  logic refused_sof;
+  logic frame_error;
+  logic error;
+  logic row_end;
+  logic frame_end;
+  logic abort_empty;
+  logic out_valid;
+  logic out_end;
+
+  // accepting a frame start, decided at the ports
+  assign accept = pix_valid & pix_sof & (idle | ((column == period_last) & ~in_frame & ~locked));
+
+  // input register
+  always_ff @(posedge clk) begin
+    pixel <= pix_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_sof   <= 1'b0;
+      in_eol   <= 1'b0;
+      in_eof   <= 1'b0;
+      accepted <= 1'b0;
+    end else begin
+      in_valid <= pix_valid;
+      in_sof   <= pix_sof;
+      in_eol   <= pix_eol;
+      in_eof   <= pix_eof;
+      accepted <= accept;
+    end
+  end
+
+  // line grid, with the lead column four cycles ahead for the buffer schedule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      lead   <= 12'd4;
+    end else if (accept) begin
+      column <= '0;
+      lead   <= 12'd4;
+    end else begin
+      column <= (column == period_last) ? 12'd0 : column + 12'd1;
+      lead   <= (lead == period_last) ? 12'd0 : lead + 12'd1;
+    end
+  end
+
+  // checks on the registered sample
+  assign grid_point  = (column == 12'd0);
+  assign in_row      = (grid_point & in_frame) | row_open;
+  assign eol_allowed = width_known ? (column == width_last) : ((column[1:0] == 2'd3) & (column >= 12'd15) & ~column[11]);
+  assign row_limit   = width_known ? (column == width_last) : (column == 12'd2047);
+  assign refused_sof = in_valid & in_sof & ~accepted;
+
+  assign frame_error = in_frame & (refused_sof
+                                 | (in_row & ~in_valid)
+                                 | (in_row & in_valid & in_eol & ~eol_allowed)
+                                 | (in_row & in_valid & ~in_eol & row_limit)
+                                 | (in_row & in_valid & in_eof & ~in_eol)
+                                 | (~in_row & in_valid));
+  assign error       = frame_error | (refused_sof & ~locked & ~in_frame);
+  assign row_end     = in_row & in_valid & in_eol & ~frame_error;
+  assign frame_end   = row_end & in_eof;
+  assign abort_empty = frame_error & (grid_point ? accepted : (in_row & descriptor[0][FIRST]));
+
+  // frame and row state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame       <= 1'b0;
+      row_open       <= 1'b0;
+      locked         <= 1'b0;
+      frame_count    <= '0;
+      sof_accepted   <= 1'b0;
+      protocol_error <= 1'b0;
+    end else begin
+      in_frame       <= accept | (in_frame & ~frame_error & ~frame_end);
+      row_open       <= in_row & in_valid & ~in_eol & ~frame_error;
+      locked         <= ~accept & (locked | error);
+      frame_count    <= frame_count + 8'(accepted);
+      sof_accepted   <= accept;
+      protocol_error <= error;
+    end
+  end
+
+  // width from the first row of a frame started while idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_known  <= 1'b0;
+      width_last   <= 12'd2047;
+      width_margin <= 12'd2043;
+      period_last  <= 12'd2111;
+    end else if (accept & idle) begin
+      width_known  <= 1'b0;
+      width_last   <= 12'd2047;
+      width_margin <= 12'd2043;
+      period_last  <= 12'd2111;
+    end else if (row_end & ~width_known) begin
+      width_known  <= 1'b1;
+      width_last   <= column;
+      width_margin <= column - 12'd4;
+      period_last  <= column + 12'd64;
+    end
+  end
+
+  // row descriptors, pushed at every grid point; an abort marks the last presented row
+  always_comb begin
+    new_row            = '0;
+    new_row[PRESENTED] = in_frame & ~frame_error;
+    new_row[FIRST]     = accepted;
+    new_row[11:4]      = accepted ? frame_count : descriptor[0][11:4];
+
+    descriptor_next = descriptor;
+    if (grid_point) begin
+      descriptor_next = {descriptor[4:0], new_row};
+      if (frame_error & ~accepted) begin
+        descriptor_next[1][LAST]  = 1'b1;
+        descriptor_next[1][ABORT] = 1'b1;
+      end
+    end else if (frame_error & in_row) begin
+      descriptor_next[0][PRESENTED] = 1'b0;
+      if (!descriptor[0][FIRST]) begin
+        descriptor_next[1][LAST]  = 1'b1;
+        descriptor_next[1][ABORT] = 1'b1;
+      end
+    end else if (frame_error) begin
+      descriptor_next[0][LAST]  = 1'b1;
+      descriptor_next[0][ABORT] = 1'b1;
+    end else if (frame_end) begin
+      descriptor_next[0][LAST] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor <= '0;
+    end else begin
+      descriptor <= descriptor_next;
+    end
+  end
+
+  // output side: each row descriptor is taken 5P + 18 cycles after its grid point
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      out_row     <= '0;
+      out_x       <= '0;
+      out_y       <= '0;
+      out_bottom  <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[15:0], grid_point};
+      if (start_delay[16]) begin
+        out_row    <= descriptor[5];
+        out_x      <= '0;
+        out_bottom <= descriptor[5][LAST] | descriptor[4][LAST] | descriptor[3][LAST] | descriptor[2][LAST] | descriptor[1][LAST];
+        if (descriptor[5][FIRST]) begin
+          out_y <= '0;
+        end else if (descriptor[5][PRESENTED]) begin
+          out_y <= out_y + 11'd1;
+        end
+      end else begin
+        out_x <= out_x + 12'd1;
+        // a frame start from idle may shorten the width while the last row ends
+        if (out_end) begin
+          out_row[PRESENTED] <= 1'b0;
+          out_row[LAST]      <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign out_valid = out_row[PRESENTED] & (out_x <= width_last);
+  assign out_end   = out_row[PRESENTED] & out_row[LAST] & (out_x == width_last);
+
+  // candidate stream marks, one stage ahead of the stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_valid    <= 1'b0;
+      mark_sof      <= 1'b0;
+      mark_eol      <= 1'b0;
+      mark_eof      <= 1'b0;
+      mark_abort    <= 1'b0;
+      mark_last_row <= 1'b0;
+      mark_margin   <= 1'b1;
+      mark_x        <= '0;
+      mark_y        <= '0;
+      mark_frame    <= '0;
+    end else begin
+      mark_valid    <= out_valid;
+      mark_sof      <= out_valid & out_row[FIRST] & (out_x == 12'd0);
+      mark_eol      <= out_valid & (out_x == width_last);
+      mark_eof      <= out_end;
+      mark_abort    <= out_end & out_row[ABORT];
+      mark_last_row <= out_valid & out_row[LAST];
+      mark_margin   <= ~out_valid | (out_x < 12'd5) | (out_x >= width_margin) | (out_y < 11'd5) | out_bottom;
+      mark_x        <= out_x[10:0];
+      mark_y        <= out_y;
+      mark_frame    <= out_row[11:4];
+    end
+  end
+
+  // idle from the cycle after the last mask beat of the last frame, or at once when a frame
+  // that presents no row was the only one open
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_done  <= 1'b0;
+      done_delay  <= '0;
+      frames_open <= '0;
+      idle        <= 1'b1;
+    end else begin
+      frame_done  <= out_end;
+      done_delay  <= {done_delay[6:0], frame_done};
+      frames_open <= frames_open + 2'(accept) - 2'(out_end) - 2'(abort_empty);
+      if (accept) begin
+        idle <= 1'b0;
+      end else if (done_delay[7] & (frames_open == 2'd0)) begin
+        idle <= 1'b1;
+      end else if (abort_empty & (frames_open == 2'd1) & ~frame_done & (done_delay == 8'd0)) begin
+        idle <= 1'b1;
+      end
+    end
+  end
+
+  two_frames : assert property (@(posedge clk) disable iff (!rst_n) !(frames_open == 2'd3));
+
+endmodule

@@ -1,0 +1,78 @@
+module u_window (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic         active,
+  input  logic [11:0]  lead,
+  input  logic [15:0]  pixel,
+  output logic [143:0] column
+);
+
+  logic         read_issue;
+  logic [8:0]   read_word;
+  logic         write_issue;
+  logic [8:0]   write_word;
+  logic [9:0]   lead_word;
+  logic [15:0]  newest;
+  logic [7:0][63:0] rdata;
+  logic [7:0][15:0] tap;
+
+  // slot schedule: read at phase 0 of the lead column, packed write at phase 3
+  assign lead_word   = lead[11:2];
+  assign read_issue  = (lead[1:0] == 2'd0) & ~lead[11];
+  assign read_word   = lead[10:2];
+  assign write_issue = (lead[1:0] == 2'd3) & (lead_word != 10'd0) & (lead_word <= 10'd512);
+  assign write_word  = 9'(lead_word - 10'd1);
+
+  always_ff @(posedge clk) begin
+    newest <= pixel;
+  end
+
+  // west column: LB0 to LB5
+  window_buffer #(.PACKED(1'b1)) u_lb0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .active      (active),
+    .phase       (lead[1:0]),
+    .read_issue  (read_issue),
+    .read_word   (read_word),
+    .write_issue (write_issue),
+    .write_word  (write_word),
+    .stream      (newest),
+    .cascade     (64'd0),
+    .rdata       (rdata[0]),
+    .tap         (tap[0])
+  );
+
+  for (genvar k = 1; k < 8; k++) begin : g_buffer
+    // LB6 is packed again from the LB5 pixel stream that crosses the spine
+    window_buffer #(.PACKED(k == 6)) u_lb (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_mode   (scan_mode),
+      .scan_en     (scan_en),
+      .active      (active),
+      .phase       (lead[1:0]),
+      .read_issue  (read_issue),
+      .read_word   (read_word),
+      .write_issue (write_issue),
+      .write_word  (write_word),
+      .stream      (tap[5]),
+      .cascade     (rdata[k - 1]),
+      .rdata       (rdata[k]),
+      .tap         (tap[k])
+    );
+  end
+
+  // window column, oldest row first
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      column[16 * i +: 16] = tap[7 - i];
+    end
+    column[143:128] = newest;
+  end
+
+endmodule

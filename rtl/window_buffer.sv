@@ -1,0 +1,94 @@
+module window_buffer #(
+  parameter bit PACKED = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic        active,
+  input  logic [1:0]  phase,
+  input  logic        read_issue,
+  input  logic [8:0]  read_word,
+  input  logic        write_issue,
+  input  logic [8:0]  write_word,
+  input  logic [15:0] stream,
+  input  logic [63:0] cascade,
+  output logic [63:0] rdata,
+  output logic [15:0] tap
+);
+
+  logic        read_q;
+  logic        write_q;
+  logic        write_next;
+  logic [8:0]  addr_q;
+  logic [1:0]  read_delay;
+  logic [63:0] wdata;
+
+  // read-before-write schedule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q     <= 1'b0;
+      write_q    <= 1'b0;
+      read_delay <= '0;
+    end else begin
+      read_q     <= read_issue & active;
+      write_q    <= write_next;
+      read_delay <= active ? {read_delay[0], read_q} : 2'b00;
+    end
+  end
+
+  generate
+    if (PACKED) begin : g_packed
+      logic [47:0] pack;
+
+      // a packed buffer writes each word in the slot after its last pixel
+      assign write_next = write_issue & active;
+
+      always_ff @(posedge clk) begin
+        if (read_issue & active) begin
+          addr_q <= read_word;
+        end else if (write_issue & active) begin
+          addr_q <= write_word;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pack <= {stream, pack[47:16]};
+      end
+
+      assign wdata = {stream, pack};
+    end else begin : g_cascade
+      // the word read here three cycles ago goes to the same address of the next buffer
+      assign write_next = read_delay[1];
+
+      always_ff @(posedge clk) begin
+        if (read_issue & active) begin
+          addr_q <= read_word;
+        end
+      end
+
+      assign wdata = cascade;
+    end
+  endgenerate
+
+  sram_1p_512x64 #(
+    .READ_CYCLES (2)
+  ) u_sram (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .read      (read_q),
+    .write     (write_q),
+    .addr      (addr_q),
+    .wdata     (wdata),
+    .rdata     (rdata)
+  );
+
+  // serialise the held word, one pixel a cycle
+  always_ff @(posedge clk) begin
+    tap <= rdata[16 * phase +: 16];
+  end
+
+  access_phase : assert property (@(posedge clk) disable iff (!rst_n) !(read_q && write_q));
+
+endmodule
