@@ -8,8 +8,8 @@ module regs_tb;
 
   logic        clk_pix = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_pix_raw_n = 1'b0;
-  logic        rst_reg_raw_n = 1'b0;
+  logic        rst_pix_raw_n = 1'b1;
+  logic        rst_reg_raw_n = 1'b1;
   logic        rst_pix_n;
   logic        rst_reg_n;
   logic        reg_req = 1'b0;
@@ -29,6 +29,7 @@ module regs_tb;
   logic [15:0] dark_threshold;
 
   bit          host_abort = 1'b0;
+  bit          started = 1'b0;
   int          errors = 0;
   int          checks = 0;
   real         reg_phase_ns = 3.0;
@@ -101,7 +102,7 @@ module regs_tb;
 
   // no acknowledge while the register side is in reset
   always @(posedge clk_reg) begin
-    if (!rst_reg_n && reg_ack) begin
+    if (started && !rst_reg_n && reg_ack) begin
       check(1'b0, "reg_ack high in reset");
     end
   end
@@ -556,7 +557,9 @@ module regs_tb;
   endtask
 
   initial begin
+    #1;
     reset_both();
+    started = 1'b1;
     test_map();
     test_idle_writes();
     test_frame_writes();

@@ -3,7 +3,7 @@
 module stats_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        cs_valid = 1'b0;
   logic        cs_eol = 1'b0;
   logic        cs_last_row = 1'b0;
