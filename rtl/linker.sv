@@ -407,8 +407,7 @@ module linker (
     end
   end
 
-  // pending merges, redirected so that every winner is current. The redirect match is taken a
-  // cycle early: an entry that the previous merge changed now holds this merge's winner already.
+  // pending merges, redirected so that every winner is current
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= '0;
@@ -424,18 +423,51 @@ module linker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      last_loser <= pend_loser;
-      last_winner <= pend_winner;
+  // table entries load through clock gates, which saves a hold multiplexer on each of their bits
+  logic        last_clk;
+  logic [31:0] loser_load;
+  logic [31:0] winner_load;
+  logic [31:0] loser_clk;
+  logic [31:0] winner_clk;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (row_done),
+    .test_enable (scan_en),
+    .gclk        (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_loser <= pend_loser;
+    last_winner <= pend_winner;
+  end
+
+  // the redirect match was taken a cycle early, which is safe because an entry that the
+  // previous merge changed already holds the winner of this one
+  for (genvar index = 0; index < 32; index++) begin : pending_entry
+    assign loser_load[index] = merge_record & (pend_count[4:0] == 5'(index));
+    assign winner_load[index] = merge_record & ((pend_count[4:0] == 5'(index)) | s4_redirect[index]);
+
+    clock_gate u_loser_gate (
+      .clk         (clk),
+      .enable      (loser_load[index]),
+      .test_enable (scan_en),
+      .gclk        (loser_clk[index])
+    );
+
+    clock_gate u_winner_gate (
+      .clk         (clk),
+      .enable      (winner_load[index]),
+      .test_enable (scan_en),
+      .gclk        (winner_clk[index])
+    );
+
+    always_ff @(posedge loser_clk[index]) begin
+      pend_loser[index] <= s4_up_label;
     end
-    for (int index = 0; index < 32; index++) begin
-      if (merge_record && pend_count[4:0] == index[4:0]) begin
-        pend_loser[index] <= s4_up_label;
-        pend_winner[index] <= s5_label;
-      end else if (merge_record && s4_redirect[index]) begin
-        pend_winner[index] <= s5_label;
-      end
+
+    always_ff @(posedge winner_clk[index]) begin
+      pend_winner[index] <= s5_label;
     end
   end
 
