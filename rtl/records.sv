@@ -42,6 +42,7 @@ module records (
 
   // admission
   // the linker is held off while fewer than three beats are free, so a tile record always finds room while rec_ready is high
+  // lrec_ready leaves out this cycle's pop, which keeps rec_ready's late input off that path
   assign tile_push = trec_valid & ~count_q[4];
   assign tile_drop = trec_valid & count_q[4];
   assign linker_push = lrec_valid & lrec_ready_q;
@@ -89,7 +90,7 @@ module records (
       write_ptr_q <= write_ptr_q + {2'd0, push_count};
       read_ptr_q <= read_ptr_q + {3'd0, pop};
       count_q <= count_next;
-      lrec_ready_q <= count_next <= LINKER_LIMIT;
+      lrec_ready_q <= count_q + {3'd0, push_count} <= LINKER_LIMIT;
       if (linker_push & frame_record) begin
         losses_q <= '0;
       end else if (tile_drop & ~&losses_q) begin

@@ -52,6 +52,11 @@ module regs (
   logic [15:0] rdata_q;
 
   logic        req_sync;
+  logic        take;
+  logic        pending_q;
+  logic        write_pix_q;
+  logic [5:0]  addr_pix_q;
+  logic [15:0] wdata_pix_q;
   logic        ack_pix_q;
   logic        serve;
   logic        write_now;
@@ -138,26 +143,39 @@ module regs (
     .q     (req_sync)
   );
 
+  // request copies, taken once the request has passed the synchroniser
+  assign take = req_sync & ~ack_pix_q & ~pending_q;
+
+  always_ff @(posedge clk_pix) begin
+    if (take) begin
+      write_pix_q <= write_hold_q;
+      addr_pix_q <= addr_hold_q;
+      wdata_pix_q <= wdata_hold_q;
+    end
+  end
+
   // request service
   // a setting write waits for a frame start or idle, and is dropped if the request falls first
-  assign serve = req_sync & ~ack_pix_q;
-  assign write_now = serve & write_hold_q;
-  assign setting_write = (addr_hold_q == ADDR_CONTROL) | (addr_hold_q == ADDR_HIGH) | (addr_hold_q == ADDR_DARK);
+  assign serve = req_sync & pending_q;
+  assign write_now = serve & write_pix_q;
+  assign setting_write = (addr_pix_q == ADDR_CONTROL) | (addr_pix_q == ADDR_HIGH) | (addr_pix_q == ADDR_DARK);
   assign apply = sof_accepted | idle;
-  assign done = serve & (~write_hold_q | ~setting_write | apply);
+  assign done = serve & (~write_pix_q | ~setting_write | apply);
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
+      pending_q <= 1'b0;
       ack_pix_q <= 1'b0;
     end else begin
+      pending_q <= req_sync & ~done & (pending_q | take);
       ack_pix_q <= req_sync & (ack_pix_q | done);
     end
   end
 
   // setting registers
-  assign low_load = write_now & (addr_hold_q == ADDR_LOW);
-  assign pair_load = write_now & (addr_hold_q == ADDR_HIGH) & apply;
-  assign dark_load = write_now & (addr_hold_q == ADDR_DARK) & apply;
+  assign low_load = write_now & (addr_pix_q == ADDR_LOW);
+  assign pair_load = write_now & (addr_pix_q == ADDR_HIGH) & apply;
+  assign dark_load = write_now & (addr_pix_q == ADDR_DARK) & apply;
 
   // the gate also opens in reset, so that a simulation whose reset shows no falling edge at time zero still loads the reset values
   clock_gate u_settings_gate (
@@ -175,14 +193,14 @@ module regs (
       dark_q <= DARK_RESET;
     end else begin
       if (low_load) begin
-        low_hold_q <= wdata_hold_q[12:0];
+        low_hold_q <= wdata_pix_q[12:0];
       end
       if (pair_load) begin
         low_active_q <= low_hold_q;
-        high_q <= wdata_hold_q[12:0];
+        high_q <= wdata_pix_q[12:0];
       end
       if (dark_load) begin
-        dark_q <= wdata_hold_q;
+        dark_q <= wdata_pix_q;
       end
     end
   end
@@ -192,7 +210,7 @@ module regs (
   assign dark_threshold = dark_q;
 
   // status and counters
-  assign status_clear = write_now & (addr_hold_q == ADDR_STATUS) & wdata_hold_q[0];
+  assign status_clear = write_now & (addr_pix_q == ADDR_STATUS) & wdata_pix_q[0];
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
@@ -224,7 +242,7 @@ module regs (
 
   // read mux
   always_comb begin
-    case (addr_hold_q)
+    case (addr_pix_q)
       ADDR_ID: read_value = BLOCK_ID;
       ADDR_LOW: read_value = {3'b000, low_hold_q};
       ADDR_HIGH: read_value = {3'b000, high_q};
@@ -240,7 +258,7 @@ module regs (
   end
 
   always_ff @(posedge clk_pix) begin
-    if (serve & ~write_hold_q) begin
+    if (serve & ~write_pix_q) begin
       rdata_pix_q <= read_value;
     end
   end

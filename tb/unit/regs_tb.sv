@@ -297,7 +297,7 @@ module regs_tb;
       access(1'b1, 6'h04, 16'h5A5A, rdata, acked, 2000);
       begin
         @(negedge clk_pix);
-        while (!dut.req_sync) @(negedge clk_pix);
+        while (!dut.serve) @(negedge clk_pix);
         sof_accepted = 1'b1;
         @(negedge clk_pix);
         sof_accepted = 1'b0;
