@@ -4,10 +4,18 @@ THREADS ?= 8
 TOP ?= kuduro_mcd
 PLACE_DENSITY ?= 0.60
 UTILIZATION ?= 0.56
+CTS_MAX_SKEW ?= 0.2
+SETUP_MARGIN ?= 0.05
+HOLD_MARGIN ?= 0.1
+ADJUST_METAL2 ?= 0.65
+ADJUST_METAL3 ?= 0.5
+ADJUST_UPPER ?= 0.15
+ROUTE_TIME_LIMIT ?= 2400
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 FUNC_SDC = constraints/kuduro_mcd_func.sdc
 SHIFT_SDC = constraints/kuduro_mcd_shift.sdc
 
@@ -17,12 +25,17 @@ export PLATFORM_DIR SRAM_DIR THREADS TOP
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
-.PHONY: synth floorplan place equiv check_floorplan check_floorplan_case early versions FORCE
+.PHONY: synth floorplan place cts grt route gds views picture equiv check_floorplan check_floorplan_case early \
+    signoff signoff_quick versions FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb
+cts: $(BUILD)/cts/cts.odb
+grt: $(BUILD)/grt/grt.odb
+route: $(BUILD)/route/route.odb
+gds: $(BUILD)/gds/$(TOP).gds
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -57,6 +70,70 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	    $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
 	python3 flow/place_report.py $(@D)/place.log
 
+# reset and scan-enable trees, clock trees, repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
+	    flow/timing_summary.tcl flow/clock_report.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	mkdir -p $(@D)
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
+	IN_ODB=$@ SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(@D)/clock_report.log 2>&1 || (tail -30 $(@D)/clock_report.log; false)
+	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(@D)/clock_report.log > $(@D)/clock_report.txt
+	grep "^largest" $(@D)/clock_report.txt
+	grep "^summary" $(@D)/cts.log
+
+# global route, repair on its routes, antennas and fill; judged here before detailed routing
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
+	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(THREADS)
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
+	mkdir -p $(@D)
+	IN_DIR=$(BUILD)/cts OUT_DIR=$(@D) SDC=$(FUNC_SDC) ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) \
+	    ADJUST_UPPER=$(ADJUST_UPPER) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    $(PNR) flow/grt.tcl > $(@D)/grt.log 2>&1 || (tail -30 $(@D)/grt.log; rm -f $@; false)
+	python3 flow/congestion_report.py --report $(@D)/congestion.rpt --plan $(BUILD)/floorplan/plan.json \
+	    | tee $(@D)/congestion_by_zone.txt
+	grep -e "^summary" -e "GRT-0018" $(@D)/grt.log
+
+# detailed route, then the routed layout, netlist and parasitics
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(THREADS)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	mkdir -p $(@D)
+	IN_DIR=$(BUILD)/grt OUT_DIR=$(@D) SDC=$(FUNC_SDC) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; rm -f $@; false)
+	grep -e "^summary" -e "DRT-0199" -e "violations" $(@D)/route.log | tail -4
+
+# GDS: the routed DEF merged with the cells' and SRAMs' layouts
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/route/route.odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd routed=$(BUILD)/route/route.def -rd out=$@ -rd top=$(TOP) \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
+	tail -1 $(@D)/gds.log
+
+# hand-off views
+views: $(BUILD)/gds/$(TOP).gds
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/views/$(TOP).gds
+	cp $(BUILD)/route/route.def $(BUILD)/views/$(TOP).def
+	cp $(BUILD)/route/route.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/route/route.spef $(BUILD)/views/$(TOP).spef
+	cp $(FUNC_SDC) $(BUILD)/views/$(TOP).sdc
+	ls -l $(BUILD)/views
+
+# layout picture for the README
+picture: runs/layout.png
+
+runs/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/route/route.def PICTURE=$@ PICTURE_WIDTH=800 \
+	    openroad -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1 || (tail -10 $(BUILD)/route/picture.log; false)
+
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/place/placed.odb
 	rm -rf $(BUILD)/equiv
@@ -83,6 +160,16 @@ check_floorplan_case:
 # sign-off's early checks on the placed DEF
 early: $(BUILD)/place/placed.odb
 	signoff run signoff/kuduro_mcd.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+
+# whole sign-off from a clean build, outside CI; one at a time, since it takes up to 30 GB
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds BUILD=$(BUILD)
+	signoff run signoff/kuduro_mcd.toml
+
+# timing and electrical checks between layouts
+signoff_quick: $(BUILD)/gds/$(TOP).gds
+	signoff run signoff/kuduro_mcd.toml --only slack,electrical --out $(BUILD)/signoff_quick
 
 versions:
 	$(TOOL_VERSIONS)

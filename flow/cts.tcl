@@ -1,0 +1,70 @@
+source flow/read_corners.tcl
+read_db $::env(IN_DIR)/placed.odb
+set_thread_count $::env(THREADS)
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
+set block [ord::get_db_block]
+
+# reset and scan-enable trees
+# Placement repair strings chains of small buffers along these nets. They are taken out and each net gets a
+# balanced tree of at most eight loads a buffer, built from the loads' places.
+source flow/buffer_tree.tcl
+source flow/timing_summary.tcl
+set index 0
+foreach name [tree_reset_roots $block] {
+    set net [$block findNet $name]
+    puts "reset root $name: [tree_flatten $block $net] repair buffers removed"
+    tree_build $block $net tree_reset_$index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    incr index
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "scan_en: [tree_flatten $block $scan_enable] repair buffers removed"
+tree_build $block $scan_enable tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+detailed_placement
+
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# clock trees
+# Leaves take seven sinks, one under the kit's fanout limit, so that a flop can join any leaf later without
+# splitting it. The skew bound keeps the tree builder from spending skew on paths.
+clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUT_DIR)/cts.odb
+write_def $::env(OUT_DIR)/cts.def
+write_verilog $::env(OUT_DIR)/cts.v
+write_sdc $::env(OUT_DIR)/cts.sdc
+
+estimate_parasitics -placement
+report_cts
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_latency -corner $corner -digits 3
+    report_clock_skew -corner $corner -digits 3
+    report_clock_skew -hold -corner $corner -digits 3
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+catch {timing_summary cts} message
+puts $message
+report_design_area
+

@@ -1,0 +1,24 @@
+source flow/read_corners.tcl
+read_db $::env(IN_DIR)/grt.odb
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/timing_summary.tcl
+
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+
+# the router's patches are lost once parasitics are extracted, so the layout is written first
+write_db $::env(OUT_DIR)/route.odb
+write_def $::env(OUT_DIR)/route.def
+write_verilog $::env(OUT_DIR)/route.v
+write_sdc $::env(OUT_DIR)/route.sdc
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/route.spef
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+timing_summary route
+report_design_area
