@@ -462,13 +462,19 @@ module linker (
       .gclk        (winner_clk[index])
     );
 
+    logic [8:0] loser;
+    logic [8:0] winner;
+
     always_ff @(posedge loser_clk[index]) begin
-      pend_loser[index] <= s4_up_label;
+      loser <= s4_up_label;
     end
 
     always_ff @(posedge winner_clk[index]) begin
-      pend_winner[index] <= s5_label;
+      winner <= s5_label;
     end
+
+    assign pend_loser[index] = loser;
+    assign pend_winner[index] = winner;
   end
 
   // labels not yet read out
@@ -538,17 +544,20 @@ module linker (
   end
 
   // segment table and readout
-  logic       table_busy;
-  logic       readout_request;
-  logic [8:0] readout_label;
-  logic       readout_grant;
+  logic        table_busy;
+  logic        readout_request;
+  logic [8:0]  readout_label;
+  logic        readout_grant;
+  logic        seg_read;
+  logic [8:0]  seg_read_label;
   logic [63:0] entry;
+  logic        seg_write;
+  logic [8:0]  seg_write_label;
+  logic [63:0] seg_write_entry;
 
   linker_segment u_segment (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .scan_en         (scan_en),
     .pixel_linked    (s5_linked),
     .pixel_fresh     (s5_fresh),
     .pixel_label     (s5_label),
@@ -562,8 +571,38 @@ module linker (
     .readout_request (readout_request),
     .readout_label   (readout_label),
     .readout_grant   (readout_grant),
-    .entry           (entry),
+    .read            (seg_read),
+    .read_label      (seg_read_label),
+    .entry           (entry[62:0]),
+    .write           (seg_write),
+    .write_address   (seg_write_label),
+    .write_entry     (seg_write_entry),
     .busy            (table_busy)
+  );
+
+  // SEG1 holds the upper half of each entry
+  sram_2p_512x32 u_seg0 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .read       (seg_read),
+    .read_addr  (seg_read_label),
+    .rdata      (entry[31:0]),
+    .write      (seg_write),
+    .write_addr (seg_write_label),
+    .wdata      (seg_write_entry[31:0])
+  );
+
+  sram_2p_512x32 u_seg1 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .read       (seg_read),
+    .read_addr  (seg_read_label),
+    .rdata      (entry[63:32]),
+    .write      (seg_write),
+    .write_addr (seg_write_label),
+    .wdata      (seg_write_entry[63:32])
   );
 
   linker_readout u_readout (

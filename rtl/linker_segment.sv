@@ -1,8 +1,6 @@
 module linker_segment (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
-  input  logic             scan_en,
   input  logic             pixel_linked,
   input  logic             pixel_fresh,
   input  logic [8:0]       pixel_label,
@@ -16,7 +14,12 @@ module linker_segment (
   input  logic             readout_request,
   input  logic [8:0]       readout_label,
   output logic             readout_grant,
-  output logic [63:0]      entry,
+  output logic             read,
+  output logic [8:0]       read_label,
+  input  logic [62:0]      entry,
+  output logic             write,
+  output logic [8:0]       write_address,
+  output logic [63:0]      write_entry,
   output logic             busy
 );
 
@@ -105,7 +108,7 @@ module linker_segment (
   // the last two writes are newer than the read
   assign stored_now = (history1_valid && history1_label == acc_label) ? history1_data :
                       (history2_valid && history2_label == acc_label) ? history2_data :
-                      entry[62:0];
+                      entry;
   assign stored = acc_fold ? stored_now : acc_stored;
   assign run_delta = {acc_strong, 6'd0, acc_length, acc_first, acc_last, acc_y, acc_y};
 
@@ -178,12 +181,15 @@ module linker_segment (
   logic        apply_active;
   logic [31:0] apply_todo;
   logic [31:0] apply_same;
+  logic [31:0] apply_first;
+  logic        apply_own;
   logic        apply_open;
   logic [8:0]  apply_winner;
   logic [31:0] same_first;
   logic [31:0] todo_first;
   logic [31:0] same_next;
   logic [8:0]  loser_pick;
+  logic [8:0]  own_pick;
   logic [8:0]  winner_pick;
 
   // lowest set bit by a prefix OR, since a borrow chain is too slow for one cycle
@@ -201,13 +207,13 @@ module linker_segment (
 
   always_comb begin
     loser_pick = '0;
+    own_pick = '0;
     winner_pick = '0;
     for (int index = 0; index < 32; index++) begin
       loser_pick = loser_pick | ({9{same_first[index]}} & merge_loser[index]);
+      own_pick = own_pick | ({9{apply_first[index]}} & merge_loser[index]);
       winner_pick = winner_pick | ({9{todo_first[index]}} & merge_winner[index]);
-    end
-    for (int index = 0; index < 32; index++) begin
-      same_next[index] = apply_todo[index] & (merge_winner[index] == winner_pick);
+      same_next[index] = apply_todo[index] & (merge_winner[index] == apply_winner);
     end
   end
 
@@ -217,12 +223,13 @@ module linker_segment (
   logic [8:0] issue_label;
   logic [8:0] issue_target;
 
-  // a winner read also finds the other merges into that winner, for the cycles after it
+  // the winner's own merge follows its read, and meanwhile the other merges into it are found
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_active <= 1'b0;
       apply_todo <= '0;
       apply_same <= '0;
+      apply_own <= 1'b0;
       apply_open <= 1'b0;
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
@@ -231,6 +238,7 @@ module linker_segment (
       apply_active <= 1'b1;
       apply_todo <= row_merges;
       apply_same <= '0;
+      apply_own <= 1'b0;
       apply_open <= 1'b0;
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
@@ -239,14 +247,19 @@ module linker_segment (
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
       issue_flush <= 1'b0;
+      apply_own <= 1'b0;
       if (apply_active) begin
-        if (|apply_same) begin
+        if (apply_own) begin
+          issue_loser <= 1'b1;
+          apply_same <= same_next;
+        end else if (|apply_same) begin
           issue_loser <= 1'b1;
           apply_same <= apply_same & ~same_first;
           apply_todo <= apply_todo & ~same_first;
         end else if (|apply_todo) begin
           issue_winner <= 1'b1;
-          apply_same <= same_next;
+          apply_own <= 1'b1;
+          apply_todo <= apply_todo & ~todo_first;
           apply_open <= 1'b1;
         end else if (apply_open) begin
           issue_flush <= 1'b1;
@@ -259,18 +272,19 @@ module linker_segment (
   end
 
   always_ff @(posedge clk) begin
-    if (|apply_same) begin
+    if (apply_own) begin
+      issue_label <= own_pick;
+    end else if (|apply_same) begin
       issue_label <= loser_pick;
     end else begin
       issue_label <= winner_pick;
       apply_winner <= winner_pick;
+      apply_first <= todo_first;
     end
     issue_target <= apply_winner;
   end
 
   // port A: linking first, then merges, then readout
-  logic        read;
-  logic [8:0]  read_label;
   logic        apply_read;
 
   assign apply_read = issue_winner | issue_loser;
@@ -325,7 +339,7 @@ module linker_segment (
 
   linker_join u_merge_join (
     .first  (merged_entry),
-    .second (entry[62:0]),
+    .second (entry),
     .joined (merged_join)
   );
 
@@ -349,7 +363,7 @@ module linker_segment (
   always_ff @(posedge clk) begin
     if (tag2_winner) begin
       merged_label <= tag2_label;
-      merged_entry <= entry[62:0];
+      merged_entry <= entry;
     end else if (tag2_loser) begin
       merged_entry <= merged_join;
     end
@@ -363,37 +377,9 @@ module linker_segment (
   end
 
   // port B
-  logic        write;
-  logic [8:0]  write_address;
-  logic [63:0] write_entry;
-
   assign write = write_valid | apply_write;
   assign write_address = write_valid ? write_label : apply_write_label;
   assign write_entry = write_valid ? write_data : apply_write_data;
-
-  sram_2p_512x32 u_seg0 (
-    .clk        (clk),
-    .scan_mode  (scan_mode),
-    .scan_en    (scan_en),
-    .read       (read),
-    .read_addr  (read_label),
-    .rdata      (entry[31:0]),
-    .write      (write),
-    .write_addr (write_address),
-    .wdata      (write_entry[31:0])
-  );
-
-  sram_2p_512x32 u_seg1 (
-    .clk        (clk),
-    .scan_mode  (scan_mode),
-    .scan_en    (scan_en),
-    .read       (read),
-    .read_addr  (read_label),
-    .rdata      (entry[63:32]),
-    .write      (write),
-    .write_addr (write_address),
-    .wdata      (write_entry[63:32])
-  );
 
   assign busy = apply_active | apply_read | issue_flush | tag1_winner | tag1_loser | tag1_flush |
                 tag2_winner | tag2_loser | tag2_flush | merged_valid | apply_write;
