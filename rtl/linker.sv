@@ -29,7 +29,7 @@ module linker (
   output logic        merge_loss
 );
 
-  // stage 1: candidate stream
+  // candidate stream, stage 1
   logic        s1_valid;
   logic        s1_sof;
   logic        s1_eol;
@@ -67,7 +67,7 @@ module linker (
     s1_frame <= cs_frame;
   end
 
-  // row above: entry x + 1 arrives with pixel x
+  // entry x + 1 of the row above arrives with pixel x
   logic        link_read;
   logic [8:0]  link_read_addr;
   logic        link_write;
@@ -122,7 +122,7 @@ module linker (
     .rdata     (link_rdata)
   );
 
-  // stage 2: qualification and choice of the upper neighbour
+  // qualification and choice of the upper neighbour, stage 2
   logic        s2_valid;
   logic        s2_sof;
   logic        s2_eof;
@@ -205,7 +205,7 @@ module linker (
     s2_up_label <= up_ok ? above_mid[8:0] : up_left_ok ? above_left[8:0] : above_right[8:0];
   end
 
-  // stage 3: translation through the last row's merges
+  // translation through the last row's merges, stage 3
   logic [31:0]      pend_valid;
   logic [31:0][8:0] pend_loser;
   logic [31:0][8:0] pend_winner;
@@ -261,7 +261,7 @@ module linker (
     s3_up_label <= up_after_last;
   end
 
-  // stage 4: translation through this row's merges
+  // translation through this row's merges, stage 4
   logic [8:0]  up_after_pend;
   logic        s4_valid;
   logic        s4_sof;
@@ -323,7 +323,7 @@ module linker (
     s4_up_repeat <= (up_after_pend == s4_up_label);
   end
 
-  // stage 5: label loop
+  // label loop, stage 5
   logic        s5_valid;
   logic        s5_sof;
   logic        s5_eol;
@@ -396,7 +396,7 @@ module linker (
     s5_label <= take_left ? s5_label : take_up ? up_current : next_label;
   end
 
-  // row end: the loop holds column W - 4, past the last candidate
+  // row end, when the loop holds column W - 4 past the last candidate
   logic row_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,7 +627,7 @@ module linker (
     .label_free         (label_free)
   );
 
-  // stages 6 and 7: mask output
+  // mask output, stages 6 and 7
   logic       s6_valid;
   logic       s6_sof;
   logic       s6_eol;

@@ -20,7 +20,7 @@ module linker_readout (
   output logic        label_free
 );
 
-  // finished frames: labels, number, abort flag, label losses, merge losses
+  // finished frames with their label count, number, abort flag and losses
   logic [3:0][38:0] queue;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;

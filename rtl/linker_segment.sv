@@ -177,7 +177,7 @@ module linker_segment (
     history2_data <= history1_data;
   end
 
-  // merge order: all merges into one winner in a row, so that a winner is read and written once
+  // merges into one winner are applied in a row, so that a winner is read and written once
   logic        apply_active;
   logic [31:0] apply_todo;
   logic [31:0] apply_same;
@@ -284,7 +284,7 @@ module linker_segment (
     issue_target <= apply_winner;
   end
 
-  // port A: linking first, then merges, then readout
+  // port A serves linking first, then merges, then readout
   logic        apply_read;
 
   assign apply_read = issue_winner | issue_loser;
