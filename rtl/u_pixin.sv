@@ -31,6 +31,8 @@ module u_pixin (
   localparam int LAST      = 2;
   localparam int ABORT     = 3;
 
+  logic [2:0]  startup;
+  logic        started;
   logic        in_valid;
   logic        in_sof;
   logic        in_eol;
@@ -41,6 +43,7 @@ module u_pixin (
   logic [11:0] width_last;
   logic [11:0] width_margin;
   logic        width_known;
+  logic        first_row;
   logic        in_frame;
   logic        row_open;
   logic        locked;
@@ -60,6 +63,7 @@ module u_pixin (
   logic [7:0]        done_delay;
 
   logic accept;
+  logic idle_now;
   logic grid_point;
   logic in_row;
   logic eol_allowed;
@@ -73,8 +77,22 @@ module u_pixin (
   logic out_valid;
   logic out_end;
 
-  // accepting a frame start, decided at the ports
-  assign accept = pix_valid & pix_sof & (idle | ((column == period_last) & ~in_frame & ~locked));
+  // accepting a frame start, decided at the ports; a frame that ends without a presented row
+  // leaves the block idle for the very next cycle
+  assign idle_now = idle | (abort_empty & (frames_open == 2'd1) & ~frame_done & (done_delay == 8'd0));
+  assign accept   = started & pix_valid & pix_sof & (idle_now | ((column == period_last) & ~in_frame & ~locked));
+
+  // the input is ignored for six cycles after the synchronised reset, so that with the two-flop
+  // synchroniser a frame start is taken from the 8th cycle after rst_pix_n rises
+  assign started = (startup == 3'd6);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup <= '0;
+    end else if (!started) begin
+      startup <= startup + 3'd1;
+    end
+  end
 
   // input register
   always_ff @(posedge clk) begin
@@ -89,7 +107,7 @@ module u_pixin (
       in_eof   <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      in_valid <= pix_valid;
+      in_valid <= pix_valid & started;
       in_sof   <= pix_sof;
       in_eol   <= pix_eol;
       in_eof   <= pix_eof;
@@ -114,14 +132,17 @@ module u_pixin (
   // checks on the registered sample
   assign grid_point  = (column == 12'd0);
   assign in_row      = (grid_point & in_frame) | row_open;
-  assign eol_allowed = width_known ? (column == width_last) : ((column[1:0] == 2'd3) & (column >= 12'd15) & ~column[11]);
-  assign row_limit   = width_known ? (column == width_last) : (column == 12'd2047);
+  // the first row may end at any allowed width, which must match the grid's when it is known
+  assign eol_allowed = first_row ? ((column[1:0] == 2'd3) & (column >= 12'd15) & ~column[11] & (~width_known | (column == width_last)))
+                                 : (column == width_last);
+  assign row_limit   = first_row ? (column == 12'd2048) : (column == width_last);
   assign refused_sof = in_valid & in_sof & ~accepted;
 
   assign frame_error = in_frame & (refused_sof
                                  | (in_row & ~in_valid)
                                  | (in_row & in_valid & in_eol & ~eol_allowed)
                                  | (in_row & in_valid & ~in_eol & row_limit)
+                                 | (in_row & grid_point & row_open)
                                  | (in_row & in_valid & in_eof & ~in_eol)
                                  | (~in_row & in_valid));
   assign error       = frame_error | (refused_sof & ~locked & ~in_frame);
@@ -133,6 +154,7 @@ module u_pixin (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame       <= 1'b0;
+      first_row      <= 1'b0;
       row_open       <= 1'b0;
       locked         <= 1'b0;
       frame_count    <= '0;
@@ -140,6 +162,7 @@ module u_pixin (
       protocol_error <= 1'b0;
     end else begin
       in_frame       <= accept | (in_frame & ~frame_error & ~frame_end);
+      first_row      <= accept | (first_row & ~row_end & ~frame_error);
       row_open       <= in_row & in_valid & ~in_eol & ~frame_error;
       locked         <= ~accept & (locked | error);
       frame_count    <= frame_count + 8'(accepted);
@@ -155,7 +178,7 @@ module u_pixin (
       width_last   <= 12'd2047;
       width_margin <= 12'd2043;
       period_last  <= 12'd2111;
-    end else if (accept & idle) begin
+    end else if (accept & idle_now) begin
       width_known  <= 1'b0;
       width_last   <= 12'd2047;
       width_margin <= 12'd2043;
@@ -280,12 +303,12 @@ module u_pixin (
         idle <= 1'b0;
       end else if (done_delay[7] & (frames_open == 2'd0)) begin
         idle <= 1'b1;
-      end else if (abort_empty & (frames_open == 2'd1) & ~frame_done & (done_delay == 8'd0)) begin
+      end else if (idle_now) begin
         idle <= 1'b1;
       end
     end
   end
 
-  two_frames : assert property (@(posedge clk) disable iff (!rst_n) !(frames_open == 2'd3));
+  two_frames : assert property (@(posedge clk) !(frames_open == 2'd3));
 
 endmodule

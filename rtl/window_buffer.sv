@@ -20,18 +20,22 @@ module window_buffer #(
   logic        read_q;
   logic        write_q;
   logic        write_next;
+  logic        read_start;
   logic [8:0]  addr_q;
   logic [1:0]  read_delay;
   logic [63:0] wdata;
 
-  // read-before-write schedule
+  // read-before-write schedule; a frame start straight after an abort moves the slot phase,
+  // and the read that would then follow a read or meet a write is dropped
+  assign read_start = read_issue & active & ~read_q & ~write_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q     <= 1'b0;
       write_q    <= 1'b0;
       read_delay <= '0;
     end else begin
-      read_q     <= read_issue & active;
+      read_q     <= read_start;
       write_q    <= write_next;
       read_delay <= active ? {read_delay[0], read_q} : 2'b00;
     end
@@ -45,7 +49,7 @@ module window_buffer #(
       assign write_next = write_issue & active;
 
       always_ff @(posedge clk) begin
-        if (read_issue & active) begin
+        if (read_start) begin
           addr_q <= read_word;
         end else if (write_issue & active) begin
           addr_q <= write_word;
@@ -62,7 +66,7 @@ module window_buffer #(
       assign write_next = read_delay[1];
 
       always_ff @(posedge clk) begin
-        if (read_issue & active) begin
+        if (read_start) begin
           addr_q <= read_word;
         end
       end
@@ -89,6 +93,6 @@ module window_buffer #(
     tap <= rdata[16 * phase +: 16];
   end
 
-  access_phase : assert property (@(posedge clk) disable iff (!rst_n) !(read_q && write_q));
+  access_phase : assert property (@(posedge clk) !(read_q && write_q));
 
 endmodule
