@@ -29,6 +29,9 @@ module stats (
   logic [12:0]              dark_sum;
   logic [12:0]              cand_run_q;
   logic [12:0]              dark_run_q;
+  logic [4:0]               position_q;
+  logic                     realign;
+  logic                     rotate;
   logic                     counters_clk;
   logic [COLUMNS-1:0][12:0] cand_count_q;
   logic [COLUMNS-1:0][12:0] dark_count_q;
@@ -57,8 +60,8 @@ module stats (
       cand_base = 13'd0;
       dark_base = 13'd0;
     end else begin
-      cand_base = cand_count_q[column];
-      dark_base = dark_count_q[column];
+      cand_base = cand_count_q[0];
+      dark_base = dark_count_q[0];
     end
   end
 
@@ -72,22 +75,37 @@ module stats (
     end
   end
 
-  // tile counters, stored at the end of each row segment
+  // tile counters in a ring of 32 columns, whose head is the current column
+  // a row of fewer than 32 tiles leaves the ring turned, so it is turned on to the first column in the line blanking
+  // what that blanking turn writes lands in columns beyond the frame's width, which are never read
+  assign realign = ~cs_valid & (position_q != 5'd0);
+  assign rotate = segment_end | realign;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_q <= '0;
+    end else if (rotate) begin
+      position_q <= position_q + 5'd1;
+    end
+  end
+
   clock_gate u_counters_gate (
     .clk         (clk),
-    .enable      (segment_end),
+    .enable      (rotate),
     .test_enable (scan_en),
     .gclk        (counters_clk)
   );
 
   always_ff @(posedge counters_clk) begin
-    for (int index = 0; index < COLUMNS; index++) begin
-      if (column == index[4:0]) begin
-        cand_count_q[index] <= cand_sum;
-        dark_count_q[index] <= dark_sum;
-      end
+    for (int index = 0; index < COLUMNS - 1; index++) begin
+      cand_count_q[index] <= cand_count_q[index + 1];
+      dark_count_q[index] <= dark_count_q[index + 1];
     end
+    cand_count_q[COLUMNS - 1] <= cand_sum;
+    dark_count_q[COLUMNS - 1] <= dark_sum;
   end
+
+  ring_aligned : assert property (@(posedge clk) disable iff (!rst_n) cs_valid && tile_left |-> position_q == column);
 
   // tile record
   always_ff @(posedge clk or negedge rst_n) begin

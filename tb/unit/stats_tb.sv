@@ -21,6 +21,7 @@ module stats_tb;
   logic [63:0] expected[$];
   bit          compare = 1'b1;
   bit          arm_reset = 1'b0;
+  bit          squash = 1'b0;
 
   always #4.1665 clk = ~clk;
 
@@ -93,7 +94,7 @@ module stats_tb;
         cand = ($urandom % 100) < density;
         dark = ($urandom % 100) < density / 2;
         @(negedge clk);
-        cs_valid = 1'b1;
+        cs_valid = !squash;
         cs_x = 11'(x);
         cs_y = 11'(y);
         cs_frame = 8'(frame_number);
@@ -131,6 +132,8 @@ module stats_tb;
     widths = '{132, 16, 2048, 196, 64, 1000, 60, 2044};
     heights = '{70, 1, 65, 130, 64, 3, 129, 2};
 
+    #1;
+    rst_n = 1'b0;
     #30;
     rst_n = 1'b1;
     frame_number = 0;
@@ -151,7 +154,7 @@ module stats_tb;
     compare = 1'b0;
     frame(200, 140, frame_number, 50, 100, 77);
     frame_number++;
-    idle_cycles(20);
+    idle_cycles(5 * (200 + 64));
     compare = 1'b1;
     expected.delete();
     frame(200, 140, frame_number, 50);
@@ -162,6 +165,7 @@ module stats_tb;
     compare = 1'b0;
     arm_reset = 1'b1;
     frame(300, 90, frame_number, 50, 80, 150);
+    squash = 1'b0;
     frame_number++;
     idle_cycles(20);
     compare = 1'b1;
@@ -178,10 +182,11 @@ module stats_tb;
     $finish;
   end
 
-  // reset pulse in mid-frame
+  // reset pulse in mid-frame, after which the rest of the frame is not presented
   initial begin
     wait (arm_reset);
     repeat (3000) @(negedge clk);
+    squash = 1'b1;
     rst_n = 1'b0;
     #200;
     rst_n = 1'b1;
