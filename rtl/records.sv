@@ -23,74 +23,103 @@ module records (
   logic [3:0]             write_ptr_q;
   logic [3:0]             read_ptr_q;
   logic [4:0]             count_q;
+  logic                   second_valid_q;
+  logic [63:0]            second_q;
+  logic                   tile_valid_q;
+  logic [63:0]            tile_q;
   logic                   lrec_ready_q;
   logic                   rec_valid_q;
   logic [63:0]            rec_data_q;
   logic [7:0]             losses_q;
   logic                   record_loss_q;
-  logic                   tile_push;
-  logic                   tile_drop;
   logic                   linker_push;
+  logic                   tile_direct;
+  logic                   tile_wait;
+  logic                   tile_write;
+  logic                   tile_drop;
   logic                   frame_record;
   logic [63:0]            linker_first;
-  logic [3:0]             linker_slot;
-  logic [3:0]             second_slot;
-  logic [1:0]             push_count;
+  logic                   write;
+  logic [63:0]            write_data;
   logic                   pop;
-  logic [4:0]             count_next;
+  logic [4:0]             count_written;
+  logic                   second_next;
+  logic                   tile_next;
   logic                   fifo_clk;
 
-  // admission
-  // the linker is held off while fewer than three beats are free, so a tile record always finds room while rec_ready is high
-  // lrec_ready leaves out this cycle's pop, which keeps rec_ready's late input off that path
-  assign tile_push = trec_valid & ~count_q[4];
-  assign tile_drop = trec_valid & count_q[4];
+  // write port, one beat per cycle
+  // a segment record's second beat waits one cycle in second_q, and a tile record that meets a linker beat waits in tile_q
   assign linker_push = lrec_valid & lrec_ready_q;
-  assign push_count = {1'b0, tile_push} + (linker_push ? (lrec_two ? 2'd2 : 2'd1) : 2'd0);
-  assign pop = (count_q != 5'd0) & (~rec_valid_q | rec_ready);
-  assign count_next = count_q + {3'd0, push_count} - {4'd0, pop};
+  assign tile_direct = trec_valid & ~second_valid_q & ~tile_valid_q & ~linker_push;
+  assign tile_wait = trec_valid & ~tile_direct;
+  assign tile_write = tile_direct | (tile_valid_q & ~second_valid_q);
+  assign tile_drop = tile_write & count_q[4];
+  assign write = second_valid_q | linker_push | (tile_write & ~count_q[4]);
 
   // record-loss field of the frame record
   assign frame_record = lrec_beat0[63:60] == 4'd4;
   assign linker_first = frame_record ? {lrec_beat0[63:31], losses_q, lrec_beat0[22:0]} : lrec_beat0;
 
-  // fifo storage
-  assign linker_slot = write_ptr_q + {3'd0, tile_push};
-  assign second_slot = linker_slot + 4'd1;
+  always_comb begin
+    if (second_valid_q) begin
+      write_data = second_q;
+    end else if (tile_valid_q) begin
+      write_data = tile_q;
+    end else if (linker_push) begin
+      write_data = linker_first;
+    end else begin
+      write_data = trec_beat;
+    end
+  end
 
+  // waiting beats
+  assign second_next = linker_push & lrec_two;
+  assign tile_next = tile_wait | (tile_valid_q & second_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (second_next) begin
+      second_q <= lrec_beat1;
+    end
+    if (tile_wait) begin
+      tile_q <= trec_beat;
+    end
+  end
+
+  // fifo storage
   clock_gate u_fifo_gate (
     .clk         (clk),
-    .enable      (tile_push | linker_push),
+    .enable      (write),
     .test_enable (scan_en),
     .gclk        (fifo_clk)
   );
 
   always_ff @(posedge fifo_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (tile_push && write_ptr_q == index[3:0]) begin
-        beat_q[index] <= trec_beat;
-      end else if (linker_push && linker_slot == index[3:0]) begin
-        beat_q[index] <= linker_first;
-      end else if (linker_push && lrec_two && second_slot == index[3:0]) begin
-        beat_q[index] <= lrec_beat1;
-      end
-    end
+    beat_q[write_ptr_q] <= write_data;
   end
 
-  // pointers, fill level and loss count
+  // pointers, fill level and admission
+  // the linker is taken only with three beats free (its two and a tile record), so a tile record never finds the fifo full while rec_ready is high
+  // lrec_ready leaves out this cycle's pop, which keeps rec_ready's late input off that path
+  assign pop = (count_q != 5'd0) & (~rec_valid_q | rec_ready);
+  assign count_written = count_q + {4'd0, write};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       count_q <= '0;
+      second_valid_q <= 1'b0;
+      tile_valid_q <= 1'b0;
       lrec_ready_q <= 1'b0;
       losses_q <= '0;
       record_loss_q <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q + {2'd0, push_count};
+      write_ptr_q <= write_ptr_q + {3'd0, write};
       read_ptr_q <= read_ptr_q + {3'd0, pop};
-      count_q <= count_next;
-      lrec_ready_q <= count_q + {3'd0, push_count} <= LINKER_LIMIT;
+      count_q <= count_written - {4'd0, pop};
+      second_valid_q <= second_next;
+      tile_valid_q <= tile_next;
+      lrec_ready_q <= ~second_next & ~tile_next & (count_written <= LINKER_LIMIT);
       if (linker_push & frame_record) begin
         losses_q <= '0;
       end else if (tile_drop & ~&losses_q) begin
@@ -122,9 +151,10 @@ module records (
 
   // fifo and link checks
   fill_bound : assert property (@(posedge clk) disable iff (!rst_n) count_q <= FULL);
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) count_q + {3'd0, push_count} <= FULL);
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) write |-> count_q < FULL);
   no_underflow : assert property (@(posedge clk) disable iff (!rst_n) pop |-> count_q != 5'd0);
   linker_leaves_room : assert property (@(posedge clk) disable iff (!rst_n) linker_push |-> count_q <= LINKER_LIMIT);
+  tile_wait_free : assert property (@(posedge clk) disable iff (!rst_n) trec_valid |-> !tile_valid_q);
   hold_while_stalled : assert property (@(posedge clk) disable iff (!rst_n) rec_valid && !rec_ready |=> rec_valid && $stable(rec_data));
 
 endmodule

@@ -22,6 +22,7 @@ module records_tb;
   bit          sources_on = 1'b0;
   bit          tiles_on = 1'b0;
   int          cycle = 0;
+  int          tile_spread = 60;
 
   // what went in and what came out, per phase
   logic [63:0] linker_first[$];
@@ -129,12 +130,14 @@ module records_tb;
       @(negedge clk);
       trec_valid = 1'b0;
       if (tiles_on) begin
-        repeat (3 + $urandom % 60) @(negedge clk);
-        tile_sequence++;
-        trec_valid = 1'b1;
-        trec_beat = {4'd3, 8'(tile_sequence), 10'(tile_sequence), 13'(tile_sequence), 13'(tile_sequence >> 13), 16'd0};
-        tile_sent.push_back(trec_beat);
-        tile_sent_at.push_back(cycle);
+        repeat (3 + $urandom % tile_spread) @(negedge clk);
+        if (tiles_on) begin
+          tile_sequence++;
+          trec_valid = 1'b1;
+          trec_beat = {4'd3, 8'(tile_sequence), 10'(tile_sequence), 13'(tile_sequence), 13'(tile_sequence >> 13), 16'd0};
+          tile_sent.push_back(trec_beat);
+          tile_sent_at.push_back(cycle);
+        end
       end
     end
   end
@@ -290,6 +293,10 @@ module records_tb;
     phase("rec_ready low in long stretches", 2, 20000);
     phase("rec_ready alternating", 3, 20000);
     phase("rec_ready mostly high", 4, 20000);
+    tile_spread = 1;
+    phase("tile records four cycles apart, rec_ready high", 0, 20000);
+    phase("tile records four cycles apart, rec_ready random", 1, 20000);
+    tile_spread = 60;
 
     // more than 255 drops before one frame record
     mode = 5;
