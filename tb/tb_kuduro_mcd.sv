@@ -16,8 +16,9 @@ module tb_kuduro_mcd;
   localparam longint REG_PERIOD_PS = 25000;
   localparam longint REG_HALF_PS = 12500;
   localparam real EVENT_DELAY_NS = 0.001;
+  localparam real RESET_START_NS = 1.0;
 
-  localparam int DRAIN_CYCLES = 2000;
+  localparam int DRAIN_CYCLES = 1000;
   localparam int RECORD_WAIT_CYCLES = 40000;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int REPORT_LIMIT = 16;
@@ -31,8 +32,8 @@ module tb_kuduro_mcd;
   // ports
   logic        clk_pix = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_pix_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_pix_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
   logic        pix_valid = 1'b0;
   logic [15:0] pix_data = '0;
   logic        pix_sof = 1'b0;
@@ -346,6 +347,7 @@ module tb_kuduro_mcd;
       reg_first_ps = REG_PERIOD_PS;
     pix_reset_until_ps = cycle_start_ps(-RESET_LEAD) + longint'(EVENT_DELAY_NS * 1000.0);
     reg_reset_until_ps = pix_reset_until_ps;
+    reg_reset_start_ps = longint'(RESET_START_NS * 1000.0);
 
     watchdog_limit = pixel_count;
     for (int index = 0; index < mask_count; index++)
@@ -368,6 +370,14 @@ module tb_kuduro_mcd;
              frame_count, event_count);
     $display("clk_pix %0d ps, clk_reg %0d ps at phase %0d ps", period_ps, REG_PERIOD_PS, reg_phase_ps);
     setup_done = 1'b1;
+  end
+
+  // both resets fall before the first clock edge, so that the asynchronous
+  // resets act from the start in four-state simulation too
+  initial begin
+    #(RESET_START_NS);
+    rst_pix_n = 1'b0;
+    rst_reg_n = 1'b0;
   end
 
   initial begin
