@@ -262,6 +262,26 @@ This is done one stage before the loop, and the loop (label choice, the
 pending-table lookup of a label just merged, and the merge record) closes in
 one cycle, because each pixel's label depends on the previous pixel's.
 
+========= ===============================================================
+Stage     Linker work
+========= ===============================================================
+1         candidate stream registered; LINK read at x = 0 mod 4 for the
+          word after the current one
+2         qualification of the left and upper neighbours, choice of the
+          upper neighbour
+3         upper label through the last-row table
+4         upper label through the pending table, bypass flags for the
+          previous pixel's merge, redirect matches
+5         the loop: label choice, merge record with redirect, allocation
+          and loss counts; LINK written at x = 3 mod 4
+6, 7      mask output registers
+========= ===============================================================
+
+Label choice is six gates deep and the merge record nine. All merges of a
+row are applied within its blanking (at most 69 cycles after the row's last
+pixel, before the next row's first candidate), and merges into one winner
+are applied together.
+
 Allocation and refusal
 ----------------------
 
@@ -344,6 +364,10 @@ link. Records of different types may interleave in any order, except that a
 frame's frame record follows all of that frame's other records. The merge
 record's winner is the label named by the entry, which may itself have a
 merge record, so a label is resolved downstream by following the chain.
+
+Up to four finished frames can wait for their readout. A frame that ends
+while four wait, which takes a stall of the record link over several frames,
+has its labels read out with the fourth, and its frame record is lost.
 
 Label and merge losses count the frame's refused labels and lost merges.
 Record losses count tile records dropped because the record FIFO was full,
