@@ -309,6 +309,6 @@ module u_pixin (
     end
   end
 
-  two_frames : assert property (@(posedge clk) !(frames_open == 2'd3));
+  two_frames : assert property (@(posedge clk) disable iff (!rst_n) !(frames_open == 2'd3));
 
 endmodule

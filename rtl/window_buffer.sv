@@ -93,6 +93,6 @@ module window_buffer #(
     tap <= rdata[16 * phase +: 16];
   end
 
-  access_phase : assert property (@(posedge clk) !(read_q && write_q));
+  access_phase : assert property (@(posedge clk) disable iff (!rst_n) !(read_q && write_q));
 
 endmodule
