@@ -225,6 +225,8 @@ class LinkResult:
     merge_losses: int
     merges_per_row: dict
     next_label: int
+    last_row_translations: int = 0
+    merge_log: list = field(default_factory=list)
 
 
 def link(feat, first_label, rows=None):
@@ -240,6 +242,8 @@ def link(feat, first_label, rows=None):
     merge_losses = 0
     merges_per_row = {}
     last_row = {}
+    translations = 0
+    merge_log = []
 
     for y in range(rows):
         pending = []
@@ -259,7 +263,9 @@ def link(feat, first_label, rows=None):
                         upper = int(labels[y - 1, x + dx])
                         break
             if upper is not None:
-                upper = last_row.get(upper, upper)
+                if upper in last_row:
+                    translations += 1
+                    upper = last_row[upper]
                 for entry in pending:
                     if entry[0] == upper:
                         upper = entry[1]
@@ -273,6 +279,7 @@ def link(feat, first_label, rows=None):
                             if entry[1] == upper:
                                 entry[1] = left
                         pending.append([upper, left])
+                        merge_log.append((y, x, upper, left))
                     else:
                         merge_losses += 1
             elif upper is not None:
@@ -297,7 +304,7 @@ def link(feat, first_label, rows=None):
         last_row = {loser: winner for loser, winner in pending}
 
     return LinkResult(labels, allocated, segments, label_losses, merge_losses,
-                      merges_per_row, next_label)
+                      merges_per_row, next_label, translations, merge_log)
 
 
 # records
@@ -417,7 +424,7 @@ class Event:
                  | (self.flags << 16) | self.data)
         if self.alternative is None:
             return [first]
-        return [first, self.alternative]
+        return [first, (self.cycle << 32) | self.alternative]
 
 
 EVENT_WRITE = 1
@@ -622,7 +629,8 @@ class Model:
                                 event.cycle + event.data * PIX_PER_REG))
         return windows
 
-    def run(self):
+    def run(self, unchecked=0):
+        """unchecked: bit k drops the segment and tile records of frame k."""
         trace = self.trace
         tracker = ProtocolTracker(trace, self._reset_windows())
         items, errors = tracker.run()
@@ -636,7 +644,7 @@ class Model:
         mask, segments, tiles, frame_beats = [], [], [], []
         next_label = 0
         self.frames = []
-        unchecked = 0
+        marked = unchecked
         for item in items:
             if isinstance(item, tuple):
                 for stream in (mask, segments, tiles, frame_beats):
@@ -651,16 +659,18 @@ class Model:
             self.frames.append(frame)
             next_label = out['next_label']
             mask.extend(out['mask'])
-            segments.extend(out['segments'])
-            tiles.extend(out['tiles'])
+            skipped = frame.number < 32 and (unchecked >> frame.number) & 1
+            if not skipped:
+                segments.extend(out['segments'])
+                tiles.extend(out['tiles'])
             frame_beats.extend(out['frame'])
             if frame.aborted and frame.number < 32:
-                unchecked |= 1 << frame.number
+                marked |= 1 << frame.number
         self.mask = mask
         self.segments = segments
         self.tiles = tiles
         self.frame_beats = frame_beats
-        self.unchecked = unchecked
+        self.unchecked = marked
         self.reads = self.registers.reads()
         return self
 
@@ -840,8 +850,7 @@ class RegisterModel:
                 for reset in self.reg_resets:
                     if start[0] <= reset[0] < applied[1]:
                         access.dropped = True
-                    if reset[0] < start[0] <= reset[1]:
-                        pass
+                        cut = cut + [reset]
             else:
                 applied = arrival
             if cut and event.kind != EVENT_WRITE:
@@ -854,8 +863,11 @@ class RegisterModel:
                           applied[1] + ACCESS_TAIL[1])
             if access.dropped:
                 # the host drops the access when its port is reset
-                reset_end = max(r[1] for r in cut) if cut else applied[1]
-                access.end = (reset_end, max(reset_end, access.end[1]))
+                first_reset = min(r[0] for r in cut)
+                reset_end = max(r[1] for r in cut)
+                access.applied = (min(applied[0], first_reset),
+                                  min(applied[1], reset_end))
+                access.end = (first_reset, reset_end + ACCESS_TAIL[1])
             previous_end = access.end
 
     # register values

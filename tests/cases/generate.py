@@ -201,7 +201,7 @@ class Run:
         if tail is not None:
             self.idle_until(self.cycle + tail)
         trace = self.trace()
-        model = km.Model(trace, NUM_SCALES).run()
+        model = km.Model(trace, NUM_SCALES).run(self.unchecked)
         hazards = model.registers.hazards
         assert not hazards, (self.name, hazards[:5])
         self.model = model
@@ -244,9 +244,9 @@ def write_hex(path, words, digits):
         handle.write(''.join('%0*x\n' % (digits, int(w)) for w in words))
 
 
-def tail(width, beats=0):
-    """Idle cycles after the last pixel for the mask and the readout."""
-    return km.mask_latency(width) + 2 * beats + 400
+def tail(width):
+    """Idle cycles after the last pixel until its mask beat is due."""
+    return km.mask_latency(width) + 64
 
 
 # checks on the model's view of the images
@@ -311,7 +311,7 @@ def case_workload():
     cycle = FIRST_FRAME
     for image in images:
         cycle = run.frame(image, cycle)
-    model = run.build(tail=tail(width, 600))
+    model = run.build(tail=tail(width))
     first = model.frames[0]
     stream = (model.mask[-1] >> 40) + ((model.mask[-1] >> 24) & 0xFFFF) \
         - first.start + 1
@@ -350,7 +350,7 @@ def case_slopes():
     image = finish_image(image)
     start = run.thresholds(0)
     run.frame(image, FIRST_FRAME)
-    model = run.build(tail=tail(width, 64))
+    model = run.build(tail=tail(width))
     result = model.frames[0].output['result']
     run.summary = []
     for (rise, run_x), (start, end) in zip(SLOPES, lines):
@@ -366,7 +366,585 @@ def case_slopes():
     return run
 
 
-CASES = [case_workload, case_slopes]
+
+def random_cracks(rng, image, count, region, branch=0.3, arch=0.2,
+                  longest=90):
+    """Straight, branched and arched cracks inside region (top, bottom, left, right)."""
+    top, bottom, left, right = region
+    for _ in range(count):
+        depth = rng.uniform(1500, 5000)
+        width = rng.uniform(1.0, 2.0)
+        x = rng.uniform(left, right)
+        y = rng.uniform(top, bottom)
+        kind = rng.uniform()
+        if kind < arch:
+            radius_x = rng.uniform(8, min(30, longest))
+            radius_y = rng.uniform(8, min(30, longest))
+            start = rng.uniform(0, 2 * np.pi)
+            draw_arch(image, (x, y), radius_x, radius_y, start,
+                      start + rng.uniform(1.5, 3.5), depth, width)
+            continue
+        angle = rng.uniform(0, np.pi)
+        length = rng.uniform(20, longest)
+        end = (x + length * np.cos(angle), y + length * np.sin(angle))
+        draw_crack(image, (x, y), end, depth, width)
+        if kind < arch + branch:
+            # a branch leaves the crack at a shallow angle
+            along = rng.uniform(0.3, 0.7)
+            fork = (x + along * (end[0] - x), y + along * (end[1] - y))
+            turn = angle + rng.choice([-1, 1]) * rng.uniform(0.3, 0.7)
+            draw_crack(image, fork, (fork[0] + 0.6 * length * np.cos(turn),
+                                     fork[1] + 0.6 * length * np.sin(turn)),
+                       depth * rng.uniform(0.6, 1.0), width, taper=12)
+
+
+def label_roots(result):
+    roots = {}
+    for label in result.allocated:
+        root = label
+        while result.segments[root].merged:
+            root = result.segments[root].winner
+        roots[label] = root
+    return roots
+
+
+def longest_run(result):
+    """Longest run of one label in linking order, and the labels' sequence."""
+    sequence = [int(v) for v in result.labels.ravel() if v >= 0]
+    best = run = 0
+    previous = None
+    for label in sequence:
+        run = run + 1 if label == previous else 1
+        previous = label
+        best = max(best, run)
+    return best, sequence
+
+
+def alternations(sequence):
+    """Places where the linking order reads A, B, A, B."""
+    count = 0
+    for k in range(len(sequence) - 3):
+        a, b, c, d = sequence[k:k + 4]
+        if a == c and b == d and a != b:
+            count += 1
+    return count
+
+
+def quick_returns(sequence, distance=3):
+    """A label taken again within distance candidates after another one."""
+    count = 0
+    for k in range(len(sequence) - 2):
+        if sequence[k] != sequence[k + 1]:
+            for step in range(2, distance + 1):
+                if k + step < len(sequence) and sequence[k + step] == sequence[k]:
+                    count += 1
+                    break
+    return count
+
+
+def case_segtable():
+    run = Run('segtable', seed=303)
+    height, width = 18, 2048
+    image = cell_background(run.rng, height, width, noise=30)
+    # one crack across the whole row
+    draw_crack(image, (-20, 6.2), (width + 20, 6.2), 2600, 1.4, taper=0)
+    # a crack in row 11 crossed by steep ones, so labels alternate
+    draw_crack(image, (120, 11.4), (1900, 11.4), 2400, 1.3, taper=10)
+    for x in range(140, 900, 23):
+        draw_crack(image, (x - 0.5, 13.0), (x + 0.5, 22.0), 3000, 1.5, taper=0)
+    # two parallel cracks alone in rows 8 to 10, so the linking order
+    # alternates between their labels
+    for x in (1000, 1012):
+        draw_crack(image, (x - 1.0, 8.0), (x + 1.0, 20.0), 3000, 1.5, taper=0)
+    image = finish_image(image)
+    run.thresholds(0)
+    run.frame(image, FIRST_FRAME)
+    model = run.build(tail=tail(width))
+    result = model.frames[0].output['result']
+    best, sequence = longest_run(result)
+    row_run = max((np.diff(np.flatnonzero(np.diff(np.r_[-9, result.labels[y], -9])))
+                   .max() for y in range(height)), default=0)
+    run.summary = ['longest run of one label %d candidates' % best,
+                   'A, B, A, B places %d, label back within 3 candidates %d' % (
+                       alternations(sequence), quick_returns(sequence)),
+                   'labels %d, live %d' % (len(result.allocated),
+                                           len(live_segments(result)))]
+    run.checks += [best >= 2038, alternations(sequence) > 0,
+                   result.label_losses == 0]
+    return run
+
+
+def case_arch():
+    run = Run('arch', seed=404)
+    height, width = 296, 96
+    image = cell_background(run.rng, height, width, noise=30)
+    # the arch's left leg runs down the frame; a crack inside it joins the
+    # right leg late in a row whose first pixels already hold the arch label
+    draw_arch(image, (30, 40), 14, 22, np.pi, 2 * np.pi, 3200, 1.5, taper=0,
+              steps=48)
+    draw_crack(image, (16, 40), (16.5, 300), 3200, 1.5, taper=0)
+    draw_path(image, [(44, 40), (45, 58), (49, 70), (56, 84), (70, 100)],
+              3000, 1.5, taper=10)
+    draw_path(image, [(31, 46), (36, 58), (42, 64), (48, 72), (56, 84)],
+              2800, 1.4, taper=8)
+    random_cracks(run.rng, image, 16, (90, 280, 60, 88), branch=0.5, arch=0.3,
+                  longest=38)
+    image = finish_image(image)
+    run.thresholds(0)
+    run.frame(image, FIRST_FRAME)
+    model = run.build(tail=tail(width))
+    result = model.frames[0].output['result']
+    roots = label_roots(result)
+    leg = set()
+    for y in range(100, 280, 20):
+        xs = [x for x in range(13, 20) if result.labels[y, x] >= 0]
+        leg.add(roots[int(result.labels[y, xs[0]])] if xs else None)
+    run.summary = ['labels %d, live %d, merges %d, last-row translations %d' % (
+        len(result.allocated), len(live_segments(result)),
+        sum(result.merges_per_row.values()), result.last_row_translations),
+        'long leg resolves to %d segment(s)' % len(leg)]
+    run.checks += [result.last_row_translations > 0, len(leg) == 1,
+                   result.label_losses == 0]
+    return run
+
+
+def grow_labels(rng, image, settings, target, region, avoid=None):
+    """Adds dark dots in region until the frame allocates exactly target labels."""
+    top, bottom, left, right = region
+    count = len(km.run_frame(finish_image(image), settings).result.allocated)
+    batch = max(1, (target - count) // 3)
+    tries = 0
+    while count < target:
+        tries += 1
+        assert tries < 5000, 'could not reach %d labels' % target
+        trial = image.copy()
+        placed = 0
+        while placed < batch:
+            y = int(rng.integers(top, bottom))
+            x = int(rng.integers(left, right))
+            if avoid is not None and avoid[y, x]:
+                continue
+            # a short dash gives one small segment, a single dark pixel
+            # of this depth gives none
+            angle = rng.uniform(0, np.pi)
+            reach = rng.uniform(1.0, 2.0)
+            draw_crack(trial, (x - reach * np.cos(angle), y - reach * np.sin(angle)),
+                       (x + reach * np.cos(angle), y + reach * np.sin(angle)),
+                       rng.uniform(1300, 1900), 1.3, taper=0)
+            placed += 1
+        trial_count = len(km.run_frame(finish_image(trial),
+                                       settings).result.allocated)
+        if count < trial_count <= target:
+            image[:] = trial
+            count = trial_count
+            batch = max(1, (target - count) // 3)
+        elif trial_count > target:
+            batch = max(1, batch // 2)
+    return image
+
+
+def comb_frame(rng, height, width, settings, first_dot=False):
+    """Frame whose last candidate row merges 32 labels into one root."""
+    image = np.full((height, width), 30000.0)
+    bottom = height - 6
+    period = 12
+    teeth = 33
+    xs = np.arange(0, (teeth - 1) * period + 1, 0.25)
+    ys = bottom - 2.0 + 3.0 * np.cos(2 * np.pi * (xs - period / 2) / period)
+    points = list(zip(xs + 8, ys))
+    draw_path(image, points, 3000, 1.3, taper=0)
+    avoid = np.zeros((height, width), dtype=bool)
+    avoid[bottom - 13:, :teeth * period + 40] = True
+    avoid[bottom - 5:, :] = True
+    avoid[:12, :18] = True
+    if first_dot:
+        image[5, 5] -= 4000
+    image = grow_labels(rng, image, settings, 511,
+                        (5, height - 5, 5, width - 5), avoid)
+    return finish_image(image)
+
+
+def dot_frame(rng, height, width):
+    image = np.full((height, width), 30000.0)
+    image[5, 5] -= 4000
+    if height > 20:
+        random_cracks(rng, image, 6, (8, height - 8, 20, width - 20))
+    return finish_image(image)
+
+
+def case_backtoback():
+    run = Run('backtoback', seed=505)
+    height, width = 34, 512
+    settings = km.Settings(LOW, HIGH, DARK)
+    images = [comb_frame(run.rng, height, width, settings),
+              comb_frame(run.rng, height, width, settings, first_dot=True),
+              dot_frame(run.rng, 11, width)]
+    run.thresholds(0)
+    cycle = FIRST_FRAME
+    starts = []
+    for image in images:
+        starts.append(cycle)
+        cycle = run.frame(image, cycle)
+    # rec_ready low for 48 cycles in every 112 from the second frame's
+    # readout to the end
+    period = width + km.BLANKING
+    stall = starts[1] + (height - 1) * period
+    end = starts[2] + 11 * period + 3000
+    while stall < end:
+        run.event(stall, km.EVENT_READY_LOW, data=48)
+        stall += 48 + 64 + int(run.rng.integers(0, 24))
+    model = run.build(tail=tail(width))
+    run.summary = []
+    for frame in model.frames:
+        result = frame.output['result']
+        last = max(result.merges_per_row) if result.merges_per_row else None
+        roots = label_roots(result)
+        row_merges = result.merges_per_row.get(height - 6, 0)
+        run.summary.append(
+            'frame %d: %d labels (first %d), %d merges in row %d, '
+            'first candidate %s, losses %d/%d' % (
+                frame.number, len(result.allocated), frame.first_label,
+                row_merges, height - 6,
+                tuple(int(v) for v in np.argwhere(frame.output['feat'].candidate)[0][::-1]),
+                result.label_losses, result.merge_losses))
+    first, second, third = [f.output for f in model.frames]
+    run.checks += [len(first['result'].allocated) == 511,
+                   len(second['result'].allocated) == 511,
+                   first['result'].merges_per_row.get(height - 6) == 32,
+                   second['result'].merges_per_row.get(height - 6) == 32,
+                   bool(second['feat'].candidate[5, 5]),
+                   bool(third['feat'].candidate[5, 5])]
+    for output in (first, second):
+        result = output['result']
+        roots = label_roots(result)
+        winners = {roots[winner] for y, _, _, winner in result.merge_log
+                   if y == height - 6}
+        run.checks.append(len(winners) == 1)
+        run.checks.append(result.merge_losses == 0)
+    run.summary.append('checks %s' % run.checks)
+    return run
+
+
+def case_tiles():
+    run = Run('tiles', seed=606)
+    run.thresholds(0)
+    height, width = 140, 200
+    image = cell_background(run.rng, height, width)
+    draw_busbar(image, 70, 8, -2500)
+    random_cracks(run.rng, image, 18, (6, height - 6, 6, width - 6))
+    draw_dark_pixels(image, run.rng, 60, (5, height - 5, 5, width - 5))
+    # cracks and dark pixels in the last, narrow tiles
+    draw_crack(image, (194, 20), (188, 130), 3000, 1.5)
+    draw_crack(image, (20, 133.5), (180, 131), 2500, 1.2)
+    draw_dark_pixels(image, run.rng, 6, (129, 135, 5, 195))
+    draw_dark_pixels(image, run.rng, 6, (5, 135, 192, 195))
+    cycle = run.frame(finish_image(image), FIRST_FRAME)
+    # width 16 after idle: one column of candidates at most
+    short = cell_background(run.rng, 40, 16)
+    draw_crack(short, (8.3, -5), (7.6, 45), 3000, 1.5, taper=0)
+    draw_dark_pixels(short, run.rng, 3, (5, 35, 5, 11))
+    cycle += km.mask_latency(width) + 200
+    run.frame(finish_image(short), cycle)
+    model = run.build(tail=tail(16))
+    run.summary = []
+    for frame in model.frames:
+        counts = [((t >> 29) & 0x1FFF, (t >> 16) & 0x1FFF)
+                  for t in frame.output['tiles']]
+        run.summary.append('frame %d (%d x %d): %d tiles, candidates %d, dark %d' % (
+            frame.number, len(frame.rows), frame.width, len(counts),
+            sum(c for c, _ in counts), sum(d for _, d in counts)))
+    run.checks.append(len(model.tiles) == 4 * 3 + 1)
+    return run
+
+
+def case_ends():
+    run = Run('ends', seed=707)
+    run.thresholds(0)
+    height, width = 30, 256
+    period = width + km.BLANKING
+    latency = km.mask_latency(width)
+    images = []
+    for _ in range(4):
+        image = cell_background(run.rng, height, width)
+        random_cracks(run.rng, image, 10, (6, height - 6, 6, width - 6))
+        draw_dark_pixels(image, run.rng, 20, (5, height - 5, 5, width - 5))
+        images.append(finish_image(image))
+    starts = [FIRST_FRAME]
+    cycle = run.frame(images[0], starts[0])
+    # frame 0 and its readout see rec_ready low in a random half of cycles
+    run.event(FIRST_FRAME, km.EVENT_READY_RANDOM,
+              data=height * period + latency + 1500)
+    cycle += latency + 1600
+    starts.append(cycle)
+    cycle = run.frame(images[1], cycle)
+    starts.append(cycle)
+    cycle = run.frame(images[2], cycle)
+    # frame 1's readout fills the record FIFO behind a long stall, so frame
+    # 2's tile records find no room and are dropped
+    stall = starts[1] + (height - 1) * period + latency
+    run.event(stall, km.EVENT_READY_LOW, data=height * period + 200)
+    run.unchecked |= 1 << 2
+    cycle = stall + height * period + 200 + 3000
+    # the last frame is followed by nothing
+    run.frame(images[3], cycle)
+    model = run.build(tail=tail(width))
+    run.summary = ['frames %d, labels %s, frame 2 unchecked (tile records '
+                   'dropped)' % (len(model.frames), [
+                       len(f.output['result'].allocated) for f in model.frames])]
+    return run
+
+
+def case_random():
+    run = Run('random', seed=808)
+    run.thresholds(0)
+    cycle = FIRST_FRAME
+    width = None
+    attempts = 0
+    while attempts < 40:
+        attempts += 1
+        new_width = int(run.rng.choice([64, 96, 128, 200, 256, 320]))
+        height = int(run.rng.integers(12, 60))
+        start = cycle
+        if width is not None and new_width != width:
+            start += km.mask_latency(width) + int(run.rng.integers(1, 300))
+        elif width is not None:
+            start += int(run.rng.integers(0, 3)) * (width + km.BLANKING)
+        period = new_width + km.BLANKING
+        if start + height * period + km.mask_latency(new_width) > 49000:
+            continue
+        width = new_width
+        image = cell_background(run.rng, height, width,
+                                level=run.rng.uniform(20000, 40000))
+        random_cracks(run.rng, image, int(run.rng.integers(2, 12)),
+                      (6, height - 6, 6, width - 6))
+        draw_dark_pixels(image, run.rng, int(run.rng.integers(0, 12)),
+                         (5, height - 5, 5, width - 5))
+        if run.rng.uniform() < 0.3:
+            draw_busbar(image, run.rng.uniform(10, width - 10), 6,
+                        -2500, vertical=True)
+        cycle = run.frame(finish_image(image), start)
+    # stalls of at most 48 cycles, at least 64 apart
+    stall = FIRST_FRAME
+    while stall < cycle:
+        stall += 64 + int(run.rng.integers(0, 400))
+        run.event(stall, km.EVENT_READY_LOW, data=int(run.rng.integers(1, 49)))
+        stall += 48
+    model = run.build(tail=tail(width))
+    run.summary = ['frames %d (%s), labels %s' % (
+        len(model.frames),
+        ', '.join('%dx%d' % (f.width, len(f.rows)) for f in model.frames),
+        [len(f.output['result'].allocated) for f in model.frames])]
+    return run
+
+
+def register_frame(rng, height, width):
+    image = cell_background(rng, height, width)
+    random_cracks(rng, image, 8, (6, height - 6, 6, width - 6))
+    # faint cracks and shallow dark pixels that the threshold changes move
+    for _ in range(6):
+        x = rng.uniform(20, width - 60)
+        y = rng.uniform(7, height - 7)
+        draw_crack(image, (x, y), (x + 40, y + rng.uniform(-8, 8)),
+                   rng.uniform(500, 1200), 1.2)
+    top, bottom = 5, height - 5
+    for _ in range(30):
+        y = int(rng.integers(top, bottom))
+        x = int(rng.integers(5, width - 5))
+        image[y, x] -= rng.uniform(2500, 7500)
+    return finish_image(image)
+
+
+def case_regs():
+    run = Run('regs', seed=909)
+    height, width = 24, 256
+    period = width + km.BLANKING
+    cycle = run.thresholds(0)
+    for address in (km.ADDR_ID, km.ADDR_CONTROL, km.ADDR_LOW, km.ADDR_HIGH,
+                    km.ADDR_DARK, km.ADDR_STATUS, km.ADDR_FRAMES):
+        run.read(cycle, address)
+        cycle += ACCESS_GAP
+    run.write(cycle, 0x3F, 0xFFFF)
+    run.read(cycle + ACCESS_GAP, 0x3F)
+    run.write(cycle + 2 * ACCESS_GAP, km.ADDR_CONTROL, 1)
+    run.read(cycle + 3 * ACCESS_GAP, km.ADDR_CONTROL)
+    run.write(cycle + 4 * ACCESS_GAP, km.ADDR_FRAMES, 0x1234)
+    run.read(cycle + 5 * ACCESS_GAP, km.ADDR_FRAMES)
+    cycle += 6 * ACCESS_GAP + 200
+
+    starts = []
+    for _ in range(4):
+        starts.append(cycle)
+        cycle = run.frame(register_frame(run.rng, height, width), cycle)
+    # mid-row writes apply from the next frame; each read queues behind its
+    # write, so it runs after the application
+    run.write(starts[0] + 8 * period + 100, km.ADDR_DARK, 0x0800)
+    run.read(starts[0] + 8 * period + 101, km.ADDR_DARK)
+    run.write(starts[1] + 10 * period + 50, km.ADDR_LOW, 0x0200)
+    run.read(starts[1] + 10 * period + 50 + ACCESS_GAP, km.ADDR_LOW)
+    run.write(starts[1] + 10 * period + 50 + 2 * ACCESS_GAP, km.ADDR_HIGH,
+              0x0500)
+    run.read(starts[1] + 10 * period + 51 + 2 * ACCESS_GAP, km.ADDR_HIGH)
+    run.read(starts[2] + 4 * period + 30, km.ADDR_STATUS)
+    run.read(starts[2] + 4 * period + 30 + ACCESS_GAP, km.ADDR_FRAMES)
+    run.write(starts[2] + 12 * period + 200, km.ADDR_CONTROL, 1)
+    run.read(starts[2] + 12 * period + 201, km.ADDR_CONTROL)
+
+    # a write while idle applies at once, then the counters
+    idle = cycle - km.BLANKING - 1 + km.mask_latency(width) + 100
+    run.write(idle, km.ADDR_DARK, 0x1800)
+    run.read(idle + ACCESS_GAP, km.ADDR_DARK)
+    probe = idle + 2 * ACCESS_GAP
+    for address in (km.ADDR_STATUS, km.ADDR_PROTOCOL_ERRORS,
+                    km.ADDR_LABEL_LOSSES, km.ADDR_MERGE_LOSSES,
+                    km.ADDR_RECORD_LOSSES, km.ADDR_FRAMES):
+        run.read(probe, address)
+        probe += ACCESS_GAP
+    run.frame(register_frame(run.rng, height, width), probe + 200)
+    model = run.build(tail=tail(width))
+    run.resolve_reads()
+    run.summary = ['settings per frame: %s' % ', '.join(
+        '%x/%x/%x' % (f.settings.low, f.settings.high, f.settings.dark)
+        for f in model.frames),
+        'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
+                                for a, v in model.reads),
+        'candidates %s, dark %s' % (
+            [int(f.output['feat'].candidate.sum()) for f in model.frames],
+            [int(f.output['feat'].dark.sum()) for f in model.frames])]
+    return run
+
+
+def plain_frame(rng, height, width):
+    image = cell_background(rng, height, width)
+    if height >= 14:
+        random_cracks(rng, image, max(2, width // 64),
+                      (6, height - 6, 6, width - 6))
+        draw_dark_pixels(image, rng, 6, (5, height - 5, 5, width - 5))
+    return finish_image(image)
+
+
+def case_gaps():
+    run = Run('gaps', seed=1010)
+    height, width = 14, 256
+    period = width + km.BLANKING
+    latency = km.mask_latency(width)
+    run.thresholds(0)
+    cycle = FIRST_FRAME
+    for gap in (0, 0, 1, 2, 5):
+        cycle = run.frame(plain_frame(run.rng, height, width),
+                          cycle + gap * period)
+    # 65 blank cycles after the last pixel: off the grid while busy
+    last_pixel = cycle - km.BLANKING - 1
+    cycle = run.frame(plain_frame(run.rng, 8, width), last_pixel + 66)
+    # a frame after idle, then a start 1,065 blank cycles after it
+    cycle = run.frame(plain_frame(run.rng, height, width),
+                      cycle + latency + 200)
+    last_pixel = cycle - km.BLANKING - 1
+    cycle = run.frame(plain_frame(run.rng, 4, width), last_pixel + 1066)
+    # another width after idle
+    narrow = 128
+    cycle = run.frame(plain_frame(run.rng, 16, narrow), cycle + latency + 300)
+    # a frame that stops in row 14 with a setting write waiting
+    stopped = cycle + 2 * (narrow + km.BLANKING)
+    image = plain_frame(run.rng, 24, narrow)
+    run.frame(image, stopped, stop_row=14)
+    run.write(stopped + 6 * (narrow + km.BLANKING), km.ADDR_HIGH, 0x0480)
+    run.read(stopped + 6 * (narrow + km.BLANKING) + 1, km.ADDR_HIGH)
+    idle = stopped + 14 * (narrow + km.BLANKING) + km.mask_latency(narrow) + 200
+    run.read(idle, km.ADDR_STATUS)
+    run.read(idle + ACCESS_GAP, km.ADDR_PROTOCOL_ERRORS)
+    run.write(idle + 2 * ACCESS_GAP, km.ADDR_STATUS, 1)
+    run.read(idle + 3 * ACCESS_GAP, km.ADDR_STATUS)
+    run.read(idle + 4 * ACCESS_GAP, km.ADDR_FRAMES)
+    run.idle_until(idle + 5 * ACCESS_GAP)
+    model = run.build(tail=200)
+    run.resolve_reads()
+    run.summary = ['frames %s, errors at %s' % (
+        ', '.join('%d:%dx%d%s' % (f.start, f.width, len(f.rows),
+                                   ' aborted' if f.aborted else '')
+                  for f in model.frames), model.errors),
+        'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
+                                for a, v in model.reads)]
+    run.checks.append(len(model.errors) == 3)
+    return run
+
+
+def case_resets():
+    run = Run('resets', seed=1111)
+    height, width = 16, 128
+    period = width + km.BLANKING
+    reg = km.PIX_PER_REG
+    run.thresholds(0)
+
+    # rst_pix_n alone in the middle of a frame, at the minimum length
+    start = FIRST_FRAME
+    run.frame(plain_frame(run.rng, height, width), start, stop_row=9)
+    reset = start + 8 * period + 40
+    run.event(reset, km.EVENT_PIX_RESET, data=24)
+    run.read(reset + 24, km.ADDR_HIGH)
+    cycle = run.thresholds(reset + 24 + ACCESS_GAP)
+    start = cycle + 100
+    starts = [start]
+    cycle = run.frame(plain_frame(run.rng, height, width), start)
+
+    # rst_reg_n alone during a frame, then an access as it ends
+    reset = start + 6 * period + 17
+    run.event(reset, km.EVENT_REG_RESET, data=8)
+    run.read(reset + 8 * reg, km.ADDR_ID)
+
+    # a waiting write dropped by rst_reg_n before the next frame starts
+    starts.append(cycle)
+    cycle = run.frame(plain_frame(run.rng, height, width), cycle)
+    run.write(starts[1] + 4 * period + 10, km.ADDR_HIGH, 0x0380)
+    run.event(starts[1] + 9 * period, km.EVENT_REG_RESET, data=8)
+    run.read(starts[1] + 9 * period + 8 * reg + 40, km.ADDR_HIGH)
+
+    # both resets together in the next frame
+    starts.append(cycle)
+    run.frame(plain_frame(run.rng, height, width), cycle, stop_row=9)
+    reset = starts[2] + 8 * period + 70
+    run.event(reset, km.EVENT_BOTH_RESET, data=8)
+    run.read(reset + 8 * reg, km.ADDR_LOW)
+    cycle = run.thresholds(reset + 8 * reg + ACCESS_GAP)
+    cycle = run.frame(plain_frame(run.rng, height, width), cycle + 100)
+
+    # rst_reg_n over every pixel cycle of a write: the register reads its
+    # old or its new value, never anything else
+    cycle += km.mask_latency(width) + 200
+    for offset in range(36):
+        old = 0x0100 + offset
+        new = 0x1E00 - offset
+        run.write(cycle, km.ADDR_LOW, old)
+        run.write(cycle + 150, km.ADDR_LOW, new)
+        run.event(cycle + 150 + offset, km.EVENT_REG_RESET, data=8)
+        run.event(cycle + 300, km.EVENT_READ_EITHER, km.ADDR_LOW, 0, old,
+                  alternative=new)
+        cycle += 400
+    run.write(cycle, km.ADDR_LOW, LOW)
+    run.read(cycle + ACCESS_GAP, km.ADDR_LOW)
+    cycle += 2 * ACCESS_GAP
+
+    # and over every pixel cycle of a read
+    for offset in range(36):
+        run.read(cycle, km.ADDR_DARK)
+        run.event(cycle + offset, km.EVENT_REG_RESET, data=8)
+        run.read(cycle + 150, km.ADDR_DARK)
+        cycle += 300
+
+    cycle = run.frame(plain_frame(run.rng, height, width), cycle + 100)
+    model = run.build(tail=tail(width))
+    run.resolve_reads()
+    run.summary = ['frames %s' % ', '.join(
+        '%d:#%d%s' % (f.start, f.number, ' cut' if f.reset_cycle is not None
+                      else '') for f in model.frames),
+        'settings per frame: %s' % ', '.join(
+            '%x/%x' % (f.settings.low, f.settings.high) for f in model.frames)]
+    return run
+
+
+CASES = [case_workload, case_slopes, case_segtable, case_arch,
+         case_backtoback, case_tiles, case_ends, case_random, case_regs,
+         case_gaps, case_resets]
+
 
 
 def main():
