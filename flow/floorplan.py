@@ -19,15 +19,16 @@ LINE_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SEGMENT_TABLE = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # macro instance patterns, found in the netlist by master and name
+# LB1 to LB7 come from a generate loop, and the database may escape the brackets of their names.
 MACROS = {
     "LB0": (LINE_BUFFER, "u_window?u_lb0?*"),
-    "LB1": (LINE_BUFFER, "u_window?u_lb1?*"),
-    "LB2": (LINE_BUFFER, "u_window?u_lb2?*"),
-    "LB3": (LINE_BUFFER, "u_window?u_lb3?*"),
-    "LB4": (LINE_BUFFER, "u_window?u_lb4?*"),
-    "LB5": (LINE_BUFFER, "u_window?u_lb5?*"),
-    "LB6": (LINE_BUFFER, "u_window?u_lb6?*"),
-    "LB7": (LINE_BUFFER, "u_window?u_lb7?*"),
+    "LB1": (LINE_BUFFER, "u_window?g_buffer*1*u_lb?*"),
+    "LB2": (LINE_BUFFER, "u_window?g_buffer*2*u_lb?*"),
+    "LB3": (LINE_BUFFER, "u_window?g_buffer*3*u_lb?*"),
+    "LB4": (LINE_BUFFER, "u_window?g_buffer*4*u_lb?*"),
+    "LB5": (LINE_BUFFER, "u_window?g_buffer*5*u_lb?*"),
+    "LB6": (LINE_BUFFER, "u_window?g_buffer*6*u_lb?*"),
+    "LB7": (LINE_BUFFER, "u_window?g_buffer*7*u_lb?*"),
     "NMS0": (LINE_BUFFER, "u_nms?u_nms0?*"),
     "NMS1": (LINE_BUFFER, "u_nms?u_nms1?*"),
     "LINK": (LINE_BUFFER, "u_linker?u_link?*"),
@@ -43,6 +44,11 @@ UNITS = {
     "u_linker": (["segment_channel"], "east"),
     "u_stats": (["east_bottom"], "east"),
     "u_records": (["east_bottom"], "east"),
+}
+
+# the linker keeps room for the ECO's cells and flop without moving many neighbours
+UNIT_DENSITY = {
+    "u_linker": 0.9,
 }
 
 # ports by name prefix
@@ -118,6 +124,7 @@ def main():
     parser.add_argument("--region-density", type=float, default=0.60)
     parser.add_argument("--placement-growth", type=float, default=1.12)
     parser.add_argument("--mouth", type=float, default=20.0)
+    parser.add_argument("--strip-height", type=float, default=600.0)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -247,9 +254,9 @@ def main():
         for home in homes:
             claims.setdefault(home, []).append(unit)
     regions = {}
-    side_used = {"west": 0.0, "east": 0.0}
+    strips = []
     for unit, (homes, side) in UNITS.items():
-        need = unit_areas.get(unit, 0.0) / density
+        need = unit_areas.get(unit, 0.0) / (density * UNIT_DENSITY.get(unit, 1.0))
         if need <= 0:
             continue
         boxes = []
@@ -275,20 +282,23 @@ def main():
                 else:
                     trimmed.append((bx0, by0, bx0 + length, by1))
             boxes = trimmed
+        # the rest is a strip along the spine's edge on the unit's side, 600 um tall from its homes
         if have < need:
-            low = min(b[1] for b in boxes)
-            high = max(b[3] for b in boxes)
-            low, high = max(low, spine[1]), min(high, spine[3])
-            if high - low < 200:
-                high = min(spine[3], low + 600)
+            low = max(min(b[1] for b in boxes), spine[1])
+            high = min(max(b[3] for b in boxes), spine[3])
+            if high - low < args.strip_height:
+                if spine[3] - low >= args.strip_height:
+                    high = low + args.strip_height
+                else:
+                    low = max(spine[1], high - args.strip_height)
             strip = snap_up((need - have) / (high - low), SITE_WIDTH)
+            offset = max([width for other, olow, ohigh, width in strips
+                          if other == side and olow < high and ohigh > low], default=0.0)
             if side == "west":
-                sx0 = spine[0] + side_used["west"]
-                boxes.append((sx0, low, sx0 + strip, high))
+                boxes.append((spine[0] + offset, low, spine[0] + offset + strip, high))
             else:
-                sx1 = spine[2] - side_used["east"]
-                boxes.append((sx1 - strip, low, sx1, high))
-            side_used[side] += strip
+                boxes.append((spine[2] - offset - strip, low, spine[2] - offset, high))
+            strips.append((side, low, high, offset + strip))
         regions[unit] = [tuple(round(v, 3) for v in b) for b in boxes]
         print(f"region {unit}: {unit_areas[unit] / 1e6:.4f} mm2 of cells in {len(boxes)} boxes")
 
