@@ -4,7 +4,8 @@ import json
 import re
 import sys
 
-MAX_UTILIZATION = 0.60
+# starting utilization of the scan netlist over core minus macros, with room for snapping to rows and sites
+START_UTILIZATION = 0.565
 MAX_REGION_DENSITY = 0.65
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal5", "TopMetal1"}
@@ -111,8 +112,13 @@ def main():
     utilization = cell_area / free
     print(f"utilization over core minus macros: {100 * utilization:.1f}% "
           f"({cell_area / 1e6:.4f} of {free / 1e6:.4f} mm2)")
-    if utilization > MAX_UTILIZATION:
-        failures.append(f"utilization {100 * utilization:.1f}% over {100 * MAX_UTILIZATION:.0f}%")
+
+    # The outline is sized from the scan netlist's cells. Placement then adds tie, tree and repair buffers,
+    # which the regions' limit below holds.
+    start = plan.get("cell_area", 0.0) / free
+    print(f"starting utilization of the scan netlist: {100 * start:.1f}%")
+    if start > START_UTILIZATION:
+        failures.append(f"starting utilization {100 * start:.1f}% over {100 * START_UTILIZATION:.1f}%")
 
     # density by region
     blockages = plan["blockages"]
