@@ -25,7 +25,7 @@ export PLATFORM_DIR SRAM_DIR THREADS TOP
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
-.PHONY: synth floorplan place cts grt route gds views picture equiv check_floorplan check_floorplan_case early \
+.PHONY: synth floorplan place cts clock_report grt route gds views picture equiv check_floorplan check_floorplan_case early \
     signoff signoff_quick versions FORCE
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 
 # global placement, scan chains, placement repair
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(THREADS)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	mkdir -p $(@D)
@@ -73,16 +73,21 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 # reset and scan-enable trees, clock trees, repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
-	    flow/timing_summary.tcl flow/clock_report.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS)
+	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	mkdir -p $(@D)
 	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
-	IN_ODB=$@ SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(@D)/clock_report.log 2>&1 || (tail -30 $(@D)/clock_report.log; false)
-	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(@D)/clock_report.log > $(@D)/clock_report.txt
-	grep "^largest" $(@D)/clock_report.txt
 	grep "^summary" $(@D)/cts.log
+
+# linker leaves, insertion delay, skew and SRAM reads of the tree
+clock_report: $(BUILD)/cts/clock_report.txt
+
+$(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
+	IN_ODB=$< SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(@D)/clock_report.log 2>&1 || (tail -30 $(@D)/clock_report.log; false)
+	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(@D)/clock_report.log > $@
+	grep "^largest" $@
 
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE

@@ -143,3 +143,46 @@ proc tree_reset_roots {block} {
     }
     return $names
 }
+
+# a clock gate whose registers spread over a wide area gets copies, each gating the registers near it
+proc tree_split_gate {block gate size} {
+    set db [ord::get_db]
+    set output [[$gate findITerm GCLK] getNet]
+    tree_flatten $block $output
+    set items {}
+    foreach iterm [tree_loads $output] {
+        lappend items [list {*}[tree_centre [$iterm getInst]] $iterm]
+    }
+    set groups [tree_groups $items $size]
+    if {[llength $groups] < 2} {
+        return 0
+    }
+    set inputs {}
+    foreach pin {CLK GATE SCE} {
+        dict set inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    set master [$gate getMaster]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name "[$gate getName]_copy$index"
+        set copy [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        dict for {pin input} $inputs {
+            [$copy findITerm $pin] connect $input
+        }
+        [$copy findITerm GCLK] connect $net
+        set sx 0
+        set sy 0
+        foreach item $group {
+            lassign $item x y iterm
+            incr sx $x
+            incr sy $y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+    return $index
+}

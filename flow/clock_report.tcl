@@ -78,23 +78,17 @@ foreach corner {slow fast} {
     report_clock_skew -corner $corner -digits 3
 }
 
-# SRAM clock pins against their capture registers
-puts "\nSRAM clock arrival against the capture registers (slow corner, rising edge)"
-puts [format "%-28s %8s %8s %8s" macro clock capture offset]
+# SRAM clock pins against the registers that capture their reads, on the worst read path of each macro
+puts "\nSRAM reads at the slow corner (ns)"
+puts [format "%-44s %-34s %8s %8s %8s" macro capture clock capture slack]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    set macro_pin [get_pins "$name/A_CLK"]
-    set macro_arrival [get_property $macro_pin arrival_max_rise]
-    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
-    set total 0.0
-    set count 0
-    foreach capture [get_cells -quiet "$wrapper.rdata_q*"] {
-        set pin [get_pins -of_objects $capture -filter "name == CLK"]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+    foreach path_end [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -corner slow -group_path_count 1] {
+        set capture [get_full_name [[$path_end path] pin]]
+        puts [format "%-44s %-34s %8.3f %8.3f %8.3f" [get_full_name [get_cells $name]] \
+            [string range $capture [expr {[string last . $capture] + 1}] end] \
+            [expr {[$path_end source_clk_latency] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9}] \
+            [expr {[$path_end slack] * 1e9}]]
     }
-    if {$count == 0} continue
-    set mean [expr {$total / $count}]
-    puts [format "%-28s %8.3f %8.3f %8.3f" $name $macro_arrival $mean [expr {$mean - $macro_arrival}]]
 }

@@ -5,20 +5,33 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 set block [ord::get_db_block]
 
 # reset and scan-enable trees
-# Placement repair strings chains of small buffers along these nets. They are taken out and each net gets a
-# balanced tree of at most eight loads a buffer, built from the loads' places.
+# The trees of placement, and any buffers that repair added behind them, are taken out, and each net gets a
+# balanced tree of at most eight loads a buffer again, built from the loads' legal places.
 source flow/buffer_tree.tcl
 source flow/timing_summary.tcl
 set index 0
 foreach name [tree_reset_roots $block] {
     set net [$block findNet $name]
-    puts "reset root $name: [tree_flatten $block $net] repair buffers removed"
+    puts "reset root $name: [tree_flatten $block $net] buffers taken out"
     tree_build $block $net tree_reset_$index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     incr index
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
-puts "scan_en: [tree_flatten $block $scan_enable] repair buffers removed"
+puts "scan_en: [tree_flatten $block $scan_enable] buffers taken out"
 tree_build $block $scan_enable tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# clock gates
+# The FIFO, tile-counter and last-row gates each clock 500 to 1,000 flops across the east half. Behind a single
+# gate such a subtree reached its registers 2.7 ns after the gate and left 1.8 ns of skew, so each gate is
+# copied until every copy gates at most 64 registers that lie together, as at an SRAM capture gate.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set copies [tree_split_gate $block $inst 64]
+        if {$copies} {
+            puts "clock gate [$inst getName]: $copies copies"
+        }
+    }
+}
 detailed_placement
 
 read_sdc $::env(SDC)

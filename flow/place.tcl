@@ -13,6 +13,18 @@ source flow/scan_stitch.tcl
 # placement with the chains in
 global_placement -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
+
+# reset and scan-enable trees
+# Repair strings chains of small buffers along the synchronised resets and scan_en, so each gets a balanced
+# tree here instead, which the clock tree stage builds again on the legal placement.
+source flow/buffer_tree.tcl
+set block [ord::get_db_block]
+set index 0
+foreach name [tree_reset_roots $block] {
+    tree_build $block [$block findNet $name] tree_reset_$index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    incr index
+}
+tree_build $block [[$block findBTerm scan_en] getNet] tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 repair_design
 detailed_placement
 check_placement -verbose
