@@ -1,4 +1,5 @@
-include = "signoff/kuduro_mcd.limits.toml"
+# the feed points are generated from the floorplan by flow/power_sources.py
+include = ["signoff/kuduro_mcd.limits.toml", "signoff/kuduro_mcd.power.toml"]
 design = "$design_json"
 
 [vars]
@@ -7,7 +8,8 @@ build = "build/kuduro_mcd"
 
 [files]
 synth = "$build/synth/synth.v"
-def = "$build/place/placed.def"
+def = "$build/route/route.def"
+gds = "$build/gds/kuduro_mcd.gds"
 
 # functional mode: scan_mode and scan_en low
 [[mode]]
@@ -69,8 +71,13 @@ reason = "acknowledge from the clk_pix register file back to the clk_reg front e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q", "u_regs.rdata_hold_q"]
-reason = "address, write data and read data are held stable by the handshake"
+from = ["u_regs.write_hold_q", "u_regs.addr_hold_q", "u_regs.wdata_hold_q"]
+reason = "held by the clk_reg front end while the request is high, and loaded on the pixel side by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_pix_q"]
+reason = "held by the pixel side while the acknowledge is high, and loaded by the front end on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -85,7 +92,7 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers, and the resets are held inactive while shifting"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
