@@ -215,6 +215,45 @@ class Stream(unittest.TestCase):
         self.assertEqual(model.frame_beats[0] >> 51 & 1, 1)
 
 
+class Registers(unittest.TestCase):
+    def test_write_in_frame_applies_from_next_frame(self):
+        trace = flat_trace([(16, 64), (16, 64), (16, 64)])
+        start = 64
+        period = 128
+        trace.events = [km.Event(start + 3 * period + 10, km.EVENT_WRITE,
+                                 km.ADDR_LOW, 0, 0x123),
+                        km.Event(start + 3 * period + 150, km.EVENT_WRITE,
+                                 km.ADDR_HIGH, 0, 0x456)]
+        model = km.Model(trace).run()
+        settings = [(f.settings.low, f.settings.high) for f in model.frames]
+        self.assertEqual(settings, [(0x40, 0x100), (0x123, 0x456),
+                                    (0x123, 0x456)])
+        self.assertEqual(model.registers.hazards, [])
+
+    def test_pixel_reset_restarts_numbering(self):
+        trace = flat_trace([(16, 64), (16, 64)], gap_cycles=3000)
+        trace.events = [km.Event(64 + 8 * 128, km.EVENT_PIX_RESET, data=24)]
+        model = km.Model(trace).run()
+        self.assertEqual([f.number for f in model.frames], [0, 0])
+        for stream in (model.mask, model.segments, model.tiles,
+                       model.frame_beats):
+            self.assertEqual(stream.count(km.RESET_MARK), 1)
+        self.assertEqual(len(model.frame_beats), 2)
+        self.assertLess(model.mask.index(km.RESET_MARK), 16 * 64)
+
+    def test_reg_reset_drops_waiting_write(self):
+        trace = flat_trace([(16, 64), (16, 64)])
+        trace.events = [km.Event(64 + 3 * 128, km.EVENT_WRITE, km.ADDR_HIGH,
+                                 0, 0x300),
+                        km.Event(64 + 9 * 128, km.EVENT_REG_RESET, data=8),
+                        km.Event(64 + 12 * 128, km.EVENT_READ, km.ADDR_HIGH,
+                                 1, 0)]
+        model = km.Model(trace).run()
+        self.assertEqual([f.settings.high for f in model.frames],
+                         [0x100, 0x100])
+        self.assertEqual(model.reads[0][1], 0x100)
+
+
 class Cases(unittest.TestCase):
     def test_generation_is_deterministic(self):
         import generate
