@@ -48,7 +48,7 @@ module u_pixin (
   logic        row_open;
   logic        locked;
   logic [7:0]  frame_count;
-  logic [1:0]  frames_open;
+  logic [2:0]  frames_open;
 
   logic [5:0][FIELDS-1:0] descriptor;
   logic [5:0][FIELDS-1:0] descriptor_next;
@@ -79,7 +79,7 @@ module u_pixin (
 
   // accepting a frame start, decided at the ports; a frame that ends without a presented row
   // leaves the block idle for the very next cycle
-  assign idle_now = idle | (abort_empty & (frames_open == 2'd1) & ~frame_done & (done_delay == 8'd0));
+  assign idle_now = idle | (abort_empty & (frames_open == 3'd1) & ~frame_done & (done_delay == 8'd0));
   assign accept   = started & pix_valid & pix_sof & (idle_now | ((column == period_last) & ~in_frame & ~locked));
 
   // the input is ignored for six cycles after the synchronised reset, so that with the two-flop
@@ -298,10 +298,10 @@ module u_pixin (
     end else begin
       frame_done  <= out_end;
       done_delay  <= {done_delay[6:0], frame_done};
-      frames_open <= frames_open + 2'(accept) - 2'(out_end) - 2'(abort_empty);
+      frames_open <= frames_open + 3'(accept) - 3'(out_end) - 3'(abort_empty);
       if (accept) begin
         idle <= 1'b0;
-      end else if (done_delay[7] & (frames_open == 2'd0)) begin
+      end else if (done_delay[7] & (frames_open == 3'd0)) begin
         idle <= 1'b1;
       end else if (idle_now) begin
         idle <= 1'b1;
@@ -309,6 +309,7 @@ module u_pixin (
     end
   end
 
-  two_frames : assert property (@(posedge clk) disable iff (!rst_n) !(frames_open == 2'd3));
+  // frames of one row each, back to back, keep at most six open
+  frames_in_flight : assert property (@(posedge clk) disable iff (!rst_n) frames_open <= 3'd6);
 
 endmodule
