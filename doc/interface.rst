@@ -99,13 +99,14 @@ The port is a four-phase handshake on ``clk_reg``:
 2. The block raises ``reg_ack`` when the access is done. After a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host drops ``reg_req``. Address, direction and data must hold until
-   then.
+   then, and ``reg_ack`` stays high until it does.
 4. The block drops ``reg_ack``. The host raises the next request only after
    it has seen ``reg_ack`` low.
 
 A read is answered in the pixel domain as soon as the request arrives. A
-write to a setting waits for its application (see Settings). Other writes
-are done at once. Without waiting, an access takes about 3 ``clk_reg`` and 3
+write to a setting (CONTROL included, although in this revision it changes
+nothing) waits for its application (see Settings). Other writes are done at
+once. Without waiting, an access takes about 3 ``clk_reg`` and 3
 ``clk_pix`` cycles each way.
 
 Register map
@@ -171,6 +172,9 @@ a setting write while a frame stops early       the protocol error aborts the
 ``rst_pix_n`` while a request waits             the request is served after
                                                 the reset ends, from reset
                                                 values
+``rst_pix_n`` after an access was acknowledged  the request is served again
+but before the host dropped its request         after the reset ends, so a
+                                                write is applied again
 ``rst_pix_n`` during a frame                    the frame is dropped; output
                                                 resumes with the next
                                                 accepted ``pix_sof``
