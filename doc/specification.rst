@@ -202,7 +202,10 @@ n   (dx, dy)   bins
 A pixel c survives if ``R(c) > R(c - d)`` and ``R(c) >= R(c + d)``. A
 survivor outside the border margin with ``R(c) >= LOW_THRESHOLD`` is a
 candidate, and a candidate with ``R(c) >= HIGH_THRESHOLD`` is strong. The
-thresholds are 13-bit values.
+thresholds are 13-bit values. Their reset values, 256 and 512, lie above the
+side lobes, tips and noise response of a crack at one scale (2 to 4% of its
+response) for cracks 2,000 to 4,500 counts deep on a 20,000 to 40,000 count
+background, which then come out as one segment each.
 
 Dark pixels
 ===========
