@@ -699,13 +699,15 @@ def case_ends():
     # 2's tile records find no room and are dropped
     stall = starts[1] + (height - 1) * period + latency
     run.event(stall, km.EVENT_READY_LOW, data=height * period + 200)
-    run.unchecked |= 1 << 2
+    # the drops come before frame 1's frame record leaves, so that record
+    # counts them: neither frame's records can be foretold
+    run.unchecked |= (1 << 1) | (1 << 2)
     cycle = stall + height * period + 200 + 3000
     # the last frame is followed by nothing
     run.frame(images[3], cycle)
     model = run.build(tail=tail(width))
-    run.summary = ['frames %d, labels %s, frame 2 unchecked (tile records '
-                   'dropped)' % (len(model.frames), [
+    run.summary = ['frames %d, labels %s, frames 1 and 2 unchecked (tile '
+                   'records dropped)' % (len(model.frames), [
                        len(f.output['result'].allocated) for f in model.frames])]
     return run
 
