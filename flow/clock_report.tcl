@@ -78,9 +78,9 @@ foreach corner {slow fast} {
     report_clock_skew -corner $corner -digits 3
 }
 
-# SRAM clock pins against the registers that capture their reads, on the worst read path of each macro
+# arrival of the read word against the clock of the register that captures it, on the worst read of each macro
 puts "\nSRAM reads at the slow corner (ns)"
-puts [format "%-44s %-34s %8s %8s %8s" macro capture clock capture slack]
+puts [format "%-44s %-34s %8s %8s %8s" macro capture "read" clock slack]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
         set capture [get_full_name [[$path_end path] pin]]
         puts [format "%-44s %-34s %8.3f %8.3f %8.3f" [get_full_name [get_cells $name]] \
             [string range $capture [expr {[string last . $capture] + 1}] end] \
-            [expr {[$path_end source_clk_latency] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9}] \
+            [expr {[[[$path_end path] start_path] arrival] * 1e9}] [expr {[$path_end target_clk_delay] * 1e9}] \
             [expr {[$path_end slack] * 1e9}]]
     }
 }

@@ -24,12 +24,16 @@ tree_build $block $scan_enable tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # The FIFO, tile-counter and last-row gates each clock 500 to 1,000 flops across the east half. Behind a single
 # gate such a subtree reached its registers 2.7 ns after the gate and left 1.8 ns of skew, so each gate is
 # copied until every copy gates at most 64 registers that lie together, as at an SRAM capture gate.
+set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set copies [tree_split_gate $block $inst 64]
-        if {$copies} {
-            puts "clock gate [$inst getName]: $copies copies"
-        }
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
+    set copies [tree_split_gate $block $inst 64]
+    if {$copies} {
+        puts "clock gate [$inst getName]: $copies copies"
     }
 }
 detailed_placement
@@ -43,6 +47,47 @@ estimate_parasitics -placement
 # splitting it. The skew bound keeps the tree builder from spending skew on paths.
 clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW)
+
+# early branch for the line buffers and NMS rows
+# Their data inputs need 0.9 to 1.1 ns of hold at the slow corner, and each takes its write word from the
+# capture register of the buffer before it, which the register tree clocks at about the same time. These
+# macros are read under a two-cycle path, so they leave the register tree and take a short branch of their
+# own from the clock port, which clocks them about 0.7 ns before the registers that feed them.
+set db [ord::get_db]
+set clock_port [[$block findBTerm clk_pix] getNet]
+set early [odb::dbNet_create $block sram_early_clk]
+$early setSigType CLOCK
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] sram_early_root]
+[$root findITerm A] connect $clock_port
+[$root findITerm X] connect $early
+$root setLocation [[[$block findBTerm clk_pix] getBBox] xMin] [[$block getCoreArea] yMin]
+$root setPlacementStatus PLACED
+set early_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && ![string match u_linker.* [$inst getName]]} {
+        lappend early_macros $inst
+    }
+}
+foreach inst $early_macros {
+    set name [$inst getName]
+    set pin [$inst findITerm A_CLK]
+    set leaf [$pin getNet]
+    $pin disconnect
+    $pin connect $early
+    puts "early clock: $name, was on [$leaf getName]"
+    if {[llength [tree_loads $leaf]] == 0} {
+        foreach iterm [$leaf getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $leaf
+    }
+}
+tree_build $block $early sram_early {sg13g2_buf_16} 4
+foreach net [$block getNets] {
+    if {[string match sram_early* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
 detailed_placement
 
 # port budgets follow the tree
