@@ -931,8 +931,8 @@ class RegisterModel:
         if address == ADDR_CONTROL:
             return 0
         if address in (ADDR_LOW, ADDR_HIGH, ADDR_DARK):
-            value = {ADDR_LOW: 0x40, ADDR_HIGH: 0x100, ADDR_DARK: 0x1000}[
-                address]
+            value = {ADDR_LOW: Settings.low, ADDR_HIGH: Settings.high,
+                     ADDR_DARK: Settings.dark}[address]
             mask = 0xFFFF if address == ADDR_DARK else 0x1FFF
             for access in self.accesses:
                 event = access.event
