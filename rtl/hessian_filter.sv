@@ -74,8 +74,9 @@ module hessian_filter #(
     return count;
   endfunction
 
-  localparam int DIGITS = digits_before(5, 0);
-  localparam int TERMS  = DIGITS + 1;
+  localparam int DIGITS    = digits_before(5, 0);
+  localparam int TERMS     = DIGITS + 1;
+  localparam int NEGATIVES = negative_digits();
 
   logic [TERMS-1:0][SUM_WIDTH-1:0] terms;
   logic [SUM_WIDTH-1:0]            tree_sum;
@@ -95,16 +96,19 @@ module hessian_filter #(
     end
 
     for (genvar position = 0; position < POSITIONS; position++) begin : g_digit
-      if (digit(index, position) > 0) begin : g_add
-        assign terms[digits_before(index, position)] = extended << position;
-      end else if (digit(index, position) < 0) begin : g_subtract
-        assign terms[digits_before(index, position)] = ~(extended << position);
+      localparam int DIGIT = digit(index, position);
+      localparam int SLOT  = digits_before(index, position);
+
+      if (DIGIT > 0) begin : g_add
+        assign terms[SLOT] = extended << position;
+      end else if (DIGIT < 0) begin : g_subtract
+        assign terms[SLOT] = ~(extended << position);
       end
     end
   end
 
   // each negated term needs its +1
-  assign terms[DIGITS] = SUM_WIDTH'(negative_digits());
+  assign terms[DIGITS] = SUM_WIDTH'(NEGATIVES);
 
   hessian_compress #(
     .TERMS (TERMS),
