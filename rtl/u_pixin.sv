@@ -118,19 +118,21 @@ module u_pixin (
   // line grid, with the lead column four cycles ahead for the buffer schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      column <= '0;
-      lead   <= 12'd4;
+      column     <= '0;
+      lead       <= 12'd4;
+      grid_point <= 1'b1;
     end else if (accept) begin
-      column <= '0;
-      lead   <= 12'd4;
+      column     <= '0;
+      lead       <= 12'd4;
+      grid_point <= 1'b1;
     end else begin
-      column <= (column == period_last) ? 12'd0 : column + 12'd1;
-      lead   <= (lead == period_last) ? 12'd0 : lead + 12'd1;
+      column     <= (column == period_last) ? 12'd0 : column + 12'd1;
+      lead       <= (lead == period_last) ? 12'd0 : lead + 12'd1;
+      grid_point <= (column == period_last);
     end
   end
 
   // checks on the registered sample
-  assign grid_point  = (column == 12'd0);
   assign in_row      = (grid_point & in_frame) | row_open;
   // the first row may end at any allowed width, which must match the grid's when it is known
   assign eol_allowed = first_row ? ((column[1:0] == 2'd3) & (column >= 12'd15) & ~column[11] & (~width_known | (column == width_last)))
