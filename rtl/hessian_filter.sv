@@ -27,7 +27,7 @@ module hessian_filter #(
     endcase
   endfunction
 
-  // non-adjacent form: at most two signed digits per coefficient
+  // coefficients in non-adjacent form
   function automatic int digit(int index, int position);
     int value;
     int remainder;

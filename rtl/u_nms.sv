@@ -45,7 +45,7 @@ module u_nms (
   logic [15:0]      tap_row1;
   logic [15:0]      tap_row2;
 
-  // responses around the centre: index [dy + 1][dx + 1]
+  // responses around the centre, indexed [dy + 1][dx + 1]
   logic [2:0][2:0][15:0] around;
   logic [2:0][1:0][15:0] around_q;
   logic [1:0]            direction;

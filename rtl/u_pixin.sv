@@ -77,8 +77,8 @@ module u_pixin (
   logic out_valid;
   logic out_end;
 
-  // accepting a frame start, decided at the ports; a frame that ends without a presented row
-  // leaves the block idle for the very next cycle
+  // frame start, decided at the ports. A frame that ends without a presented row leaves the
+  // block idle for the very next cycle.
   assign idle_now = idle | (abort_empty & (frames_open == 3'd1) & ~frame_done & (done_delay == 8'd0));
   assign accept   = started & pix_valid & pix_sof & (idle_now | ((column == period_last) & ~in_frame & ~locked));
 
@@ -193,7 +193,7 @@ module u_pixin (
     end
   end
 
-  // row descriptors, pushed at every grid point; an abort marks the last presented row
+  // row descriptors, pushed at every grid point, with an abort marking the last presented row
   always_comb begin
     new_row            = '0;
     new_row[PRESENTED] = in_frame & ~frame_error;
@@ -229,7 +229,7 @@ module u_pixin (
     end
   end
 
-  // output side: each row descriptor is taken 5P + 18 cycles after its grid point
+  // row descriptors taken 5P + 18 cycles after their grid point
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= '0;

@@ -18,7 +18,7 @@ module u_window (
   logic [7:0][63:0] rdata;
   logic [7:0][15:0] tap;
 
-  // slot schedule: read at phase 0 of the lead column, packed write at phase 3
+  // reads at phase 0 of the lead column, packed writes at phase 3
   assign lead_word   = lead[11:2];
   assign read_issue  = (lead[1:0] == 2'd0) & ~lead[11];
   assign read_word   = lead[10:2];

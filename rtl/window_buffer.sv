@@ -25,8 +25,8 @@ module window_buffer #(
   logic [1:0]  read_delay;
   logic [63:0] wdata;
 
-  // read-before-write schedule; a frame start straight after an abort moves the slot phase,
-  // and the read that would then follow a read or meet a write is dropped
+  // read-before-write schedule. A frame start straight after an abort moves the slot phase,
+  // so a read that would follow a read or meet a write is dropped.
   assign read_start = read_issue & active & ~read_q & ~write_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
