@@ -121,8 +121,8 @@ Address Name             Type Reset    Fields
 0x00    ID               RO   0x4D43   block identifier
 0x01    CONTROL          RW   0x0000   bit 0 LINK_TWO_BIN, reserved: reads 0
                                        and takes no write in this revision
-0x02    LOW_THRESHOLD    RW   0x0100   bits 12..0, holding register
-0x03    HIGH_THRESHOLD   RW   0x0200   bits 12..0
+0x02    LOW_THRESHOLD    RW   0x0300   bits 12..0, holding register
+0x03    HIGH_THRESHOLD   RW   0x0400   bits 12..0
 0x04    DARK_THRESHOLD   RW   0x1000   bits 15..0
 0x08    STATUS           RW1C 0x0000   bit 0 protocol error (sticky, write
                                        1 to clear), bit 1 busy (not idle,

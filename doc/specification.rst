@@ -126,9 +126,9 @@ shifts and adds, with symmetric taps added first.
 
 ``NUM_SCALES`` is the sizing parameter. It is set to the value whose
 synthesized logic cell count (buffers and ties aside) is nearest the
-planned 32,000. The first full synthesis gave 32,376 logic cells at one
-scale, 39,413 at two and 47,034 at three, so the block is built with one
-scale, sigma 1.
+planned 32,000. The sizing synthesis gave 26,017 logic cells at one scale,
+33,492 at two and 41,428 at three, so the block is built with two scales,
+sigma 1 and 2.
 
 The vertical filters act on each column of the window, and ``floor`` rounds
 towards minus infinity (an arithmetic right shift)::
@@ -202,10 +202,10 @@ n   (dx, dy)   bins
 A pixel c survives if ``R(c) > R(c - d)`` and ``R(c) >= R(c + d)``. A
 survivor outside the border margin with ``R(c) >= LOW_THRESHOLD`` is a
 candidate, and a candidate with ``R(c) >= HIGH_THRESHOLD`` is strong. The
-thresholds are 13-bit values. Their reset values, 256 and 512, lie above the
-side lobes, tips and noise response of a crack at one scale (2 to 4% of its
-response) for cracks 2,000 to 4,500 counts deep on a 20,000 to 40,000 count
-background, which then come out as one segment each.
+thresholds are 13-bit values. Their reset values, 768 and 1,024, lie above
+the side lobes, tips and noise response of a crack at two scales (about 6%
+of its response), so that a straight crack some 2,000 to 4,500 counts deep
+on a 20,000 to 40,000 count background comes out as one segment.
 
 Dark pixels
 ===========

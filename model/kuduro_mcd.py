@@ -53,8 +53,8 @@ RECORD_FRAME = 4
 
 @dataclass(frozen=True)
 class Settings:
-    low: int = 0x100
-    high: int = 0x200
+    low: int = 0x300
+    high: int = 0x400
     dark: int = 0x1000
     control: int = 0
 

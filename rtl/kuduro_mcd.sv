@@ -1,5 +1,5 @@
 module kuduro_mcd #(
-  parameter int NUM_SCALES = 1
+  parameter int NUM_SCALES = 2
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,

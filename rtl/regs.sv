@@ -34,8 +34,8 @@ module regs (
   localparam logic [5:0] ADDR_FRAMES = 6'h0D;
 
   localparam logic [15:0] BLOCK_ID = 16'h4D43;
-  localparam logic [12:0] LOW_RESET = 13'h0100;
-  localparam logic [12:0] HIGH_RESET = 13'h0200;
+  localparam logic [12:0] LOW_RESET = 13'h0300;
+  localparam logic [12:0] HIGH_RESET = 13'h0400;
   localparam logic [15:0] DARK_RESET = 16'h1000;
 
   logic        req_in_q;

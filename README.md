@@ -2,7 +2,8 @@
 
 Kuduro-MCD is the microcrack detector block of a solar-cell inspection chip,
 in IHP SG13G2 at a 120 MHz pixel clock. It takes one corrected 16-bit
-electroluminescence pixel per cycle, computes a Hessian ridge response, thins it by non-maximum suppression, links the surviving pixels
+electroluminescence pixel per cycle, computes a Hessian ridge response at
+two scales, thins it by non-maximum suppression, links the surviving pixels
 into labelled segments in raster order, and sends a crack mask with a label
 per pixel on one stream and segment, tile and frame records on a 64-bit
 valid/ready link. It holds eleven 512x64 and two 512x32 two-port SRAMs.
@@ -16,7 +17,7 @@ target.
 |---|---|---|---|
 | `stream_cycles` (workload) | at most 78,108 | not yet run | |
 | `mask_latency_cycles` (workload) | at most 10,588 | not yet run | |
-| logic cells after synthesis | planned 32,000, ceiling 64,000 | 32,376 (one scale) | NUM_SCALES sizing synthesis, see doc/specification.rst |
+| logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 (two scales) | 4cf9b6a, runs/sizing.rst |
 
 ## Layout
 
