@@ -25,7 +25,7 @@ export PLATFORM_DIR SRAM_DIR THREADS TOP
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
-.PHONY: synth floorplan place cts clock_report grt route gds views picture equiv check_floorplan check_floorplan_case early \
+.PHONY: cases sim ci synth floorplan place cts clock_report grt route gds views picture equiv check_floorplan check_floorplan_case early \
     signoff signoff_quick versions FORCE
 .DELETE_ON_ERROR:
 
@@ -180,3 +180,22 @@ versions:
 	$(TOOL_VERSIONS)
 
 FORCE:
+
+# test cases from the reference model
+cases:
+	python3 tests/cases/generate.py
+
+# model and unit checks, then the testbench in both simulators
+sim:
+	python3 -m unittest tests.test_model
+	tools/run_bench.sh both
+
+# what CI runs on every landing: sign-off's function checks, the flow to
+# global placement with its checks, equivalence and the early sign-off
+ci:
+	python3 -m unittest tests.test_model
+	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
+	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
