@@ -143,14 +143,16 @@ Second review
      - serious
      - One upper neighbour is used: straight above, else upper left, else
        upper right. At most one merge per pixel, also after the ECO.
-     - ``+test=arch`` and ``+test=random`` against the model.
+     - Linker unit bench case ``three_labels``; ``+test=arch`` and
+       ``+test=random`` against the model.
    * - S2
      - Chained merges in one row return a label that is already merged
        away, and the segment table is corrupted. The winner was not defined.
      - serious
      - The label that the candidate takes wins; recording a merge
        redirects every pending entry that points to the loser.
-     - ``+test=arch``, ``+test=backtoback`` (32 merges into one root).
+     - Linker unit bench case ``chained_merges``; ``+test=arch``,
+       ``+test=backtoback`` (32 merges into one root).
    * - S3
      - A ``clk_reg`` reset while a write waits for ``pix_sof`` either lets
        the next write overwrite it or loses the next write.

@@ -154,6 +154,51 @@ def main(folder):
     write_case(folder, 'alternate', [(256, 40, pixels, 0, False)])
     cases.append('alternate')
 
+    # three labels around one pixel: left bin 3, upper left 5, upper right 4,
+    # the pixel 4 and nothing straight above; one upper neighbour is used, so
+    # at most one merge is recorded
+    pixels = {}
+    for y in range(6, 20):
+        pixels[(20, y)] = (0, 3)
+        pixels[(40, y)] = (0, 5)
+        pixels[(60, y)] = (0, 4)
+    for x in range(21, 30):
+        pixels[(x, 20)] = (0, 3)
+    pixels[(40, 20)] = (0, 5)
+    pixels[(42, 20)] = (0, 4)
+    for x in range(43, 60):
+        pixels[(x, 19)] = (0, 4)
+    pixels[(30, 21)] = (0, 3)
+    pixels[(31, 21)] = (0, 4)
+    for x in range(36, 42):
+        pixels[(x, 21)] = (0, 4)
+    pixels[(41, 22)] = (0, 4)
+    pixels[(40, 21)] = (0, 3)
+    write_case(folder, 'three_labels', [(96, 30, pixels, 0, False)])
+    cases.append('three_labels')
+
+    # chained merges in one row: A at 10 and B at 13, C at 30 and B at 33, B at
+    # 40 and D at 42 in the row above, B joined in earlier rows; the row below
+    # merges B into A, then A into C, then reads B again and meets D
+    pixels = {}
+    for x in range(13, 41):
+        pixels[(x, 8)] = (0, 2)
+    for y in range(9, 12):
+        pixels[(13, y)] = (0, 2)
+        pixels[(33, y)] = (0, 2)
+        pixels[(40, y)] = (0, 2)
+    for y in range(6, 12):
+        pixels[(10, y)] = (0, 2)
+        pixels[(30, y)] = (0, 2)
+        pixels[(42, y)] = (0, 2)
+    for x in (10, 11, 12, 13, 30, 31, 32, 33, 40, 41, 42):
+        pixels[(x, 12)] = (1, 2)
+    for x in range(8, 46):
+        pixels[(x, 14)] = (0, 2)
+    pixels[(12, 13)] = (0, 2)
+    write_case(folder, 'chained_merges', [(64, 24, pixels, 0, False)])
+    cases.append('chained_merges')
+
     # a run of 2,038 pixels in each of six rows
     pixels = {(x, y): (int(x % 7 == 0), 3) for y in range(5, 11) for x in range(5, 2043)}
     write_case(folder, 'long_run', [(2048, 16, pixels, 0, False)])
