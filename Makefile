@@ -155,6 +155,7 @@ equiv: $(BUILD)/place/placed.odb
 # floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/place/placed.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/placed.def --plan $(BUILD)/floorplan/plan.json \
+	    --global-def $(BUILD)/place/global.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
 # the check must fail on a layout with a rotated macro

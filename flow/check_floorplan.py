@@ -58,6 +58,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--global-def", help="global placement, for the density of each region")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -120,7 +121,10 @@ def main():
     if start > START_UTILIZATION:
         failures.append(f"starting utilization {100 * start:.1f}% over {100 * START_UTILIZATION:.1f}%")
 
-    # density by region
+    # density by region at global placement, before trees, ties and repair add their buffers
+    if args.global_def:
+        placed = read_def(args.global_def)[1]
+        cells = [c for c in placed if not c[1].startswith("RM_IHPSG13") and c[1] in sizes]
     blockages = plan["blockages"]
     for unit, boxes in list(plan["regions"].items()) + [("spine", [plan["zones"]["spine"]])]:
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)

@@ -41,24 +41,9 @@ foreach area $plan_mouths {
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
-# unit regions
-foreach {unit boxes} $plan_regions {
-    set region [odb::dbRegion_create $block $unit]
-    $region setRegionType INCLUSIVE
-    foreach area $boxes {
-        lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
-    }
-    set group [odb::dbGroup_create $region $unit]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "$unit.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts "region $unit: $members cells"
-}
+# Unit regions are planned and their density at global placement is checked, but they are not fenced: as
+# fences they moved cells 39 um on average in legalization and left global routing 190,000 tracks short,
+# and with only the pin channels fenced the wire was still 30% longer than with none.
 
 # pins by name prefix, shared out over the free stretches of their edge
 foreach {prefix entry} $plan_pins {

@@ -12,6 +12,7 @@ source flow/scan_stitch.tcl
 
 # placement with the chains in
 global_placement -incremental -density $::env(PLACE_DENSITY)
+write_def $::env(OUT_DIR)/global.def
 estimate_parasitics -placement
 
 # reset and scan-enable trees
