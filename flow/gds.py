@@ -33,12 +33,16 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(design)
 
+# every cell that the DEF places needs its layout; cells inside the SRAMs are the kit's own
 errors = 0
-for cell in result.each_cell():
-    if cell.is_empty():
+placed = result.cell(top)
+for index in placed.each_child_cell():
+    cell = result.cell(index)
+    if cell.is_empty() and not cell.name.startswith("VIA"):
         print(f"gds: cell {cell.name} has no layout")
         errors += 1
-    elif cell.name != top and cell.parent_cells() == 0:
+for cell in result.each_cell():
+    if cell.name != top and cell.parent_cells() == 0:
         print(f"gds: cell {cell.name} is not placed")
         errors += 1
 

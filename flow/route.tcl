@@ -15,8 +15,10 @@ write_def $::env(OUT_DIR)/route.def
 write_verilog $::env(OUT_DIR)/route.v
 write_sdc $::env(OUT_DIR)/route.sdc
 
+# the timer takes extracted parasitics only through a SPEF file
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/route.spef
+read_spef $::env(OUT_DIR)/route.spef
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
