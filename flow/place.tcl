@@ -15,6 +15,12 @@ global_placement -incremental -density $::env(PLACE_DENSITY)
 write_def $::env(OUT_DIR)/global.def
 estimate_parasitics -placement
 
+# a buffer at every port
+# buffer_ports passes over inputs under case analysis, so scan_mode gets its own; scan_en gets the root of its
+# tree below, and each clock the root of its clock tree.
+buffer_ports
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_port -net_name scan_mode_port
+
 # reset and scan-enable trees
 # Repair strings chains of small buffers along the synchronised resets and scan_en, so each gets a balanced
 # tree here instead, which the clock tree stage builds again on the legal placement.
