@@ -891,8 +891,9 @@ class RegisterModel:
     def settings_at_sof(self, cycle):
         reset_end = self._last_pix_reset_before(cycle)
         origin = reset_end if reset_end is not None else -1
-        value = {'low': 0x40, 'high': 0x100, 'dark': 0x1000}
-        low_hold = 0x40
+        value = {'low': Settings.low, 'high': Settings.high,
+                 'dark': Settings.dark}
+        low_hold = Settings.low
         writes = []
         for access in self.accesses:
             event = access.event

@@ -226,7 +226,7 @@ class Registers(unittest.TestCase):
                                  km.ADDR_HIGH, 0, 0x456)]
         model = km.Model(trace).run()
         settings = [(f.settings.low, f.settings.high) for f in model.frames]
-        self.assertEqual(settings, [(0x40, 0x100), (0x123, 0x456),
+        self.assertEqual(settings, [(0x300, 0x400), (0x123, 0x456),
                                     (0x123, 0x456)])
         self.assertEqual(model.registers.hazards, [])
 
@@ -250,8 +250,8 @@ class Registers(unittest.TestCase):
                                  1, 0)]
         model = km.Model(trace).run()
         self.assertEqual([f.settings.high for f in model.frames],
-                         [0x100, 0x100])
-        self.assertEqual(model.reads[0][1], 0x100)
+                         [0x400, 0x400])
+        self.assertEqual(model.reads[0][1], 0x400)
 
 
 class Cases(unittest.TestCase):
