@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Setup is at the slow corner
+(slow_1p08V_125C), hold at the fast corner (fast_1p32V_m40C) unless marked
+(s) for the slow one. Figures before the routed row rest on estimated
+parasitics, and all of them on the kit's SRAM Liberty views, whose fast view
+is characterised at -55 C. Area is the standard cells' and the macros'
+together, from the layout tool. Overflow is the global router's, in tracks.
+
+===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
+Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC     Area       Record
+                                                               (ns)                          (mm2)
+===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
+1    stub                 clock tree       0.269     0         0.083                       2.638      stub_layout
+2    stub                 global route     -0.425    -3.9      -0.122    91,752                       stub_layout
+3    stub                 detailed route                                           217,000            stub_layout
+                          (stopped)
+4    working tree         floorplan                                                                   placement
+                          (GPL-0301)
+5    working tree         placement        -4.395    -518.7    -0.712                      2.726      placement
+6    working tree         clock tree       -0.008    -0.008    0.001                       2.792      clock_tree
+7    working tree         clock tree,      -0.104    -0.269    -0.375                      2.772      clock_tree
+                          gate copies
+8    6ff2d15              clock tree,      0.058     0         0.100                                  clock_tree
+                          early branch
+9    6ff2d15              global route     -1.021    -42.4     -0.433    246,756                      global_route
+10   6ff2d15              global route,    -0.949    -33.5     -0.181    188,536                      global_route
+                          0.3 / 0.3 / 0.1
+11   6ff2d15, 45%         global route     -2.884    -136.1    -0.315    115,438                      global_route
+12   6ff2d15, no fences   placement        -1.060    -50.4     -0.724                      2.726      global_route
+13   6ff2d15, no fences   clock tree       0.682     0         0.100                       2.760      clock_tree
+14   6ff2d15, no fences   global route     0.765     0         0.099     8,381                2.768      global_route
+15   6ff2d15, no fences   detailed route,  0.648     0         0.066     0         0       2.769      global_route
+                          extracted                            0.077 (s)
+16   6ff2d15, port        detailed route,  0.916     0         0.084     0         0       2.757      signoff_quick
+     buffers              extracted                            0.223 (s)
+===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
+
+Sign-off's own extraction and timing of run 16 (slack and electrical only)
+gave 0.630 ns of setup slack and 0.062 ns of hold slack over both modes and
+all three corners; see the sign-off record.
+
+Runs 4 to 7 used the working tree while the RTL was still changing, so their
+netlists differ from commit 6ff2d15 by a few hundred cells. The DRC count is
+the detailed router's; the kit's DRC deck has not been run. Placement figures
+come before timing repair, which the placement stage leaves to the clock tree
+stage. The overflow of run 14 is over the adjusted capacity only, with free
+tracks at every gcell edge.
