@@ -132,6 +132,11 @@ views: $(BUILD)/gds/$(TOP).gds
 	cp $(FUNC_SDC) $(BUILD)/views/$(TOP).sdc
 	ls -l $(BUILD)/views
 
+# sign-off feed points, where the chip's TopMetal2 straps are expected to cross the grid's TopMetal1 pins
+power_sources: $(BUILD)/floorplan/floorplan.odb
+	python3 flow/power_sources.py --def $(BUILD)/floorplan/floorplan.def --plan $(BUILD)/floorplan/plan.json \
+	    --out signoff/kuduro_mcd.power.toml
+
 # layout picture for the README
 picture: runs/layout.png
 
@@ -200,3 +205,44 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
 	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
+
+# shift through every chain of the stitched netlist
+.PHONY: scan_sim scan_sim_fault xcheck xcheck_fault
+SCAN_DIR = $(BUILD)/scan
+SCAN_CHAINS = $(BUILD)/place/scan_chains.txt
+
+scan_sim: $(BUILD)/place/placed.odb
+	tools/run_scan.sh $(BUILD)/place/placed.v $(SCAN_CHAINS) $(SCAN_DIR)/good.log
+
+# a cut scan input and a short chain must each fail on their own chain alone
+scan_sim_fault: $(BUILD)/place/placed.odb
+	mkdir -p $(SCAN_DIR)
+	for fault in "3 cut" "7 short"; do \
+	    set -- $$fault; name=$(SCAN_DIR)/$$2_$$1; \
+	    python3 tests/scan/break_chain.py --netlist $(BUILD)/place/placed.v --chains $(SCAN_CHAINS) \
+	        --chain $$1 --mode $$2 --out $$name.v || exit 1; \
+	    ! tools/run_scan.sh $$name.v $(SCAN_CHAINS) $$name.log || exit 1; \
+	    test "$$(grep -c '^SCAN FAIL chain' $$name.log)" = 1 || exit 1; \
+	    grep -q "^SCAN FAIL chain $$1 " $$name.log || exit 1; \
+	done
+	@echo "both broken chains caught"
+
+# four-state reset run of the RTL and of the synthesized netlist
+XCHECK_DIR = $(BUILD)/xcheck
+
+xcheck: $(BUILD)/synth/synth.v
+	mkdir -p $(XCHECK_DIR)
+	python3 flow/design_files.py $(DESIGN_JSON) > $(XCHECK_DIR)/rtl.f
+	echo $(BUILD)/synth/synth.v > $(XCHECK_DIR)/netlist.f
+	tools/run_xcheck.sh $(XCHECK_DIR)/rtl.f $(XCHECK_DIR)/rtl.log
+	tools/run_xcheck.sh $(XCHECK_DIR)/netlist.f $(XCHECK_DIR)/netlist.log
+
+# the RTL with the record FIFO's fill level out of reset must fail on rec_valid
+xcheck_fault:
+	rm -rf $(XCHECK_DIR)/fault
+	mkdir -p $(XCHECK_DIR)/fault
+	cp -r rtl $(XCHECK_DIR)/fault/rtl
+	patch -s -p1 -d $(XCHECK_DIR)/fault < tests/xcheck/records_count_no_reset.patch
+	python3 flow/design_files.py $(DESIGN_JSON) | sed 's|^|$(XCHECK_DIR)/fault/|' > $(XCHECK_DIR)/fault/rtl.f
+	! tools/run_xcheck.sh $(XCHECK_DIR)/fault/rtl.f $(XCHECK_DIR)/fault/rtl.log
+	grep -q '^XCHECK FAIL: .*rec_valid' $(XCHECK_DIR)/fault/rtl.log
