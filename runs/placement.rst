@@ -40,6 +40,18 @@ a221oi_1), which timing repair sizes. After the clock tree and repair the
 same netlist had 0.058 ns of setup slack (see the clock tree record), so
 placed figures before repair are not the measure of the RTL.
 
+Without fences (see the global route record) the same netlist placed at
+-1.059 ns, TNS -50.2 ns:
+
+===================================================  ========  =====  ========
+Worst placed paths, no fences                        Slack     Cells  Unit
+===================================================  ========  =====  ========
+u_pixin.lead[0] to LB3's addr_q[4]                   -1.059    19     u_window
+u_linker.s3_up_label[8] to u_linker.s4_redirect[7]   -1.053    21     u_linker
+===================================================  ========  =====  ========
+
+The clock tree stage's repair takes this to 0.784 ns of slack.
+
 The reset's recovery paths had -0.81 ns through repair's buffer chains.
 Placement now builds balanced trees on the synchronised reset and on
 scan_en before repair, and the worst recovery slack is 1.46 ns.
