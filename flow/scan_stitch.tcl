@@ -115,6 +115,15 @@ if {[dict size $domains] != 2} {
     error "scan expects clk_pix and clk_reg, found [dict keys $domains]"
 }
 
+# chain list for the shift simulation: index, clock, length, first and last flop
+set chain_list [open $::env(OUT_DIR)/scan_chains.txt w]
+foreach chain $chains index {0 1 2 3 4 5 6 7} {
+    set clock [expr {$index < 7 ? "clk_pix" : "clk_reg"}]
+    set ends [lmap inst [list [lindex $chain 0] [lindex $chain end]] { string map {\\ ""} [$inst getName] }]
+    puts $chain_list "$index $clock [llength $chain] [join $ends]"
+}
+close $chain_list
+
 foreach chain $chains index {0 1 2 3 4 5 6 7} {
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set net [$in_port getNet]
