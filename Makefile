@@ -203,6 +203,7 @@ ci:
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
+	$(MAKE) scan_sim scan_sim_fault xcheck xcheck_fault BUILD=$(BUILD)
 	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
 
