@@ -200,7 +200,7 @@ sim:
 # global placement with its checks, equivalence and the early sign-off
 ci:
 	python3 -m unittest tests.test_model
-	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
 	$(MAKE) scan_sim scan_sim_fault xcheck xcheck_fault BUILD=$(BUILD)
