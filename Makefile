@@ -7,6 +7,7 @@ UTILIZATION ?= 0.56
 CTS_MAX_SKEW ?= 0.2
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
+ROUTED_HOLD_MARGIN ?= 0.05
 ADJUST_METAL2 ?= 0.65
 ADJUST_METAL3 ?= 0.5
 ADJUST_UPPER ?= 0.15
@@ -105,11 +106,13 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 
 # detailed route, then the routed layout, netlist and parasitics
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) \
+	    $(ROUTED_HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/grt OUT_DIR=$(@D) SDC=$(FUNC_SDC) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	IN_DIR=$(BUILD)/grt OUT_DIR=$(@D) SDC=$(FUNC_SDC) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) SETUP_MARGIN=$(SETUP_MARGIN) \
+	    ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
 	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; rm -f $@; false)
 	grep -e "^summary" -e "DRT-0199" -e "violations" $(@D)/route.log | tail -4
 
@@ -200,6 +203,7 @@ sim:
 # global placement with its checks, equivalence and the early sign-off
 ci:
 	python3 -m unittest tests.test_model
+	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh poppy
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
