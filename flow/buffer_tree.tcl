@@ -90,8 +90,9 @@ proc tree_build {block net prefix cells {fanout 8}} {
         set index 0
         foreach group [tree_groups $items $fanout] {
             set name "${prefix}_l${level}_$index"
+            # a net and a cell of one name break the netlist's readers
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_out]
             set sx 0
             set sy 0
             foreach item $group {
@@ -167,7 +168,7 @@ proc tree_split_gate {block gate size} {
         incr index
         set name "[$gate getName]_copy$index"
         set copy [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_gclk]
         dict for {pin input} $inputs {
             [$copy findITerm $pin] connect $input
         }

@@ -36,11 +36,6 @@ timing_summary global_route_repaired
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement -verbose
 
-# Fill goes in before detailed routing, as plain fill cells, because the kit's decap cells break Metal1
-# spacing (M1.b).
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-
 write_db $::env(OUT_DIR)/grt.odb
 write_def $::env(OUT_DIR)/grt.def
 

@@ -5,9 +5,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/timing_summary.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+# repair on extracted parasitics, with the changed nets routed again
+# Sign-off extracts afresh and read hold at the fast corner 0.05 ns short of the placement estimate's figure
+# on short scan paths, so the routed layout keeps a margin of its own.
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+
+# fill after the last repair, as plain fill cells, because the kit's decap cells break Metal1 spacing (M1.b)
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
 
 # the router's patches are lost once parasitics are extracted, so the layout is written first
 write_db $::env(OUT_DIR)/route.odb
