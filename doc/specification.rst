@@ -477,6 +477,42 @@ one for each group of registers that loads together (line-buffer words, tile
 counters, register file, record FIFO). SRAM wrappers hold every memory
 enable low while ``scan_mode`` is 1.
 
+Floorplan
+=========
+
+The outline is sized from the standard-cell area after scan insertion, which
+fills 56% of the core less the macro footprints at the start of placement.
+With 0.873 mm2 of cells and 1.952 mm2 of SRAM (eleven 784.48 x 191.34 um and
+two 685.49 x 219.77 um macros), the core is 0.873 / 0.56 + 1.952 =
+3.511 mm2, which at 1.5:1 gives 2,295.36 x 1,530.90 um (core) and
+2,315.52 x 1,553.58 um (die), on the cells' grid.
+
+================ ==========================================================
+Region           Contents
+================ ==========================================================
+West column      LB0 to LB5 at x = 10 um in three facing pairs (pins of each
+                 pair facing a shared 80.8 um channel), window tiles in the
+                 channels, pixel input entering at the south-west
+Centre spine     726 um wide between the columns: window column, Hessian,
+                 ridge, NMS logic, register file, with the south-edge pins
+North strip      SEG0 and SEG1, pins facing down into the linker channel
+East column      LINK facing up into the SEG channel, then LB6 and LB7, NMS0
+                 and NMS1 in facing pairs at x = 1,521 um; linker in the SEG
+                 channel, statistics, record FIFO and output registers near
+                 the east edge
+================ ==========================================================
+
+The macros are placed unrotated (N, or FS so that a pair faces), with 12.8 um
+between the backs of two pairs. The floorplan script finds every macro and
+port by its name, gives each unit a region sized from its cell area, and
+reports the density of each region and the overflow of each channel. Over
+the macros only Metal5 is free for signals, so north-south traffic uses the
+spine.
+
+The power grid runs Metal1 rails, Metal5 stripes over the SRAMs crossing
+their Metal4 supply pins, and TopMetal1 stripes over the whole block, which
+are the block's VDD and VSS pins. TopMetal2 is left to the chip.
+
 Unit boundaries
 ===============
 
