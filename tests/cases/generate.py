@@ -663,17 +663,48 @@ def case_tiles():
     short = cell_background(run.rng, 40, 16)
     draw_crack(short, (8.3, -5), (7.6, 45), 3000, 1.5, taper=0)
     draw_dark_pixels(short, run.rng, 3, (5, 35, 5, 11))
-    cycle += km.mask_latency(width) + 200
-    run.frame(finish_image(short), cycle)
-    model = run.build(tail=tail(16))
+    cycle += km.mask_latency(width) + 100
+    cycle = run.frame(finish_image(short), cycle)
+
+    # a dense grid of dark pixels allocates more than 512 labels, so the
+    # later candidates are refused
+    narrow = 128
+    period = narrow + km.BLANKING
+    dots = np.full((22, narrow), 30000.0)
+    dots[::4, ::4] -= 8000
+    dots[2::4, 2::4] -= 8000
+    cycle += km.mask_latency(16) + 100
+    start = cycle
+    cycle = run.frame(finish_image(dots), cycle)
+    # a blank frame back to back, whose second tile record arrives in the
+    # cycle in which the last segment record of the readout above is taken.
+    # The stall early in the readout sets that cycle; its length was found
+    # by simulation, and 85 and 86 cycles both hit it.
+    run.frame(plain_frame(run.rng, 11, narrow), cycle)
+    run.event(start + 27 * period, km.EVENT_READY_LOW, data=85)
+    probe = cycle + 11 * period + km.mask_latency(narrow)
+    run.read(probe, km.ADDR_LABEL_LOSSES)
+    run.idle_until(probe + 1)
+    model = run.build()
+    run.resolve_reads()
     run.summary = []
     for frame in model.frames:
         counts = [((t >> 29) & 0x1FFF, (t >> 16) & 0x1FFF)
                   for t in frame.output['tiles']]
-        run.summary.append('frame %d (%d x %d): %d tiles, candidates %d, dark %d' % (
+        result = frame.output.get('result')
+        run.summary.append('frame %d (%d x %d): %d tiles, candidates %d, dark %d, '
+                           'labels %d, label losses %d' % (
             frame.number, len(frame.rows), frame.width, len(counts),
-            sum(c for c, _ in counts), sum(d for _, d in counts)))
-    run.checks.append(len(model.tiles) == 4 * 3 + 1)
+            sum(c for c, _ in counts), sum(d for _, d in counts),
+            len(result.allocated) if result else 0,
+            result.label_losses if result else 0))
+    run.summary.append('reads: %s' % ', '.join(
+        '%02x=%04x' % (a.event.address, v) for a, v in model.reads))
+    losses = model.frames[2].output['result']
+    run.checks += [len(model.tiles) == 4 * 3 + 1 + 2 + 2,
+                   len(losses.allocated) == km.LABELS,
+                   losses.label_losses > 0,
+                   model.frames[3].output['result'].label_losses == 0]
     return run
 
 
@@ -877,7 +908,17 @@ def case_gaps():
     run.write(idle + 2 * ACCESS_GAP, km.ADDR_STATUS, 1)
     run.read(idle + 3 * ACCESS_GAP, km.ADDR_STATUS)
     run.read(idle + 4 * ACCESS_GAP, km.ADDR_FRAMES)
-    run.idle_until(idle + 5 * ACCESS_GAP)
+    # a status clear just before an error. Issued 20 cycles ahead, the clear
+    # is served a few cycles before the error and its request stays high
+    # past it, and the error must stay flagged.
+    start = idle + 5 * ACCESS_GAP
+    run.frame(plain_frame(run.rng, 8, narrow), start, stop_row=3)
+    error = start + 3 * (narrow + km.BLANKING)
+    run.write(error - 20, km.ADDR_STATUS, 1)
+    idle = error + km.mask_latency(narrow) + 100
+    run.read(idle, km.ADDR_STATUS)
+    run.read(idle + ACCESS_GAP, km.ADDR_PROTOCOL_ERRORS)
+    run.idle_until(idle + 2 * ACCESS_GAP)
     model = run.build(tail=200)
     run.resolve_reads()
     run.summary = ['frames %s, errors at %s' % (
@@ -886,7 +927,7 @@ def case_gaps():
                   for f in model.frames), model.errors),
         'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
                                 for a, v in model.reads)]
-    run.checks.append(len(model.errors) == 3)
+    run.checks += [len(model.errors) == 4, model.reads[-2][1] == 1]
     return run
 
 
