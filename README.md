@@ -6,22 +6,29 @@ electroluminescence pixel per cycle, computes a Hessian ridge response at
 two scales, thins it by non-maximum suppression, links the surviving pixels
 into labelled segments in raster order, and sends a crack mask with a label
 per pixel on one stream and segment, tile and frame records on a 64-bit
-valid/ready link. It holds eleven 512x64 and two 512x32 two-port SRAMs.
+valid/ready link. It holds eleven 512x64 single-port and two 512x32 two-port
+SRAMs. Thresholds and status are reached through a register port on its own
+40 MHz clock.
 
-The block is **not signed off**. The table below gives the state of each
-target.
+![Routed layout](runs/layout.png)
+
+The block is **not signed off**: the last whole sign-off run still has open
+items, which stand in `signoff/pending` with their figures.
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | not yet run | |
-| `mask_latency_cycles` (workload) | at most 10,588 | not yet run | |
-| logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 (two scales) | 4cf9b6a, runs/sizing.rst |
-
-## Layout
-
-No layout yet.
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 2b3c26e, sign-off bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 2b3c26e, sign-off bench check |
+| Bench runs on the RTL | all pass | 12 of 12, in both simulators | 2b3c26e, `make sim` |
+| Line and branch coverage | at least 90% | passes | 2b3c26e, sign-off coverage check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 65a3e3e, runs/mutants.rst |
+| Logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 | 4cf9b6a, runs/sizing.rst |
+| Setup slack, slow corner | at least 0 | see runs/runs.rst | |
+| Hold slack, every corner | at least 0 | see runs/runs.rst | |
+| Static IR drop per rail | at most 3% | see runs/runs.rst | |
+| DRC and LVS | clean | see runs/runs.rst | |
 
 ## Building and testing
 
@@ -29,7 +36,31 @@ The test command, which CI runs, is
 
     make ci
 
-It needs the tools listed in `tools/README.rst` and the installed sign-off
-command `signoff`, which judges the design and which the project does not
-contain. Documents are in `doc/`: the specification, the interface, the
-design review and the floorplan. Run records are in `runs/`.
+It runs the reference model's own tests, the testbench in the four-state
+simulator, sign-off's function checks (design, bench, coverage, mutants), the
+flow from synthesis to global placement with its floorplan check, the scan
+shift simulation and the four-state reset check with their failing inputs,
+the equivalence of the placed netlist with the RTL, and sign-off's early
+checks of the constraints on the placed layout. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make sim` | model tests, then the twelve testbench runs in both simulators |
+| `make cases` | writes the test cases again from the reference model |
+| `make route`, `make gds` | the layout, stage by stage, each rebuilt only when its inputs change |
+| `make views` | the hand-off views: GDS, DEF, netlist, SPEF and SDC |
+| `make signoff` | rebuilds the block from a clean build to GDS and runs the whole sign-off |
+| `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
+
+The project needs the installed sign-off command `signoff`, which judges the
+design and which the project does not contain, and the tools listed in
+`tools/README.rst`, which also says which tool runs each step. `build/` holds
+all results and is not committed.
+
+## Documents
+
+- `doc/specification.rst`: function, memories, floorplan, clocking and sizes
+- `doc/interface.rst`: ports, registers, their timing and where requests meet
+- `doc/design_review.rst`: the failing cases found in review and what covers them
+- `doc/integration.rst`: notes for chip integration
+- `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something
