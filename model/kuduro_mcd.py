@@ -44,6 +44,7 @@ ADDR_MERGE_LOSSES = 0x0B
 ADDR_RECORD_LOSSES = 0x0C
 ADDR_FRAMES = 0x0D
 ID_VALUE = 0x4D43
+CONTROL_LINK_TWO_BIN = 0x0001
 
 RECORD_SEGMENT = 1
 RECORD_MERGE = 2
@@ -184,6 +185,10 @@ def _bins_close(first, second):
     return (first - second) % 8 in (0, 1, 7)
 
 
+def _bins_two_apart(first, second):
+    return (first - second) % 8 in (2, 6)
+
+
 @dataclass
 class Segment:
     merged: bool = False
@@ -229,8 +234,12 @@ class LinkResult:
     merge_log: list = field(default_factory=list)
 
 
-def link(feat, first_label, rows=None):
-    """Labels a frame in raster order; returns labels (-1 for none)."""
+def link(feat, first_label, rows=None, two_bin=False):
+    """Labels a frame in raster order; returns labels (-1 for none).
+
+    two_bin is LINK_TWO_BIN of the ECO revision: two strong pixels whose bins
+    are two apart also link.
+    """
     candidate, strong, bins = feat.candidate, feat.strong, feat.bins
     height, width = candidate.shape
     rows = height if rows is None else rows
@@ -252,8 +261,12 @@ def link(feat, first_label, rows=None):
             own_bin = bins[y, x]
 
             def qualifies(yy, xx):
-                return (0 <= xx < width and labels[yy, xx] >= 0
-                        and _bins_close(bins[yy, xx], own_bin))
+                if not (0 <= xx < width and labels[yy, xx] >= 0):
+                    return False
+                if _bins_close(bins[yy, xx], own_bin):
+                    return True
+                return (two_bin and strong[y, x] and strong[yy, xx]
+                        and _bins_two_apart(bins[yy, xx], own_bin))
 
             left = int(labels[y, x - 1]) if qualifies(y, x - 1) else None
             upper = None
@@ -375,7 +388,8 @@ def run_frame(image, settings=Settings(), num_scales=2, frame_number=0,
     image = np.asarray(image, dtype=np.int64)
     height, width = image.shape
     feat = features(image, settings, num_scales)
-    result = link(feat, first_label)
+    result = link(feat, first_label,
+                  two_bin=bool(settings.control & CONTROL_LINK_TWO_BIN))
     tiles = [tile_record(frame_number, *count)
              for count in tile_counts(feat, height, width)]
     return FrameOutput(feat, result, segment_records(frame_number, result),
@@ -613,11 +627,16 @@ class ProtocolTracker:
 
 
 class Model:
-    """Runs a whole trace with its events and gives the expected outputs."""
+    """Runs a whole trace with its events and gives the expected outputs.
 
-    def __init__(self, trace, num_scales=2):
+    eco selects the ECO revision, in which CONTROL holds LINK_TWO_BIN. In the
+    base revision CONTROL reads 0 and its writes change nothing.
+    """
+
+    def __init__(self, trace, num_scales=2, eco=False):
         self.trace = trace
         self.num_scales = num_scales
+        self.eco = eco
 
     def _reset_windows(self):
         windows = []
@@ -701,7 +720,8 @@ class Model:
         feat = features(image, frame.settings, self.num_scales)
         # a frame cut by a reset has no known end, so its tiles are full
         height = image.shape[0] if complete or frame.aborted else 2048
-        result = link(feat, frame.first_label)
+        result = link(feat, frame.first_label, two_bin=bool(
+            frame.settings.control & CONTROL_LINK_TWO_BIN))
         out['next_label'] = result.next_label
         out['result'] = result
         out['feat'] = feat
@@ -892,14 +912,17 @@ class RegisterModel:
         reset_end = self._last_pix_reset_before(cycle)
         origin = reset_end if reset_end is not None else -1
         value = {'low': Settings.low, 'high': Settings.high,
-                 'dark': Settings.dark}
+                 'dark': Settings.dark, 'control': Settings.control}
         low_hold = Settings.low
+        addresses = (ADDR_LOW, ADDR_HIGH, ADDR_DARK)
+        if self.model.eco:
+            addresses += (ADDR_CONTROL,)
         writes = []
         for access in self.accesses:
             event = access.event
             if event.kind != EVENT_WRITE or access.dropped:
                 continue
-            if event.address in (ADDR_LOW, ADDR_HIGH, ADDR_DARK):
+            if event.address in addresses:
                 writes.append((access.applied, access.arrival, event))
         writes.sort(key=lambda w: w[0][0])
         for applied, arrival, event in writes:
@@ -915,11 +938,14 @@ class RegisterModel:
                 if event.address == ADDR_HIGH:
                     value['high'] = event.data & 0x1FFF
                     value['low'] = low_hold
+                elif event.address == ADDR_CONTROL:
+                    value['control'] = event.data & CONTROL_LINK_TWO_BIN
                 else:
                     value['dark'] = event.data
             elif applied[0] <= cycle:
                 self.hazards.append(('setting applies near sof', cycle))
-        return Settings(value['low'], value['high'], value['dark'], 0)
+        return Settings(value['low'], value['high'], value['dark'],
+                        value['control'])
 
     def value_at(self, address, cycle):
         """Register contents in the pixel domain at a cycle."""
@@ -929,12 +955,14 @@ class RegisterModel:
             return None
         if address == ADDR_ID:
             return ID_VALUE
-        if address == ADDR_CONTROL:
+        if address == ADDR_CONTROL and not self.model.eco:
             return 0
-        if address in (ADDR_LOW, ADDR_HIGH, ADDR_DARK):
-            value = {ADDR_LOW: Settings.low, ADDR_HIGH: Settings.high,
+        if address in (ADDR_CONTROL, ADDR_LOW, ADDR_HIGH, ADDR_DARK):
+            value = {ADDR_CONTROL: Settings.control, ADDR_LOW: Settings.low,
+                     ADDR_HIGH: Settings.high,
                      ADDR_DARK: Settings.dark}[address]
-            mask = 0xFFFF if address == ADDR_DARK else 0x1FFF
+            mask = {ADDR_CONTROL: CONTROL_LINK_TWO_BIN,
+                    ADDR_DARK: 0xFFFF}.get(address, 0x1FFF)
             for access in self.accesses:
                 event = access.event
                 if event.kind == EVENT_WRITE and event.address == address \
