@@ -117,6 +117,13 @@ class Linker(unittest.TestCase):
         self.assertEqual(len(result.allocated), 2)
         self.assertEqual(result.labels[1, 1], result.labels[2, 0])
 
+    def test_two_bin_step_needs_the_bit_and_two_strong_pixels(self):
+        feat = linker_features(['.2.', '.0.', '.6.'])
+        self.assertEqual(len(km.link(feat, 0).allocated), 3)
+        self.assertEqual(len(km.link(feat, 0, two_bin=True).allocated), 1)
+        feat.strong[1, 1] = False
+        self.assertEqual(len(km.link(feat, 0, two_bin=True).allocated), 3)
+
     def test_taken_label_wins_and_pending_entries_redirect(self):
         # three legs joined left to right in the last row
         feat = linker_features(['0.0.0', '0.0.0', '00000'])
@@ -229,6 +236,21 @@ class Registers(unittest.TestCase):
         self.assertEqual(settings, [(0x300, 0x400), (0x123, 0x456),
                                     (0x123, 0x456)])
         self.assertEqual(model.registers.hazards, [])
+
+    def test_control_applies_from_next_frame_in_the_eco_revision(self):
+        trace = flat_trace([(16, 64), (16, 64)])
+        start = 64
+        period = 128
+        trace.events = [km.Event(start + 3 * period + 10, km.EVENT_WRITE,
+                                 km.ADDR_CONTROL, 0, 0xFFFF),
+                        km.Event(start + 3 * period + 11, km.EVENT_READ,
+                                 km.ADDR_CONTROL, 1, 0)]
+        for eco, controls, read in ((False, [0, 0], 0), (True, [0, 1], 1)):
+            model = km.Model(trace, eco=eco).run()
+            self.assertEqual([f.settings.control for f in model.frames],
+                             controls)
+            self.assertEqual(model.reads[0][1], read)
+            self.assertEqual(model.registers.hazards, [])
 
     def test_pixel_reset_restarts_numbering(self):
         trace = flat_trace([(16, 64), (16, 64)], gap_cycles=3000)
