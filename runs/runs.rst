@@ -36,7 +36,7 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           extracted                            0.077 (s)
 16   6ff2d15, port        detailed route,  0.916     0         0.084     0         0       2.757      signoff_quick
      buffers              extracted                            0.223 (s)
-17   cd0d69d              sign-off         -0.331    -0.53     -0.045                      2.757      signoff_first
+17   cd0d69d              sign-off         -0.331    -0.53     -0.045                      2.938      signoff_first
                           (stopped in DRC)
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
