@@ -485,7 +485,8 @@ fills 56% of the core less the macro footprints at the start of placement.
 With 0.873 mm2 of cells and 1.952 mm2 of SRAM (eleven 784.48 x 191.34 um and
 two 685.49 x 219.77 um macros), the core is 0.873 / 0.56 + 1.952 =
 3.511 mm2, which at 1.5:1 gives 2,295.36 x 1,530.90 um (core) and
-2,315.52 x 1,553.58 um (die), on the cells' grid.
+2,315.52 x 1,553.58 um (die), on the cells' grid. The outline was fixed at
+RTL freeze, on the scan netlist of the frozen RTL.
 
 ================ ==========================================================
 Region           Contents

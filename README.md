@@ -30,6 +30,14 @@ items, which stand in `signoff/pending` with their figures.
 | Static IR drop per rail | at most 3% | see runs/runs.rst | |
 | DRC and LVS | clean | see runs/runs.rst | |
 
+## RTL freeze
+
+The RTL is frozen at commit 75df327, the last commit that changed `rtl/`.
+From then on an RTL change needs a reason from a report, a review or a
+failing test. The outline was fixed at that freeze from the scan netlist's
+cell area at 56% starting utilization: core 2,295.36 x 1,530.90 um, die
+2,315.52 x 1,553.58 um (see the specification, section Floorplan).
+
 ## Building and testing
 
 The test command, which CI runs, is
