@@ -185,8 +185,9 @@ def _bins_close(first, second):
     return (first - second) % 8 in (0, 1, 7)
 
 
-def _bins_two_apart(first, second):
-    return (first - second) % 8 in (2, 6)
+def _two_bin_step(own_strong, other_strong, own_bin, other_bin):
+    return bool(own_strong and other_strong
+                and (other_bin - own_bin) % 8 in (2, 6))
 
 
 @dataclass
@@ -265,8 +266,8 @@ def link(feat, first_label, rows=None, two_bin=False):
                     return False
                 if _bins_close(bins[yy, xx], own_bin):
                     return True
-                return (two_bin and strong[y, x] and strong[yy, xx]
-                        and _bins_two_apart(bins[yy, xx], own_bin))
+                return two_bin and _two_bin_step(strong[y, x], strong[yy, xx],
+                                                 own_bin, bins[yy, xx])
 
             left = int(labels[y, x - 1]) if qualifies(y, x - 1) else None
             upper = None
