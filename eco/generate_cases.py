@@ -4,8 +4,6 @@
 import os
 import sys
 from contextlib import contextmanager
-from dataclasses import replace
-
 import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -16,10 +14,10 @@ import generate as cases  # noqa: E402
 km = cases.km
 OUTPUT = os.path.join(HERE, 'cases')
 
-# the reset pair raises HIGH_THRESHOLD so that shallow arms stay weak
-WEAK_HIGH = 0x0C00
-DEEP_ARM = (3500.0, 4500.0)
-SHALLOW_ARM = (1200.0, 1800.0)
+# at this HIGH_THRESHOLD some pairs at a two-bin step are strong, and some
+# have one or two weak pixels
+MIXED_HIGH = 0x0600
+ARM_DEPTH = (3500.0, 4500.0)
 
 # accesses before a first frame at cycle 256
 EARLY_GAP = 80
@@ -68,9 +66,9 @@ def base_case_as_eco(name, start_control=None):
 
 # images
 
-def vee_frame(rng, height, width, count, arms):
+def vee_frame(rng, height, width, count):
     """Cracks in pairs of arms from one point, 35 to 50 degrees apart, whose
-    bins step by two near the point; arms gives each arm's depth range."""
+    bins step by two near the point."""
     image = cases.cell_background(rng, height, width)
     for _ in range(count):
         x = rng.uniform(20, width - 20)
@@ -78,21 +76,32 @@ def vee_frame(rng, height, width, count, arms):
         angle = rng.uniform(0, 2 * np.pi)
         spread = np.radians(rng.uniform(35, 50))
         length = rng.uniform(12, 20)
-        for direction, depth in zip((angle, angle + spread), arms(rng)):
+        for direction in (angle, angle + spread):
             end = (x + length * np.cos(direction), y + length * np.sin(direction))
-            cases.draw_crack(image, (x, y), end, rng.uniform(*depth), 1.3)
+            cases.draw_crack(image, (x, y), end, rng.uniform(*ARM_DEPTH), 1.3)
     return cases.finish_image(image)
 
 
-def strong_arms(rng):
-    return DEEP_ARM, DEEP_ARM
+LOOSE_RULES = (
+    lambda own, other: own,
+    lambda own, other: other,
+    lambda own, other: True,
+)
 
 
-def weak_arms(rng):
-    # one arm deep and one shallow, or both shallow
-    if rng.uniform() < 0.6:
-        return (DEEP_ARM, SHALLOW_ARM)[::rng.choice([-1, 1])]
-    return SHALLOW_ARM, SHALLOW_ARM
+def relaxed_link(feat, first_label, rule):
+    """Links with a two-bin step that asks rule(own, other) for strength."""
+    strict = km._two_bin_step
+
+    def step(own_strong, other_strong, own_bin, other_bin):
+        return strict(True, True, own_bin, other_bin) and rule(own_strong,
+                                                              other_strong)
+
+    km._two_bin_step = step
+    try:
+        return km.link(feat, first_label, two_bin=True)
+    finally:
+        km._two_bin_step = strict
 
 
 def live_count(frame):
@@ -102,17 +111,17 @@ def live_count(frame):
 # cases
 
 def case_two_bin():
-    run = EcoRun('two_bin', seed=1201)
+    run = EcoRun('two_bin', seed=1208)
     height, width = 48, 256
     period = width + km.BLANKING
     cycle = run.thresholds(0)
     run.read(cycle, km.ADDR_CONTROL)
     cycle = cases.FIRST_FRAME + 2 * cases.ACCESS_GAP
 
-    strong = vee_frame(run.rng, height, width, 30, strong_arms)
-    weak = vee_frame(run.rng, height, width, 30, weak_arms)
+    first = vee_frame(run.rng, height, width, 30)
+    second = vee_frame(run.rng, height, width, 30)
     starts = []
-    for image in (strong, strong, weak, weak):
+    for image in (first, first, second, second):
         starts.append(cycle)
         cycle = run.frame(image, cycle)
 
@@ -120,7 +129,7 @@ def case_two_bin():
     # write, so it reads the applied value
     run.write(starts[0] + 8 * period + 100, km.ADDR_CONTROL, 0x0001)
     run.read(starts[0] + 8 * period + 101, km.ADDR_CONTROL)
-    run.write(starts[1] + 8 * period + 100, km.ADDR_HIGH, WEAK_HIGH)
+    run.write(starts[1] + 8 * period + 100, km.ADDR_HIGH, MIXED_HIGH)
     run.read(starts[1] + 8 * period + 101, km.ADDR_HIGH)
     run.write(starts[2] + 8 * period + 100, km.ADDR_CONTROL, 0xFFFE)
     run.read(starts[2] + 8 * period + 101, km.ADDR_CONTROL)
@@ -131,27 +140,25 @@ def case_two_bin():
     idle = cycle - km.BLANKING - 1 + km.mask_latency(width) + 100
     run.write(idle, km.ADDR_CONTROL, 0x0001)
     run.read(idle + cases.ACCESS_GAP, km.ADDR_CONTROL)
-    run.frame(strong, idle + 2 * cases.ACCESS_GAP + 200)
+    run.frame(first, idle + 2 * cases.ACCESS_GAP + 200)
 
     model = run.build(tail=cases.tail(width))
     run.resolve_reads()
     frames = model.frames
     live = [live_count(frame) for frame in frames]
 
-    # the weak frame links as if no pixel were strong, while strong flags on
-    # its weak pixels would have linked more
-    weak_frame = frames[2].output
-    every_strong = km.link(replace(weak_frame['feat'],
-                                   strong=weak_frame['feat'].candidate),
-                           frames[2].first_label, two_bin=True)
-    no_step = km.link(weak_frame['feat'], frames[2].first_label)
+    # in the third frame a rule that asked for the pixel alone, the
+    # neighbour alone or neither to be strong would link more
+    mixed = frames[2].output
+    loose = [relaxed_link(mixed['feat'], frames[2].first_label, rule)
+             for rule in LOOSE_RULES]
     run.checks += [
         [f.settings.control for f in frames] == [0, 1, 1, 0, 1],
         live[1] < live[0],
+        live[2] < live[3],
         live[4] == live[1],
-        live[2] == live[3],
-        np.array_equal(weak_frame['result'].labels, no_step.labels),
-        not np.array_equal(weak_frame['result'].labels, every_strong.labels),
+        all(not np.array_equal(mixed['result'].labels, result.labels)
+            for result in loose),
         [value for access, value in model.reads
          if access.event.address == km.ADDR_CONTROL] == [0, 1, 0, 1],
     ]
@@ -160,9 +167,8 @@ def case_two_bin():
             '%x/%x control %d' % (f.settings.low, f.settings.high,
                                   f.settings.control) for f in frames),
         'live segments per frame: %s' % live,
-        'weak frame with every candidate strong: %d live segments' % len(
-            [label for label in every_strong.allocated
-             if not every_strong.segments[label].merged]),
+        'third frame under looser rules: %s live segments' % [
+            len(cases.live_segments(result)) for result in loose],
         'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
                                 for a, v in model.reads)]
     return run
