@@ -4,6 +4,9 @@ THREADS ?= 8
 TOP ?= kuduro_mcd
 PLACE_DENSITY ?= 0.60
 UTILIZATION ?= 0.56
+# outline fixed at RTL freeze from the scan netlist at UTILIZATION; the floorplan report keeps the derivation
+CORE_WIDTH ?= 2295.36
+CORE_HEIGHT ?= 1530.90
 CTS_MAX_SKEW ?= 0.2
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
@@ -51,11 +54,12 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 # floorplan, pins, grid and scan flops
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
-	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(THREADS)
+	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --utilization $(UTILIZATION) \
+	    --core $(CORE_WIDTH) $(CORE_HEIGHT) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) \
@@ -251,3 +255,30 @@ xcheck_fault:
 	python3 flow/design_files.py $(DESIGN_JSON) | sed 's|^|$(XCHECK_DIR)/fault/|' > $(XCHECK_DIR)/fault/rtl.f
 	! tools/run_xcheck.sh $(XCHECK_DIR)/fault/rtl.f $(XCHECK_DIR)/fault/rtl.log
 	grep -q '^XCHECK FAIL: .*rec_valid' $(XCHECK_DIR)/fault/rtl.log
+
+# the functional ECO, built in a copy of the project under build/eco whose
+# tests/cases also holds the ECO's runs, so that the testbench finds them
+ECO_DIR = build/eco
+ECO_COPY = rtl tb doc model constraints tests
+
+.PHONY: eco_rtl eco_cases eco_sim eco_base_sim
+
+eco_rtl:
+	mkdir -p $(ECO_DIR)
+	cd $(ECO_DIR) && rm -rf $(ECO_COPY)
+	cp -r rtl tb doc model constraints $(ECO_DIR)/
+	patch -s -p1 -d $(ECO_DIR) < eco/kuduro_mcd_eco.patch
+	mkdir -p $(ECO_DIR)/tests
+	cp -r tests/cases $(ECO_DIR)/tests/cases
+	cp -r eco/cases/. $(ECO_DIR)/tests/cases/
+	python3 eco/design_json.py design.json eco/runs.txt > $(ECO_DIR)/design.json
+
+eco_cases:
+	python3 eco/generate_cases.py
+
+# the ECO's runs, then the base runs on the patched RTL
+eco_sim: eco_rtl
+	cd $(ECO_DIR) && BENCH_BUILD=bench/eco $(CURDIR)/tools/run_bench.sh both $(CURDIR)/eco/runs.txt
+
+eco_base_sim: eco_rtl
+	cd $(ECO_DIR) && BENCH_BUILD=bench/base $(CURDIR)/tools/run_bench.sh both $(CURDIR)/tb/runs.txt

@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+"""Prints the ECO copy's design.json: the base one with the ECO's bench runs."""
+
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument('design')
+parser.add_argument('runs')
+args = parser.parse_args()
+
+with open(args.design) as handle:
+    design = json.load(handle)
+with open(args.runs) as handle:
+    runs = [line.strip() for line in handle if line.strip()]
+
+# the copy's paths are relative to its own root, as the base's are
+design['bench']['plusargs'] = runs
+print(json.dumps(design, indent=2))
