@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.56)
     parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed core outline in um; the derivation from the netlist is still reported")
     parser.add_argument("--channel", type=float, default=80.0)
     parser.add_argument("--pair-gap", type=float, default=10.0)
     parser.add_argument("--halo", type=float, default=5.0)
@@ -159,8 +161,20 @@ def main():
     width = snap_up(max(width, least_width), SITE_WIDTH)
     height = snap_up(max(height, least_height), ROW_HEIGHT)
     free = width * height - macro_area
-    print(f"core: {width:.2f} x {height:.2f} um, utilization over core minus macros "
+    print(f"derived core: {width:.2f} x {height:.2f} um, utilization over core minus macros "
           f"{100 * cells / free:.1f}%")
+
+    # the outline fixed at RTL freeze replaces the derived one
+    if args.core:
+        width, height = args.core
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or \
+                abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+            raise SystemExit(f"fixed core {width} x {height} um is off the site grid")
+        if width < least_width or height < least_height:
+            raise SystemExit(f"fixed core {width} x {height} um is smaller than the macro columns need")
+        free = width * height - macro_area
+        print(f"fixed core: {width:.2f} x {height:.2f} um, utilization over core minus macros "
+              f"{100 * cells / free:.1f}%")
 
     x0 = args.margin_x
     y0 = args.margin_y
