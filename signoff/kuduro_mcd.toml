@@ -96,3 +96,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# The kit's extra rules run on one core and took over 52 minutes on this 3.6 mm2 die without finishing.
+# With over 10,000 cells the block is checked as at a release, on the main rules alone.
+[decks]
+extra_rules = false
