@@ -130,8 +130,21 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/route/route.odb flow/gds.py
 	tail -1 $(@D)/gds.log
 
 # hand-off views
-views: $(BUILD)/gds/$(TOP).gds
-	mkdir -p $(BUILD)/views
+# Each corner's Liberty is written in a session of its own, from the functional SDC without its driving cells,
+# which the timing model would otherwise count into every arc. The SRAMs' fast view is characterised at -55 C.
+VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+    fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+views: $(BUILD)/gds/$(TOP).gds flow/views.tcl
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views/logs
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(BUILD)/views/logs/views.sdc
+	for entry in $(VIEW_CORNERS); do \
+	    set -- $$(echo $$entry | tr : " "); \
+	    CORNER=$$1 CELL_CORNER=$$2 SRAM_CORNER=$$3 ABSTRACT=$$(test $$1 = slow && echo 1 || echo 0) \
+	    IN_DIR=$(BUILD)/route OUT_DIR=$(BUILD)/views SDC=$(BUILD)/views/logs/views.sdc \
+	    $(PNR) flow/views.tcl > $(BUILD)/views/logs/$$1.log 2>&1 || { tail -20 $(BUILD)/views/logs/$$1.log; exit 1; }; \
+	done
 	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/views/$(TOP).gds
 	cp $(BUILD)/route/route.def $(BUILD)/views/$(TOP).def
 	cp $(BUILD)/route/route.v $(BUILD)/views/$(TOP).v
@@ -177,17 +190,17 @@ check_floorplan_case:
 
 # sign-off's early checks on the placed DEF
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/kuduro_mcd.toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
 # whole sign-off from a clean build, outside CI; one at a time, since it takes up to 30 GB
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds BUILD=$(BUILD)
-	signoff run signoff/kuduro_mcd.toml
+	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD)
 
 # timing and electrical checks between layouts
 signoff_quick: $(BUILD)/gds/$(TOP).gds
-	signoff run signoff/kuduro_mcd.toml --only slack,electrical --out $(BUILD)/signoff_quick
+	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --only slack,electrical --out $(BUILD)/signoff_quick
 
 versions:
 	$(TOOL_VERSIONS)
