@@ -10,7 +10,8 @@ CORE_HEIGHT ?= 1530.90
 CTS_MAX_SKEW ?= 0.2
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
-ROUTED_HOLD_MARGIN ?= 0.05
+ROUTED_SETUP_MARGIN ?= 0.15
+ROUTED_HOLD_MARGIN ?= 0.1
 ADJUST_METAL2 ?= 0.65
 ADJUST_METAL3 ?= 0.5
 ADJUST_UPPER ?= 0.15
@@ -110,13 +111,13 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 
 # detailed route, then the routed layout, netlist and parasitics
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) \
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) \
 	    $(ROUTED_HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/grt OUT_DIR=$(@D) SDC=$(FUNC_SDC) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) SETUP_MARGIN=$(SETUP_MARGIN) \
-	    ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
+	IN_DIR=$(BUILD)/grt OUT_DIR=$(@D) SDC=$(FUNC_SDC) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
 	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; rm -f $@; false)
 	grep -e "^summary" -e "DRT-0199" -e "violations" $(@D)/route.log | tail -4
 
