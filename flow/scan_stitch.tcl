@@ -139,6 +139,26 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
     set old [$out_port getNet]
     if {$old ne "NULL"} {
         $out_port disconnect
+
+        # The port's old net keeps its name and the synthesized constant's buffer. Left in, it reads back from
+        # the DEF as a second driver of the port, so the buffer and the net go.
+        if {[llength [$old getBTerms]] == 0} {
+            set drivers {}
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach inst $drivers {
+                    odb::dbInst_destroy $inst
+                }
+                odb::dbNet_destroy $old
+            }
+        }
     }
     $out_port connect $net
     puts "scan chain $index: [llength $chain] flops, last [[lindex $chain end] getName]"
