@@ -296,3 +296,70 @@ eco_sim: eco_rtl
 
 eco_base_sim: eco_rtl
 	cd $(ECO_DIR) && BENCH_BUILD=bench/base $(CURDIR)/tools/run_bench.sh both $(CURDIR)/tb/runs.txt
+
+# the functional ECO's layout, a script on the base's routed database
+ECO_BUILD ?= build/eco_layout
+ECO_BASE ?= build/release
+ECO_TOP = kuduro_mcd_eco
+# hold margin on the ECO's global routes: the base's routed paths read from 0.097 ns up there
+ECO_HOLD_MARGIN ?= 0.05
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(shell python3 flow/design_files.py $(ECO_DIR)/design.json))
+
+.PHONY: eco_synth eco_start eco_patch eco_route eco_gds eco_signoff_quick
+
+eco_synth: $(ECO_BUILD)/synth/synth.v
+eco_start: $(ECO_BUILD)/start/route.odb
+eco_patch: $(ECO_BUILD)/patch/patch.tcl
+eco_route: $(ECO_BUILD)/route/route.odb
+eco_gds: $(ECO_BUILD)/gds/$(ECO_TOP).gds
+
+# the patched RTL through the base's synthesis script
+$(ECO_BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_DIR)/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) -- $(TOP) $(THREADS)
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha
+	mkdir -p $(@D)
+	printf "%s\n" $(ECO_RTL_FILES) > $(@D)/files.f
+	$(SYNTH) $(@D) $(@D)/files.f $(FUNC_SDC) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+	grep -E "^(area|wns|tns) " $(@D)/synth.log
+
+# the base's routed database and netlists, copied so that a later base run leaves the start unchanged
+$(ECO_BUILD)/start/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_BASE)/route/route.odb $(ECO_BASE)/route/route.def $(ECO_BASE)/route/route.v $(ECO_BASE)/synth/synth.v
+
+$(ECO_BUILD)/start/route.odb: $(ECO_BUILD)/start/inputs.sha
+	mkdir -p $(@D)
+	cp $(ECO_BASE)/route/route.odb $(ECO_BASE)/route/route.def $(ECO_BASE)/route/route.v $(@D)/
+	cp $(ECO_BASE)/synth/synth.v $(@D)/synth.v
+
+# netlist edits: the changed registers' cones, matched to the base by random simulation
+$(ECO_BUILD)/patch/inputs.sha: $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/start/route.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/synth/inputs.sha $(ECO_BUILD)/start/inputs.sha flow/eco_patch.py
+
+$(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
+	mkdir -p $(@D)
+	python3 flow/eco_patch.py --base $(ECO_BUILD)/start/synth.v --patched $(ECO_BUILD)/synth/synth.v \
+	    --routed $(ECO_BUILD)/start/route.v --near u_linker.s2_left_ok --tcl $@ \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) > $(@D)/patch.log || (tail -5 $(@D)/patch.log; false)
+	grep -e "^changed" -e "^copied gates" -e "^new registers" $(@D)/patch.log
+
+# edits, placement of the new cells, repair and incremental routing on the base's routed database
+$(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
+	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
+
+$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
+	mkdir -p $(@D)
+	START_DIR=$(ECO_BUILD)/start PATCH=$(ECO_BUILD)/patch/patch.tcl OUT_DIR=$(@D) SDC=$(FUNC_SDC) \
+	    ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
+	    HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; rm -f $@; false)
+	grep -e "^summary" -e "^eco " $(@D)/eco.log
+
+$(ECO_BUILD)/gds/$(ECO_TOP).gds: $(ECO_BUILD)/route/route.odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd routed=$(ECO_BUILD)/route/route.def -rd out=$@ -rd top=$(TOP) \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
+	tail -1 $(@D)/gds.log
