@@ -303,9 +303,10 @@ ECO_BASE ?= build/release
 ECO_TOP = kuduro_mcd_eco
 # hold margin on the ECO's global routes: the base's routed paths read from 0.097 ns up there
 ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.5
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(shell python3 flow/design_files.py $(ECO_DIR)/design.json))
 
-.PHONY: eco_synth eco_start eco_patch eco_route eco_gds eco_signoff_quick
+.PHONY: eco_synth eco_start eco_patch eco_route eco_gds eco_equiv eco_signoff_quick
 
 eco_synth: $(ECO_BUILD)/synth/synth.v
 eco_start: $(ECO_BUILD)/start/route.odb
@@ -346,13 +347,13 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
 # edits, placement of the new cells, repair and incremental routing on the base's routed database
 $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
-	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
+	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
 	mkdir -p $(@D)
 	START_DIR=$(ECO_BUILD)/start PATCH=$(ECO_BUILD)/patch/patch.tcl OUT_DIR=$(@D) SDC=$(FUNC_SDC) \
 	    ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
-	    HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; rm -f $@; false)
 	grep -e "^summary" -e "^eco " $(@D)/eco.log
 
@@ -363,3 +364,21 @@ $(ECO_BUILD)/gds/$(ECO_TOP).gds: $(ECO_BUILD)/route/route.odb flow/gds.py
 	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco_equiv: $(ECO_BUILD)/route/route.odb
+	rm -rf $(ECO_BUILD)/equiv
+	mkdir -p $(ECO_BUILD)/equiv/in
+	# routed hold buffers drive the scan outputs directly, and those outputs leave the comparison
+	sed -E 's/\.X\(scan_out\[[0-9]+\]\)/.X()/' $(ECO_BUILD)/route/route.v > $(ECO_BUILD)/equiv/in/netlist.v
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equiv/in/stages
+	$(EQUIV_REFERENCE) --top $(TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	    -o $(ECO_BUILD)/equiv/in/reference.v $(ECO_RTL_FILES) > $(ECO_BUILD)/equiv/reference.log 2>&1
+	$(EQUIV_JOB) $(ECO_BUILD)/equiv $(TOP)
+	cd $(realpath $(ECO_BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+# the ECO's timing, electrical, routing, frozen and equivalence checks
+eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
+	signoff run signoff/kuduro_mcd_eco.toml --only frozen,equiv,slack,electrical,routing --out build/eco_signoff_quick -j $(THREADS)

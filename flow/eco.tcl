@@ -31,7 +31,20 @@ source $::env(PATCH)
 set block [ord::get_db_block]
 foreach name $new_registers {
     set flop [dict get $cells $name]
-    set neighbour [$block findInst [dict get $clock_neighbour $name]]
+
+    # the first neighbour whose clock leaf has room for one more sink under the fanout limit of 8
+    set neighbour ""
+    foreach candidate [dict get $clock_neighbour $name] {
+        set inst [$block findInst $candidate]
+        if {[llength [[[$inst findITerm CLK] getNet] getITerms]] <= 8} {
+            set neighbour $inst
+            break
+        }
+    }
+    if {$neighbour eq ""} {
+        error "eco: no clock leaf with room for $name"
+    }
+    dict set clock_neighbour $name [$neighbour getName]
 
     # the reset comes from the nearest leaf of the same reset tree that has room for one more load
     set reset_net ""
@@ -225,7 +238,8 @@ timing_summary eco_patched
 
 # repair on the global routes, of the ECO's own cells and nets only
 # The base was repaired on its extraction, and on global routes its paths read otherwise, so every start
-# cell and every net that joins no new cell is kept from repair.
+# cell and every net that joins no new cell is kept from repair. Sign-off read the ECO's new paths
+# 0.38 ns worse than the flow's own extraction did, so setup is repaired to a wide margin.
 set held_cells {}
 set held_nets {}
 set new_cells [dict values $cells]
@@ -251,9 +265,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-if {[worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -setup_margin 0.0
-}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst $held_cells {
     $inst setDoNotTouch 0

@@ -384,9 +384,9 @@ def main():
             if patched.cells[patched.by_register[args.near]][1]["CLK"] != patched.cells[name][1]["CLK"]:
                 sys.exit(f"eco: {args.near} is on another clock than {name}")
         else:
-            clock = nearest(name, "CLK", name)
+            clock = nearest(name, "CLK", name, 40)
         reset = nearest(name, "RESET_B", clock[0], 40)
-        emit(f"dict set clock_neighbour {{{name}}} {{{clock[0]}}}")
+        emit(f"dict set clock_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in clock)}}}")
         emit(f"dict set reset_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in reset)}}}")
     emit(f"set new_registers {{{' '.join('{' + name + '}' for name in new_registers)}}}")
 
