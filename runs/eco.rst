@@ -1,0 +1,156 @@
+=====================================
+Functional ECO on the routed layout
+=====================================
+
+The ECO revision (LINK_TWO_BIN) is applied as a script to the base's routed
+database, which make copies from ``build/release`` into
+``build/eco_layout/start``. The base's RTL and stage scripts are not
+changed. ``make eco_route eco_gds`` runs the steps below, and ``make
+eco_signoff_quick`` checks the result.
+
+Steps
+=====
+
+The patched copy of the RTL (``make eco_rtl``) is synthesized with the
+base's synthesis script. Because synthesis numbers its gates afresh, the
+patched netlist is matched to the base's by random simulation: ports,
+registers and macro outputs get the same random values in both netlists
+(8,192 patterns), and a patched net whose value equals that of a base gate
+that still exists in the routed layout is taken from that gate. Values that
+are almost always 0 or 1 are never matched. A register or macro input whose
+value differs from the base's is a changed sink, and only the unmatched
+part of its cone is copied into the routed database.
+
+Twelve register inputs changed, exactly those that the specification's
+change reaches: ``u_linker.s2_left_ok``, ``u_linker.s2_up_ok``,
+``u_linker.s2_up_label[8:0]`` and ``u_regs.rdata_pix_q[0]`` (the CONTROL
+read-back). Eight registers are new. Besides ``u_regs.link_two_bin_q``,
+the base's synthesis had removed seven registers as unread, because the
+base's qualification does not use the strong flags of the row above:
+``u_linker.u_link.rdata_q[13]``, ``[27]``, ``[41]`` and ``[55]`` (the
+strong bits of LINK's read word) and ``u_linker.above_left[13]``,
+``above_mid[13]`` and ``above_right[13]``. LINK is still written with the
+strong flag in the base, so the ECO needs no change at the macro.
+
+Each new flop takes the clock leaf, scan-enable net and chain position of
+an existing register on the same clock (the nearest by name whose leaf has
+fewer than eight sinks), and its reset from the nearest leaf of the same
+reset tree with fewer than eight loads. It is stitched into the chain just
+ahead of that register, so no other link of the chain changes. Dead gates
+behind the released inputs are then swept, the fill is removed, and the
+new cells are placed at the mean of the pins that they join and legalized
+with every other cell locked. Repair runs on the global routes with every
+start cell and every net that joins no new cell held, so that the base's
+paths, which were repaired on their own extraction, are left as they are.
+The changed nets lose their wires and are routed again incrementally, and
+fill is placed last.
+
+Result
+======
+
+========================================  ================================
+Item                                      ECO
+========================================  ================================
+Cells added                               119 (98 copied gates, 8 flops,
+                                          11 fanout buffers, 1 setup and
+                                          1 hold buffer)
+Cells removed                             69 (the base's dead qualification
+                                          and read-back gates)
+Existing cells moved or resized           0
+Detailed route violations                 0
+Antenna violations (router's check)       0
+========================================  ================================
+
+``u_regs.link_two_bin_q`` joins ``clknet_leaf_687_clk_pix``, the leaf of
+``u_linker.s2_left_ok``, which had four sinks (``u_linker.s3_left_ok``,
+``u_linker.u_segment.merged_entry[1]``, ``u_linker.s5_label[7]`` and
+``u_linker.s2_left_ok``) and now has five. In its chain it sits between
+``u_linker.s5_label[2]`` (through that chain's buffer) and
+``u_linker.s2_left_ok``, so that chain is one flop longer. The other flops
+join these leaves:
+
+========================================  ==============================  ===================
+Flops                                     Leaf                            Sinks before, after
+========================================  ==============================  ===================
+``above_mid[13]``, ``above_left[13]``     ``clknet_leaf_1428_clk_pix``    4, 6
+``above_right[13]``                       ``clknet_leaf_1424_clk_pix``    4, 5
+``u_link.rdata_q[13]``                    ``clknet_leaf_0__00904_``       7, 8
+``u_link.rdata_q[27]``                    ``clknet_leaf_3__00904_``       7, 8
+``u_link.rdata_q[41]``, ``[55]``          ``clknet_leaf_1__00904_``       4, 6
+========================================  ==============================  ===================
+
+The ``_00904_`` leaves are those of LINK's capture clock gate, which the
+RTL gives the LINK read registers.
+
+Twenty of the new cells were legalized over 12 rows from their targets (up
+to 261 um), because the rows around the linker had no free site nearer.
+
+Timing
+======
+
+The flow's figures are from its own extraction, the sign-off figures from
+``make eco_signoff_quick``.
+
+=================================  ==========  ===========  ==============
+Figure                             Base flow   ECO flow     ECO sign-off
+=================================  ==========  ===========  ==============
+Setup WNS, slow corner (ns)        0.308       0.536        0.042
+Hold WNS, fast corner (ns)         0.120       0.115        0.114
+=================================  ==========  ===========  ==============
+
+The base's own worst setup path in the flow ran through the qualification
+logic that the ECO replaced, which is why the ECO layout reads better
+there. Sign-off's worst setup path is a base path that the ECO does not
+touch (``u_pixin.lead[0]`` to ``u_window.u_lb0.tap[7]``). No path of the
+ECO is among the five worst of clk_pix, whose fifth has 0.499 ns of slack.
+The base layout's sign-off figures were not measured on this start.
+
+``make eco_signoff_quick``::
+
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  electrical   19 of 19 items passed, 134 s
+   PASS  slack        39 of 39 items passed, 136 s
+   PASS  frozen       4 of 4 items passed, 140 s
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  routing      6 of 6 items passed, 388 s
+   figures: wire_length_um=3.2742e+06 period_ns=8.333 setup_slack_ns=0.042157 hold_slack_ns=0.11358
+
+Its frozen figures agree with the script's count: 119 cells added, 69
+removed, none moved or resized, and 355 nets routed again.
+
+First sign-off run
+------------------
+
+The first layout repaired setup only on a miss at the global routes, where
+the new paths read 0.19 ns, and put the flops on the leaf of their nearest
+namesake. Sign-off failed on two items::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_0__00904_/X 9 (at most 8)
+   fail setup/func/slow_1p08V_125C: -0.12201 ns (at least 0), u_regs.link_two_bin_q$_DFFE_PP0P_/Q
+        to u_linker.s2_up_label[4]$_DFF_P_/D; 4 of 20890 endpoints miss, by 0.3621 ns in all
+
+The flop's output drove 206 fF at a slew of 1.3 ns into gates that had
+been legalized far from their loads. A leaf is now taken only if it has
+room for one more sink, and the ECO's own cells are repaired to a setup
+margin of 0.5 ns (``ECO_SETUP_MARGIN``), which added one buffer.
+
+Failed
+======
+
+``make eco_equiv`` compares the routed netlist with the patched RTL in the
+equivalence checker and ends undecided (exit 2), which counts as a
+failure. It paired too few registers (317 of the reference have no
+partner, most of them registers that synthesis removed as unread) and
+asks for the resets to be named. A second try with the base synthesis's
+hints ended the same way. Sign-off's equiv check, which compares the
+routed netlist with the ECO's synthesized netlist register by register,
+passes.
+
+Not run
+=======
+
+- Sign-off's other checks (drc, lvs, antenna, crossings, structure, rtl,
+  bench and the rest) were not run on the ECO.
+- The scan shift simulation and the four-state reset run were not run on
+  the ECO's netlist.
+- The ECO's testbench runs on the routed netlist were not run.
