@@ -202,7 +202,8 @@ def main():
     # north strip: segment tables facing down
     table_y = macro_y(y1 - table_height)
     placements["SEG1"] = (macro_x(x1 - table_width), table_y, "R0")
-    placements["SEG0"] = (macro_x(placements["SEG1"][0] - table_width), table_y, "R0")
+    # a gap between the two tables, whose wells and buried n-layers break the kit's spacing rules when abutted
+    placements["SEG0"] = (macro_x(placements["SEG1"][0] - args.pair_gap - table_width), table_y, "R0")
 
     # east column: LINK facing up into the segment channel, then two facing pairs
     east_x = macro_x(x1 - line_width)
@@ -240,6 +241,7 @@ def main():
         blockages.append((x0, box(lower)[3], box(lower)[2] + halo, box(upper)[1]))
     for upper, lower in (("LINK", "LB6"), ("LB7", "NMS0")):
         blockages.append((box(lower)[0] - halo, box(lower)[3], x1, box(upper)[1]))
+    blockages.append((box("SEG0")[2], box("SEG0")[1] - halo, box("SEG1")[0], y1))
     blockages = [b for b in blockages if b[3] > b[1]]
 
     # soft blockages at the channel mouths on the spine

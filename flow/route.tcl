@@ -10,8 +10,9 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
 # repair on extracted parasitics, with the changed nets routed again
-# Sign-off extracts afresh and read setup 0.04 ns and hold 0.05 ns short of this extraction's figures, so the
-# routed layout keeps margins of its own.
+# Sign-off takes 1.12 times the nominal capacitance at the slow corner, and read a path of long, weakly driven
+# nets 0.64 ns short of this extraction's figure, and hold 0.05 ns short, so the routed layout keeps margins of
+# its own.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
