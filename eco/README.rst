@@ -48,8 +48,12 @@ File               Change
                    ``link``
 ================== ==========================================================
 
-``linker_qualify`` already took both strong flags in the base, so the linker
-needs no new pipeline register.
+``linker_qualify`` already took both strong flags in the RTL of the base, so
+the ECO adds no pipeline stage. The base's synthesis, however, had removed
+the upper neighbours' strong flags (``u_link.rdata_q`` bits 13, 27, 41 and
+55, and bit 13 of ``above_left``, ``above_mid`` and ``above_right``) as
+unread, so the layout ECO adds those seven flops back beside the new one.
+LINK already stores the flag, so the macro's use is unchanged.
 
 Layout notes
 ============
@@ -65,11 +69,9 @@ outputs ``left_close``, ``up_close``, ``up_left_close`` and
 ``u_linker.s2_up_ok`` and ``u_linker.s2_up_label[8:0]``. The new gates
 therefore join the data cones of those three registers, and the flop belongs
 beside them, on the ``clk_pix`` leaf that clocks ``u_linker.s2_left_ok`` and
-in the linker's scan chain next to it. In the clock tree database at hand
-(``build/kuduro_mcd/cts``) that leaf is ``clknet_leaf_592_clk_pix``, and
-``s2_up_ok`` is on ``clknet_leaf_593_clk_pix``. These names must be read again
-from the frozen routed database. The new gates are in stage 2, ahead of the
-label loop of stage 5.
+in the linker's scan chain next to it. The leaves and chain positions that
+the layout ECO chose are listed in the ECO's run record (``runs/eco.rst``).
+The new gates are in stage 2, ahead of the label loop of stage 5.
 
 Build
 =====
