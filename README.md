@@ -38,6 +38,20 @@ failing test. The outline was fixed at that freeze from the scan netlist's
 cell area at 56% starting utilization: core 2,295.36 x 1,530.90 um, die
 2,315.52 x 1,553.58 um (see the specification, section Floorplan).
 
+## ECO revision
+
+The functional ECO (LINK_TWO_BIN: a two-bin orientation step links two
+strong pixels, behind CONTROL bit 0, reset 0) is delivered as the revision
+`kuduro_mcd_eco`: an RTL patch in `eco/`, applied by `make eco_rtl` to a copy,
+its own testbench runs (`make eco_sim`), and a script on the base's routed
+database (`make eco_route eco_gds`). It added 119 cells (98 gates, 8 flops,
+13 repair buffers), removed 69 and moved none, with SRAMs, pins and the clock
+tree frozen; see `eco/README.rst` and `runs/eco.rst`. Its sign-off
+configuration is `signoff/kuduro_mcd_eco.toml`. It is not signed off either:
+only its frozen, equiv, slack, electrical and routing checks were run, and
+they pass; the equivalence checker's own comparison of the ECO netlist with
+the patched RTL ends undecided.
+
 ## Building and testing
 
 The test command, which CI runs, is
