@@ -38,6 +38,21 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
      buffers              extracted                            0.223 (s)
 17   cd0d69d              sign-off         -0.331    -0.53     -0.045                      2.938      signoff_first
                           (stopped in DRC)
+18   30f41d7, fixed       placement        -0.840    -18.4     -0.731                      2.897      frozen_layout
+     outline
+19   30f41d7              clock tree       0.671     0         0.100                       2.932      frozen_layout
+20   30f41d7              global route     0.233     0         0.100     8,257               2.938      frozen_layout
+21   30f41d7              detailed route,  0.102     0         0.095     0         0       2.938      frozen_layout
+                          extracted
+22   342c72f, routed      detailed route,  0.308     0         0.120     0         0       2.945      frozen_layout
+     margins              extracted
+23   36a8d24              sign-off         0.025     0         0.114               10        2.943      signoff_second
+24   213b95e              placement        -1.333    -48.7     -0.724                      2.897      frozen_layout
+25   213b95e              clock tree       0.708     0         0.100                       2.936      frozen_layout
+26   213b95e              global route     0.721     0         0.100     8,290               2.942      frozen_layout
+27   213b95e              detailed route,  0.812     0         0.120     0         0       2.950      frozen_layout
+                          extracted
+28   213b95e              sign-off         0.496     0         0.079               0         2.950      signoff_second
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -48,5 +63,10 @@ Runs 4 to 7 used the working tree while the RTL was still changing, so their
 netlists differ from commit 6ff2d15 by a few hundred cells. The DRC count is
 the detailed router's; the kit's DRC deck has not been run. Placement figures
 come before timing repair, which the placement stage leaves to the clock tree
-stage. The overflow of run 14 is over the adjusted capacity only, with free
-tracks at every gcell edge.
+stage. The overflow of runs 14, 20 and 26 is over the adjusted capacity only,
+with free tracks at every gcell edge.
+
+Runs 18 to 28 use the netlist of the frozen RTL (two scales, 34,881 cells)
+on the outline fixed at RTL freeze. The DRC count of the sign-off rows is of
+the kit's deck (main rules), and their setup and hold are sign-off's own,
+over both modes and all three corners.
