@@ -26,13 +26,13 @@ Placement repairs slew, capacitance and fanout but not timing, so its figures
 come before any sizing for speed. On commit 6ff2d15 (33,000 cells after scan
 insertion, 8,126 registers):
 
-===================================================  ========  =====  ======
-Worst placed paths (slow corner, ideal clocks)        Slack     Cells  Unit
-===================================================  ========  =====  ======
+===================================================  ========  =====  ========
+Worst placed paths (slow corner, ideal clocks)        Slack    Cells   Unit
+===================================================  ========  =====  ========
 u_segment.acc_label[7] to u_segment.write_data[25]    -5.197    22     u_linker
 u_segment.acc_label[7] to u_segment.write_data[27]    -5.192    23     u_linker
 u_pixin.column[11] to u_pixin.width_last[7]           -4.842    22     u_pixin
-===================================================  ========  =====  ======
+===================================================  ========  =====  ========
 
 TNS was -559 ns and the worst hold slack -0.732 ns. The paths are slow mainly
 through single-strength gates driving far loads (up to 1.9 ns in one

@@ -15,7 +15,7 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 1    stub                 clock tree       0.269     0         0.083                       2.638      stub_layout
 2    stub                 global route     -0.425    -3.9      -0.122    91,752                       stub_layout
-3    stub                 detailed route                                           217,000            stub_layout
+3    stub                 detailed route                                           217000             stub_layout
                           (stopped)
 4    working tree         floorplan                                                                   placement
                           (GPL-0301)
@@ -33,11 +33,11 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 13   6ff2d15, no fences   clock tree       0.682     0         0.100                       2.760      clock_tree
 14   6ff2d15, no fences   global route     0.765     0         0.099     8,381                2.768      global_route
 15   6ff2d15, no fences   detailed route,  0.648     0         0.066     0         0       2.769      global_route
-                          extracted                            0.077 (s)
+                          extracted                            0.077(s) 
 16   6ff2d15, port        detailed route,  0.916     0         0.084     0         0       2.757      signoff_quick
-     buffers              extracted                            0.223 (s)
+     buffers              extracted                            0.223(s) 
 17   cd0d69d              sign-off         -0.331    -0.53     -0.045                      2.938      signoff_first
-                          (stopped in DRC)
+                          (DRC stopped)
 18   30f41d7, fixed       placement        -0.840    -18.4     -0.731                      2.897      frozen_layout
      outline
 19   30f41d7              clock tree       0.671     0         0.100                       2.932      frozen_layout

@@ -1,6 +1,6 @@
-===============
+================
 Sizing synthesis
-===============
+================
 
 The full RTL (all 13 macros, scan ports, clock gates and synchronisers in)
 was synthesized at each value of ``NUM_SCALES`` with the project's synthesis
