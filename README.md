@@ -12,23 +12,33 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**: the last whole sign-off run still has open
-items, which stand in `signoff/pending` with their figures.
+The base revision `kuduro_mcd` is signed off: a whole run of the installed
+sign-off command on commit 213b95e, rebuilt from a clean export to GDS, gave
+SIGNOFF PASS with 29 checks passing (`runs/signoff_second.rst`; its figures
+are in `runs/signoff.csv`). The ECO revision is not signed off yet (see
+below).
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 2b3c26e, sign-off bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 2b3c26e, sign-off bench check |
-| Bench runs on the RTL | all pass | 12 of 12, in both simulators | 2b3c26e, `make sim` |
-| Line and branch coverage | at least 90% | passes | 2b3c26e, sign-off coverage check |
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 213b95e, whole sign-off |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 213b95e, whole sign-off |
+| Bench runs on the RTL | all pass | 12 of 12, in both simulators | 213b95e, whole sign-off; `make sim` |
+| Line and branch coverage | at least 90% | pass | 213b95e, whole sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 65a3e3e, runs/mutants.rst |
-| Logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 | 4cf9b6a, runs/sizing.rst |
-| Setup slack, slow corner | at least 0 | see runs/runs.rst | |
-| Hold slack, every corner | at least 0 | see runs/runs.rst | |
-| Static IR drop per rail | at most 3% | see runs/runs.rst | |
-| DRC and LVS | clean | see runs/runs.rst | |
+| Logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 (sizing), 33,381 at sign-off | 4cf9b6a, runs/sizing.rst |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.496 ns (func, slow corner) | 213b95e, whole sign-off |
+| Hold slack, every mode and corner | at least 0 | 0.079 ns (fast corner) | 213b95e, whole sign-off |
+| Static IR drop per rail | at most 3% | 0.12% VDD, 0.14% VSS | 213b95e, whole sign-off |
+| Power on the workload | | 80.1 mW | 213b95e, whole sign-off |
+| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 213b95e, whole sign-off |
+| Starting utilization, core minus macros | 56% | 55.9% | 213b95e, runs/frozen_layout.rst |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,412 or 1,413 flops each, and 69 | 213b95e, `make scan_sim` |
+
+The kit's extra DRC rules were left out of the whole run, as the sign-off
+command allows above 10,000 cells, and the density and stricter antenna
+decks were not run.
 
 ## RTL freeze
 
