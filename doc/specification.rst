@@ -514,6 +514,24 @@ The power grid runs Metal1 rails, Metal5 stripes over the SRAMs crossing
 their Metal4 supply pins, and TopMetal1 stripes over the whole block, which
 are the block's VDD and VSS pins. TopMetal2 is left to the chip.
 
+ECO revision
+============
+
+The revision ``kuduro_mcd_eco`` adds one setting, CONTROL bit 0
+(LINK_TWO_BIN, reset 0). While it is set, a neighbour also qualifies when its
+bin differs from the candidate's by exactly two (modulo 8) and both pixels
+are strong. It is applied at a frame start like every other setting. The
+change is an RTL patch applied to a copy and a script on the base's routed
+database, so that the base's RTL and scripts still rebuild the base.
+
+The linker's clock leaves carry at most seven sinks in the base, so that a new
+flop never makes a leaf of nine. On the signed-off base (commit 213b95e) the
+LINK_TWO_BIN flop joins ``clknet_leaf_95_clk_pix``, beside the stage 2
+register ``u_linker.s2_left_ok`` that its logic feeds, and the scan chain
+ahead of that register. The base's synthesis removed the upper neighbours'
+strong flags as unread, so the ECO also adds those seven flops back on
+linker leaves with room, each listed in the ECO's run record.
+
 Unit boundaries
 ===============
 
