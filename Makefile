@@ -284,8 +284,8 @@ eco_rtl:
 	patch -s -p1 -d $(ECO_DIR) < eco/kuduro_mcd_eco.patch
 	mkdir -p $(ECO_DIR)/tests
 	cp -r tests/cases $(ECO_DIR)/tests/cases
-	cp -r eco/cases/. $(ECO_DIR)/tests/cases/
 	python3 eco/design_json.py design.json eco/runs.txt > $(ECO_DIR)/design.json
+	python3 eco/design_json.py design.json eco/runs.txt --prefix $(ECO_DIR) > $(ECO_DIR)/signoff_design.json
 
 eco_cases:
 	python3 eco/generate_cases.py

@@ -80,16 +80,20 @@ Build
 
 - ``rtl/`` copied and patched with ``patch -p1``
 - ``tb/``, ``doc/``, ``model/`` and ``constraints/`` copied
-- ``tests/cases/`` holding the base cases and the ECO's cases from
-  ``eco/cases``
+- ``tests/cases/``, which holds the base's cases and the ECO's
+  (``two_bin``, ``two_bin_workload``, ``two_bin_regs``)
 - ``design.json``, written by ``design_json.py`` from the base one with the
   bench runs of ``runs.txt``. Its paths are relative to ``build/eco``.
+- ``signoff_design.json``, the same with the patched RTL named from the
+  project's root, which the ECO's sign-off configuration reads, since
+  sign-off runs the testbench from the project's root.
 
 The testbench reads ``tests/cases/NAME`` from the directory in which it
 runs, so it runs from ``build/eco`` and needs no change. ``make eco_sim``
 runs the ECO's twelve runs there in both simulators, and ``make
 eco_base_sim`` runs the base's twelve runs on the patched RTL. ``make
-eco_cases`` writes ``eco/cases`` again from ``generate_cases.py``, which
+eco_cases`` writes the ECO's cases in ``tests/cases`` again from
+``generate_cases.py``, which
 imports the base generator and runs the model with ``Model(..., eco=True)``.
 
 Runs

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the ECO revision's testbench runs under eco/cases from fixed seeds."""
+"""Writes the ECO revision's testbench runs under tests/cases from fixed seeds."""
 
 import os
 import sys
@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(HERE, '..', 'tests', 'cases'))
 import generate as cases  # noqa: E402
 
 km = cases.km
-OUTPUT = os.path.join(HERE, 'cases')
+OUTPUT = os.path.join(HERE, '..', 'tests', 'cases')
 
 # at this HIGH_THRESHOLD some pairs at a two-bin step are strong, and some
 # have one or two weak pixels

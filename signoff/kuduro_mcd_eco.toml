@@ -4,7 +4,7 @@ name = "kuduro_mcd_eco"
 design = "$design_json"
 
 [vars]
-design_json = "build/eco/design.json"
+design_json = "build/eco/signoff_design.json"
 build = "build/eco_layout"
 start = "build/eco_layout/start"
 
