@@ -12,6 +12,8 @@ sram = os.environ["SRAM_DIR"]
 netlist = open(os.path.join(folder, "in", "netlist.v")).read()
 netlist = re.sub(r"^\s*output\s+\[7:0\]\s+scan_out\s*;\s*$", "", netlist, flags=re.M)
 netlist = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=.*;\s*$", "", netlist, flags=re.M)
+# once the chains are stitched, a port buffer drives each scan output
+netlist = re.sub(r"^[ \t]*\w+[ \t]+\S+[ \t]*\([^;]*?\(scan_out\[\d+\]\)\);[ \t]*\n", "", netlist, flags=re.M)
 netlist = re.sub(r"(module\s+%s\s*\()([^;]*?)\);" % re.escape(top),
                  lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", netlist, count=1, flags=re.S)
 with open(os.path.join(folder, "in", "netlist_noscan.v"), "w") as handle:
