@@ -330,7 +330,9 @@ def main():
         emit(f"dict set cells {{{name}}} [odb::dbInst_create $block [$db findMaster {master}] eco_cell_{index}]")
     for name in new_registers:
         master = patched.cells[name][0].replace("sg13g2_df", "sg13g2_sdf")
-        emit(f"dict set cells {{{name}}} [odb::dbInst_create $block [$db findMaster {master}] {{{name}}}]")
+        # the database keeps a register's bit index escaped, as the base's own registers have it
+        stored = name.replace("[", "\\[").replace("]", "\\]")
+        emit(f"dict set cells {{{name}}} [odb::dbInst_create $block [$db findMaster {master}] {{{stored}}}]")
     for net in list(patched.drivers):
         driver = patched.drivers[net]
         if driver[0] in copied or driver[0] in new_registers:
