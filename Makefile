@@ -198,6 +198,8 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds BUILD=$(BUILD)
 	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD)
+	$(MAKE) scan_sim xcheck BUILD=$(BUILD)
+	$(MAKE) eco_signoff ECO_BASE=$(BUILD)
 
 # timing and electrical checks between layouts
 signoff_quick: $(BUILD)/gds/$(TOP).gds
@@ -275,7 +277,7 @@ xcheck_fault:
 ECO_DIR = build/eco
 ECO_COPY = rtl tb doc model constraints tests
 
-.PHONY: eco_rtl eco_cases eco_sim eco_base_sim
+.PHONY: eco_rtl eco_cases eco_sim eco_base_sim eco_signoff
 
 eco_rtl:
 	mkdir -p $(ECO_DIR)
@@ -380,5 +382,12 @@ eco_equiv: $(ECO_BUILD)/route/route.odb
 	cd $(realpath $(ECO_BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 # the ECO's timing, electrical, routing, frozen and equivalence checks
+# the ECO revision from the base's routed layout, then its whole sign-off
+eco_signoff:
+	rm -rf $(ECO_BUILD)
+	$(MAKE) eco_rtl
+	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE)
+	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start
+
 eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 	signoff run signoff/kuduro_mcd_eco.toml --only frozen,equiv,slack,electrical,routing --out build/eco_signoff_quick -j $(THREADS)
