@@ -154,3 +154,32 @@ Not run
 - The scan shift simulation and the four-state reset run were not run on
   the ECO's netlist.
 - The ECO's testbench runs on the routed netlist were not run.
+
+Final run on the signed-off base
+================================
+
+The ECO was made again on the signed-off base layout (commit 213b95e) with
+the same scripts, after the new registers were stored with their bit index
+escaped as the base's registers are (without it, sign-off's extraction,
+power and drop analysis did not find them: 35 nets without parasitics).
+It added 120 cells, removed 69 and moved 1, with setup at 0.810 ns and
+fast-corner hold at 0.120 ns on the flow's extraction. ``LINK_TWO_BIN``
+joined ``clknet_leaf_95_clk_pix`` and the chain just ahead of
+``u_linker.s2_left_ok``.
+
+The whole sign-off of the revision, ``signoff run
+signoff/kuduro_mcd_eco.toml``, passed 30 checks, DRC and LVS included, with
+0.481 ns of setup slack, 0.079 ns of hold slack and 80.2 mW::
+
+   PASS  frozen       4 of 4 items passed, 489 s
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  routing      6 of 6 items passed, 1003 s
+   PASS  ir           2 of 2 items passed, 1114 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kuduro_mcd_eco: run once with --record, and commit it
+   SIGNOFF FAIL kuduro_mcd_eco (not signed off): 30 passed; failed: record
+
+The run was made without ``--record``, so its figures are not yet in
+``runs/signoff.csv``. That item stands in ``signoff/pending``. The
+equivalence checker's own comparison with the patched RTL (``make
+eco_equiv``) still ends undecided, and is a listed miss.

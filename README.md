@@ -54,13 +54,14 @@ The functional ECO (LINK_TWO_BIN: a two-bin orientation step links two
 strong pixels, behind CONTROL bit 0, reset 0) is delivered as the revision
 `kuduro_mcd_eco`: an RTL patch in `eco/`, applied by `make eco_rtl` to a copy,
 its own testbench runs (`make eco_sim`), and a script on the base's routed
-database (`make eco_route eco_gds`). It added 119 cells (98 gates, 8 flops,
-13 repair buffers), removed 69 and moved none, with SRAMs, pins and the clock
-tree frozen; see `eco/README.rst` and `runs/eco.rst`. Its sign-off
-configuration is `signoff/kuduro_mcd_eco.toml`. It is not signed off either:
-only its frozen, equiv, slack, electrical and routing checks were run, and
-they pass; the equivalence checker's own comparison of the ECO netlist with
-the patched RTL ends undecided.
+database (`make eco_route eco_gds`; `make eco_signoff` rebuilds and signs it
+off). On the signed-off base it added 120 cells (98 gates, 8 flops, repair
+buffers), removed 69 and moved 1, with SRAMs, pins and the clock tree frozen;
+see `eco/README.rst` and `runs/eco.rst`. Its whole sign-off run passed 30
+checks (DRC and LVS included, setup 0.481 ns, hold 0.079 ns) but is not
+signed off: the run was made without recording its figures, which stands in
+`signoff/pending`, and the equivalence checker's own comparison with the
+patched RTL ends undecided.
 
 ## Building and testing
 
