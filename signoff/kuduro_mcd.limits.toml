@@ -85,3 +85,9 @@ max = 78108
 [[goal]]
 figure = "bench_mask_latency_cycles"
 max = 10588
+
+# outline fixed at RTL freeze: 56% starting utilization over the core less
+# the macros, core 2,295.36 x 1,530.90 um, die 2,315.52 x 1,553.58 um (1.49:1)
+[[goal]]
+figure = "die_area_um2"
+max = 3597346
