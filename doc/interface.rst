@@ -104,9 +104,9 @@ The port is a four-phase handshake on ``clk_reg``:
    it has seen ``reg_ack`` low.
 
 A read is answered in the pixel domain as soon as the request arrives. A
-write to a setting (CONTROL included, although in this revision it changes
-nothing) waits for its application (see Settings). Other writes are done at
-once. Without waiting, an access takes about 3 ``clk_reg`` and 3
+write to a setting (CONTROL included, although in the base revision it
+changes nothing) waits for its application (see Settings). Other writes are
+done at once. Without waiting, an access takes about 3 ``clk_reg`` and 3
 ``clk_pix`` cycles each way.
 
 Register map
@@ -119,8 +119,7 @@ acknowledged and ignored. Bits not listed read 0.
 Address Name             Type Reset    Fields
 ======= ================ ==== ======== ====================================
 0x00    ID               RO   0x4D43   block identifier
-0x01    CONTROL          RW   0x0000   bit 0 LINK_TWO_BIN, reserved: reads 0
-                                       and takes no write in this revision
+0x01    CONTROL          RW   0x0000   bit 0 LINK_TWO_BIN (see Revisions)
 0x02    LOW_THRESHOLD    RW   0x0300   bits 12..0, holding register
 0x03    HIGH_THRESHOLD   RW   0x0400   bits 12..0
 0x04    DARK_THRESHOLD   RW   0x1000   bits 15..0
@@ -135,8 +134,29 @@ Address Name             Type Reset    Fields
 ======= ================ ==== ======== ====================================
 
 Reading a setting returns the value last written to it (for LOW_THRESHOLD,
-the holding register), whether or not it has been applied yet. The counters
+the holding register, and for CONTROL in the base revision, 0), whether or
+not it has been applied yet. The counters
 are cleared by ``rst_pix_n`` only.
+
+Revisions
+---------
+
+The register map is the same in both revisions except for CONTROL.
+
+============== ============================================================
+Revision       CONTROL (0x01)
+============== ============================================================
+kuduro_mcd     reads 0x0000. A write is a setting write and is acknowledged
+               after its application, but changes nothing.
+kuduro_mcd_eco bit 0 is LINK_TWO_BIN, reset 0, read back as written once
+               applied. Bits 15..1 read 0 and their write data is ignored.
+               While LINK_TWO_BIN is 1 the linker also links a two-bin
+               orientation step between two strong pixels (specification,
+               section ECO revision).
+============== ============================================================
+
+ID reads 0x4D43 in both revisions, so only a write of 1 to CONTROL and its
+read-back tell them apart.
 
 Settings
 --------
