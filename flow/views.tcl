@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set corner $::env(CORNER)
+set name $::env(VIEW_NAME)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -16,12 +17,18 @@ read_db $::env(IN_DIR)/route.odb
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(IN_DIR)/route.spef
 
-write_timing_model -library_name $::env(TOP)_$corner $::env(OUT_DIR)/$::env(TOP)_$corner.lib
-puts "wrote $::env(TOP)_$corner.lib"
-
-if {[info exists ::env(ABSTRACT)] && $::env(ABSTRACT)} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$::env(TOP).lef
-    puts "wrote $::env(TOP).lef"
+# abstract before extraction, which drops the router's patches from the database
+if {$::env(ABSTRACT)} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$name.lef
+    puts "wrote $name.lef"
 }
+
+# this corner's parasitics
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES) {*}$::env(EXTRACT_ARGS)
+write_spef $::env(OUT_DIR)/${name}_$corner.spef
+read_spef $::env(OUT_DIR)/${name}_$corner.spef
+puts "wrote ${name}_$corner.spef"
+
+write_timing_model -library_name ${name}_$corner $::env(OUT_DIR)/${name}_$corner.lib
+puts "wrote ${name}_$corner.lib"
