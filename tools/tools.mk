@@ -11,3 +11,6 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS) --remove-port scan_out
 EQUIV_JOB = python3 tools/equiv_job.py
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; poppy --version
+RTL_EQUIV_JOB = python3 tools/rtl_equiv_job.py
+# the same reference with the scan outputs kept, for a netlist whose chains are not yet stitched
+RTL_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS)
