@@ -178,6 +178,25 @@ equiv: $(BUILD)/place/placed.odb
 	$(EQUIV_JOB) $(BUILD)/equiv $(TOP)
 	cd $(realpath $(BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
+# the RTL against an earlier commit's, cycle by cycle after reset
+RTL_BASE ?= 75df327
+EQUIV_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# The synthesized netlist of the current RTL is compared with the earlier RTL, and the equiv target compares it
+# with the current RTL, so that the two proofs chain.
+rtl_equiv: $(BUILD)/synth/synth.v
+	rm -rf $(BUILD)/rtl_equiv
+	mkdir -p $(BUILD)/rtl_equiv/in $(BUILD)/rtl_equiv/base
+	git archive $(RTL_BASE) rtl design.json | tar -x -C $(BUILD)/rtl_equiv/base
+	cd $(BUILD)/rtl_equiv/base && $(RTL_REFERENCE) --top $(TOP) $(EQUIV_LIBS) -o ../in/golden.v \
+	    $$(python3 $(CURDIR)/flow/design_files.py design.json) > ../golden.log 2>&1
+	cp $(BUILD)/synth/synth.v $(BUILD)/rtl_equiv/in/candidate.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/rtl_equiv/in/stages
+	$(RTL_EQUIV_JOB) $(BUILD)/rtl_equiv $(TOP)
+	cd $(realpath $(BUILD))/rtl_equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/place/placed.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/placed.def --plan $(BUILD)/floorplan/plan.json \

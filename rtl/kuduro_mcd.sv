@@ -41,6 +41,7 @@ module kuduro_mcd #(
 
   logic [15:0] pixel;
   logic [11:0] lead;
+  logic [1:0]  phase_next;
   logic        sof_accepted;
   logic        idle;
   logic        protocol_error;
@@ -117,6 +118,7 @@ module kuduro_mcd #(
     .pix_eof        (pix_eof),
     .pixel          (pixel),
     .lead           (lead),
+    .phase_next     (phase_next),
     .sof_accepted   (sof_accepted),
     .idle           (idle),
     .protocol_error (protocol_error),
@@ -134,14 +136,15 @@ module kuduro_mcd #(
 
   // line buffers and window column
   u_window u_window (
-    .clk       (clk_pix),
-    .rst_n     (rst_pix_sync_n),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .active    (~idle),
-    .lead      (lead),
-    .pixel     (pixel),
-    .column    (column)
+    .clk        (clk_pix),
+    .rst_n      (rst_pix_sync_n),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .active     (~idle),
+    .lead       (lead),
+    .phase_next (phase_next),
+    .pixel      (pixel),
+    .column     (column)
   );
 
   // hessian bank
@@ -175,6 +178,7 @@ module kuduro_mcd #(
     .scan_en        (scan_en),
     .idle           (idle),
     .lead           (lead),
+    .phase_next     (phase_next),
     .response       (response),
     .bin            (bin),
     .column         (column),

@@ -8,6 +8,7 @@ module u_pixin (
   input  logic        pix_eof,
   output logic [15:0] pixel,
   output logic [11:0] lead,
+  output logic [1:0]  phase_next,
   output logic        sof_accepted,
   output logic        idle,
   output logic        protocol_error,
@@ -131,6 +132,10 @@ module u_pixin (
       grid_point <= (column == period_last);
     end
   end
+
+  // Each line buffer registers its own copy of the lead column's phase for the tap select, so that one
+  // flag does not drive the taps of all ten buffers across the die.
+  assign phase_next = accept ? 2'd0 : ((lead == period_last) ? 2'd0 : lead[1:0] + 2'd1);
 
   // checks on the registered sample
   assign in_row      = (grid_point & in_frame) | row_open;

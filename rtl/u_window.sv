@@ -5,6 +5,7 @@ module u_window (
   input  logic         scan_en,
   input  logic         active,
   input  logic [11:0]  lead,
+  input  logic [1:0]   phase_next,
   input  logic [15:0]  pixel,
   output logic [143:0] column
 );
@@ -36,7 +37,7 @@ module u_window (
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .active      (active),
-    .phase       (lead[1:0]),
+    .phase_next  (phase_next),
     .read_issue  (read_issue),
     .read_word   (read_word),
     .write_issue (write_issue),
@@ -55,7 +56,7 @@ module u_window (
       .scan_mode   (scan_mode),
       .scan_en     (scan_en),
       .active      (active),
-      .phase       (lead[1:0]),
+      .phase_next  (phase_next),
       .read_issue  (read_issue),
       .read_word   (read_word),
       .write_issue (write_issue),

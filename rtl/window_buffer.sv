@@ -6,7 +6,7 @@ module window_buffer #(
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        active,
-  input  logic [1:0]  phase,
+  input  logic [1:0]  phase_next,
   input  logic        read_issue,
   input  logic [8:0]  read_word,
   input  logic        write_issue,
@@ -24,6 +24,7 @@ module window_buffer #(
   logic [8:0]  addr_q;
   logic [1:0]  read_delay;
   logic [63:0] wdata;
+  logic [1:0]  phase;
 
   // read-before-write schedule. A frame start straight after an abort moves the slot phase,
   // so a read that would follow a read or meet a write is dropped.
@@ -87,6 +88,15 @@ module window_buffer #(
     .wdata     (wdata),
     .rdata     (rdata)
   );
+
+  // tap select, equal to the lead column's phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase_next;
+    end
+  end
 
   // serialise the held word, one pixel a cycle
   always_ff @(posedge clk) begin
