@@ -14,3 +14,5 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --v
 RTL_EQUIV_JOB = python3 tools/rtl_equiv_job.py
 # the same reference with the scan outputs kept, for a netlist whose chains are not yet stitched
 RTL_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS)
+# repair on the routed layout: the place-and-route tool's own command, called from the routing stage
+ROUTED_REPAIR = tools/routed_repair.tcl
