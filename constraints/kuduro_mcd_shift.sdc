@@ -18,6 +18,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# design rules, derived in the specification's section on design rules
+# Data nets are held to the SRAM inputs' own transition limit at the slow corner (0.595 ns), which lies below
+# a tenth of the pixel period. Clock nets get 0.25 ns, 3% of that period.
+set_max_transition 0.59 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_capacitance 0.37 [current_design]
+set_max_fanout 8 [current_design]
+
 # scan shift mode
 # scan_mode bypasses the reset synchronisers and holds the SRAM enables low while shifting.
 set_case_analysis 1 [get_ports scan_mode]

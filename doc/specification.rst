@@ -93,9 +93,13 @@ to the same word. The buffers form a cascade: the word read from LB(k) is
 written into LB(k + 1) at the same address, and LB0 takes the newest row,
 packed from four input pixels. A buffer's read word is held next to its
 macro and serialised there, so that one 16-bit pixel per cycle leaves each
-buffer tile. Because a buffer is read at most once in four cycles, its read
-data is captured two cycles after the read edge (a two-cycle path, see
-Timing), and the testbench asserts the access schedule that makes this true.
+buffer tile. The select of that serialiser is a copy of the slot phase,
+registered in each buffer tile from the phase that the pixel input computes
+for the next cycle, so that no single register drives the taps of all ten
+buffers (LB0 to LB7, NMS0 and NMS1) across the die. Because a buffer is read
+at most once in four cycles, its read data is captured two cycles after the
+read edge (a two-cycle path, see Timing), and the testbench asserts the
+access schedule that makes this true.
 
 Hessian bank
 ============
@@ -477,6 +481,35 @@ one for each group of registers that loads together (line-buffer words, tile
 counters, register file, record FIFO). SRAM wrappers hold every memory
 enable low while ``scan_mode`` is 1.
 
+Design rules
+============
+
+Both modes' constraints carry the same electrical limits, since the nets are
+the same in either mode.
+
+=================== ========== ================================================
+Limit               Value      Derivation
+=================== ========== ================================================
+Transition, data    0.59 ns    the SRAM inputs' own limit at the slow corner
+                               (0.595 ns on clock, address, control and data
+                               pins), which lies below a tenth of the 8.333 ns
+                               pixel period (0.83 ns)
+Transition, clock   0.25 ns    3% of the pixel period; the registers' clock
+                               pins are held to 150 ps at the typical corner by
+                               sign-off's clock check
+Capacitance         0.37 pF    the load at which a sg13g2_buf_4 reaches the
+                               data transition limit at the slow corner, so
+                               that a longer net is split by repair even behind
+                               a stronger driver
+Fanout              8          the cells' Liberty limit, which binds the clock
+                               tree too
+=================== ========== ================================================
+
+One data limit serves every net, so a net that reaches an SRAM pin needs no
+rule of its own. At the slow corner a x1 cell reaches 0.59 ns at about 90 fF,
+so on x1 drivers the transition limit binds before the capacitance limit.
+Without these limits the flow repairs only to the Liberty default of 2.5 ns,
+and long nets behind weak cells then read slews over 1 ns at the slow corner.
 Floorplan
 =========
 
