@@ -16,6 +16,8 @@ ADJUST_METAL2 ?= 0.65
 ADJUST_METAL3 ?= 0.5
 ADJUST_UPPER ?= 0.15
 ROUTE_TIME_LIMIT ?= 2400
+# extraction rules of the kit, with the technology LEF's layer resistances (flow/extraction.tcl), as sign-off extracts
+EXTRACT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,12 +28,12 @@ SHIFT_SDC = constraints/kuduro_mcd_shift.sdc
 
 include tools/tools.mk
 
-export PLATFORM_DIR SRAM_DIR THREADS TOP
+export PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
 .PHONY: cases sim ci synth floorplan place cts clock_report grt route gds views picture equiv check_floorplan check_floorplan_case early \
-    signoff signoff_quick versions FORCE
+    signoff signoff_quick versions rtl_equiv FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -111,8 +113,8 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 
 # detailed route, then the routed layout, netlist and parasitics
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl $(FUNC_SDC) -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) \
-	    $(ROUTED_HOLD_MARGIN) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/extraction.tcl $(ROUTED_REPAIR) $(EXTRACT_RULES) $(FUNC_SDC) \
+	    -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	mkdir -p $(@D)
@@ -129,29 +131,6 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/route/route.odb flow/gds.py
 	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
-
-# hand-off views
-# Each corner's Liberty is written in a session of its own, from the functional SDC without its driving cells,
-# which the timing model would otherwise count into every arc. The SRAMs' fast view is characterised at -55 C.
-VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
-    fast:fast_1p32V_m40C:fast_1p32V_m55C
-
-views: $(BUILD)/gds/$(TOP).gds flow/views.tcl
-	rm -rf $(BUILD)/views
-	mkdir -p $(BUILD)/views/logs
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(BUILD)/views/logs/views.sdc
-	for entry in $(VIEW_CORNERS); do \
-	    set -- $$(echo $$entry | tr : " "); \
-	    CORNER=$$1 CELL_CORNER=$$2 SRAM_CORNER=$$3 ABSTRACT=$$(test $$1 = slow && echo 1 || echo 0) \
-	    IN_DIR=$(BUILD)/route OUT_DIR=$(BUILD)/views SDC=$(BUILD)/views/logs/views.sdc \
-	    $(PNR) flow/views.tcl > $(BUILD)/views/logs/$$1.log 2>&1 || { tail -20 $(BUILD)/views/logs/$$1.log; exit 1; }; \
-	done
-	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/views/$(TOP).gds
-	cp $(BUILD)/route/route.def $(BUILD)/views/$(TOP).def
-	cp $(BUILD)/route/route.v $(BUILD)/views/$(TOP).v
-	cp $(BUILD)/route/route.spef $(BUILD)/views/$(TOP).spef
-	cp $(FUNC_SDC) $(BUILD)/views/$(TOP).sdc
-	ls -l $(BUILD)/views
 
 # sign-off feed points, where the chip's TopMetal2 straps are expected to cross the grid's TopMetal1 pins
 power_sources: $(BUILD)/floorplan/floorplan.odb
@@ -367,7 +346,8 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
 
 # edits, placement of the new cells, repair and incremental routing on the base's routed database
 $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
+	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl \
+	    flow/extraction.tcl $(EXTRACT_RULES) $(FUNC_SDC) \
 	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
@@ -410,3 +390,7 @@ eco_signoff:
 
 eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 	signoff run signoff/kuduro_mcd_eco.toml --only frozen,equiv,slack,electrical,routing --out build/eco_signoff_quick -j $(THREADS)
+
+# hand-off views, their check against flat timing, and the integration figures
+include flow/views.mk
+include flow/integration.mk

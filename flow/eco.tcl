@@ -327,7 +327,8 @@ write_def $::env(OUT_DIR)/route.def
 write_verilog $::env(OUT_DIR)/route.v
 write_sdc $::env(OUT_DIR)/route.sdc
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/extraction.tcl
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(OUT_DIR)/route.spef
 read_spef $::env(OUT_DIR)/route.spef
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3

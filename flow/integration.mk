@@ -1,6 +1,6 @@
 # integration figures of a routed layout: pins by edge, clock insertion delay and port timing
-INTEGRATION_BUILD ?= build/release
-INTEGRATION_OUT ?= build/h_integ
+INTEGRATION_BUILD ?= $(BUILD)
+INTEGRATION_OUT ?= $(INTEGRATION_BUILD)/integration
 INTEGRATION_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
 
 .PHONY: integration_figures integration_pins integration_timing

@@ -10,11 +10,8 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
 # repair on extracted parasitics, with the changed nets routed again
-# Sign-off takes 1.12 times the nominal capacitance at the slow corner, and read a path of long, weakly driven
-# nets 0.64 ns short of this extraction's figure, and hold 0.05 ns short, so the routed layout keeps margins of
-# its own.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+source flow/extraction.tcl
+source $::env(ROUTED_REPAIR)
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 
 # fill after the last repair, as plain fill cells, because the kit's decap cells break Metal1 spacing (M1.b)
@@ -28,7 +25,7 @@ write_verilog $::env(OUT_DIR)/route.v
 write_sdc $::env(OUT_DIR)/route.sdc
 
 # the timer takes extracted parasitics only through a SPEF file
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(OUT_DIR)/route.spef
 read_spef $::env(OUT_DIR)/route.spef
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3

@@ -6,8 +6,6 @@ VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_
     fast:fast_1p32V_m40C:fast_1p32V_m55C
 
 # extraction rules and options, one rules file a corner
-# The routing stage names the same rules file in flow/route.tcl, so a change of rules goes to both.
-EXTRACT_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 EXTRACT_RULES_slow ?= $(EXTRACT_RULES)
 EXTRACT_RULES_typ ?= $(EXTRACT_RULES)
 EXTRACT_RULES_fast ?= $(EXTRACT_RULES)

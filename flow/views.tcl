@@ -25,6 +25,7 @@ if {$::env(ABSTRACT)} {
 }
 
 # this corner's parasitics
+source flow/extraction.tcl
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES) {*}$::env(EXTRACT_ARGS)
 write_spef $::env(OUT_DIR)/${name}_$corner.spef
 read_spef $::env(OUT_DIR)/${name}_$corner.spef
