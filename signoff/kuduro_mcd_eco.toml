@@ -23,6 +23,15 @@ except = ["u_regs.link_two_bin_q*", "u_linker.above_mid[13]*", "u_linker.above_l
     "u_linker.u_link.rdata_q[41]*", "u_linker.u_link.rdata_q[55]*"]
 reason = "registers added by the ECO: LINK_TWO_BIN and the strong flags of LINK's row above, each a new sink of an existing clock leaf"
 
+# the ECO's own targets, on the frozen check's counts against the base's routed database
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
+
 # functional mode: scan_mode and scan_en low
 [[mode]]
 name = "func"
