@@ -42,7 +42,7 @@ Results
 =======
 
 The patched RTL is ``rtl/`` of commit a43dd26 with
-``eco/kuduro_mcd_eco.patch`` applied. The runs used the scripts of the
+``eco/kuduro_mcd_eco.patch`` applied. The runs used the scripts of
 commit 9b053ce and of the commit that adds this record, on 4 threads.
 
 ===========================  ==========  ===========  =========  ==============  ========  =========
