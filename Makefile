@@ -8,9 +8,11 @@ UTILIZATION ?= 0.56
 CORE_WIDTH ?= 2295.36
 CORE_HEIGHT ?= 1530.90
 CTS_MAX_SKEW ?= 0.2
+# longest clock wire before a buffer, in um
+CLOCK_WIRE_LENGTH ?= 300
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
-ROUTED_SETUP_MARGIN ?= 0.75
+ROUTED_SETUP_MARGIN ?= 0.1
 ROUTED_HOLD_MARGIN ?= 0.1
 ADJUST_METAL2 ?= 0.65
 ADJUST_METAL3 ?= 0.5
@@ -18,6 +20,14 @@ ADJUST_UPPER ?= 0.15
 ROUTE_TIME_LIMIT ?= 2400
 # extraction rules of the kit, with the technology LEF's layer resistances (flow/extraction.tcl), as sign-off extracts
 EXTRACT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# capacitance of each corner's extraction against the rules' nominal, as sign-off scales it (runs/correlation.rst)
+CAP_SCALE_SLOW ?= 1.12
+CAP_SCALE_FAST ?= 0.88
+RULES_DIR = build/rules
+RULES_SLOW = $(RULES_DIR)/capacitance_$(CAP_SCALE_SLOW).rules
+RULES_FAST = $(RULES_DIR)/capacitance_$(CAP_SCALE_FAST).rules
+# share of each slew and capacitance limit kept in hand by repair before routing, in percent
+SLEW_MARGIN ?= 20
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,7 +38,7 @@ SHIFT_SDC = constraints/kuduro_mcd_shift.sdc
 
 include tools/tools.mk
 
-export PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR
+export PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR RULES_SLOW RULES_FAST SLEW_MARGIN
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
@@ -70,7 +80,8 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 
 # global placement, scan chains, placement repair
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl $(FUNC_SDC) \
+	    -- $(PLACE_DENSITY) $(THREADS)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	mkdir -p $(@D)
@@ -81,11 +92,13 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 # reset and scan-enable trees, clock trees, repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
-	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS)
+	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(CLOCK_WIRE_LENGTH) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	    $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) \
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CLOCK_WIRE_LENGTH=$(CLOCK_WIRE_LENGTH) \
+	    SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
 	grep "^summary" $(@D)/cts.log
 
@@ -100,7 +113,7 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
-	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(THREADS)
+	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	mkdir -p $(@D)
@@ -111,9 +124,15 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	    | tee $(@D)/congestion_by_zone.txt
 	grep -e "^summary" -e "GRT-0018" $(@D)/grt.log
 
+# the kit's extraction rules with each corner's capacitance scale
+$(RULES_DIR)/capacitance_%.rules: flow/scale_rules.py
+	mkdir -p $(@D)
+	python3 flow/scale_rules.py $(EXTRACT_RULES) $* $@
+
 # detailed route, then the routed layout, netlist and parasitics
-$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/extraction.tcl $(ROUTED_REPAIR) $(EXTRACT_RULES) $(FUNC_SDC) \
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb $(RULES_SLOW) $(RULES_FAST) FORCE
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/extraction.tcl flow/layer_resistance.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) \
+	    $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
 	    -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
@@ -191,13 +210,24 @@ check_floorplan_case:
 early: $(BUILD)/place/placed.odb
 	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
-# whole sign-off from a clean build, outside CI; one at a time, since it takes up to 30 GB
+# Both revisions from a clean build to GDS, each revision's whole sign-off at the release bars, and the
+# project's own checks of each: scan shift, four-state reset, equivalence and the hand-off views. Outside CI,
+# and one at a time, since a sign-off run takes up to 30 GB. Every step runs, and the target fails at the end
+# if any step failed.
+SIGNOFF_FLAGS ?= --release
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_DIR)
 	$(MAKE) gds BUILD=$(BUILD)
-	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD)
-	$(MAKE) scan_sim xcheck BUILD=$(BUILD)
-	$(MAKE) eco_signoff ECO_BASE=$(BUILD)
+	$(MAKE) eco_rtl
+	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
+	failed=""; \
+	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd"; \
+	$(MAKE) scan_sim xcheck equiv views check_views BUILD=$(BUILD) || failed="$$failed base_checks"; \
+	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start $(SIGNOFF_FLAGS) \
+	    || failed="$$failed kuduro_mcd_eco"; \
+	$(MAKE) eco_equiv eco_views eco_check_views ECO_BUILD=$(ECO_BUILD) || failed="$$failed eco_checks"; \
+	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "both revisions and their checks passed"
 
 # timing and electrical checks between layouts
 signoff_quick: $(BUILD)/gds/$(TOP).gds
@@ -345,9 +375,9 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
 	grep -e "^changed" -e "^copied gates" -e "^new registers" $(@D)/patch.log
 
 # edits, placement of the new cells, repair and incremental routing on the base's routed database
-$(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl FORCE
+$(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl $(RULES_SLOW) $(RULES_FAST) FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl \
-	    flow/extraction.tcl $(EXTRACT_RULES) $(FUNC_SDC) \
+	    flow/layer_resistance.tcl flow/extraction.tcl flow/corner_parasitics.tcl $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
 	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
@@ -366,20 +396,6 @@ $(ECO_BUILD)/gds/$(ECO_TOP).gds: $(ECO_BUILD)/route/route.odb flow/gds.py
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
 
-# equivalence of the ECO's routed netlist with the patched RTL
-eco_equiv: $(ECO_BUILD)/route/route.odb
-	rm -rf $(ECO_BUILD)/equiv
-	mkdir -p $(ECO_BUILD)/equiv/in
-	# routed hold buffers drive the scan outputs directly, and those outputs leave the comparison
-	sed -E 's/\.X\(scan_out\[[0-9]+\]\)/.X()/' $(ECO_BUILD)/route/route.v > $(ECO_BUILD)/equiv/in/netlist.v
-	cp -r $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equiv/in/stages
-	$(EQUIV_REFERENCE) --top $(TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	    -o $(ECO_BUILD)/equiv/in/reference.v $(ECO_RTL_FILES) > $(ECO_BUILD)/equiv/reference.log 2>&1
-	$(EQUIV_JOB) $(ECO_BUILD)/equiv $(TOP)
-	cd $(realpath $(ECO_BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
-
 # the ECO's timing, electrical, routing, frozen and equivalence checks
 # the ECO revision from the base's routed layout, then its whole sign-off
 eco_signoff:
@@ -394,3 +410,5 @@ eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 # hand-off views, their check against flat timing, and the integration figures
 include flow/views.mk
 include flow/integration.mk
+include flow/correlation.mk
+include flow/eco_equiv.mk

@@ -25,7 +25,7 @@ set_timing_derate -late 1.05 -net_delay
 # a tenth of the pixel period. Clock nets get 0.25 ns, 3% of that period.
 set_max_transition 0.59 [current_design]
 set_max_transition -clock_path 0.25 [all_clocks]
-set_max_capacitance 0.37 [current_design]
+set_max_capacitance 0.74 [current_design]
 set_max_fanout 8 [current_design]
 
 # functional mode

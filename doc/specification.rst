@@ -497,10 +497,9 @@ Transition, data    0.59 ns    the SRAM inputs' own limit at the slow corner
 Transition, clock   0.25 ns    3% of the pixel period; the registers' clock
                                pins are held to 150 ps at the typical corner by
                                sign-off's clock check
-Capacitance         0.37 pF    the load at which a sg13g2_buf_4 reaches the
-                               data transition limit at the slow corner, so
-                               that a longer net is split by repair even behind
-                               a stronger driver
+Capacitance         0.74 pF    the load at which a sg13g2_buf_8 reaches the
+                               data transition limit at the slow corner, so a
+                               larger net is split even behind a strong driver
 Fanout              8          the cells' Liberty limit, which binds the clock
                                tree too
 =================== ========== ================================================

@@ -4,9 +4,8 @@
 # routed build and the sign-off run that timed it
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 CORRELATION_DIR ?= $(BUILD)/correlation
-CORRELATION_SPEF ?= $(BUILD)/route/route.spef
-CORRELATION_SPEF_slow ?= $(CORRELATION_SPEF)
-CORRELATION_SPEF_fast ?= $(CORRELATION_SPEF)
+CORRELATION_SPEF_slow ?= $(BUILD)/route/route_slow.spef
+CORRELATION_SPEF_fast ?= $(BUILD)/route/route_fast.spef
 CORRELATION_COUNT ?= 100
 
 # corner, cell Liberty and SRAM Liberty, with sign-off's folders named after the cells' corner

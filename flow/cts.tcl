@@ -47,6 +47,9 @@ estimate_parasitics -placement
 # splitting it. The skew bound keeps the tree builder from spending skew on paths.
 clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW)
+# A clock net that crosses a row of macros is routed round it, at several times its estimated length, so
+# long clock nets get a buffer before routing.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 
 # early branch for the line buffers and NMS rows
 # Their data inputs need 0.9 to 1.1 ns of hold at the slow corner, and each takes its write word from the
@@ -96,7 +99,11 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
+# Nets that scan_mode and scan_en hold constant in this mode switch in shift mode, so design rules are
+# repaired with both free, and with a margin for the routed wires.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

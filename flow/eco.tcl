@@ -330,7 +330,7 @@ write_sdc $::env(OUT_DIR)/route.sdc
 source flow/extraction.tcl
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(OUT_DIR)/route.spef
-read_spef $::env(OUT_DIR)/route.spef
+source flow/corner_parasitics.tcl
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,28 +1,7 @@
 # Extraction takes each layer's resistance from the database, where the platform's estimate settings
 # (setRC.tcl) leave per-micron figures in place of the technology LEF's sheet and cut resistances. Sign-off
 # extracts with the LEF's own values, so they are set again here before every extraction.
-proc lef_layer_resistances {path} {
-    set values {}
-    set layer ""
-    set handle [open $path]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
-        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value]} {
-            dict set values $layer $value
-        }
-    }
-    close $handle
-    return $values
-}
-
-set tech_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-set lef_resistances [lef_layer_resistances $tech_lef]
-if {[dict size $lef_resistances] < 10} {
-    error "found [dict size $lef_resistances] layer resistances in $tech_lef"
-}
+source flow/layer_resistance.tcl
 dict for {layer ohms} $lef_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }

@@ -24,7 +24,11 @@ timing_summary global_route
 
 # repair on the global routes, with the routes of changed nets redone
 global_route -start_incremental
-repair_design
+# Nets that scan_mode and scan_en hold constant in this mode switch in shift mode, so design rules are
+# repaired with both free, and with a margin for the routed wires.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

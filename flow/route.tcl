@@ -10,8 +10,12 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
 # repair on extracted parasitics, with the changed nets routed again
+# Nets that scan_mode and scan_en hold constant here switch in shift mode, so their design rules are
+# repaired with both free.
 source flow/extraction.tcl
+unset_case_analysis [get_ports {scan_mode scan_en}]
 source $::env(ROUTED_REPAIR)
+read_sdc $::env(SDC)
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 
 # fill after the last repair, as plain fill cells, because the kit's decap cells break Metal1 spacing (M1.b)
@@ -27,9 +31,13 @@ write_sdc $::env(OUT_DIR)/route.sdc
 # the timer takes extracted parasitics only through a SPEF file
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(OUT_DIR)/route.spef
-read_spef $::env(OUT_DIR)/route.spef
+source flow/corner_parasitics.tcl
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# nets that scan_mode and scan_en hold constant here switch in shift mode
+unset_case_analysis [get_ports {scan_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+read_sdc $::env(SDC)
 timing_summary route
 report_design_area

@@ -6,9 +6,9 @@ VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_
     fast:fast_1p32V_m40C:fast_1p32V_m55C
 
 # extraction rules and options, one rules file a corner
-EXTRACT_RULES_slow ?= $(EXTRACT_RULES)
+EXTRACT_RULES_slow ?= $(RULES_SLOW)
 EXTRACT_RULES_typ ?= $(EXTRACT_RULES)
-EXTRACT_RULES_fast ?= $(EXTRACT_RULES)
+EXTRACT_RULES_fast ?= $(RULES_FAST)
 EXTRACT_ARGS ?=
 
 # ports held to flat timing, a few of each interface
@@ -65,10 +65,10 @@ python3 flow/check_views.py --views $(1)/views --name $(2) --cell $(TOP) --flat 
     --ports $(VIEW_CHECK_PORTS) $(3) > $(1)/check_views/report.txt; status=$$?; cat $(1)/check_views/report.txt; exit $$status
 endef
 
-views: $(BUILD)/gds/$(TOP).gds flow/views.tcl
+views: $(BUILD)/gds/$(TOP).gds flow/views.tcl $(RULES_SLOW) $(RULES_FAST)
 	$(call write_views,$(BUILD),$(TOP),$(BUILD)/gds/$(TOP).gds)
 
-eco_views: $(ECO_BUILD)/gds/$(ECO_TOP).gds flow/views.tcl
+eco_views: $(ECO_BUILD)/gds/$(ECO_TOP).gds flow/views.tcl $(RULES_SLOW) $(RULES_FAST)
 	$(call write_views,$(ECO_BUILD),$(ECO_TOP),$(ECO_BUILD)/gds/$(ECO_TOP).gds)
 
 check_views:
