@@ -334,6 +334,8 @@ ECO_TOP = kuduro_mcd_eco
 # hold margin on the ECO's global routes: the base's routed paths read from 0.097 ns up there
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.5
+# the ECO's new nets are estimated on global routes only, so its design rules keep a wider margin
+ECO_SLEW_MARGIN ?= 40
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(shell python3 flow/design_files.py $(ECO_DIR)/design.json))
 
 .PHONY: eco_synth eco_start eco_patch eco_route eco_gds eco_equiv eco_signoff_quick
@@ -378,13 +380,15 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
 $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl $(RULES_SLOW) $(RULES_FAST) FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl \
 	    flow/layer_resistance.tcl flow/extraction.tcl flow/corner_parasitics.tcl $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
-	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
+	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
+	    $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
 	mkdir -p $(@D)
 	START_DIR=$(ECO_BUILD)/start PATCH=$(ECO_BUILD)/patch/patch.tcl OUT_DIR=$(@D) SDC=$(FUNC_SDC) \
 	    ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
-	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	    ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; rm -f $@; false)
 	grep -e "^summary" -e "^eco " $(@D)/eco.log
 

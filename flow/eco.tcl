@@ -264,7 +264,8 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
-repair_design
+# with a margin for the routed wires, as before the base's routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst $held_cells {
