@@ -1,0 +1,105 @@
+=====================
+Closure of both revisions
+=====================
+
+The layout was rebuilt after five changes: the tap select registered beside
+each line buffer, the block's own design rules in both modes, extraction that
+follows sign-off's, repair of nets that the scan controls hold constant in
+functional mode, and buffers on long clock wires. Each run below is a full
+rebuild from synthesis on 8 threads in ``build/lead``, judged first on the
+flow's own routed report and then by sign-off's slack, electrical and clocks
+checks (``signoff run ... --only slack,electrical,clocks``).
+
+Runs
+====
+
+Setup is at the slow corner and hold at the fast one. The flow's figures of
+runs A and before use one nominal SPEF for both corners; from run B on, each
+corner has its own extraction, with the capacitance scaled as sign-off scales
+it (see the correlation record).
+
+===  ==================================  ===========  ===========  ==========================================
+Run  Change                              Flow (ns)    Sign-off     Sign-off's failing items
+                                         setup, hold  (ns)
+===  ==================================  ===========  ===========  ==========================================
+A    tap select copies, design rules,    0.778,       0.741,       slew: 20 pins, worst 1.038 ns (limit 0.59);
+     LEF resistances in extraction,      0.112        0.109        capacitance: 392 fF on the early SRAM
+     0.75 ns routed margin                                         branch (limit then 370 fF)
+B    one SPEF a corner, 0.1 ns routed    0.798,       not run      (flow report: data slews to 0.84 ns on
+     margin, slews repaired with the     0.110                     nets held constant in func mode, clock
+     scan controls free, 0.74 pF                                   slews to 0.84 ns)
+C    estimates with the LEF's cut        0.184,       not run      (hold at global route -1.023 ns before
+     resistances, 20% slew margin        0.098                     repair; taken back)
+D    C's estimates taken back, routed    0.240,       not run      (LB5's enables behind nine delay cells;
+     repair with the scan controls       0.111                     taken back)
+     free, early branch of two macros
+     a leaf
+E    early branch of four macros a       0.798,       0.809,       slew: clkbuf_leaf_4_clk_pix/A 0.809 ns
+     leaf again                          0.110        0.110
+F    clock wires over 300 um buffered    0.507,       0.588,       clocks: port skew 1.485 ns (limit 0.5)
+     before routing                      0.109        0.108
+G    over 450 um                         0.771,       see below
+                                         0.110
+===  ==================================  ===========  ===========  ==========================================
+
+Run A
+=====
+
+The tap select of the ten buffers is now registered beside each buffer from
+the lead column's next phase (the specification, section Window), so the
+signed-off worst path of 213b95e, from ``u_pixin.lead[1]`` in the west to
+LB7's taps in the east, is gone. ``make rtl_equiv`` proves the synthesized
+netlist of the new RTL equal to the frozen RTL of 75df327, cycle by cycle
+after reset, with registers free, so that the twenty new copies are matched
+by function (EQUIVALENT in 16 minutes on 8 threads). The bench passes all
+twelve runs in both simulators.
+
+The electrical check then failed on two causes. Twenty pins on nets that
+``scan_en`` and ``scan_mode`` hold constant in functional mode were never
+repaired, because repair timed the functional mode alone, while sign-off
+judges slews in both modes::
+
+   fail slew/func/slow_1p08V_125C: 20 pins over; worst load_slew55918/A 1.038 ns (at most 0.59)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst sram_early_l0_1/X 391.8 fF (at most 370)
+
+Repair before and after routing now runs with both scan controls free. The
+capacitance limit was first set from a sg13g2_buf_4 and is now set from a
+sg13g2_buf_8 (0.74 pF), which the early branch's root meets.
+
+Runs B to D
+===========
+
+Run B showed that the slews of those nets grow by up to 40% from the
+estimate to the routed wires. Run C gave the estimates the LEF's cut
+resistances, which made the clock trees' estimated arrivals differ from the
+routed ones by so much that global routing started 1.0 ns short of hold; it
+was taken back. Run D repaired the routed layout with the scan controls free,
+which cleared every data net, but its early SRAM branch of two macros a leaf
+clocked the macros later and needed nine delay cells on LB5's enables; the
+branch went back to four macros a leaf in run E.
+
+Run E
+=====
+
+One clock net was left over its limit at every corner::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_4_clk_pix/A 0.8088 ns (at most 0.59)
+
+Its driver, ``clkbuf_4_1__f_clk_pix``, lies in the west channel at y = 854 um
+and its far sink at y = 1,304 um, across a pair of line buffers. Over the
+macros only Metal5 is free, so the router took the net round the pair, with
+3,653 um of wire for a span of 154 x 495 um. The tree builder sees the net's
+straight length only.
+
+Runs F and G
+============
+
+``repair_clock_nets`` now buffers clock wires above a set length after the
+tree is built. At 300 um it added 124 buffers on 40 nets, cleared the slew,
+and moved 33 of the 213 port registers' clock arrivals by up to 1.49 ns from
+the mean at the slow corner::
+
+   fail port_skew/func/slow_1p08V_125C/clk_pix: 1.4851 ns (at most 0.5), u_linker.mask_bit$_DFF_PP0_/CLK at 4.372, mean 2.887
+
+At 450 um it added 59 buffers on 31 nets (at 600 um, 22 on 19 nets, and the
+flow read 0.407 ns of setup).
