@@ -8,8 +8,6 @@ UTILIZATION ?= 0.56
 CORE_WIDTH ?= 2295.36
 CORE_HEIGHT ?= 1530.90
 CTS_MAX_SKEW ?= 0.2
-# longest clock wire before a buffer, in um
-CLOCK_WIRE_LENGTH ?= 300
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
 ROUTED_SETUP_MARGIN ?= 0.1
@@ -92,13 +90,11 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 # reset and scan-enable trees, clock trees, repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
-	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(CLOCK_WIRE_LENGTH) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	    $(SLEW_MARGIN) $(THREADS)
+	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CLOCK_WIRE_LENGTH=$(CLOCK_WIRE_LENGTH) \
-	    SETUP_MARGIN=$(SETUP_MARGIN) \
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
 	grep "^summary" $(@D)/cts.log
 

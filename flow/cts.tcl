@@ -47,9 +47,6 @@ estimate_parasitics -placement
 # splitting it. The skew bound keeps the tree builder from spending skew on paths.
 clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW)
-# A clock net that crosses a row of macros is routed round it, at several times its estimated length, so
-# long clock nets get a buffer before routing.
-repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 
 # early branch for the line buffers and NMS rows
 # Their data inputs need 0.9 to 1.1 ns of hold at the slow corner, and each takes its write word from the
