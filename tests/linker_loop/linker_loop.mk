@@ -20,6 +20,8 @@ linker_loop_exports:
 	done
 	cp -r $(LINKER_LOOP_DIR)/src/75df327 $(LINKER_LOOP_DIR)/src/eco
 	patch -s -p1 -d $(LINKER_LOOP_DIR)/src/eco < eco/kuduro_mcd_eco.patch
+	mkdir -p $(LINKER_LOOP_DIR)/src/head
+	git archive HEAD | tar -x -C $(LINKER_LOOP_DIR)/src/head
 
 # the unit alone for every version, the whole top where the commit's flow builds it
 linker_loop_synth:
@@ -69,11 +71,12 @@ linker_loop_bench:
 	    $$tree/tests/unit/linker/run.sh $$tree/build | tail -1; \
 	done
 
-# the frozen top's testbench runs with each version's linker in place of its own, in the fast simulator
+# this commit's top testbench runs with each version's linker in place of its own, in the fast simulator;
+# the older commits' own runs predate their cases
 linker_loop_topbench:
-	for version in 75df327 cc4832e fa8604c dc6f3fa 2c0e39a; do \
+	for version in head cc4832e fa8604c dc6f3fa 2c0e39a; do \
 	    tree=$(LINKER_LOOP_DIR)/swap/$$version; \
-	    rm -rf $$tree && mkdir -p $(LINKER_LOOP_DIR)/swap && cp -r $(LINKER_LOOP_DIR)/src/75df327 $$tree; \
+	    rm -rf $$tree && mkdir -p $(LINKER_LOOP_DIR)/swap && cp -r $(LINKER_LOOP_DIR)/src/head $$tree; \
 	    rm -f $$tree/rtl/linker.sv $$tree/rtl/linker_*.sv; \
 	    cp $(LINKER_LOOP_DIR)/src/$$version/rtl/linker.sv $(LINKER_LOOP_DIR)/src/$$version/rtl/linker_*.sv $$tree/rtl/; \
 	    echo "== $$version"; \

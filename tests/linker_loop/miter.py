@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
-"""Builds and runs a sequential equivalence proof of two linker versions: a miter of the two
-copies, SRAM wrappers cut out as boxes whose inputs are compared and whose outputs both copies
-share, every register at zero, the reset held in the first cycle and scan off, then ABC's
-sequential equivalence prover (signal correspondence by induction, interpolation and PDR) on
-the miter's AIGER. Exit 0 for a proof, 1 for a difference, 2 for no answer."""
+"""Sequential equivalence of two linker versions, by a miter of their RTL. Exit 0 for a proof,
+1 for a difference, 2 for no answer."""
 import argparse
 import json
 import os
@@ -32,6 +29,7 @@ flatten
 chformal -remove
 expose -evert {BOXES}
 {renames}opt_clean
+# every register starts at zero in both copies
 setundef -zero -init
 rename {top} {name}
 write_rtlil {out}
@@ -150,6 +148,7 @@ write_aiger -zinit -B {out}/miter.aig
 """)
     subprocess.run(["yosys", "-q", "-l", os.path.join(out, "aiger.log"), "-s", os.path.join(out, "aiger.ys")], check=True)
 
+    # register correspondence by induction, then interpolation and PDR
     command = f"read_aiger {out}/miter.aig; print_stats; dprove -v -T {args.pdr_seconds}"
     # the prover writes what it leaves open into its working folder
     result = subprocess.run(["timeout", str(args.timeout), "yosys-abc", "-c", command], cwd=out,

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the report of loop_paths.tcl and prints one line a path group: start, end, cells on the
-path (buffers and inverters counted apart), slack and the cell types in order."""
+"""One line a path group of loop_paths.tcl's report."""
 import re
 import sys
 
