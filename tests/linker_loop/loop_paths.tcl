@@ -78,9 +78,13 @@ if {[info exists ::env(ODB)]} {
         if {![regexp "^[string map {. \\.} $prefix](s5_|next_label|pend_count|labels_full|u_link\\.u_macro|above_right)" $name]} {
             continue
         }
+        # the scan ties named after a flop have no clock
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || $clock eq ""} {
             set clock [$inst findITerm A_CLK]
+        }
+        if {$clock eq "NULL" || $clock eq ""} {
+            continue
         }
         set net [$clock getNet]
         set sinks 0
