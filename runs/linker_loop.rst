@@ -247,9 +247,9 @@ dc6f3fa    16 of 16    12 of 12
 ECO        16 of 16    not run
 =========  ==========  ==========
 
-The unit bench leaves the ECO's ``link_two_bin`` unconnected, so the ECO
-runs the base cases with the bit clear. Its own runs are in the ECO's run
-record.
+The unit bench has no ``link_two_bin`` and leaves that port of the ECO
+unconnected, so the ECO's line covers the base cases only. The bit's own
+runs are in the ECO's run record.
 
 Floorplan
 =========

@@ -1,4 +1,4 @@
-# the linker's loop across the RTL versions: exports, synthesis, loop paths, proofs and unit benches
+# the linker's loop across its RTL versions
 LINKER_LOOP_DIR ?= build/linker_loop
 LINKER_LOOP_VERSIONS = cc4832e fa8604c dc6f3fa 2c0e39a 75df327
 # versions whose commit synthesizes the whole top with its own flow
