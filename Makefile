@@ -412,3 +412,4 @@ include flow/views.mk
 include flow/integration.mk
 include flow/correlation.mk
 include flow/eco_equiv.mk
+include tests/linker_loop/linker_loop.mk

@@ -230,5 +230,55 @@ the proposal. The ECO layout was not measured.
 After
 =====
 
-The measurement after the proposal is taken into the flow follows in a later
-run on a layout routed with it.
+The flow now extracts with the kit's rules and the technology LEF's sheet and
+cut resistances, writes one SPEF a corner with the capacitance scaled by 1.12
+(slow) and 0.88 (fast) from rules files made at run time by
+``flow/scale_rules.py``, gives the routed repair the slow corner's rules, and
+reads the SDC again after the corners' SPEFs. The routed setup margin came
+down from 0.75 to 0.1 ns, and the hold margin stays at 0.1 ns.
+
+The measurement was repeated on run G of the closure record
+(``build/lead_b``, the flow of commit f036d86 with clock wires over 450 um
+buffered), against ``signoff run ... --only slack,electrical,clocks --out
+build/leadb_sq4``. ``make correlation BUILD=build/lead_b
+SIGNOFF_OUT=build/leadb_sq4`` gave, flow minus sign-off over the worst 100
+endpoints by the flow's slack (ns):
+
+============  =====  ==========  ============  ======  ======  =====  ======
+Case          Check  Flow worst  Sign-off      Mean    Median  Max    Min
+                                 worst
+============  =====  ==========  ============  ======  ======  =====  ======
+func/slow     setup  0.771       0.802         -0.016  -0.004  0.006  -0.124
+func/slow     hold   0.342       0.322         0.005   0.002   0.023  -0.008
+func/fast     setup  2.835       2.838         -0.016  -0.006  -0.001 -0.064
+func/fast     hold   0.110       0.110         0.001   0.001   0.007  -0.002
+shift/slow    setup  2.696       2.738         -0.041  -0.040  -0.029 -0.063
+shift/slow    hold   0.342       0.340         -0.000  -0.001  0.007  -0.008
+shift/fast    setup  6.152       6.164         -0.012  -0.011  -0.008 -0.019
+shift/fast    hold   0.110       0.110         0.000   0.001   0.003  -0.002
+============  =====  ==========  ============  ======  ======  =====  ======
+
+The flow now reads setup at most 6 ps better than sign-off at any of these
+endpoints, and hold at most 23 ps better (slow corner, LINK and SEG data
+inputs; 7 ps at the fast corner, where hold binds). The routed margins of
+0.1 ns for setup and hold cover that residual with room, and the blanket
+0.75 ns is gone.
+
+Before and after, on the routed base (the flow's own routed figures, and
+sign-off's for the same layout):
+
+=====================================  ==================  ==================
+Figure                                 Before (213b95e,    After (0616350,
+                                       build/release)      release run)
+=====================================  ==================  ==================
+Routed setup margin                    0.75 ns             0.1 ns
+Flow's setup, slow                     0.812 ns            0.798 ns
+Sign-off's setup, slow                 0.496 ns            see runs.rst
+Flow's hold, fast                      0.120 ns            0.110 ns
+Sign-off's hold, fast                  0.079 ns            see runs.rst
+Hold buffers (``hold*`` cells)         2,465               2,441
+Design area, cells and macros          2,949,530 um2       2,967,215 um2
+=====================================  ==================  ==================
+
+The layouts also differ by the design rules and the tap select copies of the
+closure record, so the area and buffer counts are not from the margins alone.

@@ -48,6 +48,10 @@ fill is placed last.
 Result
 ======
 
+The table is of the first ECO layout, made on the base layout of the time
+(before the base's sign-off run), as counted by the ECO script. Later runs
+are counted by sign-off's frozen check in their own sections below.
+
 ========================================  ================================
 Item                                      ECO
 ========================================  ================================
@@ -137,14 +141,16 @@ margin of 0.5 ns (``ECO_SETUP_MARGIN``), which added one buffer.
 Failed
 ======
 
-``make eco_equiv`` compares the routed netlist with the patched RTL in the
-equivalence checker and ends undecided (exit 2), which counts as a
-failure. It paired too few registers (317 of the reference have no
-partner, most of them registers that synthesis removed as unread) and
-asks for the resets to be named. A second try with the base synthesis's
-hints ended the same way. Sign-off's equiv check, which compares the
-routed netlist with the ECO's synthesized netlist register by register,
-passes.
+At the time of this run ``make eco_equiv`` compared the routed netlist
+with the patched RTL in the equivalence checker in one job and ended
+undecided (exit 2), which counted as a failure. It is now decided by two
+proofs that chain through the ECO's synthesized netlist (the ECO
+equivalence record). The single job paired too few registers (317 of the
+reference have no partner, most of them registers that synthesis removed
+as unread) and asks for the resets to be named. A second try with the base
+synthesis's hints ended the same way. Sign-off's equiv check, which
+compares the routed netlist with the ECO's synthesized netlist register by
+register, passes.
 
 Not run
 =======
@@ -179,7 +185,6 @@ signoff/kuduro_mcd_eco.toml``, passed 30 checks, DRC and LVS included, with
            error run: runs/signoff.csv has no row for kuduro_mcd_eco: run once with --record, and commit it
    SIGNOFF FAIL kuduro_mcd_eco (not signed off): 30 passed; failed: record
 
-The run was made without ``--record``, so its figures are not yet in
-``runs/signoff.csv``. That item stands in ``signoff/pending``. The
-equivalence checker's own comparison with the patched RTL (``make
-eco_equiv``) still ends undecided, and is a listed miss.
+The run was made without ``--record``, so its figures were not in
+``runs/signoff.csv``. The revision was built and signed off again on the
+closed base, below.
