@@ -1,6 +1,6 @@
-=====================
+=========================
 Closure of both revisions
-=====================
+=========================
 
 The layout was rebuilt after five changes: the tap select registered beside
 each line buffer, the block's own design rules in both modes, extraction that
@@ -103,3 +103,42 @@ the mean at the slow corner::
 
 At 450 um it added 59 buffers on 31 nets (at 600 um, 22 on 19 nets, and the
 flow read 0.407 ns of setup).
+
+Release run
+===========
+
+Run E's settings were committed (0616350) and the whole of ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean export of that commit,
+with ``../shared`` beside it so that the lock check ran. It rebuilt the base
+to GDS exactly as run E (0.798 ns of setup and 0.110 ns of hold on the flow's
+extraction, the same pins over their limits), made the ECO on it, and ran
+each revision's whole sign-off and the project's own checks. ``--release``
+was not given, since it fails on any open item, and one pin is open.
+
+The base's whole sign-off passed every check but the electrical one, whose
+only failing pin is the listed miss::
+
+   PASS  lvs          11 of 11 items passed, 1331 s
+   PASS  drc          3 of 3 items passed, 1395 s
+   figures: synth_cells=34957 power_mw=76.191 setup_slack_ns=0.8088 hold_slack_ns=0.11035
+   SIGNOFF OPEN kuduro_mcd (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The scan shift simulation of all eight chains, the four-state reset run of
+the RTL and of the netlist, the equivalence of the placed netlist with the
+RTL (EQUIVALENT), the hand-off views and their check against flat timing
+(worst difference 2.2 ps against a 10 ps tolerance) passed on the base.
+
+==============================  ==============  ==============
+Figure                          213b95e         0616350
+==============================  ==============  ==============
+Setup slack, every mode         0.496 ns        0.809 ns
+and corner
+Hold slack, every mode and      0.079 ns        0.110 ns
+corner
+Static IR drop, worst rail      0.14%           0.12%
+Power on the workload           80.1 mW         76.2 mW
+Cell area                       0.997 mm2       1.015 mm2
+DRC markers (main rules)        0               0
+Pins over a slew limit          0 (2.5 ns       1 (0.59 ns
+                                limit)          limit)
+==============================  ==============  ==============

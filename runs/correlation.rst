@@ -244,19 +244,19 @@ build/leadb_sq4``. ``make correlation BUILD=build/lead_b
 SIGNOFF_OUT=build/leadb_sq4`` gave, flow minus sign-off over the worst 100
 endpoints by the flow's slack (ns):
 
-============  =====  ==========  ============  ======  ======  =====  ======
-Case          Check  Flow worst  Sign-off      Mean    Median  Max    Min
-                                 worst
-============  =====  ==========  ============  ======  ======  =====  ======
-func/slow     setup  0.771       0.802         -0.016  -0.004  0.006  -0.124
-func/slow     hold   0.342       0.322         0.005   0.002   0.023  -0.008
-func/fast     setup  2.835       2.838         -0.016  -0.006  -0.001 -0.064
-func/fast     hold   0.110       0.110         0.001   0.001   0.007  -0.002
-shift/slow    setup  2.696       2.738         -0.041  -0.040  -0.029 -0.063
-shift/slow    hold   0.342       0.340         -0.000  -0.001  0.007  -0.008
-shift/fast    setup  6.152       6.164         -0.012  -0.011  -0.008 -0.019
-shift/fast    hold   0.110       0.110         0.000   0.001   0.003  -0.002
-============  =====  ==========  ============  ======  ======  =====  ======
+==========  =====  ==========  ============  ======  ======  ======  ======
+Case        Check  Flow worst  Sign-off      Mean    Median  Max     Min
+                               worst
+==========  =====  ==========  ============  ======  ======  ======  ======
+func/slow   setup  0.771       0.802         -0.016  -0.004  0.006   -0.124
+func/slow   hold   0.342       0.322         0.005   0.002   0.023   -0.008
+func/fast   setup  2.835       2.838         -0.016  -0.006  -0.001  -0.064
+func/fast   hold   0.110       0.110         0.001   0.001   0.007   -0.002
+shift/slow  setup  2.696       2.738         -0.041  -0.040  -0.029  -0.063
+shift/slow  hold   0.342       0.340         -0.000  -0.001  0.007   -0.008
+shift/fast  setup  6.152       6.164         -0.012  -0.011  -0.008  -0.019
+shift/fast  hold   0.110       0.110         0.000   0.001   0.003   -0.002
+==========  =====  ==========  ============  ======  ======  ======  ======
 
 The flow now reads setup at most 6 ps better than sign-off at any of these
 endpoints, and hold at most 23 ps better (slow corner, LINK and SEG data
@@ -273,9 +273,9 @@ Figure                                 Before (213b95e,    After (0616350,
 =====================================  ==================  ==================
 Routed setup margin                    0.75 ns             0.1 ns
 Flow's setup, slow                     0.812 ns            0.798 ns
-Sign-off's setup, slow                 0.496 ns            see runs.rst
+Sign-off's setup, slow                 0.496 ns            0.809 ns
 Flow's hold, fast                      0.120 ns            0.110 ns
-Sign-off's hold, fast                  0.079 ns            see runs.rst
+Sign-off's hold, fast                  0.079 ns            0.110 ns
 Hold buffers (``hold*`` cells)         2,465               2,441
 Design area, cells and macros          2,949,530 um2       2,967,215 um2
 =====================================  ==================  ==================

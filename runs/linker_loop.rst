@@ -299,7 +299,7 @@ Stage 5, from any start                1.777           1.777           1.480
 Qualification                          3.053           1.455           0.931
 Merge order                            1.610           1.609           1.275
 LINK capture to ``above_right``        6.098           5.498           not listed
-Stage 5, fresh sign-off (to fill)      PENDING         PENDING
+Stage 5, release sign-off              not read        not read
 =====================================  ==============  ==============  ===================
 
 The routed columns are this record's timing of the copied databases with
@@ -320,8 +320,10 @@ on a path outside the linker.
 The base has no sign-off of this layout: ``build/release/signoff_check``
 is a partial run of an older layout (01:50, against 02:51 for
 ``route.odb``), so the base was timed on its routed database only. The
-row marked PENDING takes the worst stage 5 slack of each revision from the
-fresh sign-off of both.
+release run of both revisions (commit 0616350, closure record) was made
+after this record, and its reports were not read for the stage 5 row; its
+worst setup slack, 0.809 ns on the base, is the read of SEG0 into its
+capture register, not a path of the loop.
 
 Failed and not run
 ==================

@@ -53,6 +53,15 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 27   213b95e              detailed route,  0.812     0         0.120     0         0       2.950      frozen_layout
                           extracted
 28   213b95e              sign-off         0.496     0         0.079               0         2.950      signoff_second
+29   f036d86, run A       detailed route,  0.741     0         0.109                                  closure
+                          sign-off slack
+30   f036d86, run E       detailed route,  0.809     0         0.110                                  closure
+                          sign-off slack
+31   f036d86, run F       detailed route,  0.588     0         0.108                                  closure
+                          sign-off slack
+32   f036d86, run G       detailed route,  0.802     0         0.110                                  closure
+                          sign-off slack
+33   0616350              sign-off         0.809     0         0.110               0         2.967      closure
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -70,3 +79,9 @@ Runs 18 to 28 use the netlist of the frozen RTL (two scales, 34,881 cells)
 on the outline fixed at RTL freeze. The DRC count of the sign-off rows is of
 the kit's deck (main rules), and their setup and hold are sign-off's own,
 over both modes and all three corners.
+
+Runs 29 to 33 use the RTL with the tap select registered beside each line
+buffer and the block's own design rules, and the flow that extracts as
+sign-off does. Their setup and hold are sign-off's, from its slack check
+alone (rows 29 to 32) or its whole run (row 33); the closure record gives
+the flow's own figures and what each run changed.
