@@ -2,33 +2,29 @@
 Release notes, release 1.0
 ==========================
 
-Release 1.0 of Kuduro-MCD, the microcrack detector block, delivers the
-signed-off base revision ``kuduro_mcd`` and the ECO revision
-``kuduro_mcd_eco`` (LINK_TWO_BIN), which is applied as a script on the
-base's routed database. This is a draft. It was written at commit 24c4ea3,
-the latest commit on main at the time, and the commit is to be updated when
-the release is cut.
+Release 1.0 of Kuduro-MCD, the microcrack detector block, delivers the base
+revision ``kuduro_mcd`` and the ECO revision ``kuduro_mcd_eco``
+(LINK_TWO_BIN), which is applied as a script on the base's routed database.
+Its figures come from one clean ``make signoff SIGNOFF_FLAGS=--record`` of
+commit 0616350, which rebuilt both revisions to GDS and ran each one's whole
+sign-off and the project's own checks (closure record, section Release run).
+Neither revision is signed off at this release.
 
 Figures
 =======
 
-The base's layout figures come from commit 213b95e. Its whole sign-off run
-rebuilt that commit from a clean export to GDS, and the routed layout in
-``build/release`` was made from the same commit. The ECO revision's figures
-come from its final run on that base layout (``build/eco_final``), whose
-whole sign-off run is recorded at commit 7b34fc4. The integration notes
-name the build behind each of their tables.
-
 ==================================  ===================  ===================
 Figure                              kuduro_mcd           kuduro_mcd_eco
 ==================================  ===================  ===================
-Setup slack, every mode and corner  0.496 ns             0.481 ns
-Hold slack, every mode and corner   0.079 ns             0.079 ns
-Static IR drop, worst rail          0.14%                0.14%
-Power on the workload               80.1 mW              80.2 mW
-Cells after synthesis               34,868               34,886
-``stream_cycles``                   78,108               78,108
-``mask_latency_cycles``             10,588               10,588
+Verdict                             SIGNOFF OPEN         SIGNOFF FAIL
+Setup slack, every mode and corner  0.809 ns             slack check passes
+Hold slack, every mode and corner   0.110 ns             slack check passes
+Static IR drop, worst rail          0.12%                not computed
+Power on the workload               76.2 mW              not computed
+Cells after synthesis               34,957               see signoff.csv
+(``synth_cells``)
+``stream_cycles``                   78,108               78,108 (RTL)
+``mask_latency_cycles``             10,588               10,588 (RTL)
 Die                                 2,315.52 x 1,553.58  the same
                                     um
 ==================================  ===================  ===================
@@ -39,7 +35,8 @@ Delivered
 ==========================  ==================================================
 Item                        Where
 ==========================  ==================================================
-RTL, frozen at 75df327      ``rtl/``, with ``design.json``
+RTL, frozen at 75df327,     ``rtl/``, with ``design.json``
+changed once at b921f03
 ECO change                  ``eco/kuduro_mcd_eco.patch``, applied by ``make
                             eco_rtl`` to a copy
 Testbench and cases         ``tb/``, ``tests/cases/``, reference model in
@@ -64,29 +61,25 @@ rebuilt from it.
 Signed off
 ==========
 
-The base revision is signed off. Its whole sign-off run at commit 213b95e
-gave SIGNOFF PASS with 29 checks passing, DRC on the kit's main rules and
-LVS included, and its figures stand in ``runs/signoff.csv``. The scan shift
-simulation (``make scan_sim``) shifted all eight chains of the placed
-netlist in ``build/release`` with their listed lengths. The four-state reset
-run (``make xcheck``) is part of ``make ci``, and its result for this commit
-is not kept beside the layout.
-
-The ECO revision is not signed off. Its whole sign-off run passed 30
-checks, DRC and LVS included, but was made without recording its figures,
-so its record check fails. That item stands in ``signoff/pending``.
+Nothing is signed off at this release. The base's whole sign-off passed 28
+checks, DRC on the kit's main rules and LVS included, and failed only the
+electrical check on one clock buffer input (0.809 ns against the 0.59 ns
+design rule), a listed miss after three attempts. The ECO revision failed
+sign-off's equiv, rtl and gatesim checks, because its netlist edit is wrong
+on this base, and its power and drop could not be computed on a workload
+that fails. The base of commit 213b95e, before the design rules, was signed
+off (SIGNOFF PASS).
 
 Not run
 =======
 
+- ``signoff run --release``, which fails on any open item.
 - The kit's extra DRC rules, which the sign-off configuration leaves out as
-  the release bars allow for a design of over 10,000 cells, since they ran
-  over 52 minutes on one core without finishing.
+  the release bars allow for a design of over 10,000 cells.
 - The density and fill checks, and the stricter antenna deck.
 - DRC and LVS inside the SRAMs, which are black boxes to both.
-- A sign-off run with the release bars (``signoff run --release``).
 - For the ECO revision: the scan shift simulation and the four-state reset
-  run on its netlist, and its hand-off views.
+  run on its netlist.
 
 Known weaknesses
 ================
@@ -94,11 +87,14 @@ Known weaknesses
 - The fast Liberty views of the SRAMs are characterised at -55 C against the
   cells' -40 C, so fast-corner figures that include an SRAM arc are
   estimates, and the block's fast view mixes the two temperatures.
-- Hold at the fast corner has 0.079 ns of slack in both revisions.
-- Sign-off times the slow corner with 1.12 times the nominal capacitance of
-  the flow's extraction, and read one path 0.64 ns short of the flow. The
-  routed repair keeps 0.75 ns of setup in hand for this, and a changed
-  layout must keep that margin.
+- Hold at the fast corner has 0.110 ns of slack on the base.
+- The flow now extracts each corner as sign-off does, and reads the worst
+  100 endpoints within 6 ps (setup) and 23 ps (hold) of sign-off
+  (correlation record); its routed margins are 0.1 ns.
+- Inside the clock tree, buffer inputs of the early SRAM branch and of the
+  statistics counters' gate copy read up to 0.40 ns at the slow corner in the
+  flow's own report, over the 0.25 ns clock transition limit of the
+  constraints; sign-off's electrical check reads them within 0.59 ns.
 - Bus bits are not in index order at the pins, and ``mask_label`` and
   ``rec_data`` are spread over the three free stretches of the east edge
   (integration notes, section Pins).
@@ -119,17 +115,20 @@ Listed misses
 ============================================  ==============================================
 Miss                                          State
 ============================================  ==============================================
-ECO revision's sign-off record                figures not yet in ``runs/signoff.csv``;
-                                              in ``signoff/pending``
-Equivalence checker on the ECO's routed       ends undecided (exit 2), which counts as a
-netlist against the patched RTL               failure; sign-off's own equivalence check
-(``make eco_equiv``)                          passes
+Base: ``clkbuf_leaf_4_clk_pix/A`` at 0.809    in ``signoff/pending``; three attempts at
+ns against the 0.59 ns design rule            buffering long clock wires broke port skew
+ECO revision's netlist edit on the release    routed netlist differs at ``s2_up_label``,
+base                                          ``s2_left_ok`` and ``s2_up_ok``; equiv, rtl,
+                                              gatesim and ``make eco_equiv`` fail
+ECO: two data pins of its repair over the     in ``signoff/pending``
+slew limit at the slow corner
+Linker loop proofs                            three sequential proofs undecided
+                                              (linker loop record)
 Base run ``regs`` at both ``clk_reg``         fail on the ECO RTL in both simulators,
 phases, on the patched RTL                    because the base trace expects CONTROL to
 (``make eco_base_sim``)                       read 0; ``two_bin_regs`` covers the ECO
 Mutant 107 (``u_records.record_loss_q``       survives; no input sequence in functional
-never reset)                                  mode shows it at an output, so 19 of 20
-                                              control mutants are caught
+never reset)                                  mode shows it at an output
 ``backtoback`` run                            60,188 trace cycles, over the 50,000 allowed
                                               for a run other than the workload
 ============================================  ==============================================

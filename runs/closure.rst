@@ -142,3 +142,20 @@ DRC markers (main rules)        0               0
 Pins over a slew limit          0 (2.5 ns       1 (0.59 ns
                                 limit)          limit)
 ==============================  ==============  ==============
+
+The ECO revision, made by the same scripts on this base, counted 119 cells
+added, 63 removed and 2 moved, and passed the frozen, slack, clocks and
+routing checks. Its routed netlist is wrong: sign-off's equiv, rtl and
+gatesim checks fail, every bench run fails on the final netlist with wrong
+labels in the mask (``MISMATCH cycle 22506: mask beat 11342 bit 1 label 14,
+expected bit 1 label 13`` in the workload), and power and drop could not be
+computed on that workload. The project's own ``make eco_equiv`` on a copy of
+the build finds the cause's place: the synthesized ECO netlist is equivalent
+to the patched RTL, and the routed one differs from it at the data inputs of
+``u_linker.s2_up_label[8:0]``, ``s2_left_ok`` and ``s2_up_ok``, with the
+ECO's copied gates among the suspects. ``s2_up_ok`` is not among the
+registers whose cones the patch copies, so the edit of
+``flow/eco_patch.py`` breaks a cone that it shares with them on this base.
+It was not fixed in this run. Two data pins of the ECO's repair also read
+over the slew limit at the slow corner (worst ``load_slew58348/A``, 0.635
+ns).
