@@ -12,41 +12,68 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-The base revision `kuduro_mcd` is signed off: a whole run of the installed
-sign-off command on commit 213b95e, rebuilt from a clean export to GDS, gave
-SIGNOFF PASS with 29 checks passing (`runs/signoff_second.rst`; its figures
-are in `runs/signoff.csv`). The ECO revision is not signed off yet (see
-below).
+Release 1.0 delivers both revisions, the base `kuduro_mcd` and the ECO
+revision `kuduro_mcd_eco`, built from commit 0616350 by one clean
+`make signoff SIGNOFF_FLAGS=--record`, and is not signed off:
+
+- The base's whole sign-off ends SIGNOFF OPEN: 28 checks pass, DRC and LVS
+  included, and the electrical check fails on one clock buffer input at
+  0.809 ns against the block's own 0.59 ns transition limit, a listed miss
+  after three attempts (`signoff/pending`, `runs/closure.rst`). Its scan,
+  four-state, equivalence and view checks pass.
+- The ECO revision fails: the netlist edit of `flow/eco_patch.py` is wrong on
+  this base, so its routed netlist differs from the patched RTL at the
+  linker's stage 2 registers (`s2_up_label`, `s2_left_ok`, `s2_up_ok`).
+  Sign-off's equiv, rtl and gatesim checks and the project's own
+  `make eco_equiv` all fail on it, and power and drop could not be computed.
+  The same scripts on the base of 213b95e gave a netlist that passed
+  (`runs/eco.rst`).
+
+The base of commit 213b95e, before the design rules, the tap select copies
+and the new extraction, was signed off (SIGNOFF PASS,
+`runs/signoff_second.rst`).
 
 ## Targets
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 213b95e, whole sign-off |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 213b95e, whole sign-off |
-| Bench runs on the RTL | all pass | 12 of 12, in both simulators | 213b95e, whole sign-off; `make sim` |
-| Line and branch coverage | at least 90% | pass | 213b95e, whole sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 65a3e3e, runs/mutants.rst |
-| Logic cells after synthesis | planned 32,000, ceiling 64,000 | 33,492 (sizing), 33,381 at sign-off | 4cf9b6a, runs/sizing.rst |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.496 ns (func, slow corner) | 213b95e, whole sign-off |
-| Hold slack, every mode and corner | at least 0 | 0.079 ns (fast corner) | 213b95e, whole sign-off |
-| Static IR drop per rail | at most 3% | 0.12% VDD, 0.14% VSS | 213b95e, whole sign-off |
-| Power on the workload | | 80.1 mW | 213b95e, whole sign-off |
-| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 213b95e, whole sign-off |
-| Starting utilization, core minus macros | 56% | 55.9% | 213b95e, runs/frozen_layout.rst |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,412 or 1,413 flops each, and 69 | 213b95e, `make scan_sim` |
+Figures of the release run name the whole sign-off run of commit 0616350 in a
+clean export (`runs/closure.rst`, figures in `runs/signoff.csv`).
 
-The kit's extra DRC rules were left out of the whole run, as the sign-off
-command allows above 10,000 cells, and the density and stricter antenna
-decks were not run.
+| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
+|---|---|---|---|---|
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 (RTL) | release run, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 (RTL) | release run, bench check |
+| Bench runs on the RTL | all pass | 12 of 12 in both simulators | all pass on the RTL; the final netlist fails all 12 (gatesim) | release run; `make sim`, `make eco_sim` |
+| Line and branch coverage | at least 90% | 98.6%, 97.3% | pass | release run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | pass | release run |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,957 and 33,486 | 34,999 and 33,573 | release run |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.809 ns | 0.809 ns | release run |
+| Hold slack, every mode and corner | at least 0 | 0.110 ns | 0.110 ns | release run |
+| Slew, capacitance, fanout against the design rules | none over | 1 clock pin over (listed miss) | the base's clock pin and 2 data pins over (listed) | release run |
+| Static IR drop per rail | at most 3% | 0.12% | not computed (workload fails on the final netlist) | release run |
+| Power on the workload | | 76.2 mW | not computed | release run |
+| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | release run |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | release run |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 119 added, 63 removed, 2 moved, 0 resized; frozen check and goals pass | release run |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | not run | release run, `make scan_sim` |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | **fails**: routed netlist differs at `s2_up_label`, `s2_left_ok`, `s2_up_ok` | release run, `make equiv`, `make eco_equiv` |
+| Liberty views against flat timing | within 10 ps | 2.2 ps | not run: the ECO checks stopped at `eco_equiv` | release run, `make check_views` |
+
+Cell counts are sign-off's: `synth_cells` counts every cell of the
+synthesized netlist, `logic_cells` the same without buffers and ties, and
+`placed_cells` every placed cell of the routed layout without fill, decap
+and taps. The kit's extra DRC rules, density and fill were not run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 75df327, the last commit that changed `rtl/`.
-From then on an RTL change needs a reason from a report, a review or a
-failing test. The outline was fixed at that freeze from the scan netlist's
+The RTL was frozen at commit 75df327, the last commit that changed `rtl/`
+before the layout, and the outline was fixed then from the scan netlist's
 cell area at 56% starting utilization: core 2,295.36 x 1,530.90 um, die
-2,315.52 x 1,553.58 um (see the specification, section Floorplan).
+2,315.52 x 1,553.58 um (the specification, section Floorplan). One change
+followed, at b921f03, for a reason from sign-off's report: the worst
+signed-off path ran from the lead flag `u_pixin.lead[1]` in the west to LB7's
+taps in the east, so each line buffer now registers its own copy of the tap
+select. `make rtl_equiv` proves the synthesized netlist of that RTL equal to
+the frozen RTL, cycle by cycle after reset.
 
 ## ECO revision
 
@@ -54,14 +81,12 @@ The functional ECO (LINK_TWO_BIN: a two-bin orientation step links two
 strong pixels, behind CONTROL bit 0, reset 0) is delivered as the revision
 `kuduro_mcd_eco`: an RTL patch in `eco/`, applied by `make eco_rtl` to a copy,
 its own testbench runs (`make eco_sim`), and a script on the base's routed
-database (`make eco_route eco_gds`; `make eco_signoff` rebuilds and signs it
-off). On the signed-off base it added 120 cells (98 gates, 8 flops, repair
-buffers), removed 69 and moved 1, with SRAMs, pins and the clock tree frozen;
-see `eco/README.rst` and `runs/eco.rst`. Its whole sign-off run passed 30
-checks (DRC and LVS included, setup 0.481 ns, hold 0.079 ns) but is not
-signed off: the run was made without recording its figures, which stands in
-`signoff/pending`, and the equivalence checker's own comparison with the
-patched RTL ends undecided.
+database (`make eco_route eco_gds`), with SRAMs, pins and the clock tree
+frozen. Its targets are at most 150 cells added and 400 moved, on sign-off's
+frozen check. `make eco_equiv` compares the routed netlist with the patched
+RTL in two chained proofs (`runs/eco_equivalence.rst`): they passed on three
+ECO builds on earlier bases, and fail on the release base (see above); see
+also `eco/README.rst` and `runs/eco.rst`.
 
 ## Building and testing
 
@@ -81,9 +106,15 @@ checks of the constraints on the placed layout. Other targets:
 | `make sim` | model tests, then the twelve testbench runs in both simulators |
 | `make cases` | writes the test cases again from the reference model |
 | `make route`, `make gds` | the layout, stage by stage, each rebuilt only when its inputs change |
-| `make views` | the hand-off views: GDS, DEF, netlist, SPEF and SDC |
-| `make signoff` | rebuilds the block from a clean build to GDS and runs the whole sign-off |
+| `make views`, `make eco_views` | one folder of hand-off views per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC of both modes, routed ODB and DEF |
+| `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
+| `make signoff` | rebuilds both revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks: scan shift, four-state reset, equivalence, views |
 | `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
+| `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`) |
+| `make eco_equiv` | the ECO's routed netlist against the patched RTL (`eco_equiv_fault` must fail) |
+| `make correlation` | the flow's endpoint slacks against a sign-off run's (`runs/correlation.rst`) |
+| `make integration_figures` | pins by edge and clock insertion delay of a routed layout, for the integration notes |
+| `make linker_loop_proofs` | the linker loop study's proofs between RTL versions (`runs/linker_loop.rst`) |
 
 The project needs the installed sign-off command `signoff`, which judges the
 design and which the project does not contain, and the tools listed in
@@ -96,4 +127,5 @@ all results and is not committed.
 - `doc/interface.rst`: ports, registers, their timing and where requests meet
 - `doc/design_review.rst`: the failing cases found in review and what covers them
 - `doc/integration.rst`: notes for chip integration
+- `doc/release_notes.rst`: release 1.0, what is delivered, signed off and open
 - `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something
