@@ -325,7 +325,7 @@ eco_base_sim: eco_rtl
 
 # the functional ECO's layout, a script on the base's routed database
 ECO_BUILD ?= build/eco_layout
-ECO_BASE ?= build/release
+ECO_BASE ?= $(BUILD)
 ECO_TOP = kuduro_mcd_eco
 # hold margin on the ECO's global routes: the base's routed paths read from 0.097 ns up there
 ECO_HOLD_MARGIN ?= 0.05

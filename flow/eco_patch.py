@@ -214,13 +214,15 @@ def main():
     signatures = Signatures(args.width, args.seed)
     base_key = signatures.of_netlist(base, outputs)
     patched_key = signatures.of_netlist(patched, outputs)
+    routed_key = signatures.of_netlist(routed, outputs)
 
-    # every base gate output by key, kept only where the routed design still has the gate
+    # every gate output of the routed design by key; a gate's name says nothing of its function
+    # there, since timing repair moves inverters across gates that keep their synthesized names
     available = {}
-    for net, (name, pin) in base.drivers.items():
-        if is_source(base.cells[name][0]) or name not in routed.cells:
+    for net, (name, pin) in sorted(routed.drivers.items()):
+        if is_source(routed.cells[name][0]):
             continue
-        value = base_key(net)
+        value = routed_key(net)
         if signatures.telling(value):
             available.setdefault(value, (name, pin))
 
@@ -256,9 +258,6 @@ def main():
 
     def need(net):
         net = patched.aliases.get(net, net)
-        key = patched_key(net)
-        if key in available:
-            return ("routed", available[key])
         if net in ("1'b0", "1'b1"):
             return ("tie", net)
         if net in patched.inputs and net not in patched.drivers:
@@ -271,6 +270,9 @@ def main():
             if name in routed.cells:
                 return ("routed", (name, pin))
             return ("new", net)
+        key = patched_key(net)
+        if key in available:
+            return ("routed", available[key])
         if name not in copied:
             copied[name] = None
             for input_pin, input_net in patched.cells[name][1].items():
