@@ -26,6 +26,9 @@ RULES_SLOW = $(RULES_DIR)/capacitance_$(CAP_SCALE_SLOW).rules
 RULES_FAST = $(RULES_DIR)/capacitance_$(CAP_SCALE_FAST).rules
 # share of each slew and capacitance limit kept in hand by repair before routing, in percent
 SLEW_MARGIN ?= 20
+# slew at the slow corner above which a clock pin's global route gets a buffer on its way: the 0.59 ns rule on
+# data pins, which sign-off holds clock pins to as well, less SLEW_MARGIN (flow/clock_detours.tcl)
+CLOCK_DETOUR_SLEW ?= 0.47
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -108,13 +111,13 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/read_corners.tcl flow/timing_summary.tcl $(FUNC_SDC) \
-	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/clock_detours.tcl flow/read_corners.tcl flow/timing_summary.tcl \
+	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CLOCK_DETOUR_SLEW) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	mkdir -p $(@D)
 	IN_DIR=$(BUILD)/cts OUT_DIR=$(@D) SDC=$(FUNC_SDC) ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) \
-	    ADJUST_UPPER=$(ADJUST_UPPER) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    ADJUST_UPPER=$(ADJUST_UPPER) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_DETOUR_SLEW=$(CLOCK_DETOUR_SLEW) \
 	    $(PNR) flow/grt.tcl > $(@D)/grt.log 2>&1 || (tail -30 $(@D)/grt.log; rm -f $@; false)
 	python3 flow/congestion_report.py --report $(@D)/congestion.rpt --plan $(BUILD)/floorplan/plan.json \
 	    | tee $(@D)/congestion_by_zone.txt

@@ -2,6 +2,7 @@ source flow/read_corners.tcl
 read_db $::env(IN_DIR)/cts.odb
 set_thread_count $::env(THREADS)
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -21,6 +22,21 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 timing_summary global_route
+
+# clock wires sent round a macro column get buffers on their way, in rounds until no clock pin is over the
+# limit or three rounds have passed
+source flow/clock_detours.tcl
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set added [buffer_clock_detours $block $::env(CLOCK_DETOUR_SLEW) sg13g2_buf_16 5]
+    puts "clock detours: round $round, $added buffers"
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    if {$added == 0} {
+        break
+    }
+}
 
 # repair on the global routes, with the routes of changed nets redone
 global_route -start_incremental
