@@ -378,16 +378,17 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch/inputs.sha
 # edits, placement of the new cells, repair and incremental routing on the base's routed database
 $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl $(RULES_SLOW) $(RULES_FAST) FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl \
-	    flow/layer_resistance.tcl flow/extraction.tcl flow/corner_parasitics.tcl $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
+	    flow/layer_resistance.tcl flow/extraction.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) $(EXTRACT_RULES) \
+	    $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
 	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
-	    $(ROUTE_TIME_LIMIT) $(THREADS)
+	    $(ROUTED_SETUP_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
 	mkdir -p $(@D)
 	START_DIR=$(ECO_BUILD)/start PATCH=$(ECO_BUILD)/patch/patch.tcl OUT_DIR=$(@D) SDC=$(FUNC_SDC) \
 	    ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
 	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; rm -f $@; false)
 	grep -e "^summary" -e "^eco " $(@D)/eco.log
 

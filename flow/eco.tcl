@@ -240,40 +240,43 @@ timing_summary eco_patched
 # The base was repaired on its extraction, and on global routes its paths read otherwise, so every start
 # cell and every net that joins no new cell is kept from repair. Sign-off read the ECO's new paths
 # 0.38 ns worse than the flow's own extraction did, so setup is repaired to a wide margin.
-set held_cells {}
-set held_nets {}
-set new_cells [dict values $cells]
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set joins_new 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] in $new_cells} {
-            set joins_new 1
-            break
+# every start cell, and every net that joins no cell of the ECO's, is held; returns what was held
+proc hold_start {start_cells} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
         }
     }
-    if {!$joins_new} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set joins_new 0
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+                set joins_new 1
+                break
+            }
+        }
+        if {!$joins_new} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+proc release_start {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
     }
 }
+set held [hold_start $start_cells]
 global_route -start_incremental
 # with a margin for the routed wires, as before the base's routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+release_start $held
 count_moved $start_cells repair
 set locked [lock_unchanged $start_cells]
 detailed_placement
@@ -287,8 +290,23 @@ estimate_parasitics -global_routing
 timing_summary eco_repaired
 
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 count_moved $start_cells "detailed route"
+
+# repair on extracted parasitics, of the ECO's own cells and nets only, with the changed nets routed again
+# On the release base the global-route estimates left two of the ECO's data pins over the 0.59 ns rule once
+# routed (0.70 ns), so the routed ECO is repaired as the base's routing is. Unchanged cells stay locked.
+source flow/extraction.tcl
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set held [hold_start $start_cells]
+set locked [lock_unchanged $start_cells]
+source $::env(ROUTED_REPAIR)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+release_start $held
+read_sdc $::env(SDC)
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+count_moved $start_cells "routed repair"
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
