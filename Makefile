@@ -225,7 +225,8 @@ signoff:
 	$(MAKE) scan_sim xcheck equiv views check_views BUILD=$(BUILD) || failed="$$failed base_checks"; \
 	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start $(SIGNOFF_FLAGS) \
 	    || failed="$$failed kuduro_mcd_eco"; \
-	$(MAKE) eco_equiv eco_views eco_check_views ECO_BUILD=$(ECO_BUILD) || failed="$$failed eco_checks"; \
+	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_views eco_check_views ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
+	    || failed="$$failed eco_checks"; \
 	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "both revisions and their checks passed"
 
 # timing and electrical checks between layouts
@@ -407,6 +408,34 @@ eco_signoff:
 	$(MAKE) eco_rtl
 	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE)
 	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start
+
+# the ECO's scan chains, traced from its routed netlist, shifted through in four states; the base's chain
+# list on the ECO's netlist must fail on the chains that took its new flops
+.PHONY: eco_scan_sim eco_scan_sim_fault eco_xcheck
+eco_scan_sim: $(ECO_BUILD)/route/route.odb
+	mkdir -p $(ECO_BUILD)/scan
+	python3 flow/scan_chain_list.py --netlist $(ECO_BUILD)/route/route.v --reference $(ECO_BASE)/place/scan_chains.txt \
+	    --out $(ECO_BUILD)/scan/scan_chains.txt
+	tools/run_scan.sh $(ECO_BUILD)/route/route.v $(ECO_BUILD)/scan/scan_chains.txt $(ECO_BUILD)/scan/good.log
+
+eco_scan_sim_fault: eco_scan_sim
+	! tools/run_scan.sh $(ECO_BUILD)/route/route.v $(ECO_BASE)/place/scan_chains.txt $(ECO_BUILD)/scan/base_list.log
+	cmp -s $(ECO_BASE)/place/scan_chains.txt $(ECO_BUILD)/scan/scan_chains.txt && exit 1; \
+	for chain in $$(diff $(ECO_BASE)/place/scan_chains.txt $(ECO_BUILD)/scan/scan_chains.txt | sed -n 's/^> \([0-9]*\) .*/\1/p'); do \
+	    grep -q "^SCAN FAIL chain $$chain " $(ECO_BUILD)/scan/base_list.log || exit 1; \
+	done
+	test "$$(grep -c '^SCAN FAIL chain' $(ECO_BUILD)/scan/base_list.log)" = \
+	    "$$(diff $(ECO_BASE)/place/scan_chains.txt $(ECO_BUILD)/scan/scan_chains.txt | grep -c '^>')"
+	@echo "the base's chain list fails on each lengthened chain alone"
+
+# four-state reset run of the patched RTL and of the ECO's synthesized netlist, to which its routed netlist
+# is proved equal
+eco_xcheck: $(ECO_BUILD)/synth/synth.v
+	mkdir -p $(ECO_BUILD)/xcheck
+	printf "%s\n" $(ECO_RTL_FILES) > $(ECO_BUILD)/xcheck/rtl.f
+	echo $(ECO_BUILD)/synth/synth.v > $(ECO_BUILD)/xcheck/netlist.f
+	tools/run_xcheck.sh $(ECO_BUILD)/xcheck/rtl.f $(ECO_BUILD)/xcheck/rtl.log
+	tools/run_xcheck.sh $(ECO_BUILD)/xcheck/netlist.f $(ECO_BUILD)/xcheck/netlist.log
 
 eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 	signoff run signoff/kuduro_mcd_eco.toml --only frozen,equiv,slack,electrical,routing --out build/eco_signoff_quick -j $(THREADS)
