@@ -255,7 +255,7 @@ ci:
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
-	$(MAKE) scan_sim scan_sim_fault xcheck xcheck_fault BUILD=$(BUILD)
+	$(MAKE) scan_sim scan_sim_fault scan_chain_list_check xcheck xcheck_fault antenna_count_fault BUILD=$(BUILD)
 	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
 
@@ -266,6 +266,14 @@ SCAN_CHAINS = $(BUILD)/place/scan_chains.txt
 
 scan_sim: $(BUILD)/place/placed.odb
 	tools/run_scan.sh $(BUILD)/place/placed.v $(SCAN_CHAINS) $(SCAN_DIR)/good.log
+
+# the chain tracer that the ECO's scan run uses must give the stitching's own chain list back
+.PHONY: scan_chain_list_check
+scan_chain_list_check: $(BUILD)/place/placed.odb
+	mkdir -p $(SCAN_DIR)
+	python3 flow/scan_chain_list.py --netlist $(BUILD)/place/placed.v --reference $(SCAN_CHAINS) \
+	    --out $(SCAN_DIR)/traced_chains.txt > /dev/null
+	cmp $(SCAN_DIR)/traced_chains.txt $(SCAN_CHAINS)
 
 # a cut scan input and a short chain must each fail on their own chain alone
 scan_sim_fault: $(BUILD)/place/placed.odb
@@ -445,4 +453,5 @@ include flow/views.mk
 include flow/integration.mk
 include flow/correlation.mk
 include flow/eco_equiv.mk
+include flow/antenna.mk
 include tests/linker_loop/linker_loop.mk
