@@ -5,10 +5,12 @@ Release notes, release 1.0
 Release 1.0 of Kuduro-MCD, the microcrack detector block, delivers the base
 revision ``kuduro_mcd`` and the ECO revision ``kuduro_mcd_eco``
 (LINK_TWO_BIN), which is applied as a script on the base's routed database.
-Its figures come from one clean ``make signoff SIGNOFF_FLAGS=--record`` of
-commit 0616350, which rebuilt both revisions to GDS and ran each one's whole
-sign-off and the project's own checks (closure record, section Release run).
-Neither revision is signed off at this release.
+Both revisions are signed off. Their figures come from the second release
+run: ``make signoff`` rebuilt both revisions to GDS from a clean export of
+commit 32d36ec and ran the project's own checks, and each revision's whole
+sign-off, run with ``--record`` on that build, ended SIGNOFF PASS (closure
+record, section Second release run). The release run of the final commit,
+with ``--release``, is recorded in the same section.
 
 Figures
 =======
@@ -16,15 +18,18 @@ Figures
 ==================================  ===================  ===================
 Figure                              kuduro_mcd           kuduro_mcd_eco
 ==================================  ===================  ===================
-Verdict                             SIGNOFF OPEN         SIGNOFF FAIL
-Setup slack, every mode and corner  0.809 ns             slack check passes
-Hold slack, every mode and corner   0.110 ns             slack check passes
-Static IR drop, worst rail          0.12%                not computed
-Power on the workload               76.2 mW              not computed
-Cells after synthesis               34,957               see signoff.csv
+Verdict                             SIGNOFF PASS         SIGNOFF PASS
+                                    (29 checks)          (30 checks)
+Setup slack, every mode and corner  0.807 ns             0.807 ns
+Hold slack, every mode and corner   0.110 ns             0.110 ns
+Static IR drop, worst rail          0.13%                0.13%
+Power on the workload               76.3 mW              76.4 mW
+Cells after synthesis               34,957               34,999
 (``synth_cells``)
-``stream_cycles``                   78,108               78,108 (RTL)
-``mask_latency_cycles``             10,588               10,588 (RTL)
+Cells placed (``placed_cells``)     49,983               50,037
+ECO cells added, removed, moved                          117, 63, 0
+``stream_cycles``                   78,108               78,108
+``mask_latency_cycles``             10,588               10,588
 Die                                 2,315.52 x 1,553.58  the same
                                     um
 ==================================  ===================  ===================
@@ -61,25 +66,24 @@ rebuilt from it.
 Signed off
 ==========
 
-Nothing is signed off at this release. The base's whole sign-off passed 28
-checks, DRC on the kit's main rules and LVS included, and failed only the
-electrical check on one clock buffer input (0.809 ns against the 0.59 ns
-design rule), a listed miss after three attempts. The ECO revision failed
-sign-off's equiv, rtl and gatesim checks, because its netlist edit is wrong
-on this base, and its power and drop could not be computed on a workload
-that fails. The base of commit 213b95e, before the design rules, was signed
-off (SIGNOFF PASS).
+Both revisions: each one's whole sign-off passed every check that applies,
+DRC on the kit's main rules and LVS included, with ``signoff/pending``
+empty. The project's own checks passed on both: the scan shift simulation
+of every chain, the four-state reset run of the RTL and the synthesized
+netlist, the equivalence of the placed (base) and routed (ECO) netlists with
+the RTL, and the Liberty views against flat routed timing (2.2 ps and
+2.3 ps against 10 ps).
 
 Not run
 =======
 
-- ``signoff run --release``, which fails on any open item.
 - The kit's extra DRC rules, which the sign-off configuration leaves out as
   the release bars allow for a design of over 10,000 cells.
-- The density and fill checks, and the stricter antenna deck.
+- The density and fill checks; the block carries no metal fill.
 - DRC and LVS inside the SRAMs, which are black boxes to both.
-- For the ECO revision: the scan shift simulation and the four-state reset
-  run on its netlist.
+
+The kit's antenna deck made stricter (``make antenna_strict``) found no
+marker on the base's GDS; its run on the ECO's GDS is in the closure record.
 
 Known weaknesses
 ================
@@ -91,10 +95,15 @@ Known weaknesses
 - The flow now extracts each corner as sign-off does, and reads the worst
   100 endpoints within 6 ps (setup) and 23 ps (hold) of sign-off
   (correlation record); its routed margins are 0.1 ns.
-- Inside the clock tree, buffer inputs of the early SRAM branch and of the
-  statistics counters' gate copy read up to 0.40 ns at the slow corner in the
-  flow's own report, over the 0.25 ns clock transition limit of the
-  constraints; sign-off's electrical check reads them within 0.59 ns.
+- Inside the clock tree, seven clock buffer inputs read up to 0.34 ns at
+  the slow corner in the flow's own routed report, over the 0.25 ns clock
+  transition limit of the constraints; sign-off's electrical check reads
+  them within 0.59 ns, the limit that it holds clock pins to.
+- The north-west channel between two facing line buffers is the most
+  crowded of the global route (1,540 tracks of horizontal overflow, which
+  detailed routing resolves), and clock wires that global routing sends round
+  a macro column get buffers on their way after the tree is built
+  (closure record, runs H and I).
 - Bus bits are not in index order at the pins, and ``mask_label`` and
   ``rec_data`` are spread over the three free stretches of the east edge
   (integration notes, section Pins).
@@ -115,13 +124,6 @@ Listed misses
 ============================================  ==============================================
 Miss                                          State
 ============================================  ==============================================
-Base: ``clkbuf_leaf_4_clk_pix/A`` at 0.809    in ``signoff/pending``; three attempts at
-ns against the 0.59 ns design rule            buffering long clock wires broke port skew
-ECO revision's netlist edit on the release    routed netlist differs at ``s2_up_label``,
-base                                          ``s2_left_ok`` and ``s2_up_ok``; equiv, rtl,
-                                              gatesim and ``make eco_equiv`` fail
-ECO: two data pins of its repair over the     in ``signoff/pending``
-slew limit at the slow corner
 Linker loop proofs                            three sequential proofs undecided
                                               (linker loop record)
 Base run ``regs`` at both ``clk_reg``         fail on the ECO RTL in both simulators,
@@ -132,3 +134,8 @@ never reset)                                  mode shows it at an output
 ``backtoback`` run                            60,188 trace cycles, over the 50,000 allowed
                                               for a run other than the workload
 ============================================  ==============================================
+
+The first release run (commit 0616350) left the base SIGNOFF OPEN on one
+clock pin and the ECO revision failing on its netlist edit; both causes are
+mended and recorded in the closure record (runs H and I, and the ECO's edit
+on the release base).

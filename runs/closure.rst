@@ -40,6 +40,12 @@ F    clock wires over 300 um buffered    0.507,       0.588,       clocks: port 
      before routing                      0.109        0.108
 G    over 450 um                         0.771,       see below
                                          0.110
+H    clock loads across a macro from     0.599,       0.658,       clocks: port skew 0.644 ns (limit 0.5)
+     their driver buffered at the        0.110        0.109
+     macro's end after the tree
+I    clock pins over 0.47 ns at global   0.796,       0.807,       none
+     route buffered half way along       0.110        0.110
+     their route (commit d47d9ac)
 ===  ==================================  ===========  ===========  ==========================================
 
 Run A
@@ -104,6 +110,75 @@ the mean at the slow corner::
 At 450 um it added 59 buffers on 31 nets (at 600 um, 22 on 19 nets, and the
 flow read 0.407 ns of setup).
 
+Runs H and I
+============
+
+Runs H and I start from the release run's placed database (commit 0616350)
+and change only what follows. The global router's own figures show the
+cause of run E's pin: at the first global route the net
+``clknet_4_1__f_clk_pix`` took 4,030 um, and its load read 0.99 ns of slew.
+The route leaves the driver's channel westwards, runs along the die's west
+margin and across the macros' Metal5, climbs the east side of the column to
+the top margin, and comes back west over the top line buffer into the
+north-west channel (``west_channel_2``). That channel, between two line
+buffers whose pins face it, has the most horizontal overflow of the whole
+global route (1,540 tracks over 434 gcells in ``congestion_by_zone.txt``),
+so the router does not enter it from the east. Without the tree's
+non-default rule the same net took 1,390 um, but the early SRAM branch then
+went round instead, with 1.26 ns at two SRAM clock pins; the rule was kept.
+
+Run H buffered, after the tree was built, every clock load that lies on the
+other side of a macro spanning both it and its driver, at the macro's open
+end (21 buffers). The pin was cleared, but the linker's mask registers,
+whose branch crosses the LINK macro twice, got two buffers more and arrived
+0.644 ns after the port registers' mean (limit 0.5); it was taken back.
+
+Run I (``flow/clock_detours.tcl``) acts on the global routes instead: each
+clock pin over 0.47 ns of slew at the slow corner (the 0.59 ns rule less the
+20% repair margin) gets a sg13g2_buf_16 half way along its net's global
+route, at the nearest place inside the core that no macro covers, and the
+nets are routed again, in up to three rounds. Round 1 buffered five nets
+(run E's pin, two early SRAM branch nets, a clock gate's branch and a leaf
+across the pixel input's line buffer), round 2 one of the new nets, and
+round 3 found none. Every clock pin then read at most 0.41 ns at global
+route. On the routed layout sign-off's slack and clocks checks passed, with
+the port registers within 0.145 ns of their mean, and the electrical check's
+only failing item was the pending row of run E's pin, under which nothing
+failed any more (the row was then removed)::
+
+   FAIL  electrical   19 of 20 items passed, 112 s
+           fail pending/slew/*: nothing fails under the pending row kuduro_mcd:electrical:slew/*: remove the row
+   PASS  slack        39 of 39 items passed, 112 s
+   PASS  clocks       16 of 16 items passed, 212 s
+   figures: period_ns=8.333 setup_slack_ns=0.80707 hold_slack_ns=0.11035
+
+The ECO made on run I's base (``build/eco_clk2``) proved equal to the
+patched RTL (below), but two of its data pins read 0.70 ns routed, on the
+net from a copied gate to ``u_linker.s2_up_label[2]``, although repair on
+the global routes had met 0.35 ns there. The ECO stage now repairs its own
+nets once more on the extraction after detailed routing, through the base's
+routed-repair step, with every start cell held and locked; one buffer more
+cleared both pins. The ECO's frozen, equiv, slack, clocks and routing
+checks then passed, and its electrical check failed only on its pending
+row, under which nothing failed any more (117 cells added, 63 removed, none
+moved; ``build/eco_clk2_sq2``).
+
+The ECO's edit on the release base
+==================================
+
+The release run's ECO failed because ``flow/eco_patch.py`` matched the
+patched netlist's nets to the base's synthesized gates by name. On the
+release base, timing repair had moved an inverter across ``_28243_``: its
+input is now ``rebuffer54096``, an inverter of ``u_linker.s1_bin[0]``, so
+the routed gate gives the complement of the synthesized one, and the copied
+cones of ``s2_up_label[8:0]``, ``s2_left_ok`` and ``s2_up_ok`` read it. The
+match is now made against the routed netlist's own gate outputs, simulated
+with the same random values, and registers and ports are taken directly.
+On the release run's base (``build/eco_v2``), ``make eco_equiv`` then
+passed both proofs: the synthesized ECO netlist against the patched RTL
+(EQUIVALENT) and the routed ECO netlist against the synthesized one,
+register by register (EQUIVALENT).
+
 Release run
 ===========
 
@@ -159,3 +234,61 @@ registers whose cones the patch copies, so the edit of
 It was not fixed in this run. Two data pins of the ECO's repair also read
 over the slew limit at the slow corner (worst ``load_slew58348/A``, 0.635
 ns).
+
+Second release run
+==================
+
+Commit 32d36ec (runs I and the ECO's routed repair, with the ECO's edit
+mended) was exported clean, with ``../shared`` beside it, and ``make
+signoff`` rebuilt both revisions to GDS; the base's flow figures equalled
+run I's (0.796 ns of setup, 0.110 ns of fast hold, the same six clock
+buffers), and the ECO's netlist equalled that of ``build/eco_clk2`` byte for
+byte. Given ``SIGNOFF_FLAGS="--release --record"``, both sign-off runs
+stopped at once (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), while the project's own checks
+ran and passed: the scan shift simulation, the four-state reset runs and
+the placed netlist's equivalence on the base, ``make eco_equiv`` on the ECO
+(both proofs EQUIVALENT), and both revisions' views against flat timing
+(worst 2.2 ps on the base and 2.3 ps on the ECO, against 10 ps).
+
+Each revision's whole sign-off was then run with ``--record`` on that build
+(base 18 minutes, ECO 21), and both passed::
+
+   PASS  lvs          11 of 11 items passed, 1064 s
+   PASS  drc          3 of 3 items passed, 1092 s
+   figures: ... synth_cells=34957 ... cell_area_um2=1.0133e+06 wire_length_um=3.1761e+06 power_mw=76.296 period_ns=8.333 setup_slack_ns=0.80707 hold_slack_ns=0.11035 ...
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... synth_cells=34999 ... cell_area_um2=1.0142e+06 wire_length_um=3.189e+06 power_mw=76.394 period_ns=8.333 setup_slack_ns=0.80705 hold_slack_ns=0.11035 ...
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's frozen check counted 117 cells added, 63 removed, none moved or
+resized, with pins, outline and clock tree unchanged (goals: at most 150
+added and 400 moved). Static drop was 0.11% on VDD and 0.13% on VSS in both
+revisions, the port registers' clock arrivals lay within 0.145 ns of their
+mean, and power on the workloads was 76.3 mW (base) and 76.4 mW (ECO, its
+two-bin workload). The ECO's scan chains, traced from its routed netlist,
+shifted through (``make eco_scan_sim``; the base's chain list failed on
+chains 5 and 6 alone), and the four-state reset check passed on the patched
+RTL and the ECO's synthesized netlist (``make eco_xcheck``), both on this
+build. The recorded figures are in ``runs/signoff.csv``.
+
+==============================  ==============  ==============  ==============
+Figure                          213b95e         0616350         32d36ec
+==============================  ==============  ==============  ==============
+Setup slack, every mode         0.496 ns        0.809 ns        0.807 ns
+and corner
+Hold slack, every mode and      0.079 ns        0.110 ns        0.110 ns
+corner
+Static IR drop, worst rail      0.14%           0.12%           0.13%
+Power on the workload           80.1 mW         76.2 mW         76.3 mW
+Cell area                       0.997 mm2       1.015 mm2       1.013 mm2
+DRC markers (main rules)        0               0               0
+Pins over a slew limit          0 (2.5 ns       1 (0.59 ns      0 (0.59 ns
+                                limit)          limit)          limit)
+==============================  ==============  ==============  ==============
+
+The kit's antenna deck made stricter (``make antenna_strict``, sign-off's
+notes on this kit) found no marker in its 31 rule categories on the base's
+GDS of this build (24 minutes).

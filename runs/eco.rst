@@ -3,8 +3,9 @@ Functional ECO on the routed layout
 =====================================
 
 The ECO revision (LINK_TWO_BIN) is applied as a script to the base's routed
-database, which make copies from ``build/release`` into
-``build/eco_layout/start``. The base's RTL and stage scripts are not
+database, which make copies from the base build (``ECO_BASE``, by default
+the base's own ``BUILD``; ``build/release`` until the second release run)
+into ``build/eco_layout/start``. The base's RTL and stage scripts are not
 changed. ``make eco_route eco_gds`` runs the steps below, and ``make
 eco_signoff_quick`` checks the result.
 
@@ -13,11 +14,18 @@ Steps
 
 The patched copy of the RTL (``make eco_rtl``) is synthesized with the
 base's synthesis script. Because synthesis numbers its gates afresh, the
-patched netlist is matched to the base's by random simulation: ports,
-registers and macro outputs get the same random values in both netlists
-(8,192 patterns), and a patched net whose value equals that of a base gate
-that still exists in the routed layout is taken from that gate. Values that
-are almost always 0 or 1 are never matched. A register or macro input whose
+patched netlist is matched to the routed one by random simulation: ports,
+registers and macro outputs get the same random values in the base's
+synthesized, the patched and the routed netlists (8,192 patterns), and a
+patched net whose value equals that of a gate output of the routed netlist
+is taken from that gate; a register's or a port's own net is taken directly.
+Values that are almost always 0 or 1 are never matched. Until the second
+release run the match was made against the base's synthesized gates that
+kept their names in the routed layout; on the release base of 0616350 that
+took a complemented net, because timing repair had moved an inverter across
+``_28243_`` (the routed gate is fed by ``rebuffer54096``, an inverter of
+``u_linker.s1_bin[0]``), so the gate's name no longer told its function
+(see Release runs below). A register or macro input whose
 value differs from the base's is a changed sink, and only the unmatched
 part of its cone is copied into the routed database.
 
@@ -42,8 +50,10 @@ new cells are placed at the mean of the pins that they join and legalized
 with every other cell locked. Repair runs on the global routes with every
 start cell and every net that joins no new cell held, so that the base's
 paths, which were repaired on their own extraction, are left as they are.
-The changed nets lose their wires and are routed again incrementally, and
-fill is placed last.
+The changed nets lose their wires and are routed again incrementally. Since
+the second release run the routed ECO is then repaired once more on its
+extraction, with every start cell held and locked, through the same
+routed-repair step as the base's routing stage, and fill is placed last.
 
 Result
 ======
@@ -155,6 +165,11 @@ register, passes.
 Not run
 =======
 
+This list is of the first ECO layout. The later whole sign-off runs below
+ran every check on the revision, and since the second release run ``make
+signoff`` also runs the scan shift simulation and the four-state reset run
+on it (section Release runs).
+
 - Sign-off's other checks (drc, lvs, antenna, crossings, structure, rtl,
   bench and the rest) were not run on the ECO.
 - The scan shift simulation and the four-state reset run were not run on
@@ -188,3 +203,30 @@ signoff/kuduro_mcd_eco.toml``, passed 30 checks, DRC and LVS included, with
 The run was made without ``--record``, so its figures were not in
 ``runs/signoff.csv``. The revision was built and signed off again on the
 closed base, below.
+
+Release runs
+============
+
+The first release run (commit 0616350, closure record) made the ECO on the
+new base with 119 cells added, 63 removed and 2 moved, and its routed
+netlist was wrong at ``u_linker.s2_up_label[8:0]``, ``s2_left_ok`` and
+``s2_up_ok``: the match by gate name took a complemented net (section
+Steps). With the match made on the routed netlist's own functions, ``make
+eco_equiv`` passed both proofs on that base.
+
+On the base of the second release run (clock wires buffered on their global
+routes), the ECO first left two data pins at 0.70 ns against the 0.59 ns
+rule (``eco_cell_30/Y`` and ``u_linker.s2_up_label[2]/D``), which the
+global-route repair had met; the ECO stage now repairs its own nets again on
+the extraction after detailed routing, which added one buffer.
+
+The ECO's scan chains are traced from its routed netlist by
+``flow/scan_chain_list.py``, through buffers, delay cells and inverter
+pairs; on the base's netlist the tracer gives the base's own chain list.
+Chains 5 and 6 took the new clk_pix flops (1,418 and 1,420 flops), and
+``make eco_scan_sim`` shifts all eight through. ``make eco_scan_sim_fault``
+runs the base's chain list on the ECO's netlist, which must fail on chains 5
+and 6 alone, and does. ``make eco_xcheck`` runs the four-state reset check
+on the patched RTL and on the ECO's synthesized netlist, to which the routed
+one is proved equal; both pass.
+

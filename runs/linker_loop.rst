@@ -299,7 +299,7 @@ Stage 5, from any start                1.777           1.777           1.480
 Qualification                          3.053           1.455           0.931
 Merge order                            1.610           1.609           1.275
 LINK capture to ``above_right``        6.098           5.498           not listed
-Stage 5, release sign-off              not read        not read
+Stage 5, second release sign-off       2.038           2.038
 =====================================  ==============  ==============  ===================
 
 The routed columns are this record's timing of the copied databases with
@@ -323,7 +323,15 @@ is a partial run of an older layout (01:50, against 02:51 for
 release run of both revisions (commit 0616350, closure record) was made
 after this record, and its reports were not read for the stage 5 row; its
 worst setup slack, 0.809 ns on the base, is the read of SEG0 into its
-capture register, not a path of the loop.
+capture register, not a path of the loop. The stage 5 row of the second
+release run is read from each revision's whole sign-off
+(``timing/func/slow_1p08V_125C/sta.tsv``, worst endpoint among the pending
+entries' clock gates): in both it is ``s4_up_label[3]`` to the loser gate of
+pending entry 4, 2.038 ns, and the worst setup slack of both, 0.807 ns, is
+again the read of SEG0. The ECO's worst qualification endpoint there is
+``s2_up_label[2]`` from ``u_linker.s1_bin[0]``, 2.142 ns. That row's two
+figures are therefore sign-off's, on the layouts of the second release run,
+and not this record's timing of the copied databases as in the rows above.
 
 Failed and not run
 ==================

@@ -62,6 +62,11 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 32   f036d86, run G       detailed route,  0.802     0         0.110                                  closure
                           sign-off slack
 33   0616350              sign-off         0.809     0         0.110               0         2.967      closure
+34   0616350, run H       detailed route,  0.658     0         0.109                                  closure
+                          sign-off slack
+35   d47d9ac, run I       detailed route,  0.807     0         0.110                                  closure
+                          sign-off slack
+36   32d36ec              sign-off         0.807     0         0.110               0         2.966      closure
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -80,8 +85,10 @@ on the outline fixed at RTL freeze. The DRC count of the sign-off rows is of
 the kit's deck (main rules), and their setup and hold are sign-off's own,
 over both modes and all three corners.
 
-Runs 29 to 33 use the RTL with the tap select registered beside each line
+Runs 29 to 36 use the RTL with the tap select registered beside each line
 buffer and the block's own design rules, and the flow that extracts as
 sign-off does. Their setup and hold are sign-off's, from its slack check
-alone (rows 29 to 32) or its whole run (row 33); the closure record gives
-the flow's own figures and what each run changed.
+alone (rows 29 to 32, 34 and 35) or its whole run (rows 33 and 36); the
+closure record gives the flow's own figures and what each run changed. Run
+H (row 34) is the release run's flow with clock buffers at macro ends, which
+was taken back; row 36 is the base of the second release run.

@@ -13,50 +13,42 @@ SRAMs. Thresholds and status are reached through a register port on its own
 ![Routed layout](runs/layout.png)
 
 Release 1.0 delivers both revisions, the base `kuduro_mcd` and the ECO
-revision `kuduro_mcd_eco`, built from commit 0616350 by one clean
-`make signoff SIGNOFF_FLAGS=--record`, and is not signed off:
-
-- The base's whole sign-off ends SIGNOFF OPEN: 28 checks pass, DRC and LVS
-  included, and the electrical check fails on one clock buffer input at
-  0.809 ns against the block's own 0.59 ns transition limit, a listed miss
-  after three attempts (`signoff/pending`, `runs/closure.rst`). Its scan,
-  four-state, equivalence and view checks pass.
-- The ECO revision fails: the netlist edit of `flow/eco_patch.py` is wrong on
-  this base, so its routed netlist differs from the patched RTL at the
-  linker's stage 2 registers (`s2_up_label`, `s2_left_ok`, `s2_up_ok`).
-  Sign-off's equiv, rtl and gatesim checks and the project's own
-  `make eco_equiv` all fail on it, and power and drop could not be computed.
-  The same scripts on the base of 213b95e gave a netlist that passed
-  (`runs/eco.rst`).
-
-The base of commit 213b95e, before the design rules, the tap select copies
-and the new extraction, was signed off (SIGNOFF PASS,
-`runs/signoff_second.rst`).
+revision `kuduro_mcd_eco`, and both are signed off: each revision's whole
+sign-off ended SIGNOFF PASS (29 checks on the base, 30 on the ECO, DRC and
+LVS included) on the layouts that `make signoff` built from a clean export of
+commit 32d36ec (the second release run, `runs/closure.rst`), and the
+project's own scan, four-state, equivalence and view checks passed on both.
+`signoff/pending` is empty. The release run of the final commit, `make
+signoff` with its default `--release`, is recorded in `runs/closure.rst`.
 
 ## Targets
 
-Figures of the release run name the whole sign-off run of commit 0616350 in a
-clean export (`runs/closure.rst`, figures in `runs/signoff.csv`).
+Figures name the second release run: the build of `make signoff` from a
+clean export of commit 32d36ec, judged by each revision's whole sign-off
+with `--record` (`runs/closure.rst`, figures in `runs/signoff.csv`).
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
 |---|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 (RTL) | release run, bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 (RTL) | release run, bench check |
-| Bench runs on the RTL | all pass | 12 of 12 in both simulators | all pass on the RTL; the final netlist fails all 12 (gatesim) | release run; `make sim`, `make eco_sim` |
-| Line and branch coverage | at least 90% | 98.6%, 97.3% | pass | release run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | pass | release run |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,957 and 33,486 | 34,999 and 33,573 | release run |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.809 ns | 0.809 ns | release run |
-| Hold slack, every mode and corner | at least 0 | 0.110 ns | 0.110 ns | release run |
-| Slew, capacitance, fanout against the design rules | none over | 1 clock pin over (listed miss) | the base's clock pin and 2 data pins over (listed) | release run |
-| Static IR drop per rail | at most 3% | 0.12% | not computed (workload fails on the final netlist) | release run |
-| Power on the workload | | 76.2 mW | not computed | release run |
-| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | release run |
-| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | release run |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 119 added, 63 removed, 2 moved, 0 resized; frozen check and goals pass | release run |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | not run | release run, `make scan_sim` |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT | **fails**: routed netlist differs at `s2_up_label`, `s2_left_ok`, `s2_up_ok` | release run, `make equiv`, `make eco_equiv` |
-| Liberty views against flat timing | within 10 ps | 2.2 ps | not run: the ECO checks stopped at `eco_equiv` | release run, `make check_views` |
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | second release run, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | second release run, bench check |
+| Bench runs on the RTL and the final netlist | all pass | bench and gatesim checks pass | bench and gatesim checks pass | second release run; `make sim`, `make eco_sim` |
+| Line and branch coverage | at least 90% | 98.6%, 97.3% | 98.6%, 97.4% | second release run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | 100%, 95% | second release run |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,957 and 33,486 | 34,999 and 33,573 | second release run |
+| Cells placed (`placed_cells`), cell area | | 49,983, 1.013 mm2 | 50,037, 1.014 mm2 | second release run |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.807 ns | 0.807 ns | second release run |
+| Hold slack, every mode and corner | at least 0 | 0.110 ns | 0.110 ns | second release run |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | second release run |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.145 ns | 0.145 ns | second release run |
+| Static IR drop per rail | at most 3% | 0.11% VDD, 0.13% VSS | 0.11% VDD, 0.13% VSS | second release run |
+| Power on the workload | | 76.3 mW | 76.4 mW (two-bin workload) | second release run |
+| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | second release run |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | second release run |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 117 added, 63 removed, 0 moved, 0 resized; pins, outline and clock tree unchanged | second release run |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | chains 5 and 6 at 1,418 and 1,420; shift simulation passes | second release run, `make scan_sim`, `make eco_scan_sim` |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | second release run, `make equiv`, `make eco_equiv` |
+| Liberty views against flat timing | within 10 ps | 2.2 ps | 2.3 ps | second release run, `make check_views`, `make eco_check_views` |
+| Stricter antenna deck | no marker | 0 markers | see `runs/closure.rst` | `make antenna_strict` on the second release run's GDS |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
@@ -84,9 +76,10 @@ its own testbench runs (`make eco_sim`), and a script on the base's routed
 database (`make eco_route eco_gds`), with SRAMs, pins and the clock tree
 frozen. Its targets are at most 150 cells added and 400 moved, on sign-off's
 frozen check. `make eco_equiv` compares the routed netlist with the patched
-RTL in two chained proofs (`runs/eco_equivalence.rst`): they passed on three
-ECO builds on earlier bases, and fail on the release base (see above); see
-also `eco/README.rst` and `runs/eco.rst`.
+RTL in two chained proofs (`runs/eco_equivalence.rst`), and `make
+eco_scan_sim` and `make eco_xcheck` run the scan shift simulation and the
+four-state reset check on the revision; see also `eco/README.rst` and
+`runs/eco.rst`.
 
 ## Building and testing
 
@@ -98,7 +91,8 @@ It runs the reference model's own tests, the testbench in the four-state
 simulator, sign-off's function checks (design, bench, coverage, mutants), the
 flow from synthesis to global placement with its floorplan check, the scan
 shift simulation and the four-state reset check with their failing inputs,
-the equivalence of the placed netlist with the RTL, and sign-off's early
+the scan chain tracer's check against the stitching's own list, the failing
+input of the antenna marker count, the equivalence of the placed netlist with the RTL, and sign-off's early
 checks of the constraints on the placed layout. Other targets:
 
 | Target | What it does |
@@ -108,10 +102,12 @@ checks of the constraints on the placed layout. Other targets:
 | `make route`, `make gds` | the layout, stage by stage, each rebuilt only when its inputs change |
 | `make views`, `make eco_views` | one folder of hand-off views per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC of both modes, routed ODB and DEF |
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
-| `make signoff` | rebuilds both revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks: scan shift, four-state reset, equivalence, views |
+| `make signoff` | rebuilds both revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views |
 | `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
 | `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`) |
 | `make eco_equiv` | the ECO's routed netlist against the patched RTL (`eco_equiv_fault` must fail) |
+| `make eco_scan_sim`, `make eco_xcheck` | the ECO's chains traced from its routed netlist and shifted through (`eco_scan_sim_fault` must fail), and its four-state reset check |
+| `make antenna_strict` | the kit's antenna deck made stricter (a diode that only a higher metal joins no longer counts) on a GDS (`ANTENNA_GDS`); any marker fails (`antenna_count_fault` must fail) |
 | `make correlation` | the flow's endpoint slacks against a sign-off run's (`runs/correlation.rst`) |
 | `make integration_figures` | pins by edge and clock insertion delay of a routed layout, for the integration notes |
 | `make linker_loop_proofs` | the linker loop study's proofs between RTL versions (`runs/linker_loop.rst`) |
