@@ -5,12 +5,15 @@ Release notes, release 1.0
 Release 1.0 of Kuduro-MCD, the microcrack detector block, delivers the base
 revision ``kuduro_mcd`` and the ECO revision ``kuduro_mcd_eco``
 (LINK_TWO_BIN), which is applied as a script on the base's routed database.
-Both revisions are signed off. Their figures come from the second release
-run: ``make signoff`` rebuilt both revisions to GDS from a clean export of
-commit 32d36ec and ran the project's own checks, and each revision's whole
-sign-off, run with ``--record`` on that build, ended SIGNOFF PASS (closure
-record, section Second release run). The release run of the final commit,
-with ``--release``, is recorded in the same section.
+Both revisions are signed off at commit 37ef761: one clean ``make
+signoff`` of that commit, with its default ``--release``, rebuilt both
+revisions to GDS, gave SIGNOFF PASS for each under the release bars (30
+checks on the base, 31 on the ECO, the comparison with the recorded figures
+included), and passed the project's own checks (closure record, section
+Final release run). The figures below were recorded by the second release
+run, each revision's whole sign-off with ``--record`` on the clean build of
+commit 32d36ec, whose layouts the final run rebuilt (closure record,
+section Second release run; ``runs/signoff.csv``).
 
 Figures
 =======
@@ -18,8 +21,8 @@ Figures
 ==================================  ===================  ===================
 Figure                              kuduro_mcd           kuduro_mcd_eco
 ==================================  ===================  ===================
-Verdict                             SIGNOFF PASS         SIGNOFF PASS
-                                    (29 checks)          (30 checks)
+Verdict, final release run          SIGNOFF PASS         SIGNOFF PASS
+(``--release``)                     (30 checks)          (31 checks)
 Setup slack, every mode and corner  0.807 ns             0.807 ns
 Hold slack, every mode and corner   0.110 ns             0.110 ns
 Static IR drop, worst rail          0.13%                0.13%

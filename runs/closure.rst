@@ -292,3 +292,36 @@ Pins over a slew limit          0 (2.5 ns       1 (0.59 ns      0 (0.59 ns
 The kit's antenna deck made stricter (``make antenna_strict``, sign-off's
 notes on this kit) found no marker in its 31 rule categories on the base's
 GDS of this build (24 minutes).
+
+Final release run
+=================
+
+Commit 37ef761, which holds the recorded figures, was exported clean with
+``../shared`` beside it, and ``make signoff THREADS=8`` ran with its default
+``SIGNOFF_FLAGS=--release`` (45 minutes). It rebuilt both revisions to GDS,
+ran each revision's whole sign-off under the release bars, with nothing
+open and the figures compared with ``runs/signoff.csv``, and ran the
+project's own checks on each::
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=34957 ... power_mw=76.296 period_ns=8.333 setup_slack_ns=0.80707 hold_slack_ns=0.11035 ...
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=34999 ... power_mw=76.394 period_ns=8.333 setup_slack_ns=0.80705 ...
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   both revisions and their checks passed
+
+The project's checks in that run: scan shift of all eight chains (base 5,712
+shift cycles, ECO 5,728), the four-state reset run of the RTL and the
+synthesized netlist of each revision, the placed base netlist EQUIVALENT to
+the RTL, both ECO proofs EQUIVALENT, and each revision's Liberty views
+within 2.2 ps (base) and 2.3 ps (ECO) of flat routed timing. Sign-off's
+DRC notes that the kit's extra rules and density were not run, and that the
+SRAMs are black boxes to DRC and LVS.
+
+The kit's antenna deck made stricter was run on the ECO's GDS of the second
+release run (``make antenna_strict``); its result is in the README's table
+of targets.

@@ -13,19 +13,21 @@ SRAMs. Thresholds and status are reached through a register port on its own
 ![Routed layout](runs/layout.png)
 
 Release 1.0 delivers both revisions, the base `kuduro_mcd` and the ECO
-revision `kuduro_mcd_eco`, and both are signed off: each revision's whole
-sign-off ended SIGNOFF PASS (29 checks on the base, 30 on the ECO, DRC and
-LVS included) on the layouts that `make signoff` built from a clean export of
-commit 32d36ec (the second release run, `runs/closure.rst`), and the
-project's own scan, four-state, equivalence and view checks passed on both.
-`signoff/pending` is empty. The release run of the final commit, `make
-signoff` with its default `--release`, is recorded in `runs/closure.rst`.
+revision `kuduro_mcd_eco`, and both are signed off at commit 37ef761: one
+clean `make signoff` of that commit (its default `--release`) rebuilt both
+to GDS and gave SIGNOFF PASS for each (30 checks on the base, 31 on the ECO,
+DRC, LVS and the comparison with the recorded figures included), and the
+project's own scan, four-state, equivalence and view checks passed on both
+(`runs/closure.rst`, section Final release run). `signoff/pending` is empty.
 
 ## Targets
 
 Figures name the second release run: the build of `make signoff` from a
 clean export of commit 32d36ec, judged by each revision's whole sign-off
-with `--record` (`runs/closure.rst`, figures in `runs/signoff.csv`).
+with `--record` (`runs/closure.rst`, figures in `runs/signoff.csv`). The
+final release run of commit 37ef761 rebuilt the same layouts and passed the
+record check on them (every recorded figure within 2%), and its own checks
+gave the same scan, equivalence and view figures.
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
 |---|---|---|---|---|
