@@ -86,7 +86,7 @@ Not run
 - DRC and LVS inside the SRAMs, which are black boxes to both.
 
 The kit's antenna deck made stricter (``make antenna_strict``) found no
-marker on the base's GDS; its run on the ECO's GDS is in the closure record.
+marker on either revision's GDS of the second release run.
 
 Known weaknesses
 ================

@@ -323,5 +323,23 @@ DRC notes that the kit's extra rules and density were not run, and that the
 SRAMs are black boxes to DRC and LVS.
 
 The kit's antenna deck made stricter was run on the ECO's GDS of the second
-release run (``make antenna_strict``); its result is in the README's table
-of targets.
+release run (``make antenna_strict``): no marker in its 31 rule categories.
+Its first run there wrote no report, because the deck reads a relative
+report path from the GDS's folder; the marker count failed on the missing
+report, and the make include now gives whole paths (e2e5e5a).
+
+Run J
+=====
+
+Seven clock buffer inputs still read up to 0.34 ns at the slow corner in the
+flow's routed report, over the constraints' 0.25 ns clock limit (sign-off
+holds clock pins to 0.59 ns and passes them). Run J, from run I's placed
+database, lowered ``CLOCK_DETOUR_SLEW`` from 0.47 to 0.20 ns (the clock limit
+less the 20% margin). Round 1 buffered ten nets, among them the early SRAM
+branch net of four macros, whose loads then read 1.76 ns behind one buffer;
+round 3 still left two SRAM clock pins at 0.58 and 0.59 ns. After the repair
+on the global routes the slow corner read -5.453 ns of setup, and routed
+-4.493 ns of setup and -0.057 ns of fast hold. It was taken back and not run
+through sign-off: buffering one point of a net that has several far loads
+serves a single detour, not a spread branch. The seven pins stay a listed
+weakness.

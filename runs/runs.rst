@@ -69,6 +69,7 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 36   32d36ec              sign-off         0.807     0         0.110               0         2.966      closure
 37   37ef761              sign-off,        0.807     0         0.110               0         2.966      closure
                           --release
+38   d47d9ac, run J       detailed route   -4.493    -12.6     -0.057                                 closure
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -87,11 +88,12 @@ on the outline fixed at RTL freeze. The DRC count of the sign-off rows is of
 the kit's deck (main rules), and their setup and hold are sign-off's own,
 over both modes and all three corners.
 
-Runs 29 to 37 use the RTL with the tap select registered beside each line
+Runs 29 to 38 use the RTL with the tap select registered beside each line
 buffer and the block's own design rules, and the flow that extracts as
 sign-off does. Their setup and hold are sign-off's, from its slack check
 alone (rows 29 to 32, 34 and 35) or its whole run (rows 33, 36 and 37); the
 closure record gives the flow's own figures and what each run changed. Run
 H (row 34) is the release run's flow with clock buffers at macro ends, which
 was taken back; row 36 is the base of the second release run, and row 37
-the same layout rebuilt by the final release run.
+the same layout rebuilt by the final release run. Row 38 (run J) is the
+flow's own routed figure of a trial that was taken back.

@@ -50,7 +50,7 @@ gave the same scan, equivalence and view figures.
 | Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | chains 5 and 6 at 1,418 and 1,420; shift simulation passes | second release run, `make scan_sim`, `make eco_scan_sim` |
 | Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | second release run, `make equiv`, `make eco_equiv` |
 | Liberty views against flat timing | within 10 ps | 2.2 ps | 2.3 ps | second release run, `make check_views`, `make eco_check_views` |
-| Stricter antenna deck | no marker | 0 markers | see `runs/closure.rst` | `make antenna_strict` on the second release run's GDS |
+| Stricter antenna deck | no marker | 0 markers in 31 rule categories | 0 markers in 31 rule categories | `make antenna_strict` on the second release run's GDS |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
