@@ -2,6 +2,8 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 EQUIV_TOOL ?= eqcheck
+# the four-state simulator that CI runs the testbench in (tools/run_bench.sh)
+SIM_TOOL ?= poppy
 
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -exit
@@ -10,7 +12,7 @@ EQUIV = $(EQUIV_TOOL)
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS) --remove-port scan_out
 EQUIV_JOB = python3 tools/equiv_job.py
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; poppy --version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
 RTL_EQUIV_JOB = python3 tools/rtl_equiv_job.py
 # the same reference with the scan outputs kept, for a netlist whose chains are not yet stitched
 RTL_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS)
