@@ -251,7 +251,7 @@ sim:
 # global placement with its checks, equivalence and the early sign-off
 ci:
 	python3 -m unittest tests.test_model
-	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh poppy
+	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)

@@ -509,6 +509,7 @@ rule of its own. At the slow corner a x1 cell reaches 0.59 ns at about 90 fF,
 so on x1 drivers the transition limit binds before the capacitance limit.
 Without these limits the flow repairs only to the Liberty default of 2.5 ns,
 and long nets behind weak cells then read slews over 1 ns at the slow corner.
+
 Floorplan
 =========
 

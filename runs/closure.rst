@@ -184,7 +184,7 @@ Release run
 
 Run E's settings were committed (0616350) and the whole of ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean export of that commit,
-with ``../shared`` beside it so that the lock check ran. It rebuilt the base
+with the locked limits beside the export so that the lock check ran. It rebuilt the base
 to GDS exactly as run E (0.798 ns of setup and 0.110 ns of hold on the flow's
 extraction, the same pins over their limits), made the ECO on it, and ran
 each revision's whole sign-off and the project's own checks. ``--release``
@@ -239,7 +239,7 @@ Second release run
 ==================
 
 Commit 32d36ec (runs I and the ECO's routed repair, with the ECO's edit
-mended) was exported clean, with ``../shared`` beside it, and ``make
+mended) was exported clean, with the locked limits beside it, and ``make
 signoff`` rebuilt both revisions to GDS; the base's flow figures equalled
 run I's (0.796 ns of setup, 0.110 ns of fast hold, the same six clock
 buffers), and the ECO's netlist equalled that of ``build/eco_clk2`` byte for
@@ -297,7 +297,7 @@ Final release run
 =================
 
 Commit 37ef761, which holds the recorded figures, was exported clean with
-``../shared`` beside it, and ``make signoff THREADS=8`` ran with its default
+the locked limits beside it, and ``make signoff THREADS=8`` ran with its default
 ``SIGNOFF_FLAGS=--release`` (45 minutes). It rebuilt both revisions to GDS,
 ran each revision's whole sign-off under the release bars, with nothing
 open and the figures compared with ``runs/signoff.csv``, and ran the

@@ -4,7 +4,7 @@ First whole sign-off run
 
 ``make signoff`` was run once, from a clean export of commit cd0d69d, which
 rebuilt the block from synthesis to GDS and then ran ``signoff run
-signoff/kuduro_mcd.toml``. The export had no ``../shared/lock`` beside it, so
+signoff/kuduro_mcd.toml``. The export had no locked limits beside it, so
 the lock check was not applicable there. The run was stopped in its DRC
 step, which left the verdict at SIGNOFF FAIL with 14 checks passed.
 

@@ -4,8 +4,8 @@ Second whole sign-off run
 
 The whole sign-off was run on the frozen two-scale netlist, each time from
 a clean export of a commit that rebuilt the block from synthesis to GDS and
-then ran ``signoff run signoff/kuduro_mcd.toml --record``, with ``../shared``
-beside the export so that the lock check ran. The kit's extra DRC rules were
+then ran ``signoff run signoff/kuduro_mcd.toml --record``, with the locked
+limits beside the export so that the lock check ran. The kit's extra DRC rules were
 left out, as allowed for a design of over 10,000 cells. A whole run took
 about 23 minutes on this die, most of it in LVS and DRC.
 

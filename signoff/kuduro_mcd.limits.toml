@@ -91,3 +91,8 @@ max = 10588
 [[goal]]
 figure = "die_area_um2"
 max = 3597346
+
+# power on the workload, release 1.1: 5% below release 1.0's 76.3 mW
+[[goal]]
+figure = "power_mw"
+max = 72.5
