@@ -111,6 +111,7 @@ module kuduro_mcd #(
   u_pixin u_pixin (
     .clk            (clk_pix),
     .rst_n          (rst_pix_sync_n),
+    .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_data       (pix_data),
     .pix_sof        (pix_sof),

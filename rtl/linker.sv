@@ -310,9 +310,23 @@ module linker (
     end
   end
 
+  // redirects are zero while no merge is pending, so the gate opens only while one is pending or a
+  // redirect is still held, which keeps s4_redirect exact from every state.
+  logic redirect_clk;
+
+  clock_gate u_redirect_gate (
+    .clk         (clk),
+    .enable      (|{pend_valid, s4_redirect}),
+    .test_enable (scan_en),
+    .gclk        (redirect_clk)
+  );
+
+  always_ff @(posedge redirect_clk) begin
+    s4_redirect <= redirect;
+  end
+
   // a merge by the pixel now in the loop can only have lost the upper label of that pixel
   always_ff @(posedge clk) begin
-    s4_redirect <= redirect;
     s4_strong <= s3_strong;
     s4_bin <= s3_bin;
     s4_x <= s3_x;
@@ -408,7 +422,17 @@ module linker (
   end
 
   // pending merges, redirected so that every winner is current
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate opens on every pixel that links both ways, which covers merge_record without its label compare
+  logic merge_clk;
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (row_done | (take_left & take_up) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= '0;
       pend_count <= '0;
@@ -558,6 +582,7 @@ module linker (
   linker_segment u_segment (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pixel_linked    (s5_linked),
     .pixel_fresh     (s5_fresh),
     .pixel_label     (s5_label),
@@ -608,6 +633,7 @@ module linker (
   linker_readout u_readout (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .frame_done         (s5_eof),
     .frame_labels       (frame_labels),
     .frame_number       (frame_number),

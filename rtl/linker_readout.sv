@@ -1,6 +1,7 @@
 module linker_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_done,
   input  logic [9:0]  frame_labels,
   input  logic [7:0]  frame_number,
@@ -49,13 +50,20 @@ module linker_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_done) begin
-      if (queue_fill != 3'd4) begin
-        queue[queue_tail] <= {frame_labels, frame_number, frame_abort, frame_label_losses, frame_merge_losses};
-      end else begin
-        queue[queue_last][38:29] <= queue[queue_last][38:29] + frame_labels;
-      end
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (frame_done),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (queue_fill != 3'd4) begin
+      queue[queue_tail] <= {frame_labels, frame_number, frame_abort, frame_label_losses, frame_merge_losses};
+    end else begin
+      queue[queue_last][38:29] <= queue[queue_last][38:29] + frame_labels;
     end
   end
 
@@ -110,7 +118,17 @@ module linker_readout (
   end
 
   // record beats
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate opens for every beat load and also in reset, where it lets the reset values in without a falling edge
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      ((active & (flight2 | ~lrec_valid)) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       lrec_two <= 1'b0;
       lrec_beat0 <= '0;

@@ -1,6 +1,7 @@
 module linker_segment (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             pixel_linked,
   input  logic             pixel_fresh,
   input  logic [8:0]       pixel_label,
@@ -136,7 +137,17 @@ module linker_segment (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a run opens or grows only on a linked pixel, and a fold follows an opening
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (a2_linked | acc_fold),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     if (a2_opens) begin
       acc_label <= a2_label;
       acc_strong <= a2_strong;
@@ -226,20 +237,7 @@ module linker_segment (
   // the winner's own merge follows its read, and meanwhile the other merges into it are found
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apply_active <= 1'b0;
-      apply_todo <= '0;
-      apply_same <= '0;
       apply_own <= 1'b0;
-      apply_open <= 1'b0;
-      issue_winner <= 1'b0;
-      issue_loser <= 1'b0;
-      issue_flush <= 1'b0;
-    end else if (row_done) begin
-      apply_active <= 1'b1;
-      apply_todo <= row_merges;
-      apply_same <= '0;
-      apply_own <= 1'b0;
-      apply_open <= 1'b0;
       issue_winner <= 1'b0;
       issue_loser <= 1'b0;
       issue_flush <= 1'b0;
@@ -248,30 +246,67 @@ module linker_segment (
       issue_loser <= 1'b0;
       issue_flush <= 1'b0;
       apply_own <= 1'b0;
-      if (apply_active) begin
-        if (apply_own) begin
+      if (apply_active && !row_done) begin
+        if (apply_own || |apply_same) begin
           issue_loser <= 1'b1;
-          apply_same <= same_next;
-        end else if (|apply_same) begin
-          issue_loser <= 1'b1;
-          apply_same <= apply_same & ~same_first;
-          apply_todo <= apply_todo & ~same_first;
         end else if (|apply_todo) begin
           issue_winner <= 1'b1;
           apply_own <= 1'b1;
-          apply_todo <= apply_todo & ~todo_first;
-          apply_open <= 1'b1;
         end else if (apply_open) begin
           issue_flush <= 1'b1;
-          apply_open <= 1'b0;
-        end else begin
-          apply_active <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // merge list, clocked at the row end and while merges are applied
+  logic apply_clk;
+
+  clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (row_done | apply_active | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_active <= 1'b0;
+      apply_todo <= '0;
+      apply_same <= '0;
+      apply_open <= 1'b0;
+    end else if (row_done) begin
+      apply_active <= 1'b1;
+      apply_todo <= row_merges;
+      apply_same <= '0;
+      apply_open <= 1'b0;
+    end else if (apply_own) begin
+      apply_same <= same_next;
+    end else if (|apply_same) begin
+      apply_same <= apply_same & ~same_first;
+      apply_todo <= apply_todo & ~same_first;
+    end else if (|apply_todo) begin
+      apply_todo <= apply_todo & ~todo_first;
+      apply_open <= 1'b1;
+    end else if (apply_open) begin
+      apply_open <= 1'b0;
+    end else begin
+      apply_active <= 1'b0;
+    end
+  end
+
+  // every pick is zero while the merge list and these registers are all zero, so the gate stays shut
+  // then. It opens on any set bit, which keeps the registers exact from every state, reset or not.
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (|{apply_todo, apply_same, apply_first, apply_winner, issue_label, issue_target}),
+    .test_enable (scan_en),
+    .gclk        (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     if (apply_own) begin
       issue_label <= own_pick;
     end else if (|apply_same) begin
@@ -360,13 +395,25 @@ module linker_segment (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic merged_clk;
+
+  clock_gate u_merged_gate (
+    .clk         (clk),
+    .enable      (tag2_winner | tag2_loser),
+    .test_enable (scan_en),
+    .gclk        (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
     if (tag2_winner) begin
       merged_label <= tag2_label;
       merged_entry <= entry;
-    end else if (tag2_loser) begin
+    end else begin
       merged_entry <= merged_join;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (tag2_loser) begin
       apply_write_label <= tag2_label;
       apply_write_data <= {1'b1, 54'd0, tag2_target};

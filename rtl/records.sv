@@ -46,6 +46,9 @@ module records (
   logic                   second_next;
   logic                   tile_next;
   logic                   fifo_clk;
+  logic                   second_clk;
+  logic                   tile_clk;
+  logic                   output_clk;
 
   // write port, one beat per cycle
   // a segment record's second beat waits one cycle in second_q, and a tile record that meets a linker beat waits in tile_q
@@ -76,13 +79,26 @@ module records (
   assign second_next = linker_push & lrec_two;
   assign tile_next = tile_wait | (tile_valid_q & second_valid_q);
 
-  always_ff @(posedge clk) begin
-    if (second_next) begin
-      second_q <= lrec_beat1;
-    end
-    if (tile_wait) begin
-      tile_q <= trec_beat;
-    end
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_next),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (tile_wait),
+    .test_enable (scan_en),
+    .gclk        (tile_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_q <= lrec_beat1;
+  end
+
+  always_ff @(posedge tile_clk) begin
+    tile_q <= trec_beat;
   end
 
   // fifo storage
@@ -138,7 +154,15 @@ module records (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate opens whenever the fifo holds a beat, which covers pop and keeps rec_ready off the gate's enable
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (count_q != 5'd0),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (pop) begin
       rec_data_q <= beat_q[read_ptr_q];
     end

@@ -100,12 +100,19 @@ module regs (
   // a new request waits until the pixel side has dropped its previous acknowledge
   assign capture = req_in_q & ~req_q & ~ack_sync;
 
-  always_ff @(posedge clk_reg) begin
-    if (capture) begin
-      write_hold_q <= write_in_q;
-      addr_hold_q <= addr_in_q;
-      wdata_hold_q <= wdata_in_q;
-    end
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk_reg),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    write_hold_q <= write_in_q;
+    addr_hold_q <= addr_in_q;
+    wdata_hold_q <= wdata_in_q;
   end
 
   // four-phase request and acknowledge
@@ -127,10 +134,17 @@ module regs (
   );
 
   // read data, loaded as the acknowledge arrives
-  always_ff @(posedge clk_reg) begin
-    if (req_q & ack_sync & ~ack_q) begin
-      rdata_q <= rdata_pix_q;
-    end
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk_reg),
+    .enable      (req_q & ack_sync & ~ack_q),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= rdata_pix_q;
   end
 
   assign reg_ack = ack_q;
@@ -146,12 +160,19 @@ module regs (
   // request copies, taken once the request has passed the synchroniser
   assign take = req_sync & ~ack_pix_q & ~pending_q;
 
-  always_ff @(posedge clk_pix) begin
-    if (take) begin
-      write_pix_q <= write_hold_q;
-      addr_pix_q <= addr_hold_q;
-      wdata_pix_q <= wdata_hold_q;
-    end
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk         (clk_pix),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    write_pix_q <= write_hold_q;
+    addr_pix_q <= addr_hold_q;
+    wdata_pix_q <= wdata_hold_q;
   end
 
   // request service
@@ -215,13 +236,29 @@ module regs (
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       error_q <= 1'b0;
+    end else begin
+      error_q <= protocol_error | (error_q & ~status_clear);
+    end
+  end
+
+  // counters, on a gate that also opens in reset like the settings gate
+  logic counters_clk;
+
+  clock_gate u_counters_gate (
+    .clk         (clk_pix),
+    .enable      (protocol_error | label_loss | merge_loss | record_loss | sof_accepted | ~rst_pix_n),
+    .test_enable (scan_en),
+    .gclk        (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
       protocol_errors_q <= '0;
       label_losses_q <= '0;
       merge_losses_q <= '0;
       record_losses_q <= '0;
       frames_q <= '0;
     end else begin
-      error_q <= protocol_error | (error_q & ~status_clear);
       if (protocol_error & ~&protocol_errors_q) begin
         protocol_errors_q <= protocol_errors_q + 16'd1;
       end
@@ -257,10 +294,17 @@ module regs (
     endcase
   end
 
-  always_ff @(posedge clk_pix) begin
-    if (serve & ~write_pix_q) begin
-      rdata_pix_q <= read_value;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk_pix),
+    .enable      (serve & ~write_pix_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_pix_q <= read_value;
   end
 
   // handshake checks

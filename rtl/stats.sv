@@ -33,6 +33,7 @@ module stats (
   logic                     realign;
   logic                     rotate;
   logic                     counters_clk;
+  logic                     record_clk;
   logic [COLUMNS-1:0][12:0] cand_count_q;
   logic [COLUMNS-1:0][12:0] dark_count_q;
   logic [7:0]               frame_q;
@@ -116,14 +117,19 @@ module stats (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tile_end) begin
-      frame_q <= cs_frame;
-      tile_row_q <= cs_y[10:6];
-      tile_column_q <= column;
-      cand_total_q <= cand_sum;
-      dark_total_q <= dark_sum;
-    end
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (tile_end),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    frame_q <= cs_frame;
+    tile_row_q <= cs_y[10:6];
+    tile_column_q <= column;
+    cand_total_q <= cand_sum;
+    dark_total_q <= dark_sum;
   end
 
   assign trec_beat = {4'd3, frame_q, tile_row_q, tile_column_q, cand_total_q, dark_total_q, 16'd0};

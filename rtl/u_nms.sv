@@ -67,12 +67,21 @@ module u_nms (
   logic [16:0]      dark_delay;
 
   // response rows follow the window schedule sixteen cycles later
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (idle | (lead[1:0] == 2'd0) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_history <= '0;
     end else if (idle) begin
       word_history <= '0;
-    end else if (lead[1:0] == 2'd0) begin
+    end else begin
       word_history <= {word_history[4:0], ~lead[11], lead[10:2]};
     end
   end

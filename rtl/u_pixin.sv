@@ -1,6 +1,7 @@
 module u_pixin (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pix_valid,
   input  logic [15:0] pix_data,
   input  logic        pix_sof,
@@ -179,7 +180,17 @@ module u_pixin (
   end
 
   // width from the first row of a frame started while idle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate opens on any frame start at the ports and on any row end while the width is unknown
+  logic width_clk;
+
+  clock_gate u_width_gate (
+    .clk         (clk),
+    .enable      ((pix_valid & pix_sof) | (in_valid & in_eol & ~width_known) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (width_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge rst_n) begin
     if (!rst_n) begin
       width_known  <= 1'b0;
       width_last   <= 12'd2047;
@@ -226,7 +237,16 @@ module u_pixin (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (grid_point | frame_error | frame_end | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor <= '0;
     end else begin
@@ -235,15 +255,31 @@ module u_pixin (
   end
 
   // row descriptors taken 5P + 18 cycles after their grid point
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the delay line is clocked only while it holds a grid point or takes one
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (grid_point | (|start_delay) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[15:0], grid_point};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_row     <= '0;
       out_x       <= '0;
       out_y       <= '0;
       out_bottom  <= 1'b0;
     end else begin
-      start_delay <= {start_delay[15:0], grid_point};
       if (start_delay[16]) begin
         out_row    <= descriptor[5];
         out_x      <= '0;
