@@ -3,11 +3,26 @@ BUILD ?= build/kuduro_mcd
 THREADS ?= 8
 TOP ?= kuduro_mcd
 PLACE_DENSITY ?= 0.60
+# cells swell where the placer's own global routes are crowded
+PLACE_ROUTABILITY ?= 1
+# tied pins within this reach in um share a tie cell, up to the kit's fanout limit of eight
+TIE_RADIUS ?= 20
+TIE_FANOUT ?= 8
 UTILIZATION ?= 0.56
 # outline fixed at RTL freeze from the scan netlist at UTILIZATION; the floorplan report keeps the derivation
 CORE_WIDTH ?= 2295.36
 CORE_HEIGHT ?= 1530.90
+# rows between the core's west edge and the west column, for wires between its channels, and the channels'
+# spine ends held to a lower cell density (the specification, section Floorplan)
+WEST_GAP ?= 70
+MOUTH_LENGTH ?= 200
+MOUTH_DENSITY ?= 40
 CTS_MAX_SKEW ?= 0.2
+# longest wire between two cells of a clock tree, in um: a sg13g2_buf_16 keeps the clock edge under 0.2 ns at
+# the slow corner over twice this length, as far as a route round a macro stretches it
+CTS_BUF_DISTANCE ?= 400
+# largest spread in um of the registers behind one copy of a clock gate
+GATE_SPAN ?= 300
 SETUP_MARGIN ?= 0.05
 HOLD_MARGIN ?= 0.1
 ROUTED_SETUP_MARGIN ?= 0.1
@@ -26,9 +41,6 @@ RULES_SLOW = $(RULES_DIR)/capacitance_$(CAP_SCALE_SLOW).rules
 RULES_FAST = $(RULES_DIR)/capacitance_$(CAP_SCALE_FAST).rules
 # share of each slew and capacitance limit kept in hand by repair before routing, in percent
 SLEW_MARGIN ?= 20
-# slew at the slow corner above which a clock pin's global route gets a buffer on its way: the 0.59 ns rule on
-# data pins, which sign-off holds clock pins to as well, less SLEW_MARGIN (flow/clock_detours.tcl)
-CLOCK_DETOUR_SLEW ?= 0.47
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -68,12 +80,14 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 # floorplan, pins, grid and scan flops
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
-	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS)
+	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --utilization $(UTILIZATION) \
-	    --core $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --west-gap $(WEST_GAP) \
+	    --mouth-length $(MOUTH_LENGTH) --mouth-density $(MOUTH_DENSITY) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) \
@@ -81,23 +95,24 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 
 # global placement, scan chains, placement repair
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl $(FUNC_SDC) \
-	    -- $(PLACE_DENSITY) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl \
+	    flow/tie_share.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(TIE_RADIUS) $(TIE_FANOUT) $(THREADS)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	mkdir -p $(@D)
 	IN_DIR=$(BUILD)/floorplan OUT_DIR=$(@D) SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	    PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) TIE_RADIUS=$(TIE_RADIUS) TIE_FANOUT=$(TIE_FANOUT) \
 	    $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
 	python3 flow/place_report.py $(@D)/place.log
 
 # reset and scan-enable trees, clock trees, repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
-	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/sram_branch.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
+	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(CTS_BUF_DISTANCE) $(GATE_SPAN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) \
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) GATE_SPAN=$(GATE_SPAN) SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
 	grep "^summary" $(@D)/cts.log
 
@@ -111,17 +126,29 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/clock_detours.tcl flow/read_corners.tcl flow/timing_summary.tcl \
-	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CLOCK_DETOUR_SLEW) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/read_corners.tcl flow/timing_summary.tcl \
+	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	mkdir -p $(@D)
 	IN_DIR=$(BUILD)/cts OUT_DIR=$(@D) SDC=$(FUNC_SDC) ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) \
-	    ADJUST_UPPER=$(ADJUST_UPPER) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_DETOUR_SLEW=$(CLOCK_DETOUR_SLEW) \
+	    ADJUST_UPPER=$(ADJUST_UPPER) HOLD_MARGIN=$(HOLD_MARGIN) \
 	    $(PNR) flow/grt.tcl > $(@D)/grt.log 2>&1 || (tail -30 $(@D)/grt.log; rm -f $@; false)
 	python3 flow/congestion_report.py --report $(@D)/congestion.rpt --plan $(BUILD)/floorplan/plan.json \
 	    | tee $(@D)/congestion_by_zone.txt
 	grep -e "^summary" -e "GRT-0018" $(@D)/grt.log
+
+# a fresh global route of the final placement, judged against the real capacity
+.PHONY: grt_check grt_check_fault
+grt_check: $(BUILD)/grt/grt.odb
+	mkdir -p $(BUILD)/grt_check
+	IN_DIR=$(BUILD)/grt ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
+	    $(PNR) flow/grt_check.tcl > $(BUILD)/grt_check/grt_check.log 2>&1 || (tail -20 $(BUILD)/grt_check/grt_check.log; false)
+	python3 flow/grt_check.py $(BUILD)/grt_check/grt_check.log
+
+# a log with an area over what detailed routing can fill must fail
+grt_check_fault:
+	! python3 flow/grt_check.py tests/cases/grt_check/over_capacity.log
 
 # the kit's extraction rules with each corner's capacitance scale
 $(RULES_DIR)/capacitance_%.rules: flow/scale_rules.py
@@ -176,7 +203,8 @@ equiv: $(BUILD)/place/placed.odb
 	cd $(realpath $(BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 # the RTL against an earlier commit's, cycle by cycle after reset
-RTL_BASE ?= 75df327
+# release 1.0's RTL
+RTL_BASE ?= 37ef761
 EQUIV_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -229,6 +257,23 @@ signoff:
 	    || failed="$$failed eco_checks"; \
 	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "both revisions and their checks passed"
 
+# the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
+.PHONY: clock_figures power_breakdown eco_power_breakdown
+clock_figures: $(BUILD)/route/route.odb flow/clock_figures.tcl
+	IN_ODB=$(BUILD)/route/route.odb SDC=$(FUNC_SDC) SPEF_SLOW=$(BUILD)/route/route_slow.spef \
+	    SPEF_FAST=$(BUILD)/route/route_fast.spef $(PNR) flow/clock_figures.tcl > $(BUILD)/route/clock_figures.log 2>&1 \
+	    || (tail -20 $(BUILD)/route/clock_figures.log; false)
+	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(BUILD)/route/clock_figures.log | tee $(BUILD)/route/clock_figures.txt
+
+# power by cell class and unit from a sign-off run (SIGNOFF_RUN: its output folder)
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+ECO_SIGNOFF_RUN ?= build/signoff/$(ECO_TOP)
+power_breakdown:
+	python3 flow/power_breakdown.py $(SIGNOFF_RUN) --netlist $(BUILD)/route/route.v
+
+eco_power_breakdown:
+	python3 flow/power_breakdown.py $(ECO_SIGNOFF_RUN) --netlist $(ECO_BUILD)/route/route.v
+
 # timing and electrical checks between layouts
 signoff_quick: $(BUILD)/gds/$(TOP).gds
 	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --only slack,electrical --out $(BUILD)/signoff_quick
@@ -255,7 +300,8 @@ ci:
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
-	$(MAKE) scan_sim scan_sim_fault scan_chain_list_check xcheck xcheck_fault antenna_count_fault BUILD=$(BUILD)
+	$(MAKE) scan_sim scan_sim_fault scan_chain_list_check xcheck xcheck_fault antenna_count_fault grt_check_fault \
+	    BUILD=$(BUILD)
 	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
 

@@ -59,20 +59,22 @@ proc tree_flatten {block net} {
 }
 
 # splits along the wider spread until each group fits one driver
-proc tree_groups {items size} {
+# a group wider than span (in database units, 0 for no limit) is split too
+proc tree_groups {items size {span 0}} {
     set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
     set xspread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set yspread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($span == 0 || $count < 2 || max($xspread, $yspread) <= $span)} {
+        return [list $items]
+    }
     set axis [expr {$xspread >= $yspread ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
-    set groups [expr {($count + $size - 1) / $size}]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [tree_groups [lrange $sorted $cut end] $size]
+    concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [tree_groups [lrange $sorted $cut end] $size $span]
 }
 
 # bottom up, one level of buffers at a time, each placed at the centre of its loads
@@ -146,7 +148,7 @@ proc tree_reset_roots {block} {
 }
 
 # a clock gate whose registers spread over a wide area gets copies, each gating the registers near it
-proc tree_split_gate {block gate size} {
+proc tree_split_gate {block gate size {span 0}} {
     set db [ord::get_db]
     set output [[$gate findITerm GCLK] getNet]
     tree_flatten $block $output
@@ -154,7 +156,7 @@ proc tree_split_gate {block gate size} {
     foreach iterm [tree_loads $output] {
         lappend items [list {*}[tree_centre [$iterm getInst]] $iterm]
     }
-    set groups [tree_groups $items $size]
+    set groups [tree_groups $items $size $span]
     if {[llength $groups] < 2} {
         return 0
     }

@@ -23,15 +23,18 @@ tree_build $block $scan_enable tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # clock gates
 # The FIFO, tile-counter and last-row gates each clock 500 to 1,000 flops across the east half. Behind a single
 # gate such a subtree reached its registers 2.7 ns after the gate and left 1.8 ns of skew, so each gate is
-# copied until every copy gates at most 64 registers that lie together, as at an SRAM capture gate.
+# copied until every copy gates at most 64 registers that lie within GATE_SPAN of each other, as at an SRAM
+# capture gate. The record link's output registers lie by their pins on three stretches of the east edge, and
+# behind one gate their subtree's wires reached 0.35 ns of clock edge.
 set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend gates $inst
     }
 }
+set gate_span [expr {round($::env(GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 foreach inst $gates {
-    set copies [tree_split_gate $block $inst 64]
+    set copies [tree_split_gate $block $inst 64 $gate_span]
     if {$copies} {
         puts "clock gate [$inst getName]: $copies copies"
     }
@@ -45,49 +48,13 @@ estimate_parasitics -placement
 # clock trees
 # Leaves take seven sinks, one under the kit's fanout limit, so that a flop can join any leaf later without
 # splitting it. The skew bound keeps the tree builder from spending skew on paths.
+# No wire of the tree runs further than CTS_BUF_DISTANCE between two of its cells, so that a net that the router
+# sends the long way round a macro still keeps its clock edge within the limit.
 clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW)
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
-# early branch for the line buffers and NMS rows
-# Their data inputs need 0.9 to 1.1 ns of hold at the slow corner, and each takes its write word from the
-# capture register of the buffer before it, which the register tree clocks at about the same time. These
-# macros are read under a two-cycle path, so they leave the register tree and take a short branch of their
-# own from the clock port, which clocks them about 0.7 ns before the registers that feed them.
-set db [ord::get_db]
-set clock_port [[$block findBTerm clk_pix] getNet]
-set early [odb::dbNet_create $block sram_early_clk]
-$early setSigType CLOCK
-set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] sram_early_root]
-[$root findITerm A] connect $clock_port
-[$root findITerm X] connect $early
-$root setLocation [[[$block findBTerm clk_pix] getBBox] xMin] [[$block getCoreArea] yMin]
-$root setPlacementStatus PLACED
-set early_macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && ![string match u_linker.* [$inst getName]]} {
-        lappend early_macros $inst
-    }
-}
-foreach inst $early_macros {
-    set name [$inst getName]
-    set pin [$inst findITerm A_CLK]
-    set leaf [$pin getNet]
-    $pin disconnect
-    $pin connect $early
-    puts "early clock: $name, was on [$leaf getName]"
-    if {[llength [tree_loads $leaf]] == 0} {
-        foreach iterm [$leaf getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $leaf
-    }
-}
-tree_build $block $early sram_early {sg13g2_buf_16} 4
-foreach net [$block getNets] {
-    if {[string match sram_early* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
+source flow/sram_branch.tcl
 detailed_placement
 
 # port budgets follow the tree

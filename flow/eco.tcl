@@ -24,6 +24,17 @@ proc is_filler {inst} {
 
 global_route -start_incremental
 
+# the base holds its shared tie nets from repair; the patch may move their loads
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                $net setDoNotTouch 0
+            }
+        }
+    }
+}
+
 # netlist edits from the patched netlist
 source $::env(PATCH)
 

@@ -127,6 +127,12 @@ def main():
     parser.add_argument("--placement-growth", type=float, default=1.12)
     parser.add_argument("--mouth", type=float, default=20.0)
     parser.add_argument("--strip-height", type=float, default=600.0)
+    parser.add_argument("--west-gap", type=float, default=0.0,
+                        help="room between the core's west edge and the west column, for wires between its channels")
+    parser.add_argument("--mouth-length", type=float, default=200.0,
+                        help="length in um of each channel's spine end that --mouth-density holds")
+    parser.add_argument("--mouth-density", type=float, default=0.0,
+                        help="largest cell density in percent at the channels' spine ends; 0 for the placer's own")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -154,7 +160,7 @@ def main():
     west_column = 3 * pair + 2 * args.pair_gap + args.min_strip
     east_column = (table_height + args.channel + line_height + args.pair_gap + pair + args.pair_gap + pair
                    + args.min_strip)
-    least_width = max(2 * line_width + args.min_spine, line_width + 2 * table_width)
+    least_width = max(2 * line_width + args.west_gap + args.min_spine, line_width + 2 * table_width)
     least_height = max(west_column, east_column)
     if width < least_width or height < least_height:
         print(f"macro columns need at least {least_width:.1f} x {least_height:.1f} um")
@@ -195,8 +201,8 @@ def main():
     for index, (upper, lower) in enumerate((("LB5", "LB4"), ("LB3", "LB2"), ("LB1", "LB0"))):
         upper_y = macro_y(top - line_height)
         lower_y = macro_y(upper_y - args.channel - line_height)
-        placements[upper] = (x0, upper_y, "R0")
-        placements[lower] = (x0, lower_y, "MX")
+        placements[upper] = (macro_x(x0 + args.west_gap), upper_y, "R0")
+        placements[lower] = (macro_x(x0 + args.west_gap), lower_y, "MX")
         top = lower_y - args.pair_gap
 
     # north strip: segment tables facing down
@@ -332,6 +338,15 @@ def main():
 
     west_covered = [(box(r)[1] - halo, box(r)[3] + halo) for r in ("LB0", "LB1", "LB2", "LB3", "LB4", "LB5")]
     east_covered = [(box(r)[1] - halo, box(r)[3] + halo) for r in ("LINK", "LB6", "LB7", "NMS0", "NMS1", "SEG1")]
+    # the spine ends of the channels, where every wire of a channel gathers, hold fewer cells
+    partial = []
+    if args.mouth_density > 0:
+        for name, zone in zones.items():
+            if name.startswith("west_channel"):
+                partial.append(((round(zone[2] - args.mouth_length, 3), zone[1], zone[2], zone[3]), args.mouth_density))
+            elif name.startswith("east_channel"):
+                partial.append(((zone[0], zone[1], round(zone[0] + args.mouth_length, 3), zone[3]), args.mouth_density))
+
     pin_spans = {
         "west": [s for s in free_spans(y0, y1, west_covered) if s[1] < box("LB0")[1]],
         "east": [s for s in free_spans(y0, y1, east_covered) if s[1] < box("LB6")[1]],
@@ -350,6 +365,7 @@ def main():
         "blockages": blockages,
         "mouths": mouths,
         "regions": regions,
+        "partial": partial,
         "pin_sides": PIN_SIDES,
         "pin_spans": pin_spans,
         "halo": halo,
@@ -378,6 +394,14 @@ def main():
         handle.write("set plan_regions {\n")
         for unit, boxes in regions.items():
             handle.write(f"  {unit} {{" + " ".join("{" + " ".join(f"{v:.3f}" for v in b) + "}" for b in boxes) + "}\n")
+        handle.write("}\n")
+        handle.write("set plan_zones {\n")
+        for name, b in zones.items():
+            handle.write(f"  {name} {{" + " ".join(f"{v:.3f}" for v in b) + "}\n")
+        handle.write("}\n")
+        handle.write("set plan_partial {\n")
+        for b, density in partial:
+            handle.write("  {" + " ".join(f"{v:.3f}" for v in b) + f"}} {density}\n")
         handle.write("}\n")
         handle.write("set plan_pins {\n")
         for prefix, side in PIN_SIDES.items():

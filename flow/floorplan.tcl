@@ -35,6 +35,15 @@ foreach area $plan_blockages {
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
+# the channels' spine ends hold fewer cells
+# Every wire between a channel's pins and the spine passes there, and at the placer's density the cells' own
+# pins and wires left the global router short of tracks at those ends.
+foreach {area density} $plan_partial {
+    lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $density
+}
+
 # channel mouths keep unrelated logic out
 foreach area $plan_mouths {
     lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1

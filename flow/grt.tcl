@@ -23,21 +23,6 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -allow_conge
 estimate_parasitics -global_routing
 timing_summary global_route
 
-# clock wires sent round a macro column get buffers on their way, in rounds until no clock pin is over the
-# limit or three rounds have passed
-source flow/clock_detours.tcl
-for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
-    set added [buffer_clock_detours $block $::env(CLOCK_DETOUR_SLEW) sg13g2_buf_16 5]
-    puts "clock detours: round $round, $added buffers"
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    if {$added == 0} {
-        break
-    }
-}
-
 # repair on the global routes, with the routes of changed nets redone
 global_route -start_incremental
 # Nets that scan_mode and scan_en hold constant in this mode switch in shift mode, so design rules are

@@ -7,11 +7,12 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 
 # first placement, for the scan order
 # The placer's own repair strings rebuffer chains along the reset net, so repair is left to repair_design.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # placement with the chains in
-global_placement -incremental -density $::env(PLACE_DENSITY)
+global_placement -incremental {*}$routability -density $::env(PLACE_DENSITY)
 write_def $::env(OUT_DIR)/global.def
 estimate_parasitics -placement
 
@@ -33,6 +34,7 @@ foreach name [tree_reset_roots $block] {
 }
 tree_build $block [[$block findBTerm scan_en] getNet] tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 repair_design
+source flow/tie_share.tcl
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

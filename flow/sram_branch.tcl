@@ -1,0 +1,110 @@
+# early branch for the line buffers and NMS rows
+# Their data inputs need 0.9 to 1.1 ns of hold at the slow corner, and each takes its write word from the
+# capture register of the buffer before it, which the register tree clocks at about the same time. These macros
+# are read under a two-cycle path, so they leave the register tree and take a branch of their own from the clock
+# port, which clocks them about 0.7 ns before the registers that feed them.
+#
+# The branch follows the floorplan. The macros of a facing pair share a channel and have their clock pins
+# opposite each other in it, so each channel gets one driver between the two pins. Each channel driver is fed by
+# a buffer of its own on the spine's centre line at the channel's height, and those buffers hang on one trunk
+# along the centre line, fed from a root at the port. Every macro is thus four buffers from the port, and no
+# wire of the branch crosses a macro or runs round a column.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [[$block findBTerm clk_pix] getNet]
+set early_master [$db findMaster sg13g2_buf_16]
+set channel_master [$db findMaster sg13g2_buf_8]
+
+proc sram_branch_place {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# macros and their clock pins
+set early_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && ![string match u_linker.* [$inst getName]]} {
+        set pin [$inst findITerm A_CLK]
+        lassign [$pin getAvgXY] found x y
+        lappend early_pins [list $pin $x $y]
+    }
+}
+
+# pairs: the two pins of one channel lie in one column and face each other across it
+set channels {}
+set early_pins [lsort -real -index 2 [lsort -real -index 1 $early_pins]]
+while {[llength $early_pins]} {
+    lassign [lindex $early_pins 0] pin x y
+    set partner -1
+    for {set index 1} {$index < [llength $early_pins]} {incr index} {
+        lassign [lindex $early_pins $index] other ox oy
+        if {abs($ox - $x) < 20 * $dbu && abs($oy - $y) < 200 * $dbu} {
+            set partner $index
+            break
+        }
+    }
+    if {$partner < 0} {
+        lappend channels [list [list $pin] $x $y]
+        set early_pins [lrange $early_pins 1 end]
+    } else {
+        lassign [lindex $early_pins $partner] other ox oy
+        lappend channels [list [list $pin $other] [expr {($x + $ox) / 2}] [expr {($y + $oy) / 2}]]
+        set early_pins [lreplace [lreplace $early_pins $partner $partner] 0 0]
+    }
+}
+
+# root at the port, trunk up the spine's centre line
+# The trunk is driven from its middle, by a buffer half way between the lowest and highest channel, so that no
+# part of it is longer than half the column and its far ends keep their edges sharp.
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set feed [odb::dbNet_create $block sram_early_clk]
+$feed setSigType CLOCK
+set root [odb::dbInst_create $block $early_master sram_early_root]
+[$root findITerm A] connect $clock_port
+[$root findITerm X] connect $feed
+sram_branch_place $root $trunk_x [[$block getCoreArea] yMin]
+
+set heights [lsort -real [lmap channel $channels { lindex $channel 2 }]]
+set trunk [odb::dbNet_create $block sram_early_trunk]
+$trunk setSigType CLOCK
+set middle [odb::dbInst_create $block $early_master sram_early_middle]
+[$middle findITerm A] connect $feed
+[$middle findITerm X] connect $trunk
+sram_branch_place $middle $trunk_x [expr {([lindex $heights 0] + [lindex $heights end]) / 2}]
+
+# a spine buffer and a channel driver for each channel
+set index 0
+foreach channel [lsort -real -index 2 $channels] {
+    lassign $channel pins x y
+    set spine [odb::dbInst_create $block $early_master sram_early_spine_$index]
+    set feed [odb::dbNet_create $block sram_early_feed_$index]
+    $feed setSigType CLOCK
+    [$spine findITerm A] connect $trunk
+    [$spine findITerm X] connect $feed
+    sram_branch_place $spine $trunk_x $y
+
+    set driver [odb::dbInst_create $block $channel_master sram_early_channel_$index]
+    set leaf [odb::dbNet_create $block sram_early_leaf_$index]
+    $leaf setSigType CLOCK
+    [$driver findITerm A] connect $feed
+    [$driver findITerm X] connect $leaf
+    sram_branch_place $driver $x $y
+
+    set names {}
+    foreach pin $pins {
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $leaf
+        lappend names [[$pin getInst] getName]
+        # a leaf of the register tree left without loads goes with its buffer
+        if {$old ne "NULL" && [llength [tree_loads $old]] == 0} {
+            foreach iterm [$old getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    puts "early clock: channel $index at [expr {$x / $dbu}] [expr {$y / $dbu}] um: [join $names {, }]"
+    incr index
+}
