@@ -39,18 +39,37 @@ foreach net [$block getNets] {
 source $::env(PATCH)
 
 # new registers: clock leaf, reset and scan position of their neighbour
+# Registers join their leaves only after this loop, so the loop counts the joins that it has chosen.
 set block [ord::get_db_block]
+set leaf_joins [dict create]
+estimate_parasitics -placement
 foreach name $new_registers {
     set flop [dict get $cells $name]
 
-    # the first neighbour whose clock leaf has room for one more sink under the fanout limit of 8
+    # the neighbour whose clock leaf has the sharpest clock edge, among leaves that take no other new register
+    # and stay at seven sinks, else at eight, the fanout limit
+    # Taking the nearest or the emptiest leaf left LINK's read-data registers on leaves that read 151 to 181 ps
+    # at the registers at the typical corner, over the 150 ps that sign-off's clock check allows.
     set neighbour ""
-    foreach candidate [dict get $clock_neighbour $name] {
-        set inst [$block findInst $candidate]
-        if {[llength [[[$inst findITerm CLK] getNet] getITerms]] <= 8} {
-            set neighbour $inst
-            break
+    foreach room {7 8} {
+        set sharpest 1e9
+        foreach candidate [dict get $clock_neighbour $name] {
+            set inst [$block findInst $candidate]
+            set net [[$inst findITerm CLK] getNet]
+            set leaf [$net getName]
+            set joined [expr {[dict exists $leaf_joins $leaf] ? [dict get $leaf_joins $leaf] : 0}]
+            set sinks [expr {[llength [$net getITerms]] - 1}]
+            if {$joined > 0 || $sinks >= $room} continue
+            set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+            if {$slew < $sharpest} {
+                set neighbour $inst
+                set sharpest $slew
+            }
         }
+        if {$neighbour ne ""} break
+    }
+    if {$neighbour ne ""} {
+        dict incr leaf_joins [[[$neighbour findITerm CLK] getNet] getName]
     }
     if {$neighbour eq ""} {
         error "eco: no clock leaf with room for $name"

@@ -388,7 +388,8 @@ def main():
             if patched.cells[patched.by_register[args.near]][1]["CLK"] != patched.cells[name][1]["CLK"]:
                 sys.exit(f"eco: {args.near} is on another clock than {name}")
         else:
-            clock = nearest(name, "CLK", name, 40)
+            # enough candidates that one of them sits on a leaf with room to stay at seven sinks
+            clock = nearest(name, "CLK", name, 200)
         reset = nearest(name, "RESET_B", clock[0], 40)
         emit(f"dict set clock_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in clock)}}}")
         emit(f"dict set reset_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in reset)}}}")
