@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it. A second
-review of the plan followed. Each failing case below is given with its
+review of the plan followed, and the changes of release 1.1 (floorplan,
+clock structure and clock gating) had a review of their own before they were
+built. Each failing case below is given with its
 severity, the fix that the specification now holds (or the reason for none)
 and the test or run that covers it. Runs named ``+test=NAME`` are runs of the
 top-level testbench on ``tests/cases/NAME``.
@@ -181,3 +183,128 @@ Second review
      - A LOW_THRESHOLD write is held and applied together with the next
        HIGH_THRESHOLD write.
      - ``+test=regs``
+
+Review of the release 1.1 changes
+=================================
+
+The changed plan (west corridor, held channel ends, routability-driven
+placement, shared tie cells, the planned SRAM branch, the register tree's
+limits, the 21 new clock gates and the ungated SRAM clocks) was reviewed with
+only the requirements beside it. The review assumed typical wire values
+(about 0.5 ohm and 0.2 fF a micron), since the plan gives none. The sign-off
+and layout figures below are those of the release 1.1 base layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - One root at the port drives the SRAM branch's whole trunk, about
+       1,200 um up the spine to the north-west channel's buffer, so the far
+       taps would see about 0.33 ns of clock edge.
+     - serious
+     - The trunk is driven from its middle, by a second sg13g2_buf_16 half
+       way between the lowest and highest channel, so that no part of it is
+       longer than half the column. Every early SRAM is four buffers from
+       the port.
+     - ``make clock_figures``: no clock pin over 0.25 ns at either corner,
+       the worst 0.216 ns; the trunk's pins read 0.14 ns or less.
+   * - T2
+     - Without the detour patch, a register-tree net between two west
+       channels must route round the macros at about three times the length
+       that the tree builder buffered for.
+     - serious
+     - No wire of the tree runs more than 400 um between two of its cells,
+       and a clock gate whose registers spread over more than 300 um is
+       copied. No detour buffer is added.
+     - ``make clock_figures``: 12,488 clock pins, none over 0.25 ns; the
+       flow's routed report lists no pin over a limit.
+   * - T3
+     - The gate of the pending-merge registers takes ``take_left`` from the
+       linker's one-cycle loop, and its clock arrives earlier than the
+       registers', so the loop loses the gate's setup time.
+     - serious
+     - None in the plan; the loop is timed with the gate in it.
+     - Sign-off slack: 0.528 ns of setup at the slow corner over every path
+       of both modes, clock-gating checks included; the ECO revision's own
+       slack run.
+   * - T4
+     - The planned branch puts the SRAMs 1.1 to 1.45 ns ahead of the
+       registers, against 0.7 to 0.9 ns in release 1.0, which eats into the
+       SRAM write setup and the read path's hold.
+     - moderate
+     - None in the plan; the offset is what the tree gives, and sign-off
+       times the SRAM pins in both modes at three corners.
+     - Sign-off slack: setup 0.528 ns, hold 0.106 ns (fast corner); the
+       SRAMs are clocked at 0.74 ns and the registers at up to 2.92 ns at
+       the slow corner (``make clock_figures``).
+   * - T5
+     - The capture registers that feed the next line buffer sit by the
+       spine, so the 64-bit buses between west channels may still enter by
+       the channel mouths and leave the corridor unused.
+     - moderate
+     - None; the corridor's use is measured.
+     - Global routes with and without the corridor (run record of the
+       channels): the die-margin and over-macro vertical overflow fell from
+       952 and 297 tracks to 112 and 14.
+   * - T6
+     - The corridor takes rows from the spine, and with the utilization
+       fixed the placer has little room to relieve crowding.
+     - moderate
+     - None beyond the held channel ends.
+     - ``make grt_check``: overflow into the routing reserve fell from
+       6,167 to 2,293 tracks, but the tightest area is still at 112% of what
+       detailed routing can fill, on 0.6% of the die. Listed as open.
+   * - T7
+     - The reset term in some enables is stated for the wrong kind of
+       group, a zero-only group without a reset stays unknown in four-state
+       simulation, and a raw asynchronous reset in an enable can cut a
+       clock pulse short.
+     - moderate
+     - The specification now states that the term serves groups with an
+       asynchronous reset and uses the unit's synchronised reset, whose
+       release is timed to the clock; the gate's latch holds the enable
+       while the clock is high.
+     - ``make xcheck`` (four-state reset check, RTL and netlist) passes;
+       ``+test=resets``; sign-off's crossing check.
+   * - T8
+     - A stalled link with a second record in the FIFO opens the output
+       register's gate, which could load record 2 over record 1.
+     - moderate
+     - None needed: the gate is only wider than the load, and the
+       register's own condition (a pop) still decides.
+     - ``make rtl_equiv`` against release 1.0 (equivalent, cycle by cycle
+       after reset); ``+test=ends`` holds ``rec_ready`` low in half the
+       cycles.
+   * - T9
+     - The claimed saving needs 17 fF of clock load per gated bit and
+       enables that are almost never on.
+     - moderate
+     - None; the saving is measured.
+     - Sign-off power on the workload: 69.5 mW against 76.3 mW.
+   * - T10
+     - The ECO's new flop makes a leaf of eight, and the ECO's moves can
+       stretch tie nets that the base holds from repair.
+     - minor
+     - The ECO stage releases the base's held tie nets before its edit,
+       which would otherwise stop on a held net, and its flop joins an
+       ungated leaf as in release 1.0.
+     - The ECO revision's electrical and frozen checks.
+   * - T11
+     - The west column must clear the north strip, and the clock port no
+       longer lies on the spine's centre line.
+     - minor
+     - None needed: SEG0's west edge (924 um) lies east of the column's
+       (864 um), and the branch's trunk runs on the port's own line.
+     - The floorplan check; sign-off's placement and macro checks.
+
+Cases that passed: the outline and macro arithmetic, the gate count and
+bit total, the branch wires' edges inside the channels, the corridor's
+vertical tracks, the cost of an ungated SRAM edge, tie sharing within the
+fanout limit, glitch-free latch gates and their test enable, and the
+clk_reg gates.

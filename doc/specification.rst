@@ -481,6 +481,72 @@ one for each group of registers that loads together (line-buffer words, tile
 counters, register file, record FIFO). SRAM wrappers hold every memory
 enable low while ``scan_mode`` is 1.
 
+Registers that hold their value on most cycles are gated too, each group at
+its exact load condition or at a wider one under which the group's own logic
+still decides, so that every register holds what it would hold on the free
+clock. A group with an asynchronous reset keeps it, and its gate is also
+open while the unit's synchronised reset is asserted. A group without a
+reset that only ever takes zero (``s4_redirect``, the merge picks, the start
+delay) is gated by the OR of its sources and its own bits, which shuts the
+gate only where the register already holds zero and would load zero again.
+
+=================== ============================================ ===== ==========================================
+Unit                Registers                                    Bits  Enable
+=================== ============================================ ===== ==========================================
+u_linker.u_readout  ``queue``                                    156   ``frame_done``
+u_linker.u_readout  ``lrec_two``, ``lrec_beat0``, ``lrec_beat1`` 129   a beat loads, or reset
+u_linker.u_segment  ``acc_*``                                    118   ``a2_linked | acc_fold``
+u_linker.u_segment  ``apply_active``, ``apply_todo``,            66    ``row_done | apply_active``, or reset
+                    ``apply_same``, ``apply_open``
+u_linker.u_segment  ``apply_first``, ``apply_winner``,           59    OR of these and their sources
+                    ``issue_label``, ``issue_target``
+u_linker.u_segment  ``merged_label``, ``merged_entry``           72    ``tag2_winner | tag2_loser``
+u_linker            ``s4_redirect``                              32    OR of ``pend_valid`` and ``s4_redirect``
+u_linker            ``pend_valid``, ``pend_count``,              70    ``row_done``, a pixel linked both ways,
+                    ``last_valid``                                     or reset
+u_records           ``second_q``, ``tile_q``, ``rec_data_q``     192   their loads; the FIFO not empty
+u_stats             tile record fields                           44    ``tile_end``
+u_nms               ``word_history``                             60    idle or a word boundary, or reset
+u_regs (clk_reg)    holds of the port, ``rdata_q``               39    capture; acknowledge edge
+u_regs (clk_pix)    taken write, five counters, read data        119   take; a counted event or reset; a read
+u_pixin             width, descriptor, start delay               126   frame start or row end; grid point,
+                                                                       error or frame end; start delay running
+=================== ============================================ ===== ==========================================
+
+These 21 gates hold 1,282 bits, which the release 1.0 power table put at
+about 6 mW of clock-pin power on the workload. SRAM clocks are not gated.
+With MEN low, WEN and REN are low too, and the SRAM Liberty gives such an
+edge no internal energy, so an idle edge costs only its 3.8 fF clock pin,
+less than a gate's own clock pin and internal energy.
+
+Clock tree
+==========
+
+The clk_pix register tree is built by the tree builder over the placed sinks:
+leaves of at most seven registers (one under the fanout limit, so that the
+ECO's flop can join any leaf), buffers from sg13g2_buf_2 to sg13g2_buf_16, a
+skew bound of 0.2 ns, and no wire longer than 400 um between two of its
+cells. A sg13g2_buf_16 keeps the clock edge under 0.2 ns at the slow corner
+over twice that length, so a tree wire that the router sends round a macro
+stays within the 0.25 ns clock limit. A clock gate whose registers spread
+over more than 300 um, or number more than 64, is copied, and each copy
+gates the registers near it (the record link's output registers lie by their
+pins on three stretches of the east edge).
+
+The ten SRAMs of the line buffers and NMS rows take an early branch of their
+own from the clock port, because their data inputs need 0.9 to 1.1 ns of
+hold at the slow corner and they are read under a two-cycle path. The
+branch follows the floorplan. A sg13g2_buf_16 at the port feeds a second one
+on the spine's centre line, half way between the lowest and highest channel,
+which drives the trunk up and down the centre line. For each channel with a
+facing pair of these SRAMs (the three west channels and the two east
+channels) a sg13g2_buf_16 on the trunk at the channel's height drives a
+sg13g2_buf_8 in the channel, midway between the pair's two clock pins, which
+drives both. Every early SRAM is four buffers from the port, no wire of the
+branch crosses a macro or runs round a column, and no part of the trunk is
+longer than half the column. LINK, SEG0 and SEG1 stay on the register tree.
+clk_reg's tree (69 registers) is the tree builder's.
+
 Design rules
 ============
 
@@ -524,10 +590,12 @@ RTL freeze, on the scan netlist of the frozen RTL.
 ================ ==========================================================
 Region           Contents
 ================ ==========================================================
-West column      LB0 to LB5 at x = 10 um in three facing pairs (pins of each
-                 pair facing a shared 80.8 um channel), window tiles in the
-                 channels, pixel input entering at the south-west
-Centre spine     726 um wide between the columns: window column, Hessian,
+West corridor    69.6 um of rows between the core's west edge and the west
+                 column, for the wires between the west channels
+West column      LB0 to LB5 at x = 79.68 um in three facing pairs (pins of
+                 each pair facing a shared 80.8 um channel), window tiles in
+                 the channels, pixel input entering at the south-west
+Centre spine     646.5 um wide between the columns: window column, Hessian,
                  ridge, NMS logic, register file, with the south-edge pins
 North strip      SEG0 and SEG1, pins facing down into the linker channel
 East column      LINK facing up into the SEG channel, then LB6 and LB7, NMS0
@@ -541,7 +609,31 @@ between the backs of two pairs. The floorplan script finds every macro and
 port by its name, gives each unit a region sized from its cell area, and
 reports the density of each region and the overflow of each channel. Over
 the macros only Metal5 is free for signals, so north-south traffic uses the
-spine.
+spine or the west corridor.
+
+Every wire between a channel's pins and the spine passes the channel's spine
+end. The last 200 um of each channel at that end are held to 40% cell
+density by partial placement blockages, and the first 20 um of the spine in
+front of each channel take no cells at global placement (soft blockages).
+The placer swells cells where its own trial routes are crowded.
+
+In release 1.0 the west column stood flush with the core's west edge. The
+router then used the 10 um between the column and the die's edge as the way
+between the west channels, and sent clock nets round the column there. The
+north-west channel, whose two line buffers' pins both face it, carried the
+most overflow of the route (1,465 horizontal tracks over 417 gcells). With
+the corridor and the held channel ends, the route of release 1.1 has no
+overflow there, and 2,293 tracks in all against 4,390. The tightest spot,
+at the mouth of the channel of LB6 and LB7, is still at 112% of what
+detailed routing can fill, over 0.6% of the die, so the global route is not
+yet within its real capacity everywhere. The figures of each floorplan tried are in the
+run record of the channels.
+
+Tied pins share tie cells. Repair gives each tied pin a tie cell of its own
+(about 4,000, most on the SRAMs' test and mask pins and on the reset pins of
+registers without a reset). Pins of one kind within 20 um of a tie cell's
+first load then share that cell, up to the fanout limit of eight, and the
+shared nets are held from later repair.
 
 The power grid runs Metal1 rails, Metal5 stripes over the SRAMs crossing
 their Metal4 supply pins, and TopMetal1 stripes over the whole block, which

@@ -72,3 +72,57 @@ the same stage gave clk_pix 1.60 to 1.89 ns of latency on the register tree
 (0.29 ns of skew, 197 mm of clock wire, 86 ps of slew at the registers), the
 line buffers at 0.72 ns, 0.682 ns of setup slack and 0.100 ns of hold slack
 at the fast corner. The single-cycle SRAM reads keep 0.72 to 0.96 ns.
+
+Release 1.1
+===========
+
+In release 1.0 seven clock pins read up to 0.34 ns at the slow corner in the
+flow's routed report, against the constraints' 0.25 ns clock limit. Four of
+them were the SRAM branch's own: its generic tree had put one net across four
+SRAMs at opposite ends of the die (``sram_early_l0_1_out``, from LB0 at the
+south-west to LB5 at the north-west and NMS0 in the east), and the router's
+later buffers on that net still saw 0.30 to 0.34 ns at their inputs. The
+other three were register-tree nets that global routing had sent round the
+west column by the die's edge, where a patch after global routing had added
+six buffers.
+
+The SRAM branch is now planned from the floorplan (the specification,
+section Clock tree): one driver in each channel between a facing pair's
+clock pins, one buffer for it on the spine's centre line at the channel's
+height, and a trunk along the centre line. With the trunk driven from the
+port's root alone, the north-west channel's buffer read 0.25 ns at global
+route (run 46); driven from its middle, the trunk's pins read 0.14 ns or
+less.
+
+A planned trunk for the register tree was tried on an early placement of
+the working tree, while the new gates were being written:
+a buffer for each channel and for eight tiles of the spine, fed by a trunk
+from the port, with the tree builder building each tap's subtree
+(``clock_tree_synthesis -clk_nets``). The builder balanced each subtree
+alone (0.25 to 0.62 ns below its tap), not the subtrees against each other,
+so the latest register's clock came at 2.59 ns, against a tree latency of
+1.28 to 1.58 ns with the builder's own tree on the same placement, and setup
+on estimated wires fell to -1.39 ns. The register tree stays the builder's, with
+two limits taken from the floorplan: no wire longer than 400 um between two
+of its cells, and a clock gate copied once its registers spread over 300 um.
+The second was needed for the record link's output gate, whose 64 registers
+lie by their pins on three stretches of the east edge and whose subtree read
+0.35 ns at three leaf inputs.
+
+With the west corridor (runs of the channels) no clock net is sent round a
+column, and the detour patch is gone. On the release 1.1 base layout
+(``make clock_figures``, slow and fast corners, extracted parasitics):
+
+::
+
+   clock buffers and inverters: 2277, 31791.9 um2
+   clock wire: 246034 um
+   clock pins: 12488, over 0.25 ns: 0
+     0.216 ns clkbuf_leaf_0_clk_reg/A
+
+The figures before and after, with sign-off's clock power, latency and skew,
+are in the power record. The ECO revision adds eight flops to existing
+leaves. A leaf of eight behind a sg13g2_buf_2 read 181 ps at the registers at
+the typical corner, over sign-off's 150 ps, so the ECO stage now takes a
+neighbour's leaf that stays at seven sinks where one is among its 200 nearest
+candidates by name.

@@ -178,3 +178,66 @@ reads. No SRAM clock is gated.
 
 Release 1.1
 ===========
+
+Three changes lowered the power. Twenty-one clock gates now hold 1,282
+register bits that the workload loads on few cycles (the specification,
+section Clocks, resets and modes), which takes their clock-pin power and
+that of the tree below each gate. The SRAM branch is planned from the
+floorplan, and the register tree keeps its wires under 400 um, which
+together shortened the clock wire. Tie cells are shared, which takes no
+power but half of the tie cells. The SRAM clocks stay ungated, as the study
+above found.
+
+The figures come from sign-off's run on the release 1.1 base layout
+(``make gds`` of commit b844efa, ``signoff run`` with slack, electrical,
+clocks and power, folder ``build/sq1``); the whole sign-off of the same
+layout gave the same power.
+
+=============================  ===========  ===========  ==========
+Class (mW)                     Release 1.0  Release 1.1  Change
+=============================  ===========  ===========  ==========
+Scan flops behind a gate       1.283        1.452        +0.169
+Scan flops on the free clock   35.226       29.042       -6.184
+SRAMs                          21.288       21.292       +0.004
+Clock tree buffers             11.586       10.298       -1.288
+Clock gates                    0.244        0.568        +0.324
+Hold and delay cells           0.374        0.158        -0.216
+Other buffers and inverters    3.257        3.606        +0.349
+Other logic                    3.038        3.132        +0.094
+Total                          76.296       69.547       -6.749
+=============================  ===========  ===========  ==========
+
+Flops behind a gate went from 3,807 to 5,089, and those on the free clock
+from 6,168 to 4,886. Clock gates went from 116 to 221 instances, with the
+copies that keep each gate's registers within 300 um. By unit, the linker
+fell from 11.26 to 7.37 mW, the record link from 1.29 to 0.28 mW, the
+register file from 0.91 to 0.13 mW and the pixel input from 1.60 to
+0.90 mW; the Hessian bank (21.2 mW) and the window (21.0 mW) are unchanged,
+since their registers load on every pixel.
+
+The clock network of the routed layout (``make clock_figures``, slow and
+fast corners with extracted parasitics) against that of release 1.0:
+
+===================================  ===========  ===========
+Figure                               Release 1.0  Release 1.1
+===================================  ===========  ===========
+Clock tree power (sign-off)          11.83 mW     10.87 mW
+Clock buffers                        2,104        2,277
+Clock buffer area                    26,951 um2   31,792 um2
+Clock wire                           254,932 um   246,034 um
+Clock pins over 0.25 ns              7            0
+Worst clock pin edge                 0.341 ns     0.216 ns
+Register latency, slow (sign-off)    1.91 ns      2.56 ns
+Register clock skew (sign-off)       0.64 ns      0.34 ns
+Port registers' spread (sign-off)    0.145 ns     0.148 ns
+SRAM branch latency, slow            0.66 ns      0.74 ns
+===================================  ===========  ===========
+
+The tree has more buffers than before (the 400 um limit adds levels, and
+the gate copies add subtrees), but less wire, and the gated subtrees are
+idle on most cycles. The latency rose by 0.65 ns at the slow corner, which
+the port budgets follow (the integration notes give the release layout's
+port timing).
+
+Power on the workload is 69.5 mW on the base and ECO revisions, under the
+specification's goal of 72.5 mW.

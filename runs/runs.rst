@@ -70,6 +70,19 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 37   37ef761              sign-off,        0.807     0         0.110               0         2.966      closure
                           --release
 38   d47d9ac, run J       detailed route   -4.493    -12.6     -0.057                                 closure
+39   03349ea, 1.0 plan    global route     0.592     0         0.094     6,167                        channels
+40   03349ea, gap 30      global route     0.672     0         0.100     3,737                        channels
+41   03349ea, both 30     global route     0.318     0         0.100     10,168                       channels
+42   03349ea, both 40     global route     0.446     0         0.100     6,761                        channels
+43   03349ea, gap 30      global route     0.745     0         0.100     3,857                        channels
+44   03349ea, gap 50      global route     0.796     0         0.100     2,024                        channels
+45   03349ea, tall E ch.  global route     0.430     0         -0.148    26,217                       channels
+46   03349ea, gap 50      global route     0.717     0         0.100     3,128                        channels
+47   03349ea, gap 70      global route     0.752     0         0.100     2,344                        channels
+48   03349ea, gap 50      global route     0.488     0         0.100     3,237                        channels
+49   03349ea, gap 70      global route     0.696     0         0.101     2,196                        channels
+50   b844efa              detailed route,  0.529     0         0.106     2,293                        power
+                          sign-off slack
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -97,3 +110,10 @@ H (row 34) is the release run's flow with clock buffers at macro ends, which
 was taken back; row 36 is the base of the second release run, and row 37
 the same layout rebuilt by the final release run. Row 38 (run J) is the
 flow's own routed figure of a trial that was taken back.
+
+Runs 39 to 50 use the RTL with the clock gates of release 1.1 (commit
+03349ea). Rows 39 to 49 are judged at global route, with the flow's own setup
+and hold on estimated parasitics; the record of the channels describes their
+floorplans. Row 50 is the release 1.1 base layout, with sign-off's setup and
+hold from its slack run and the overflow of the fresh global route of
+``make grt_check``.

@@ -1,0 +1,97 @@
+=====================================
+Channels and corridor (release 1.1)
+=====================================
+
+In the release 1.0 layout the global route overflowed most in the north-west
+channel, between LB4 and LB5 (1,465 horizontal tracks over 417 gcells, against
+the route's adjusted capacity), and its tightest spot lay in the 10 um between
+the west column and the die's edge::
+
+   [INFO GRT-9011] Tightest area (0.0, 1209.6) (28.8, 1238.4) um: 124% of what
+   detailed routing can fill; 0.7% of the die is above 100%.
+
+Two things met in that channel. Both line buffers' pins face it (128 data pins
+each, spread over the macro's full 784 um), and every one of those wires runs
+to the window tile at the channel's spine end. The linker's merge registers
+(240 cells) and tile counters (68) had also spread into it, west along the
+same height as the segment channel. And with no way between the west channels
+but the spine or the die's edge, the router sent wires between channels,
+clock nets among them, up the 10 um strip at the edge, which is why clock
+wires ran round the column.
+
+Runs
+====
+
+All runs below use the RTL with the new clock gates (commit 03349ea), the
+shared tie cells and the planned SRAM branch, and are judged at global route
+(``make grt``). Overflow is against the route's adjusted capacity, in tracks;
+the tightest area and the share of the die above 100% are the router's own
+measure of what detailed routing can fill. Runs 39 to 49 of the runs table.
+
+===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
+Run  Floorplan and placement                      Overflow  NW chan.  W chan.1  Die edge,  Tightest  Die above   Setup     Clock
+                                                                               macros V             100% (%)    (ns)      detours
+===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
+39   release 1.0 floorplan                        6,167     1,992     1,236     952, 297   131%      1.4         0.592     3
+40   west column 30 um off the edge               3,737     169       341       658, 1421  115%      0.4         0.672     0
+41   as 40, east column 30 um off its edge        10,168    730       371       1237,2625  116%      1.7         0.318     2
+42   both columns 40 um off their edges           6,761     554       252       482, 592   116%      1.3         0.446     0
+43   as 40, routability-driven placement          3,857     270       379       526, 1323  118%      0.6         0.745     0
+44   west column 50 um off, routability           2,024     4         954       290, 27    111%      0.6         0.796     2
+45   as 43, channel of LB6/LB7 118 um high,       26,217    385       52        1399,13298 182%      5.4         0.430     3
+     east bottom strip 40 um
+46   as 44, tree wires under 400 um               3,128     24        1,212     201, 63    113%      0.6         0.717     0
+47   as 46, west column 70 um off                 2,344     5         1,182     62, 22     113%      0.8         0.752     0
+48   as 46, channel ends at 40% density,          3,237     0         426       466, 1509  117%      0.5         0.488     0
+     gates copied over 300 um
+49   as 47, channel ends at 40% density,          2,196     0         1,205     112, 14    113%      0.6         0.696     0
+     gates copied over 300 um
+===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
+
+Moving the west column off the die's edge (run 40) cleared the north-west
+channel and the clock detours at once: the wires between the west channels
+took the corridor, and the channel no longer carried them or the linker's
+spill. The east column took no gain from the same change (runs 41 and 42),
+because its channels' traffic goes to the spine, not between them, and the
+spine lost the width. A taller channel for LB6 and LB7, taken from the
+strip below the east column (run 45), pushed the statistics and record logic
+into the NMS channel and over the macros. Runs 46 to 49 carry the clock
+tree's own limits (see the clock tree record), which changed the placement
+little.
+
+Earlier trials on the working tree, while the gates were being written,
+widened the north-west channel to 128 um by taking 75 um from the pixel input
+strip, and blocked the die's edge for wires. The wide channel drew in 549
+linker cells and 1,588 other cells and overflowed by 1,906 tracks. Blocking
+the edge moved its wires into the channels (11,976 tracks in all). Fencing the
+east units' registers near their planned regions was refused by the placer,
+whose regions then left the rest of the core at 111% utilization (GPL-0301).
+
+Fix
+===
+
+Run 49 is the release 1.1 floorplan: the west column 69.6 um off the core's
+west edge, the last 200 um of each channel at its spine end held to 40% cell
+density, routability-driven placement, and the clock tree's limits. Its base
+layout (``make gds`` of the release commit) gave the same global route:
+
+==========================  ===========  ===========
+Figure                      Release 1.0  Release 1.1
+==========================  ===========  ===========
+Overflow (tracks)           4,390        2,293
+North-west channel          1,465        0
+West channel 1              527          1,205
+Die edge, over macros (V)   1,322        112, 14
+Tightest area               124%         112%
+Die above 100%              0.7%         0.6%
+Clock detour buffers        6            0
+==========================  ===========  ===========
+
+``make grt_check`` routes the final placement afresh with the route's own
+settings and fails while any area is above what detailed routing can fill.
+It still fails on release 1.1 (112% at the mouth of the channel of LB6 and
+LB7, 0.6% of the die), so the global route is not yet within its real
+capacity everywhere; the channel of LB2 and LB3 now takes most of the
+overflow into the routing reserve. Detailed routing finished with no
+violation. A log over capacity (``tests/cases/grt_check``) makes the check
+fail, as ``make grt_check_fault`` shows in CI.
