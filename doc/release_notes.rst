@@ -1,6 +1,84 @@
-==========================
-Release notes, release 1.0
-==========================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of Kuduro-MCD lowers the block's power on the workload, keeps
+every clock pin within the clock limit, and clears the north-west channel
+of the global route. The function, the ports, the outline, the SRAMs and
+the ECO revision's function are those of release 1.0. Both revisions are
+rebuilt on the new floorplan, the ECO applied as a script on the new base's
+routed database under its own goals and frozen check. One clean ``make
+signoff`` of commit 28d6acf, with its default ``--release``, rebuilt both
+revisions to GDS and gave SIGNOFF PASS for ``kuduro_mcd`` (30 checks) and
+``kuduro_mcd_eco`` (31 checks), the comparison with the recorded figures
+included, and the project's own scan, four-state, equivalence and view
+checks passed on both (closure record, section Release 1.1 run). Commit
+37ef761 stays release 1.0.
+
+What changed
+------------
+
+- RTL (commit 03349ea): 21 clock gates behind the clock-gate wrapper hold
+  1,282 register bits that the workload loads on few cycles, at their exact
+  load conditions (the specification, section Clocks, resets and modes).
+  The synthesized netlist is proved equal to release 1.0's RTL, cycle by
+  cycle after reset. SRAM clocks stay ungated, since an idle SRAM edge costs
+  only its clock pin's charge (power record).
+- Floorplan (commit b844efa): the west column stands 69.6 um off the core's
+  west edge, the channels' spine ends are held to 40% cell density,
+  placement is routability-driven, and nearby tied pins share tie cells
+  (the specification, section Floorplan; record of the channels).
+- Clock tree (commit b844efa): the SRAM branch is planned from the
+  floorplan, tree wires stay under 400 um, and clock gates whose registers
+  spread over 300 um are copied; the detour patch is gone (the
+  specification, section Clock tree; clock tree record). The ECO stage
+  picks its new registers' leaves by their clock edge (commit 7fdcdde).
+- Hand-off findings of release 1.0: the integration notes are measured on
+  the release 1.1 layout, the run records name the locked limits in words,
+  the ci target names no tool, and the specification's Floorplan heading
+  renders.
+
+Figures
+-------
+
+Each revision's whole sign-off with ``--record`` (``runs/signoff.csv``):
+
+==================================  ===========  ===========  ===========
+Figure                              1.0 base     1.1 base     1.1 ECO
+==================================  ===========  ===========  ===========
+Power on the workload               76.3 mW      69.5 mW      69.7 mW
+Setup slack, every mode and corner  0.807 ns     0.528 ns     0.530 ns
+Hold slack, every mode and corner   0.110 ns     0.106 ns     0.107 ns
+Static IR drop, worst rail          0.13%        0.16%        0.16%
+Cells placed (``placed_cells``)     49,983       47,483       47,556
+Cell area                           1.013 mm2    0.997 mm2    0.998 mm2
+Tie cells                           3,995        1,975
+Hold and delay cells                2,341        2,374
+Clock buffers                       2,104        2,277
+Clock pins over 0.25 ns (flow)      7            0            0
+North-west channel overflow         1,465        0
+ECO cells added, removed, moved     117, 63, 0                135, 62, 1
+==================================  ===========  ===========  ===========
+
+Still open
+----------
+
+- The global route is not yet within its real capacity everywhere. ``make
+  grt_check`` finds the tightest area at the mouth of the channel of LB6 and
+  LB7 at 112% of what detailed routing can fill, over 0.6% of the die
+  (124% and 0.7% in release 1.0). Detailed routing completes with no
+  violation.
+- The hold cells did not fall (2,341 to 2,374); the clock tree is deeper
+  (register latency 2.56 ns at the slow corner against 1.91 ns), which the
+  port budgets and the integration notes follow.
+- Not run, as in release 1.0: the kit's extra DRC rules, density and fill,
+  and DRC and LVS inside the SRAMs.
+
+Release 1.0
+===========
 
 Release 1.0 of Kuduro-MCD, the microcrack detector block, delivers the base
 revision ``kuduro_mcd`` and the ECO revision ``kuduro_mcd_eco``
@@ -16,7 +94,7 @@ commit 32d36ec, whose layouts the final run rebuilt (closure record,
 section Second release run; ``runs/signoff.csv``).
 
 Figures
-=======
+-------
 
 ==================================  ===================  ===================
 Figure                              kuduro_mcd           kuduro_mcd_eco
@@ -38,7 +116,7 @@ Die                                 2,315.52 x 1,553.58  the same
 ==================================  ===================  ===================
 
 Delivered
-=========
+---------
 
 ==========================  ==================================================
 Item                        Where
@@ -67,7 +145,7 @@ Databases, GDS, netlists, SPEF and logs are not in the repository. They are
 rebuilt from it.
 
 Signed off
-==========
+----------
 
 Both revisions: each one's whole sign-off passed every check that applies,
 DRC on the kit's main rules and LVS included, with ``signoff/pending``
@@ -78,7 +156,7 @@ the RTL, and the Liberty views against flat routed timing (2.2 ps and
 2.3 ps against 10 ps).
 
 Not run
-=======
+-------
 
 - The kit's extra DRC rules, which the sign-off configuration leaves out as
   the release bars allow for a design of over 10,000 cells.
@@ -89,7 +167,7 @@ The kit's antenna deck made stricter (``make antenna_strict``) found no
 marker on either revision's GDS of the second release run.
 
 Known weaknesses
-================
+----------------
 
 - The fast Liberty views of the SRAMs are characterised at -55 C against the
   cells' -40 C, so fast-corner figures that include an SRAM arc are
@@ -122,7 +200,7 @@ Known weaknesses
   window, and the mutant check will then report the mutant again.
 
 Listed misses
-=============
+-------------
 
 ============================================  ==============================================
 Miss                                          State

@@ -28,25 +28,21 @@ shared tie cells and the planned SRAM branch, and are judged at global route
 the tightest area and the share of the die above 100% are the router's own
 measure of what detailed routing can fill. Runs 39 to 49 of the runs table.
 
-===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
-Run  Floorplan and placement                      Overflow  NW chan.  W chan.1  Die edge,  Tightest  Die above   Setup     Clock
-                                                                               macros V             100% (%)    (ns)      detours
-===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
-39   release 1.0 floorplan                        6,167     1,992     1,236     952, 297   131%      1.4         0.592     3
-40   west column 30 um off the edge               3,737     169       341       658, 1421  115%      0.4         0.672     0
-41   as 40, east column 30 um off its edge        10,168    730       371       1237,2625  116%      1.7         0.318     2
-42   both columns 40 um off their edges           6,761     554       252       482, 592   116%      1.3         0.446     0
-43   as 40, routability-driven placement          3,857     270       379       526, 1323  118%      0.6         0.745     0
-44   west column 50 um off, routability           2,024     4         954       290, 27    111%      0.6         0.796     2
-45   as 43, channel of LB6/LB7 118 um high,       26,217    385       52        1399,13298 182%      5.4         0.430     3
-     east bottom strip 40 um
-46   as 44, tree wires under 400 um               3,128     24        1,212     201, 63    113%      0.6         0.717     0
-47   as 46, west column 70 um off                 2,344     5         1,182     62, 22     113%      0.8         0.752     0
-48   as 46, channel ends at 40% density,          3,237     0         426       466, 1509  117%      0.5         0.488     0
-     gates copied over 300 um
-49   as 47, channel ends at 40% density,          2,196     0         1,205     112, 14    113%      0.6         0.696     0
-     gates copied over 300 um
-===  ==========================================  ========  ========  ========  =========  ========  ==========  ========  =======
+===  =====================================  ========  ==========  ===========  ==============  ========  ==========  ==========  =======
+Run  Floorplan and placement                Overflow  NW channel  W channel 1  Edge, macros V  Tightest  Above 100%  Setup (ns)  Detours
+===  =====================================  ========  ==========  ===========  ==============  ========  ==========  ==========  =======
+39   release 1.0 floorplan                  6,167     1,992       1,236        952, 297        131%      1.4%        0.592       3
+40   west column 30 um off the edge         3,737     169         341          658, 1,421      115%      0.4%        0.672       0
+41   as 40, east column 30 um off its edge  10,168    730         371          1,237, 2,625    116%      1.7%        0.318       2
+42   both columns 40 um off their edges     6,761     554         252          482, 592        116%      1.3%        0.446       0
+43   as 40, routability-driven placement    3,857     270         379          526, 1,323      118%      0.6%        0.745       0
+44   west column 50 um off, routability     2,024     4           954          290, 27         111%      0.6%        0.796       2
+45   as 43, LB6/LB7 channel 118 um high     26,217    385         52           1,399, 13,298   182%      5.4%        0.430       3
+46   as 44, tree wires under 400 um         3,128     24          1,212        201, 63         113%      0.6%        0.717       0
+47   as 46, west column 70 um off           2,344     5           1,182        62, 22          113%      0.8%        0.752       0
+48   as 46, channel ends at 40%, gate span  3,237     0           426          466, 1,509      117%      0.5%        0.488       0
+49   as 47, channel ends at 40%, gate span  2,196     0           1,205        112, 14         113%      0.6%        0.696       0
+===  =====================================  ========  ==========  ===========  ==============  ========  ==========  ==========  =======
 
 Moving the west column off the die's edge (run 40) cleared the north-west
 channel and the clock detours at once: the wires between the west channels

@@ -343,3 +343,44 @@ on the global routes the slow corner read -5.453 ns of setup, and routed
 through sign-off: buffering one point of a net that has several far loads
 serves a single detour, not a spread branch. The seven pins stay a listed
 weakness.
+
+Release 1.1 run
+===============
+
+Release 1.1 changed the RTL (21 clock gates), the floorplan (the west
+corridor and the held channel ends), the placement, the tie cells and the
+clock tree (records of the power, the channels and the clock tree). Each
+revision's whole sign-off was first run with ``--record`` on the build of
+the flow of commit 7fdcdde. The base's first such run stopped at the drop
+check::
+
+   error drop/VSS: power.sources: ['TopMetal1', 881.54, 31.34] lies on no wire of VSS
+
+The grid had cut a TopMetal1 VSS stripe short beside LB5, and the feed-point
+generator put that stripe on every strap row. It now gives a stripe points
+only on the rows that it spans (commit 01e1bb1), and the runs then passed:
+the base with 29 checks (setup 0.528 ns, hold 0.106 ns, drop 0.16%,
+69.5 mW) and the ECO with 30 (69.7 mW; 135 cells added, 62 removed, 1
+moved). The ECO's first quick runs had failed sign-off's clock check, with
+its new LINK read-data registers on clock leaves of eight that read 151 to
+181 ps at the typical corner against 150 ps, and the ECO stage now picks each
+new register's leaf by its clock edge, one new register a leaf (commit
+7fdcdde).
+
+Commit 28d6acf, which holds the recorded figures, was exported clean with
+the locked limits beside it, and ``make signoff THREADS=8`` ran with its
+default ``SIGNOFF_FLAGS=--release``::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   both revisions and their checks passed
+
+The project's checks in that run: scan shift of all eight chains (base 5,712
+shift cycles), the four-state reset runs of the RTL and the synthesized
+netlist, the placed base netlist EQUIVALENT to the RTL, and the base's
+Liberty views within 3.2 ps of flat routed timing (slow corner; 1.9 ps
+typical, 1.1 ps fast). On the ECO: both proofs EQUIVALENT, its chains traced
+from its routed netlist shifted through (5,728 shift cycles), the four-state
+reset check passed, and its views were within 3.2 ps. The run took 55
+minutes. Its flow figures equal those of the record runs (setup 0.528 and
+0.530 ns, hold 0.106 and 0.107 ns, 69.5 and 69.7 mW).

@@ -83,6 +83,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 49   03349ea, gap 70      global route     0.696     0         0.101     2,196                        channels
 50   b844efa              detailed route,  0.529     0         0.106     2,293                        power
                           sign-off slack
+51   28d6acf              sign-off,        0.528     0         0.106               0         2.949      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -116,4 +118,5 @@ Runs 39 to 50 use the RTL with the clock gates of release 1.1 (commit
 and hold on estimated parasitics; the record of the channels describes their
 floorplans. Row 50 is the release 1.1 base layout, with sign-off's setup and
 hold from its slack run and the overflow of the fresh global route of
-``make grt_check``.
+``make grt_check``; row 51 is the same layout rebuilt by the release run,
+judged by its whole sign-off.

@@ -12,45 +12,61 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.0 delivers both revisions, the base `kuduro_mcd` and the ECO
-revision `kuduro_mcd_eco`, and both are signed off at commit 37ef761: one
-clean `make signoff` of that commit (its default `--release`) rebuilt both
-to GDS and gave SIGNOFF PASS for each (30 checks on the base, 31 on the ECO,
-DRC, LVS and the comparison with the recorded figures included), and the
-project's own scan, four-state, equivalence and view checks passed on both
-(`runs/closure.rst`, section Final release run). `signoff/pending` is empty.
+Release 1.1 lowers the block's power on the workload from 76.3 mW to
+69.5 mW, under the specification's goal of 72.5 mW, by gating the clocks of
+1,282 register bits that hold on most cycles, planning the SRAM clock
+branch from the floorplan and sharing tie cells. The west column of SRAMs
+stands off the die's edge, which clears the north-west channel, and no clock
+pin is over the 0.25 ns clock limit at any corner. Both revisions, the base
+`kuduro_mcd` and the ECO revision `kuduro_mcd_eco`, are rebuilt on the new
+floorplan. One clean `make signoff` of commit 28d6acf (its default
+`--release`) gave SIGNOFF PASS for both (30 checks on the base, 31 on the
+ECO, DRC, LVS and the record check included), and the project's own scan,
+four-state, equivalence and view checks passed on both (`runs/closure.rst`,
+section Release 1.1 run). Release 1.0 stays at commit 37ef761
+(`doc/release_notes.rst`).
+
+Closed in 1.1: the power goal, the clock pins over the clock limit (7 in
+1.0, none now, with no detour buffer), the north-west channel's overflow
+(1,465 tracks in 1.0, none now), tie cells (3,995 to 1,975), and the
+hand-off findings on the integration notes, the run records' wording, the
+ci target and the specification's headings. Open: the global route is not
+yet within the real capacity everywhere (`make grt_check`: the tightest
+area, at the mouth of the channel of LB6 and LB7, is at 112% of what
+detailed routing can fill, over 0.6% of the die; `runs/channels.rst`), and
+the hold cells did not fall (2,341 in 1.0, 2,374 now). `signoff/pending` is
+empty.
 
 ## Targets
 
-Figures name the second release run: the build of `make signoff` from a
-clean export of commit 32d36ec, judged by each revision's whole sign-off
-with `--record` (`runs/closure.rst`, figures in `runs/signoff.csv`). The
-final release run of commit 37ef761 rebuilt the same layouts and passed the
-record check on them (every recorded figure within 2%), and its own checks
-gave the same scan, equivalence and view figures.
+Figures come from each revision's whole sign-off with `--record` on the
+build of commit 7fdcdde's flow (`runs/signoff.csv`; the base's
+`make gds` of that flow, the ECO's `make eco_gds` on it), whose layouts
+the release run of commit 28d6acf rebuilt and passed.
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
 |---|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | second release run, bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | second release run, bench check |
-| Bench runs on the RTL and the final netlist | all pass | bench and gatesim checks pass | bench and gatesim checks pass | second release run; `make sim`, `make eco_sim` |
-| Line and branch coverage | at least 90% | 98.6%, 97.3% | 98.6%, 97.4% | second release run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | 100%, 95% | second release run |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,957 and 33,486 | 34,999 and 33,573 | second release run |
-| Cells placed (`placed_cells`), cell area | | 49,983, 1.013 mm2 | 50,037, 1.014 mm2 | second release run |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.807 ns | 0.807 ns | second release run |
-| Hold slack, every mode and corner | at least 0 | 0.110 ns | 0.110 ns | second release run |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | second release run |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.145 ns | 0.145 ns | second release run |
-| Static IR drop per rail | at most 3% | 0.11% VDD, 0.13% VSS | 0.11% VDD, 0.13% VSS | second release run |
-| Power on the workload | | 76.3 mW | 76.4 mW (two-bin workload) | second release run |
-| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | second release run |
-| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | second release run |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 117 added, 63 removed, 0 moved, 0 resized; pins, outline and clock tree unchanged | second release run |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | chains 5 and 6 at 1,418 and 1,420; shift simulation passes | second release run, `make scan_sim`, `make eco_scan_sim` |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | second release run, `make equiv`, `make eco_equiv` |
-| Liberty views against flat timing | within 10 ps | 2.2 ps | 2.3 ps | second release run, `make check_views`, `make eco_check_views` |
-| Stricter antenna deck | no marker | 0 markers in 31 rule categories | 0 markers in 31 rule categories | `make antenna_strict` on the second release run's GDS |
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | record runs, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | record runs, bench check |
+| Bench runs on the RTL and the final netlist | all pass | bench and gatesim checks pass | bench and gatesim checks pass | record runs |
+| Line and branch coverage | at least 90% | 98.6%, 97.2% | 98.6%, 97.3% | record runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | 100%, 95% | record runs |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | record runs |
+| Cells placed (`placed_cells`), cell area | | 47,483, 0.997 mm2 (1.0: 49,983, 1.013 mm2) | 47,556, 0.998 mm2 | record runs |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.528 ns | 0.530 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.106 ns | 0.107 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.216 ns) | none | `make clock_figures`; ECO's routed report |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.148 ns | 0.147 ns | record runs |
+| Static IR drop per rail | at most 3% | 0.16% VDD, 0.15% VSS | 0.16% VDD, 0.15% VSS | record runs |
+| Power on the workload | at most 72.5 mW | 69.5 mW (1.0: 76.3 mW) | 69.7 mW (two-bin workload; 1.0: 76.4 mW) | record runs |
+| Liberty views against flat timing | within 10 ps | 3.2 ps | 3.2 ps | release run, `make check_views`, `make eco_check_views` |
+| Global route within its real capacity | no area over | 112% at one channel mouth, 0.6% of the die (open) | | `make grt_check` on the base |
+| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | record runs |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | record runs |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 135 added, 62 removed, 1 moved, 0 resized; pins, outline and clock tree unchanged | record runs |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | traced from the routed netlist, 5,728 shift cycles; shift simulation passes | `make scan_sim`, `make eco_scan_sim` |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT; synthesized netlist equal to the 1.0 RTL (`make rtl_equiv`) | both proofs EQUIVALENT | `make equiv`, `make eco_equiv` |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
@@ -66,8 +82,11 @@ cell area at 56% starting utilization: core 2,295.36 x 1,530.90 um, die
 followed, at b921f03, for a reason from sign-off's report: the worst
 signed-off path ran from the lead flag `u_pixin.lead[1]` in the west to LB7's
 taps in the east, so each line buffer now registers its own copy of the tap
-select. `make rtl_equiv` proves the synthesized netlist of that RTL equal to
-the frozen RTL, cycle by cycle after reset.
+select. Release 1.1 changed it once more, at 03349ea, for a reason from
+sign-off's power table: 21 clock gates hold 1,282 register bits that the
+workload loads on few cycles. `make rtl_equiv` proves the synthesized
+netlist of the current RTL equal to release 1.0's RTL (commit 37ef761),
+cycle by cycle after reset.
 
 ## ECO revision
 
@@ -94,7 +113,7 @@ simulator, sign-off's function checks (design, bench, coverage, mutants), the
 flow from synthesis to global placement with its floorplan check, the scan
 shift simulation and the four-state reset check with their failing inputs,
 the scan chain tracer's check against the stitching's own list, the failing
-input of the antenna marker count, the equivalence of the placed netlist with the RTL, and sign-off's early
+inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, and sign-off's early
 checks of the constraints on the placed layout. Other targets:
 
 | Target | What it does |
@@ -106,10 +125,13 @@ checks of the constraints on the placed layout. Other targets:
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
 | `make signoff` | rebuilds both revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views |
 | `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
-| `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`) |
+| `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`, release 1.0's by default) |
 | `make eco_equiv` | the ECO's routed netlist against the patched RTL (`eco_equiv_fault` must fail) |
 | `make eco_scan_sim`, `make eco_xcheck` | the ECO's chains traced from its routed netlist and shifted through (`eco_scan_sim_fault` must fail), and its four-state reset check |
 | `make antenna_strict` | the kit's antenna deck made stricter (a diode that only a higher metal joins no longer counts) on a GDS (`ANTENNA_GDS`); any marker fails (`antenna_count_fault` must fail) |
+| `make grt_check` | a fresh global route of the final placement, failing if any area is over what detailed routing can fill (`grt_check_fault` must fail) |
+| `make clock_figures` | the routed clock network: cells, wire, worst clock edge at either corner, insertion delay |
+| `make power_breakdown` | sign-off's power of the workload by cell class, unit and register group (`SIGNOFF_RUN`: a sign-off run's folder) |
 | `make correlation` | the flow's endpoint slacks against a sign-off run's (`runs/correlation.rst`) |
 | `make integration_figures` | pins by edge and clock insertion delay of a routed layout, for the integration notes |
 | `make linker_loop_proofs` | the linker loop study's proofs between RTL versions (`runs/linker_loop.rst`) |
