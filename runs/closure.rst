@@ -384,3 +384,7 @@ from its routed netlist shifted through (5,728 shift cycles), the four-state
 reset check passed, and its views were within 3.2 ps. The run took 55
 minutes. Its flow figures equal those of the record runs (setup 0.528 and
 0.530 ns, hold 0.106 and 0.107 ns, 69.5 and 69.7 mW).
+
+The kit's antenna deck made stricter (``make antenna_strict``) found no
+marker in its 31 rule categories on the base's GDS of the release run. It
+was not run on the ECO's GDS of release 1.1.

@@ -61,6 +61,7 @@ the release run of commit 28d6acf rebuilt and passed.
 | Static IR drop per rail | at most 3% | 0.16% VDD, 0.15% VSS | 0.16% VDD, 0.15% VSS | record runs |
 | Power on the workload | at most 72.5 mW | 69.5 mW (1.0: 76.3 mW) | 69.7 mW (two-bin workload; 1.0: 76.4 mW) | record runs |
 | Liberty views against flat timing | within 10 ps | 3.2 ps | 3.2 ps | release run, `make check_views`, `make eco_check_views` |
+| Stricter antenna deck | no marker | 0 markers in 31 rule categories | not run | `make antenna_strict` on the release run's base GDS |
 | Global route within its real capacity | no area over | 112% at one channel mouth, 0.6% of the die (open) | | `make grt_check` on the base |
 | DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | record runs |
 | Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | record runs |
