@@ -12,11 +12,13 @@ UTILIZATION ?= 0.56
 # outline fixed at RTL freeze from the scan netlist at UTILIZATION; the floorplan report keeps the derivation
 CORE_WIDTH ?= 2295.36
 CORE_HEIGHT ?= 1530.90
-# rows between the core's west edge and the west column, for wires between its channels, and the channels'
-# spine ends held to a lower cell density (the specification, section Floorplan)
+# rows between the core's west edge and the west column, for wires between its channels, the channels'
+# spine ends held to a lower cell density at global placement, and the two middle channels, which the spine's
+# logic spills into, held so along their length (the specification, section Floorplan)
 WEST_GAP ?= 70
 MOUTH_LENGTH ?= 200
-MOUTH_DENSITY ?= 40
+MOUTH_DENSITY ?= 60
+CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60
 CTS_MAX_SKEW ?= 0.2
 # longest wire between two cells of a clock tree, in um: a sg13g2_buf_16 keeps the clock edge under 0.2 ns at
 # the slow corner over twice this length, as far as a route round a macro stretches it
@@ -81,13 +83,13 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
 	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
-	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(THREADS)
+	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --utilization $(UTILIZATION) \
 	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --west-gap $(WEST_GAP) \
-	    --mouth-length $(MOUTH_LENGTH) --mouth-density $(MOUTH_DENSITY) \
+	    --mouth-length $(MOUTH_LENGTH) --mouth-density $(MOUTH_DENSITY) $(foreach entry,$(CHANNEL_DENSITY),--channel-density $(entry)) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) \

@@ -133,6 +133,8 @@ def main():
                         help="length in um of each channel's spine end that --mouth-density holds")
     parser.add_argument("--mouth-density", type=float, default=0.0,
                         help="largest cell density in percent at the channels' spine ends; 0 for the placer's own")
+    parser.add_argument("--channel-density", action="append", default=[], metavar="ZONE=PERCENT",
+                        help="largest cell density in percent over a channel short of its spine end")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -346,6 +348,14 @@ def main():
                 partial.append(((round(zone[2] - args.mouth_length, 3), zone[1], zone[2], zone[3]), args.mouth_density))
             elif name.startswith("east_channel"):
                 partial.append(((zone[0], zone[1], round(zone[0] + args.mouth_length, 3), zone[3]), args.mouth_density))
+    for entry in args.channel_density:
+        name, density = entry.split("=")
+        zone = zones[name]
+        if name.startswith("west_channel"):
+            area = (zone[0], zone[1], round(zone[2] - args.mouth_length, 3), zone[3])
+        else:
+            area = (round(zone[0] + args.mouth_length, 3), zone[1], zone[2], zone[3])
+        partial.append((area, float(density)))
 
     pin_spans = {
         "west": [s for s in free_spans(y0, y1, west_covered) if s[1] < box("LB0")[1]],

@@ -14,6 +14,16 @@ source flow/scan_stitch.tcl
 # placement with the chains in
 global_placement -incremental {*}$routability -density $::env(PLACE_DENSITY)
 write_def $::env(OUT_DIR)/global.def
+
+# The partial blockages at the channels' spine ends shape global placement only. Legalisation takes them for
+# keep-outs: it emptied each channel end and packed the cells to over 80% just past it, where the global route
+# then ran over what detailed routing can fill (runs/channels.rst). Legalised without them, the channel ends
+# keep the lower density that global placement gave them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 estimate_parasitics -placement
 
 # a buffer at every port
