@@ -128,7 +128,7 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/read_corners.tcl flow/timing_summary.tcl \
+	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/clock_drive.tcl flow/read_corners.tcl flow/timing_summary.tcl \
 	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha

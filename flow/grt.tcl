@@ -25,6 +25,9 @@ timing_summary global_route
 
 # repair on the global routes, with the routes of changed nets redone
 global_route -start_incremental
+source flow/clock_drive.tcl
+puts "clock drivers resized: [clock_drive $block [expr {0.25 * (1 - $::env(SLEW_MARGIN) / 100.0)}]]"
+
 # Nets that scan_mode and scan_en hold constant in this mode switch in shift mode, so design rules are
 # repaired with both free, and with a margin for the routed wires.
 unset_case_analysis [get_ports {scan_mode scan_en}]
