@@ -192,7 +192,8 @@ placement, shared tie cells, the planned SRAM branch, the register tree's
 limits, the 21 new clock gates and the ungated SRAM clocks) was reviewed with
 only the requirements beside it. The review assumed typical wire values
 (about 0.5 ohm and 0.2 fF a micron), since the plan gives none. The sign-off
-and layout figures below are those of the release 1.1 base layout.
+and layout figures below are those of the first release 1.1 base layout
+(commit 28d6acf).
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +309,106 @@ bit total, the branch wires' edges inside the channels, the corridor's
 vertical tracks, the cost of an ungated SRAM edge, tie sharing within the
 fanout limit, glitch-free latch gates and their test enable, and the
 clk_reg gates.
+
+Review of the second release 1.1 change
+=======================================
+
+The second change held the two middle channels to 60% at global placement,
+raised the channel-end holds from 40 to 60%, removed all the holds before
+legalisation, and sized up clock drivers whose pins read over 0.2 ns on the
+global routes. It was reviewed with only the requirements and the changed
+floorplan and clock tree sections beside it. The figures below are those of
+the release 1.1 base layout of commit 300142b and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The east column, placed at x = 1,521 um with 784.48 um macros, would
+       end outside the core, and it has no corridor of its own for the
+       wires between the east channels.
+     - serious
+     - None needed. The column stands at x = 1,520.64 um and ends at
+       2,305.12 um, inside the core's east edge (2,305.44 um). An east gap
+       was tried and took width from the spine (runs 41 and 42 of the
+       channels record). The east channels' wires go to the spine, not
+       between channels.
+     - The floorplan check and sign-off's macro check; the east channels
+       have no overflow in run 55.
+   * - R2
+     - Repair, tree, hold and ECO cells are added after the holds are
+       removed, so a global route judged before them says nothing of the
+       routed design.
+     - serious
+     - None needed. ``make grt_check`` routes the placement that the global
+       route stage hands to detailed routing, after its setup, hold and
+       design repair. Detailed routing then has to finish clean.
+     - ``make grt_check`` (100%, no area above); detailed routing with no
+       violation; sign-off's DRC, routing and antenna checks.
+   * - R3
+     - The logic pushed out of the middle channels lands in the corridor,
+       the north-west channel and the segment channel, and the SRAM
+       registers of LB2, LB3, LB6 and LB7 may move away from their pins.
+     - moderate
+     - None needed beyond the hold itself. The outer channels, which had no
+       overflow, took the logic (run 55: north-west channel no overflow,
+       segment channel 53 gcells into the reserve). The SRAM read paths are
+       timed by sign-off.
+     - Runs 52 to 55 of the channels record; sign-off's slack check.
+   * - R4
+     - Sizing a clock driver up after the tree is built changes the
+       latency below it and the load on its parent, and the tree is not
+       balanced again.
+     - moderate
+     - The sizing runs before the repair at global route, so setup and hold
+       are repaired on the resized tree. Two drivers were resized, both
+       sg13g2_buf_2 to sg13g2_buf_4.
+     - ``make clock_figures`` (worst clock pin 0.203 ns); sign-off's
+       clocks, slack and hold checks.
+   * - R5
+     - A channel driver of the SRAM branch midway along a 784 um pair could
+       see over 800 um of wire, and a two-port macro has a second clock
+       pin that the branch does not name.
+     - moderate
+     - None needed. The ten macros on the branch are single-port, each with
+       one clock pin, and the channel driver sits between the pair's two
+       pins. The two-port SEG macros are on the register tree.
+     - ``make clock_figures``: no clock pin over 0.25 ns at either corner.
+   * - R6
+     - LINK, SEG0 and SEG1 stay on the register tree and need hold delay
+       cells in the crowded segment channel.
+     - moderate
+     - None needed. Unchanged since release 1.0, and their hold cells are
+       inside the route judged by ``make grt_check``.
+     - Sign-off's slack check (hold at both corners).
+   * - R7
+     - The ECO's new registers could be tied to a fixed clock leaf by name,
+       which a rebuilt base renames.
+     - moderate
+     - None needed. The ECO stage picks each new register's leaf by query
+       on the routed base, by clock edge and sink count.
+     - The ECO revision's frozen, clocks and electrical checks.
+   * - R8
+     - A leaf of eight after the ECO has only the repair margin left.
+     - minor
+     - None needed. New registers join leaves that stay at seven sinks
+       where one is near.
+     - The ECO revision's clocks check.
+   * - R9
+     - The plan gives no hold multiplier for the SRAMs' two-cycle read.
+     - minor
+     - None needed in the floorplan. The constraints carry a hold
+       multiplier of one with the path's reason, and the testbench asserts
+       the two-cycle read.
+     - Sign-off's exceptions and slack checks.
+
+Cases that passed: the outline and macro area arithmetic, the column
+heights, the 0.2 ns clock repair target against the 0.25 ns limit, the
+branch's fanout and depth, the write path's setup behind the early clock,
+the ECO's leaf fanout, the register port budget and the mask output budget.

@@ -531,7 +531,12 @@ over twice that length, so a tree wire that the router sends round a macro
 stays within the 0.25 ns clock limit. A clock gate whose registers spread
 over more than 300 um, or number more than 64, is copied, and each copy
 gates the registers near it (the record link's output registers lie by their
-pins on three stretches of the east edge).
+pins on three stretches of the east edge). The builder sizes each buffer
+from the placed wire. Once the global routes are known, any clock pin whose
+estimated edge at the slow corner exceeds 0.2 ns (the 0.25 ns limit less the
+20% repair margin) has its buffer driver sized up one step, which took two
+sg13g2_buf_2 drivers to sg13g2_buf_4 in release 1.1 (one of them, in the west
+corridor, drives a tree buffer in the LB0/LB1 channel over 446 um of wire).
 
 The ten SRAMs of the line buffers and NMS rows take an early branch of their
 own from the clock port, because their data inputs need 0.9 to 1.1 ns of
@@ -612,22 +617,26 @@ the macros only Metal5 is free for signals, so north-south traffic uses the
 spine or the west corridor.
 
 Every wire between a channel's pins and the spine passes the channel's spine
-end. The last 200 um of each channel at that end are held to 40% cell
-density by partial placement blockages, and the first 20 um of the spine in
-front of each channel take no cells at global placement (soft blockages).
-The placer swells cells where its own trial routes are crowded.
+end. The last 200 um of each channel at that end are held to 60% of the
+placer's density by partial placement blockages. The two middle channels,
+between LB2 and LB3 and between LB6 and LB7, are held so over their whole
+length, since the spine's logic and the linker's readout otherwise spill
+into them and add half again to the wires that pass their ends. These blockages act at
+global placement only and are removed before legalisation, which would take
+them for keep-outs. The first 20 um of the spine in front of each channel
+take no cells at global placement (soft blockages), and the placer swells
+cells where its own trial routes are crowded.
 
 In release 1.0 the west column stood flush with the core's west edge. The
 router then used the 10 um between the column and the die's edge as the way
 between the west channels, and sent clock nets round the column there. The
 north-west channel, whose two line buffers' pins both face it, carried the
 most overflow of the route (1,465 horizontal tracks over 417 gcells). With
-the corridor and the held channel ends, the route of release 1.1 has no
-overflow there, and 2,293 tracks in all against 4,390. The tightest spot,
-at the mouth of the channel of LB6 and LB7, is still at 112% of what
-detailed routing can fill, over 0.6% of the die, so the global route is not
-yet within its real capacity everywhere. The figures of each floorplan tried are in the
-run record of the channels.
+the corridor and the held channel ends and middle channels, the global route
+of release 1.1 has no area above what detailed routing can fill (the
+tightest, in the corridor beside LB3, at 100%) and 327 tracks of overflow
+into the routing reserve, against 4,390. The figures of each floorplan
+tried are in the run record of the channels.
 
 Tied pins share tie cells. Repair gives each tied pin a tie cell of its own
 (about 4,000, most on the SRAMs' test and mask pins and on the reset pins of

@@ -91,3 +91,54 @@ capacity everywhere; the channel of LB2 and LB3 now takes most of the
 overflow into the routing reserve. Detailed routing finished with no
 violation. A log over capacity (``tests/cases/grt_check``) makes the check
 fail, as ``make grt_check_fault`` shows in CI.
+
+Channel ends after legalisation
+===============================
+
+A map of cell density along each channel of the release 1.1 base showed
+that the held channel ends were not at 40% but empty. Global placement had
+left them at 17 to 25%, and legalisation, which takes a partial blockage
+for a keep-out, moved every cell out of them and packed the first 50 to
+100 um past each blockage to 80 to 89%. The tightest area of the route lay
+just past the end of the LB6/LB7 blockage (x = 1,716 um), and the channel of
+LB2 and LB3 carried most of the overflow into the reserve.
+
+Density in percent along the LB6/LB7 channel from its spine end, in 50 um
+steps, after legalisation::
+
+   release 1.1    0   0   0   0  79  85  76  77  65  60  63  66  66  64  61  50
+   run 55        36  38  34  44  39  39  39  38  33  40  40  38  36  38  39  31
+
+With the partial blockages removed after global placement (run 52), the
+channel ends kept 20 to 35% and the channels about 60% beyond them. The
+tightest area fell to 108% and moved to the channel of LB2 and LB3. Ends
+held to 60% at global placement (run 53) gave 104%. The two middle
+channels, between LB2 and LB3 and between LB6 and LB7, then stood out. At
+the same area density they carried 265 and 279 nets past their spine ends,
+against 157 to 175 for the outer channels, because the spine's Hessian,
+ridge and NMS logic and the linker's readout spilled into them (about 600
+spine cells in the west one and 400 linker and statistics cells in the east
+one). Holding both middle channels to 60% along their whole length at global
+placement (run 55) moved that logic to the spine and the outer channels,
+which had no overflow. A 70% hold (run 54) left the segment channel at
+101%.
+
+===  ========================================  ========  ========  ==========  ==========
+Run  Placement                                 Overflow  Tightest  Above 100%  Setup (ns)
+===  ========================================  ========  ========  ==========  ==========
+52   as 49, blockages out before legalising    1,362     108%      0.2%        0.750
+53   as 52, channel ends at 60%                1,327     104%      0.2%        0.597
+54   as 53, middle channels at 70%             391       101%      0.0%        0.579
+55   as 53, middle channels at 60%             244       100%      0.0%        0.683
+===  ========================================  ========  ========  ==========  ==========
+
+Overflow is the route stage's, into the reserve of the layer adjustments;
+the tightest area and the share above 100% are those of ``make grt_check``.
+Run 55 is the release floorplan. Its fresh global route has no area above
+what detailed routing can fill, so ``make grt_check`` passes, with the
+tightest area at exactly 100% in the west corridor beside LB3 and 327 tracks
+of overflow into the reserve. That leaves no margin, and a change of
+placement can move it by two or three points either way (runs with a
+held corridor or a segment channel hold moved the tightest area between
+98 and 105% in trial placements before clock tree synthesis, and were not
+taken).

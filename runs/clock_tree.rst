@@ -110,8 +110,8 @@ lie by their pins on three stretches of the east edge and whose subtree read
 0.35 ns at three leaf inputs.
 
 With the west corridor (runs of the channels) no clock net is sent round a
-column, and the detour patch is gone. On the release 1.1 base layout
-(``make clock_figures``, slow and fast corners, extracted parasitics):
+column, and the detour patch is gone. On the first release 1.1 base layout
+(commit b844efa, ``make clock_figures``, slow and fast corners, extracted parasitics):
 
 ::
 
@@ -119,6 +119,26 @@ column, and the detour patch is gone. On the release 1.1 base layout
    clock wire: 246034 um
    clock pins: 12488, over 0.25 ns: 0
      0.216 ns clkbuf_leaf_0_clk_reg/A
+
+The held middle channels of the release floorplan (runs 52 to 55 of the
+channels record) moved the register tree, and one clock pin then read
+0.259 ns on the routed layout::
+
+   clock pins: 12502, over 0.25 ns: 1
+     0.259 ns clkbuf_8_2_0_clk_pix/A
+
+Its driver, a sg13g2_buf_2 that the tree builder had sized on placement
+estimates, stood in the west corridor and fed a sg13g2_buf_16 in the channel
+of LB0 and LB1 over 446 um of routed wire. The global route stage now sizes
+up, one step at a time, the driver of any clock pin whose edge on the global
+routes' estimate exceeds 0.2 ns, the limit less the repair margin, before
+its timing repair (commit 300142b). Two drivers went from sg13g2_buf_2 to
+sg13g2_buf_4, and on the release 1.1 base layout::
+
+   clock buffers and inverters: 2316, 32472.3 um2
+   clock wire: 243982 um
+   clock pins: 12502, over 0.25 ns: 0
+     0.203 ns clkbuf_leaf_187_clk_pix/A
 
 The figures before and after, with sign-off's clock power, latency and skew,
 are in the power record. The ECO revision adds eight flops to existing

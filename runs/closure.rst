@@ -388,3 +388,44 @@ minutes. Its flow figures equal those of the record runs (setup 0.528 and
 The kit's antenna deck made stricter (``make antenna_strict``) found no
 marker in its 31 rule categories on the base's GDS of the release run. It
 was not run on the ECO's GDS of release 1.1.
+
+Release 1.1, second build
+=========================
+
+The first release 1.1 build left its fresh global route over what detailed
+routing can fill (112% at the mouth of the LB6/LB7 channel). The channel
+holds now shape global placement only, the channel ends are held to 60% and
+the two middle channels to 60% along their length (commit cb72181, runs 52
+to 55 of the channels record), and ``make grt_check`` passes: the tightest
+area is at 100%, with no area above. On that layout one clock pin read
+0.259 ns, and the global route stage now sizes up the driver of any clock
+pin over 0.2 ns on its estimate (commit 300142b, clock tree record).
+
+Each revision's whole sign-off was run with ``--record`` on the build of
+commit 300142b (base 18 minutes, ECO 20), and both passed::
+
+   figures: ... synth_cells=34231 ... cell_area_um2=9.9499e+05 wire_length_um=3.1914e+06 power_mw=70.162 period_ns=8.333 setup_slack_ns=0.63661 hold_slack_ns=0.10795 ...
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   figures: ... synth_cells=34232 ... cell_area_um2=9.9599e+05 wire_length_um=3.2122e+06 power_mw=70.269 period_ns=8.333 setup_slack_ns=0.41376 hold_slack_ns=0.1106 ...
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's frozen check counted 130 cells added, 63 removed and 1 moved, with
+pins, outline and clock tree unchanged. Static drop was 0.18% on VDD and
+0.17% on VSS in both revisions, and the port registers' clock arrivals lay
+within 0.095 ns of their mean. The ECO's setup slack fell to 0.414 ns, on
+its new paths through the linker.
+
+==============================  ==============  ==============
+Figure                          28d6acf         300142b
+==============================  ==============  ==============
+Setup slack, base and ECO       0.528, 0.530    0.637, 0.414
+Hold slack, base and ECO        0.106, 0.107    0.108, 0.111
+Static IR drop, worst rail      0.16%           0.18%
+Power, base and ECO             69.5, 69.7 mW   70.2, 70.3 mW
+Cell area, base                 0.997 mm2       0.995 mm2
+Placed cells, base              47,483          46,932
+Worst clock pin (flow)          0.216 ns        0.203 ns
+Global route, tightest area     112%            100%
+==============================  ==============  ==============
+

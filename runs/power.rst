@@ -188,32 +188,38 @@ together shortened the clock wire. Tie cells are shared, which takes no
 power but half of the tie cells. The SRAM clocks stay ungated, as the study
 above found.
 
-The figures come from sign-off's run on the release 1.1 base layout
-(``make gds`` of commit b844efa, ``signoff run`` with slack, electrical,
-clocks and power, folder ``build/sq1``); the whole sign-off of the same
-layout gave the same power.
+The figures come from the whole sign-off of the release 1.1 base layout
+(``make gds`` of commit 300142b, ``signoff run --record``, folder
+``build/signoff/kuduro_mcd``), read by ``make power_breakdown``.
 
 =============================  ===========  ===========  ==========
 Class (mW)                     Release 1.0  Release 1.1  Change
 =============================  ===========  ===========  ==========
-Scan flops behind a gate       1.283        1.452        +0.169
-Scan flops on the free clock   35.226       29.042       -6.184
-SRAMs                          21.288       21.292       +0.004
-Clock tree buffers             11.586       10.298       -1.288
-Clock gates                    0.244        0.568        +0.324
-Hold and delay cells           0.374        0.158        -0.216
-Other buffers and inverters    3.257        3.606        +0.349
-Other logic                    3.038        3.132        +0.094
-Total                          76.296       69.547       -6.749
+Scan flops behind a gate       1.283        1.495        +0.212
+Scan flops on the free clock   35.226       29.154       -6.072
+SRAMs                          21.288       21.284       -0.004
+Clock tree buffers             11.586       10.811       -0.775
+Clock gates                    0.244        0.502        +0.258
+Hold and delay cells           0.374        0.149        -0.225
+Other buffers and inverters    3.257        3.616        +0.359
+Other logic                    3.038        3.151        +0.113
+Total                          76.296       70.162       -6.134
 =============================  ===========  ===========  ==========
 
 Flops behind a gate went from 3,807 to 5,089, and those on the free clock
-from 6,168 to 4,886. Clock gates went from 116 to 221 instances, with the
-copies that keep each gate's registers within 300 um. By unit, the linker
-fell from 11.26 to 7.37 mW, the record link from 1.29 to 0.28 mW, the
-register file from 0.91 to 0.13 mW and the pixel input from 1.60 to
-0.90 mW; the Hessian bank (21.2 mW) and the window (21.0 mW) are unchanged,
-since their registers load on every pixel.
+from 6,168 to 4,886. Clock gates went from 116 to 196 instances, with the
+copies that keep each gate's registers within 300 um. Hold and delay cells
+went from 2,341 to 1,990. By unit, the linker fell from 11.26 to 7.42 mW,
+the record link from 1.29 to 0.31 mW, the register file from 0.91 to
+0.12 mW and the pixel input from 1.60 to 0.88 mW. The Hessian bank
+(21.6 mW) and the window (21.2 mW) are unchanged, since their registers
+load on every pixel.
+
+The first release 1.1 layout (commit b844efa, before the channel holds of
+the channels record) gave 69.547 mW. Most of the 0.6 mW between them is in
+the clock tree buffers (10.298 to 10.811 mW), whose register latency at the
+slow corner rose from 2.56 to 2.84 ns once the held middle channels moved
+the spine's spill back into the spine and the outer channels.
 
 The clock network of the routed layout (``make clock_figures``, slow and
 fast corners with extracted parasitics) against that of release 1.0:
@@ -221,23 +227,23 @@ fast corners with extracted parasitics) against that of release 1.0:
 ===================================  ===========  ===========
 Figure                               Release 1.0  Release 1.1
 ===================================  ===========  ===========
-Clock tree power (sign-off)          11.83 mW     10.87 mW
-Clock buffers                        2,104        2,277
-Clock buffer area                    26,951 um2   31,792 um2
-Clock wire                           254,932 um   246,034 um
+Clock tree power (sign-off)          11.83 mW     11.31 mW
+Clock buffers                        2,104        2,316
+Clock buffer area                    26,951 um2   32,472 um2
+Clock wire                           254,932 um   243,982 um
 Clock pins over 0.25 ns              7            0
-Worst clock pin edge                 0.341 ns     0.216 ns
-Register latency, slow (sign-off)    1.91 ns      2.56 ns
-Register clock skew (sign-off)       0.64 ns      0.34 ns
-Port registers' spread (sign-off)    0.145 ns     0.148 ns
+Worst clock pin edge                 0.341 ns     0.203 ns
+Register latency, slow (sign-off)    1.91 ns      2.84 ns
+Register clock skew (sign-off)       0.64 ns      0.28 ns
+Port registers' spread (sign-off)    0.145 ns     0.094 ns
 SRAM branch latency, slow            0.66 ns      0.74 ns
 ===================================  ===========  ===========
 
 The tree has more buffers than before (the 400 um limit adds levels, and
 the gate copies add subtrees), but less wire, and the gated subtrees are
-idle on most cycles. The latency rose by 0.65 ns at the slow corner, which
+idle on most cycles. The latency rose by 0.93 ns at the slow corner, which
 the port budgets follow (the integration notes give the release layout's
 port timing).
 
-Power on the workload is 69.5 mW on the base and ECO revisions, under the
-specification's goal of 72.5 mW.
+Power on the workload is 70.2 mW on the base and 70.3 mW on the ECO
+revision, under the specification's goal of 72.5 mW.

@@ -85,6 +85,14 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           sign-off slack
 51   28d6acf              sign-off,        0.528     0         0.106               0         2.949      closure
                           --release
+52   28d6acf, holds       global route     0.750     0         0.101     1,362                        channels
+     off at legalising
+53   28d6acf, ends 60%    global route     0.597     0         0.100     1,327                        channels
+54   28d6acf, middle      global route     0.579     0         0.102     391                          channels
+     channels 70%
+55   cb72181              global route     0.683     0         0.100     244                          channels
+56   300142b              sign-off,        0.637     0         0.108     256       0         2.947      closure
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -116,7 +124,13 @@ flow's own routed figure of a trial that was taken back.
 Runs 39 to 50 use the RTL with the clock gates of release 1.1 (commit
 03349ea). Rows 39 to 49 are judged at global route, with the flow's own setup
 and hold on estimated parasitics; the record of the channels describes their
-floorplans. Row 50 is the release 1.1 base layout, with sign-off's setup and
+floorplans. Row 50 is the first release 1.1 base layout, with sign-off's setup and
 hold from its slack run and the overflow of the fresh global route of
 ``make grt_check``; row 51 is the same layout rebuilt by the release run,
 judged by its whole sign-off.
+
+Runs 52 to 56 use the same RTL. Rows 52 to 55 are judged at global route
+as before, with the overflow of the route stage into the routing reserve;
+the channels record gives the tightest area of each. Row 56 is the release
+1.1 base layout of commit 300142b, with sign-off's figures from its whole
+run and the overflow of ``make grt_check``.
