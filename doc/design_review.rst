@@ -257,10 +257,13 @@ and layout figures below are those of the first release 1.1 base layout
      - The corridor takes rows from the spine, and with the utilization
        fixed the placer has little room to relieve crowding.
      - moderate
-     - None beyond the held channel ends.
-     - ``make grt_check``: overflow into the routing reserve fell from
-       6,167 to 2,293 tracks, but the tightest area is still at 112% of what
-       detailed routing can fill, on 0.6% of the die. Listed as open.
+     - The held channel ends, and in the second change the held middle
+       channels, which return the spine's spill to the spine and the outer
+       channels.
+     - ``make grt_check``: on the first layout the tightest area was still
+       at 112% of what detailed routing can fill, on 0.6% of the die; on the
+       release layout it is at 100%, with no area above (run 55 of the
+       channels record).
    * - T7
      - The reset term in some enables is stated for the wrong kind of
        group, a zero-only group without a reset stays unknown in four-state

@@ -6,17 +6,20 @@ Release 1.1
 ===========
 
 Release 1.1 of Kuduro-MCD lowers the block's power on the workload, keeps
-every clock pin within the clock limit, and clears the north-west channel
-of the global route. The function, the ports, the outline, the SRAMs and
-the ECO revision's function are those of release 1.0. Both revisions are
-rebuilt on the new floorplan, the ECO applied as a script on the new base's
-routed database under its own goals and frozen check. One clean ``make
-signoff`` of commit 28d6acf, with its default ``--release``, rebuilt both
-revisions to GDS and gave SIGNOFF PASS for ``kuduro_mcd`` (30 checks) and
-``kuduro_mcd_eco`` (31 checks), the comparison with the recorded figures
-included, and the project's own scan, four-state, equivalence and view
-checks passed on both (closure record, section Release 1.1 run). Commit
-37ef761 stays release 1.0.
+every clock pin within the clock limit, and brings the global route within
+what detailed routing can fill. The function, the ports, the outline, the
+SRAMs and the ECO revision's function are those of release 1.0. Both
+revisions are rebuilt on the new floorplan, the ECO applied as a script on
+the new base's routed database under its own goals and frozen check. One
+clean ``make signoff`` of commit 6642272, with its default ``--release``,
+rebuilt both revisions to GDS and gave SIGNOFF PASS for ``kuduro_mcd`` (30
+checks) and ``kuduro_mcd_eco`` (31 checks), the comparison with the
+recorded figures included, and the project's own scan, four-state,
+equivalence and view checks passed on both (closure record, section Release
+1.1 run, second build). Commit 37ef761 stays release 1.0. A first release
+1.1 build, of commit 28d6acf, also passed sign-off but left its global route
+over what detailed routing can fill at one channel mouth, and is
+superseded.
 
 What changed
 ------------
@@ -27,13 +30,16 @@ What changed
   The synthesized netlist is proved equal to release 1.0's RTL, cycle by
   cycle after reset. SRAM clocks stay ungated, since an idle SRAM edge costs
   only its clock pin's charge (power record).
-- Floorplan (commit b844efa): the west column stands 69.6 um off the core's
-  west edge, the channels' spine ends are held to 40% cell density,
-  placement is routability-driven, and nearby tied pins share tie cells
-  (the specification, section Floorplan; record of the channels).
-- Clock tree (commit b844efa): the SRAM branch is planned from the
-  floorplan, tree wires stay under 400 um, and clock gates whose registers
-  spread over 300 um are copied; the detour patch is gone (the
+- Floorplan (commits b844efa and cb72181): the west column stands 69.6 um
+  off the core's west edge, the channels' spine ends and the two middle
+  channels are held to 60% of the placer's density at global placement and
+  legalised without the holds, placement is routability-driven, and nearby
+  tied pins share tie cells (the specification, section Floorplan; record of
+  the channels).
+- Clock tree (commits b844efa and 300142b): the SRAM branch is planned from
+  the floorplan, tree wires stay under 400 um, clock gates whose registers
+  spread over 300 um are copied, and clock drivers are sized up where a pin
+  reads over 0.2 ns on the global routes; the detour patch is gone (the
   specification, section Clock tree; clock tree record). The ECO stage
   picks its new registers' leaves by their clock edge (commit 7fdcdde).
 - Hand-off findings of release 1.0: the integration notes are measured on
@@ -44,36 +50,41 @@ What changed
 Figures
 -------
 
-Each revision's whole sign-off with ``--record`` (``runs/signoff.csv``):
+Each revision's whole sign-off with ``--record`` on the build of commit
+300142b (``runs/signoff.csv``), and the flow's own reports of that build:
 
 ==================================  ===========  ===========  ===========
 Figure                              1.0 base     1.1 base     1.1 ECO
 ==================================  ===========  ===========  ===========
-Power on the workload               76.3 mW      69.5 mW      69.7 mW
-Setup slack, every mode and corner  0.807 ns     0.528 ns     0.530 ns
-Hold slack, every mode and corner   0.110 ns     0.106 ns     0.107 ns
-Static IR drop, worst rail          0.13%        0.16%        0.16%
-Cells placed (``placed_cells``)     49,983       47,483       47,556
-Cell area                           1.013 mm2    0.997 mm2    0.998 mm2
-Tie cells                           3,995        1,975
-Hold and delay cells                2,341        2,374
-Clock buffers                       2,104        2,277
+Power on the workload               76.3 mW      70.2 mW      70.3 mW
+Setup slack, every mode and corner  0.807 ns     0.637 ns     0.414 ns
+Hold slack, every mode and corner   0.110 ns     0.108 ns     0.111 ns
+Static IR drop, worst rail          0.13%        0.18%        0.18%
+Cells placed (``placed_cells``)     49,983       46,932       46,999
+Cell area                           1.013 mm2    0.995 mm2    0.996 mm2
+Tie cells                           3,995        1,984
+Hold and delay cells                2,341        1,990
+Clock buffers                       2,104        2,316
 Clock pins over 0.25 ns (flow)      7            0            0
+Global route, tightest area         124%         100%
+(``make grt_check``)
 North-west channel overflow         1,465        0
-ECO cells added, removed, moved     117, 63, 0                135, 62, 1
+ECO cells added, removed, moved     117, 63, 0                130, 63, 1
 ==================================  ===========  ===========  ===========
 
 Still open
 ----------
 
-- The global route is not yet within its real capacity everywhere. ``make
-  grt_check`` finds the tightest area at the mouth of the channel of LB6 and
-  LB7 at 112% of what detailed routing can fill, over 0.6% of the die
-  (124% and 0.7% in release 1.0). Detailed routing completes with no
-  violation.
-- The hold cells did not fall (2,341 to 2,374); the clock tree is deeper
-  (register latency 2.56 ns at the slow corner against 1.91 ns), which the
-  port budgets and the integration notes follow.
+- The global route's tightest area, in the west corridor beside LB3, is at
+  exactly 100% of what detailed routing can fill, with no margin, and a
+  change of placement can move it by two or three points (record of the
+  channels).
+- The clock tree is deeper than in release 1.0 (register latency 2.84 ns
+  at the slow corner against 1.91 ns), which the port budgets and the
+  integration notes follow.
+- The ECO's global route was not judged by ``make grt_check``. The
+  stricter antenna deck (``make antenna_strict``) found no marker in either
+  revision's GDS of the build of commit 300142b.
 - Not run, as in release 1.0: the kit's extra DRC rules, density and fill,
   and DRC and LVS inside the SRAMs.
 

@@ -413,8 +413,9 @@ commit 300142b (base 18 minutes, ECO 20), and both passed::
 The ECO's frozen check counted 130 cells added, 63 removed and 1 moved, with
 pins, outline and clock tree unchanged. Static drop was 0.18% on VDD and
 0.17% on VSS in both revisions, and the port registers' clock arrivals lay
-within 0.095 ns of their mean. The ECO's setup slack fell to 0.414 ns, on
-its new paths through the linker.
+within 0.095 ns of their mean. The ECO's worst setup path (0.414 ns) runs
+from LINK's read data (``A_DOUT[55]``) into ``u_linker.u_link.rdata_q[55]``,
+one of the eight registers that the ECO adds.
 
 ==============================  ==============  ==============
 Figure                          28d6acf         300142b
@@ -428,4 +429,31 @@ Placed cells, base              47,483          46,932
 Worst clock pin (flow)          0.216 ns        0.203 ns
 Global route, tightest area     112%            100%
 ==============================  ==============  ==============
+
+Release 1.1 run, second build
+=============================
+
+Commit 6642272, which holds the recorded figures of the second build, was
+exported clean with the locked limits beside the export, and ``make signoff
+THREADS=8`` ran with its default ``SIGNOFF_FLAGS=--release``::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   both revisions and their checks passed
+
+The project's checks in that run: scan shift of all eight chains (base
+5,712 shift cycles), the four-state reset runs of the RTL and the
+synthesized netlist, the placed base netlist EQUIVALENT to the RTL, and the
+base's Liberty views within 3.5 ps of flat routed timing (slow corner;
+1.8 ps typical, 1.3 ps fast). On the ECO: both proofs EQUIVALENT, its chains
+traced from its routed netlist shifted through (chains 4 to 6 of 1,417,
+1,416 and 1,420 flops, 5,728 shift cycles), the four-state reset check
+passed, and its views were within the same 3.5 ps. The run took 60
+minutes. Its sign-off figures equal those of the record runs (setup 0.637
+and 0.414 ns, hold 0.108 and 0.111 ns, 70.2 and 70.3 mW), and on its build
+``make grt_check`` passed (tightest area 100%, none above, 256 tracks into
+the reserve) and ``make clock_figures`` found no clock pin over 0.25 ns in
+either revision (worst 0.203 ns). The stricter antenna deck found no marker
+in its 31 rule categories on either revision's GDS of the build of commit
+300142b (``make antenna_strict``).
 

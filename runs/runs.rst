@@ -93,6 +93,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 55   cb72181              global route     0.683     0         0.100     244                          channels
 56   300142b              sign-off,        0.637     0         0.108     256       0         2.947      closure
                           --record
+57   6642272              sign-off,        0.637     0         0.108     256       0         2.947      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -133,4 +135,5 @@ Runs 52 to 56 use the same RTL. Rows 52 to 55 are judged at global route
 as before, with the overflow of the route stage into the routing reserve;
 the channels record gives the tightest area of each. Row 56 is the release
 1.1 base layout of commit 300142b, with sign-off's figures from its whole
-run and the overflow of ``make grt_check``.
+run and the overflow of ``make grt_check``; row 57 is the same layout
+rebuilt by the release run of commit 6642272.

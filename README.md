@@ -13,36 +13,38 @@ SRAMs. Thresholds and status are reached through a register port on its own
 ![Routed layout](runs/layout.png)
 
 Release 1.1 lowers the block's power on the workload from 76.3 mW to
-69.5 mW, under the specification's goal of 72.5 mW, by gating the clocks of
+70.2 mW, under the specification's goal of 72.5 mW, by gating the clocks of
 1,282 register bits that hold on most cycles, planning the SRAM clock
 branch from the floorplan and sharing tie cells. The west column of SRAMs
-stands off the die's edge, which clears the north-west channel, and no clock
-pin is over the 0.25 ns clock limit at any corner. Both revisions, the base
+stands off the die's edge, the channel ends and the two middle channels are
+held to a lower cell density at global placement, no clock pin is over the
+0.25 ns clock limit at any corner, and the fresh global route has no area
+above what detailed routing can fill. Both revisions, the base
 `kuduro_mcd` and the ECO revision `kuduro_mcd_eco`, are rebuilt on the new
-floorplan. One clean `make signoff` of commit 28d6acf (its default
+floorplan. One clean `make signoff` of commit 6642272 (its default
 `--release`) gave SIGNOFF PASS for both (30 checks on the base, 31 on the
 ECO, DRC, LVS and the record check included), and the project's own scan,
 four-state, equivalence and view checks passed on both (`runs/closure.rst`,
-section Release 1.1 run). Release 1.0 stays at commit 37ef761
+section Release 1.1 run, second build). Release 1.0 stays at commit 37ef761
 (`doc/release_notes.rst`).
 
 Closed in 1.1: the power goal, the clock pins over the clock limit (7 in
-1.0, none now, with no detour buffer), the north-west channel's overflow
-(1,465 tracks in 1.0, none now), tie cells (3,995 to 1,975), and the
-hand-off findings on the integration notes, the run records' wording, the
-ci target and the specification's headings. Open: the global route is not
-yet within the real capacity everywhere (`make grt_check`: the tightest
-area, at the mouth of the channel of LB6 and LB7, is at 112% of what
-detailed routing can fill, over 0.6% of the die; `runs/channels.rst`), and
-the hold cells did not fall (2,341 in 1.0, 2,374 now). `signoff/pending` is
-empty.
+1.0, none now, with no detour buffer), the global route over what detailed
+routing can fill (124% at its tightest area in 1.0, 100% now, with no area
+above; `make grt_check`), the north-west channel's overflow (1,465 tracks
+in 1.0, none now), tie cells (3,995 to 1,984), hold and delay cells (2,341
+to 1,990), and the hand-off findings on the integration notes, the run
+records' wording, the ci target and the specification's headings. Open: the
+tightest area of the global route is at exactly 100%, with no margin
+(`runs/channels.rst`), and the clock tree is deeper than in 1.0.
+`signoff/pending` is empty.
 
 ## Targets
 
 Figures come from each revision's whole sign-off with `--record` on the
-build of commit 7fdcdde's flow (`runs/signoff.csv`; the base's
-`make gds` of that flow, the ECO's `make eco_gds` on it), whose layouts
-the release run of commit 28d6acf rebuilt and passed.
+build of commit 300142b's flow (`runs/signoff.csv`; the base's `make gds`
+of that flow, the ECO's `make eco_gds` on it), whose layouts the release
+run of commit 6642272 rebuilt and passed.
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
 |---|---|---|---|---|
@@ -52,21 +54,21 @@ the release run of commit 28d6acf rebuilt and passed.
 | Line and branch coverage | at least 90% | 98.6%, 97.2% | 98.6%, 97.3% | record runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | 100%, 95% | record runs |
 | Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | record runs |
-| Cells placed (`placed_cells`), cell area | | 47,483, 0.997 mm2 (1.0: 49,983, 1.013 mm2) | 47,556, 0.998 mm2 | record runs |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.528 ns | 0.530 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.106 ns | 0.107 ns | record runs |
+| Cells placed (`placed_cells`), cell area | | 46,932, 0.995 mm2 (1.0: 49,983, 1.013 mm2) | 46,999, 0.996 mm2 | record runs |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.637 ns | 0.414 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.108 ns | 0.111 ns | record runs |
 | Slew, capacitance, fanout against the design rules | none over | none over | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.216 ns) | none | `make clock_figures`; ECO's routed report |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.148 ns | 0.147 ns | record runs |
-| Static IR drop per rail | at most 3% | 0.16% VDD, 0.15% VSS | 0.16% VDD, 0.15% VSS | record runs |
-| Power on the workload | at most 72.5 mW | 69.5 mW (1.0: 76.3 mW) | 69.7 mW (two-bin workload; 1.0: 76.4 mW) | record runs |
-| Liberty views against flat timing | within 10 ps | 3.2 ps | 3.2 ps | release run, `make check_views`, `make eco_check_views` |
-| Stricter antenna deck | no marker | 0 markers in 31 rule categories | not run | `make antenna_strict` on the release run's base GDS |
-| Global route within its real capacity | no area over | 112% at one channel mouth, 0.6% of the die (open) | | `make grt_check` on the base |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.203 ns) | none | `make clock_figures`; ECO's routed report |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.094 ns | 0.095 ns | record runs |
+| Static IR drop per rail | at most 3% | 0.18% VDD, 0.17% VSS | 0.18% VDD, 0.17% VSS | record runs |
+| Power on the workload | at most 72.5 mW | 70.2 mW (1.0: 76.3 mW) | 70.3 mW (two-bin workload; 1.0: 76.4 mW) | record runs |
+| Liberty views against flat timing | within 10 ps | 3.5 ps | 3.5 ps | release run, `make check_views`, `make eco_check_views` |
+| Stricter antenna deck | no marker | 0 markers in 31 rule categories | 0 markers in 31 rule categories | `make antenna_strict` on each revision's GDS of the build of 300142b |
+| Global route within its real capacity | no area over | tightest area 100%, none above (1.0: 124%) | not judged | `make grt_check` on the base |
 | DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | record runs |
 | Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | record runs |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 135 added, 62 removed, 1 moved, 0 resized; pins, outline and clock tree unchanged | record runs |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes | traced from the routed netlist, 5,728 shift cycles; shift simulation passes | `make scan_sim`, `make eco_scan_sim` |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 130 added, 63 removed, 1 moved, 0 resized; pins, outline and clock tree unchanged | record runs |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes (5,712 shift cycles) | traced from the routed netlist, chains 4 to 6 of 1,417, 1,416 and 1,420, 5,728 shift cycles; shift simulation passes | `make scan_sim`, `make eco_scan_sim` (release run) |
 | Equivalence with the RTL | proved | placed netlist EQUIVALENT; synthesized netlist equal to the 1.0 RTL (`make rtl_equiv`) | both proofs EQUIVALENT | `make equiv`, `make eco_equiv` |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
