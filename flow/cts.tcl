@@ -50,8 +50,12 @@ estimate_parasitics -placement
 # splitting it. The skew bound keeps the tree builder from spending skew on paths.
 # No wire of the tree runs further than CTS_BUF_DISTANCE between two of its cells, so that a net that the router
 # sends the long way round a macro still keeps its clock edge within the limit.
+# The trunk takes only the two largest buffers. Left to choose, the tree builder put sg13g2_buf_2 on trunk wires
+# of up to 400 um, at 0.15 to 0.3 ns a stage, and the registers' latency ranged from 2.8 to 3.4 ns between
+# placements that differed only in their spare cells (runs/spares.rst).
 clock_tree_synthesis -sink_clustering_size 7 -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew $::env(CTS_MAX_SKEW) \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -tree_buf {sg13g2_buf_8 sg13g2_buf_16} \
+    -max_skew $::env(CTS_MAX_SKEW) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
 source flow/sram_branch.tcl
