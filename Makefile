@@ -8,6 +8,11 @@ PLACE_ROUTABILITY ?= 1
 # tied pins within this reach in um share a tie cell, up to the kit's fanout limit of eight
 TIE_RADIUS ?= 20
 TIE_FANOUT ?= 8
+# spare groups: their spacing in um over the linker's regions and over the other zones, and the flops at LINK's
+# read data (the specification, section Spare cells)
+SPARE_LOOP_PITCH ?= 200
+SPARE_GRID_PITCH ?= 200
+SPARE_LINK_FLOPS ?= 8
 UTILIZATION ?= 0.56
 # outline fixed at RTL freeze from the scan netlist at UTILIZATION; the floorplan report keeps the derivation
 CORE_WIDTH ?= 2295.36
@@ -97,13 +102,16 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 
 # global placement, scan chains, placement repair
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl \
-	    flow/tie_share.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(TIE_RADIUS) $(TIE_FANOUT) $(THREADS)
+	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl \
+	    flow/tie_share.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(TIE_RADIUS) $(TIE_FANOUT) \
+	    $(SPARE_LOOP_PITCH) $(SPARE_GRID_PITCH) $(SPARE_LINK_FLOPS) $(THREADS)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	mkdir -p $(@D)
 	IN_DIR=$(BUILD)/floorplan OUT_DIR=$(@D) SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
 	    PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) TIE_RADIUS=$(TIE_RADIUS) TIE_FANOUT=$(TIE_FANOUT) \
+	    PLAN=$(BUILD)/floorplan/plan.tcl SPARE_LOOP_PITCH=$(SPARE_LOOP_PITCH) SPARE_GRID_PITCH=$(SPARE_GRID_PITCH) \
+	    SPARE_LINK_FLOPS=$(SPARE_LINK_FLOPS) \
 	    $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
 	python3 flow/place_report.py $(@D)/place.log
 
@@ -141,16 +149,23 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	grep -e "^summary" -e "GRT-0018" $(@D)/grt.log
 
 # a fresh global route of the final placement, judged against the real capacity
-.PHONY: grt_check grt_check_fault
-grt_check: $(BUILD)/grt/grt.odb
-	mkdir -p $(BUILD)/grt_check
-	IN_DIR=$(BUILD)/grt ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
-	    $(PNR) flow/grt_check.tcl > $(BUILD)/grt_check/grt_check.log 2>&1 || (tail -20 $(BUILD)/grt_check/grt_check.log; false)
-	python3 flow/grt_check.py $(BUILD)/grt_check/grt_check.log
+.PHONY: grt_check eco_grt_check grt_check_fault
+define grt_check_run
+	mkdir -p $(2)
+	IN_ODB=$(1) ADJUST_METAL2=$(ADJUST_METAL2) ADJUST_METAL3=$(ADJUST_METAL3) ADJUST_UPPER=$(ADJUST_UPPER) \
+	    $(PNR) flow/grt_check.tcl > $(2)/grt_check.log 2>&1 || (tail -20 $(2)/grt_check.log; false)
+	python3 flow/grt_check.py $(2)/grt_check.log
+endef
 
-# a log with an area over what detailed routing can fill must fail
+grt_check: $(BUILD)/grt/grt.odb
+	$(call grt_check_run,$(BUILD)/grt/grt.odb,$(BUILD)/grt_check)
+
+
+# a log with an area over what detailed routing can fill must fail, and so must one of a route that routed
+# nothing (the same log with no wire), as on a database whose nets keep their wires
 grt_check_fault:
 	! python3 flow/grt_check.py tests/cases/grt_check/over_capacity.log
+	! python3 flow/grt_check.py tests/cases/grt_check/nothing_routed.log
 
 # the kit's extraction rules with each corner's capacitance scale
 $(RULES_DIR)/capacitance_%.rules: flow/scale_rules.py
@@ -190,6 +205,14 @@ picture: runs/layout.png
 runs/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/route/route.def PICTURE=$@ PICTURE_WIDTH=800 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1 || (tail -10 $(BUILD)/route/picture.log; false)
+
+# the spare cells over the placement
+.PHONY: spares_picture
+spares_picture: runs/spares.png
+
+runs/spares.png: $(BUILD)/route/route.odb flow/spares_picture.py
+	python3 flow/spares_picture.py --def $(BUILD)/route/route.def --out $@ \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/place/placed.odb
@@ -246,18 +269,23 @@ early: $(BUILD)/place/placed.odb
 SIGNOFF_FLAGS ?= --release
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR)
 	$(MAKE) gds BUILD=$(BUILD)
 	$(MAKE) eco_rtl
 	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
+	$(MAKE) eco_metal_gds ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)
 	failed=""; \
 	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd"; \
-	$(MAKE) scan_sim xcheck equiv views check_views BUILD=$(BUILD) || failed="$$failed base_checks"; \
+	$(MAKE) scan_sim xcheck equiv views check_views grt_check BUILD=$(BUILD) || failed="$$failed base_checks"; \
 	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start $(SIGNOFF_FLAGS) \
 	    || failed="$$failed kuduro_mcd_eco"; \
-	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_views eco_check_views ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
+	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_views eco_check_views eco_grt_check ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
 	    || failed="$$failed eco_checks"; \
-	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "both revisions and their checks passed"
+	signoff run signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start \
+	    $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd_eco_metal"; \
+	$(MAKE) eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_views eco_metal_check_views \
+	    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD) || failed="$$failed eco_metal_checks"; \
+	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all three revisions and their checks passed"
 
 # the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
 .PHONY: clock_figures power_breakdown eco_power_breakdown
@@ -457,6 +485,10 @@ $(ECO_BUILD)/gds/$(ECO_TOP).gds: $(ECO_BUILD)/route/route.odb flow/gds.py
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
 
+# a fresh global route of the ECO revision's final placement, from its routed database
+eco_grt_check: $(ECO_BUILD)/route/route.odb
+	$(call grt_check_run,$(ECO_BUILD)/route/route.odb,$(ECO_BUILD)/grt_check)
+
 # the ECO's timing, electrical, routing, frozen and equivalence checks
 # the ECO revision from the base's routed layout, then its whole sign-off
 eco_signoff:
@@ -495,6 +527,135 @@ eco_xcheck: $(ECO_BUILD)/synth/synth.v
 
 eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 	signoff run signoff/kuduro_mcd_eco.toml --only frozen,equiv,slack,electrical,routing --out build/eco_signoff_quick -j $(THREADS)
+
+# the metal-only revision: the ECO's change on the base's routed database, made of the base's spare cells with
+# only connections changed, and routed again on the touched nets alone below Metal5
+ECO_METAL_BUILD ?= build/eco_metal
+ECO_METAL_BASE ?= $(BUILD)
+ECO_METAL_TOP = kuduro_mcd_eco_metal
+# LINK_TWO_BIN's flop stands by the upper neighbours' stage 2 registers, whose qualification it feeds
+ECO_METAL_NEAR ?= u_regs.link_two_bin_q=u_linker.s2_up_ok
+
+.PHONY: eco_metal_start eco_metal_patch eco_metal_route eco_metal_gds eco_metal_signoff
+
+eco_metal_start: $(ECO_METAL_BUILD)/start/route.odb
+eco_metal_patch: $(ECO_METAL_BUILD)/patch/patch.tcl
+eco_metal_route: $(ECO_METAL_BUILD)/route/route.odb
+eco_metal_gds: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
+
+# the base's routed layout and netlists, and the patched RTL's synthesized netlist, which the revision shares
+# with the ECO revision
+$(ECO_METAL_BUILD)/start/inputs.sha: $(ECO_BUILD)/synth/synth.v FORCE
+	@$(STAMP) $@ $(ECO_METAL_BASE)/route/route.odb $(ECO_METAL_BASE)/route/route.def $(ECO_METAL_BASE)/route/route.v \
+	    $(ECO_METAL_BASE)/synth/synth.v $(ECO_BUILD)/synth/synth.v
+
+$(ECO_METAL_BUILD)/start/route.odb: $(ECO_METAL_BUILD)/start/inputs.sha
+	mkdir -p $(@D) $(ECO_METAL_BUILD)/synth
+	cp $(ECO_METAL_BASE)/route/route.odb $(ECO_METAL_BASE)/route/route.def $(ECO_METAL_BASE)/route/route.v $(@D)/
+	cp $(ECO_METAL_BASE)/synth/synth.v $(@D)/synth.v
+	rm -rf $(ECO_METAL_BUILD)/synth/stages
+	cp -r $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/synth/stages $(ECO_METAL_BUILD)/synth/
+
+# connection edits: the changed registers' cones as spare gates, and the new registers on spare flops
+$(ECO_METAL_BUILD)/patch/inputs.sha: $(ECO_METAL_BUILD)/start/route.odb FORCE
+	@$(STAMP) $@ $(ECO_METAL_BUILD)/start/inputs.sha flow/eco_metal_patch.py flow/eco_patch.py flow/net_shapes.py \
+	    flow/wiring_diff.py -- $(ECO_METAL_NEAR)
+
+$(ECO_METAL_BUILD)/patch/patch.tcl: $(ECO_METAL_BUILD)/patch/inputs.sha
+	mkdir -p $(@D)
+	python3 flow/eco_metal_patch.py --base $(ECO_METAL_BUILD)/start/synth.v --patched $(ECO_METAL_BUILD)/synth/synth.v \
+	    $(foreach entry,$(ECO_METAL_NEAR),--near $(entry)) \
+	    --routed $(ECO_METAL_BUILD)/start/route.v --def $(ECO_METAL_BUILD)/start/route.def --tcl $@ \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+	    > $(@D)/patch.log || (tail -5 $(@D)/patch.log; false)
+	grep -e "^changed" -e "^new registers" -e "^summary" $(@D)/patch.log
+
+# edits and the edited DEF, the kept nets cut back, the held route in a scratch session, the splice, then the
+# database and netlist; every touched net must reach all its pins, and wiring_diff fails the run if any other
+# net's wiring, a kept net's old wire, the special nets or Via4 and above changed
+ECO_METAL_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+ECO_METAL_FROZEN = Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+$(ECO_METAL_BUILD)/route/inputs.sha: $(ECO_METAL_BUILD)/patch/patch.tcl $(RULES_SLOW) $(RULES_FAST) FORCE
+	@$(STAMP) $@ $(ECO_METAL_BUILD)/patch/inputs.sha flow/eco_metal_route.tcl flow/read_corners.tcl \
+	    flow/net_shapes.py flow/held_wiring.py flow/wiring_diff.py flow/extraction.tcl flow/layer_resistance.tcl \
+	    flow/corner_parasitics.tcl flow/timing_summary.tcl $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
+	    -- $(THREADS)
+
+$(ECO_METAL_BUILD)/route/route.odb: $(ECO_METAL_BUILD)/route/inputs.sha
+	mkdir -p $(@D)
+	rm -f $@
+	START_DIR=$(ECO_METAL_BUILD)/start EDITS=$(ECO_METAL_BUILD)/patch/patch.tcl OUT_DIR=$(@D) ECO_STEP=patch \
+	    $(PNR) flow/eco_metal_route.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; false)
+	python3 flow/net_shapes.py trim --base $(ECO_METAL_BUILD)/start/route.def --edited $(@D)/edited.def \
+	    --nets $(@D)/kept_nets.txt --frozen $(ECO_METAL_FROZEN) --lef $(ECO_METAL_LEF) --out $(@D)/patched.def \
+	    --branches $(@D)/branches.txt > $(@D)/trim.log || (tail -20 $(@D)/trim.log; false)
+	OUT_DIR=$(@D) ECO_STEP=route $(PNR) flow/eco_metal_route.tcl > $(@D)/held_route.log 2>&1 \
+	    || (tail -20 $(@D)/held_route.log; false)
+	python3 flow/held_wiring.py --patched $(@D)/patched.def --held $(@D)/held.def --nets $(@D)/touched_nets.txt \
+	    --kept $(@D)/kept_nets.txt --branches $(@D)/branches.txt --lef $(ECO_METAL_LEF) --out $(@D)/route.def
+	OUT_DIR=$(@D) SDC=$(FUNC_SDC) ECO_STEP=write $(PNR) flow/eco_metal_route.tcl > $(@D)/write.log 2>&1 \
+	    || (tail -20 $(@D)/write.log; rm -f $@; false)
+	python3 flow/net_shapes.py opens --routed $(@D)/route.def --nets $(@D)/touched_nets.txt --lef $(ECO_METAL_LEF) \
+	    > $(@D)/opens.txt || (tail -20 $(@D)/opens.txt; rm -f $@; false)
+	python3 flow/wiring_diff.py $(ECO_METAL_BUILD)/start/route.def $(@D)/route.def --allowed $(@D)/touched_nets.txt \
+	    --kept $(@D)/kept_nets.txt --frozen $(ECO_METAL_FROZEN) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    > $(@D)/wiring_diff.txt || (tail -20 $(@D)/wiring_diff.txt; rm -f $@; false)
+	tail -q -n 1 $(@D)/opens.txt $(@D)/wiring_diff.txt
+	grep -e "^eco_metal" -e "^summary" -e "^net_shapes" $(@D)/*.log
+
+$(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds: $(ECO_METAL_BUILD)/route/route.odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd routed=$(ECO_METAL_BUILD)/route/route.def -rd out=$@ -rd top=$(TOP) \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
+	tail -1 $(@D)/gds.log
+
+eco_metal_signoff:
+	rm -rf $(ECO_METAL_BUILD)
+	$(MAKE) eco_rtl
+	$(MAKE) eco_metal_gds ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(ECO_METAL_BASE)
+	signoff run signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start
+
+eco_metal_signoff_quick: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
+	signoff run signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start \
+	    --only frozen,equiv,slack,electrical,routing,clocks --out build/eco_metal_signoff_quick -j $(THREADS)
+
+# the project's checks of the metal-only revision, as of the ECO revision
+.PHONY: eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_views eco_metal_check_views eco_metal_antenna \
+    eco_metal_signoff_quick
+
+# equivalence with the patched RTL, through the ECO's synthesized netlist
+eco_metal_equiv: $(ECO_METAL_BUILD)/route/route.odb
+	rm -rf $(ECO_METAL_BUILD)/equiv
+	mkdir -p $(ECO_METAL_BUILD)/equiv/in
+	cp $(ECO_METAL_BUILD)/synth/synth.v $(ECO_METAL_BUILD)/equiv/in/synth.v
+	cp -r $(ECO_METAL_BUILD)/synth/stages $(ECO_METAL_BUILD)/equiv/in/stages
+	cp $(ECO_METAL_BUILD)/route/route.v $(ECO_METAL_BUILD)/equiv/in/routed.v
+	$(ECO_EQUIV) $(ECO_METAL_BUILD)/equiv $(TOP) $(ECO_RTL_FILES)
+
+# chains traced from the routed netlist are the base's, since the spare flops were stitched in the base
+eco_metal_scan_sim: $(ECO_METAL_BUILD)/route/route.odb
+	mkdir -p $(ECO_METAL_BUILD)/scan
+	python3 flow/scan_chain_list.py --netlist $(ECO_METAL_BUILD)/route/route.v --reference $(ECO_METAL_BASE)/place/scan_chains.txt \
+	    --out $(ECO_METAL_BUILD)/scan/scan_chains.txt
+	cmp $(ECO_METAL_BUILD)/scan/scan_chains.txt $(ECO_METAL_BASE)/place/scan_chains.txt
+	tools/run_scan.sh $(ECO_METAL_BUILD)/route/route.v $(ECO_METAL_BUILD)/scan/scan_chains.txt $(ECO_METAL_BUILD)/scan/good.log
+
+# four-state reset run of the patched RTL and of the revision's routed netlist, whose spare flops stand in for
+# the new registers
+eco_metal_xcheck: $(ECO_METAL_BUILD)/route/route.odb
+	mkdir -p $(ECO_METAL_BUILD)/xcheck
+	printf "%s\n" $(ECO_RTL_FILES) > $(ECO_METAL_BUILD)/xcheck/rtl.f
+	echo $(ECO_METAL_BUILD)/route/route.v > $(ECO_METAL_BUILD)/xcheck/netlist.f
+	tools/run_xcheck.sh $(ECO_METAL_BUILD)/xcheck/rtl.f $(ECO_METAL_BUILD)/xcheck/rtl.log
+	tools/run_xcheck.sh $(ECO_METAL_BUILD)/xcheck/netlist.f $(ECO_METAL_BUILD)/xcheck/netlist.log
+
+# the stricter antenna deck on the revision's GDS
+eco_metal_antenna: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
+	$(MAKE) antenna_strict ANTENNA_GDS=$(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds ANTENNA_OUT=$(ECO_METAL_BUILD)/antenna
+
 
 # hand-off views, their check against flat timing, and the integration figures
 include flow/views.mk

@@ -122,9 +122,12 @@ def main():
         failures.append(f"starting utilization {100 * start:.1f}% over {100 * START_UTILIZATION:.1f}%")
 
     # density by region at global placement, before trees, ties and repair add their buffers
+    # The spare cells are a reserve that the placement script puts on a grid of its own, not a unit's logic,
+    # so they are left out; the fresh global route of the final placement judges the room that they take.
     if args.global_def:
         placed = read_def(args.global_def)[1]
-        cells = [c for c in placed if not c[1].startswith("RM_IHPSG13") and c[1] in sizes]
+        cells = [c for c in placed if not c[1].startswith("RM_IHPSG13") and c[1] in sizes
+                 and not c[0].startswith("spare_")]
     blockages = plan["blockages"]
     for unit, boxes in list(plan["regions"].items()) + [("spine", [plan["zones"]["spine"]])]:
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)

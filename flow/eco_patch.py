@@ -195,68 +195,67 @@ class Signatures:
         return self.width // 256 <= count <= self.width - self.width // 256
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist that the routed design was built from")
-    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--routed", required=True, help="netlist written from the routed design")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--near", required=True, help="register beside which new registers are placed")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--width", type=int, default=8192, help="random patterns at once")
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
+class Change:
+    """The changed sinks and new registers of the patched netlist, and the copied cones that feed them."""
 
-    outputs = read_directions(args.lef)
-    base = Netlist(args.base, outputs)
-    patched = Netlist(args.patched, outputs)
-    routed = Netlist(args.routed, outputs)
-    signatures = Signatures(args.width, args.seed)
-    base_key = signatures.of_netlist(base, outputs)
-    patched_key = signatures.of_netlist(patched, outputs)
-    routed_key = signatures.of_netlist(routed, outputs)
+    def __init__(self, base_path, patched_path, routed_path, lefs, width=8192, seed=1):
+        self.outputs = outputs = read_directions(lefs)
+        self.base = base = Netlist(base_path, outputs)
+        self.patched = patched = Netlist(patched_path, outputs)
+        self.routed = routed = Netlist(routed_path, outputs)
+        signatures = Signatures(width, seed)
+        base_key = signatures.of_netlist(base, outputs)
+        self.patched_key = patched_key = signatures.of_netlist(patched, outputs)
+        routed_key = signatures.of_netlist(routed, outputs)
 
-    # every gate output of the routed design by key; a gate's name says nothing of its function
-    # there, since timing repair moves inverters across gates that keep their synthesized names
-    available = {}
-    for net, (name, pin) in sorted(routed.drivers.items()):
-        if is_source(routed.cells[name][0]):
-            continue
-        value = routed_key(net)
-        if signatures.telling(value):
-            available.setdefault(value, (name, pin))
-
-    # sinks whose function changed: register and macro inputs, and output ports
-    changed = []
-    new_registers = []
-    for name, (master, connections) in patched.cells.items():
-        if not is_source(master):
-            continue
-        label = register_name(name) if is_register(master) else name
-        base_name = base.by_register.get(label) if is_register(master) else (name if name in base.cells else None)
-        if base_name is None:
-            new_registers.append(name)
-            continue
-        base_connections = base.cells[base_name][1]
-        for pin, net in connections.items():
-            if pin in outputs.get(master, ()) or pin == "CLK":
+        # every gate output of the routed design by key; a gate's name says nothing of its function
+        # there, since timing repair moves inverters across gates that keep their synthesized names
+        self.available = {}
+        for net, (name, pin) in sorted(routed.drivers.items()):
+            if is_source(routed.cells[name][0]):
                 continue
-            if pin not in base_connections or base_key(base_connections[pin]) != patched_key(net):
-                changed.append((name, pin, net))
-    for port in sorted(patched.outputs):
-        net = patched.aliases.get(port, port)
-        base_net = base.aliases.get(port, port)
-        if port.startswith("scan_out"):
-            continue
-        if base_key(base_net) != patched_key(net):
-            changed.append(("port", port, net))
+            value = routed_key(net)
+            if signatures.telling(value):
+                self.available.setdefault(value, (name, pin))
 
-    # copy the unmatched cone of every changed pin
-    copied = {}
-    new_nets = {}
-    order = []
+        # sinks whose function changed: register and macro inputs, and output ports
+        self.changed = []
+        self.new_registers = []
+        for name, (master, connections) in patched.cells.items():
+            if not is_source(master):
+                continue
+            label = register_name(name) if is_register(master) else name
+            base_name = base.by_register.get(label) if is_register(master) else (name if name in base.cells else None)
+            if base_name is None:
+                self.new_registers.append(name)
+                continue
+            base_connections = base.cells[base_name][1]
+            for pin, net in connections.items():
+                if pin in outputs.get(master, ()) or pin == "CLK":
+                    continue
+                if pin not in base_connections or base_key(base_connections[pin]) != patched_key(net):
+                    self.changed.append((name, pin, net))
+        for port in sorted(patched.outputs):
+            net = patched.aliases.get(port, port)
+            base_net = base.aliases.get(port, port)
+            if port.startswith("scan_out"):
+                continue
+            if base_key(base_net) != patched_key(net):
+                self.changed.append(("port", port, net))
 
-    def need(net):
+        # copy the unmatched cone of every changed pin
+        self.copied = {}
+        self.order = []
+        for name, pin, net in self.changed:
+            self.need(net)
+        for name in self.new_registers:
+            for pin, net in patched.cells[name][1].items():
+                if pin not in outputs.get(patched.cells[name][0], ()) and pin not in ("CLK", "RESET_B"):
+                    self.need(net)
+
+    def need(self, net):
+        """Where a net of the patched netlist comes from: a tie, a port, the routed design or a copied gate."""
+        patched, routed, outputs = self.patched, self.routed, self.outputs
         net = patched.aliases.get(net, net)
         if net in ("1'b0", "1'b1"):
             return ("tie", net)
@@ -270,23 +269,34 @@ def main():
             if name in routed.cells:
                 return ("routed", (name, pin))
             return ("new", net)
-        key = patched_key(net)
-        if key in available:
-            return ("routed", available[key])
-        if name not in copied:
-            copied[name] = None
+        key = self.patched_key(net)
+        if key in self.available:
+            return ("routed", self.available[key])
+        if name not in self.copied:
+            self.copied[name] = None
             for input_pin, input_net in patched.cells[name][1].items():
                 if input_pin not in outputs.get(master, ()):
-                    need(input_net)
-            order.append(name)
+                    self.need(input_net)
+            self.order.append(name)
         return ("new", net)
 
-    for name, pin, net in changed:
-        need(net)
-    for name in new_registers:
-        for pin, net in patched.cells[name][1].items():
-            if pin not in outputs.get(patched.cells[name][0], ()) and pin not in ("CLK", "RESET_B"):
-                need(net)
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="netlist that the routed design was built from")
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed design")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--near", required=True, help="register beside which new registers are placed")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--width", type=int, default=8192, help="random patterns at once")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    change = Change(args.base, args.patched, args.routed, args.lef, args.width, args.seed)
+    outputs, patched, routed = change.outputs, change.patched, change.routed
+    changed, new_registers, copied, order, need = change.changed, change.new_registers, change.copied, change.order, change.need
+    new_nets = {}
 
     def ref(net):
         net = patched.aliases.get(net, net)
@@ -384,13 +394,15 @@ def main():
 
     for name in new_registers:
         if register_name(name).startswith("u_regs.link_two_bin"):
-            clock = [routed.by_register[args.near]]
+            # the named register's leaf first, and its neighbours by name should that leaf be full
+            clock = [routed.by_register[args.near]] + nearest(name, "CLK", args.near, 200)
             if patched.cells[patched.by_register[args.near]][1]["CLK"] != patched.cells[name][1]["CLK"]:
                 sys.exit(f"eco: {args.near} is on another clock than {name}")
         else:
             # enough candidates that one of them sits on a leaf with room to stay at seven sinks
             clock = nearest(name, "CLK", name, 200)
-        reset = nearest(name, "RESET_B", clock[0], 40)
+        # tie cells near the base's spares often serve the limit of eight, so the search reaches as far
+        reset = nearest(name, "RESET_B", clock[0], 200)
         emit(f"dict set clock_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in clock)}}}")
         emit(f"dict set reset_neighbour {{{name}}} {{{' '.join('{' + other + '}' for other in reset)}}}")
     emit(f"set new_registers {{{' '.join('{' + name + '}' for name in new_registers)}}}")

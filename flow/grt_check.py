@@ -11,8 +11,12 @@ def main():
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", text, re.M)
     tightest = re.findall(r"GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)% of what "
                           r"detailed routing can fill; ([\d.]+)% of the die is above 100%", text)
-    if not totals or not tightest:
-        sys.exit(f"{sys.argv[1]}: no final congestion report or no tightest area")
+    wirelength = re.findall(r"GRT-0018\] Total wirelength: (\d+) um", text)
+    if not totals or not tightest or not wirelength:
+        sys.exit(f"{sys.argv[1]}: no final congestion report, tightest area or wirelength")
+    # a route that routed nothing, such as one run on a database that is already routed, judges nothing
+    if int(wirelength[-1]) == 0:
+        sys.exit(f"{sys.argv[1]}: the global route routed no net")
     max_h, max_v, overflow = (int(v) for v in totals[-1])
     x0, y0, x1, y1, fill, above = tightest[-1]
     print(f"overflow into the reserve {overflow} tracks (max {max_h} horizontal, {max_v} vertical); tightest area ({x0}, {y0}) "

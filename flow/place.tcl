@@ -9,11 +9,18 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_antennanp}
 # The placer's own repair strings rebuffer chains along the reset net, so repair is left to repair_design.
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # placement with the chains in
+# The spare groups hold their places here and are legalized with the other cells.
 global_placement -incremental {*}$routability -density $::env(PLACE_DENSITY)
 write_def $::env(OUT_DIR)/global.def
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # The partial blockages at the channels' spine ends shape global placement only. Legalisation takes them for
 # keep-outs: it emptied each channel end and packed the cells to over 80% just past it, where the global route
@@ -45,6 +52,14 @@ foreach name [tree_reset_roots $block] {
 tree_build $block [[$block findBTerm scan_en] getNet] tree_scan_en {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 repair_design
 source flow/tie_share.tcl
+
+# spare gates are kept from repair from here on
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && ![string match sg13g2_*df* $master] && ![string match sg13g2_tie* $master]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

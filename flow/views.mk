@@ -1,4 +1,4 @@
-.PHONY: views eco_views check_views eco_check_views check_views_fault
+.PHONY: views eco_views eco_metal_views check_views eco_check_views eco_metal_check_views check_views_fault
 
 # corner, cell Liberty and SRAM Liberty of each view
 # The SRAMs' fast view is characterised at -55 C, against the cells' -40 C.
@@ -76,6 +76,15 @@ check_views:
 
 eco_check_views:
 	$(call check_views_run,$(ECO_BUILD),$(ECO_TOP),--present $(ECO_REGISTER))
+
+eco_metal_views: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds flow/views.tcl $(RULES_SLOW) $(RULES_FAST)
+	$(call write_views,$(ECO_METAL_BUILD),$(ECO_METAL_TOP),$(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds)
+
+# the metal-only revision's new registers are spare flops of the base, so its views are told apart by the first
+# net that its edits create
+eco_metal_check_views:
+	$(call check_views_run,$(ECO_METAL_BUILD),$(ECO_METAL_TOP),--present \
+	    $$(sed -n 's/^net_at {\(spare_[^}]*\)} \([A-Z]*\)$$/eco_\1_\2/p' $(ECO_METAL_BUILD)/patch/patch.tcl | head -1))
 
 # one setup arc of the slow view made 10% optimistic must fail the comparison on that arc
 check_views_fault:

@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+"""Writes a metal-only ECO as connection edits on the routed database, using the base's spare cells."""
+
+import argparse
+import collections
+import math
+import re
+import sys
+
+from eco_patch import Change, is_register, register_name
+from net_shapes import Layout
+from wiring_diff import Def, Lef
+
+# each gate of the patched netlist as spare gates; '#N' is the output of the Nth gate of the list, and the
+# last gate drives the original output
+SPARE_FORMS = {
+    "inv": [("sg13g2_inv_2", {"A": "A"})],
+    "buf": [("sg13g2_buf_2", {"A": "A"})],
+    "nand2": [("sg13g2_nand2_1", {"A": "A", "B": "B"})],
+    "nor2": [("sg13g2_nor2_1", {"A": "A", "B": "B"})],
+    "nand3": [("sg13g2_nand3_1", {"A": "A", "B": "B", "C": "C"})],
+    "nor3": [("sg13g2_nor3_1", {"A": "A", "B": "B", "C": "C"})],
+    "xor2": [("sg13g2_xor2_1", {"A": "A", "B": "B"})],
+    "xnor2": [("sg13g2_xnor2_1", {"A": "A", "B": "B"})],
+    "a21oi": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"})],
+    "o21ai": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1"})],
+    "a22oi": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})],
+    "mux2": [("sg13g2_mux2_1", {"A0": "A0", "A1": "A1", "S": "S"})],
+    "and2": [("sg13g2_nand2_1", {"A": "A", "B": "B"}), ("sg13g2_inv_2", {"A": "#0"})],
+    "or2": [("sg13g2_nor2_1", {"A": "A", "B": "B"}), ("sg13g2_inv_2", {"A": "#0"})],
+    "a21o": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("sg13g2_inv_2", {"A": "#0"})],
+    "o21a": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("sg13g2_inv_2", {"A": "#0"})],
+    "nor2b": [("sg13g2_inv_2", {"A": "B_N"}), ("sg13g2_nor2_1", {"A": "A", "B": "#0"})],
+    "nand2b": [("sg13g2_inv_2", {"A": "A_N"}), ("sg13g2_nand2_1", {"A": "#0", "B": "B"})],
+    "nand3b": [("sg13g2_inv_2", {"A": "A_N"}), ("sg13g2_nand3_1", {"A": "#0", "B": "B", "C": "C"})],
+    "nand4": [("sg13g2_nand2_1", {"A": "A", "B": "B"}), ("sg13g2_nand2_1", {"A": "C", "B": "D"}),
+              ("sg13g2_nor2_1", {"A": "#0", "B": "#1"}), ("sg13g2_inv_2", {"A": "#2"})],
+    "a221oi": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}), ("sg13g2_inv_2", {"A": "#0"}),
+               ("sg13g2_nor2_1", {"A": "#1", "B": "C1"})],
+}
+OUTPUT_PIN = {"sg13g2_xor2_1": "X", "sg13g2_mux2_1": "X", "sg13g2_buf_2": "X"}
+MUX = "sg13g2_mux2_1"
+SPARE = re.compile(r"^spare_")
+
+
+def read_macro_pins(lefs):
+    """Pin centres of the macros (RM_*) and their sizes, in um, from their LEF."""
+    pins = {}
+    sizes = {}
+    macro = pin = None
+    for path in lefs:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] if words[1].startswith("RM_") else None
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "RECT" and (macro, pin) not in pins:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                pins[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins, sizes
+
+
+def read_places(path):
+    """Cell origins, masters, orientations and port places of a DEF, in um."""
+    places = {}
+    ports = {}
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section, re.M):
+        places[name.replace("\\", "")] = (int(x) / units, int(y) / units, master, orient)
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for block in section.split(";\n"):
+        name = re.search(r"^\s*- (\S+)", block, re.M)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+        if name and place:
+            ports[name.group(1).replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
+    if not places or not ports:
+        sys.exit(f"eco_metal: no cells or ports read from {path}")
+    return places, ports
+
+
+def pin_place(places, macro_pins, sizes, name, pin):
+    """A pin's place: a macro's from its LEF, any other cell's at its origin."""
+    x, y, master, orient = places[name.replace("\\", "")]
+    if (master, pin) not in macro_pins:
+        return (x, y)
+    px, py = macro_pins[(master, pin)]
+    width, height = sizes[master]
+    if orient == "N":
+        return (x + px, y + py)
+    if orient == "FS":
+        return (x + px, y + height - py)
+    sys.exit(f"eco_metal: macro {name} in orientation {orient}")
+
+
+def covered_outputs(def_path, lefs, spares, reach=300):
+    """Spare gates whose output pin lies under other nets' Metal2 with no room for a via beside it, so that a
+    change in metal alone cannot reach it. reach is the via's Metal2 landing and spacing, in database units."""
+    layout = Layout(Def(def_path), Lef(lefs))
+    bucket = 10000
+    pins = {}
+    near = collections.defaultdict(list)
+    for name, pin in spares:
+        rects = [rect for layer, rect in layout.pin_rects(f"{name} {pin}") if layer == "Metal1"]
+        if not rects:
+            sys.exit(f"eco_metal: {name} has no Metal1 shape on {pin}")
+        pins[name] = rects
+        for x1, y1, x2, y2 in rects:
+            for column in range(int((x1 - reach) // bucket), int((x2 + reach) // bucket) + 1):
+                for row in range(int((y1 - reach) // bucket), int((y2 + reach) // bucket) + 1):
+                    near[(column, row)].append(name)
+    walls = collections.defaultdict(list)
+    for net in layout.design.nets:
+        for shape in layout.net_shapes(net):
+            for layer, rect in shape.rects:
+                if layer != "Metal2":
+                    continue
+                for column in range(int(rect[0] // bucket), int(rect[2] // bucket) + 1):
+                    for row in range(int(rect[1] // bucket), int(rect[3] // bucket) + 1):
+                        for name in near.get((column, row), ()):
+                            walls[name].append(rect)
+    covered = set()
+    for name, rects in pins.items():
+        free = False
+        for x1, y1, x2, y2 in rects:
+            centre = (x1 + x2) / 2
+            for y in range(int(y1), int(y2) + 1, 50):
+                window = (centre - reach, y - reach, centre + reach, y + reach)
+                if not any(wall[0] < window[2] and window[0] < wall[2] and wall[1] < window[3] and window[1] < wall[3]
+                           for wall in walls[name]):
+                    free = True
+                    break
+            if free:
+                break
+        if not free:
+            covered.add(name)
+    return covered
+
+
+def kind_of(master):
+    match = re.fullmatch(r"sg13g2_(\w+?)_\d+", master)
+    return match.group(1) if match else master
+
+
+def distance(a, b, macros=()):
+    """Manhattan distance, with the way round a macro that the straight span would have to cross, since the
+    change's wires stay below the layer that crosses the SRAMs."""
+    span = abs(a[0] - b[0]) + abs(a[1] - b[1])
+    for x0, y0, x1, y1 in macros:
+        low_x, high_x = sorted((a[0], b[0]))
+        low_y, high_y = sorted((a[1], b[1]))
+        if low_y <= y0 and high_y >= y1 and low_x > x0 and high_x < x1:
+            span += 2 * min(low_x - x0, x1 - high_x)
+        if low_x <= x0 and high_x >= x1 and low_y > y0 and high_y < y1:
+            span += 2 * min(low_y - y0, y1 - high_y)
+    return span
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="netlist that the routed design was built from")
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed design")
+    parser.add_argument("--def", dest="def_file", required=True, help="the routed design's DEF, for cell places")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--passes", type=int, default=4)
+    parser.add_argument("--reach", type=float, default=400.0,
+                        help="loads of a net further apart than this, in um, form groups that a buffer splits")
+    parser.add_argument("--near", action="append", default=[],
+                        help="NEW=REGISTER: the new register stands by that register of the routed design")
+    args = parser.parse_args()
+
+    change = Change(args.base, args.patched, args.routed, args.lef)
+    patched, routed, outputs = change.patched, change.routed, change.outputs
+    places, ports = read_places(args.def_file)
+    macro_pins, sizes = read_macro_pins(args.lef)
+    near = {}
+    for entry in args.near:
+        new, _, register = entry.partition("=")
+        if register not in routed.by_register:
+            sys.exit(f"eco_metal: no register {register} for --near")
+        near[new] = places[routed.by_register[register].replace("\\", "")][:2]
+    macros = []
+    for x, y, master, orient in places.values():
+        if master in sizes:
+            macros.append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    for name, pin, net in change.changed:
+        if name == "port":
+            sys.exit(f"eco_metal: output port {pin} changed, which spares cannot serve")
+
+    # free spares: gates with an open output, flops whose data input is tied
+    def tie_value(net):
+        driver = routed.drivers.get(routed.aliases.get(net, net))
+        if driver is None:
+            return None
+        master = routed.cells[driver[0]][0]
+        return {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}.get(master)
+
+    free = {}
+    for name, (master, connections) in sorted(routed.cells.items()):
+        if not SPARE.match(name) or master.startswith("sg13g2_tie"):
+            continue
+        if name not in places:
+            sys.exit(f"eco_metal: spare {name} has no place in the DEF")
+        if is_register(master):
+            if tie_value(connections.get("D", "")) != 0:
+                continue
+            reset = "tied" if tie_value(connections.get("RESET_B", "")) == 1 else "reset"
+            if connections.get("CLK", "").endswith("clk_pix"):
+                free.setdefault((master, reset), []).append(name)
+        elif not any(pin in outputs.get(master, ()) for pin in connections):
+            free.setdefault(master, []).append(name)
+    if not free:
+        sys.exit("eco_metal: the routed design has no free spares")
+
+    # a spare gate whose output other nets' wires cover is passed over
+    gates = [(name, OUTPUT_PIN.get(master, "Y")) for master, names in free.items() if isinstance(master, str)
+             for name in names]
+    covered = covered_outputs(args.def_file, args.lef, gates)
+    for master in [key for key in free if isinstance(key, str)]:
+        free[master] = [name for name in free[master] if name not in covered]
+    print(f"spare gates with a covered output {len(covered)} of {len(gates)}")
+
+    # the change as spare gates: slots hold a master, inputs by pin and an output label
+    slots = []
+    label_of_net = {}
+
+    def output_label(net):
+        net = patched.aliases.get(net, net)
+        label_of_net.setdefault(net, f"eco_net_{len(label_of_net) + 1}")
+        return label_of_net[net]
+
+    def source(net):
+        """A slot input: a routed pin, a port, a constant or the label of a new net."""
+        net = patched.aliases.get(net, net)
+        kind, value = change.need(net)
+        if kind == "new":
+            return ("new", output_label(net))
+        return (kind, value)
+
+    for name in change.order:
+        master, connections = patched.cells[name]
+        form = SPARE_FORMS.get(kind_of(master))
+        if form is None:
+            sys.exit(f"eco_metal: no spare form for {master} ({name})")
+        output = [net for pin, net in connections.items() if pin in outputs.get(master, ())]
+        if len(output) != 1:
+            sys.exit(f"eco_metal: {name} has {len(output)} outputs")
+        first = len(slots)
+        for index, (spare_master, pins) in enumerate(form):
+            inputs = {}
+            for pin, origin in pins.items():
+                if origin.startswith("#"):
+                    inputs[pin] = ("new", f"eco_net_{name}_{origin[1:]}")
+                else:
+                    inputs[pin] = source(connections[origin])
+            last = index == len(form) - 1
+            label = output_label(output[0]) if last else f"eco_net_{name}_{index}"
+            slots.append({"master": spare_master, "inputs": inputs, "output": label, "for": name})
+        for slot in slots[first:]:
+            for pin, (kind, value) in slot["inputs"].items():
+                if kind == "new" and value.startswith(f"eco_net_{name}_"):
+                    label_of_net.setdefault(value, value)
+
+    # new registers: a spare flop each; behind a clock gate the flop holds its value through a multiplexer
+    flops = []
+    for name in change.new_registers:
+        master, connections = patched.cells[name]
+        reset_net = patched.aliases.get(connections.get("RESET_B", "1'b1"), connections.get("RESET_B", "1'b1"))
+        tied = reset_net == "1'b1" or patched.cells.get(patched.drivers.get(reset_net, ("",))[0], ("",))[0] == "sg13g2_tiehi"
+        clock = patched.aliases.get(connections["CLK"], connections["CLK"])
+        gate = patched.drivers.get(clock)
+        enable = None
+        if gate is not None and patched.cells[gate[0]][0].startswith("sg13g2_slgcp"):
+            gate_connections = patched.cells[gate[0]][1]
+            if patched.aliases.get(gate_connections["SCE"], gate_connections["SCE"]) != "scan_en":
+                sys.exit(f"eco_metal: the clock gate of {name} is not enabled by scan_en in test")
+            enable = source(gate_connections["GATE"])
+            clock = patched.aliases.get(patched.cells[gate[0]][1]["CLK"], patched.cells[gate[0]][1]["CLK"])
+        if clock != "clk_pix":
+            sys.exit(f"eco_metal: {name} is clocked by {clock}, for which no spare flop is planned")
+        output = output_label(connections["Q"])
+        data = source(connections["D"])
+        if enable is not None:
+            hold = f"eco_net_{register_name(name)}_hold"
+            label_of_net.setdefault(hold, hold)
+            slots.append({"master": MUX, "inputs": {"S": enable, "A1": data, "A0": ("new", output)},
+                          "output": hold, "for": name})
+            data = ("new", hold)
+        flops.append({"name": name, "reset": "tied" if tied else "reset", "data": data, "output": output})
+
+    if len(change.order) != sum(1 for name in {slot["for"] for slot in slots} if name in change.copied):
+        sys.exit("eco_metal: the registers' inputs needed gates outside the copied cones")
+
+    # places: routed pins where they are, new gates at the mean of the pins that they join
+    def spare_place(name):
+        return places[name][:2]
+
+    driver_of = {slot["output"]: ("slot", index) for index, slot in enumerate(slots)}
+    for index, flop in enumerate(flops):
+        driver_of[flop["output"]] = ("flop", index)
+    loads = {}
+    for index, slot in enumerate(slots):
+        for pin, (kind, value) in slot["inputs"].items():
+            if kind == "new":
+                loads.setdefault(value, []).append(("slot", index))
+    for index, flop in enumerate(flops):
+        if flop["data"][0] == "new":
+            loads.setdefault(flop["data"][1], []).append(("flop", index))
+    sink_places = {}
+    for name, pin, net in change.changed:
+        routed_name = routed.by_register.get(register_name(name), name)
+        kind, value = source(net)
+        if kind == "new":
+            sink_places.setdefault(value, []).append(pin_place(places, macro_pins, sizes, routed_name, pin))
+
+    def fixed_place(reference):
+        kind, value = reference
+        if kind == "routed":
+            return pin_place(places, macro_pins, sizes, value[0], value[1])
+        if kind == "port":
+            return ports[value]
+        return None
+
+    def neighbours(key, where):
+        if key[0] == "slot" and "beside" in slots[key[1]]:
+            return [where[slots[key[1]]["beside"]]] if slots[key[1]]["beside"] in where else []
+        if key[0] == "slot":
+            slot = slots[key[1]]
+            inputs, output = list(slot["inputs"].values()), slot["output"]
+        else:
+            # a register fed straight from a macro's output stays by that pin, which gives its data late; any
+            # other stands by the logic that it feeds
+            flop = flops[key[1]]
+            data = flop["data"]
+            if data[0] == "new" and driver_of.get(data[1], ("",))[0] == "slot" \
+                    and slots[driver_of[data[1]][1]]["master"] == MUX:
+                data = slots[driver_of[data[1]][1]]["inputs"]["A1"]
+            macro_fed = data[0] == "routed" and routed.cells[data[1][0]][0].startswith("RM_")
+            if macro_fed:
+                return [fixed_place(data)]
+            if register_name(flop["name"]) in near:
+                return [near[register_name(flop["name"])]]
+            inputs, output = [], flop["output"]
+        found = []
+        for reference in inputs:
+            place = fixed_place(reference)
+            if place is None and reference[0] == "new" and driver_of.get(reference[1]) in where:
+                place = where[driver_of[reference[1]]]
+            if place is not None:
+                found.append(place)
+        # A gate stands nearer what it drives than what drives it, and by a register of the base that it
+        # drives, since the x1 spares are slowed most by the wires that they drive.
+        found.extend(where[other] for other in loads.get(output, []) * 2 if other in where)
+        found.extend(sink_places.get(output, []) * 3)
+        return found
+
+    def mean(found):
+        return (sum(p[0] for p in found) / len(found), sum(p[1] for p in found) / len(found))
+
+    def settle(position):
+        for sweep in range(8):
+            for key in keys:
+                found = neighbours(key, position)
+                if found:
+                    position[key] = mean(found)
+
+    keys = [("flop", index) for index in range(len(flops))] + [("slot", index) for index in range(len(slots))]
+    position = {}
+    settle(position)
+
+    # Loads of a new register or gate that lie in groups far apart: the group with most loads stays on the net,
+    # and each other group takes it through a spare buffer beside the driver, so that the driver does not see
+    # the long wire (such as LINK_TWO_BIN's read-back in the register file, far from its use in the linker).
+    for key in list(keys):
+        output = slots[key[1]]["output"] if key[0] == "slot" else flops[key[1]]["output"]
+        takers = [other for other in loads.get(output, []) if other in position]
+        groups = []
+        for taker in takers:
+            for group in groups:
+                if any(distance(position[taker], position[member], macros) < args.reach for member in group):
+                    group.append(taker)
+                    break
+            else:
+                groups.append([taker])
+        if len(groups) < 2:
+            continue
+        groups.sort(key=len, reverse=True)
+        for group in groups[1:]:
+            label = f"{output}_far{len(slots)}"
+            label_of_net.setdefault(label, label)
+            slots.append({"master": "sg13g2_buf_2", "inputs": {"A": ("new", output)}, "output": label,
+                          "for": f"buffer of {output}", "beside": key})
+            buffer = ("slot", len(slots) - 1)
+            driver_of[label] = buffer
+            keys.append(buffer)
+            for taker in group:
+                inputs = slots[taker[1]]["inputs"] if taker[0] == "slot" else None
+                if inputs is not None:
+                    for pin, value in inputs.items():
+                        if value == ("new", output):
+                            inputs[pin] = ("new", label)
+                else:
+                    flops[taker[1]]["data"] = ("new", label)
+                loads[output].remove(taker)
+                loads.setdefault(label, []).append(taker)
+            loads[output].append(buffer)
+            print(f"buffer for {len(group)} loads of {output}, {distance(position[key], mean([position[t] for t in group]), macros):.0f} um away")
+    settle(position)
+
+    # spares nearest to the ideal places, flops first; each later pass takes the places from the spares chosen
+    def pool_of(key):
+        if key[0] == "flop":
+            return free.get(("sg13g2_sdfrbpq_1", flops[key[1]]["reset"]), [])
+        return free.get(slots[key[1]]["master"], [])
+
+    assigned = {}
+    for attempt in range(args.passes):
+        if attempt:
+            chosen = {key: spare_place(spare) for key, spare in assigned.items()}
+            position = {key: mean(neighbours(key, chosen)) for key in keys if neighbours(key, chosen)}
+        assigned = {}
+        taken = set()
+        for key in keys:
+            candidates = [name for name in pool_of(key) if name not in taken]
+            if not candidates:
+                what = flops[key[1]]["name"] if key[0] == "flop" else slots[key[1]]["master"]
+                sys.exit(f"eco_metal: no free spare for {what}")
+            target = position.get(key)
+            if target is None:
+                choice = candidates[0]
+            else:
+                choice = min(candidates, key=lambda name: (distance(spare_place(name), target, macros), name))
+            assigned[key] = choice
+            taken.add(choice)
+
+    # edits
+    lines = []
+    emit = lines.append
+    emit("set block [ord::get_db_block]")
+    emit("set eco_nets {}")
+    emit("")
+    emit("proc net_at {name pin} {")
+    emit("    set inst [[ord::get_db_block] findInst $name]")
+    emit("    if {$inst eq \"NULL\"} { error \"eco_metal: no cell $name\" }")
+    emit("    set net [[$inst findITerm $pin] getNet]")
+    emit("    if {$net eq \"NULL\"} {")
+    emit("        set net [odb::dbNet_create [ord::get_db_block] \"eco_[$inst getName]_$pin\"]")
+    emit("        [$inst findITerm $pin] connect $net")
+    emit("        lappend ::eco_nets $net")
+    emit("    }")
+    emit("    return $net")
+    emit("}")
+    emit("")
+    emit("# a pin moves to another net; the cell and the nets are held again afterwards")
+    emit("proc rewire {name pin net} {")
+    emit("    set inst [[ord::get_db_block] findInst $name]")
+    emit("    if {$inst eq \"NULL\"} { error \"eco_metal: no cell $name\" }")
+    emit("    set held [$inst isDoNotTouch]")
+    emit("    $inst setDoNotTouch 0")
+    emit("    set iterm [$inst findITerm $pin]")
+    emit("    set old [$iterm getNet]")
+    emit("    if {$old ne \"NULL\"} {")
+    emit("        $old setDoNotTouch 0")
+    emit("        $iterm disconnect")
+    emit("    }")
+    emit("    $net setDoNotTouch 0")
+    emit("    $iterm connect $net")
+    emit("    $inst setDoNotTouch $held")
+    emit("}")
+    emit("")
+
+    spare_of_label = {}
+    for key, spare in assigned.items():
+        output = slots[key[1]]["output"] if key[0] == "slot" else flops[key[1]]["output"]
+        spare_of_label[output] = (key, spare)
+
+    def reference(value):
+        kind, item = value
+        if kind == "routed":
+            return f"[net_at {{{item[0]}}} {{{item[1]}}}]"
+        if kind == "port":
+            return f"[[$block findBTerm {{{item}}}] getNet]"
+        if kind == "new":
+            key, spare = spare_of_label[item]
+            pin = "Q" if key[0] == "flop" else OUTPUT_PIN.get(slots[key[1]]["master"], "Y")
+            return f"[net_at {{{spare}}} {pin}]"
+        raise ValueError(value)
+
+    net_loads = {}
+    for master, connections in routed.cells.values():
+        for pin, net in connections.items():
+            if pin not in outputs.get(master, ()):
+                net_loads[net] = net_loads.get(net, 0) + 1
+
+    def constant_source(value, spare):
+        """A constant input: the spare's own tie net if it has the value, else the nearest tie of that value."""
+        kind, item = value
+        want = 0 if item == "1'b0" else 1
+        master = "sg13g2_tielo" if want == 0 else "sg13g2_tiehi"
+        pin = "L_LO" if want == 0 else "L_HI"
+        best = None
+        for name, (tie_master, connections) in routed.cells.items():
+            if tie_master != master:
+                continue
+            if net_loads.get(connections.get(pin), 0) >= 8:
+                continue
+            span = distance(spare_place(name.replace("\\", "")), spare_place(spare))
+            if best is None or span < best[0]:
+                best = (span, name)
+        if best is None:
+            sys.exit(f"eco_metal: no {master} with room near {spare}")
+        return f"[net_at {{{best[1]}}} {pin}]"
+
+    emit("# spare gates")
+    report = []
+    for key in sorted(assigned, key=lambda key: (key[0], key[1])):
+        spare = assigned[key]
+        if key[0] == "slot":
+            slot = slots[key[1]]
+            what = slot["for"]
+            master = slot["master"]
+            for pin, value in sorted(slot["inputs"].items()):
+                if value[0] == "tie":
+                    current = routed.cells[spare][1].get(pin)
+                    if tie_value(current) == (0 if value[1] == "1'b0" else 1):
+                        continue
+                    emit(f"rewire {{{spare}}} {pin} {constant_source(value, spare)}")
+                else:
+                    emit(f"rewire {{{spare}}} {pin} {reference(value)}")
+            emit(f"net_at {{{spare}}} {OUTPUT_PIN.get(master, 'Y')}")
+        else:
+            flop = flops[key[1]]
+            what = flop["name"]
+            master = "sg13g2_sdfrbpq_1"
+            emit(f"rewire {{{spare}}} D {reference(flop['data'])}")
+        place = spare_place(spare)
+        target = position.get(key, place)
+        report.append(f"spare {spare} {master} for {what} at {place[0]:.1f} {place[1]:.1f}"
+                      f" distance {distance(place, target, macros):.1f}")
+    emit("")
+
+    emit("# changed sinks")
+    for name, pin, net in change.changed:
+        routed_name = routed.by_register.get(register_name(name), name)
+        emit(f"rewire {{{routed_name}}} {{{pin}}} {reference(source(net))}")
+
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    for name, pin, net in change.changed:
+        print(f"changed {name} {pin}")
+    print(f"copied gates {len(change.order)}")
+    print(f"new registers {len(change.new_registers)}: {' '.join(change.new_registers)}")
+    for line in report:
+        print(line)
+    used = len(assigned)
+    spans = [float(line.split()[-1]) for line in report]
+    print(f"summary spares used {used} gates {len(slots)} flops {len(flops)}"
+          f" mean distance {sum(spans) / max(1, len(spans)):.1f} um max {max(spans, default=0):.1f} um")
+
+
+if __name__ == "__main__":
+    main()
