@@ -206,6 +206,14 @@ runs/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/route/route.def PICTURE=$@ PICTURE_WIDTH=800 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1 || (tail -10 $(BUILD)/route/picture.log; false)
 
+# every net of the routed layout reaches all its pins, with no piece of wire apart (from the DEF and LEF shapes)
+.PHONY: opens
+OPENS_DEF ?= $(BUILD)/route/route.def
+opens:
+	python3 flow/net_shapes.py opens --routed $(OPENS_DEF) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+	    > $(OPENS_DEF).opens.txt; status=$$?; tail -3 $(OPENS_DEF).opens.txt; exit $$status
+
 # the spare cells over the placement
 .PHONY: spares_picture
 spares_picture: runs/spares.png
@@ -611,6 +619,14 @@ $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds: $(ECO_METAL_BUILD)/route/route.odb 
 	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
+
+# the layers on which the revision's GDS differs from the base's; only the routing layers below Metal5 may
+.PHONY: eco_metal_masks
+eco_metal_masks: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
+	python3 flow/mask_diff.py $(ECO_METAL_BASE)/gds/$(TOP).gds $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds \
+	    --map $(PLATFORM_DIR)/sg13g2.map --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 \
+	    > $(ECO_METAL_BUILD)/gds/mask_diff.txt || (cat $(ECO_METAL_BUILD)/gds/mask_diff.txt; false)
+	cat $(ECO_METAL_BUILD)/gds/mask_diff.txt
 
 eco_metal_signoff:
 	rm -rf $(ECO_METAL_BUILD)

@@ -365,8 +365,11 @@ def trim(args, lef):
 
 def opens(args, lef):
     layout = Layout(Def(args.routed), lef)
-    with open(args.nets) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+    if args.nets:
+        with open(args.nets) as handle:
+            names = [line.strip() for line in handle if line.strip()]
+    else:
+        names = [name for name, net in layout.design.nets.items() if len(net.pins) > 1]
     failed = 0
     for name in names:
         if name not in layout.design.nets:
@@ -400,7 +403,7 @@ def main():
     step = steps.add_parser("opens", help="check that every pin of the nets is reached and no wire floats")
     step.add_argument("--lef", nargs="+", required=True, help="LEF files of the layers, vias and cells")
     step.add_argument("--routed", required=True)
-    step.add_argument("--nets", required=True, help="file of the nets, one a line")
+    step.add_argument("--nets", help="file of the nets, one a line; every net of two or more pins without it")
     args = parser.parse_args()
 
     try:
