@@ -648,7 +648,8 @@ eco_metal_equiv: $(ECO_METAL_BUILD)/route/route.odb
 	mkdir -p $(ECO_METAL_BUILD)/equiv/in
 	cp $(ECO_METAL_BUILD)/synth/synth.v $(ECO_METAL_BUILD)/equiv/in/synth.v
 	cp -r $(ECO_METAL_BUILD)/synth/stages $(ECO_METAL_BUILD)/equiv/in/stages
-	cp $(ECO_METAL_BUILD)/route/route.v $(ECO_METAL_BUILD)/equiv/in/routed.v
+	python3 flow/name_spares.py --log $(ECO_METAL_BUILD)/patch/patch.log --netlist $(ECO_METAL_BUILD)/route/route.v \
+	    --out $(ECO_METAL_BUILD)/equiv/in/routed.v
 	$(ECO_EQUIV) $(ECO_METAL_BUILD)/equiv $(TOP) $(ECO_RTL_FILES)
 
 # chains traced from the routed netlist are the base's, since the spare flops were stitched in the base
@@ -659,12 +660,13 @@ eco_metal_scan_sim: $(ECO_METAL_BUILD)/route/route.odb
 	cmp $(ECO_METAL_BUILD)/scan/scan_chains.txt $(ECO_METAL_BASE)/place/scan_chains.txt
 	tools/run_scan.sh $(ECO_METAL_BUILD)/route/route.v $(ECO_METAL_BUILD)/scan/scan_chains.txt $(ECO_METAL_BUILD)/scan/good.log
 
-# four-state reset run of the patched RTL and of the revision's routed netlist, whose spare flops stand in for
-# the new registers
+# four-state reset run of the patched RTL and of the synthesized netlist that the revision shares with the ECO
+# revision, to which its routed netlist is proved equal; the routed netlist's scan outputs are the chains' last
+# registers, some of which have no reset, so a four-state run of it reads them unknown
 eco_metal_xcheck: $(ECO_METAL_BUILD)/route/route.odb
 	mkdir -p $(ECO_METAL_BUILD)/xcheck
 	printf "%s\n" $(ECO_RTL_FILES) > $(ECO_METAL_BUILD)/xcheck/rtl.f
-	echo $(ECO_METAL_BUILD)/route/route.v > $(ECO_METAL_BUILD)/xcheck/netlist.f
+	echo $(ECO_METAL_BUILD)/synth/synth.v > $(ECO_METAL_BUILD)/xcheck/netlist.f
 	tools/run_xcheck.sh $(ECO_METAL_BUILD)/xcheck/rtl.f $(ECO_METAL_BUILD)/xcheck/rtl.log
 	tools/run_xcheck.sh $(ECO_METAL_BUILD)/xcheck/netlist.f $(ECO_METAL_BUILD)/xcheck/netlist.log
 

@@ -1,0 +1,146 @@
+===========
+Spare cells
+===========
+
+Release 1.2 adds spare gates and spare scan flops to the base, so that a late
+change of function can be made in metal alone. The plan (mix, groups and
+reach) is in the specification, section Spare cells, and the placement
+stage inserts the spares by ``flow/spares.tcl`` after the first global
+placement. ``runs/spares.png`` (``make spares_picture``) shows them on the
+release layout: spare gates in red, spare flops in blue, standard cells in
+light grey and the SRAMs in dark grey.
+
+.. image:: spares.png
+
+The figures below compare the release 1.1 base (commit e12fc17, rebuilt from
+a clean export, which gave the release's own layout again: 2,316 clock
+buffers and 243,982 um of clock wire) with the release 1.2 base (commit
+9498e43, whose ``--record`` sign-off runs are in ``runs/signoff.csv``).
+
+Count, area and power
+=====================
+
+===================================  ===============  ===============
+Figure                               Release 1.1      Release 1.2
+===================================  ===============  ===============
+Spare gates                          0                1,015
+Spare scan flops                     0                68
+Spare cell area                      0                14,169 um2
+Cell area (sign-off)                 0.995 mm2        1.007 mm2
+Placed cells (sign-off)              46,932           47,668
+Power on the workload (sign-off)     70.162 mW        71.356 mW
+Clock tree power (sign-off)          11.31 mW         12.33 mW
+Spare flops' own power               0                0.349 mW
+Spare gates' own power               0                0.0001 mW
+Register clock latency (sign-off)    2.84 ns          2.18 ns
+Latest register clock, slow          3.18 ns          2.41 ns
+(``make clock_figures``)
+Setup and hold slack (sign-off)      0.637, 0.108 ns  0.718, 0.108 ns
+===================================  ===============  ===============
+
+The spare gates' inputs are tied and their outputs open, so they draw only
+leakage. The spare flops are clocked on every cycle and take 0.35 mW,
+sign-off's power of the instances named ``spare_*``. The rest of the rise of
+1.19 mW is the clock tree's: it has 68 more sinks and, since this release,
+a trunk of sg13g2_buf_8 and sg13g2_buf_16 only (the specification, section
+Clock tree). That trunk took the registers' latency at the slow corner from
+2.84 to 2.18 ns in sign-off's figure. The cell area rose by 12,421 um2: the
+spares take 14,169 um2, tie cells went from 1,984 to 2,356 once shared (379
+of them are the spares' own), and the other cells, the clock tree's
+included, came out 4,448 um2 smaller in all.
+
+Density by region
+=================
+
+Density of each region at global placement (``make check_floorplan``; the
+floorplan check leaves the spares out of its own figure since this release,
+and the column with spares counts them in):
+
+===========  ===========  ===================  ================
+Region       Release 1.1  Release 1.2          Release 1.2,
+                          (spares left out)    spares counted
+===========  ===========  ===================  ================
+u_pixin      63.4%        64.4%                65.4%
+u_window     41.4%        40.9%                43.4%
+u_nms        53.8%        53.6%                55.7%
+u_linker     58.6%        57.8%                60.4%
+u_stats      64.2%        64.1%                65.4%
+u_records    64.0%        64.6%                65.7%
+spine        64.0%        64.1%                65.4%
+===========  ===========  ===================  ================
+
+Utilization over the core less the macros went from 60.2 to 61.3%.
+
+Global route
+============
+
+``make grt_check`` routes the final placement afresh and compares each area
+with what detailed routing can fill. The flow's own global route reports
+overflow into the routing reserve by zone (``congestion_by_zone.txt``).
+
+======================================  ==================  ==================
+Figure                                  Release 1.1         Release 1.2
+======================================  ==================  ==================
+Base, tightest area                     100%                99%
+                                        (43.2, 892.8) um    (43.2, 878.4) um
+Base, share of the die above 100%       0.0%                0.0%
+Base, tracks into the reserve           256                 147
+ECO revision, tightest area             102%, 0.1% above    98%, none above
+(``make eco_grt_check``)                (see below)         (43.2, 878.4) um
+Flow's route, segment channel           50 gcells, 63       26 gcells, 31
+(horizontal overflow into the reserve)  tracks              tracks
+Flow's route, west channel 1            31 gcells, 54       31 gcells, 52
+======================================  ==================  ==================
+
+The release 1.1 ECO figure is from the same check run on that release's ECO
+layout, rebuilt from the clean export of e12fc17; release 1.1 had not
+judged it.
+
+The tightest area of both revisions is in the west corridor beside LB3, as
+in release 1.1, and nothing is above what detailed routing can fill.
+
+Runs that decided the plan
+==========================
+
+Each row is a base built to GDS with its ECO revision, ``make grt_check`` on
+both, and ``make clock_figures``. The metal-only revision's timing on these
+bases is in its own run record.
+
+===  ============================================  =========  =========  ==========  =========
+Run  Spare plan                                    Base grt   ECO grt    Latest      Clock pins
+                                                                         register    over 0.25
+                                                                         clock, slow ns
+===  ============================================  =========  =========  ==========  =========
+S1   13 linker groups of 24 gates on a 200 um      96%        not run    2.82 ns     none
+     grid, 43 grid groups, tree builder's trunk
+S2   as S1, linker channel's groups at 100 um      98%        not run    3.43 ns     none
+     (20 linker groups)
+S3   as S2, strong trunk                           97%        102%,      2.85 ns     none
+                                                              0.1% above
+S4   as S1, strong trunk                           98%        99%        2.66 ns     none
+S5   as S4, every other linker flop on the pixel   99%        100%       not kept    none
+     reset
+S6   as S5, linker groups of 32 gates (8 NAND2,    99%        98%        2.41 ns     none
+     5 AOI22, 2 OAI21, 2 NOR3, 2 XOR2)
+S7   as S6, with six gates beside each of the 11   99%        98%        2.49 ns     none
+     stage 2 registers of the qualification
+===  ============================================  =========  =========  ==========  =========
+
+S2's tree had one more level than S1's (depth 15 to 18 against 14 to 17),
+and the latest register's clock came 0.61 ns later, though the two
+placements differ only in seven spare groups. With the trunk held to
+sg13g2_buf_8 and sg13g2_buf_16 the tree builder's latency on S2's
+placement fell from 3.32 to 2.71 ns, and on S1's from 2.77 to 2.54 ns,
+which made the strong trunk part of the flow (S3 on).
+
+S3 shows that spares packed into the linker's channel take the tracks that
+the ECO revision's new nets need there: the fresh global route of its ECO
+layout reached 102% under SEG1 at (1771, 1296) um, and 99% with the spare
+gates taken out of the same layout. The plan therefore keeps 200 um along
+the channel. S5 and S6 come from the metal-only revision's failing paths
+(its run record). S7 put spares beside the stage 2 registers, but the
+revision's setup came out 0.93 ns worse than S6's, within the spread that
+the router's detours give, so the release keeps S6, the layout of 9498e43.
+
+Not run here: the kit's extra DRC rules and density fill, as in release
+1.1.
