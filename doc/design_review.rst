@@ -415,3 +415,187 @@ Cases that passed: the outline and macro area arithmetic, the column
 heights, the 0.2 ns clock repair target against the 0.25 ns limit, the
 branch's fanout and depth, the write path's setup behind the early clock,
 the ECO's leaf fanout, the register port budget and the mask output budget.
+
+Review of the release 1.2 spare plan and metal-only method
+==========================================================
+
+The spare plan and the metal-only method were reviewed with only the
+requirements and the changed sections of the specification (Clock tree,
+Spare cells, ECO revision, Metal-only revision) beside them. The reviewer
+estimated delays from the kit's Liberty and wire figures and ran nothing on
+the design. The figures of the answers are those of the release layout of
+commit 9498e43 and its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The linker groups hold twice the change's mix in count, but they
+       stand 200 um apart, so the change takes gates from groups 300 um and
+       more away, and a second change from further still.
+     - weakens a claim
+     - The mix was raised from the failing paths (8 NAND2, 5 AOI22,
+       2 OAI21, 2 NOR3, 2 XOR2 a group), and a grid at 100 um along the
+       channel was tried and dropped, since it took the ECO revision's
+       global route to 102% in the channel. The specification now says
+       that the reach is measured round the SRAMs. Not met: a second change
+       is not placed.
+     - ``patch.log`` of ``make eco_metal_patch`` lists each spare's
+       distance (mean 90 um, at most 342 um); runs S3 to S7 of the spare
+       record.
+   * - S2
+     - Which linker flops are on the reset was ambiguous, and flops with
+       and without reset may be too few for two changes.
+     - wording
+     - The specification now says every second linker group. Six linker
+       flops are on the pixel reset and 15 near the linker have none,
+       against the change's one and seven.
+     - The placed base's spare flops by group, clock and reset
+       (``flow/spares.tcl`` log).
+   * - S3
+     - LINK_TWO_BIN placed in the linker needs its write data and its
+       read-back carried across the die.
+     - weakens a claim
+     - None needed in function: the register file's crossing is the
+       base's, and the setting moves within clk_pix. The read-back runs
+       through a spare buffer beside the flop (attempt 5 of the metal-only
+       record).
+     - Sign-off's crossings check passes on the revision; bench run
+       ``two_bin_regs`` in the gate-level bench.
+   * - S4
+     - Loop timing through x1 spares is not checked, and choosing spares
+       gate by gate is not timing-driven.
+     - breaks a requirement
+     - Not met: setup misses by 1.128 ns on six stage 2 registers after
+       ten attempts, three of them in the spare plan. Listed in
+       ``signoff/pending``.
+     - Sign-off's slack check on the revision; the metal-only record.
+   * - S5
+     - Slew and capacitance on the new and lengthened nets are not checked.
+     - breaks a requirement
+     - Not met: 242 pins over the 0.59 ns slew limit and two over fanout 8
+       at the slow corner. Listed in ``signoff/pending``.
+     - Sign-off's electrical check on the revision.
+   * - S6
+     - Hold on the metal-only revision is not checked.
+     - weakens a claim
+     - None needed: hold slack is 0.119 ns at every corner.
+     - Sign-off's slack check (hold items pass).
+   * - S7
+     - A free-clock spare flop with a hold MUX2 in place of a gated register
+       may capture in another cycle, and a proof may not pair them.
+     - weakens a claim
+     - None needed in the sign-off proof: its equiv and rtl checks pass.
+       The project's own chained proof ends INCONCLUSIVE on the routed
+       netlist, a listed miss.
+     - Sign-off's equiv and rtl checks; ``make eco_metal_equiv``.
+   * - S8
+     - The clk_reg spare flops could sit on the pixel reset.
+     - wording
+     - None needed: each of the register file's spare flops is on the
+       synchronised reset of its own clock; the specification says so.
+     - Sign-off's crossings check on the base.
+   * - S9
+     - The ECO revision's re-added read-data flops must stay on LINK's gated
+       clock and in the chains.
+     - breaks a requirement if wrong
+     - None needed: the ECO stage puts each new flop on a leaf and chain
+       position of a register on the same clock.
+     - ``make eco_scan_sim`` (chains traced from the routed netlist);
+       sign-off's equiv check on the ECO revision.
+   * - S10
+     - The specification named a leaf of an earlier base.
+     - wording
+     - The ECO stage finds the leaf by query; the specification now gives
+       the rule, not a name.
+     - ``eco.log`` of the ECO stage.
+   * - S11
+     - Congestion of the final plan was measured only in the channel under
+       SEG1.
+     - weakens a claim
+     - The spare record gives the fresh global route of both revisions and
+       the flow's overflow by zone, before and after.
+     - ``make grt_check`` (99%) and ``make eco_grt_check`` (98%).
+   * - S12
+     - Cutting back a net that reaches Metal5 could change Metal5 or Via4.
+     - breaks the plan's rule
+     - None needed: the cut stops at the first Via4 and keeps the Metal4
+       below it.
+     - ``make eco_metal_masks`` (Via4 and Metal5 unchanged); sign-off's
+       frozen check.
+   * - S13
+     - Only the grid's masks are held; the layers below Metal1 must not
+       change either.
+     - weakens a claim
+     - None needed: the XOR of every layer of the two GDS files shows only
+       Metal2 to Metal4 and Via1 to Via3 changed. Fill was not run.
+     - ``make eco_metal_masks``.
+   * - S14
+     - No diode can be added for antennas.
+     - breaks a requirement
+     - The route bridges antennas with metal alone; one net is left at
+       ratio 229 against 200. Listed in ``signoff/pending``.
+     - Sign-off's antenna check on the revision.
+   * - S15
+     - Every spare input is tied low, so a spare used with one input high
+       needs a tie-high cell.
+     - weakens a claim
+     - The edits take the nearest tie-high cell with room for a load. The
+       known change needed none.
+     - ``flow/eco_metal_patch.py``.
+   * - S16
+     - Pin access is checked on spare outputs only.
+     - weakens a claim
+     - None needed: an input's tie wire reaches it already, and a changed
+       tie net is routed again.
+     - The router's route of the revision (no pin without access).
+   * - S17
+     - That the base's loads keep their routes was not checked.
+     - weakens a claim
+     - ``flow/wiring_diff.py --kept`` fails if a kept net lost any shape of
+       its base wire but where it was cut back.
+     - ``wiring_diff.txt`` of the revision.
+   * - S18
+     - The metal-only revision had no sign-off configuration or project
+       checks.
+     - breaks a requirement if left
+     - ``signoff/kuduro_mcd_eco_metal.toml`` with the frozen table, and
+       ``make signoff`` runs it and the revision's checks.
+     - The release run (closure record).
+   * - S19
+     - The grid groups' reach is a straight distance, and round an SRAM it
+       is up to 700 um more.
+     - wording
+     - The specification now says so.
+     - None.
+   * - S20
+     - Spare cells raise utilization, and every cell should serve the
+       function.
+     - possible conflict
+     - The spares serve the ECO requirement of a metal-only change. The
+       floorplan check's region densities leave them out (its reason is in
+       the script), and utilization is given with them (61.3%).
+     - ``make check_floorplan`` in CI.
+   * - S21
+     - CI's netlist holds spare flops without RTL partners.
+     - weakens a claim
+     - None needed: the placed netlist's proof passes with them.
+     - ``make equiv`` in CI.
+   * - S22
+     - A clock driver is sized up one step only.
+     - weakens a claim
+     - None needed on this layout: no clock pin is over 0.25 ns at either
+       corner once routed (worst 0.199 ns).
+     - ``make clock_figures``.
+   * - S23
+     - Wording: the register file's two groups, the count of clk_reg
+       registers, the leaf limit and the wire limit beside 446 um.
+     - wording
+     - The specification's text was made exact where it was wrong.
+     - None.

@@ -141,22 +141,26 @@ are cleared by ``rst_pix_n`` only.
 Revisions
 ---------
 
-The register map is the same in both revisions except for CONTROL.
+The register map is the same in all three revisions except for CONTROL.
 
-============== ============================================================
-Revision       CONTROL (0x01)
-============== ============================================================
-kuduro_mcd     reads 0x0000. A write is a setting write and is acknowledged
-               after its application, but changes nothing.
-kuduro_mcd_eco bit 0 is LINK_TWO_BIN, reset 0, read back as written once
-               applied. Bits 15..1 read 0 and their write data is ignored.
-               While LINK_TWO_BIN is 1 the linker also links a two-bin
-               orientation step between two strong pixels (specification,
-               section ECO revision).
-============== ============================================================
+==================== ======================================================
+Revision             CONTROL (0x01)
+==================== ======================================================
+kuduro_mcd           reads 0x0000. A write is a setting write and is
+                     acknowledged after its application, but changes
+                     nothing.
+kuduro_mcd_eco       bit 0 is LINK_TWO_BIN, reset 0, read back as written
+                     once applied. Bits 15..1 read 0 and their write data is
+                     ignored. While LINK_TWO_BIN is 1 the linker also links
+                     a two-bin orientation step between two strong pixels
+                     (specification, section ECO revision).
+kuduro_mcd_eco_metal as kuduro_mcd_eco. The change is made in metal alone
+                     (specification, section Metal-only revision).
+==================== ======================================================
 
-ID reads 0x4D43 in both revisions, so only a write of 1 to CONTROL and its
-read-back tell them apart.
+ID reads 0x4D43 in every revision, so only a write of 1 to CONTROL and its
+read-back tell the base from the other two. The two revisions with
+LINK_TWO_BIN cannot be told apart at the register port.
 
 Settings
 --------

@@ -2,6 +2,100 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of Kuduro-MCD designs spare cells into the base and delivers
+the LINK_TWO_BIN change a second time, as the metal-only revision
+``kuduro_mcd_eco_metal``, beside the all-layer ECO revision
+``kuduro_mcd_eco``. The function, ports, outline, SRAMs and register map of
+each revision are those of release 1.1. The release layout is the build of
+commit 9498e43, whose three sign-off runs with ``--record`` are in
+``runs/signoff.csv``, and the release run rebuilt it from a clean export
+(closure record, section Release 1.2 run).
+
+What changed
+------------
+
+- Spare cells (commit 97c5d17): 1,015 spare gates and 68 spare scan flops
+  (14,169 um2, 1.6% of the standard-cell area) in 13 linker groups, 8 flops
+  with a MUX2 along LINK's read data, the register file's two groups and
+  43 grid groups, inserted after the first global placement and stitched
+  into the scan chains (the specification, section Spare cells; record of
+  the spare cells).
+- Clock tree (commit 9b3957c): the trunk takes only sg13g2_buf_8 and
+  sg13g2_buf_16, which took the registers' latency at the slow corner
+  from 2.84 to 2.18 ns in sign-off's figure (the specification, section
+  Clock tree).
+- The all-layer ECO revision is rebuilt on the new base as in release 1.1,
+  and its global route is now judged (``make eco_grt_check``).
+- The metal-only revision (commits 97c5d17 to 1da221b): the change's gates
+  as spare gates, its registers on spare flops, the changed nets routed on
+  Metal1 to Metal4 with every other net held, its own sign-off
+  configuration with a frozen table that holds the base's cells, fill,
+  places, pins, outline, clock tree and the grid's masks (record of the
+  metal-only revision).
+- Findings of the release 1.1 review: the README names these release notes
+  for every release, the ECO revision's global route is judged, and the
+  latency and the tightest area are given below for 1.2 against 1.1.
+
+Figures
+-------
+
+Each revision's whole sign-off with ``--record`` on the build of commit
+9498e43 (``runs/signoff.csv``), and the flow's own reports of that build:
+
+=====================================  ==========  ==========  ==========  ============
+Figure                                 1.1 base    1.2 base    1.2 ECO     1.2 metal
+=====================================  ==========  ==========  ==========  ============
+Power on the workload                  70.2 mW     71.4 mW     71.5 mW     71.5 mW
+Spares' own power (flops, gates)                   0.35 mW,
+                                                   0.0001 mW
+Setup slack, every mode and corner     0.637 ns    0.718 ns    0.717 ns    -1.128 ns
+Hold slack, every mode and corner      0.108 ns    0.108 ns    0.119 ns    0.119 ns
+Cell area                              0.995 mm2   1.007 mm2   1.009 mm2   1.007 mm2
+Cells added, removed, moved, resized               (start)     136, 62,    0, 0, 0, 0
+on the base layout                                             0, 0
+Register clock latency, slow           2.84 ns     2.18 ns     2.18 ns     2.18 ns
+(sign-off)
+Clock pins over 0.25 ns (flow)         0           0           0           0
+Global route, tightest area            100%        99%         98%
+(``make grt_check``, ``make            (none above) (none      (none
+eco_grt_check``)                                   above)      above; 1.1
+                                                               ECO: 103%)
+=====================================  ==========  ==========  ==========  ============
+
+The chip integration's two first figures, against release 1.1: the
+register clock's insertion delay at the slow corner is 2.18 ns in
+sign-off's figure (2.84 ns in 1.1), and 2.41 ns for the latest register in
+the flow's report (3.18 ns in 1.1); the tightest area of the global route
+is at 99% of what detailed routing can fill (100% in 1.1), with 147 tracks
+into the reserve (256).
+
+The spares cost 12,421 um2 of cell area and 1.19 mW of power on the
+workload: 0.35 mW in the spare flops' own clock pins and most of the rest in
+the clock tree, which has 68 more sinks and the stronger trunk.
+
+Still open
+----------
+
+- The metal-only revision misses setup by 1.128 ns on six stage 2 label
+  registers, the slew limit on 242 pins and the fanout limit on two, and
+  the antenna ratio on one net. Below Metal5 the linker's channel has no
+  free track, so the change's wires go round SEG1 and LINK, and ten
+  attempts, three of them in the spare plan, brought setup from -13.75 to
+  -1.19 ns (record of the metal-only revision). Listed in
+  ``signoff/pending``.
+- Sign-off's parasitics check fails on all three revisions on one spare tie
+  net, ``spare_grid14_8_low``, whose extraction leaves a Metal2 segment out
+  although sign-off's routing check, the flow's extraction and ``make
+  opens`` find it joined. Listed in ``signoff/pending`` as a tool item.
+- The project's chained proof of the metal-only revision ends INCONCLUSIVE
+  on its routed netlist, since the unused spare flops and the tree's clock
+  gate copies have no partner; sign-off's equiv and rtl checks pass.
+- Not run, as in release 1.1: the kit's extra DRC rules, density and fill,
+  and DRC and LVS inside the SRAMs.
+
 Release 1.1
 ===========
 

@@ -537,6 +537,10 @@ estimated edge at the slow corner exceeds 0.2 ns (the 0.25 ns limit less the
 20% repair margin) has its buffer driver sized up one step, which took two
 sg13g2_buf_2 drivers to sg13g2_buf_4 in release 1.1 (one of them, in the west
 corridor, drives a tree buffer in the LB0/LB1 channel over 446 um of wire).
+The trunk above the leaves is built of sg13g2_buf_8 and sg13g2_buf_16 only.
+Left to choose, the builder put sg13g2_buf_2 on trunk wires of up to 400 um
+at 0.15 to 0.3 ns a stage, and the registers' latency at the slow corner
+moved between 2.8 and 3.4 ns with small changes of placement.
 
 The ten SRAMs of the line buffers and NMS rows take an early branch of their
 own from the clock port, because their data inputs need 0.9 to 1.1 ns of
@@ -550,7 +554,8 @@ sg13g2_buf_8 in the channel, midway between the pair's two clock pins, which
 drives both. Every early SRAM is four buffers from the port, no wire of the
 branch crosses a macro or runs round a column, and no part of the trunk is
 longer than half the column. LINK, SEG0 and SEG1 stay on the register tree.
-clk_reg's tree (69 registers) is the tree builder's.
+clk_reg's tree (69 registers and the two spare flops of the register file's
+front end) is the tree builder's.
 
 Design rules
 ============
@@ -648,6 +653,84 @@ The power grid runs Metal1 rails, Metal5 stripes over the SRAMs crossing
 their Metal4 supply pins, and TopMetal1 stripes over the whole block, which
 are the block's VDD and VSS pins. TopMetal2 is left to the chip.
 
+Spare cells
+===========
+
+The base carries spare gates and scan flops, so that a late change of
+function can be made in metal alone. The spares are placed in groups, and
+the groups are planned from the one change that is known, the ECO revision
+below. On the synthesized netlist it needs 83 gates and eight flops around
+the linker's stage 2 qualification, LINK's read data and the register file's
+CONTROL read-back. Spread over the spare gates' functions, its gates become
+98 spare gates (21 inverters, 28 NAND2, 17 AOI22, 10 NOR2, 7 AOI21, 6 OAI21,
+4 XOR2, 4 NOR3 and 1 NAND3), since an AND, OR, AOI21 with output buffer,
+NAND4, NAND3 with inverted input, NOR2 with inverted input and AOI221 are
+each made of two to four spare gates, and four MUX2 hold LINK's read data on
+the free clock. The groups by the linker
+hold well over twice that mix, so that one more change of the same size
+anywhere on the linker's loop still finds its spares. The loop groups' mix
+was set from the paths of the metal-only revision (its run record): with
+five NAND2, three AOI22 and one each of OAI21, NOR3 and XOR2 a group, the
+change took gates from groups up to 670 um away, round LINK.
+
+=============== ====== =========================================================
+Group           Count  Contents
+=============== ====== =========================================================
+Linker loop     13     5 INV, 8 NAND2, 5 AOI22, 2 NOR2, 2 AOI21, 2 OAI21,
+                       1 NAND3, 2 NOR3, 2 XOR2, 1 XNOR2, 1 MUX2, 1 BUF and one
+                       scan flop, on a 200 um grid over the linker's two
+                       regions (7 along the segment channel, 6 in the spine's
+                       north-east part)
+LINK read data  8      one scan flop and one MUX2, evenly along LINK's data
+                       outputs on the side that they face
+Register file   2      the linker mix with two clk_pix flops at the CONTROL
+                       read-back registers, and two clk_reg flops at the
+                       front end's input registers
+Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
+                       1 XOR2, 1 XNOR2, 1 MUX2, 1 BUF and one scan flop, on a
+                       200 um grid over the spine and every channel, clear of
+                       the linker's regions
+=============== ====== =========================================================
+
+In all, 1,015 spare gates and 68 spare flops take 14,169 um2, 1.6% of the
+standard-cell area. The spare gates are sg13g2_inv_2, sg13g2_buf_2 and the
+x1 cells of the other functions. Each group's cells stand together in rows
+about 16 um wide. The grid's pitch puts every point of the spine and the
+channels within about 200 um of a group in a straight line (half a cell of
+the grid each way). A wire of a change in metal alone cannot cross an SRAM,
+so the way round one adds up to about 700 um where a group lies on its far
+side.
+
+The spare flops are sg13g2_sdfrbpq_1, the base's own scan flop, on the free
+clk_pix (the two at the front end on clk_reg), so that the tree builder puts
+them on ordinary leaves of the register tree and a change that uses one needs
+no clock wire. Scan stitching takes them into the chains by place, like the
+design's own flops, so a change never touches a chain. Their data inputs are
+tied low. Their reset pins follow the registers around them. The linker's
+pipeline and read-data registers have no reset, and a flop standing in for
+one must have none, so the spare flops by the linker, at LINK and on the grid
+have their reset tied inactive, but the flop of every second linker group is
+on the synchronized pixel reset, as the linker's control registers are. The
+register file's settings have the synchronized reset of their clock, and
+each of its four spare flops is on the synchronized reset of its own clock. A register with a reset made
+from a spare thus needs no reset wire, and its recovery and removal are
+timed in the base. LINK's read-data registers are
+behind a clock gate, so a spare flop on the free clock holds its value through
+its MUX2 while the gate is closed.
+
+Spare gates have every input tied low and their outputs open. Their tied
+pins share tie cells like the design's other tied pins, and the gates are
+then kept from repair and removal. The spares are inserted after the first
+global placement, at places that the placement script finds from the
+floorplan's zones and regions, LINK's pins and the register file's named
+registers. They hold those places through the incremental global placement
+and are then legalised with every other cell.
+
+On the linker's channel the grid is no finer than 200 um. At 100 um it put
+14 groups there, and the ECO revision's fresh global route then reached 102%
+of what detailed routing can fill in that channel under SEG1, against 99%
+with the spare gates taken out of the same layout.
+
 ECO revision
 ============
 
@@ -659,12 +742,48 @@ change is an RTL patch applied to a copy and a script on the base's routed
 database, so that the base's RTL and scripts still rebuild the base.
 
 The linker's clock leaves carry at most seven sinks in the base, so that a new
-flop never makes a leaf of nine. On the signed-off base (commit 213b95e) the
-LINK_TWO_BIN flop joins ``clknet_leaf_95_clk_pix``, beside the stage 2
-register ``u_linker.s2_left_ok`` that its logic feeds, and the scan chain
-ahead of that register. The base's synthesis removed the upper neighbours'
+flop never makes a leaf of nine. The LINK_TWO_BIN flop joins the leaf with
+the sharpest clock edge, and room, among the linker registers nearest by name
+to the stage 2 register ``u_linker.s2_left_ok`` that its logic feeds (that
+register first), found by query on the routed base, and the scan chain ahead
+of the register whose leaf it takes. On the release 1.2 base that is the
+leaf of ``u_linker.s6_label[4]``. The base's synthesis removed the upper neighbours'
 strong flags as unread, so the ECO also adds those seven flops back on
 linker leaves with room, each listed in the ECO's run record.
+
+Metal-only revision
+===================
+
+The revision ``kuduro_mcd_eco_metal`` makes the same change from the same
+patched RTL on the base's routed layout, with no new cell. Every cell, fill
+cell and place of the base stays, and so do the masks of the power grid
+(Via4, Metal5, TopVia1 and TopMetal1), the ports, pins and outline, and the
+clock tree. Only connections change.
+
+The change's gates are taken from the synthesized netlist of the patched RTL
+as for the ECO revision, and each is written as spare gates of the base (an
+AND as a NAND2 and an inverter, for example). Each gate and register is given
+the free spare of its kind nearest the place that its pins set, measured
+round the SRAMs, which the change's wires cannot cross. A spare gate whose
+output pin lies under other nets' Metal2 with no room for a via is passed
+over. The new registers are spare flops: LINK's read-data registers by
+LINK's data outputs, each through its MUX2 with the capture gate's enable,
+the upper row's strong flags by their loads, and LINK_TWO_BIN, which has a
+reset, on a linker group's flop on the pixel reset beside the stage 2
+register ``u_linker.s2_left_ok``, as in the ECO revision. A gate of the base
+that the change no longer reads stays in place, without loads.
+
+The change's nets are then routed on Metal1 to Metal4 alone. A net whose pins
+have not changed keeps its wire. A net that only gains pins keeps its wire and
+is given a branch to the new pins, so that the base's loads keep their routes.
+A net that loses pins is routed again, unless its wire reaches Metal5, in
+which case the wire is cut back from the lost pin to where it still joins
+the rest of the net. The routing is done in a separate session in which
+every other net's wire is held as fixed metal, and only the changed nets'
+wires are copied back into the base's layout. The checks that follow are
+that only the changed nets' wires differ from the base, that the frozen
+layers are unchanged, that no changed net is open and that the design rules
+hold over the whole layout.
 
 Unit boundaries
 ===============

@@ -164,3 +164,13 @@ and -0.817 ns, which the routed database must settle.
 
 Not run here: the ECO's layout, its equivalence check and its sign-off. The layout script and the layout part of the ECO's sign-off
 configuration are not part of this directory.
+
+Metal-only revision
+===================
+
+The same patch and runs also make the revision ``kuduro_mcd_eco_metal``,
+built from the base's spare cells with connections changed only (``make
+eco_metal_gds``; the specification, section Metal-only revision). It shares
+this directory's patched RTL and the ECO revision's synthesized netlist, and
+its bench runs are the twelve of ``runs.txt``. Its run record is
+``runs/eco_metal.rst``.

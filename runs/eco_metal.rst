@@ -65,15 +65,28 @@ Chained proof to the patched RTL    synthesized netlist EQUIVALENT; routed
 (``make eco_metal_equiv``)          netlist INCONCLUSIVE (see below)
 ==================================  ============================================
 
+Sign-off's lines for the failing checks of the record run::
+
+   FAIL  antenna      nets: 1 nets break an antenna rule: u_regs.wdata_pix_q[0] on Metal4 at
+                      _46530_/B1 (ratio 228.85, at most 200.00)
+   FAIL  electrical   slew/func/slow_1p08V_125C: 242 pins over; worst spare_loop4_2/A 2.1 ns
+                      (at most 0.59); fanout/func/slow_1p08V_125C: 2 pins over; worst
+                      _27565_/Y 9 (at most 8)
+   FAIL  slack        setup/func/slow_1p08V_125C: -1.1278 ns (at least 0),
+                      u_linker.s1_bin[2]$_DFF_P_/Q to u_linker.s2_up_label[4]$_DFF_P_/D;
+                      6 of 21049 endpoints miss, by 3.73 ns in all
+   PASS  frozen       10 of 10 items passed
+   SIGNOFF FAIL kuduro_mcd_eco_metal (not signed off): 26 passed; failed: antenna, parasitics,
+                      slack, electrical
+
 Spares used
 ===========
 
-The change's 83 gates of the patched RTL's synthesized netlist became 102
+The change's 83 gates of the patched RTL's synthesized netlist became 98
 spare gates (an AND2 as a NAND2 and an inverter, an AOI221 as an AOI22, an
-inverter and a NOR2, and so on), and three spare buffers take the far loads
-of two nets: 21 inverters, 28 NAND2, 17 AOI22, 10 NOR2, 7 AOI21, 6 OAI21,
-4 XOR2, 4 NOR3, 1 NAND3, 4 MUX2 (the holds of LINK's read data) and 3
-buffers. The eight new registers are spare flops: the four read-data bits at
+inverter and a NOR2, and so on): 21 inverters, 28 NAND2, 17 AOI22, 10 NOR2,
+7 AOI21, 6 OAI21, 4 XOR2, 4 NOR3 and 1 NAND3. Four MUX2 hold LINK's read
+data, and three spare buffers take the far loads of two nets. The eight new registers are spare flops: the four read-data bits at
 LINK's groups, the three strong flags of the row above at LINK's and the
 linker's groups, and LINK_TWO_BIN on a linker group's flop on the pixel
 reset beside ``u_linker.s2_up_ok``. 28 of the 1,015 spare gates were passed

@@ -95,6 +95,12 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 57   6642272              sign-off,        0.637     0         0.108     256       0         2.947      closure
                           --release
+58   9498e43              sign-off,        0.718     0         0.108     147       0         2.960      spares
+                          --record
+59   9498e43 ECO          sign-off,        0.717     0         0.119     184       0         2.961      spares
+                          --record
+60   9498e43 metal-only   sign-off,        -1.128    -3.73     0.119     --        0         2.960      eco_metal
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -137,3 +143,12 @@ the channels record gives the tightest area of each. Row 56 is the release
 1.1 base layout of commit 300142b, with sign-off's figures from its whole
 run and the overflow of ``make grt_check``; row 57 is the same layout
 rebuilt by the release run of commit 6642272.
+
+Rows 58 to 60 are the release 1.2 layouts of the flow of commit 9498e43
+(built and recorded with the flow of 97c5d17, which 9498e43 leaves
+unchanged but for its checks), with spare cells in the base: the base, the all-layer ECO revision and the
+metal-only revision, with sign-off's figures from their whole runs and the
+tracks into the reserve of ``make grt_check`` and ``make eco_grt_check``
+(the metal-only revision moves no cell, so it has no fresh global route of
+its own). The spare record gives the plan's runs S1 to S7, and the
+metal-only record its ten attempts.

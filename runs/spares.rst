@@ -85,8 +85,9 @@ Base, tightest area                     100%                99%
                                         (43.2, 892.8) um    (43.2, 878.4) um
 Base, share of the die above 100%       0.0%                0.0%
 Base, tracks into the reserve           256                 147
-ECO revision, tightest area             102%, 0.1% above    98%, none above
-(``make eco_grt_check``)                (see below)         (43.2, 878.4) um
+ECO revision, tightest area             103%, 0.1% above    98%, none above
+(``make eco_grt_check``)                (1814.4, 1267.2) um (43.2, 878.4) um
+ECO revision, tracks into the reserve   592                 184
 Flow's route, segment channel           50 gcells, 63       26 gcells, 31
 (horizontal overflow into the reserve)  tracks              tracks
 Flow's route, west channel 1            31 gcells, 54       31 gcells, 52
@@ -94,10 +95,10 @@ Flow's route, west channel 1            31 gcells, 54       31 gcells, 52
 
 The release 1.1 ECO figure is from the same check run on that release's ECO
 layout, rebuilt from the clean export of e12fc17; release 1.1 had not
-judged it.
+judged it, and it was over capacity in the segment channel under SEG1.
 
-The tightest area of both revisions is in the west corridor beside LB3, as
-in release 1.1, and nothing is above what detailed routing can fill.
+In release 1.2 the tightest area of both revisions is in the west corridor
+beside LB3, and nothing is above what detailed routing can fill.
 
 Runs that decided the plan
 ==========================

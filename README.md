@@ -12,64 +12,66 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.1 lowers the block's power on the workload from 76.3 mW to
-70.2 mW, under the specification's goal of 72.5 mW, by gating the clocks of
-1,282 register bits that hold on most cycles, planning the SRAM clock
-branch from the floorplan and sharing tie cells. The west column of SRAMs
-stands off the die's edge, the channel ends and the two middle channels are
-held to a lower cell density at global placement, no clock pin is over the
-0.25 ns clock limit at any corner, and the fresh global route has no area
-above what detailed routing can fill. Both revisions, the base
-`kuduro_mcd` and the ECO revision `kuduro_mcd_eco`, are rebuilt on the new
-floorplan. One clean `make signoff` of commit 6642272 (its default
-`--release`) gave SIGNOFF PASS for both (30 checks on the base, 31 on the
-ECO, DRC, LVS and the record check included), and the project's own scan,
-four-state, equivalence and view checks passed on both (`runs/closure.rst`,
-section Release 1.1 run, second build). Release 1.0 stays at commit 37ef761
+Release 1.2 designs 1,015 spare gates and 68 spare scan flops into the base
+(1.6% of the standard-cell area, 0.35 mW of their own on the workload), so
+that a late change can be made in metal alone, and delivers the ECO change
+LINK_TWO_BIN a second time as the metal-only revision
+`kuduro_mcd_eco_metal`, made only of the base's spares and new wiring below
+Metal5. The base `kuduro_mcd`, the all-layer ECO revision `kuduro_mcd_eco`
+and the metal-only revision are built from the flow of commit 9498e43, whose
+three sign-off runs with `--record` give the figures below
+(`runs/signoff.csv`); the release run rebuilt them from a clean export
+(`runs/closure.rst`, section Release 1.2 run). No revision is signed off:
+sign-off's parasitics check fails on all three on one spare tie net that its
+own routing check finds joined (a tool item), and the metal-only revision
+also misses setup by 1.128 ns, the slew limit on 242 pins and one antenna
+ratio, since below Metal5 the linker's channel has no free track. Release
+1.1 stays at commit 6642272 and release 1.0 at 37ef761
 (`doc/release_notes.rst`).
 
-Closed in 1.1: the power goal, the clock pins over the clock limit (7 in
-1.0, none now, with no detour buffer), the global route over what detailed
-routing can fill (124% at its tightest area in 1.0, 100% now, with no area
-above; `make grt_check`), the north-west channel's overflow (1,465 tracks
-in 1.0, none now), tie cells (3,995 to 1,984), hold and delay cells (2,341
-to 1,990), and the hand-off findings on the integration notes, the run
-records' wording, the ci target and the specification's headings. Open: the
-tightest area of the global route is at exactly 100%, with no margin
-(`runs/channels.rst`), and the clock tree is deeper than in 1.0.
-`signoff/pending` is empty.
+Closed in 1.2: the spare cells, the metal-only revision's frozen check (no
+cell added, removed, moved or resized; Via4, Metal5, TopVia1 and TopMetal1
+unchanged), the ECO revision's global route judged and within capacity (98%
+at its tightest; 103% in 1.1), the register clock's latency lowered from
+2.84 to 2.18 ns by a stronger clock trunk, and the base's tightest global
+route area from 100% to 99%. Open (`signoff/pending`): the parasitics check
+on the spare tie net on every revision, and the metal-only revision's setup,
+slew and antenna misses (`runs/eco_metal.rst`).
 
 ## Targets
 
 Figures come from each revision's whole sign-off with `--record` on the
-build of commit 300142b's flow (`runs/signoff.csv`; the base's `make gds`
-of that flow, the ECO's `make eco_gds` on it), whose layouts the release
-run of commit 6642272 rebuilt and passed.
+build of commit 9498e43 (`runs/signoff.csv`; the base's `make gds`, the
+ECO's `make eco_gds` and the metal-only revision's `make eco_metal_gds` on
+it), and from the flow's own reports of that build where the Run column says
+so.
 
-| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | Run |
-|---|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | record runs, bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | record runs, bench check |
-| Bench runs on the RTL and the final netlist | all pass | bench and gatesim checks pass | bench and gatesim checks pass | record runs |
-| Line and branch coverage | at least 90% | 98.6%, 97.2% | 98.6%, 97.3% | record runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | 100%, 95% | record runs |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | record runs |
-| Cells placed (`placed_cells`), cell area | | 46,932, 0.995 mm2 (1.0: 49,983, 1.013 mm2) | 46,999, 0.996 mm2 | record runs |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.637 ns | 0.414 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.108 ns | 0.111 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.203 ns) | none | `make clock_figures`; ECO's routed report |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.094 ns | 0.095 ns | record runs |
-| Static IR drop per rail | at most 3% | 0.18% VDD, 0.17% VSS | 0.18% VDD, 0.17% VSS | record runs |
-| Power on the workload | at most 72.5 mW | 70.2 mW (1.0: 76.3 mW) | 70.3 mW (two-bin workload; 1.0: 76.4 mW) | record runs |
-| Liberty views against flat timing | within 10 ps | 3.5 ps | 3.5 ps | release run, `make check_views`, `make eco_check_views` |
-| Stricter antenna deck | no marker | 0 markers in 31 rule categories | 0 markers in 31 rule categories | `make antenna_strict` on each revision's GDS of the build of 300142b |
-| Global route within its real capacity | no area over | tightest area 100%, none above (1.0: 124%) | not judged | `make grt_check` on the base |
-| DRC (main rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | record runs |
-| Die area | at most 3,597,346 um2 | 3,597,346 um2 (2,315.52 x 1,553.58 um) | the same | record runs |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 130 added, 63 removed, 1 moved, 0 resized; pins, outline and clock tree unchanged | record runs |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,415 or 1,416 flops each, and 69; shift simulation passes (5,712 shift cycles) | traced from the routed netlist, chains 4 to 6 of 1,417, 1,416 and 1,420, 5,728 shift cycles; shift simulation passes | `make scan_sim`, `make eco_scan_sim` (release run) |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT; synthesized netlist equal to the 1.0 RTL (`make rtl_equiv`) | both proofs EQUIVALENT | `make equiv`, `make eco_equiv` |
+| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | Run |
+|---|---|---|---|---|---|
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | record runs, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | record runs, bench check |
+| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | record runs |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | record runs |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | record runs |
+| Cells placed (`placed_cells`), cell area | | 47,668, 1.007 mm2 (1.1: 46,932, 0.995 mm2) | 47,742, 1.009 mm2 | 47,668, 1.007 mm2 | record runs |
+| Spare cells | | 1,015 gates, 68 flops, 14,169 um2 | the same | 113 of them used | placement log; `runs/spares.rst` |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.718 ns | 0.717 ns | -1.128 ns (pending) | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.108 ns | 0.119 ns | 0.119 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | 242 slew and 2 fanout pins over (pending) | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.199 ns) | none (0.201 ns) | none (0.199 ns) | `make clock_figures` and the same script on each revision |
+| Register clock latency, slow (sign-off) | | 2.18 ns (1.1: 2.84 ns) | 2.18 ns | 2.18 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.088 ns | 0.087 ns | 0.086 ns | record runs |
+| Static IR drop | at most 3% | 0.20% | 0.20% | 0.20% | record runs |
+| Power on the workload | at most 72.5 mW | 71.4 mW (1.1: 70.2 mW) | 71.5 mW (two-bin workload) | 71.5 mW (two-bin workload) | record runs |
+| Parasitics on every loaded net | all | one spare tie net left in two pieces by sign-off's extraction (tool, pending) | the same | the same | record runs; `make opens` finds every net joined |
+| Antenna (sign-off), stricter deck | none | none; stricter deck not run on this build | none | one net at ratio 229 (pending) | record runs |
+| Global route within its real capacity | no area over | tightest 99%, none above (1.1: 100%) | tightest 98%, none above (1.1: 103%) | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` |
+| DRC (main rules) and LVS | clean | clean | clean | clean | record runs |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | record runs |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 136 added, 62 removed, 0 moved, 0 resized | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 272 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | record runs; `make eco_metal_masks` |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes | traced, up to 1,429; shift passes | the base's, traced; shift passes | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | sign-off's equiv and rtl pass; own routed proof INCONCLUSIVE (a listed miss) | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
@@ -98,7 +100,10 @@ strong pixels, behind CONTROL bit 0, reset 0) is delivered as the revision
 `kuduro_mcd_eco`: an RTL patch in `eco/`, applied by `make eco_rtl` to a copy,
 its own testbench runs (`make eco_sim`), and a script on the base's routed
 database (`make eco_route eco_gds`), with SRAMs, pins and the clock tree
-frozen. Its targets are at most 150 cells added and 400 moved, on sign-off's
+frozen. The same change is also the metal-only revision `kuduro_mcd_eco_metal`
+(`make eco_metal_gds`), built from the base's spare cells with connections
+changed only, under its own sign-off configuration whose frozen table holds
+the base's cells, places, pins and the grid's masks (`runs/eco_metal.rst`). Its targets are at most 150 cells added and 400 moved, on sign-off's
 frozen check. `make eco_equiv` compares the routed netlist with the patched
 RTL in two chained proofs (`runs/eco_equivalence.rst`), and `make
 eco_scan_sim` and `make eco_xcheck` run the scan shift simulation and the
@@ -126,7 +131,12 @@ checks of the constraints on the placed layout. Other targets:
 | `make route`, `make gds` | the layout, stage by stage, each rebuilt only when its inputs change |
 | `make views`, `make eco_views` | one folder of hand-off views per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC of both modes, routed ODB and DEF |
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
-| `make signoff` | rebuilds both revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views |
+| `make signoff` | rebuilds the three revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route |
+| `make eco_metal_gds`, `make eco_metal_signoff` | the metal-only revision from the base's routed layout, and its whole sign-off |
+| `make eco_metal_equiv`, `make eco_metal_scan_sim`, `make eco_metal_xcheck`, `make eco_metal_views`, `make eco_metal_check_views`, `make eco_metal_masks` | the metal-only revision's own checks; the masks target lists the layers that differ from the base's GDS and fails on any but Metal1 to Metal4 and Via1 to Via3 |
+| `make eco_grt_check` | the fresh global route of the ECO revision's final placement |
+| `make opens` | every net of a routed DEF reaches all its pins (`OPENS_DEF`) |
+| `make spares_picture` | the picture of the spare cells on the base layout (`runs/spares.png`) |
 | `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
 | `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`, release 1.0's by default) |
 | `make eco_equiv` | the ECO's routed netlist against the patched RTL (`eco_equiv_fault` must fail) |
@@ -150,5 +160,5 @@ all results and is not committed.
 - `doc/interface.rst`: ports, registers, their timing and where requests meet
 - `doc/design_review.rst`: the failing cases found in review and what covers them
 - `doc/integration.rst`: notes for chip integration
-- `doc/release_notes.rst`: release 1.0, what is delivered, signed off and open
+- `doc/release_notes.rst`: each release (1.0, 1.1, 1.2), what is delivered, signed off and open
 - `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something
