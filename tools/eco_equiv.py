@@ -90,22 +90,24 @@ def main():
         "report_json: synth_report.json",
     ])
 
-    # routed netlist against the synthesized one, register by register; the clock tree copies clock gates
+    # routed netlist against the synthesized one; the clock tree copies clock gates
+    # The base's spare flops have no partner in the synthesized netlist, so the registers are matched by
+    # behaviour, as in the placed netlist's proof, and the sweep that names suspects pairs them by name.
     route = [
         "input_paths:",
         "  - ['in/synth_noscan.v']",
         "  - ['in/routed_noscan.v']",
         *common,
-        "registers: paired",
         "cloned_gates: allow",
     ]
-    write_job(folder, "route", route + ["report_json: route_report.json"])
+    write_job(folder, "route", route + ["registers: free", "mode: replace", "report_json: route_report.json"])
 
     codes = {name: run(folder, name) for name in ("synth", "route")}
 
     # where the routed proof fails, one sweep under the name pairs lists the differing points and suspect cells
     if codes["route"] != 0:
-        write_job(folder, "route_points", route + ["search: points", "report_json: route_points_report.json"])
+        write_job(folder, "route_points", route + ["registers: paired", "search: points",
+                                                   "report_json: route_points_report.json"])
         run(folder, "route_points")
         report = read_report(folder, "route_points")
         diagnosis = (report or {}).get("diagnosis") or {}
