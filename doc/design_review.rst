@@ -492,8 +492,8 @@ commit 9498e43 and its sign-off runs.
        may capture in another cycle, and a proof may not pair them.
      - weakens a claim
      - None needed in the sign-off proof: its equiv and rtl checks pass.
-       The project's own chained proof ends INCONCLUSIVE on the routed
-       netlist, a listed miss.
+       The project's chained proof, with routed registers matched by
+       behaviour, proves the routed netlist EQUIVALENT.
      - Sign-off's equiv and rtl checks; ``make eco_metal_equiv``.
    * - S8
      - The clk_reg spare flops could sit on the pixel reset.

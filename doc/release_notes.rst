@@ -90,9 +90,6 @@ Still open
   net, ``spare_grid14_8_low``, whose extraction leaves a Metal2 segment out
   although sign-off's routing check, the flow's extraction and ``make
   opens`` find it joined. Listed in ``signoff/pending`` as a tool item.
-- The project's chained proof of the metal-only revision ends INCONCLUSIVE
-  on its routed netlist, since the unused spare flops and the tree's clock
-  gate copies have no partner; sign-off's equiv and rtl checks pass.
 - Not run, as in release 1.1: the kit's extra DRC rules, density and fill,
   and DRC and LVS inside the SRAMs.
 

@@ -61,8 +61,8 @@ eco_metal_scan_sim``)               the base's, and all 8 shift (5,748 cycles)
 Four-state reset                    passes on the patched RTL and on the
 (``make eco_metal_xcheck``)         synthesized netlist that the revision
                                     shares with the ECO revision
-Chained proof to the patched RTL    synthesized netlist EQUIVALENT; routed
-(``make eco_metal_equiv``)          netlist INCONCLUSIVE (see below)
+Chained proof to the patched RTL    both proofs EQUIVALENT (see below)
+(``make eco_metal_equiv``)
 ==================================  ============================================
 
 Sign-off's lines for the failing checks of the record run::
@@ -181,12 +181,14 @@ Equivalence
 
 Sign-off's equiv and rtl checks pass on the revision. The project's chained
 proof (``make eco_metal_equiv``) proves the synthesized netlist of the
-patched RTL EQUIVALENT to it, but ends INCONCLUSIVE on the routed netlist:
-the 60 spare flops that the change does not use have no partner in the
-synthesized netlist, nor have the tree's copies of clock gates, and 45
-points rest on such registers. The proof's copy of the routed netlist names
-the eight spare flops that the change uses after their registers
-(``flow/name_spares.py``). This is a listed miss.
+patched RTL EQUIVALENT to it, and the routed netlist EQUIVALENT to that
+netlist. The proof's copy of the routed netlist names the eight spare flops
+that the change uses after their registers (``flow/name_spares.py``). With
+the registers paired by name, the routed proof first ended INCONCLUSIVE,
+since the 60 spare flops that the change leaves unused have no partner, and
+so did the ECO revision's on the same base; the routed job now matches
+registers by behaviour, as the placed netlist's proof does (commit
+6c1c7e3). ``make eco_equiv_fault`` still catches its swapped gate.
 
 Not run
 =======

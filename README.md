@@ -71,7 +71,7 @@ so.
 | ECO cells added and moved (frozen check) | at most 150 and 400 | | 136 added, 62 removed, 0 moved, 0 resized | | record runs |
 | Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 272 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | record runs; `make eco_metal_masks` |
 | Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes | traced, up to 1,429; shift passes | the base's, traced; shift passes | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | sign-off's equiv and rtl pass; own routed proof INCONCLUSIVE (a listed miss) | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT (routed registers matched by behaviour since 6c1c7e3) | both proofs EQUIVALENT; sign-off's equiv and rtl pass | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
