@@ -248,8 +248,9 @@ def read_names(path, kind):
 
 
 def check_register(views, name, corners, register, wanted):
-    # the register as an instance name, with or without the suffix that synthesis gives its flop
-    pattern = re.compile(re.escape(register) + r"(?:\$|\[|\s|$)")
+    # the register as an instance name, with or without the suffix that synthesis gives its flop, or a net by
+    # its name where it is declared or connected
+    pattern = re.compile(re.escape(register) + r"(?:\$|\[|\s|;|\)|,|$)")
     files = [(f"{name}.v", "netlist"), (f"{name}.def", "DEF")]
     files += [(f"{name}_{corner}.spef", "SPEF") for corner in corners]
     failures = []

@@ -457,3 +457,55 @@ either revision (worst 0.203 ns). The stricter antenna deck found no marker
 in its 31 rule categories on either revision's GDS of the build of commit
 300142b (``make antenna_strict``).
 
+
+Release 1.2 run
+===============
+
+Commit 9498e43, which holds the recorded figures of the release 1.2 layouts
+(the flow's build at 97c5d17, recorded with ``--record``), was exported clean
+with the locked limits beside the export, and ``make signoff THREADS=8`` ran
+with its default ``SIGNOFF_FLAGS=--release``. It rebuilt the three revisions
+to GDS and took 65 minutes::
+
+   SIGNOFF FAIL kuduro_mcd (not signed off): 29 passed; failed: parasitics
+   SIGNOFF FAIL kuduro_mcd_eco (not signed off): 30 passed; failed: parasitics
+   SIGNOFF FAIL kuduro_mcd_eco_metal (not signed off): 27 passed; failed: antenna, parasitics, slack,
+       electrical
+   failed: kuduro_mcd kuduro_mcd_eco eco_checks kuduro_mcd_eco_metal eco_metal_checks
+
+Under ``--release`` nothing may be open, so the rows of ``signoff/pending``
+fail the runs. Each revision's record check passed: the release run's
+figures equal the record runs' (setup 0.718, 0.717 and -1.128 ns, hold
+0.108, 0.119 and 0.119 ns, 71.356, 71.458 and 71.468 mW). The base's own
+checks passed in the run: scan shift of all eight chains (5,748 shift
+cycles), the four-state reset runs of the RTL and the synthesized netlist,
+the placed netlist EQUIVALENT to the RTL, the Liberty views within 2.8 ps of
+flat routed timing (slow; 1.7 ps typical, 1.1 ps fast) with the ECO's
+register absent, and ``make grt_check`` (99%, none above, 147 tracks into
+the reserve).
+
+The ECO revision's checks stopped at its chained proof, whose routed job,
+with registers paired by name, ended INCONCLUSIVE on the base's spare flops,
+and the metal-only revision's at the same proof; the checks behind them in
+the same make call did not run. The routed job now matches registers by
+behaviour (commit 6c1c7e3), and the four-state run of the metal-only
+revision takes its synthesized netlist (commit 1da221b). With the scripts of
+those commits the checks ran on the release run's own build: both of the
+ECO revision's proofs and both of the metal-only revision's EQUIVALENT,
+``make eco_grt_check`` 98% with none above (184 tracks). The other checks
+passed there too: the ECO's chains traced and shifted (5,764 shift cycles),
+the metal-only revision's chains equal to the base's and shifted (5,748),
+the four-state reset runs of both, and both revisions' Liberty views within
+2.8 ps of flat routed timing (slow; 1.8 ps typical, 1.1 ps fast). The
+metal-only revision's views are told apart by a net that its edits create,
+and the view check, written for register names, first missed that net's
+declaration (``eco_spare_loop6_28_X;``); it now also takes a net's name
+before ``;``, ``)`` or ``,``. ``make eco_metal_masks`` found Metal2 to
+Metal4 and Via1 to Via3 changed and every other layer as in the base.
+
+The parasitics row of every revision is sign-off's extraction of one spare
+tie net, ``spare_grid14_8_low``: the flop pin ``spare_grid14_13/D`` reads
+21.6 ohm to no other node in its SPEF, while sign-off's own routing check
+finds no open, the flow's extraction reads the net whole, and ``make opens``
+finds all 47,456 nets of the base joined. The metal-only revision's rows
+are in its run record.

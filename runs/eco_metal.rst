@@ -53,6 +53,12 @@ Slew, slow corner                   242 pins over 0.59 ns (worst 2.10 ns,
                                     (``_27565_/Y``, ``_46391_/Y``)
 Antenna (sign-off)                  one net, ``u_regs.wdata_pix_q[0]``, ratio
                                     229 on Metal4 against 200
+Stricter antenna deck               16 markers: four gate pins of spare gates
+(``make eco_metal_antenna``)        (two at (1614, 806) um in the east
+                                    channel's grid group, two at (1298, 157) um
+                                    in the spine's south group), each counted
+                                    by the cumulative rules from Metal4 to
+                                    TopMetal2; the base's GDS has none
 Parasitics (sign-off)               the base's tie net ``spare_grid14_8_low``,
                                     as in the base (the base's run record)
 Power on the two-bin workload       71.468 mW
