@@ -101,6 +101,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 60   9498e43 metal-only   sign-off,        -1.128    -3.73     0.119     --        0         2.960      eco_metal
                           --record
+61   9498e43              sign-off,        0.718     0         0.108     147       0         2.960      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -151,4 +153,6 @@ metal-only revision, with sign-off's figures from their whole runs and the
 tracks into the reserve of ``make grt_check`` and ``make eco_grt_check``
 (the metal-only revision moves no cell, so it has no fresh global route of
 its own). The spare record gives the plan's runs S1 to S7, and the
-metal-only record its ten attempts.
+metal-only record its ten attempts. Row 61 is the base rebuilt by the
+release run of commit 9498e43, whose figures equal row 58's; the ECO and
+metal-only revisions' figures in that run equal rows 59 and 60.
