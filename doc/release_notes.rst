@@ -90,6 +90,8 @@ Still open
   net, ``spare_grid14_8_low``, whose extraction leaves a Metal2 segment out
   although sign-off's routing check, the flow's extraction and ``make
   opens`` find it joined. Listed in ``signoff/pending`` as a tool item.
+- The stricter antenna deck finds 16 markers at four spare gate pins of the
+  metal-only revision, and none in the base's or the ECO revision's GDS.
 - Not run, as in release 1.1: the kit's extra DRC rules, density and fill,
   and DRC and LVS inside the SRAMs.
 

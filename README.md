@@ -64,7 +64,7 @@ so.
 | Static IR drop | at most 3% | 0.20% | 0.20% | 0.20% | record runs |
 | Power on the workload | at most 72.5 mW | 71.4 mW (1.1: 70.2 mW) | 71.5 mW (two-bin workload) | 71.5 mW (two-bin workload) | record runs |
 | Parasitics on every loaded net | all | one spare tie net left in two pieces by sign-off's extraction (tool, pending) | the same | the same | record runs; `make opens` finds every net joined |
-| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck not run | one net at ratio 229 (pending); stricter deck 16 markers at four spare gate pins | record runs; `make antenna_strict`, `make eco_metal_antenna` on the build of 97c5d17 |
+| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck 0 markers | one net at ratio 229 (pending); stricter deck 16 markers at four spare gate pins | record runs; `make antenna_strict` on each revision's GDS (`eco_metal_antenna` for the metal-only one) of the build of 97c5d17 |
 | Global route within its real capacity | no area over | tightest 99%, none above (1.1: 100%) | tightest 98%, none above (1.1: 103%) | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` |
 | DRC (main rules) and LVS | clean | clean | clean | clean | record runs |
 | Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | record runs |
