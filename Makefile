@@ -136,7 +136,7 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/clock_drive.tcl flow/read_corners.tcl flow/timing_summary.tcl \
+	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/pin_reserve.tcl flow/clock_drive.tcl flow/read_corners.tcl flow/timing_summary.tcl \
 	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
@@ -174,7 +174,7 @@ $(RULES_DIR)/capacitance_%.rules: flow/scale_rules.py
 
 # detailed route, then the routed layout, netlist and parasitics
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb $(RULES_SLOW) $(RULES_FAST) FORCE
-	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/extraction.tcl flow/layer_resistance.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) \
+	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/pin_reserve.tcl flow/extraction.tcl flow/layer_resistance.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) \
 	    $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
 	    -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(THREADS)
 
@@ -543,6 +543,9 @@ ECO_METAL_BASE ?= $(BUILD)
 ECO_METAL_TOP = kuduro_mcd_eco_metal
 # LINK_TWO_BIN's flop stands by the upper neighbours' stage 2 registers, whose qualification it feeds
 ECO_METAL_NEAR ?= u_regs.link_two_bin_q=u_linker.s2_up_ok
+# the stage 2 registers end the loop's failing paths of the metal-only run record, so the change's cone into them
+# takes the strong spare buffers first
+ECO_METAL_CRITICAL ?= u_linker.s2_*
 
 .PHONY: eco_metal_start eco_metal_patch eco_metal_route eco_metal_gds eco_metal_signoff
 
@@ -567,12 +570,12 @@ $(ECO_METAL_BUILD)/start/route.odb: $(ECO_METAL_BUILD)/start/inputs.sha
 # connection edits: the changed registers' cones as spare gates, and the new registers on spare flops
 $(ECO_METAL_BUILD)/patch/inputs.sha: $(ECO_METAL_BUILD)/start/route.odb FORCE
 	@$(STAMP) $@ $(ECO_METAL_BUILD)/start/inputs.sha flow/eco_metal_patch.py flow/eco_patch.py flow/net_shapes.py \
-	    flow/wiring_diff.py -- $(ECO_METAL_NEAR)
+	    flow/wiring_diff.py -- $(ECO_METAL_NEAR) $(ECO_METAL_CRITICAL)
 
 $(ECO_METAL_BUILD)/patch/patch.tcl: $(ECO_METAL_BUILD)/patch/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/eco_metal_patch.py --base $(ECO_METAL_BUILD)/start/synth.v --patched $(ECO_METAL_BUILD)/synth/synth.v \
-	    $(foreach entry,$(ECO_METAL_NEAR),--near $(entry)) \
+	    $(foreach entry,$(ECO_METAL_NEAR),--near $(entry)) $(foreach entry,$(ECO_METAL_CRITICAL),--critical '$(entry)') \
 	    --routed $(ECO_METAL_BUILD)/start/route.v --def $(ECO_METAL_BUILD)/start/route.def --tcl $@ \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    > $(@D)/patch.log || (tail -5 $(@D)/patch.log; false)

@@ -656,50 +656,61 @@ are the block's VDD and VSS pins. TopMetal2 is left to the chip.
 Spare cells
 ===========
 
-The base carries spare gates and scan flops, so that a late change of
-function can be made in metal alone. The spares are placed in groups, and
-the groups are planned from the one change that is known, the ECO revision
-below. On the synthesized netlist it needs 83 gates and eight flops around
-the linker's stage 2 qualification, LINK's read data and the register file's
-CONTROL read-back. Spread over the spare gates' functions, its gates become
-98 spare gates (21 inverters, 28 NAND2, 17 AOI22, 10 NOR2, 7 AOI21, 6 OAI21,
-4 XOR2, 4 NOR3 and 1 NAND3), since an AND, OR, AOI21 with output buffer,
-NAND4, NAND3 with inverted input, NOR2 with inverted input and AOI221 are
-each made of two to four spare gates, and four MUX2 hold LINK's read data on
-the free clock. The groups by the linker
-hold well over twice that mix, so that one more change of the same size
-anywhere on the linker's loop still finds its spares. The loop groups' mix
-was set from the paths of the metal-only revision (its run record): with
-five NAND2, three AOI22 and one each of OAI21, NOR3 and XOR2 a group, the
-change took gates from groups up to 670 um away, round LINK.
+The base carries spare gates, spare buffers and scan flops, so that a late
+change of function can be made in metal alone. The spares are placed in
+groups, and the groups are planned from the one change that is known, the
+ECO revision below. On the synthesized netlist it needs 83 gates and eight
+flops around the linker's stage 2 qualification, LINK's read data and the
+register file's CONTROL read-back. Spread over the spare gates' functions,
+its gates become 98 spare gates (21 inverters, 28 NAND2, 17 AOI22, 10 NOR2,
+7 AOI21, 6 OAI21, 4 XOR2, 4 NOR3 and 1 NAND3), since an AND, OR, AOI21 with
+output buffer, NAND4, NAND3 with inverted input, NOR2 with inverted input and
+AOI221 are each made of two to four spare gates, and four MUX2 hold LINK's
+read data on the free clock. The groups by the linker hold well over twice
+that mix, so that one more change of the same size anywhere on the linker's
+loop still finds its spares.
+
+A change in metal alone cannot size a gate or add a buffer, and its gates
+stand in groups up to 200 um apart, so the spares bring their own drive:
+NAND2, NOR2 and AOI21 by the linker are x2 cells, and every group has
+strong buffers (sg13g2_buf_4) for the wires between groups. The known change
+needs about 70 of them, most at the linker's east end, where the stage 2
+qualification reads the neighbours' labels of the row above; a group of its
+own stands there. The metal-only revision's run record gives the paths from
+which this drive was set: with x1 gates alone, four x1 drivers on wires of
+200 to 450 um took 4.7 ns of the worst path.
 
 =============== ====== =========================================================
 Group           Count  Contents
 =============== ====== =========================================================
-Linker loop     13     5 INV, 8 NAND2, 5 AOI22, 2 NOR2, 2 AOI21, 2 OAI21,
-                       1 NAND3, 2 NOR3, 2 XOR2, 1 XNOR2, 1 MUX2, 1 BUF and one
-                       scan flop, on a 200 um grid over the linker's two
-                       regions (7 along the segment channel, 6 in the spine's
-                       north-east part)
+Linker loop     13     5 INV, 8 NAND2 x2, 5 AOI22, 2 NOR2 x2, 2 AOI21 x2,
+                       2 OAI21, 1 NAND3, 2 NOR3, 2 XOR2, 1 XNOR2, 1 MUX2,
+                       1 BUF, 24 strong BUF and one scan flop, on a 200 um
+                       grid over the linker's two regions (7 along the
+                       segment channel, 6 in the spine's north-east part)
+Qualification   1      the linker's gates, 48 strong BUF and one scan flop,
+                       at the centre of the registers of the row above's
+                       neighbour labels (``u_linker.above_*``)
 LINK read data  8      one scan flop and one MUX2, evenly along LINK's data
                        outputs on the side that they face
-Register file   2      the linker mix with two clk_pix flops at the CONTROL
-                       read-back registers, and two clk_reg flops at the
-                       front end's input registers
+Register file   2      the linker's gates and 16 strong BUF with two clk_pix
+                       flops at the CONTROL read-back registers, and two
+                       clk_reg flops at the front end's input registers
 Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
-                       1 XOR2, 1 XNOR2, 1 MUX2, 1 BUF and one scan flop, on a
-                       200 um grid over the spine and every channel, clear of
-                       the linker's regions
+                       1 XOR2, 1 XNOR2, 1 MUX2, 1 BUF, 2 strong BUF and one
+                       scan flop, on a 200 um grid over the spine and every
+                       channel, clear of the linker's regions
 =============== ====== =========================================================
 
-In all, 1,015 spare gates and 68 spare flops take 14,169 um2, 1.6% of the
-standard-cell area. The spare gates are sg13g2_inv_2, sg13g2_buf_2 and the
-x1 cells of the other functions. Each group's cells stand together in rows
-about 16 um wide. The grid's pitch puts every point of the spine and the
-channels within about 200 um of a group in a straight line (half a cell of
-the grid each way). A wire of a change in metal alone cannot cross an SRAM,
-so the way round one adds up to about 700 um where a group lies on its far
-side.
+In all, 1,477 spare gates and 69 spare flops take 21,479 um2, 2.1% of the
+standard-cell area, and 24,630 um2 (2.4%) with the tie cells that hold
+their inputs. The spare gates are sg13g2_inv_2,
+sg13g2_buf_2, sg13g2_buf_4, the x2 cells named above and the x1 cells of
+the other functions. Each group's cells stand together in rows about 16 um
+wide. The grid's pitch puts every point of the spine and the channels within
+about 200 um of a group in a straight line (half a cell of the grid each
+way). A wire of a change in metal alone cannot cross an SRAM, so the way
+round one adds up to about 700 um where a group lies on its far side.
 
 The spare flops are sg13g2_sdfrbpq_1, the base's own scan flop, on the free
 clk_pix (the two at the front end on clk_reg), so that the tree builder puts
@@ -709,22 +720,30 @@ design's own flops, so a change never touches a chain. Their data inputs are
 tied low. Their reset pins follow the registers around them. The linker's
 pipeline and read-data registers have no reset, and a flop standing in for
 one must have none, so the spare flops by the linker, at LINK and on the grid
-have their reset tied inactive, but the flop of every second linker group is
-on the synchronized pixel reset, as the linker's control registers are. The
-register file's settings have the synchronized reset of their clock, and
-each of its four spare flops is on the synchronized reset of its own clock. A register with a reset made
-from a spare thus needs no reset wire, and its recovery and removal are
-timed in the base. LINK's read-data registers are
-behind a clock gate, so a spare flop on the free clock holds its value through
-its MUX2 while the gate is closed.
+have their reset tied inactive, but the flop of every second linker group and
+the qualification group's are on the synchronized pixel reset, as the
+linker's control registers are. The register file's settings have the
+synchronized reset of their clock, and each of its four spare flops is on the
+synchronized reset of its own clock. A register with a reset made from a
+spare thus needs no reset wire, and its recovery and removal are timed in the
+base. LINK's read-data registers are behind a clock gate, so a spare flop on
+the free clock holds its value through its MUX2 while the gate is closed.
 
 Spare gates have every input tied low and their outputs open. Their tied
 pins share tie cells like the design's other tied pins, and the gates are
 then kept from repair and removal. The spares are inserted after the first
 global placement, at places that the placement script finds from the
-floorplan's zones and regions, LINK's pins and the register file's named
-registers. They hold those places through the incremental global placement
-and are then legalised with every other cell.
+floorplan's zones and regions, LINK's pins and the register file's and the
+linker's named registers. They hold those places through the incremental
+global placement and are then legalised with every other cell.
+
+LINK's data outputs that the base leaves free are the ones that a change
+reads through the read-data groups, so no other net's Metal2 may cross the
+column in front of them: an obstruction of the pin's width and 1.6 um deep
+holds each such column from global routing through the last routed repair
+and is removed before the routed layout is written. Without it, the tie
+net of LINK's bit mask beside A_DOUT[27] jogged over that pin, and the
+metal-only change could not reach it without a spacing fault.
 
 On the linker's channel the grid is no finer than 200 um. At 100 um it put
 14 groups there, and the ECO revision's fresh global route then reached 102%
@@ -770,15 +789,29 @@ over. The new registers are spare flops: LINK's read-data registers by
 LINK's data outputs, each through its MUX2 with the capture gate's enable,
 the upper row's strong flags by their loads, and LINK_TWO_BIN, which has a
 reset, on a linker group's flop on the pixel reset beside the stage 2
-register ``u_linker.s2_left_ok``, as in the ECO revision. A gate of the base
-that the change no longer reads stays in place, without loads.
+register ``u_linker.s2_up_ok``, whose upper qualification feeds ten of the
+eleven stage 2 registers that the change reaches. A gate of the base that
+the change no longer reads stays in place, without loads. A NAND2, NOR2 or
+AOI21 of the change may take the x2 spare of its function.
+
+Once every gate and register has its spare, the loads of each driver, a
+spare or a base gate that takes new loads, that lie more than 100 um from it
+are taken through a strong spare buffer within 150 um of the driver and
+nearer to it than to the loads, one buffer for each group of such loads. The
+change's paths into the stage 2 registers (``u_linker.s2_*``), which ended
+every failing path of the attempts, take the buffers first, and then the
+longest hops. A hop still longer than 600 um gets further buffers near its
+middle, once every hop has its first. A base gate that already drives eight
+loads hands the base load nearest its new buffer to that buffer, so that the
+kit's fanout limit holds.
 
 The change's nets are then routed on Metal1 to Metal4 alone. A net whose pins
 have not changed keeps its wire. A net that only gains pins keeps its wire and
 is given a branch to the new pins, so that the base's loads keep their routes.
 A net that loses pins is routed again, unless its wire reaches Metal5, in
 which case the wire is cut back from the lost pin to where it still joins
-the rest of the net. The routing is done in a separate session in which
+the rest of the net; a piece of wire left under a Metal5 via below its
+layer's minimum area is lengthened at its open end. The routing is done in a separate session in which
 every other net's wire is held as fixed metal, and only the changed nets'
 wires are copied back into the base's layout. The checks that follow are
 that only the changed nets' wires differ from the base, that the frozen

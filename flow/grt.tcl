@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
 
+# LINK's free data outputs keep their columns for a change in metal alone
+source flow/pin_reserve.tcl
+reserve_link_outputs
+
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 timing_summary global_route

@@ -22,6 +22,10 @@ check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
+# LINK's free data outputs are given back to a later change
+source flow/pin_reserve.tcl
+release_link_outputs
+
 # the router's patches are lost once parasitics are extracted, so the layout is written first
 write_db $::env(OUT_DIR)/route.odb
 write_def $::env(OUT_DIR)/route.def

@@ -9,13 +9,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set loop_mix {
-    sg13g2_inv_2 5 sg13g2_nand2_1 8 sg13g2_a22oi_1 5 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+# The linker's groups have NAND2, NOR2 and AOI21 of twice the drive, and strong buffers for the wires between
+# groups and from the linker's own x1 gates, so that no x1 output of a change drives a wire to the next group.
+set gate_mix {
+    sg13g2_inv_2 5 sg13g2_nand2_2 8 sg13g2_a22oi_1 5 sg13g2_nor2_2 2 sg13g2_a21oi_2 2 sg13g2_o21ai_1 2
     sg13g2_nand3_1 1 sg13g2_nor3_1 2 sg13g2_xor2_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1
 }
+set loop_mix [concat $gate_mix {sg13g2_buf_4 24}]
+# the register file's group serves its read-back and the nets that leave it, with fewer buffers
+set regs_mix [concat $gate_mix {sg13g2_buf_4 8}]
 set grid_mix {
     sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
-    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 2
 }
 set flop_master sg13g2_sdfrbpq_1
 set group_width [expr {round(16 * $dbu)}]
@@ -186,6 +191,11 @@ foreach area $linker {
     }
 }
 
+# stage 2 qualification: a group more where the neighbours' labels of the row above are registered, whose
+# gates and registers the qualification reads
+lassign [register_centre u_linker.above_*] x y
+make_group qual $x $y $loop_mix 1 clk_pix $pixel_reset
+
 # LINK's read data: flops along the macro's data outputs, on the side that they face
 # The read-data registers are behind the capture gate, so each spare flop comes with a multiplexer that holds
 # its value while the gate is closed.
@@ -211,7 +221,7 @@ for {set index 0} {$index < $::env(SPARE_LINK_FLOPS)} {incr index} {
 
 # register file: gates and flops on each clock's reset, as its own registers are
 lassign [register_centre u_regs.rdata_pix_q*] x y
-make_group regs_pix $x $y $loop_mix 2 clk_pix $pixel_reset
+make_group regs_pix $x $y $regs_mix 2 clk_pix $pixel_reset
 lassign [register_centre u_regs.wdata_in_q*] x y
 make_group regs_reg $x $y {} 2 clk_reg [reset_root {u_regs.ack_q$_DFF_PP0_}]
 
