@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import math
 import re
 import sys
@@ -38,7 +39,11 @@ SPARE_FORMS = {
     "a221oi": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}), ("sg13g2_inv_2", {"A": "#0"}),
                ("sg13g2_nor2_1", {"A": "#1", "B": "C1"})],
 }
-OUTPUT_PIN = {"sg13g2_xor2_1": "X", "sg13g2_mux2_1": "X", "sg13g2_buf_2": "X"}
+OUTPUT_PIN = {"sg13g2_xor2_1": "X", "sg13g2_mux2_1": "X", "sg13g2_buf_2": "X", "sg13g2_buf_4": "X"}
+# the strong spare buffer that takes a driver's far loads
+REPEATER = "sg13g2_buf_4"
+# spares of twice the drive that serve a form's x1 gate, with the same pins
+STRONGER = {"sg13g2_nand2_1": "sg13g2_nand2_2", "sg13g2_nor2_1": "sg13g2_nor2_2", "sg13g2_a21oi_1": "sg13g2_a21oi_2"}
 MUX = "sg13g2_mux2_1"
 SPARE = re.compile(r"^spare_")
 
@@ -176,6 +181,16 @@ def main():
     parser.add_argument("--passes", type=int, default=4)
     parser.add_argument("--reach", type=float, default=400.0,
                         help="loads of a net further apart than this, in um, form groups that a buffer splits")
+    parser.add_argument("--hop", type=float, default=100.0,
+                        help="loads further than this, in um, from the spare or base gate that drives them take the "
+                             "net through a strong spare buffer beside that gate")
+    parser.add_argument("--buffer-reach", type=float, default=150.0,
+                        help="how far, in um, from the driver the buffer of a long hop may stand, at most half the hop")
+    parser.add_argument("--repeat", type=float, default=600.0,
+                        help="length in um beyond which a buffered hop gets a repeater near its middle")
+    parser.add_argument("--fanout", type=int, default=8, help="the kit's fanout limit")
+    parser.add_argument("--critical", action="append", default=[], metavar="PATTERN",
+                        help="registers whose fan-in cone in the change takes the strong buffers first")
     parser.add_argument("--near", action="append", default=[],
                         help="NEW=REGISTER: the new register stands by that register of the routed design")
     args = parser.parse_args()
@@ -422,7 +437,8 @@ def main():
     def pool_of(key):
         if key[0] == "flop":
             return free.get(("sg13g2_sdfrbpq_1", flops[key[1]]["reset"]), [])
-        return free.get(slots[key[1]]["master"], [])
+        master = slots[key[1]]["master"]
+        return free.get(master, []) + free.get(STRONGER.get(master), [])
 
     assigned = {}
     for attempt in range(args.passes):
@@ -443,6 +459,197 @@ def main():
                 choice = min(candidates, key=lambda name: (distance(spare_place(name), target, macros), name))
             assigned[key] = choice
             taken.add(choice)
+
+    # Long hops: loads that lie further than --hop from the gate that drives them, once every spare is chosen,
+    # take the net through a strong spare buffer beside that gate, one for each group of such loads. The x1
+    # spares, and base gates that take new loads, then drive a short wire and a buffer's input, and the buffer
+    # drives the long wire (on the loop's worst path, x1 gates on wires of 200 to 450 um took 4.7 ns).
+    sink_source = {}
+    for index, (name, pin, net) in enumerate(change.changed):
+        sink_source[index] = source(net)
+
+    def sink_place(index):
+        name, pin, net = change.changed[index]
+        return pin_place(places, macro_pins, sizes, routed.by_register.get(register_name(name), name), pin)
+
+    def driver_place(reference):
+        if reference[0] == "new":
+            return spare_place(assigned[driver_of[reference[1]]])
+        return fixed_place(reference)
+
+    takers_of = collections.defaultdict(list)
+    for index, slot in enumerate(slots):
+        for pin, reference in sorted(slot["inputs"].items()):
+            if reference[0] in ("new", "routed"):
+                takers_of[reference].append((("slot", index, pin), spare_place(assigned[("slot", index)])))
+    for index, flop in enumerate(flops):
+        if flop["data"][0] in ("new", "routed"):
+            takers_of[flop["data"]].append((("flop", index), spare_place(assigned[("flop", index)])))
+    for index, reference in sink_source.items():
+        if reference[0] in ("new", "routed"):
+            takers_of[reference].append((("sink", index), sink_place(index)))
+
+    # the change's part of the critical registers' fan-in: their changed inputs and the gates that feed them,
+    # back to the base's nets and the change's flops
+    critical = set()
+    pending = []
+    for index, (name, pin, net) in enumerate(change.changed):
+        if any(fnmatch.fnmatchcase(register_name(name), pattern) for pattern in args.critical):
+            critical.add(("sink", index))
+            pending.append(sink_source[index])
+    seen = set()
+    while pending:
+        reference = pending.pop()
+        if reference[0] != "new" or reference in seen:
+            continue
+        seen.add(reference)
+        key = driver_of.get(reference[1])
+        if key is None:
+            continue
+        # a flop starts the paths that end at the critical registers, so the cone stops at it
+        critical.add(key)
+        if key[0] == "slot":
+            pending.extend(slots[key[1]]["inputs"].values())
+    print(f"critical cone: {sum(1 for key in critical if key[0] == 'slot')} gates,"
+          f" {sum(1 for key in critical if key[0] == 'flop')} flops, {sum(1 for key in critical if key[0] == 'sink')} sinks")
+
+    def is_critical(taker):
+        return (taker[0], taker[1]) in critical
+
+    # groups of far loads, those in the critical cone first and then the furthest, since they gain most from the
+    # buffers near their driver
+    # A base gate whose new loads would take it over the kit's fanout limit gives all of them to buffers.
+    base_fanout = collections.Counter()
+    for master, connections in routed.cells.values():
+        for pin, net in connections.items():
+            if pin not in outputs.get(master, ()):
+                base_fanout[net] += 1
+    hops = []
+    for reference in sorted(takers_of, key=str):
+        start = driver_place(reference)
+        if start is None:
+            continue
+        crowded = False
+        if reference[0] == "routed":
+            cell, pin = reference[1]
+            net = routed.cells[cell][1].get(pin)
+            crowded = base_fanout[net] + len(takers_of[reference]) > args.fanout
+        far = [(taker, where) for taker, where in takers_of[reference]
+               if crowded or distance(start, where, macros) > args.hop]
+        groups = []
+        for taker, where in far:
+            for group in groups:
+                if any(distance(where, other, macros) < 2 * args.hop for _, other in group):
+                    group.append((taker, where))
+                    break
+            else:
+                groups.append([(taker, where)])
+        for group in groups:
+            middle = mean([where for _, where in group])
+            urgent = not crowded and not any(is_critical(taker) for taker, _ in group)
+            hops.append((urgent, -distance(start, middle, macros), str(reference), reference, start, middle, group,
+                         crowded))
+    hops.sort(key=lambda hop: hop[:3])
+
+    repeaters = [name for name in free.get(REPEATER, []) if name not in taken]
+    # a routed driver's fanout as the change leaves it, and the first buffer that each crowded driver got
+    fanout_now = {}
+    first_buffer = {}
+    for reference in takers_of:
+        if reference[0] == "routed":
+            cell, pin = reference[1]
+            fanout_now[reference] = base_fanout[routed.cells[cell][1].get(pin)] + len(takers_of[reference])
+    long_hops = []
+    for _, _, _, reference, start, middle, group, crowded in hops:
+        if not repeaters:
+            sys.exit("eco_metal: no free strong spare buffer for a long hop")
+        choice = min(repeaters, key=lambda name: (distance(spare_place(name), start, macros), name))
+        # the buffer stands within reach of the driver and nearer to it than to the loads, but for a crowded
+        # driver, which it relieves wherever it stands
+        near = distance(spare_place(choice), start, macros)
+        if near > args.buffer_reach or (not crowded and near >= distance(spare_place(choice), middle, macros)):
+            print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} kept"
+                  f" unbuffered: the nearest free strong buffer is {near:.0f} um from its driver")
+            continue
+        repeaters.remove(choice)
+        taken.add(choice)
+        label = f"eco_net_hop{len(slots)}"
+        label_of_net.setdefault(label, label)
+        slots.append({"master": REPEATER, "inputs": {"A": reference}, "output": label,
+                      "for": f"buffer of a long hop ({len(group)} loads)"})
+        key = ("slot", len(slots) - 1)
+        assigned[key] = choice
+        position[key] = start
+        driver_of[label] = key
+        long_hops.append((choice, label, middle, group))
+        for taker, _ in group:
+            if taker[0] == "slot":
+                slots[taker[1]]["inputs"][taker[2]] = ("new", label)
+            elif taker[0] == "flop":
+                flops[taker[1]]["data"] = ("new", label)
+            else:
+                sink_source[taker[1]] = ("new", label)
+        print(f"buffer {choice} for {len(group)} loads {distance(start, middle, macros):.0f} um from their driver"
+              f"{' (critical)' if any(is_critical(taker) for taker, _ in group) else ''}")
+        if reference in fanout_now:
+            fanout_now[reference] -= len(group) - 1
+            if crowded:
+                first_buffer.setdefault(reference, (choice, label))
+
+    # A hop longer than --repeat gets further buffers, each the free one nearest the middle of what is left,
+    # once every hop has its first buffer, so that repeaters take no buffer that a hop near it needs.
+    for choice, label, middle, group in long_hops:
+        last, last_label = choice, label
+        while distance(spare_place(last), middle, macros) > args.repeat and repeaters:
+            here = spare_place(last)
+            halfway = ((here[0] + middle[0]) / 2, (here[1] + middle[1]) / 2)
+            step = min(repeaters, key=lambda name: (distance(spare_place(name), halfway, macros), name))
+            left = distance(here, middle, macros)
+            if distance(spare_place(step), middle, macros) > 0.75 * left \
+                    or distance(here, spare_place(step), macros) > 0.75 * left:
+                print(f"long hop of {left:.0f} um from {last} left without a repeater: none near its middle")
+                break
+            repeaters.remove(step)
+            taken.add(step)
+            step_label = f"eco_net_hop{len(slots)}"
+            label_of_net.setdefault(step_label, step_label)
+            slots.append({"master": REPEATER, "inputs": {"A": ("new", last_label)}, "output": step_label,
+                          "for": f"repeater of a long hop ({len(group)} loads)"})
+            step_key = ("slot", len(slots) - 1)
+            assigned[step_key] = step
+            position[step_key] = halfway
+            driver_of[step_label] = step_key
+            print(f"repeater {step} after {last}, {left:.0f} um from the loads")
+            last, last_label = step, step_label
+        for taker, _ in group:
+            if taker[0] == "slot":
+                slots[taker[1]]["inputs"][taker[2]] = ("new", last_label)
+            elif taker[0] == "flop":
+                flops[taker[1]]["data"] = ("new", last_label)
+            else:
+                sink_source[taker[1]] = ("new", last_label)
+
+    # A crowded driver that is still over the limit once its new loads are behind buffers (a base gate that
+    # already drives eight) hands its base loads nearest its first buffer over to that buffer.
+    moved = []
+    for reference in sorted(fanout_now, key=str):
+        excess = fanout_now[reference] - args.fanout
+        if excess <= 0:
+            continue
+        if reference not in first_buffer:
+            print(f"driver {reference[1]} stays {excess} over the fanout limit: no buffer took its loads")
+            continue
+        choice, label = first_buffer[reference]
+        cell, pin = reference[1]
+        net = routed.cells[cell][1].get(pin)
+        loads = [(name, load_pin) for name, (master, connections) in sorted(routed.cells.items())
+                 for load_pin, load_net in connections.items()
+                 if load_net == net and load_pin not in outputs.get(master, ()) and not master.startswith("RM_")]
+        loads.sort(key=lambda load: (distance(pin_place(places, macro_pins, sizes, load[0], load[1]),
+                                              spare_place(choice), macros), load))
+        for name, load_pin in loads[:excess]:
+            moved.append((name, load_pin, label))
+            print(f"base load {name}/{load_pin} of {cell}/{pin} moved to buffer {choice}, within the fanout limit")
 
     # edits
     lines = []
@@ -529,7 +736,7 @@ def main():
         if key[0] == "slot":
             slot = slots[key[1]]
             what = slot["for"]
-            master = slot["master"]
+            master = routed.cells[spare][0]
             for pin, value in sorted(slot["inputs"].items()):
                 if value[0] == "tie":
                     current = routed.cells[spare][1].get(pin)
@@ -551,9 +758,11 @@ def main():
     emit("")
 
     emit("# changed sinks")
-    for name, pin, net in change.changed:
+    for index, (name, pin, net) in enumerate(change.changed):
         routed_name = routed.by_register.get(register_name(name), name)
-        emit(f"rewire {{{routed_name}}} {{{pin}}} {reference(source(net))}")
+        emit(f"rewire {{{routed_name}}} {{{pin}}} {reference(sink_source[index])}")
+    for name, pin, label in moved:
+        emit(f"rewire {{{name}}} {{{pin}}} {reference(('new', label))}")
 
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -324,9 +324,16 @@ if {$step eq "patch"} {
     global_route -allow_congestion -verbose
     detailed_route -output_drc $out/held_drc.rpt -top_routing_layer Metal4 -verbose 1
 
-    # antennas of the new wires are cured by bridges of metal alone, since no diode can be added
-    repair_antennas sg13g2_antennanp -jumper_only
-    detailed_route -output_drc $out/held_drc.rpt -top_routing_layer Metal4 -verbose 1
+    # antennas of the new wires are cured by bridges of metal alone, since no diode can be added; each
+    # route can leave a long net over the ratio again, so up to three rounds are run
+    for {set round 1} {$round <= 3} {incr round} {
+        check_antennas
+        set left [ant::antenna_violation_count]
+        puts "eco_metal antenna round $round: $left nets over the ratio"
+        if {$left == 0} break
+        repair_antennas sg13g2_antennanp -jumper_only
+        detailed_route -output_drc $out/held_drc.rpt -top_routing_layer Metal4 -verbose 1
+    }
 
     # The widened clock wires meet their neighbours and the die's edge, which the router counts too, so the
     # violations that involve a touched net are counted apart. The whole layout is checked after the splice.

@@ -226,6 +226,65 @@ def cut_back(layout, name, pins, lost, frozen):
     return shapes, cut
 
 
+def min_area_patches(layout, name, pins, shapes, cut, frozen):
+    """Patches, as paths, that lengthen each piece of a cut-back wire left below its layer's minimum area (the
+    wire under a frozen via whose other end was cut), at its end away from the via. A piece on a pin is part
+    of the pin's shape and is left as it is."""
+    kept = [shape for index, shape in enumerate(shapes) if index not in cut]
+    pin_rects = [item for pin in pins for item in layout.pin_rects(pin)]
+    patches = []
+    for layer, least in sorted(layout.lef.min_area.items()):
+        if layer in frozen:
+            continue
+        items = [(rect, shape) for shape in kept for item_layer, rect in shape.rects if item_layer == layer]
+        islands = []
+        for rect, shape in items:
+            joined = [island for island in islands if any(touch(rect, other) for other, _ in island)]
+            merged = [(rect, shape)]
+            for island in joined:
+                merged.extend(island)
+                islands.remove(island)
+            islands.append(merged)
+        for island in islands:
+            x1 = min(rect[0] for rect, _ in island)
+            y1 = min(rect[1] for rect, _ in island)
+            x2 = max(rect[2] for rect, _ in island)
+            y2 = max(rect[3] for rect, _ in island)
+            if (x2 - x1) * (y2 - y1) >= least:
+                continue
+            if any(pin_layer == layer and touch(rect, pin_rect)
+                   for rect, _ in island for pin_layer, pin_rect in pin_rects):
+                continue
+            wires = {id(shape): shape for _, shape in island if shape.kind == "wire"}
+            if len(wires) != 1:
+                raise DefError(f"net {name}: a piece of {layer} below its minimum area at {x1} {y1} is not one"
+                               f" wire and vias")
+            wire = next(iter(wires.values()))
+            centres = [tuple(int(value) for value in shape.points[0][:2]) for _, shape in island if shape.kind == "via"]
+            ends = [tuple(int(value) for value in point[:2]) for point in wire.points]
+            end = max(ends, key=lambda point: min((abs(point[0] - x) + abs(point[1] - y) for x, y in centres),
+                                                  default=0))
+            vertical = ends[0][0] == ends[1][0]
+            # the patch goes on at the wire's end with the wire's own width, so that it leaves no notch
+            (_, (wx1, wy1, wx2, wy2)), = wire.rects
+            width = (wx2 - wx1) if vertical else (wy2 - wy1)
+            length = (y2 - y1) if vertical else (x2 - x1)
+            # the longer piece, on a 5 nm grid, with a tenth in hand
+            grow = 5 * math.ceil((1.1 * least / width - length) / 5)
+            other = ends[1] if end == ends[0] else ends[0]
+            sign = 1 if (end[1] > other[1] if vertical else end[0] > other[0]) else -1
+            if vertical:
+                edge = y2 if sign > 0 else y1
+                low, high = sorted((edge - end[1], edge - end[1] + sign * grow))
+                rect = (wx1 - end[0], low, wx2 - end[0], high)
+            else:
+                edge = x2 if sign > 0 else x1
+                low, high = sorted((edge - end[0], edge - end[0] + sign * grow))
+                rect = (low, wy1 - end[1], high, wy2 - end[1])
+            patches.append(f"{layer} ( {end[0]} {end[1]} ) RECT ( {' '.join(str(round(value)) for value in rect)} )")
+    return patches
+
+
 def covered(layout, name, paths):
     """The paths among paths whose every shape is a wire lying within one wire of the net on its layer."""
     old = [rect for shape in layout.net_shapes(name) if shape.kind == "wire" for rect in shape.rects]
@@ -262,8 +321,9 @@ def anchor(layout, shapes, cut, gained, layers, length):
     return best
 
 
-def net_entry(layout, name, shapes, cut):
-    """The net's entry with the cut shapes left out, its other lines and shapes as they were."""
+def net_entry(layout, name, shapes, cut, patches=()):
+    """The net's entry with the cut shapes left out and the patches added, its other lines and shapes as they
+    were."""
     net = layout.design.nets[name]
     lines = layout.design.lines[net.first:net.last]
     statuses = {path.split()[0] for path in net.paths}
@@ -282,6 +342,7 @@ def net_entry(layout, name, shapes, cut):
                     removed[piece.key] -= 1
                 else:
                     paths.append(piece.text)
+    paths.extend(patches)
     # the lines before the first wiring are the net's name, pins and attributes
     text = " ".join(lines)
     head = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", text)[0].rstrip()
@@ -318,9 +379,12 @@ def trim(args, lef):
         gained = sorted(new - old)
         kinds[("gains" if gained else "") + (" and " if gained and lost else "") + ("loses" if lost else "")] += 1
         shapes, cut = cut_back(layout, name, sorted(old & new), lost, frozen)
+        patches = min_area_patches(layout, name, sorted(old & new), shapes, cut, frozen) if cut else []
         if cut:
-            replace[layout.design.nets[name].first] = (name, net_entry(layout, name, shapes, cut))
+            replace[layout.design.nets[name].first] = (name, net_entry(layout, name, shapes, cut, patches))
         line = f"kept {name} pins lost {len(lost)} gained {len(gained)} shapes {len(shapes)} cut {len(cut)}"
+        if patches:
+            line += f" patches {' '.join(patches)}"
         if gained:
             found = anchor(layout, shapes, cut, gained, args.layers, args.length)
             if found is None:

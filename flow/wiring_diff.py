@@ -202,6 +202,7 @@ class Lef:
     def __init__(self, paths, units=1000):
         self.units = units
         self.layers = {}
+        self.min_area = {}
         self.vias = {}
         self.macros = {}
         for path in paths:
@@ -256,6 +257,8 @@ class Lef:
                 kind = words[1]
             elif len(words) == 3 and words[0] == "WIDTH" and words[2] == ";" and width is None:
                 width = self._value(words[1])
+            elif len(words) == 3 and words[0] == "AREA" and words[2] == ";":
+                self.min_area[name] = float(words[1]) * self.units * self.units
         self.layers[name] = (kind, width)
 
     def _via(self, path, name, body):
