@@ -210,12 +210,19 @@ proc count_moved {start_cells stage} {
     puts "eco moved $moved cells after $stage"
 }
 
+# Unused spare gates may give way to the new cells, since the spare groups fill the rows along LINK's data
+# outputs where the new read-data registers belong (one of them was legalized 431 um away with every spare
+# locked). A moved spare's tie net is routed again with the other changed nets.
 proc lock_unchanged {start_cells} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
         if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* $name] && ![string match sg13g2_*df* $master] && ![string match sg13g2_tie* $master]} {
+            continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
