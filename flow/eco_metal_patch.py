@@ -642,9 +642,11 @@ def main():
         choice, label = first_buffer[reference]
         cell, pin = reference[1]
         net = routed.cells[cell][1].get(pin)
+        # only a logic input is handed over: a macro's, a flop's or a clock gate's pins keep their timing
         loads = [(name, load_pin) for name, (master, connections) in sorted(routed.cells.items())
                  for load_pin, load_net in connections.items()
-                 if load_net == net and load_pin not in outputs.get(master, ()) and not master.startswith("RM_")]
+                 if load_net == net and load_pin not in outputs.get(master, ())
+                 and not master.startswith("RM_") and not is_register(master) and "gcp" not in master]
         loads.sort(key=lambda load: (distance(pin_place(places, macro_pins, sizes, load[0], load[1]),
                                               spare_place(choice), macros), load))
         for name, load_pin in loads[:excess]:
