@@ -599,3 +599,126 @@ commit 9498e43 and its sign-off runs.
      - wording
      - The specification's text was made exact where it was wrong.
      - None.
+
+Spare plan with drive (release 1.2)
+===================================
+
+The spare plan was changed once more for release 1.2 (x2 gates and strong
+buffers in the spare groups, a group at the stage 2 qualification, the
+reserve of LINK's free outputs) and so was the metal-only method (buffered
+hops, repeaters, the fanout hand-over). The changed sections of the
+specification (Spare cells, ECO revision, Metal-only revision) were
+reviewed again with only the requirements beside them. The reviewer ran
+nothing on the design; the review's report was cut short after its
+fifteenth case. The figures of the answers are those of the record runs of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S24
+     - A second change of the known change's size at the linker's east end
+       finds few buffers and gates within reach, since the known change
+       takes most of them; the claim of twice the mix holds in count over
+       the loop only.
+     - weakens a claim
+     - The specification now says so. Not met: no second change is placed.
+     - None run.
+   * - S25
+     - No rule says what happens when no buffer is in reach.
+     - weakens a claim
+     - The edits list every hop left without a buffer in ``patch.log``,
+       and sign-off's electrical check judges the result.
+     - Sign-off's electrical check on the revision.
+   * - S26
+     - The distances of the hop rules were not said to be measured round
+       the SRAMs.
+     - wording
+     - The specification now says so.
+     - None.
+   * - S27
+     - An x1 gate, of the base or a spare without an x2 twin, can still
+       drive up to about 350 um of wire.
+     - breaks a requirement if met
+     - The slew pins left over are of this kind: two base XNOR2 x1 gates at
+       the linker's east end whose new loads are 60 to 80 um away, with no
+       spare buffer nearer the gate than the loads. Listed in
+       ``signoff/pending``.
+     - Sign-off's electrical check on the revision (10 pins over, by at
+       most 37 ps).
+   * - S28
+     - A buffer's load has no bound of its own.
+     - weakens a claim
+     - None; its loads lie within 200 um of one another.
+     - Sign-off's fanout and capacitance checks on the revision pass.
+   * - S29
+     - The fanout rule was described for gates at eight loads only.
+     - wording
+     - The specification now gives the rule as the edits apply it (all new
+       loads to buffers once over eight, then as many base loads as
+       needed).
+     - Sign-off's fanout check on the revision passes.
+   * - S30
+     - A handed-over base load could be a register's clock, reset or scan
+       pin or a clock gate's enable, and its path gains a buffer.
+     - breaks a requirement if met
+     - Only logic inputs are handed over now; the known change hands over
+       two gate inputs in the register file.
+     - Sign-off's slack check on the revision.
+   * - S31
+     - No hold method is stated for a change in metal alone, which cannot
+       add delay cells.
+     - weakens a claim
+     - None needed for the known change. A later change could use spare
+       buffers as delay.
+     - Sign-off's hold at the fast corner on the revision.
+   * - S32
+     - The changed sections do not say that the revision is signed off and
+       proved.
+     - wording
+     - The specification's Metal-only revision now says so (S18).
+     - The release run.
+   * - S33
+     - The read-data registers on the free clock behind a MUX2 must be
+       proved against registers behind a clock gate.
+     - weakens a claim
+     - None needed: the chained proof matches registers by behaviour.
+     - ``make eco_metal_equiv`` and ``make eco_equiv`` (EQUIVALENT).
+   * - S34
+     - The qualification group holds one flop, so the change's flops come
+       from linker groups further off.
+     - weakens a claim
+     - None; the flops' paths meet timing on the revision.
+     - Sign-off's slack check on the revision.
+   * - S35
+     - LINK_TWO_BIN's write, read-back and reset differ between the
+       revisions.
+     - weakens a claim
+     - As S3: the crossing is the register file's own.
+     - Sign-off's crossings check and the gate-level bench.
+   * - S36
+     - Only Metal2 is reserved at LINK's free outputs, and nothing checks
+       the column once the reserve is removed.
+     - weakens a claim
+     - None more: the revision's route reaches the outputs that it uses
+       with no fault of the router's check or sign-off's DRC.
+     - ``route_drc.rpt`` of the revision; sign-off's routing and drc
+       checks.
+   * - S37
+     - Spare input pins are not checked for access.
+     - weakens a claim
+     - As S16.
+     - The revision's route.
+   * - S38
+     - The congestion figure of the channel was from groups without the
+       buffers.
+     - weakens a claim
+     - The spare record gives the new base's and ECO revision's global
+       route.
+     - ``make grt_check`` and ``make eco_grt_check``.

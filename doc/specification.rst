@@ -667,8 +667,10 @@ its gates become 98 spare gates (21 inverters, 28 NAND2, 17 AOI22, 10 NOR2,
 output buffer, NAND4, NAND3 with inverted input, NOR2 with inverted input and
 AOI221 are each made of two to four spare gates, and four MUX2 hold LINK's
 read data on the free clock. The groups by the linker hold well over twice
-that mix, so that one more change of the same size anywhere on the linker's
-loop still finds its spares.
+that mix in count, so that one more change of the same size on the linker's
+loop still finds its spares. At the linker's east end, where the known
+change takes most of the nearest groups' buffers, a second change would
+draw on groups further away.
 
 A change in metal alone cannot size a gate or add a buffer, and its gates
 stand in groups up to 200 um apart, so the spares bring their own drive:
@@ -766,9 +768,13 @@ the sharpest clock edge, and room, among the linker registers nearest by name
 to the stage 2 register ``u_linker.s2_left_ok`` that its logic feeds (that
 register first), found by query on the routed base, and the scan chain ahead
 of the register whose leaf it takes. On the release 1.2 base that is the
-leaf of ``u_linker.s6_label[4]``. The base's synthesis removed the upper neighbours'
+leaf of ``u_linker.s3_up_label[4]``. The base's synthesis removed the upper neighbours'
 strong flags as unread, so the ECO also adds those seven flops back on
-linker leaves with room, each listed in the ECO's run record.
+linker leaves with room, each listed in the ECO's run record. New cells are
+legalised with every base cell held, but for the unused spare gates, which
+give way to them. The spare groups fill the rows along LINK's data outputs,
+and with every spare held one read-data register was legalised 431 um from
+its clock leaf, whose pins then read 225 ps of slew at the typical corner.
 
 Metal-only revision
 ===================
@@ -797,13 +803,16 @@ AOI21 of the change may take the x2 spare of its function.
 Once every gate and register has its spare, the loads of each driver, a
 spare or a base gate that takes new loads, that lie more than 100 um from it
 are taken through a strong spare buffer within 150 um of the driver and
-nearer to it than to the loads, one buffer for each group of such loads. The
-change's paths into the stage 2 registers (``u_linker.s2_*``), which ended
+nearer to it than to the loads, one buffer for each group of such loads
+(loads within 200 um of one another). These distances are measured round
+the SRAMs, as for the choice of spares. The change's paths into the stage 2 registers (``u_linker.s2_*``), which ended
 every failing path of the attempts, take the buffers first, and then the
 longest hops. A hop still longer than 600 um gets further buffers near its
-middle, once every hop has its first. A base gate that already drives eight
-loads hands the base load nearest its new buffer to that buffer, so that the
-kit's fanout limit holds.
+middle, once every hop has its first. A base gate whose new loads would take
+it over eight gives all of them to buffers, and if it still drives more than
+eight it hands as many of its base logic loads as the limit needs, the
+nearest first, to its first buffer, so that the kit's fanout limit holds. A register's,
+a clock gate's or an SRAM's pin is never handed over.
 
 The change's nets are then routed on Metal1 to Metal4 alone. A net whose pins
 have not changed keeps its wire. A net that only gains pins keeps its wire and
@@ -816,7 +825,10 @@ every other net's wire is held as fixed metal, and only the changed nets'
 wires are copied back into the base's layout. The checks that follow are
 that only the changed nets' wires differ from the base, that the frozen
 layers are unchanged, that no changed net is open and that the design rules
-hold over the whole layout.
+hold over the whole layout. The revision is then signed off like the others,
+with the locked limits, the base's feed points and a frozen table of the
+base's cells, places, ports, pins, outline, clock tree and grid masks, and
+it gets every project check of the ECO revision.
 
 Unit boundaries
 ===============

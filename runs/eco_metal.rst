@@ -10,15 +10,17 @@ runs the edits (``flow/eco_metal_patch.py``), the route of the changed nets
 with every other net held (``flow/eco_metal_route.tcl``,
 ``flow/net_shapes.py``, ``flow/held_wiring.py``) and the checks of the
 result (``flow/wiring_diff.py``, ``make opens``). Figures are those of the
-release layout (commit 9498e43) and its sign-off run with ``--record``.
+layout of commit 018a511, the spare plan with drive, and its sign-off run
+with ``--record``.
 
 Result
 ======
 
 The revision adds, removes, moves and resizes no cell and leaves the grid's
-masks as they were, on sign-off's frozen check, and its logic is proved, but
-it misses setup, slew and one antenna ratio on the change's new wires, which
-stay open in ``signoff/pending``.
+masks as they were, on sign-off's frozen check, its logic is proved, and it
+meets timing. Sign-off ends OPEN on one check: ten pins over the slew limit
+at the slow corner, by at most 37 ps, on two base gates. That item stays in
+``signoff/pending``.
 
 ==================================  ============================================
 Check                               Result
@@ -27,120 +29,112 @@ Frozen check (base_layers, ports,   passes: cells added, removed, moved and
 pins, pin_order, outline,           resized 0, 0, 0, 0; Via4, Metal5, TopVia1
 clock_tree; Via4, Metal5, TopVia1,  and TopMetal1 unchanged
 TopMetal1)
-Nets rerouted (sign-off)            272, the 272 nets whose pins the edits
+Nets rerouted (sign-off)            371, the 371 nets whose pins the edits
                                     changed (``touched_nets.txt``), of which
-                                    105 are new
-Masks that changed (``make          Metal2, Via1, Via2, Metal3, Via3 and Metal4;
-eco_metal_masks``, XOR of the GDS)  every other layer of the base's GDS is
-                                    unchanged, Metal1 included
-Wiring (``wiring_diff.py``)         only the 272 nets differ; 96 of them kept
-                                    their base wire (94 gained pins, 2 lost
-                                    pins and reach Metal5), and each kept
-                                    every shape of it but the two cut back
-Opens (``make opens`` on the        none in 272 changed nets
-changed nets)
+                                    175 are new
+Masks that changed (``make          Metal1, Via1, Metal2, Via2, Metal3, Via3
+eco_metal_masks``, XOR of the GDS)  and Metal4; Metal1 by one shape of
+                                    0.013 um2 (a pin's access); every other
+                                    layer of the base's GDS is unchanged
+Wiring (``wiring_diff.py``)         only the 371 nets differ; 94 of them kept
+                                    their base wire, and each kept every shape
+                                    of it but the two cut back
 Design rules, router's check        0 violations over the whole layout
-Equivalence, sign-off's equiv and   pass
-rtl checks
-Gate-level bench (sign-off)         passes, 24 of 24
-LVS, DRC (main rules), routing      pass
-Setup, slow corner                  -1.128 ns, 6 of 21,049 endpoints, all
-                                    stage 2 label registers
-                                    (``u_linker.s2_up_label``); -3.73 ns in all
-Hold, every corner                  0.119 ns
-Slew, slow corner                   242 pins over 0.59 ns (worst 2.10 ns,
-                                    ``spare_loop4_2/A``), 2 over fanout 8
-                                    (``_27565_/Y``, ``_46391_/Y``)
-Antenna (sign-off)                  one net, ``u_regs.wdata_pix_q[0]``, ratio
-                                    229 on Metal4 against 200
-Stricter antenna deck               16 markers: four gate pins of spare gates
-(``make eco_metal_antenna``)        (two at (1614, 806) um in the east
-                                    channel's grid group, two at (1298, 157) um
-                                    in the spine's south group), each counted
-                                    by the cumulative rules from Metal4 to
-                                    TopMetal2; the base's GDS has none
-Parasitics (sign-off)               the base's tie net ``spare_grid14_8_low``,
-                                    as in the base (the base's run record)
-Power on the two-bin workload       71.468 mW
-Scan shift (``make                  chains traced from the routed netlist equal
-eco_metal_scan_sim``)               the base's, and all 8 shift (5,748 cycles)
-Four-state reset                    passes on the patched RTL and on the
-(``make eco_metal_xcheck``)         synthesized netlist that the revision
-                                    shares with the ECO revision
-Chained proof to the patched RTL    both proofs EQUIVALENT (see below)
-(``make eco_metal_equiv``)
+Setup, slow corner                  +0.461 ns (sign-off), on LINK's read path
+                                    into a spare read-data flop; the loop's
+                                    stage 2 registers have 2.4 ns and more
+Hold, every corner                  0.120 ns
+Slew, slow corner                   10 pins over 0.59 ns, worst 0.627 ns, on
+                                    the nets of ``_49038_`` and ``_27582_``
+                                    (XNOR2 x1 of the base at the linker's east
+                                    end, each with two new loads 60 to 80 um
+                                    away); fanout and capacitance pass
+Antenna (sign-off)                  passes
+Parasitics (sign-off)               passes
+Power on the two-bin workload       71.486 mW
+Sign-off, all other checks          pass (29 in all), LVS, DRC, equiv, rtl,
+                                    gate-level bench and routing included
 ==================================  ============================================
 
-Sign-off's lines for the failing checks of the record run::
+Sign-off's lines for the open check of the record run::
 
-   FAIL  antenna      nets: 1 nets break an antenna rule: u_regs.wdata_pix_q[0] on Metal4 at
-                      _46530_/B1 (ratio 228.85, at most 200.00)
-   FAIL  electrical   slew/func/slow_1p08V_125C: 242 pins over; worst spare_loop4_2/A 2.1 ns
-                      (at most 0.59); fanout/func/slow_1p08V_125C: 2 pins over; worst
-                      _27565_/Y 9 (at most 8)
-   FAIL  slack        setup/func/slow_1p08V_125C: -1.1278 ns (at least 0),
-                      u_linker.s1_bin[2]$_DFF_P_/Q to u_linker.s2_up_label[4]$_DFF_P_/D;
-                      6 of 21049 endpoints miss, by 3.73 ns in all
+   OPEN  electrical   slew/func/slow_1p08V_125C: 10 pins over; worst spare_loop6_27/A
+                      0.6272 ns (at most 0.59), spare_loop6_20/A2 0.6272 ns (at most 0.59)
    PASS  frozen       10 of 10 items passed
-   SIGNOFF FAIL kuduro_mcd_eco_metal (not signed off): 26 passed; failed: antenna, parasitics,
-                      slack, electrical
+   SIGNOFF OPEN kuduro_mcd_eco_metal (not signed off): 29 passed; open: electrical
 
 Spares used
 ===========
 
 The change's 83 gates of the patched RTL's synthesized netlist became 98
 spare gates (an AND2 as a NAND2 and an inverter, an AOI221 as an AOI22, an
-inverter and a NOR2, and so on): 21 inverters, 28 NAND2, 17 AOI22, 10 NOR2,
-7 AOI21, 6 OAI21, 4 XOR2, 4 NOR3 and 1 NAND3. Four MUX2 hold LINK's read
-data, and three spare buffers take the far loads of two nets. The eight new registers are spare flops: the four read-data bits at
-LINK's groups, the three strong flags of the row above at LINK's and the
-linker's groups, and LINK_TWO_BIN on a linker group's flop on the pixel
-reset beside ``u_linker.s2_up_ok``. 28 of the 1,015 spare gates were passed
-over, since other nets' Metal2 covers their output.
+inverter and a NOR2, and so on): 21 inverters, 28 NAND2 (24 of them x2),
+17 AOI22, 10 NOR2 (7 x2), 7 AOI21 (6 x2), 6 OAI21, 4 XOR2, 4 NOR3 and
+1 NAND3. Four MUX2 hold LINK's read data and three spare buffers take the
+far loads of two nets. 70 strong buffers drive the long hops: 62 beside the
+hops' drivers and 8 repeaters on hops over 600 um. The eight new registers
+are spare flops: the four read-data bits at LINK's groups, the three strong
+flags of the row above at LINK's and the linker's groups, and LINK_TWO_BIN
+on a linker group's flop on the pixel reset beside ``u_linker.s2_up_ok``.
+Two base gates that already drove eight loads (``_46391_`` and
+``remap50840`` in the register file) each handed one logic load to their
+new buffer. 40 of the 1,477 spare gates were passed over, since other nets'
+Metal2 covers their output.
 
-By group, the linker groups in the channel's east half gave 76 (loop4 17,
-loop5 31, loop6 28), the register file's group 9, LINK's groups 10, and the
-rest came from seven grid groups in the spine and from two other linker
-groups. The distance from each spare to the place that its pins set,
-measured round the SRAMs, is 90 um on average, 73 um at the median and
-342 um at most (``patch.log`` lists each).
+By group, the qualification group gave 44 spares, the linker groups loop6,
+loop5, loop4 and loop3 39, 30, 6 and 4, the register file's group 14, and
+the rest came from grid groups and LINK's groups. The distance from each
+spare to the place that its pins set, measured round the SRAMs, is 56 um on
+average, 34 um at the median and 495 um at most, a repeater (``patch.log``
+lists each). 14 hops stayed without a buffer, since no free strong buffer
+stood within 150 um of their driver and nearer to it than to the loads.
 
 Loop timing before and after
 ============================
 
 Worst setup slack at the slow corner on the flow's extraction, at the
-registers that the change feeds:
+registers that the change feeds, on the layouts of the plan with drive:
 
 ==============================  =========  ==========  ==============
 Endpoints                       Base       ECO         Metal-only
 ==============================  =========  ==========  ==============
-``u_linker.s2_up_label[8:0]``   3.127 ns   2.233 ns    -1.193 ns
-``u_linker.s2_up_ok``           4.117 ns   3.731 ns    -0.508 ns
-``u_linker.s2_left_ok``         3.990 ns   3.743 ns    -0.391 ns
-``u_regs.rdata_pix_q[0]``       5.258 ns   4.820 ns    2.553 ns
+``u_linker.s2_up_label[8:0]``   2.661 ns   2.055 ns    2.395 ns
+``u_linker.s2_up_ok``           3.911 ns   3.640 ns    3.215 ns
+``u_linker.s2_left_ok``         3.561 ns   3.423 ns    3.155 ns
+``u_regs.rdata_pix_q[0]``       5.398 ns   5.147 ns    4.304 ns
 ==============================  =========  ==========  ==============
 
-The worst path of the revision (the flow's report) runs from
+With the first plan the same endpoints read -1.193, -0.508, -0.391 and
+2.553 ns on the metal-only revision. Its worst path then ran from
 ``u_linker.s1_bin[2]`` through the base's ``_27582_`` (an XNOR2 x1, which took
-a branch to the new logic and now drives 0.117 pF), the spares'
-qualification gates in loop6 and loop5, the NOR2 that selects the upper
-label (0.088 pF), an AOI22 (0.113 pF) and a NAND2 (0.074 pF) to
-``u_linker.s2_up_label[4]``. These four x1 drivers take 4.7 ns of the
-path's 8.6 ns from the launching clock pin.
+a branch to the new logic and drove 0.117 pF), the spares' qualification
+gates, the NOR2 that selects the upper label (0.088 pF), an AOI22
+(0.113 pF) and a NAND2 (0.074 pF): four x1 drivers took 4.7 ns of the path's
+8.6 ns from the launching clock pin.
 
-Cause
-=====
+Cause and fix
+=============
 
 Below Metal5 the linker's segment channel has no free track: it runs between
 LINK's data pins and SEG0's and SEG1's, and the base's own nets fill it.
 In the first route of the change, a net between two spares 200 um apart
 along the channel (``spare_loop4_17`` to ``spare_loop5_9``) was routed in
 1,826 um, up round SEG1's east end and along the die's north edge, and the
-272 changed nets took 82 mm of wire. Nets of existing signals that took a
-new load were first routed again whole and went the same way, which slowed
-the base's own paths. Spares nearer the change shorten the wires only where
-the channel has room, and each spare is an x1 cell, so every long detour
-costs 1 to 3.5 ns.
+272 changed nets took 82 mm of wire. Once nets that only gain pins kept
+their wires (attempt 2), the wires came within 8% of the half-perimeter of
+their pins on the release layout of the first plan (49.8 against 46.0 mm),
+so the detours were no longer the cause. The change's logic is spread by
+its own pins (sources at the linker's east end, stage 2 registers from 1,425
+to 2,285 um along the channel), and every spare was an x1 cell driving up
+to 450 um of wire.
+
+The fix gives the spares drive: x2 NAND2, NOR2 and AOI21 and strong
+buffers in the spare groups, a group at the stage 2 qualification, and
+buffered hops in the edits (the specification, sections Spare cells and
+Metal-only revision). The base's route also keeps the Metal2 column in
+front of LINK's free data outputs, which the change reads; without it the
+bit mask's tie net covered A_DOUT[27] and the change's wire there broke
+Metal2 spacing (attempts 17 and 18).
 
 Attempts
 ========
@@ -172,15 +166,48 @@ No.  Base  Change                                                     WNS (ns)  
 ===  ====  =========================================================  =========  =========
 
 Attempts 4, 9 and the linker flops on the pixel reset of attempt 3 change
-the base's spare plan, from the failing paths. Attempt 9's spares stand
-beside the registers, but its wires went round as far, so the release keeps
-the plan of attempt 4 with the edits of attempt 10. The target stays in
-``signoff/pending`` at -1.128 ns (sign-off's figure), with the slew and the
-antenna ratio that the same wires give.
+the base's spare plan, from the failing paths; attempt 9's spares stood
+beside the registers, but its wires went round as far. Attempt 10 was the
+layout of the first release 1.2 run, at -1.128 ns of setup in sign-off.
 
-A reserve of tracks in the channel below Metal5, kept free by the base's
-routing, would address the cause but takes room from the base's own nets in
-its most crowded channel, and it was not tried.
+Attempts 11 to 20 each rebuilt the base with a changed spare plan and made
+the revision on it. Setup is the flow's, slow corner. The slew counts are
+sign-off's (pins over 0.59 ns, slow corner) where it was run on the trial.
+
+===  =============================================================  ========  ========  ===============
+No.  Change                                                         WNS (ns)  TNS (ns)  Slew, fanout
+===  =============================================================  ========  ========  ===============
+11   4 strong buffers (buf_4) in each linker group; loads more      -0.748    -1.224
+     than 150 um from their driver through a buffer beside it
+12   8 strong buffers a group                                       -0.143    -0.143
+13   12 a group, the longest hops served first                      -0.211    -0.211
+13a  as 13, hops into the stage 2 registers' cone served first,     -0.172    -0.172
+     the cone traced through flops
+13b  as 13a, the cone stopped at flops                              -0.346    -0.368
+14   16 a group                                                     route left a short in the register file
+15   12 a group, NAND2, NOR2 and AOI21 of x2 drive in the linker    +0.600    0         103 pins, 3
+     groups, cut-back stubs lengthened to the minimum area                              fanout
+16   24 a group, a base gate over fanout 8 gives its new loads to   +0.512    0
+     buffers
+17   16 a group and a qualification group at the row-above          +0.709    0         spacing fault at
+     registers, hops from 100 um                                                        A_DOUT[27], one
+                                                                                        antenna
+18   24 a group, qualification group, 2 on each grid group          +0.424    0         as 17
+19   as 18, LINK's free outputs keep their Metal2 column in the     +0.459    0         6 pins, 2 fanout
+     base's routing
+20   as 19, a crowded base gate hands a base load to its buffer,    +0.460    0         14 pins
+     repeaters on hops over 600 um, a driver's spread loads
+     counted together
+21   as 20, 48 strong buffers in the qualification group and 16     +0.126    0         24 pins
+     at the register file (taken back)
+22   as 20, spread loads no longer counted together                 +0.454    0         14 pins
+23   as 22, repeaters only once every hop has its first buffer      +0.462    0         10 pins
+===  =============================================================  ========  ========  ===============
+
+Attempt 14's route left a Metal2 short between two branches in the
+register file and was not taken further. The spread between attempts 13,
+13a and 13b (the same base) shows how much the routes alone move the slack
+(0.17 ns). The layout of commit 018a511 is attempt 23's plan and edits.
 
 Equivalence
 ===========
@@ -199,5 +226,5 @@ registers by behaviour, as the placed netlist's proof does (commit
 Not run
 =======
 
-The kit's extra DRC rules and density fill, and a detailed-route reserve in
-the linker's channel.
+The kit's extra DRC rules and density fill. A second change on the base
+with the known change applied was not placed.

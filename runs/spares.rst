@@ -14,62 +14,66 @@ light grey and the SRAMs in dark grey.
 
 The figures below compare the release 1.1 base (commit e12fc17, rebuilt from
 a clean export, which gave the release's own layout again: 2,316 clock
-buffers and 243,982 um of clock wire) with the release 1.2 base (commit
-9498e43, whose ``--record`` sign-off runs are in ``runs/signoff.csv``).
+buffers and 243,982 um of clock wire), the first spare plan of release 1.2
+(commit 9498e43) and the spare plan with drive (the record runs of commit
+018a511, in ``runs/signoff.csv``).
 
 Count, area and power
 =====================
 
-===================================  ===============  ===============
-Figure                               Release 1.1      Release 1.2
-===================================  ===============  ===============
-Spare gates                          0                1,015
-Spare scan flops                     0                68
-Spare cell area                      0                14,169 um2
-Cell area (sign-off)                 0.995 mm2        1.007 mm2
-Placed cells (sign-off)              46,932           47,668
-Power on the workload (sign-off)     70.162 mW        71.356 mW
-Clock tree power (sign-off)          11.31 mW         12.33 mW
-Spare flops' own power               0                0.349 mW
-Spare gates' own power               0                0.0001 mW
-Register clock latency (sign-off)    2.84 ns          2.18 ns
-Latest register clock, slow          3.18 ns          2.41 ns
+===================================  ===============  ===============  ===============
+Figure                               Release 1.1      First plan       Plan with drive
+===================================  ===============  ===============  ===============
+Spare gates                          0                1,015            1,477
+Spare scan flops                     0                68               69
+Spare cell area                      0                14,169 um2       21,479 um2
+Cell area (sign-off)                 0.995 mm2        1.007 mm2        1.014 mm2
+Placed cells (sign-off)              46,932           47,668           48,159
+Power on the workload (sign-off)     70.162 mW        71.356 mW        71.383 mW
+Clock power (sign-off)               not kept         not kept         12.26 mW
+Spare flops' own power               0                0.349 mW         0.355 mW
+Spare gates' own power               0                0.0001 mW        0.0003 mW
+Register clock latency (sign-off)    2.84 ns          2.18 ns          2.17 ns
+Latest register clock, slow          3.18 ns          2.41 ns          2.47 ns
 (``make clock_figures``)
-Setup and hold slack (sign-off)      0.637, 0.108 ns  0.718, 0.108 ns
-===================================  ===============  ===============
+Clock pins over 0.25 ns (worst)      none             none (0.199)     none (0.174)
+Setup and hold slack (sign-off)      0.637, 0.108 ns  0.718, 0.108 ns  0.591, 0.120 ns
+===================================  ===============  ===============  ===============
 
 The spare gates' inputs are tied and their outputs open, so they draw only
-leakage. The spare flops are clocked on every cycle and take 0.35 mW,
-sign-off's power of the instances named ``spare_*``. The rest of the rise of
-1.19 mW is the clock tree's: it has 68 more sinks and, since this release,
-a trunk of sg13g2_buf_8 and sg13g2_buf_16 only (the specification, section
-Clock tree). That trunk took the registers' latency at the slow corner from
-2.84 to 2.18 ns in sign-off's figure. The cell area rose by 12,421 um2: the
-spares take 14,169 um2, tie cells went from 1,984 to 2,356 once shared (379
-of them are the spares' own), and the other cells, the clock tree's
-included, came out 4,448 um2 smaller in all.
+leakage. The spare flops are clocked on every cycle and take 0.355 mW,
+sign-off's power of the instances named ``spare_*``. The first plan's rise
+of 1.19 mW over release 1.1 is mostly the clock tree's: 68 more sinks and,
+since this release, a trunk of sg13g2_buf_8 and sg13g2_buf_16 only (the
+specification, section Clock tree). That trunk took the registers' latency
+at the slow corner from 2.84 to 2.18 ns in sign-off's figure. The plan with
+drive adds 462 gates: 430 strong buffers (13 x 24 in the linker groups, 24
+in the qualification group, 8 at the register file and 86 on the grid) and
+the qualification group's 32 other gates, for 7,310 um2 and 0.03 mW more.
 
 Density by region
 =================
 
 Density of each region at global placement (``make check_floorplan``; the
 floorplan check leaves the spares out of its own figure since this release,
-and the column with spares counts them in):
+and the first plan's third column counts them in):
 
-===========  ===========  ===================  ================
-Region       Release 1.1  Release 1.2          Release 1.2,
-                          (spares left out)    spares counted
-===========  ===========  ===================  ================
-u_pixin      63.4%        64.4%                65.4%
-u_window     41.4%        40.9%                43.4%
-u_nms        53.8%        53.6%                55.7%
-u_linker     58.6%        57.8%                60.4%
-u_stats      64.2%        64.1%                65.4%
-u_records    64.0%        64.6%                65.7%
-spine        64.0%        64.1%                65.4%
-===========  ===========  ===================  ================
+===========  ===========  ===========  ===========  ===============
+Region       Release 1.1  First plan   First plan,  Plan with drive
+                                       spares in
+===========  ===========  ===========  ===========  ===============
+u_pixin      63.4%        64.4%        65.4%        63.8%
+u_window     41.4%        40.9%        43.4%        40.8%
+u_nms        53.8%        53.6%        55.7%        53.7%
+u_linker     58.6%        57.8%        60.4%        57.5%
+u_stats      64.2%        64.1%        65.4%        63.8%
+u_records    64.0%        64.6%        65.7%        64.7%
+spine        64.0%        64.1%        65.4%        64.1%
+===========  ===========  ===========  ===========  ===============
 
-Utilization over the core less the macros went from 60.2 to 61.3%.
+Utilization over the core less the macros went from 60.2% (release 1.1) to
+61.3% with the first plan and 61.8% with the plan with drive, spares
+counted.
 
 Global route
 ============
