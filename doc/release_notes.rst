@@ -9,32 +9,40 @@ Release 1.2 of Kuduro-MCD designs spare cells into the base and delivers
 the LINK_TWO_BIN change a second time, as the metal-only revision
 ``kuduro_mcd_eco_metal``, beside the all-layer ECO revision
 ``kuduro_mcd_eco``. The function, ports, outline, SRAMs and register map of
-each revision are those of release 1.1. The release layout is the build of
-commit 9498e43, whose three sign-off runs with ``--record`` are in
-``runs/signoff.csv``, and the release run rebuilt it from a clean export
-(closure record, section Release 1.2 run).
+each revision are those of release 1.1. The release layouts are the builds
+of commit 97d77d6's flow, whose three sign-off runs with ``--record`` are in
+``runs/signoff.csv``: SIGNOFF PASS for the base and the ECO revision, and
+SIGNOFF OPEN for the metal-only revision on ten slew pins alone. The release
+run rebuilt them from a clean export (closure record, section Release 1.2
+run).
 
 What changed
 ------------
 
-- Spare cells (commit 97c5d17): 1,015 spare gates and 68 spare scan flops
-  (14,169 um2, 1.6% of the standard-cell area) in 13 linker groups, 8 flops
-  with a MUX2 along LINK's read data, the register file's two groups and
-  43 grid groups, inserted after the first global placement and stitched
-  into the scan chains (the specification, section Spare cells; record of
-  the spare cells).
+- Spare cells (commits 97c5d17 and 10b37ee): 1,477 spare gates and 69 spare
+  scan flops (21,479 um2, 2.1% of the standard-cell area) in 13 linker
+  groups, a group at the stage 2 qualification, 8 flops with a MUX2 along
+  LINK's read data, the register file's two groups and 43 grid groups,
+  inserted after the first global placement and stitched into the scan
+  chains. The linker's groups have x2 NAND2, NOR2 and AOI21 and 24 strong
+  buffers each (the specification, section Spare cells; record of the
+  spare cells).
+- LINK's free data outputs keep their Metal2 column through the base's
+  routing, so that a change in metal alone can reach them (commit
+  10b37ee).
 - Clock tree (commit 9b3957c): the trunk takes only sg13g2_buf_8 and
   sg13g2_buf_16, which took the registers' latency at the slow corner
-  from 2.84 to 2.18 ns in sign-off's figure (the specification, section
+  from 2.84 to 2.17 ns in sign-off's figure (the specification, section
   Clock tree).
-- The all-layer ECO revision is rebuilt on the new base as in release 1.1,
-  and its global route is now judged (``make eco_grt_check``).
-- The metal-only revision (commits 97c5d17 to 1da221b): the change's gates
-  as spare gates, its registers on spare flops, the changed nets routed on
-  Metal1 to Metal4 with every other net held, its own sign-off
-  configuration with a frozen table that holds the base's cells, fill,
-  places, pins, outline, clock tree and the grid's masks (record of the
-  metal-only revision).
+- The all-layer ECO revision is rebuilt on the new base as in release 1.1.
+  Unused spare gates give way to its new cells at legalisation (commit
+  0830d86), and its global route is now judged (``make eco_grt_check``).
+- The metal-only revision (commits 97c5d17 to d664635): the change's gates
+  as spare gates, long hops through strong spare buffers, its registers on
+  spare flops, the changed nets routed on Metal1 to Metal4 with every other
+  net held, its own sign-off configuration with a frozen table that holds
+  the base's cells, fill, places, pins, outline, clock tree and the grid's
+  masks (record of the metal-only revision).
 - Findings of the release 1.1 review: the README names these release notes
   for every release, the ECO revision's global route is judged, and the
   latency and the tightest area are given below for 1.2 against 1.1.
@@ -42,56 +50,51 @@ What changed
 Figures
 -------
 
-Each revision's whole sign-off with ``--record`` on the build of commit
-9498e43 (``runs/signoff.csv``), and the flow's own reports of that build:
+Each revision's whole sign-off with ``--record`` (``runs/signoff.csv``),
+and the flow's own reports of the same builds:
 
 =====================================  ==========  ==========  ==========  ============
 Figure                                 1.1 base    1.2 base    1.2 ECO     1.2 metal
 =====================================  ==========  ==========  ==========  ============
 Power on the workload                  70.2 mW     71.4 mW     71.5 mW     71.5 mW
-Spares' own power (flops, gates)                   0.35 mW,
-                                                   0.0001 mW
-Setup slack, every mode and corner     0.637 ns    0.718 ns    0.717 ns    -1.128 ns
-Hold slack, every mode and corner      0.108 ns    0.108 ns    0.119 ns    0.119 ns
-Cell area                              0.995 mm2   1.007 mm2   1.009 mm2   1.007 mm2
-Cells added, removed, moved, resized               (start)     136, 62,    0, 0, 0, 0
-on the base layout                                             0, 0
-Register clock latency, slow           2.84 ns     2.18 ns     2.18 ns     2.18 ns
+Spares' own power (flops, gates)                   0.36 mW,
+                                                   0.0003 mW
+Setup slack, every mode and corner     0.637 ns    0.591 ns    0.585 ns    0.461 ns
+Hold slack, every mode and corner      0.108 ns    0.120 ns    0.122 ns    0.120 ns
+Cell area                              0.995 mm2   1.014 mm2   1.015 mm2   1.014 mm2
+Cells added, removed, moved, resized               (start)     126, 64,    0, 0, 0, 0
+on the base layout                                             102, 0
+Register clock latency, slow           2.84 ns     2.17 ns     2.17 ns     2.17 ns
 (sign-off)
 Clock pins over 0.25 ns (flow)         0           0           0           0
-Global route, tightest area            100%        99%         98%
+Global route, tightest area            100%        97%         100%
 (``make grt_check``, ``make            (none above) (none      (none
 eco_grt_check``)                                   above)      above; 1.1
                                                                ECO: 103%)
 =====================================  ==========  ==========  ==========  ============
 
 The chip integration's two first figures, against release 1.1: the
-register clock's insertion delay at the slow corner is 2.18 ns in
-sign-off's figure (2.84 ns in 1.1), and 2.41 ns for the latest register in
+register clock's insertion delay at the slow corner is 2.17 ns in
+sign-off's figure (2.84 ns in 1.1), and 2.47 ns for the latest register in
 the flow's report (3.18 ns in 1.1); the tightest area of the global route
-is at 99% of what detailed routing can fill (100% in 1.1), with 147 tracks
+is at 97% of what detailed routing can fill (100% in 1.1), with 188 tracks
 into the reserve (256).
 
-The spares cost 12,421 um2 of cell area and 1.19 mW of power on the
-workload: 0.35 mW in the spare flops' own clock pins and most of the rest in
-the clock tree, which has 68 more sinks and the stronger trunk.
+The spares cost 18,988 um2 of cell area and 1.22 mW of power on the
+workload against release 1.1: 0.36 mW in the spare flops' own clock pins
+and most of the rest in the clock tree, which has 69 more sinks and the
+stronger trunk.
 
 Still open
 ----------
 
-- The metal-only revision misses setup by 1.128 ns on six stage 2 label
-  registers, the slew limit on 242 pins and the fanout limit on two, and
-  the antenna ratio on one net. Below Metal5 the linker's channel has no
-  free track, so the change's wires go round SEG1 and LINK, and ten
-  attempts, three of them in the spare plan, brought setup from -13.75 to
-  -1.19 ns (record of the metal-only revision). Listed in
-  ``signoff/pending``.
-- Sign-off's parasitics check fails on all three revisions on one spare tie
-  net, ``spare_grid14_8_low``, whose extraction leaves a Metal2 segment out
-  although sign-off's routing check, the flow's extraction and ``make
-  opens`` find it joined. Listed in ``signoff/pending`` as a tool item.
-- The stricter antenna deck finds 16 markers at four spare gate pins of the
-  metal-only revision, and none in the base's or the ECO revision's GDS.
+- The metal-only revision has ten pins over the 0.59 ns slew limit at the
+  slow corner, by at most 37 ps, on the nets of two base XNOR2 x1 gates at
+  the linker's east end that each took two new loads 60 to 80 um away. A
+  change in metal alone cannot size them, and no spare buffer stands
+  between them and their new loads. Listed in ``signoff/pending``.
+- A second change on the base with the known change applied was not
+  placed, so the spares' reach for it is a count, not a run.
 - Not run, as in release 1.1: the kit's extra DRC rules, density and fill,
   and DRC and LVS inside the SRAMs.
 

@@ -458,8 +458,8 @@ in its 31 rule categories on either revision's GDS of the build of commit
 300142b (``make antenna_strict``).
 
 
-Release 1.2 run
-===============
+Release 1.2 run, first plan
+===========================
 
 Commit 9498e43, which holds the recorded figures of the release 1.2 layouts
 (the flow's build at 97c5d17, recorded with ``--record``), was exported clean
@@ -509,3 +509,11 @@ tie net, ``spare_grid14_8_low``: the flop pin ``spare_grid14_13/D`` reads
 finds no open, the flow's extraction reads the net whole, and ``make opens``
 finds all 47,456 nets of the base joined. The metal-only revision's rows
 are in its run record.
+
+Run again with the installed sign-off (1.6d) on the same layout, the
+parasitics check failed the same way. Its extraction, run by hand on the
+layout's DEF with the sign-off's own OpenROAD build and the kit's rules, left
+the flop pin's segment out again, while the place-and-route tool's extraction
+of the same DEF, with the same rules, joined all nine pins. The layouts of
+the spare plan with drive have no such net, and sign-off's parasitics check
+passes on all three revisions, so the row was removed.

@@ -230,3 +230,39 @@ and 6 alone, and does. ``make eco_xcheck`` runs the four-state reset check
 on the patched RTL and on the ECO's synthesized netlist, to which the routed
 one is proved equal; both pass.
 
+
+Release 1.2
+===========
+
+On the base with the spare plan with drive, the ECO's first build held every
+base cell at legalisation, and sign-off's clock check failed on the clock
+slew of six pins of one leaf at the typical corner::
+
+   FAIL  clocks       slew/func/typ_1p20V_25C: 225.36 ps (at most 150),
+                      u_linker.u_link.rdata_q[27]$_DFF_P_/CLK; 6 of 10052 pins over
+
+The new read-data register ``u_linker.u_link.rdata_q[27]`` had joined the
+leaf of ``u_linker.u_link.rdata_q[9]`` by LINK's data outputs, but the
+legaliser found no free row there, since the spare groups fill the rows
+along LINK's edge, and placed it 431 um away, round LINK's west end. Unused
+spare gates now give way to the new cells at legalisation (commit 0830d86),
+and the register stands 138 um from its leaf. The revision then passed
+sign-off:
+
+==========================================  ================================
+Figure                                      ECO (sign-off, ``--record``)
+==========================================  ================================
+Cells added, removed, moved, resized        126, 64, 102, 0 (the moved are
+                                            unused spare gates)
+Nets rerouted                               404
+Setup, hold                                 0.585 ns, 0.122 ns
+Power on the two-bin workload               71.49 mW
+Verdict                                     SIGNOFF PASS, 30 checks
+==========================================  ================================
+
+``make eco_equiv`` proved both chained proofs EQUIVALENT, ``make
+eco_scan_sim`` shifted the eight chains (chains 3, 5 and 6 of 1,425, 1,426
+and 1,430 flops; 5,768 cycles), ``make eco_xcheck`` and ``make
+eco_check_views`` passed, and ``make eco_grt_check`` found the tightest area
+at 100% of what detailed routing can fill, none above, with 288 tracks into
+the reserve.

@@ -50,10 +50,22 @@ Slew, slow corner                   10 pins over 0.59 ns, worst 0.627 ns, on
                                     end, each with two new loads 60 to 80 um
                                     away); fanout and capacitance pass
 Antenna (sign-off)                  passes
+Stricter antenna deck               0 markers in 31 rule categories, as on
+(``make eco_metal_antenna``)        the base and the ECO revision (the first
+                                    plan's revision had 16, at four spare
+                                    gate pins)
 Parasitics (sign-off)               passes
 Power on the two-bin workload       71.486 mW
 Sign-off, all other checks          pass (29 in all), LVS, DRC, equiv, rtl,
                                     gate-level bench and routing included
+Scan shift (``make                  chains traced from the routed netlist equal
+eco_metal_scan_sim``)               the base's, and all 8 shift (5,748 cycles)
+Four-state reset (``make            passes on the patched RTL and on the
+eco_metal_xcheck``)                 synthesized netlist
+Chained proof to the patched RTL    both proofs EQUIVALENT
+(``make eco_metal_equiv``)
+Hand-off views (``make              within 10 ps of flat routed timing
+eco_metal_check_views``)
 ==================================  ============================================
 
 Sign-off's lines for the open check of the record run::
@@ -218,7 +230,7 @@ patched RTL EQUIVALENT to it, and the routed netlist EQUIVALENT to that
 netlist. The proof's copy of the routed netlist names the eight spare flops
 that the change uses after their registers (``flow/name_spares.py``). With
 the registers paired by name, the routed proof first ended INCONCLUSIVE,
-since the 60 spare flops that the change leaves unused have no partner, and
+since the spare flops that the change leaves unused have no partner, and
 so did the ECO revision's on the same base; the routed job now matches
 registers by behaviour, as the placed netlist's proof does (commit
 6c1c7e3). ``make eco_equiv_fault`` still catches its swapped gate.

@@ -103,6 +103,12 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 61   9498e43              sign-off,        0.718     0         0.108     147       0         2.960      closure
                           --release
+62   10b37ee              sign-off,        0.591     0         0.120     188       0         2.966      spares
+                          --record
+63   0830d86 ECO          sign-off,        0.585     0         0.122     288       0         2.967      spares
+                          --record
+64   018a511 metal-only   sign-off,        0.461     0         0.120     --        0         2.966      eco_metal
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -156,3 +162,11 @@ its own). The spare record gives the plan's runs S1 to S7, and the
 metal-only record its ten attempts. Row 61 is the base rebuilt by the
 release run of commit 9498e43, whose figures equal row 58's; the ECO and
 metal-only revisions' figures in that run equal rows 59 and 60.
+
+Rows 62 to 64 are the release 1.2 layouts of the spare plan with drive
+(flow of commits 10b37ee to d664635, recorded from commit 97d77d6 on): the
+base, the ECO revision with unused spares giving way at legalisation, and
+the metal-only revision with buffered hops. Their figures are sign-off's
+from their whole runs with ``--record``; the base and the ECO revision pass
+sign-off, and the metal-only revision is open on ten slew pins. The
+metal-only record gives attempts 11 to 23.

@@ -82,27 +82,32 @@ Global route
 with what detailed routing can fill. The flow's own global route reports
 overflow into the routing reserve by zone (``congestion_by_zone.txt``).
 
-======================================  ==================  ==================
-Figure                                  Release 1.1         Release 1.2
-======================================  ==================  ==================
-Base, tightest area                     100%                99%
-                                        (43.2, 892.8) um    (43.2, 878.4) um
-Base, share of the die above 100%       0.0%                0.0%
-Base, tracks into the reserve           256                 147
-ECO revision, tightest area             103%, 0.1% above    98%, none above
-(``make eco_grt_check``)                (1814.4, 1267.2) um (43.2, 878.4) um
-ECO revision, tracks into the reserve   592                 184
-Flow's route, segment channel           50 gcells, 63       26 gcells, 31
-(horizontal overflow into the reserve)  tracks              tracks
-Flow's route, west channel 1            31 gcells, 54       31 gcells, 52
-======================================  ==================  ==================
+======================================  ==================  ==================  ==================
+Figure                                  Release 1.1         First plan          Plan with drive
+======================================  ==================  ==================  ==================
+Base, tightest area                     100%                99%                 97%
+                                        (43.2, 892.8) um    (43.2, 878.4) um    (28.8, 892.8) um
+Base, share of the die above 100%       0.0%                0.0%                0.0%
+Base, tracks into the reserve           256                 147                 188
+ECO revision, tightest area             103%, 0.1% above    98%, none above     100%, none above
+(``make eco_grt_check``)                (1814.4, 1267.2) um (43.2, 878.4) um    (1771.2, 1267.2) um
+ECO revision, tracks into the reserve   592                 184                 288
+Flow's route, segment channel           50 gcells, 63       26 gcells, 31       83 gcells, 142
+(horizontal overflow into the reserve)  tracks              tracks              tracks
+Flow's route, west channel 1            31 gcells, 54       31 gcells, 52       38 gcells, 58
+======================================  ==================  ==================  ==================
 
 The release 1.1 ECO figure is from the same check run on that release's ECO
 layout, rebuilt from the clean export of e12fc17; release 1.1 had not
 judged it, and it was over capacity in the segment channel under SEG1.
 
-In release 1.2 the tightest area of both revisions is in the west corridor
-beside LB3, and nothing is above what detailed routing can fill.
+With the first plan the tightest area of both revisions was in the west
+corridor beside LB3. With the plan with drive the base's still is, and the
+ECO revision's is in the segment channel under SEG1, at 100%: the strong
+buffers of the linker's groups take room there, and the flow's own route
+puts 142 tracks of the channel's horizontal traffic into the reserve,
+against 31. Nothing is above what detailed routing can fill, and both
+layouts route with no violation.
 
 Runs that decided the plan
 ==========================
@@ -129,6 +134,10 @@ S6   as S5, linker groups of 32 gates (8 NAND2,    99%        98%        2.41 ns
      5 AOI22, 2 OAI21, 2 NOR3, 2 XOR2)
 S7   as S6, with six gates beside each of the 11   99%        98%        2.49 ns     none
      stage 2 registers of the qualification
+S8   as S6, x2 NAND2, NOR2 and AOI21, 24 strong    97%        100%       2.47 ns     none
+     buffers a linker group, a qualification
+     group, LINK's free outputs reserved (commit
+     97d77d6)
 ===  ============================================  =========  =========  ==========  =========
 
 S2's tree had one more level than S1's (depth 15 to 18 against 14 to 17),
@@ -145,7 +154,9 @@ gates taken out of the same layout. The plan therefore keeps 200 um along
 the channel. S5 and S6 come from the metal-only revision's failing paths
 (its run record). S7 put spares beside the stage 2 registers, but the
 revision's setup came out 0.93 ns worse than S6's, within the spread that
-the router's detours give, so the release keeps S6, the layout of 9498e43.
+the router's detours give, so the first release run kept S6, the layout of
+9498e43. S8 is the plan with drive, set from the metal-only revision's
+failing paths (attempts 11 to 23 of its record), and is the release layout.
 
 Not run here: the kit's extra DRC rules and density fill, as in release
 1.1.
