@@ -13,8 +13,10 @@ each revision are those of release 1.1. The release layouts are the builds
 of commit 97d77d6's flow, whose three sign-off runs with ``--record`` are in
 ``runs/signoff.csv``: SIGNOFF PASS for the base and the ECO revision, and
 SIGNOFF OPEN for the metal-only revision on ten slew pins alone. The release
-run rebuilt them from a clean export (closure record, section Release 1.2
-run).
+run, a clean ``make signoff`` of commit f914952 under ``--release``, rebuilt
+them with the same figures: PASS for the base and the ECO revision, FAIL for
+the metal-only revision on that item alone (closure record, section Release
+1.2 run).
 
 What changed
 ------------

@@ -517,3 +517,31 @@ the flop pin's segment out again, while the place-and-route tool's extraction
 of the same DEF, with the same rules, joined all nine pins. The layouts of
 the spare plan with drive have no such net, and sign-off's parasitics check
 passes on all three revisions, so the row was removed.
+
+Release 1.2 run
+===============
+
+Commit f914952, which holds the recorded figures of the layouts of the
+spare plan with drive, was cloned clean, and ``make signoff`` ran there with
+an empty HOME and its default ``SIGNOFF_FLAGS=--release``. It rebuilt the
+three revisions to GDS, judged them and ran every project check in 70
+minutes::
+
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL kuduro_mcd_eco_metal (not signed off): 29 passed; failed: electrical; not
+       applicable: lock, rebuilt, levels, faults
+   failed: kuduro_mcd_eco_metal
+
+The metal-only revision's electrical check is the row of
+``signoff/pending`` (ten slew pins), which fails under ``--release``. Each
+revision's record check passed, and the figures equal the record runs'
+exactly (setup 0.591, 0.585 and 0.461 ns, hold 0.120, 0.122 and 0.120 ns,
+71.383, 71.492 and 71.486 mW). The lock check was not applicable, since the
+locked files were not placed beside the clone; it passed in the three record
+runs. Every project check passed on all three revisions: the scan shift of
+the eight chains (5,748, 5,768 and 5,748 cycles), the four-state reset runs,
+the placed netlist EQUIVALENT and both chained proofs of the ECO and
+metal-only revisions EQUIVALENT, the Liberty views of each within 10 ps of
+flat routed timing, ``make grt_check`` (97%, none above, 188 tracks) and
+``make eco_grt_check`` (100%, none above, 288 tracks).

@@ -216,6 +216,16 @@ No.  Change                                                         WNS (ns)  TN
 23   as 22, repeaters only once every hop has its first buffer      +0.462    0         10 pins
 ===  =============================================================  ========  ========  ===============
 
+A trial after the record runs (attempt 24, not released) added one more
+group of the linker's mix at the east end of the segment channel (112 cells
+at x = 2,293 um), beside ``_49038_`` and ``_27582_``. The two gates' new
+loads then took spares beside them, and sign-off's electrical check on that
+trial's revision found one pin over instead of ten: ``spare_grid41_6/A2`` at
+0.840 ns (slow corner), at the end of a hop in the register file's part of
+the grid whose nearest strong buffers were taken. Setup was +0.468 ns in
+the flow, and no antenna or routing fault was left. A release with it needs
+a new base and new record runs of all three revisions.
+
 Attempt 14's route left a Metal2 short between two branches in the
 register file and was not taken further. The spread between attempts 13,
 13a and 13b (the same base) shows how much the routes alone move the slack

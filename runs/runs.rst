@@ -109,6 +109,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 64   018a511 metal-only   sign-off,        0.461     0         0.120     --        0         2.966      eco_metal
                           --record
+65   f914952              sign-off,        0.591     0         0.120     188       0         2.966      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -169,4 +171,6 @@ base, the ECO revision with unused spares giving way at legalisation, and
 the metal-only revision with buffered hops. Their figures are sign-off's
 from their whole runs with ``--record``; the base and the ECO revision pass
 sign-off, and the metal-only revision is open on ten slew pins. The
-metal-only record gives attempts 11 to 23.
+metal-only record gives attempts 11 to 23. Row 65 is the base rebuilt by the release run
+of commit f914952, whose figures equal row 62's; the ECO and metal-only
+revisions' figures in that run equal rows 63 and 64.

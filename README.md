@@ -26,7 +26,10 @@ runs with `--record` give the figures below (`runs/signoff.csv`). The base
 and the ECO revision give SIGNOFF PASS. The metal-only revision gives
 SIGNOFF OPEN on one item, ten pins over the slew limit by at most 37 ps at
 the slow corner on two base gates that a change in metal alone cannot size
-(`signoff/pending`). Release 1.1 stays at commit 6642272 and release 1.0 at
+(`signoff/pending`). A clean `make signoff` of commit f914952 under
+`--release` rebuilt the three revisions with exactly these figures, PASS for
+the base and the ECO revision and FAIL on that pending item alone for the
+metal-only one (`runs/closure.rst`, section Release 1.2 run). Release 1.1 stays at commit 6642272 and release 1.0 at
 37ef761 (`doc/release_notes.rst`).
 
 Closed in 1.2: the spare cells, the metal-only revision's frozen check (no
