@@ -596,19 +596,24 @@ def main():
             if crowded:
                 first_buffer.setdefault(reference, (choice, label))
 
-    # A hop longer than --repeat gets further buffers, each the free one nearest the middle of what is left,
-    # once every hop has its first buffer, so that repeaters take no buffer that a hop near it needs.
+    # A hop longer than --repeat gets further buffers, each the free one that splits what is left most evenly,
+    # once every hop has its first buffer, so that repeaters take no buffer that a hop near it needs. Both legs
+    # are measured round the macros, since the straight middle of a hop past the SRAM columns can lie inside one
+    # and far from the wire's real way.
     for choice, label, middle, group in long_hops:
         last, last_label = choice, label
         while distance(spare_place(last), middle, macros) > args.repeat and repeaters:
             here = spare_place(last)
-            halfway = ((here[0] + middle[0]) / 2, (here[1] + middle[1]) / 2)
-            step = min(repeaters, key=lambda name: (distance(spare_place(name), halfway, macros), name))
             left = distance(here, middle, macros)
-            if distance(spare_place(step), middle, macros) > 0.75 * left \
-                    or distance(here, spare_place(step), macros) > 0.75 * left:
+
+            def legs(name):
+                return distance(here, spare_place(name), macros), distance(spare_place(name), middle, macros)
+
+            step = min(repeaters, key=lambda name: (max(legs(name)), sum(legs(name)), name))
+            if max(legs(step)) > 0.75 * left:
                 print(f"long hop of {left:.0f} um from {last} left without a repeater: none near its middle")
                 break
+            halfway = spare_place(step)
             repeaters.remove(step)
             taken.add(step)
             step_label = f"eco_net_hop{len(slots)}"

@@ -196,6 +196,11 @@ foreach area $linker {
 lassign [register_centre u_linker.above_*] x y
 make_group qual $x $y $loop_mix 1 clk_pix $pixel_reset
 
+# the east end of the segment channel, beyond the last of its groups, where the stage 2 qualification's gates
+# sit; its gates drive the qualification's new loads from beside the base gates that feed them
+lassign [lindex $linker 0] x0 y0 x1 y1
+make_group east [micron [expr {$x1 - 12}]] [micron [expr {($y0 + $y1) / 2}]] $loop_mix 0 clk_pix ""
+
 # LINK's read data: flops along the macro's data outputs, on the side that they face
 # The read-data registers are behind the capture gate, so each spare flop comes with a multiplexer that holds
 # its value while the gate is closed.
