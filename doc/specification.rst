@@ -678,7 +678,9 @@ NAND2, NOR2 and AOI21 by the linker are x2 cells, and every group has
 strong buffers (sg13g2_buf_4) for the wires between groups. The known change
 needs about 70 of them, most at the linker's east end, where the stage 2
 qualification reads the neighbours' labels of the row above; a group of its
-own stands there. The metal-only revision's run record gives the paths from
+own stands there, and one more at the segment channel's east end, beyond the
+channel's last group, beside the qualification's base gates that take new
+loads. The metal-only revision's run record gives the paths from
 which this drive was set: with x1 gates alone, four x1 drivers on wires of
 200 to 450 um took 4.7 ns of the worst path.
 
@@ -690,12 +692,14 @@ Linker loop     13     5 INV, 8 NAND2 x2, 5 AOI22, 2 NOR2 x2, 2 AOI21 x2,
                        1 BUF, 24 strong BUF and one scan flop, on a 200 um
                        grid over the linker's two regions (7 along the
                        segment channel, 6 in the spine's north-east part)
-Qualification   1      the linker's gates, 48 strong BUF and one scan flop,
+Qualification   1      the linker's gates, 24 strong BUF and one scan flop,
                        at the centre of the registers of the row above's
                        neighbour labels (``u_linker.above_*``)
+Linker east end 1      the linker's gates and 24 strong BUF, no flop, 12 um
+                       inside the segment channel's east end, at its middle
 LINK read data  8      one scan flop and one MUX2, evenly along LINK's data
                        outputs on the side that they face
-Register file   2      the linker's gates and 16 strong BUF with two clk_pix
+Register file   2      the linker's gates and 8 strong BUF with two clk_pix
                        flops at the CONTROL read-back registers, and two
                        clk_reg flops at the front end's input registers
 Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
@@ -807,8 +811,13 @@ nearer to it than to the loads, one buffer for each group of such loads
 (loads within 200 um of one another). These distances are measured round
 the SRAMs, as for the choice of spares. The change's paths into the stage 2 registers (``u_linker.s2_*``), which ended
 every failing path of the attempts, take the buffers first, and then the
-longest hops. A hop still longer than 600 um gets further buffers near its
-middle, once every hop has its first. A base gate whose new loads would take
+longest hops. A hop still longer than 600 um gets further buffers, once
+every hop has its first: each is the free strong buffer whose longer part of
+what is left of the hop is the shortest, both parts measured round the
+SRAMs, and none is taken if that part would be over three quarters of what
+is left. Thus a
+hop from the linker's channel to the register file is repeated along the
+spine rather than at the straight middle, which lies inside an SRAM. A base gate whose new loads would take
 it over eight gives all of them to buffers, and if it still drives more than
 eight it hands as many of its base logic loads as the limit needs, the
 nearest first, to its first buffer, so that the kit's fanout limit holds. A register's,
