@@ -722,3 +722,124 @@ release 1.2.
      - The spare record gives the new base's and ECO revision's global
        route.
      - ``make grt_check`` and ``make eco_grt_check``.
+
+East group and repeater choice (release 1.2)
+============================================
+
+The spare plan gained a group at the segment channel's east end, and the
+metal-only method a new choice of repeaters, after the cases above. Both
+close S27: the two base XNOR2 gates' new loads now take spares beside them,
+and sign-off's electrical check passes on the revision. The changed
+sections of the specification (Spare cells, ECO revision, Metal-only
+revision) were reviewed once more with only the requirements beside them.
+The reviewer ran nothing on the design. The figures of the answers are those
+of the record runs of commit 969a825.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S39
+     - "Splits most evenly" would take a buffer 300 um off the path (two
+       parts of 700 um) over one on it (380 and 420 um), and no rule says
+       what happens when no buffer shortens the hop.
+     - wording
+     - The edits take the buffer whose longer part is the shortest, which
+       is the one on the path, and take none if that part is over three
+       quarters of what is left. The specification now says so.
+     - ``patch.log`` of the revision lists each repeater and each hop left
+       without one (none left).
+   * - S40
+     - New loads and handed-over loads slow the base's own paths through
+       the gates that take them, and only the stage 2 cone is served first.
+     - breaks a requirement if met
+     - None; no base gate handed over a load on this layout.
+     - Sign-off's slack check on the revision (+0.485 ns, every mode and
+       corner).
+   * - S41
+     - Spares of one function run out at the east end, so a second change
+       there draws on groups 400 um and more away, and the known change
+       takes most of the nearby strong buffers.
+     - weakens a claim
+     - As S24. Not met: no second change is placed.
+     - None run.
+   * - S42
+     - The reach of an x1 driver is bounded per hop, not by its total wire.
+     - weakens a claim
+     - None; the loads of one buffer lie within 200 um of one another.
+     - Sign-off's slew and capacitance checks on the revision pass.
+   * - S43
+     - The revision cannot repair hold, since the spares have no delay
+       cells.
+     - weakens a claim
+     - As S31.
+     - Sign-off's hold at the fast corner (0.126 ns).
+   * - S44
+     - Antenna ratios of changed nets have no repair without diodes.
+     - weakens a claim
+     - The route of the changed nets bridges up a layer in up to three
+       rounds.
+     - Sign-off's antenna check and ``make eco_metal_antenna`` on the
+       revision.
+   * - S45
+     - The plan says nothing of metal fill on a metal-only change.
+     - weakens a claim
+     - None: no layout of this block is filled for density (not run, as
+       the README says), and the frozen check holds the grid's masks.
+     - Sign-off's frozen and drc checks; ``make eco_metal_masks``.
+   * - S46
+     - No congestion figure is given for the plan as built.
+     - weakens a claim
+     - The spare record gives the global route of the base and the ECO
+       revision with the east group.
+     - ``make grt_check`` (99%) and ``make eco_grt_check`` (98%), none
+       above.
+   * - S47
+     - The east group's place after legalisation is not checked against
+       the halos and the channel.
+     - weakens a claim
+     - The metal-only record gives its extent after legalisation, inside
+       the channel.
+     - The base's routed DEF (run record).
+   * - S48
+     - Spare flops without reset are far from the east end.
+     - weakens a claim
+     - None; each new register's spare and its distance are listed.
+     - ``patch.log``; sign-off's slack check on the revision.
+   * - S49
+     - The totals of the Spare cells section left out the new group.
+     - wording
+     - Corrected to 1,533 gates and 69 flops, 22,172 um2.
+     - The placement log's spare summary.
+   * - S50
+     - Spares that give way in the ECO revision count as moved cells.
+     - weakens a claim
+     - None needed: sign-off counts them.
+     - Sign-off's frozen check on the ECO revision (43 moved, at most 400).
+   * - S51
+     - The ECO revision's read-data registers must sit on the capture
+       gate's leaves, and the metal-only revision's MUX2 form must be
+       proved against the gated form.
+     - weakens a claim
+     - None more: the ECO log names each new register's leaf (the capture
+       gate's for the four read-data bits).
+     - ``make eco_equiv`` and ``make eco_metal_equiv`` (EQUIVALENT).
+   * - S52
+     - Spare input pins are not checked for access, and a partly used
+       NAND would need a logic 1.
+     - weakens a claim
+     - As S16. Each gate of the change is written as spares whose inputs
+       are all used: in the revision's ``patch.tcl`` every input of the 176
+       spare gates used is connected to a net of the change.
+     - The revision's route and the chained proof.
+   * - S53
+     - LINK_TWO_BIN's storage and read-back are not described.
+     - wording
+     - None: the patch keeps one register, loaded when a CONTROL write is
+       applied at a frame start, and CONTROL reads it back.
+     - The ECO bench and its assertion ``settings_at_frame_start``.

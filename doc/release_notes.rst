@@ -10,41 +10,43 @@ the LINK_TWO_BIN change a second time, as the metal-only revision
 ``kuduro_mcd_eco_metal``, beside the all-layer ECO revision
 ``kuduro_mcd_eco``. The function, ports, outline, SRAMs and register map of
 each revision are those of release 1.1. The release layouts are the builds
-of commit 97d77d6's flow, whose three sign-off runs with ``--record`` are in
-``runs/signoff.csv``: SIGNOFF PASS for the base and the ECO revision, and
-SIGNOFF OPEN for the metal-only revision on ten slew pins alone. The release
-run, a clean ``make signoff`` of commit f914952 under ``--release``, rebuilt
-them with the same figures: PASS for the base and the ECO revision, FAIL for
-the metal-only revision on that item alone (closure record, section Release
-1.2 run).
+of commit 63ce869's flow, whose three sign-off runs with ``--record`` are in
+``runs/signoff.csv`` (commit 969a825) and give SIGNOFF PASS for each
+revision. The release
+run, a clean ``make signoff`` of commit 969a825 under ``--release``,
+rebuilt them with the same figures and gave SIGNOFF PASS for all three, and
+every project check passed on each (closure record, section Release 1.2
+run).
 
 What changed
 ------------
 
-- Spare cells (commits 97c5d17 and 10b37ee): 1,477 spare gates and 69 spare
-  scan flops (21,479 um2, 2.1% of the standard-cell area) in 13 linker
-  groups, a group at the stage 2 qualification, 8 flops with a MUX2 along
-  LINK's read data, the register file's two groups and 43 grid groups,
-  inserted after the first global placement and stitched into the scan
-  chains. The linker's groups have x2 NAND2, NOR2 and AOI21 and 24 strong
-  buffers each (the specification, section Spare cells; record of the
-  spare cells).
+- Spare cells (commits 97c5d17, 10b37ee and 63ce869): 1,533 spare gates and
+  69 spare scan flops (22,172 um2, 2.2% of the standard-cell area) in 13
+  linker groups, a group at the stage 2 qualification, a group at the
+  segment channel's east end, 8 flops with a MUX2 along LINK's read data,
+  the register file's two groups and 43 grid groups, inserted after the
+  first global placement and stitched into the scan chains. The linker's
+  groups have x2 NAND2, NOR2 and AOI21 and 24 strong buffers each (the
+  specification, section Spare cells; record of the spare cells).
 - LINK's free data outputs keep their Metal2 column through the base's
   routing, so that a change in metal alone can reach them (commit
   10b37ee).
 - Clock tree (commit 9b3957c): the trunk takes only sg13g2_buf_8 and
   sg13g2_buf_16, which took the registers' latency at the slow corner
-  from 2.84 to 2.17 ns in sign-off's figure (the specification, section
+  from 2.84 to 2.16 ns in sign-off's figure (the specification, section
   Clock tree).
 - The all-layer ECO revision is rebuilt on the new base as in release 1.1.
   Unused spare gates give way to its new cells at legalisation (commit
   0830d86), and its global route is now judged (``make eco_grt_check``).
-- The metal-only revision (commits 97c5d17 to d664635): the change's gates
-  as spare gates, long hops through strong spare buffers, its registers on
-  spare flops, the changed nets routed on Metal1 to Metal4 with every other
-  net held, its own sign-off configuration with a frozen table that holds
-  the base's cells, fill, places, pins, outline, clock tree and the grid's
-  masks (record of the metal-only revision).
+- The metal-only revision (commits 97c5d17 to d664635, and 63ce869): the
+  change's gates as spare gates, long hops through strong spare buffers
+  with repeaters along the way round the SRAMs, its registers on spare
+  flops, the changed nets routed on Metal1 to Metal4 with every other net
+  held, its own sign-off configuration with a frozen table that holds the
+  base's cells, fill, places, pins, outline, clock tree and the grid's masks
+  (record of the metal-only revision). It changes Via1 to Via3 and Metal2
+  to Metal4, and no other layer.
 - Findings of the release 1.1 review: the README names these release notes
   for every release, the ECO revision's global route is judged, and the
   latency and the tightest area are given below for 1.2 against 1.1.
@@ -58,43 +60,39 @@ and the flow's own reports of the same builds:
 =====================================  ==========  ==========  ==========  ============
 Figure                                 1.1 base    1.2 base    1.2 ECO     1.2 metal
 =====================================  ==========  ==========  ==========  ============
-Power on the workload                  70.2 mW     71.4 mW     71.5 mW     71.5 mW
-Spares' own power (flops, gates)                   0.36 mW,
+Power on the workload                  70.2 mW     71.5 mW     71.6 mW     71.6 mW
+Spares' own power (flops, gates)                   0.35 mW,
                                                    0.0003 mW
-Setup slack, every mode and corner     0.637 ns    0.591 ns    0.585 ns    0.461 ns
-Hold slack, every mode and corner      0.108 ns    0.120 ns    0.122 ns    0.120 ns
-Cell area                              0.995 mm2   1.014 mm2   1.015 mm2   1.014 mm2
-Cells added, removed, moved, resized               (start)     126, 64,    0, 0, 0, 0
-on the base layout                                             102, 0
-Register clock latency, slow           2.84 ns     2.17 ns     2.17 ns     2.17 ns
+Setup slack, every mode and corner     0.637 ns    0.700 ns    0.702 ns    0.485 ns
+Hold slack, every mode and corner      0.108 ns    0.126 ns    0.126 ns    0.126 ns
+Cell area                              0.995 mm2   1.025 mm2   1.026 mm2   1.025 mm2
+Cells added, removed, moved, resized               (start)     123, 62,    0, 0, 0, 0
+on the base layout                                             43, 0
+Register clock latency, slow           2.84 ns     2.16 ns     2.16 ns     2.17 ns
 (sign-off)
 Clock pins over 0.25 ns (flow)         0           0           0           0
-Global route, tightest area            100%        97%         100%
+Global route, tightest area            100%        99%         98%
 (``make grt_check``, ``make            (none above) (none      (none
 eco_grt_check``)                                   above)      above; 1.1
                                                                ECO: 103%)
 =====================================  ==========  ==========  ==========  ============
 
 The chip integration's two first figures, against release 1.1: the
-register clock's insertion delay at the slow corner is 2.17 ns in
-sign-off's figure (2.84 ns in 1.1), and 2.47 ns for the latest register in
+register clock's insertion delay at the slow corner is 2.16 ns in
+sign-off's figure (2.84 ns in 1.1), and 2.38 ns for the latest register in
 the flow's report (3.18 ns in 1.1); the tightest area of the global route
-is at 97% of what detailed routing can fill (100% in 1.1), with 188 tracks
+is at 99% of what detailed routing can fill (100% in 1.1), with 155 tracks
 into the reserve (256).
 
-The spares cost 18,988 um2 of cell area and 1.22 mW of power on the
-workload against release 1.1: 0.36 mW in the spare flops' own clock pins
+The spares cost 30,248 um2 of cell area and 1.30 mW of power on the
+workload against release 1.1: 0.35 mW in the spare flops' own clock pins
 and most of the rest in the clock tree, which has 69 more sinks and the
-stronger trunk.
+stronger trunk. The cell area also holds what the repair and tree steps
+added on the new placement, which is not broken down.
 
 Still open
 ----------
 
-- The metal-only revision has ten pins over the 0.59 ns slew limit at the
-  slow corner, by at most 37 ps, on the nets of two base XNOR2 x1 gates at
-  the linker's east end that each took two new loads 60 to 80 um away. A
-  change in metal alone cannot size them, and no spare buffer stands
-  between them and their new loads. Listed in ``signoff/pending``.
 - A second change on the base with the known change applied was not
   placed, so the spares' reach for it is a count, not a run.
 - Not run, as in release 1.1: the kit's extra DRC rules, density and fill,

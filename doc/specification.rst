@@ -708,14 +708,13 @@ Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
                        channel, clear of the linker's regions
 =============== ====== =========================================================
 
-In all, 1,477 spare gates and 69 spare flops take 21,479 um2, 2.1% of the
-standard-cell area, and 24,630 um2 (2.4%) with the tie cells that hold
+In all, 1,533 spare gates and 69 spare flops take 22,172 um2, 2.2% of the
+standard-cell area, and 25,416 um2 (2.5%) with the tie cells that hold
 their inputs. The spare gates are sg13g2_inv_2,
 sg13g2_buf_2, sg13g2_buf_4, the x2 cells named above and the x1 cells of
 the other functions. Each group's cells stand together in rows about 16 um
 wide. The grid's pitch puts every point of the spine and the channels within
-about 200 um of a group in a straight line (half a cell of the grid each
-way). A wire of a change in metal alone cannot cross an SRAM, so the way
+100 um of a group in each direction, 200 um along the wires. A wire of a change in metal alone cannot cross an SRAM, so the way
 round one adds up to about 700 um where a group lies on its far side.
 
 The spare flops are sg13g2_sdfrbpq_1, the base's own scan flop, on the free
@@ -772,7 +771,7 @@ the sharpest clock edge, and room, among the linker registers nearest by name
 to the stage 2 register ``u_linker.s2_left_ok`` that its logic feeds (that
 register first), found by query on the routed base, and the scan chain ahead
 of the register whose leaf it takes. On the release 1.2 base that is the
-leaf of ``u_linker.s3_up_label[4]``. The base's synthesis removed the upper neighbours'
+leaf of ``u_linker.s4_up_label[5]``. The base's synthesis removed the upper neighbours'
 strong flags as unread, so the ECO also adds those seven flops back on
 linker leaves with room, each listed in the ECO's run record. New cells are
 legalised with every base cell held, but for the unused spare gates, which

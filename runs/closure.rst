@@ -518,8 +518,8 @@ of the same DEF, with the same rules, joined all nine pins. The layouts of
 the spare plan with drive have no such net, and sign-off's parasitics check
 passes on all three revisions, so the row was removed.
 
-Release 1.2 run
-===============
+Release 1.2 run, plan with drive
+================================
 
 Commit f914952, which holds the recorded figures of the layouts of the
 spare plan with drive, was cloned clean, and ``make signoff`` ran there with
@@ -545,3 +545,32 @@ the placed netlist EQUIVALENT and both chained proofs of the ECO and
 metal-only revisions EQUIVALENT, the Liberty views of each within 10 ps of
 flat routed timing, ``make grt_check`` (97%, none above, 188 tracks) and
 ``make eco_grt_check`` (100%, none above, 288 tracks).
+
+Release 1.2 run
+===============
+
+Commit 969a825, which holds the recorded figures of the release layouts
+(the spare plan with drive and the group at the linker's east end, flow of
+commit 63ce869), was cloned clean, and ``make signoff`` ran there with an
+empty HOME and its default ``SIGNOFF_FLAGS=--release``. It rebuilt the
+three revisions to GDS, judged them and ran every project check in about 70
+minutes::
+
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   all three revisions and their checks passed
+
+Each revision's record check passed, and the figures equal the record runs'
+exactly (setup 0.700, 0.702 and 0.485 ns, hold 0.126 ns on each, 71.466,
+71.565 and 71.576 mW). The lock check was not applicable, since the locked
+files were not placed beside the clone; it passed in the three record runs.
+Every project check passed on all three revisions: the scan shift of the
+eight chains (5,748, 5,772 and 5,748 cycles), the four-state reset runs,
+the placed netlist EQUIVALENT and both chained proofs of the ECO and
+metal-only revisions EQUIVALENT, the Liberty views of each within 3 ps of
+flat routed timing (worst -0.0029 ns at the slow corner), ``make
+grt_check`` (99%, none above, 155 tracks) and ``make eco_grt_check`` (98%,
+none above, 169 tracks). The stricter antenna deck, which ``make signoff``
+does not run, found 0 markers on the GDS of each revision of the record
+builds.

@@ -246,23 +246,25 @@ leaf of ``u_linker.u_link.rdata_q[9]`` by LINK's data outputs, but the
 legaliser found no free row there, since the spare groups fill the rows
 along LINK's edge, and placed it 431 um away, round LINK's west end. Unused
 spare gates now give way to the new cells at legalisation (commit 0830d86),
-and the register stands 138 um from its leaf. The revision then passed
-sign-off:
+and the register stood 138 um from its leaf. The revision then passed
+sign-off. The figures below are those of the release base, which adds a
+spare group at the linker's east end (the flow of commit 63ce869):
 
 ==========================================  ================================
 Figure                                      ECO (sign-off, ``--record``)
 ==========================================  ================================
-Cells added, removed, moved, resized        126, 64, 102, 0 (the moved are
+Cells added, removed, moved, resized        123, 62, 43, 0 (the moved are
                                             unused spare gates)
-Nets rerouted                               404
-Setup, hold                                 0.585 ns, 0.122 ns
-Power on the two-bin workload               71.49 mW
+Nets rerouted                               353
+Setup, hold                                 0.702 ns, 0.126 ns
+Power on the two-bin workload               71.57 mW
 Verdict                                     SIGNOFF PASS, 30 checks
 ==========================================  ================================
 
 ``make eco_equiv`` proved both chained proofs EQUIVALENT, ``make
-eco_scan_sim`` shifted the eight chains (chains 3, 5 and 6 of 1,425, 1,426
-and 1,430 flops; 5,768 cycles), ``make eco_xcheck`` and ``make
-eco_check_views`` passed, and ``make eco_grt_check`` found the tightest area
-at 100% of what detailed routing can fill, none above, with 288 tracks into
-the reserve.
+eco_scan_sim`` shifted the eight chains (chains 2 and 6 of 1,426 and 1,431
+flops; 5,772 cycles), ``make eco_xcheck`` and ``make eco_check_views``
+passed, and ``make eco_grt_check`` found the tightest area at 98% of what
+detailed routing can fill, none above, with 169 tracks into the reserve.
+LINK_TWO_BIN joined ``clknet_leaf_774_clk_pix``, the leaf of
+``u_linker.s4_up_label[5]``.

@@ -10,17 +10,17 @@ runs the edits (``flow/eco_metal_patch.py``), the route of the changed nets
 with every other net held (``flow/eco_metal_route.tcl``,
 ``flow/net_shapes.py``, ``flow/held_wiring.py``) and the checks of the
 result (``flow/wiring_diff.py``, ``make opens``). Figures are those of the
-layout of commit 018a511, the spare plan with drive, and its sign-off run
-with ``--record``.
+layout of the flow of commit 63ce869 (the spare plan with drive and the
+group at the linker's east end) and its sign-off run with ``--record``
+(``runs/signoff.csv``, commit 969a825).
 
 Result
 ======
 
 The revision adds, removes, moves and resizes no cell and leaves the grid's
 masks as they were, on sign-off's frozen check, its logic is proved, and it
-meets timing. Sign-off ends OPEN on one check: ten pins over the slew limit
-at the slow corner, by at most 37 ps, on two base gates. That item stays in
-``signoff/pending``.
+meets timing and every design rule. Sign-off gives SIGNOFF PASS with 30
+checks passed.
 
 ==================================  ============================================
 Check                               Result
@@ -29,34 +29,28 @@ Frozen check (base_layers, ports,   passes: cells added, removed, moved and
 pins, pin_order, outline,           resized 0, 0, 0, 0; Via4, Metal5, TopVia1
 clock_tree; Via4, Metal5, TopVia1,  and TopMetal1 unchanged
 TopMetal1)
-Nets rerouted (sign-off)            371, the 371 nets whose pins the edits
+Nets rerouted (sign-off)            377, the 377 nets whose pins the edits
                                     changed (``touched_nets.txt``), of which
-                                    175 are new
-Masks that changed (``make          Metal1, Via1, Metal2, Via2, Metal3, Via3
-eco_metal_masks``, XOR of the GDS)  and Metal4; Metal1 by one shape of
-                                    0.013 um2 (a pin's access); every other
-                                    layer of the base's GDS is unchanged
-Wiring (``wiring_diff.py``)         only the 371 nets differ; 94 of them kept
+                                    176 are new
+Masks that changed (``make          Via1, Metal2, Via2, Metal3, Via3 and
+eco_metal_masks``, XOR of the GDS)  Metal4; every other layer of the base's
+                                    GDS, Metal1 included, is unchanged
+Wiring (``wiring_diff.py``)         only the 377 nets differ; 97 of them kept
                                     their base wire, and each kept every shape
-                                    of it but the two cut back
+                                    of it but the three cut back
 Design rules, router's check        0 violations over the whole layout
-Setup, slow corner                  +0.461 ns (sign-off), on LINK's read path
-                                    into a spare read-data flop; the loop's
-                                    stage 2 registers have 2.4 ns and more
-Hold, every corner                  0.120 ns
-Slew, slow corner                   10 pins over 0.59 ns, worst 0.627 ns, on
-                                    the nets of ``_49038_`` and ``_27582_``
-                                    (XNOR2 x1 of the base at the linker's east
-                                    end, each with two new loads 60 to 80 um
-                                    away); fanout and capacitance pass
+Setup, slow corner                  +0.485 ns (sign-off); the loop's stage 2
+                                    registers have 2.5 ns and more
+Hold, every corner                  0.126 ns
+Slew, capacitance, fanout           no pin over, every corner
 Antenna (sign-off)                  passes
 Stricter antenna deck               0 markers in 31 rule categories, as on
 (``make eco_metal_antenna``)        the base and the ECO revision (the first
                                     plan's revision had 16, at four spare
                                     gate pins)
 Parasitics (sign-off)               passes
-Power on the two-bin workload       71.486 mW
-Sign-off, all other checks          pass (29 in all), LVS, DRC, equiv, rtl,
+Power on the two-bin workload       71.576 mW
+Sign-off, all other checks          pass (30 in all), LVS, DRC, equiv, rtl,
                                     gate-level bench and routing included
 Scan shift (``make                  chains traced from the routed netlist equal
 eco_metal_scan_sim``)               the base's, and all 8 shift (5,748 cycles)
@@ -68,12 +62,12 @@ Hand-off views (``make              within 10 ps of flat routed timing
 eco_metal_check_views``)
 ==================================  ============================================
 
-Sign-off's lines for the open check of the record run::
+Sign-off's lines of the record run::
 
-   OPEN  electrical   slew/func/slow_1p08V_125C: 10 pins over; worst spare_loop6_27/A
-                      0.6272 ns (at most 0.59), spare_loop6_20/A2 0.6272 ns (at most 0.59)
-   PASS  frozen       10 of 10 items passed
-   SIGNOFF OPEN kuduro_mcd_eco_metal (not signed off): 29 passed; open: electrical
+   PASS  electrical   19 of 19 items passed, 329 s
+   PASS  slack        39 of 39 items passed, 339 s
+   PASS  frozen       10 of 10 items passed, 449 s
+   SIGNOFF PASS kuduro_mcd_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Spares used
 ===========
@@ -83,37 +77,39 @@ spare gates (an AND2 as a NAND2 and an inverter, an AOI221 as an AOI22, an
 inverter and a NOR2, and so on): 21 inverters, 28 NAND2 (24 of them x2),
 17 AOI22, 10 NOR2 (7 x2), 7 AOI21 (6 x2), 6 OAI21, 4 XOR2, 4 NOR3 and
 1 NAND3. Four MUX2 hold LINK's read data and three spare buffers take the
-far loads of two nets. 70 strong buffers drive the long hops: 62 beside the
-hops' drivers and 8 repeaters on hops over 600 um. The eight new registers
+far loads of two nets. 71 strong buffers drive the long hops: 58 beside the
+hops' drivers and 13 repeaters on hops over 600 um. The eight new registers
 are spare flops: the four read-data bits at LINK's groups, the three strong
 flags of the row above at LINK's and the linker's groups, and LINK_TWO_BIN
 on a linker group's flop on the pixel reset beside ``u_linker.s2_up_ok``.
-Two base gates that already drove eight loads (``_46391_`` and
-``remap50840`` in the register file) each handed one logic load to their
-new buffer. 40 of the 1,477 spare gates were passed over, since other nets'
+No base gate went over eight loads on this layout, so none handed a load
+to a buffer. 37 of the 1,533 spare gates were passed over, since other nets'
 Metal2 covers their output.
 
-By group, the qualification group gave 44 spares, the linker groups loop6,
-loop5, loop4 and loop3 39, 30, 6 and 4, the register file's group 14, and
-the rest came from grid groups and LINK's groups. The distance from each
-spare to the place that its pins set, measured round the SRAMs, is 56 um on
-average, 34 um at the median and 495 um at most, a repeater (``patch.log``
-lists each). 14 hops stayed without a buffer, since no free strong buffer
-stood within 150 um of their driver and nearer to it than to the loads.
+By group, the qualification group gave 36 spares, the group at the
+linker's east end 22, the linker groups loop6, loop5, loop4 and loop3 36,
+16, 6 and 5 and the spine's loop10 to loop12 10, the register file's group
+15, LINK's groups 9 and the grid groups 29. The distance from each spare to
+the place that its pins set, measured round the SRAMs, is 43 um on average,
+26 um at the median and 267 um at most (``patch.log`` lists each). 9 hops
+stayed without a buffer, since no free strong buffer stood within 150 um of
+their driver and nearer to it than to the loads, and every hop over 600 um
+got its repeaters.
 
 Loop timing before and after
 ============================
 
-Worst setup slack at the slow corner on the flow's extraction, at the
-registers that the change feeds, on the layouts of the plan with drive:
+Worst setup slack on the flow's extraction (both corners loaded, the slow
+one binding), at the data pins of the registers that the change feeds, on
+the record layouts of release 1.2:
 
 ==============================  =========  ==========  ==============
 Endpoints                       Base       ECO         Metal-only
 ==============================  =========  ==========  ==============
-``u_linker.s2_up_label[8:0]``   2.661 ns   2.055 ns    2.395 ns
-``u_linker.s2_up_ok``           3.911 ns   3.640 ns    3.215 ns
-``u_linker.s2_left_ok``         3.561 ns   3.423 ns    3.155 ns
-``u_regs.rdata_pix_q[0]``       5.398 ns   5.147 ns    4.304 ns
+``u_linker.s2_up_label[8:0]``   3.075 ns   1.948 ns    2.557 ns
+``u_linker.s2_up_ok``           4.148 ns   3.549 ns    3.547 ns
+``u_linker.s2_left_ok``         3.973 ns   3.504 ns    3.382 ns
+``u_regs.rdata_pix_q[0]``       5.292 ns   5.015 ns    4.411 ns
 ==============================  =========  ==========  ==============
 
 With the first plan the same endpoints read -1.193, -0.508, -0.391 and
@@ -214,22 +210,37 @@ No.  Change                                                         WNS (ns)  TN
      at the register file (taken back)
 22   as 20, spread loads no longer counted together                 +0.454    0         14 pins
 23   as 22, repeaters only once every hop has its first buffer      +0.462    0         10 pins
+24   as 23, a group of the linker's mix with no flop at the east    +0.468    0         1 pin
+     end of the segment channel
+25   as 24, each repeater the free strong buffer with the           +0.488    0         none
+     shortest longer part of the hop, both parts measured round
+     the SRAMs
 ===  =============================================================  ========  ========  ===============
 
-A trial after the record runs (attempt 24, not released) added one more
-group of the linker's mix at the east end of the segment channel (112 cells
-at x = 2,293 um), beside ``_49038_`` and ``_27582_``. The two gates' new
-loads then took spares beside them, and sign-off's electrical check on that
-trial's revision found one pin over instead of ten: ``spare_grid41_6/A2`` at
-0.840 ns (slow corner), at the end of a hop in the register file's part of
-the grid whose nearest strong buffers were taken. Setup was +0.468 ns in
-the flow, and no antenna or routing fault was left. A release with it needs
-a new base and new record runs of all three revisions.
+Attempt 23's ten slew pins were on two base XNOR2 x1 gates at the
+linker's east end (``_49038_`` and ``_27582_``), each with two new loads 60
+to 80 um away, and the nearest free strong buffer was as far from the gate
+as the loads (``patch.log``: "the nearest free strong buffer is 83 um from
+its driver"). Attempt 24 puts a group of the linker's gates and 24 strong
+buffers, with no flop, 12 um inside the channel's east end (56 gates and
+their ties, legalised within 2,267 to 2,302 um in x and 1,274 to 1,308 um in
+y). The two gates' loads then took spares beside them, and one pin was left
+over: ``spare_grid41_6/A2`` at 0.840 ns, the end of LINK_TWO_BIN's read-back
+from the qualification group to the register file's read mux, a hop of
+1,615 um driven by one strong buffer (``long hop of 1615 um from
+spare_qual_41 left without a repeater: none near its middle``). The
+repeater was sought nearest the straight middle of the hop, which lies
+inside LB6, and no buffer there split the hop. Attempt 25 takes the free
+buffer whose longer part of the hop, measured round the SRAMs, is the
+shortest: this hop got two repeaters along the spine (``spare_loop12_55``
+and ``spare_loop10_52``), every hop over 600 um got its repeaters, and
+sign-off's electrical check passed on the trial with setup +0.485 ns.
+Attempt 25 is the release's plan and edits (commit 63ce869).
 
 Attempt 14's route left a Metal2 short between two branches in the
 register file and was not taken further. The spread between attempts 13,
 13a and 13b (the same base) shows how much the routes alone move the slack
-(0.17 ns). The layout of commit 018a511 is attempt 23's plan and edits.
+(0.17 ns).
 
 Equivalence
 ===========

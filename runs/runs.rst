@@ -111,6 +111,14 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 65   f914952              sign-off,        0.591     0         0.120     188       0         2.966      closure
                           --release
+66   63ce869              sign-off,        0.700     0         0.126     155       0         2.978      spares
+                          --record
+67   63ce869 ECO          sign-off,        0.702     0         0.126     169       0         2.979      spares
+                          --record
+68   63ce869 metal-only   sign-off,        0.485     0         0.126     --        0         2.978      eco_metal
+                          --record
+69   969a825              sign-off,        0.700     0         0.126     155       0         2.978      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -174,3 +182,12 @@ sign-off, and the metal-only revision is open on ten slew pins. The
 metal-only record gives attempts 11 to 23. Row 65 is the base rebuilt by the release run
 of commit f914952, whose figures equal row 62's; the ECO and metal-only
 revisions' figures in that run equal rows 63 and 64.
+
+Rows 66 to 68 are the release layouts of the flow of commit 63ce869, the
+plan with drive and a spare group at the linker's east end, with the
+metal-only edits' repeaters chosen round the SRAMs. Their figures are
+sign-off's from their whole runs with ``--record`` (commit 969a825), and
+all three pass. The metal-only record gives attempts 24 and 25. Row 69 is
+the base rebuilt by the release run of commit 969a825, whose figures equal
+row 66's; the ECO and metal-only revisions' figures in that run equal rows
+67 and 68.

@@ -12,39 +12,38 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 designs 1,477 spare gates and 69 spare scan flops into the base
-(2.1% of the standard-cell area, 0.36 mW of their own on the workload), so
+Release 1.2 designs 1,533 spare gates and 69 spare scan flops into the base
+(2.2% of the standard-cell area, 0.35 mW of their own on the workload), so
 that a late change can be made in metal alone, and delivers the ECO change
 LINK_TWO_BIN a second time as the metal-only revision
 `kuduro_mcd_eco_metal`, made only of the base's spares and new wiring below
 Metal5. The spares bring their own drive (x2 gates and strong buffers in
-the linker's groups and a group at the stage 2 qualification), which took
-the metal-only revision from -1.128 ns of setup to +0.461 ns. The base
-`kuduro_mcd`, the all-layer ECO revision `kuduro_mcd_eco` and the metal-only
-revision are built from the flow of commit 97d77d6, whose three sign-off
-runs with `--record` give the figures below (`runs/signoff.csv`). The base
-and the ECO revision give SIGNOFF PASS. The metal-only revision gives
-SIGNOFF OPEN on one item, ten pins over the slew limit by at most 37 ps at
-the slow corner on two base gates that a change in metal alone cannot size
-(`signoff/pending`). A clean `make signoff` of commit f914952 under
-`--release` rebuilt the three revisions with exactly these figures, PASS for
-the base and the ECO revision and FAIL on that pending item alone for the
-metal-only one (`runs/closure.rst`, section Release 1.2 run). Release 1.1 stays at commit 6642272 and release 1.0 at
+the linker's groups, a group at the stage 2 qualification and one at the
+linker's east end), which took the metal-only revision from -1.128 ns of
+setup to +0.485 ns. The base `kuduro_mcd`, the all-layer ECO revision
+`kuduro_mcd_eco` and the metal-only revision are built from the flow of
+commit 63ce869, whose three sign-off runs with `--record` give the figures
+below (`runs/signoff.csv`, commit 969a825), and each gives SIGNOFF PASS.
+A clean `make signoff` of commit 969a825 under `--release` rebuilt the
+three revisions with exactly these figures and gave SIGNOFF PASS for each,
+with every project check passing (`runs/closure.rst`, section Release 1.2
+run). Release 1.1 stays at commit 6642272 and release 1.0 at
 37ef761 (`doc/release_notes.rst`).
 
 Closed in 1.2: the spare cells, the metal-only revision's frozen check (no
 cell added, removed, moved or resized; Via4, Metal5, TopVia1 and TopMetal1
-unchanged) and its timing, antenna and parasitics, the ECO revision's
-global route judged and within capacity (100% at its tightest, none above;
-103% in 1.1), the register clock's latency lowered from 2.84 to 2.17 ns by
-a stronger clock trunk, and the base's tightest global route area from 100%
-to 97%. Open: the metal-only revision's ten slew pins
-(`runs/eco_metal.rst`).
+unchanged) and its timing, design rules, antenna and parasitics, the ECO
+revision's global route judged and within capacity (98% at its tightest,
+none above; 103% in 1.1), the register clock's latency lowered from 2.84 to
+2.16 ns by a stronger clock trunk, and the base's tightest global route
+area from 100% to 99%. Nothing is pending. Not run: a second change on the
+base with the known change applied, the kit's extra DRC rules, density and
+fill, and DRC and LVS inside the SRAMs.
 
 ## Targets
 
 Figures come from each revision's whole sign-off with `--record` on the
-builds of commit 97d77d6's flow (`runs/signoff.csv`; the base's `make gds`,
+builds of commit 63ce869's flow (`runs/signoff.csv`; the base's `make gds`,
 the ECO's `make eco_gds` and the metal-only revision's `make eco_metal_gds`
 on it), and from the flow's own reports of those builds where the Run
 column says so.
@@ -56,23 +55,23 @@ column says so.
 | Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | record runs |
 | Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | record runs |
 | Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | record runs |
-| Cells placed (`placed_cells`), cell area | | 48,159, 1.014 mm2 (1.1: 46,932, 0.995 mm2) | 48,221, 1.015 mm2 | 48,159, 1.014 mm2 | record runs |
-| Spare cells | | 1,477 gates, 69 flops, 21,479 um2 | the same | 183 of them used | placement log; `runs/spares.rst` |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.591 ns | 0.585 ns | 0.461 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.120 ns | 0.122 ns | 0.120 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | 10 slew pins over by at most 37 ps (pending) | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.174 ns) | none (0.174 ns) | none (0.174 ns) | `make clock_figures` and the same script on each revision |
-| Register clock latency, slow (sign-off) | | 2.17 ns (1.1: 2.84 ns) | 2.17 ns | 2.17 ns | record runs |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.097 ns | 0.097 ns | 0.097 ns | record runs |
-| Static IR drop | at most 3% | 0.20% | 0.20% | 0.20% | record runs |
-| Power on the workload | at most 72.5 mW | 71.4 mW (1.1: 70.2 mW) | 71.5 mW (two-bin workload) | 71.5 mW (two-bin workload) | record runs |
+| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 (1.1: 46,932, 0.995 mm2) | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | record runs |
+| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | placement log; `runs/spares.rst` |
+| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | `make clock_figures` and the same script on each revision |
+| Register clock latency, slow (sign-off) | | 2.16 ns (1.1: 2.84 ns) | 2.16 ns | 2.17 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | record runs |
+| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | record runs |
+| Power on the workload | at most 72.5 mW | 71.5 mW (1.1: 70.2 mW) | 71.6 mW (two-bin workload) | 71.6 mW (two-bin workload) | record runs |
 | Parasitics on every loaded net | all | all | all | all | record runs |
 | Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck 0 markers | none; stricter deck 0 markers | record runs; `make antenna_strict` on each revision's GDS of the record builds |
-| Global route within its real capacity | no area over | tightest 97%, none above (1.1: 100%) | tightest 100%, none above (1.1: 103%) | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` |
+| Global route within its real capacity | no area over | tightest 99%, none above (1.1: 100%) | tightest 98%, none above (1.1: 103%) | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` |
 | DRC (main rules) and LVS | clean | clean | clean | clean | record runs |
 | Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | record runs |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 126 added, 64 removed, 102 moved (unused spares), 0 resized | | record runs |
-| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 371 nets rerouted; masks changed: Metal1 to Metal4, Via1 to Via3 | record runs; `make eco_metal_masks` |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 377 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | record runs; `make eco_metal_masks` |
 | Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,768 cycles) | the base's, traced; shift passes | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
 | Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT; sign-off's equiv and rtl pass | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
 
