@@ -1,5 +1,26 @@
 DESIGN_JSON ?= design.json
+# speed grade: 120, the block, or 135, its 135 MHz grade, built by the same flow in a folder of its own with
+# the pixel clock's period that both modes' constraints read (the specification, section Speed grade)
+GRADE ?= 120
+# The grade's linker SRAMs are clocked LINKER_SRAM_OFFSET ns ahead of their capture registers by a branch of
+# their own, and no copy of a clock gate takes registers on both sides of a macro (GATE_MACRO_SPLIT). The
+# 120 MHz block keeps its released tree.
+# The period is set here rather than taken from the environment, where a make of the other grade exports it.
+ifeq ($(GRADE),135)
+PIX_PERIOD_NS := 7.407
+LINKER_SRAM_OFFSET := 0.6
+GATE_MACRO_SPLIT := 1
+BUILD ?= build/kuduro_mcd_135
+SIGNOFF_CONFIG = signoff/kuduro_mcd_135.toml
+else ifeq ($(GRADE),120)
+PIX_PERIOD_NS := 8.333
+LINKER_SRAM_OFFSET :=
+GATE_MACRO_SPLIT := 0
 BUILD ?= build/kuduro_mcd
+SIGNOFF_CONFIG = signoff/kuduro_mcd.toml
+else
+$(error GRADE is 120 or 135)
+endif
 THREADS ?= 8
 TOP ?= kuduro_mcd
 PLACE_DENSITY ?= 0.60
@@ -58,7 +79,7 @@ SHIFT_SDC = constraints/kuduro_mcd_shift.sdc
 
 include tools/tools.mk
 
-export PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR RULES_SLOW RULES_FAST SLEW_MARGIN
+export PIX_PERIOD_NS PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR RULES_SLOW RULES_FAST SLEW_MARGIN
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
@@ -76,7 +97,7 @@ gds: $(BUILD)/gds/$(TOP).gds
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) -- $(TOP) $(THREADS)
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(TOP) $(THREADS)
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	mkdir -p $(@D)
@@ -87,7 +108,7 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 # floorplan, pins, grid and scan flops
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
-	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
 	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
@@ -103,7 +124,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 # global placement, scan chains, placement repair
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan/inputs.sha flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl \
-	    flow/tie_share.tcl $(FUNC_SDC) -- $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(TIE_RADIUS) $(TIE_FANOUT) \
+	    flow/tie_share.tcl $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(TIE_RADIUS) $(TIE_FANOUT) \
 	    $(SPARE_LOOP_PITCH) $(SPARE_GRID_PITCH) $(SPARE_LINK_FLOPS) $(THREADS)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
@@ -118,11 +139,11 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 # reset and scan-enable trees, clock trees, repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place/inputs.sha flow/cts.tcl flow/sram_branch.tcl flow/buffer_tree.tcl flow/read_corners.tcl \
-	    flow/timing_summary.tcl $(FUNC_SDC) -- $(CTS_MAX_SKEW) $(CTS_BUF_DISTANCE) $(GATE_SPAN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
+	    flow/timing_summary.tcl $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(LINKER_SRAM_OFFSET) $(GATE_MACRO_SPLIT) $(CTS_MAX_SKEW) $(CTS_BUF_DISTANCE) $(GATE_SPAN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) GATE_SPAN=$(GATE_SPAN) SETUP_MARGIN=$(SETUP_MARGIN) \
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC=$(FUNC_SDC) LINKER_SRAM_OFFSET=$(LINKER_SRAM_OFFSET) GATE_MACRO_SPLIT=$(GATE_MACRO_SPLIT) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) GATE_SPAN=$(GATE_SPAN) SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; rm -f $@; false)
 	grep "^summary" $(@D)/cts.log
 
@@ -137,7 +158,7 @@ $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb flow/clock_report.tcl
 # global route, repair on its routes, antennas and fill; judged here before detailed routing
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/cts/inputs.sha flow/grt.tcl flow/pin_reserve.tcl flow/clock_drive.tcl flow/read_corners.tcl flow/timing_summary.tcl \
-	    $(FUNC_SDC) -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
+	    $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(HOLD_MARGIN) $(SLEW_MARGIN) $(THREADS)
 
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	mkdir -p $(@D)
@@ -176,7 +197,7 @@ $(RULES_DIR)/capacitance_%.rules: flow/scale_rules.py
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb $(RULES_SLOW) $(RULES_FAST) FORCE
 	@$(STAMP) $@ $(BUILD)/grt/inputs.sha flow/route.tcl flow/pin_reserve.tcl flow/extraction.tcl flow/layer_resistance.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) \
 	    $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
-	    -- $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(THREADS)
+	    -- $(PIX_PERIOD_NS) $(ROUTE_TIME_LIMIT) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(THREADS)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	mkdir -p $(@D)
@@ -268,32 +289,39 @@ check_floorplan_case:
 
 # sign-off's early checks on the placed DEF
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
-# Both revisions from a clean build to GDS, each revision's whole sign-off at the release bars, and the
-# project's own checks of each: scan shift, four-state reset, equivalence and the hand-off views. Outside CI,
-# and one at a time, since a sign-off run takes up to 30 GB. Every step runs, and the target fails at the end
-# if any step failed.
+# Every level from a clean build to GDS (the block, its two revisions and its 135 MHz grade), each level's
+# whole sign-off at the release bars, and the project's own checks of each: scan shift, four-state reset,
+# equivalence and the hand-off views. Outside CI, and one at a time, since a sign-off run takes up to 30 GB.
+# Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_FLAGS ?= --release
+GRADE_BUILD ?= build/kuduro_mcd_135
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR) $(GRADE_BUILD)
 	$(MAKE) gds BUILD=$(BUILD)
 	$(MAKE) eco_rtl
 	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
 	$(MAKE) eco_metal_gds ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)
+	$(MAKE) gds GRADE=135 BUILD=$(GRADE_BUILD)
 	failed=""; \
 	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd"; \
-	$(MAKE) scan_sim xcheck equiv views check_views grt_check BUILD=$(BUILD) || failed="$$failed base_checks"; \
+	$(MAKE) scan_sim xcheck xcheck_routed equiv views check_views grt_check BUILD=$(BUILD) || failed="$$failed base_checks"; \
 	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start $(SIGNOFF_FLAGS) \
 	    || failed="$$failed kuduro_mcd_eco"; \
-	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_views eco_check_views eco_grt_check ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
+	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
 	    || failed="$$failed eco_checks"; \
 	signoff run signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start \
 	    $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd_eco_metal"; \
-	$(MAKE) eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_views eco_metal_check_views \
+	$(MAKE) eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
+	    eco_metal_views eco_metal_check_views \
 	    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD) || failed="$$failed eco_metal_checks"; \
-	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all three revisions and their checks passed"
+	signoff run signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD) $(SIGNOFF_FLAGS) \
+	    || failed="$$failed kuduro_mcd_135"; \
+	$(MAKE) scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD) \
+	    || failed="$$failed grade_checks"; \
+	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all four levels and their checks passed"
 
 # the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
 .PHONY: clock_figures power_breakdown eco_power_breakdown
@@ -314,7 +342,7 @@ eco_power_breakdown:
 
 # timing and electrical checks between layouts
 signoff_quick: $(BUILD)/gds/$(TOP).gds
-	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) --only slack,electrical --out $(BUILD)/signoff_quick
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack,electrical,clocks --out $(BUILD)/signoff_quick
 
 versions:
 	$(TOOL_VERSIONS)
@@ -331,7 +359,7 @@ sim:
 	tools/run_bench.sh both
 
 # what CI runs on every landing: sign-off's function checks, the flow to
-# global placement with its checks, equivalence and the early sign-off
+# global placement with its checks, equivalence and the early sign-off, and the 135 MHz grade's early sign-off
 ci:
 	python3 -m unittest tests.test_model
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
@@ -342,6 +370,7 @@ ci:
 	    BUILD=$(BUILD)
 	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) synth floorplan place early GRADE=135 BUILD=$(GRADE_BUILD) THREADS=$(THREADS)
 
 # shift through every chain of the stitched netlist
 .PHONY: scan_sim scan_sim_fault xcheck xcheck_fault
@@ -440,7 +469,7 @@ eco_gds: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 
 # the patched RTL through the base's synthesis script
 $(ECO_BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_DIR)/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) -- $(TOP) $(THREADS)
+	@$(STAMP) $@ $(ECO_DIR)/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(TOP) $(THREADS)
 
 $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha
 	mkdir -p $(@D)
@@ -473,7 +502,7 @@ $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/patch/patch.tcl $(RULES_SLOW) $(RULE
 	@$(STAMP) $@ $(ECO_BUILD)/patch/inputs.sha flow/eco.tcl flow/read_corners.tcl flow/timing_summary.tcl \
 	    flow/layer_resistance.tcl flow/extraction.tcl flow/corner_parasitics.tcl $(ROUTED_REPAIR) $(EXTRACT_RULES) \
 	    $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
-	    -- $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
+	    -- $(PIX_PERIOD_NS) $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
 	    $(ROUTED_SETUP_MARGIN) $(ROUTE_TIME_LIMIT) $(THREADS)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha
@@ -591,7 +620,7 @@ $(ECO_METAL_BUILD)/route/inputs.sha: $(ECO_METAL_BUILD)/patch/patch.tcl $(RULES_
 	@$(STAMP) $@ $(ECO_METAL_BUILD)/patch/inputs.sha flow/eco_metal_route.tcl flow/read_corners.tcl \
 	    flow/net_shapes.py flow/held_wiring.py flow/wiring_diff.py flow/extraction.tcl flow/layer_resistance.tcl \
 	    flow/corner_parasitics.tcl flow/timing_summary.tcl $(EXTRACT_RULES) $(RULES_SLOW) $(RULES_FAST) $(FUNC_SDC) \
-	    -- $(THREADS)
+	    -- $(PIX_PERIOD_NS) $(THREADS)
 
 $(ECO_METAL_BUILD)/route/route.odb: $(ECO_METAL_BUILD)/route/inputs.sha
 	mkdir -p $(@D)
@@ -684,4 +713,5 @@ include flow/integration.mk
 include flow/correlation.mk
 include flow/eco_equiv.mk
 include flow/antenna.mk
+include flow/xcheck.mk
 include tests/linker_loop/linker_loop.mk

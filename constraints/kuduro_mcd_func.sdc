@@ -1,7 +1,19 @@
 source /opt/signoff/sdc.tcl
 
+# The pixel clock's period: 8.333 ns for the 120 MHz block and 7.407 ns for its 135 MHz speed grade (the
+# specification, section Speed grade). The grade's constraints are these with the other period. Each sign-off
+# configuration gives it as the functional mode's variable PIX_PERIOD_NS, the flow through the environment, and
+# a hand-off copy on its first line. There is no default, so that no run takes either grade's period unasked.
+if {[info exists ::PIX_PERIOD_NS]} {
+    set pix_period $::PIX_PERIOD_NS
+} elseif {[info exists ::env(PIX_PERIOD_NS)]} {
+    set pix_period $::env(PIX_PERIOD_NS)
+} else {
+    error "the pixel clock's period PIX_PERIOD_NS is not set"
+}
+
 # pixel clock
-create_clock -name clk_pix -period 8.333 [get_ports clk_pix]
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 
@@ -77,15 +89,15 @@ set_output_delay {*}$register_scan -min 0.0 [get_ports {scan_out[7]}]
 # crossings between clk_pix and clk_reg
 # The request and acknowledge pass two-flop synchronisers, and address, write data and read data are held
 # by the handshake, so only the skew between bits counts. One pixel period bounds it.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 # Hold has no meaning between asynchronous clocks, while the bound above stays.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 
 # raw resets
 # Assertion is asynchronous and release passes the reset synchronisers, so the raw inputs only need a bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
 # The synchronisers take care of release, so hold is not checked from the raw inputs.
 set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]
 

@@ -1,5 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# The functional pixel period, which bounds the crossings and raw resets here too: 8.333 ns for the 120 MHz
+# block and 7.407 ns for its 135 MHz speed grade, given as in the functional mode's constraints.
+if {[info exists ::PIX_PERIOD_NS]} {
+    set pix_period $::PIX_PERIOD_NS
+} elseif {[info exists ::env(PIX_PERIOD_NS)]} {
+    set pix_period $::env(PIX_PERIOD_NS)
+} else {
+    error "the pixel clock's period PIX_PERIOD_NS is not set"
+}
+
 # both clocks shift at 25 MHz
 create_clock -name clk_pix -period 40.0 [get_ports clk_pix]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
@@ -69,8 +79,8 @@ set_output_delay {*}$register_ports -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # crossings between clk_pix and clk_reg
 # No chain mixes clocks, and the functional crossings keep the bound of the functional mode, since the
 # shift clocks are asynchronous to each other too.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 # Hold has no meaning between asynchronous clocks, while the bound above stays.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
@@ -78,6 +88,6 @@ set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 # raw resets
 # scan_mode bypasses the reset synchronisers, so the raw inputs reach every register's clear, and only
 # need a bound while they are held inactive during shift.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
 # The resets are static while shifting, so hold is not checked from the raw inputs.
 set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]

@@ -443,6 +443,7 @@ Clocks, resets and modes
 Clock      Period                      Registers
 ========== =========================== ======================================
 clk_pix    8.333 ns (120 MHz)          data path, register file, SRAMs
+           7.407 ns (135 MHz grade)
 clk_reg    25 ns (40 MHz), async       register port front end
 both       40 ns (25 MHz) in shift     every scan chain
 ========== =========================== ======================================
@@ -553,7 +554,9 @@ channels) a sg13g2_buf_16 on the trunk at the channel's height drives a
 sg13g2_buf_8 in the channel, midway between the pair's two clock pins, which
 drives both. Every early SRAM is four buffers from the port, no wire of the
 branch crosses a macro or runs round a column, and no part of the trunk is
-longer than half the column. LINK, SEG0 and SEG1 stay on the register tree.
+longer than half the column. LINK, SEG0 and SEG1 stay on the register tree
+in the 120 MHz block. The 135 MHz grade clocks them from a branch of their
+own (section Speed grade).
 clk_reg's tree (69 registers and the two spare flops of the register file's
 front end) is the tree builder's.
 
@@ -837,6 +840,129 @@ hold over the whole layout. The revision is then signed off like the others,
 with the locked limits, the base's feed points and a frozen table of the
 base's cells, places, ports, pins, outline, clock tree and grid masks, and
 it gets every project check of the ECO revision.
+
+Speed grade
+===========
+
+The block has a 135 MHz speed grade, ``kuduro_mcd_135``, with ``clk_pix`` at
+7.407 ns at the slow corner. It is built from the same RTL by the same flow
+(``make GRADE=135``), with both modes' constraints read at the other period,
+and takes the 120 MHz block's place in the chip with no change above the
+block. Sign-off holds its ports, pin shapes, pin order and outline to the
+120 MHz block's routed layout.
+
+The RTL and function, the cycle counts and the mask latency in cycles, the
+ports and their budgets in nanoseconds, the register map, the SRAMs and
+their places, the outline, pins and pin order, the spare plan, the scan
+chains and the clock gating are those of the 120 MHz block. What differs is
+listed below.
+
+======================================= ================= =================
+Item                                    120 MHz block     135 MHz grade
+======================================= ================= =================
+``clk_pix`` period                      8.333 ns          7.407 ns
+Bound on crossings and raw resets       8.333 ns          7.407 ns
+Power on the workload, at most          72.5 mW           81.5 mW
+LINK, SEG0 and SEG1 clock               register tree     linker branch
+Clock gate copies across an SRAM        allowed           split
+======================================= ================= =================
+
+The power goal is the 120 MHz block's at the same energy per pixel
+(72.5 mW x 135 / 120). One set of constraint files serves both grades. Each
+reads the period from ``PIX_PERIOD_NS``, which each sign-off configuration
+sets for both modes, the flow takes from make, and the hand-off copies set
+on their first line.
+
+Budgets at 7.407 ns
+-------------------
+
+All figures are at the slow corner with the 5% derate and 0.25 ns of setup
+uncertainty. The SRAM access times are the slow Liberty views' (6.42 ns for
+the 1P and 6.56 ns for the 2P macro), and the capture registers are
+sg13g2_sdfrbpq scan flops with 0.32 ns of setup.
+
+=================================== ============================================= ==========
+Path                                Need at 7.407 ns                              Left
+=================================== ============================================= ==========
+SEG0 and SEG1 reads (one cycle)     0.25 + 6.89 + 0.32 = 7.46 ns                  -0.05 ns
+LINK read (one cycle)               0.25 + 6.74 + 0.32 = 7.31 ns                  0.10 ns
+Line-buffer and NMS reads           two cycles, as in the 120 MHz block           over 7 ns
+Pixel inputs                        3.3 ns outside, 4.107 ns inside (5.033)
+Mask outputs                        4.2 ns outside, 3.207 ns inside (4.133)
+Record link                         3.8 ns outside, 3.607 ns inside (4.533)
+Register port                       ``clk_reg``, unchanged
+Crossings and raw resets            7.407 ns, clock latency ignored
+=================================== ============================================= ==========
+
+The "Left" column counts equal clocks at the SRAM and its capture register.
+On the register tree the linker's SRAMs were clocked up to 0.12 ns after
+their capture registers, and the released 120 MHz layout timed at 7.407 ns
+failed on these reads alone: 74 endpoints, worst -0.23 ns on LINK, -0.11 ns
+on SEG0 and -0.05 ns on SEG1. Every other class passed there, the closest
+being the scale-0 Hessian adder tree (0.001 ns), the segment table's update
+(0.063 ns), ``rec_ready`` (0.119 ns) and the linker's left-neighbour step
+(0.217 ns). Those classes are closed by the grade's own synthesis and repair
+at 7.407 ns, with no change of RTL.
+
+Linker SRAM clock
+-----------------
+
+LINK, SEG0 and SEG1 take a branch of their own, planned to clock them 0.6 ns
+ahead of the mean clock of the registers that capture their reads, at the
+slow corner. The offset comes from the SRAM input paths' spare time. Their
+address, data and enable inputs are launched by the register tree, and the
+least setup slack among them at 7.407 ns, with no offset, was 1.76 ns (SEG0's
+write data). The offset moves that time to the reads. It leaves the reads
+about 0.4 ns and the inputs about 1.2 ns.
+
+At the fast corner the reads' hold had 2.1 ns with no offset, and the
+offset, which shrinks with the buffers' delay, takes less than it does at
+the slow corner. The inputs' hold at the fast corner (0.125 ns at least with
+no offset) grows by the offset, since their data leaves the register tree
+after the SRAM's clock edge.
+
+The branch hangs on the early SRAM trunk at the linker's height: a
+sg13g2_buf_16 on the trunk, a delay line of sg13g2_buf_4 cells, a
+sg13g2_buf_16 feed, and a sg13g2_buf_8 for each group of clock pins within
+150 um of one another in x (SEG0's two pins, and LINK's with SEG1's). The
+clock tree stage times the branch on the placement's estimate and adds one
+buffer to the delay line at a time until the SRAMs lead by no more than
+0.6 ns. One buffer is about 0.13 ns, so the planned lead lies between 0.47
+and 0.6 ns.
+
+Other clock tree changes
+------------------------
+
+The grade's placement put the registers of one statistics clock gate copy
+below and above NMS1, whose east end meets the die edge, and the copy's
+wire round it read 0.43 ns of clock edge. In the grade, no copy of a clock
+gate takes registers on both sides of a macro.
+
+A tree leaf that the builder clusters by straight distance can still reach a
+sink in the strip between NMS1 and the south edge only round the SRAM's west
+end. After repair on the global routes, a clock pin still over the 0.25 ns
+limit behind a sg13g2_buf_16 gets a sg13g2_buf_16 repeater beside the SRAM,
+at the point that splits the shortest path round it most evenly. This step
+acts only where such a pin exists. The 120 MHz block has none, so its tree
+is the released one.
+
+Power and IR drop
+-----------------
+
+Leakage is 0.02 mW, so power follows the clock. The released 120 MHz layout
+drew 71.47 mW on the workload, which gives 80.40 mW at 135 MHz for the same
+netlist. The linker branch adds 11 buffers and the split gates a few more
+copies. The 120 MHz block's drop of 0.19% (2.28 mV) at 71.5 mW scales to
+0.21% at 80.4 mW, against the 3% limit.
+
+Spare cells and the ECO revisions
+---------------------------------
+
+The grade's spare groups follow the same plan and flow as the 120 MHz
+block's. The ECO and metal-only revisions are built on the 120 MHz layout,
+where LINK stays on the register tree, and are not graded. Timed at
+7.407 ns, both miss on LINK's read alone, so they run at 120 MHz only. A
+LINK_TWO_BIN revision at 135 MHz would be made on the grade's layout.
 
 Unit boundaries
 ===============

@@ -60,21 +60,34 @@ proc tree_flatten {block net} {
 
 # splits along the wider spread until each group fits one driver
 # a group wider than span (in database units, 0 for no limit) is split too
-proc tree_groups {items size {span 0}} {
+proc tree_groups {items size {span 0} {macros {}}} {
     set count [llength $items]
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
-    set xspread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set yspread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= $size && ($span == 0 || $count < 2 || max($xspread, $yspread) <= $span)} {
+    set xmin [tcl::mathfunc::min {*}$xs]
+    set xmax [tcl::mathfunc::max {*}$xs]
+    set ymin [tcl::mathfunc::min {*}$ys]
+    set ymax [tcl::mathfunc::max {*}$ys]
+    set xspread [expr {$xmax - $xmin}]
+    set yspread [expr {$ymax - $ymin}]
+    # a group whose loads lie on both sides of a macro is split, since its wire runs round the macro
+    set across 0
+    foreach box $macros {
+        lassign $box bx0 by0 bx1 by1
+        if {$xmin < $bx1 && $xmax > $bx0 && $ymin < $by1 && $ymax > $by0} {
+            set across 1
+            break
+        }
+    }
+    if {$count <= $size && ($span == 0 || $count < 2 || max($xspread, $yspread) <= $span) && ($count < 2 || !$across)} {
         return [list $items]
     }
     set axis [expr {$xspread >= $yspread ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
     set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
-        [tree_groups [lrange $sorted $cut end] $size $span]
+    concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span $macros] \
+        [tree_groups [lrange $sorted $cut end] $size $span $macros]
 }
 
 # bottom up, one level of buffers at a time, each placed at the centre of its loads
@@ -148,7 +161,7 @@ proc tree_reset_roots {block} {
 }
 
 # a clock gate whose registers spread over a wide area gets copies, each gating the registers near it
-proc tree_split_gate {block gate size {span 0}} {
+proc tree_split_gate {block gate size {span 0} {macros {}}} {
     set db [ord::get_db]
     set output [[$gate findITerm GCLK] getNet]
     tree_flatten $block $output
@@ -156,7 +169,7 @@ proc tree_split_gate {block gate size {span 0}} {
     foreach iterm [tree_loads $output] {
         lappend items [list {*}[tree_centre [$iterm getInst]] $iterm]
     }
-    set groups [tree_groups $items $size $span]
+    set groups [tree_groups $items $size $span $macros]
     if {[llength $groups] < 2} {
         return 0
     }

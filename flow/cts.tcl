@@ -33,8 +33,19 @@ foreach inst [$block getInsts] {
     }
 }
 set gate_span [expr {round($::env(GATE_SPAN) * [$block getDbUnitsPerMicron])}]
+# The 135 MHz grade's placement put one copy's registers below and above an SRAM, and the copy's 230 um
+# wire round it read 0.43 ns of clock edge. There no copy takes registers on both sides of a macro.
+set gate_macros {}
+if {$::env(GATE_MACRO_SPLIT)} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend gate_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
 foreach inst $gates {
-    set copies [tree_split_gate $block $inst 64 $gate_span]
+    set copies [tree_split_gate $block $inst 64 $gate_span $gate_macros]
     if {$copies} {
         puts "clock gate [$inst getName]: $copies copies"
     }

@@ -44,6 +44,17 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 timing_summary global_route_repaired
 
+# clock pins over the limit on the repaired routes
+if {[clock_over $block 0.25]} {
+    global_route -start_incremental
+    puts "clock drivers resized: [clock_drive $block 0.25]"
+    puts "clock repeaters: [clock_repeat $block 0.25]"
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    timing_summary global_route_clock
+}
+
 # antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement -verbose

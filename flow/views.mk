@@ -26,7 +26,7 @@ view_field = $(word $(2),$(subst :, ,$(1)))
 define write_views
 rm -rf $(1)/views
 mkdir -p $(1)/views/logs
-grep -v "^set_driving_cell" $(FUNC_SDC) > $(1)/views/logs/timing.sdc
+{ echo "set ::PIX_PERIOD_NS $(PIX_PERIOD_NS)"; grep -v "^set_driving_cell" $(FUNC_SDC); } > $(1)/views/logs/timing.sdc
 $(foreach entry,$(VIEW_CORNERS),\
     CORNER=$(call view_field,$(entry),1) CELL_CORNER=$(call view_field,$(entry),2) \
     SRAM_CORNER=$(call view_field,$(entry),3) ABSTRACT=$(if $(filter slow,$(call view_field,$(entry),1)),1,0) \
@@ -38,8 +38,8 @@ cp $(3) $(1)/views/$(2).gds
 cp $(1)/route/route.odb $(1)/views/$(2).odb
 cp $(1)/route/route.def $(1)/views/$(2).def
 cp $(1)/route/route.v $(1)/views/$(2).v
-cp $(FUNC_SDC) $(1)/views/$(2)_func.sdc
-cp $(SHIFT_SDC) $(1)/views/$(2)_shift.sdc
+{ echo "set ::PIX_PERIOD_NS $(PIX_PERIOD_NS)"; cat $(FUNC_SDC); } > $(1)/views/$(2)_func.sdc
+{ echo "set ::PIX_PERIOD_NS $(PIX_PERIOD_NS)"; cat $(SHIFT_SDC); } > $(1)/views/$(2)_shift.sdc
 printf "%s\n" "Hand-off views of $(2), written from $(1) at commit $$(git describe --always --dirty)." \
     "The module, the LEF macro, the Liberty cell and the GDS top cell are named $(TOP) in every revision." \
     > $(1)/views/README

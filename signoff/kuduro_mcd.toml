@@ -3,6 +3,8 @@ include = ["signoff/kuduro_mcd.limits.toml", "signoff/kuduro_mcd.power.toml"]
 design = "$design_json"
 
 [vars]
+# the pixel clock period of both modes\' constraints
+pix_period = "8.333"
 design_json = "design.json"
 build = "build/kuduro_mcd"
 
@@ -15,11 +17,13 @@ gds = "$build/gds/kuduro_mcd.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kuduro_mcd_func.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # scan shift: both clocks at 25 MHz, scan_mode and scan_en high
 [[mode]]
 name = "shift"
 sdc = ["constraints/kuduro_mcd_shift.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # line buffers, LINK and NMS rows; the fast view is characterised at -55 C against the cells' -40 C
 [[macro]]

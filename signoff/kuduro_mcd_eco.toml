@@ -4,6 +4,8 @@ name = "kuduro_mcd_eco"
 design = "$design_json"
 
 [vars]
+# the pixel clock period of both modes\' constraints
+pix_period = "8.333"
 design_json = "build/eco/signoff_design.json"
 build = "build/eco_layout"
 start = "build/eco_layout/start"
@@ -36,11 +38,13 @@ max = 400
 [[mode]]
 name = "func"
 sdc = ["constraints/kuduro_mcd_func.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # scan shift: both clocks at 25 MHz, scan_mode and scan_en high
 [[mode]]
 name = "shift"
 sdc = ["constraints/kuduro_mcd_shift.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # line buffers, LINK and NMS rows; the fast view is characterised at -55 C against the cells' -40 C
 [[macro]]

@@ -4,6 +4,8 @@ name = "kuduro_mcd_eco_metal"
 design = "$design_json"
 
 [vars]
+# the pixel clock period of both modes\' constraints
+pix_period = "8.333"
 design_json = "build/eco/signoff_design.json"
 build = "build/eco_metal"
 start = "build/eco_metal/start"
@@ -40,11 +42,13 @@ max = 0
 [[mode]]
 name = "func"
 sdc = ["constraints/kuduro_mcd_func.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # scan shift: both clocks at 25 MHz, scan_mode and scan_en high
 [[mode]]
 name = "shift"
 sdc = ["constraints/kuduro_mcd_shift.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
 
 # line buffers, LINK and NMS rows; the fast view is characterised at -55 C against the cells' -40 C
 [[macro]]

@@ -83,18 +83,55 @@ module tb_xcheck;
   realtime first_unknown = -1.0;
   string   first_signals;
 
+  // outputs named in +left_out, a comma-separated list in which a bus name stands for all its bits, are
+  // counted apart and reported, not checked
+  string left_out_list = "";
+  int    left_out_unknown[string];
+
+  initial void'($value$plusargs("left_out=%s", left_out_list));
+
+  function automatic bit left_out(string name);
+    string bus;
+    int    start;
+    bus = name;
+    for (int index = 0; index < name.len(); index++)
+      if (name.getc(index) == "[") begin
+        bus = name.substr(0, index - 1);
+        break;
+      end
+    start = 0;
+    for (int index = 0; index <= left_out_list.len(); index++)
+      if (index == left_out_list.len() || left_out_list.getc(index) == ",") begin
+        if (index > start && left_out_list.substr(start, index - 1) inside {name, bus})
+          return 1'b1;
+        start = index + 1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void control(string name, logic value, inout string names);
+    if (left_out(name)) begin
+      if (!left_out_unknown.exists(name))
+        left_out_unknown[name] = 0;
+      if ($isunknown(value))
+        left_out_unknown[name]++;
+    end else if ($isunknown(value)) begin
+      names = {names, " ", name};
+    end
+  endfunction
+
   function automatic string unknown_controls();
     string names;
     names = "";
-    if ($isunknown(mask_valid)) names = {names, " mask_valid"};
-    if ($isunknown(mask_sof))   names = {names, " mask_sof"};
-    if ($isunknown(mask_eol))   names = {names, " mask_eol"};
-    if ($isunknown(mask_eof))   names = {names, " mask_eof"};
-    if ($isunknown(mask_bit))   names = {names, " mask_bit"};
-    if ($isunknown(rec_valid))  names = {names, " rec_valid"};
-    if ($isunknown(reg_ack))    names = {names, " reg_ack"};
+    control("mask_valid", mask_valid, names);
+    control("mask_sof", mask_sof, names);
+    control("mask_eol", mask_eol, names);
+    control("mask_eof", mask_eof, names);
+    control("mask_bit", mask_bit, names);
+    control("rec_valid", rec_valid, names);
+    control("reg_ack", reg_ack, names);
     for (int index = 0; index < 8; index++)
-      if ($isunknown(scan_out[index])) names = {names, $sformatf(" scan_out[%0d]", index)};
+      control($sformatf("scan_out[%0d]", index), scan_out[index], names);
     return names;
   endfunction
 
@@ -115,6 +152,11 @@ module tb_xcheck;
 
   always @(negedge clk_pix) sample("clk_pix");
   always @(negedge clk_reg) sample("clk_reg");
+
+  string register_names[logic [5:0]] = '{
+    6'h00: "ID", 6'h01: "CONTROL", 6'h02: "LOW", 6'h03: "HIGH", 6'h04: "DARK", 6'h08: "STATUS",
+    6'h09: "PROTOCOL_ERRORS", 6'h0A: "LABEL_LOSSES", 6'h0B: "MERGE_LOSSES", 6'h0C: "RECORD_LOSSES", 6'h0D: "FRAMES"
+  };
 
   // four-phase read on clk_reg
   task automatic register_read(input logic [5:0] address, output logic [15:0] data, output bit answered);
@@ -139,7 +181,9 @@ module tb_xcheck;
   initial begin
     logic [15:0] id;
     logic [15:0] status;
+    logic [15:0] value;
     bit          answered;
+    string       values;
 
     // both resets at their minimum length before the first clock edge, the mode pins at 0, the other inputs
     // unknown until shortly after
@@ -180,6 +224,23 @@ module tb_xcheck;
       failures++;
     end
 
+    // the rest of the register map, each read known after reset
+    values = "";
+    foreach (register_names[address]) begin
+      if (address inside {6'h00, 6'h08})
+        continue;
+      register_read(address, value, answered);
+      values = {values, $sformatf(" %s 0x%04h", register_names[address], value)};
+      if (!answered) begin
+        $display("XCHECK FAIL: no handshake on the %s read", register_names[address]);
+        failures++;
+      end else if ($isunknown(value)) begin
+        $display("XCHECK FAIL: %s read 0x%04h", register_names[address], value);
+        failures++;
+      end
+    end
+    $display("XCHECK READ:%s", values);
+
     repeat (RUN_CYCLES) @(posedge clk_pix);
     checking = 1'b0;
 
@@ -188,6 +249,8 @@ module tb_xcheck;
                first_unknown, first_signals);
       failures++;
     end
+    foreach (left_out_unknown[name])
+      $display("XCHECK LEFT OUT: %s unknown in %0d of %0d samples", name, left_out_unknown[name], samples);
     if (failures == 0)
       $display("XCHECK PASS: %0d samples known, ID 0x%04h, STATUS 0x%04h", samples, id, status);
     else
