@@ -10,17 +10,23 @@ ifeq ($(GRADE),135)
 PIX_PERIOD_NS := 7.407
 LINKER_SRAM_OFFSET := 0.6
 GATE_MACRO_SPLIT := 1
+PIN_SOURCE = $(BASE_BUILD)/floorplan/floorplan.def
 BUILD ?= build/kuduro_mcd_135
+GRADE_DESIGN = $(BUILD)/design.json
 SIGNOFF_CONFIG = signoff/kuduro_mcd_135.toml
 else ifeq ($(GRADE),120)
 PIX_PERIOD_NS := 8.333
 LINKER_SRAM_OFFSET :=
 GATE_MACRO_SPLIT := 0
+PIN_SOURCE =
 BUILD ?= build/kuduro_mcd
+GRADE_DESIGN =
 SIGNOFF_CONFIG = signoff/kuduro_mcd.toml
 else
 $(error GRADE is 120 or 135)
 endif
+# the 120 MHz block's build, whose floorplan gives the grade its pins: build it first
+BASE_BUILD ?= build/kuduro_mcd
 THREADS ?= 8
 TOP ?= kuduro_mcd
 PLACE_DENSITY ?= 0.60
@@ -87,13 +93,18 @@ RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
     signoff signoff_quick versions rtl_equiv FORCE
 .DELETE_ON_ERROR:
 
-synth: $(BUILD)/synth/synth.v
+synth: $(BUILD)/synth/synth.v $(GRADE_DESIGN)
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb
 cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
-gds: $(BUILD)/gds/$(TOP).gds
+gds: $(BUILD)/gds/$(TOP).gds $(GRADE_DESIGN)
+
+# the grade's design description for sign-off, with the pixel clock's period
+$(BUILD)/design.json: $(DESIGN_JSON) flow/grade_design.py
+	mkdir -p $(@D)
+	python3 flow/grade_design.py $(DESIGN_JSON) $(PIX_PERIOD_NS) > $@
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -106,9 +117,9 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	grep -E "^(area|wns|tns) " $(@D)/synth.log
 
 # floorplan, pins, grid and scan flops
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v $(PIN_SOURCE) FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
-	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl flow/pin_copy.py $(PIN_SOURCE) $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
 	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
@@ -118,7 +129,8 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	    --mouth-length $(MOUTH_LENGTH) --mouth-density $(MOUTH_DENSITY) $(foreach entry,$(CHANNEL_DENSITY),--channel-density $(entry)) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
-	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) \
+	$(if $(PIN_SOURCE),python3 flow/pin_copy.py $(PIN_SOURCE) > $(@D)/pins.tcl)
+	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) PIN_COPY=$(if $(PIN_SOURCE),$(@D)/pins.tcl) \
 	    $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -30 $(@D)/floorplan.log; false)
 
 # global placement, scan chains, placement repair
@@ -220,10 +232,11 @@ power_sources: $(BUILD)/floorplan/floorplan.odb
 	python3 flow/power_sources.py --def $(BUILD)/floorplan/floorplan.def --plan $(BUILD)/floorplan/plan.json \
 	    --out signoff/kuduro_mcd.power.toml
 
-# layout picture for the README
-picture: runs/layout.png
+# layout picture for the README, and the grade's for its run record
+PICTURE_FILE = $(if $(filter 135,$(GRADE)),runs/speed_grade.png,runs/layout.png)
+picture: $(PICTURE_FILE)
 
-runs/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
+$(PICTURE_FILE): $(BUILD)/route/route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/route/route.def PICTURE=$@ PICTURE_WIDTH=800 \
 	    openroad -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1 || (tail -10 $(BUILD)/route/picture.log; false)
 
@@ -288,7 +301,7 @@ check_floorplan_case:
 	    --plan tests/cases/floorplan_rotated_macro.json --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
 # sign-off's early checks on the placed DEF
-early: $(BUILD)/place/placed.odb
+early: $(BUILD)/place/placed.odb $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
 # Every level from a clean build to GDS (the block, its two revisions and its 135 MHz grade), each level's

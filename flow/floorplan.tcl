@@ -55,29 +55,34 @@ foreach area $plan_mouths {
 # and with only the pin channels fenced the wire was still 30% longer than with none.
 
 # pins by name prefix, shared out over the free stretches of their edge
-foreach {prefix entry} $plan_pins {
-    lassign $entry side spans
-    set names [lsort -dictionary [lmap bterm [$block getBTerms] {
-        if {![string match "$prefix*" [$bterm getName]]} continue
-        $bterm getName
-    }]]
-    set edge [dict get {west left east right south bottom north top} $side]
-    set total 0.0
-    foreach span $spans {
-        set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
-    }
-    set start 0
-    foreach span $spans {
-        lassign $span low high
-        set count [expr {int(ceil([llength $names] * ($high - $low) / $total))}]
-        set chunk [lrange $names $start [expr {$start + $count - 1}]]
-        if {[llength $chunk]} {
-            set_io_pin_constraint -pin_names $chunk -region "$edge:$low-$high"
+# The 135 MHz grade takes the 120 MHz block's pins instead (PIN_COPY), so that it is a drop-in for the block.
+if {$::env(PIN_COPY) ne ""} {
+    source $::env(PIN_COPY)
+} else {
+    foreach {prefix entry} $plan_pins {
+        lassign $entry side spans
+        set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+            if {![string match "$prefix*" [$bterm getName]]} continue
+            $bterm getName
+        }]]
+        set edge [dict get {west left east right south bottom north top} $side]
+        set total 0.0
+        foreach span $spans {
+            set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
         }
-        incr start $count
+        set start 0
+        foreach span $spans {
+            lassign $span low high
+            set count [expr {int(ceil([llength $names] * ($high - $low) / $total))}]
+            set chunk [lrange $names $start [expr {$start + $count - 1}]]
+            if {[llength $chunk]} {
+                set_io_pin_constraint -pin_names $chunk -region "$edge:$low-$high"
+            }
+            incr start $count
+        }
     }
+    place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 source flow/pdn.tcl
 

@@ -8,7 +8,8 @@ design = "$design_json"
 [vars]
 # the pixel clock period of both modes\' constraints
 pix_period = "7.407"
-design_json = "design.json"
+# design.json with the grade's pixel clock, written by the grade's make (flow/grade_design.py)
+design_json = "$build/design.json"
 build = "build/kuduro_mcd_135"
 base = "build/kuduro_mcd"
 
