@@ -11,6 +11,10 @@ PIX_PERIOD_NS := 7.407
 LINKER_SRAM_OFFSET := 0.6
 GATE_MACRO_SPLIT := 1
 PIN_SOURCE = $(BASE_BUILD)/floorplan/floorplan.def
+# On the 120 MHz block's pins the grade's linker logic and pending merge table crowded the segment channel and
+# the spine's corner at its mouth (595 tracks over the reserve there, 103% at the tightest), so the channel is
+# held to 60% over its whole length and the corner with it.
+CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60 segment_channel=60
 BUILD ?= build/kuduro_mcd_135
 GRADE_DESIGN = $(BUILD)/design.json
 SIGNOFF_CONFIG = signoff/kuduro_mcd_135.toml

@@ -30,7 +30,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # design rules, derived in the specification's section on design rules
 # Data nets are held to the SRAM inputs' own transition limit at the slow corner (0.595 ns), which lies below
-# a tenth of the pixel period. Clock nets get 0.25 ns, 3% of that period.
+# a tenth of either grade's pixel period. Clock nets get 0.25 ns, 3% of the 120 MHz period and 3.4% of 135 MHz's.
 set_max_transition 0.59 [current_design]
 set_max_transition -clock_path 0.25 [all_clocks]
 set_max_capacitance 0.74 [current_design]

@@ -843,3 +843,106 @@ of the record runs of commit 969a825.
      - None: the patch keeps one register, loaded when a CONTROL write is
        applied at a frame start, and CONTROL reads it back.
      - The ECO bench and its assertion ``settings_at_frame_start``.
+
+135 MHz speed grade (release 1.3)
+=================================
+
+The speed grade changes the clocking plan, so the specification's section
+Speed grade, with the sections it draws on (Clocks, resets and modes, Clock
+tree, Design rules, Floorplan, Spare cells), was reviewed with only the
+requirements beside it. The reviewer recomputed the budgets from the kit's
+Liberty views and the constraints, and ran nothing on the design. The
+figures of the answers are those of the grade's sign-off run with
+``--record`` (``runs/signoff.csv``) and of ``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The linker branch shares only the clock port with the registers that
+       capture the reads, so the removal of common-path pessimism no longer
+       covers the 5% derates on both latencies (about 0.05 x (2.5 + 3.1) ns,
+       0.2 to 0.28 ns). The budget table's access times (6.42 and 6.56 ns)
+       are the smallest in the Liberty tables. At the layout's clock edge and
+       load they are about 6.50 and 6.64 ns, so with equal clocks LINK's
+       read is short, not 0.10 ns over. With the lead as low as 0.47 ns and
+       the earliest capture register 0.1 ns before the mean, SEG0's read
+       would miss by 0.05 ns.
+     - high
+     - The branch stays as planned: the timer judges the reads with the
+       derates and with common-path removal, and the lead is set on
+       arrivals. On the grade's routed layout the reads pass with 0.30 ns
+       (LINK), 0.28 ns (SEG0) and 0.22 ns (SEG1) on the flow's extraction
+       at a lead of 0.52 ns. The specification now gives the derate's cost
+       and the access times at the layout's load.
+     - Sign-off's slack check of ``kuduro_mcd_135`` (setup 0.213 ns);
+       ``flow/grade_paths.py`` classes in the run record.
+   * - G2
+     - The clock repeater step acts only above 0.25 ns at the slow corner.
+       With a typical to slow ratio of 0.65 for sg13g2_buf_16, a pin at
+       0.21 to 0.25 ns reads 0.14 to 0.16 ns at the typical corner, against
+       sign-off's 150 ps there, and gets neither a bigger driver nor a
+       repeater. The repeater also adds 0.08 to 0.13 ns to its sinks after
+       the tree was balanced.
+     - medium
+     - None to the step: it acts only where a pin is over the limit, so
+       the 120 MHz block's tree is the released one. On the grade's
+       released layout the worst clock pin reads 0.189 ns at the slow
+       corner, no repeater was needed, and sign-off's clock check at the
+       typical corner passes. A repeater's added delay is timed and
+       repaired at the routing stage.
+     - ``make clock_figures GRADE=135``; sign-off's clocks check.
+   * - G3
+     - A LINK_TWO_BIN change on the grade has no budget: its read-data
+       registers (spare flops behind a MUX2 in the metal-only form) are not
+       among the registers that set the linker branch's lead, and the MUX2
+       takes 0.12 to 0.23 ns, which leaves the read at about -0.03 ns.
+     - medium
+     - The specification states that the grade has no ECO revision, and
+       that one at 135 MHz would be made on the grade's layout with the
+       new read-data registers in the lead's set and the MUX2 in the read
+       budget.
+     - None: no such revision is built.
+   * - G4
+     - The claim that the ECO revisions miss at 7.407 ns on LINK's read
+       alone contradicts the plan's own figures, by which SEG0 and SEG1
+       miss too.
+     - wording
+     - Corrected: both revisions fail on the linker's SRAM reads, LINK's
+       the worst.
+     - Sign-off's slack check with ``-D pix_period=7.407`` on each
+       revision (-0.224 and -0.441 ns).
+   * - G5
+     - The power estimate (80.40 mW) assumes the 120 MHz netlist, but the
+       grade has its own synthesis and repair, the branch's buffers and more
+       gate copies, and only 1.1 mW of margin.
+     - wording
+     - The specification now gives the grade's own figure from sign-off.
+     - Sign-off's power check of ``kuduro_mcd_135`` (80.29 mW, at most
+       81.5 mW).
+   * - G6
+     - Derivations that do not hold at 135 MHz: the clock transition limit
+       is 3.4% of 7.407 ns, not 3%, and the 200 ns minimum reset is 27
+       ``clk_pix`` cycles there, not 24. In the spare plan, 2.2% is of the
+       placed cell area (1.025 mm2), not of the synthesized one, and the
+       register file's two groups read as 80 gates where the placement has
+       40.
+     - wording
+     - Corrected in the specification, the constraints' comments and the
+       interface document.
+     - None needed: the placement log's spare summary (1,533 gates).
+
+Cases that passed: the ports' time inside the block at the same budgets
+(4.107, 3.207 and 3.607 ns), the linker's left-neighbour step (0.217 ns on
+the released layout at 7.407 ns), the SRAM inputs' setup and fast-corner
+hold under the lead, the reads' fast-corner hold (at least 1.7 ns), the
+lead's shrinking at the fast corner, the line-buffer and NMS reads under
+their two-cycle exception, the crossings and reset synchronisers at
+7.407 ns, the IR drop at 80 mW (0.21%), the power goal's arithmetic, and the
+gate copies' split at the SRAMs.

@@ -14,7 +14,7 @@ driven from a register on the rising edge of its clock.
 ================= === ===== ======= ====== =================================
 Port              Dir Width Clock   Edge   Function
 ================= === ===== ======= ====== =================================
-clk_pix           in  1             south  pixel clock, 120 MHz
+clk_pix           in  1             south  pixel clock, 120 MHz (135 MHz grade)
 rst_pix_n         in  1     async   south  pixel-domain reset, active low
 clk_reg           in  1             south  register clock, 40 MHz
 rst_reg_n         in  1     async   south  register-port reset, active low
@@ -62,6 +62,26 @@ scan_*                           shift  both    16 ns each way at 40 ns
 
 The input budget of ``rec_ready`` is the specification's choice of 3.8 ns,
 the same as the record outputs.
+
+Speed grades
+------------
+
+The 135 MHz grade ``kuduro_mcd_135`` has the same ports, pin places, pin
+order, outline, register map and behaviour as ``kuduro_mcd``, and the same
+budgets in nanoseconds. Only the period differs.
+
+================================ ======================= ======================
+Item                             kuduro_mcd              kuduro_mcd_135
+================================ ======================= ======================
+clk_pix                          8.333 ns (120 MHz)      7.407 ns (135 MHz)
+clk_reg, scan shift              25 ns, 40 ns            25 ns, 40 ns
+Bound on crossings, raw resets   8.333 ns                7.407 ns
+Minimum reset length             200 ns (24 clk_pix)     200 ns (27 clk_pix)
+================================ ======================= ======================
+
+Cycle counts are the same in both grades, so the mask latency and the
+record timing in cycles are unchanged and shorter in time by the ratio of
+the periods.
 
 Pixel input
 ===========

@@ -2,6 +2,88 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 of Kuduro-MCD adds a 135 MHz speed grade of the block,
+``kuduro_mcd_135``, which chip integration can take in place of the 120 MHz
+block with no change above the block: the same RTL, function, cycle counts,
+ports, pins, pin order, outline, SRAMs, register map, spare plan, scan
+chains and clock gating, with ``clk_pix`` at 7.407 ns. The 120 MHz block
+``kuduro_mcd`` and its revisions ``kuduro_mcd_eco`` and
+``kuduro_mcd_eco_metal`` are those of release 1.2, rebuilt bit for bit by
+this release's flow. RELEASE_RUN
+
+What changed
+------------
+
+- Constraints: one file for each mode serves both grades, with the pixel
+  period as the variable ``PIX_PERIOD_NS``, which each sign-off
+  configuration sets for both modes, make sets by ``GRADE`` (120 or 135),
+  and the hand-off copies set on their first line. The bound on crossings
+  and raw resets follows the period.
+- The grade's layout (``make GRADE=135``, in ``build/kuduro_mcd_135``): its
+  own synthesis and repair at 7.407 ns; LINK, SEG0 and SEG1 on a branch of
+  their own, clocked 0.52 ns ahead of their capture registers, planned in
+  the clock tree stage from the SRAM inputs' spare time; no clock gate copy
+  across an SRAM; a clock repeater round an SRAM where a pin stays over
+  0.25 ns after repair; the 120 MHz block's pins copied from its
+  floorplan; the segment channel and the spine's corner at its mouth held
+  to 60% cell density (the specification, section Speed grade; speed grade
+  record). The RTL did not change.
+- The grade's sign-off configuration ``signoff/kuduro_mcd_135.toml``
+  includes the grade's locked limits, has both modes, and a frozen table of
+  ports, pins, pin order and outline against the 120 MHz block's routed
+  layout. ``make signoff`` builds and signs off all four levels with every
+  project check, and CI runs sign-off's early checks on the grade's placed
+  layout too.
+- Finding d of the 1.2 review: the release run is made from a clone that
+  stands beside the locked limits, so that sign-off's lock check judges the
+  release run itself.
+- Finding e: the four-state reset check also runs on each level's routed
+  netlist (``make xcheck_routed``, ``eco_xcheck_routed``,
+  ``eco_metal_xcheck_routed``), with the register map read back after
+  reset. Only ``scan_out`` is left out, since each chain ends on a
+  register without reset. ``make eco_metal_xcheck_routed_fault`` ties off
+  the reset of the spare flop that holds LINK_TWO_BIN in the metal-only
+  revision's routed netlist, and the check fails on it (CONTROL reads
+  0x000X).
+- Finding f: the power left on each level is given below.
+
+Figures
+-------
+
+Each level's whole sign-off with ``--record`` (``runs/signoff.csv``):
+
+=====================================  ==========  ==========  ============  ============
+Figure                                 1.3 base    1.3 ECO     1.3 metal     1.3 grade
+=====================================  ==========  ==========  ============  ============
+clk_pix period                         8.333 ns    8.333 ns    8.333 ns      7.407 ns
+Power on the workload                  71.47 mW    71.57 mW    71.58 mW      80.29 mW
+Power goal                             72.5 mW     72.5 mW     72.5 mW       81.5 mW
+Power left                             1.03 mW     0.93 mW     0.92 mW       1.21 mW
+Setup slack, every mode and corner     0.700 ns    0.702 ns    0.485 ns      0.213 ns
+Hold slack, every mode and corner      0.126 ns    0.126 ns    0.126 ns      0.131 ns
+IR drop                                0.19%       0.19%       0.19%         0.17%
+Cell area                              1.025 mm2   1.026 mm2   1.025 mm2     1.028 mm2
+Clock pins over 0.25 ns (flow)         0           0           0             0
+Global route, tightest area            99%         98%                       98%
+(``make grt_check``)
+=====================================  ==========  ==========  ============  ============
+
+The ECO revisions are built on the 120 MHz layout and are not graded. Timed
+at 7.407 ns, they miss by 0.224 ns (ECO) and 0.441 ns (metal-only) on the
+linker's SRAM reads, so the LINK_TWO_BIN revisions run at 120 MHz only.
+
+Still open
+----------
+
+- A second change on the base with the known change applied was not
+  placed, so the spares' reach for it is a count, not a run.
+- The grade has no ECO revision.
+- Not run, as in release 1.2: the kit's extra DRC rules, density and fill,
+  and DRC and LVS inside the SRAMs.
+
 Release 1.2
 ===========
 

@@ -467,7 +467,7 @@ When the synchronised request falls before a waiting write has been applied
 drops that write. Every register then holds its old value or the new one.
 
 Minimum reset length is 200 ns for either reset, which is 8 cycles of
-``clk_reg`` and 24 of ``clk_pix``: enough for both synchronisers, and for the
+``clk_reg`` and 24 of ``clk_pix`` (27 in the 135 MHz grade): enough for both synchronisers, and for the
 other side to see a request or acknowledge fall and drop its own. A
 ``pix_sof`` is accepted from the 8th ``clk_pix`` cycle after ``rst_pix_n``
 rises. A request raised while ``rst_reg_n`` is low or just after it rises is
@@ -572,8 +572,10 @@ Limit               Value      Derivation
 Transition, data    0.59 ns    the SRAM inputs' own limit at the slow corner
                                (0.595 ns on clock, address, control and data
                                pins), which lies below a tenth of the 8.333 ns
-                               pixel period (0.83 ns)
-Transition, clock   0.25 ns    3% of the pixel period; the registers' clock
+                               pixel period (0.83 ns) and of the grade's
+                               7.407 ns (0.74 ns)
+Transition, clock   0.25 ns    3% of the 8.333 ns pixel period (3.4% of the
+                               grade's); the registers' clock
                                pins are held to 150 ps at the typical corner by
                                sign-off's clock check
 Capacitance         0.74 pF    the load at which a sg13g2_buf_8 reaches the
@@ -702,9 +704,9 @@ Linker east end 1      the linker's gates and 24 strong BUF, no flop, 12 um
                        inside the segment channel's east end, at its middle
 LINK read data  8      one scan flop and one MUX2, evenly along LINK's data
                        outputs on the side that they face
-Register file   2      the linker's gates and 8 strong BUF with two clk_pix
-                       flops at the CONTROL read-back registers, and two
-                       clk_reg flops at the front end's input registers
+Register file   2      at the CONTROL read-back registers, the linker's
+                       gates and 8 strong BUF with two clk_pix flops; at the
+                       front end's input registers, two clk_reg flops alone
 Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
                        1 XOR2, 1 XNOR2, 1 MUX2, 1 BUF, 2 strong BUF and one
                        scan flop, on a 200 um grid over the spine and every
@@ -712,7 +714,7 @@ Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
 =============== ====== =========================================================
 
 In all, 1,533 spare gates and 69 spare flops take 22,172 um2, 2.2% of the
-standard-cell area, and 25,416 um2 (2.5%) with the tie cells that hold
+placed standard-cell area (1.025 mm2), and 25,416 um2 (2.5%) with the tie cells that hold
 their inputs. The spare gates are sg13g2_inv_2,
 sg13g2_buf_2, sg13g2_buf_4, the x2 cells named above and the x1 cells of
 the other functions. Each group's cells stand together in rows about 16 um
@@ -865,6 +867,11 @@ Bound on crossings and raw resets       8.333 ns          7.407 ns
 Power on the workload, at most          72.5 mW           81.5 mW
 LINK, SEG0 and SEG1 clock               register tree     linker branch
 Clock gate copies across an SRAM        allowed           split
+Pins                                    placed by pin     the 120 MHz
+                                        groups            block's, copied
+Segment channel's cell density          0.60 overall      60% over its
+                                                          length and the
+                                                          spine's corner
 ======================================= ================= =================
 
 The power goal is the 120 MHz block's at the same energy per pixel
@@ -894,7 +901,11 @@ Register port                       ``clk_reg``, unchanged
 Crossings and raw resets            7.407 ns, clock latency ignored
 =================================== ============================================= ==========
 
-The "Left" column counts equal clocks at the SRAM and its capture register.
+The "Left" column counts equal clocks at the SRAM and its capture register,
+and the Liberty tables' smallest access times. At the layout's clock edge
+and load the access is about 0.08 ns longer (6.50 and 6.64 ns before the
+derate).
+
 On the register tree the linker's SRAMs were clocked up to 0.12 ns after
 their capture registers, and the released 120 MHz layout timed at 7.407 ns
 failed on these reads alone: 74 endpoints, worst -0.23 ns on LINK, -0.11 ns
@@ -912,8 +923,13 @@ ahead of the mean clock of the registers that capture their reads, at the
 slow corner. The offset comes from the SRAM input paths' spare time. Their
 address, data and enable inputs are launched by the register tree, and the
 least setup slack among them at 7.407 ns, with no offset, was 1.76 ns (SEG0's
-write data). The offset moves that time to the reads. It leaves the reads
-about 0.4 ns and the inputs about 1.2 ns.
+write data). The offset moves that time to the reads. The branch shares
+only the clock port with the capture registers, so the 5% derates apply to
+both latencies in full (about 0.25 ns at the slow corner) where the register
+tree shared most of its path. On the grade's routed layout, at a lead of
+0.52 ns (five delay buffers), the reads pass with 0.30 ns (LINK), 0.28 ns
+(SEG0) and 0.22 ns (SEG1), and the SRAM inputs keep 1.48 ns or more, on the
+flow's extraction.
 
 At the fast corner the reads' hold had 2.1 ns with no offset, and the
 offset, which shrinks with the buffers' delay, takes less than it does at
@@ -946,14 +962,30 @@ at the point that splits the shortest path round it most evenly. This step
 acts only where such a pin exists. The 120 MHz block has none, so its tree
 is the released one.
 
+Pins and floorplan
+------------------
+
+The grade's floorplan takes every pin from the 120 MHz block's floorplan,
+since the pin placer's own choice follows the netlist and moved 96 pins on
+the grade's. On those pins the grade's linker logic and pending merge table
+crowded the segment channel and the spine's corner at its west end, where
+the third west channel's wires also turn (595 tracks over the router's
+reserve, 103% of what detailed routing can fill at the tightest). The
+segment channel is therefore held to 60% cell density over its whole length,
+with the spine's corner at its mouth, which leaves 98% at the tightest.
+
 Power and IR drop
 -----------------
 
 Leakage is 0.02 mW, so power follows the clock. The released 120 MHz layout
 drew 71.47 mW on the workload, which gives 80.40 mW at 135 MHz for the same
-netlist. The linker branch adds 11 buffers and the split gates a few more
-copies. The 120 MHz block's drop of 0.19% (2.28 mV) at 71.5 mW scales to
-0.21% at 80.4 mW, against the 3% limit.
+netlist. The grade's netlist is its own (synthesis and repair at 7.407 ns),
+the linker branch adds nine buffers (five of them its delay line), and the
+clock gates have 193 copies against the 120 MHz block's 94.
+Sign-off measures the grade at 80.29 mW on the workload run at 7.407 ns,
+against 81.5 mW. The 120 MHz block's drop of 0.19% (2.28 mV) at 71.5 mW
+scales to 0.21% at 80.4 mW, against the 3% limit; sign-off gives the
+grade 0.17%.
 
 Spare cells and the ECO revisions
 ---------------------------------
@@ -961,8 +993,11 @@ Spare cells and the ECO revisions
 The grade's spare groups follow the same plan and flow as the 120 MHz
 block's. The ECO and metal-only revisions are built on the 120 MHz layout,
 where LINK stays on the register tree, and are not graded. Timed at
-7.407 ns, both miss on LINK's read alone, so they run at 120 MHz only. A
-LINK_TWO_BIN revision at 135 MHz would be made on the grade's layout.
+7.407 ns, both miss on the linker's SRAM reads (LINK's the worst), so they
+run at 120 MHz only. The grade has no ECO revision. One at 135 MHz would be
+made on the grade's layout, with the new read-data registers among those
+that set the linker branch's lead and, in a metal-only form, the MUX2 ahead
+of each in the read's budget.
 
 Unit boundaries
 ===============

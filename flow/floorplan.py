@@ -351,7 +351,11 @@ def main():
     for entry in args.channel_density:
         name, density = entry.split("=")
         zone = zones[name]
-        if name.startswith("west_channel"):
+        if name == "segment_channel":
+            # The linker's channel opens onto the spine's corner, where the third west channel's wires turn too,
+            # so its whole length is held and the corner with it.
+            area = (spine[0], zone[1], zone[2], zone[3])
+        elif name.startswith("west_channel"):
             area = (zone[0], zone[1], round(zone[2] - args.mouth_length, 3), zone[3])
         else:
             area = (round(zone[0] + args.mouth_length, 3), zone[1], zone[2], zone[3])

@@ -149,7 +149,8 @@ if {$::env(INSERTION)} {
     unset_timing_derate
     set rows {}
     foreach clock {clk_pix clk_reg} {
-        set groups [dict create registers {} "SRAMs, early branch" {} "SRAMs, register tree" {}]
+        set groups [dict create registers {} "SRAMs, early branch" {} "SRAMs, linker branch" {} \
+            "SRAMs, register tree" {}]
         set all {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set arrival [get_property $pin arrival_max_rise]
@@ -158,11 +159,14 @@ if {$::env(INSERTION)} {
             }
             lappend all $arrival
             set inst [sta::sta_to_db_inst [get_property $pin instance]]
-            # the clock tree stage names the line buffers' and NMS rows' own branch sram_early
+            # the clock tree stage names the line buffers' and NMS rows' own branch sram_early, and the 135 MHz
+            # grade's branch of the linker's SRAMs sram_linker
             if {![[$inst getMaster] isBlock]} {
                 set group registers
             } elseif {[string match sram_early* [get_full_name [get_property $pin net]]]} {
                 set group "SRAMs, early branch"
+            } elseif {[string match sram_linker* [get_full_name [get_property $pin net]]]} {
+                set group "SRAMs, linker branch"
             } else {
                 set group "SRAMs, register tree"
             }

@@ -119,6 +119,20 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 69   969a825              sign-off,        0.700     0         0.126     155       0         2.978      closure
                           --release
+70   969a825 at 7.407 ns  sign-off,        -0.226    -3.142    0.126                        2.978      speed_grade
+                          slack only
+71   grade, working tree  detailed route   -0.099    -1.716    0.112               0         2.987      speed_grade
+72   grade, working tree  detailed route   0.161     0         0.114               0         2.987      speed_grade
+73   grade, working tree  detailed route   0.114     0         0.123               0         2.983      speed_grade
+74   grade, working tree  detailed route   0.110     0         0.124               0         2.983      speed_grade
+75   grade, working tree  detailed route   0.116     0         0.124               0         2.983      speed_grade
+76   grade, bd0ab7a       detailed route   0.116     0         0.124               0         2.983      speed_grade
+77   grade, f2e50b8       detailed route   0.155     0         0.122     595       0         2.982      speed_grade
+78   grade, working tree  global route     0.235     0         0.100     205                            speed_grade
+79   grade, working tree  global route     0.217     0         0.101     87                             speed_grade
+80   grade, working tree  detailed route   0.185     0         0.131     150       0         2.980      speed_grade
+81   grade, run 80        sign-off,        0.213     0         0.131     150       0         2.980      speed_grade
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -191,3 +205,12 @@ all three pass. The metal-only record gives attempts 24 and 25. Row 69 is
 the base rebuilt by the release run of commit 969a825, whose figures equal
 row 66's; the ECO and metal-only revisions' figures in that run equal rows
 67 and 68.
+
+Row 70 is the release 1.2 layout timed by sign-off with the 135 MHz
+grade's constraints. Rows 71 to 80 are the grade's runs 1 to 10 in the
+speed grade record, with the flow's own figures, and row 81 is the whole
+sign-off of run 80's build with ``--record``, which passes. The grade's
+overflow column gives the fresh global route's tracks into the router's
+reserve (``make grt_check GRADE=135``), which for rows 77 to 79 lay over
+what detailed routing can fill at the tightest area and for row 80 does
+not.

@@ -15,6 +15,22 @@ kuduro_mcd,setup_slack_ns,0.699652
 kuduro_mcd,synth_cells,34231
 kuduro_mcd,timed_endpoints,43416
 kuduro_mcd,wire_length_um,3.19856e+06
+kuduro_mcd_135,bench_mask_latency_cycles,10588
+kuduro_mcd_135,bench_stream_cycles,78108
+kuduro_mcd_135,cell_area_um2,1.0277e+06
+kuduro_mcd_135,core_area_um2,3.51397e+06
+kuduro_mcd_135,die_area_um2,3.59735e+06
+kuduro_mcd_135,excepted_endpoints,3536
+kuduro_mcd_135,exceptions,18
+kuduro_mcd_135,hold_slack_ns,0.130581
+kuduro_mcd_135,max_delays_ns,7.407
+kuduro_mcd_135,multicycles,3
+kuduro_mcd_135,period_ns,7.407
+kuduro_mcd_135,power_mw,80.2911
+kuduro_mcd_135,setup_slack_ns,0.213488
+kuduro_mcd_135,synth_cells,34237
+kuduro_mcd_135,timed_endpoints,43614
+kuduro_mcd_135,wire_length_um,3.09714e+06
 kuduro_mcd_eco,bench_mask_latency_cycles,10588
 kuduro_mcd_eco,bench_stream_cycles,78108
 kuduro_mcd_eco,cell_area_um2,1.0262e+06

@@ -12,68 +12,71 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 designs 1,533 spare gates and 69 spare scan flops into the base
-(2.2% of the standard-cell area, 0.35 mW of their own on the workload), so
-that a late change can be made in metal alone, and delivers the ECO change
-LINK_TWO_BIN a second time as the metal-only revision
-`kuduro_mcd_eco_metal`, made only of the base's spares and new wiring below
-Metal5. The spares bring their own drive (x2 gates and strong buffers in
-the linker's groups, a group at the stage 2 qualification and one at the
-linker's east end), which took the metal-only revision from -1.128 ns of
-setup to +0.485 ns. The base `kuduro_mcd`, the all-layer ECO revision
-`kuduro_mcd_eco` and the metal-only revision are built from the flow of
-commit 63ce869, whose three sign-off runs with `--record` give the figures
-below (`runs/signoff.csv`, commit 969a825), and each gives SIGNOFF PASS.
-A clean `make signoff` of commit 969a825 under `--release` rebuilt the
-three revisions with exactly these figures and gave SIGNOFF PASS for each,
-with every project check passing (`runs/closure.rst`, section Release 1.2
-run). Release 1.1 stays at commit 6642272 and release 1.0 at
-37ef761 (`doc/release_notes.rst`).
+Release 1.3 adds a 135 MHz speed grade, `kuduro_mcd_135`, which takes the
+120 MHz block's place in the chip with no change above the block: the same
+RTL, ports, pins, pin order, outline and SRAMs, built by the same flow with
+`clk_pix` at 7.407 ns (`make GRADE=135`). The grade clocks the linker's
+three SRAMs 0.52 ns ahead of their capture registers from a branch of its
+own, since their one-cycle reads missed by 0.226 ns on the 120 MHz layout
+at that period (`runs/speed_grade.rst`). The 120 MHz block `kuduro_mcd`,
+its all-layer ECO revision `kuduro_mcd_eco` and its metal-only revision
+`kuduro_mcd_eco_metal` are release 1.2's layouts, rebuilt bit for bit. Each
+of the four levels gives SIGNOFF PASS in its whole sign-off run with
+`--record` (`runs/signoff.csv`), and RELEASE_SENTENCE
+Release 1.2 stays at commit 969a825, 1.1 at 6642272 and 1.0 at 37ef761
+(`doc/release_notes.rst`).
 
-Closed in 1.2: the spare cells, the metal-only revision's frozen check (no
-cell added, removed, moved or resized; Via4, Metal5, TopVia1 and TopMetal1
-unchanged) and its timing, design rules, antenna and parasitics, the ECO
-revision's global route judged and within capacity (98% at its tightest,
-none above; 103% in 1.1), the register clock's latency lowered from 2.84 to
-2.16 ns by a stronger clock trunk, and the base's tightest global route
-area from 100% to 99%. Nothing is pending. Not run: a second change on the
-base with the known change applied, the kit's extra DRC rules, density and
-fill, and DRC and LVS inside the SRAMs.
+Closed in 1.3: the grade at 7.407 ns in both modes at every corner, its
+power (80.3 of 81.5 mW), its frozen ports, pins, pin order and outline
+against the 120 MHz block, every clock pin under 0.25 ns, its fresh global
+route within capacity (98% at its tightest), and every project check on
+it; the four-state reset check on each level's routed netlist; the release
+run judged against the locked limits. Nothing is pending. Not run: a
+second change on the base with the known change applied, an ECO revision
+of the grade, the kit's extra DRC rules, density and fill, and DRC and LVS
+inside the SRAMs.
 
 ## Targets
 
-Figures come from each revision's whole sign-off with `--record` on the
-builds of commit 63ce869's flow (`runs/signoff.csv`; the base's `make gds`,
-the ECO's `make eco_gds` and the metal-only revision's `make eco_metal_gds`
-on it), and from the flow's own reports of those builds where the Run
-column says so.
+Figures come from each level's whole sign-off with `--record`
+(`runs/signoff.csv`) on the builds of this release's
+flow: `make gds`, `make eco_gds` and `make eco_metal_gds` for the 120 MHz
+block and its revisions, whose layouts equal release 1.2's, and `make
+GRADE=135 gds` for the grade. Where the Run column says so, they come from
+the flow's own reports of the same builds. Each limit is the
+specification's, and the grade's column is judged against the grade's
+limits (the pixel clock at 7.407 ns, the crossings' bound and the power).
 
-| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | Run |
-|---|---|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | record runs, bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | record runs, bench check |
-| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | record runs |
-| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | record runs |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | record runs |
-| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 (1.1: 46,932, 0.995 mm2) | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | record runs |
-| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | placement log; `runs/spares.rst` |
-| Setup slack at 120 MHz, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | `make clock_figures` and the same script on each revision |
-| Register clock latency, slow (sign-off) | | 2.16 ns (1.1: 2.84 ns) | 2.16 ns | 2.17 ns | record runs |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | record runs |
-| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | record runs |
-| Power on the workload | at most 72.5 mW | 71.5 mW (1.1: 70.2 mW) | 71.6 mW (two-bin workload) | 71.6 mW (two-bin workload) | record runs |
-| Parasitics on every loaded net | all | all | all | all | record runs |
-| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck 0 markers | none; stricter deck 0 markers | record runs; `make antenna_strict` on each revision's GDS of the record builds |
-| Global route within its real capacity | no area over | tightest 99%, none above (1.1: 100%) | tightest 98%, none above (1.1: 103%) | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` |
-| DRC (main rules) and LVS | clean | clean | clean | clean | record runs |
-| Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | record runs |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | record runs |
-| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 377 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | record runs; `make eco_metal_masks` |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,768 cycles) | the base's, traced; shift passes | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT; sign-off's equiv and rtl pass | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
+| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | `kuduro_mcd_135` | Run |
+|---|---|---|---|---|---|---|
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | record runs, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | record runs, bench check |
+| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | record runs |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | record runs |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | 34,237 and 33,009 | record runs |
+| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | 49,522, 1.028 mm2 | record runs |
+| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | 1,533 gates, 69 flops, 22,172 um2 | placement log; `runs/spares.rst` |
+| Pixel clock | 8.333 ns; grade 7.407 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | record runs |
+| Setup slack, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | 0.213 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | 0.131 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | none (0.189 ns) | `make clock_figures` and the same script on each revision |
+| Register clock latency, slow (sign-off) | | 2.16 ns | 2.16 ns | 2.17 ns | 2.13 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | 0.112 ns | record runs |
+| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | 0.17% | record runs |
+| Power on the workload | at most 72.5 mW; grade 81.5 mW | 71.5 mW (1.0 mW left) | 71.6 mW (0.9 mW left; two-bin workload) | 71.6 mW (0.9 mW left; two-bin workload) | 80.3 mW at 135 MHz (1.2 mW left) | record runs |
+| Parasitics on every loaded net | all | all | all | all | all | record runs |
+| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck 0 markers | none; stricter deck 0 markers | none; stricter deck 0 markers in 31 rule categories | record runs; `make antenna_strict` on each level's GDS |
+| Global route within its real capacity | no area over | tightest 99%, none above | tightest 98%, none above | not routed afresh: no cell moves | tightest 98%, none above | `make grt_check`, `make eco_grt_check`, `make grt_check GRADE=135` |
+| DRC (main rules) and LVS | clean | clean | clean | clean | clean | record runs |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | the same | record runs |
+| Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | record run |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 377 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | | record runs; `make eco_metal_masks` |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,772 cycles) | the base's, traced; shift passes | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim`, `make scan_sim GRADE=135` |
+| Four-state reset, RTL, synthesized and routed netlists | no control output unknown | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | `make xcheck xcheck_routed` and the revisions' targets |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT; sign-off's equiv and rtl pass | placed netlist EQUIVALENT | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
+| Setup slack at 7.407 ns (not graded) | | -0.226 ns (74 endpoints) | -0.224 ns (75) | -0.441 ns (78) | 0.213 ns | sign-off's slack check with the grade's period |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
@@ -124,7 +127,8 @@ flow from synthesis to global placement with its floorplan check, the scan
 shift simulation and the four-state reset check with their failing inputs,
 the scan chain tracer's check against the stitching's own list, the failing
 inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, and sign-off's early
-checks of the constraints on the placed layout. Other targets:
+checks of the constraints on the placed layout, of the 120 MHz block and of
+the 135 MHz grade. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -133,7 +137,10 @@ checks of the constraints on the placed layout. Other targets:
 | `make route`, `make gds` | the layout, stage by stage, each rebuilt only when its inputs change |
 | `make views`, `make eco_views` | one folder of hand-off views per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC of both modes, routed ODB and DEF |
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
-| `make signoff` | rebuilds the three revisions from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route |
+| `make signoff` | rebuilds the four levels (the block, its two revisions and its 135 MHz grade) from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route |
+| `make GRADE=135 ...` | any stage or check of the 120 MHz block, for the 135 MHz grade in `build/kuduro_mcd_135`, with the pixel clock at 7.407 ns; the block's floorplan is built first, since the grade takes its pins |
+| `make xcheck_routed`, `make eco_xcheck_routed`, `make eco_metal_xcheck_routed` | the four-state reset check on each level's routed netlist (`eco_metal_xcheck_routed_fault`, the metal-only revision's LINK_TWO_BIN flop with its reset tied off, must fail) |
+| `make picture GRADE=135` | the grade's layout picture (`runs/speed_grade.png`) |
 | `make eco_metal_gds`, `make eco_metal_signoff` | the metal-only revision from the base's routed layout, and its whole sign-off |
 | `make eco_metal_equiv`, `make eco_metal_scan_sim`, `make eco_metal_xcheck`, `make eco_metal_views`, `make eco_metal_check_views`, `make eco_metal_masks` | the metal-only revision's own checks; the masks target lists the layers that differ from the base's GDS and fails on any but Metal1 to Metal4 and Via1 to Via3 |
 | `make eco_grt_check` | the fresh global route of the ECO revision's final placement |
@@ -162,5 +169,5 @@ all results and is not committed.
 - `doc/interface.rst`: ports, registers, their timing and where requests meet
 - `doc/design_review.rst`: the failing cases found in review and what covers them
 - `doc/integration.rst`: notes for chip integration
-- `doc/release_notes.rst`: each release (1.0, 1.1, 1.2), what is delivered, signed off and open
+- `doc/release_notes.rst`: each release (1.0 to 1.3), what is delivered, signed off and open
 - `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something
