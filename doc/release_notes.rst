@@ -12,7 +12,13 @@ ports, pins, pin order, outline, SRAMs, register map, spare plan, scan
 chains and clock gating, with ``clk_pix`` at 7.407 ns. The 120 MHz block
 ``kuduro_mcd`` and its revisions ``kuduro_mcd_eco`` and
 ``kuduro_mcd_eco_metal`` are those of release 1.2, rebuilt bit for bit by
-this release's flow. RELEASE_RUN
+this release's flow. Each level's sign-off run with ``--record``
+(``runs/signoff.csv``, commit 243670a) gives SIGNOFF PASS. The release
+run, a clean ``make signoff`` of commit 243670a under ``--release`` in a
+clone beside the locked limits, rebuilt the four levels with the same
+figures in 107 minutes and gave SIGNOFF PASS for each, the lock check
+included, and every project check passed on each (closure record, section
+Release 1.3 run).
 
 What changed
 ------------
@@ -44,10 +50,16 @@ What changed
   netlist (``make xcheck_routed``, ``eco_xcheck_routed``,
   ``eco_metal_xcheck_routed``), with the register map read back after
   reset. Only ``scan_out`` is left out, since each chain ends on a
-  register without reset. ``make eco_metal_xcheck_routed_fault`` ties off
-  the reset of the spare flop that holds LINK_TWO_BIN in the metal-only
-  revision's routed netlist, and the check fails on it (CONTROL reads
-  0x000X).
+  register without reset (the whole bus is left out, so ``scan_out[5]``,
+  known after reset on the 120 MHz levels, goes unchecked too). The spare
+  flop that holds LINK_TWO_BIN in the metal-only revision
+  (``spare_qual_56``) is on the synchronized pixel reset in the base
+  already, so the change wires no reset. ``make
+  eco_metal_xcheck_routed_fault`` ties that reset off in a copy of the
+  routed netlist, as a wrong choice of spare would, and the check fails on
+  it (CONTROL reads 0x000X). The fault shows only through the register
+  read-back, since the bench keeps the pixel path idle. The runs are
+  zero-delay and judge only whether values are known.
 - Finding f: the power left on each level is given below.
 
 Figures

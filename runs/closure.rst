@@ -574,3 +574,37 @@ grt_check`` (99%, none above, 155 tracks) and ``make eco_grt_check`` (98%,
 none above, 169 tracks). The stricter antenna deck, which ``make signoff``
 does not run, found 0 markers on the GDS of each revision of the record
 builds.
+
+Release 1.3 run
+===============
+
+Commit 243670a, which holds the recorded figures of the four levels, was
+cloned into a folder beside the locked limits, where sign-off's lock check
+looks for them, and ``make signoff`` ran there with an empty HOME and its
+default ``SIGNOFF_FLAGS=--release``. It rebuilt the 120 MHz block, its two
+revisions and the 135 MHz grade to GDS, judged them and ran every project
+check in 107 minutes::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135: 31 passed; not applicable: rebuilt, levels, faults
+   all four levels and their checks passed
+
+The lock check passed on each level, and so did each record check, whose
+figures equal the record runs' exactly (setup 0.700, 0.702, 0.485 and
+0.213 ns, hold 0.126, 0.126, 0.126 and 0.131 ns, 71.466, 71.565, 71.576
+and 80.291 mW). The grade's frozen check found its ports, pins, pin order
+and outline unchanged against the 120 MHz block of the same run. Every
+project check passed on the four levels: the scan shift of the eight chains
+(5,748, 5,772, 5,748 and 5,748 cycles), the four-state reset runs of the
+RTL, the synthesized and the routed netlists, the metal-only revision's
+tied-off LINK_TWO_BIN flop failing as it must, the placed netlists
+EQUIVALENT and both chained proofs of each revision EQUIVALENT, the Liberty
+views of each within 0.01 ns of flat routed timing, ``make grt_check`` on
+the block (99%, none above, 155 tracks) and on the grade (98%, none above,
+150 tracks), ``make eco_grt_check`` (98%, none above, 169 tracks) and the
+grade's clock pins (none over 0.25 ns). The stricter antenna deck, which
+``make signoff`` does not run, found 0 markers on the grade's GDS of the
+record build; the 120 MHz levels' GDS are release 1.2's, on which it found
+none.

@@ -133,6 +133,16 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 80   grade, working tree  detailed route   0.185     0         0.131     150       0         2.980      speed_grade
 81   grade, run 80        sign-off,        0.213     0         0.131     150       0         2.980      speed_grade
                           --record
+82   243670a              sign-off,        0.700     0         0.126     155       0         2.978      speed_grade
+                          --record
+83   243670a ECO          sign-off,        0.702     0         0.126     169       0         2.979      speed_grade
+                          --record
+84   243670a metal-only   sign-off,        0.485     0         0.126     --        0         2.978      speed_grade
+                          --record
+85   243670a              sign-off,        0.700     0         0.126     155       0         2.978      closure
+                          --release
+86   243670a grade        sign-off,        0.213     0         0.131     150       0         2.980      closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -214,3 +224,10 @@ overflow column gives the fresh global route's tracks into the router's
 reserve (``make grt_check GRADE=135``), which for rows 77 to 79 lay over
 what detailed routing can fill at the tightest area and for row 80 does
 not.
+
+Rows 82 to 84 are the 120 MHz block and its two revisions built by the flow
+of release 1.3, whose layouts equal release 1.2's bit for bit, with their
+whole sign-off runs with ``--record``; their figures equal rows 66 to 68.
+Rows 85 and 86 are the base and the grade rebuilt by the release run of
+commit 243670a, whose figures equal rows 82 and 81; the ECO and metal-only
+revisions' figures in that run equal rows 83 and 84.

@@ -22,7 +22,11 @@ at that period (`runs/speed_grade.rst`). The 120 MHz block `kuduro_mcd`,
 its all-layer ECO revision `kuduro_mcd_eco` and its metal-only revision
 `kuduro_mcd_eco_metal` are release 1.2's layouts, rebuilt bit for bit. Each
 of the four levels gives SIGNOFF PASS in its whole sign-off run with
-`--record` (`runs/signoff.csv`), and RELEASE_SENTENCE
+`--record` (`runs/signoff.csv`, commit 243670a). A clean `make signoff` of
+commit 243670a under `--release`, run in a clone that stands beside the
+locked limits, rebuilt the four levels in 107 minutes with exactly these
+figures and gave SIGNOFF PASS for each, the lock check included, with
+every project check passing (`runs/closure.rst`, section Release 1.3 run).
 Release 1.2 stays at commit 969a825, 1.1 at 6642272 and 1.0 at 37ef761
 (`doc/release_notes.rst`).
 
@@ -39,7 +43,7 @@ inside the SRAMs.
 ## Targets
 
 Figures come from each level's whole sign-off with `--record`
-(`runs/signoff.csv`) on the builds of this release's
+(`runs/signoff.csv`, commit 243670a) on the builds of this release's
 flow: `make gds`, `make eco_gds` and `make eco_metal_gds` for the 120 MHz
 block and its revisions, whose layouts equal release 1.2's, and `make
 GRADE=135 gds` for the grade. Where the Run column says so, they come from
