@@ -18,6 +18,19 @@ CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60 segment_channel=60
 BUILD ?= build/kuduro_mcd_135
 GRADE_DESIGN = $(BUILD)/design.json
 SIGNOFF_CONFIG = signoff/kuduro_mcd_135.toml
+# the grade's two revisions of the ECO, made by the same stages on the grade's routed database
+ECO_BUILD ?= build/kuduro_mcd_135_eco
+ECO_METAL_BUILD ?= build/kuduro_mcd_135_eco_metal
+ECO_TOP ?= kuduro_mcd_135_eco
+ECO_METAL_TOP ?= kuduro_mcd_135_eco_metal
+ECO_DESIGN = $(ECO_BUILD)/design.json
+ECO_METAL_DESIGN = $(ECO_METAL_BUILD)/design.json
+# LINK's read into a spare flop behind its multiplexer has about 0.3 ns at 7.407 ns, so the read-data registers
+# take the spares by LINK's data pins first, and LINK's outputs take no hop buffer. Loads from 75 um take the
+# strong spare buffers, which may stand up to 200 um from the driver: an x1 spare's 370 um hop and an o21ai_1's
+# 100 um broke the slew limit (runs/speed_grade_eco.rst).
+ECO_METAL_ARGS ?= --read-data-first --buffer-reach 200 --hop 75
+ECO_METAL_PICTURE ?= runs/speed_grade_eco_metal.png
 else ifeq ($(GRADE),120)
 PIX_PERIOD_NS := 8.333
 LINKER_SRAM_OFFSET :=
@@ -26,6 +39,9 @@ PIN_SOURCE =
 BUILD ?= build/kuduro_mcd
 GRADE_DESIGN =
 SIGNOFF_CONFIG = signoff/kuduro_mcd.toml
+ECO_DESIGN =
+ECO_METAL_DESIGN =
+ECO_METAL_ARGS ?=
 else
 $(error GRADE is 120 or 135)
 endif
@@ -308,37 +324,81 @@ check_floorplan_case:
 early: $(BUILD)/place/placed.odb $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
-# Every level from a clean build to GDS (the block, its two revisions and its 135 MHz grade), each level's
-# whole sign-off at the release bars, and the project's own checks of each: scan shift, four-state reset,
-# equivalence and the hand-off views. Outside CI, and one at a time, since a sign-off run takes up to 30 GB.
-# Every step runs, and the target fails at the end if any step failed.
+# Every level from a clean build to GDS (the block and its 135 MHz grade, each with its two revisions), each
+# level's whole sign-off at the release bars, and the project's own checks of each: scan shift, four-state reset,
+# equivalence, the hand-off views and a fresh global route. The levels are judged SIGNOFF_JOBS at a time, each
+# sign-off on SIGNOFF_THREADS cores, since one run takes up to 15 GB; each level's output is in
+# build/signoff_levels. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LEVELS_DIR = build/signoff_levels
 GRADE_BUILD ?= build/kuduro_mcd_135
+GRADE_ECO_BUILD ?= build/kuduro_mcd_135_eco
+GRADE_ECO_METAL_BUILD ?= build/kuduro_mcd_135_eco_metal
+LEVELS = kuduro_mcd kuduro_mcd_eco kuduro_mcd_eco_metal kuduro_mcd_135 kuduro_mcd_135_eco kuduro_mcd_135_eco_metal
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR) $(GRADE_BUILD) $(GRADE_ECO_BUILD) $(GRADE_ECO_METAL_BUILD) \
+	    $(SIGNOFF_LEVELS_DIR)
 	$(MAKE) gds BUILD=$(BUILD)
 	$(MAKE) eco_rtl
 	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
 	$(MAKE) eco_metal_gds ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)
 	$(MAKE) gds GRADE=135 BUILD=$(GRADE_BUILD)
+	$(MAKE) eco_gds GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD)
+	$(MAKE) eco_metal_gds GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD)
+	mkdir -p $(SIGNOFF_LEVELS_DIR)
+	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix signoff_level_,$(LEVELS))
 	failed=""; \
-	signoff run signoff/kuduro_mcd.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd"; \
-	$(MAKE) scan_sim xcheck xcheck_routed equiv views check_views grt_check BUILD=$(BUILD) || failed="$$failed base_checks"; \
-	signoff run signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start $(SIGNOFF_FLAGS) \
-	    || failed="$$failed kuduro_mcd_eco"; \
-	$(MAKE) eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
-	    || failed="$$failed eco_checks"; \
-	signoff run signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start \
-	    $(SIGNOFF_FLAGS) || failed="$$failed kuduro_mcd_eco_metal"; \
-	$(MAKE) eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
-	    eco_metal_views eco_metal_check_views \
-	    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD) || failed="$$failed eco_metal_checks"; \
-	signoff run signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD) $(SIGNOFF_FLAGS) \
-	    || failed="$$failed kuduro_mcd_135"; \
-	$(MAKE) scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD) \
-	    || failed="$$failed grade_checks"; \
-	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all four levels and their checks passed"
+	for level in $(LEVELS); do \
+	    for part in signoff checks; do \
+	        result=$$(cat $(SIGNOFF_LEVELS_DIR)/$$level.$$part 2>/dev/null || echo missing); \
+	        echo "$$level $$part: $$result"; \
+	        test "$$result" = pass || failed="$$failed $$level.$$part"; \
+	    done; \
+	done; \
+	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all six levels and their checks passed"
+
+# one level's sign-off, then the project's checks of it; each part leaves pass or fail in the levels' folder
+# $(1) level, $(2) sign-off's arguments, $(3) make's targets and variables for the checks
+define signoff_level_rule
+.PHONY: signoff_level_$(1)
+signoff_level_$(1):
+	mkdir -p $(SIGNOFF_LEVELS_DIR)
+	rm -f $(SIGNOFF_LEVELS_DIR)/$(1).signoff $(SIGNOFF_LEVELS_DIR)/$(1).checks
+	if signoff run $(2) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LEVELS_DIR)/$(1).signoff.log 2>&1; \
+	    then echo pass; else echo fail; fi > $(SIGNOFF_LEVELS_DIR)/$(1).signoff
+	tail -3 $(SIGNOFF_LEVELS_DIR)/$(1).signoff.log
+	if $(MAKE) -j1 $(3) > $(SIGNOFF_LEVELS_DIR)/$(1).checks.log 2>&1; \
+	    then echo pass; else echo fail; fi > $(SIGNOFF_LEVELS_DIR)/$(1).checks
+	echo "$(1): sign-off $$$$(cat $(SIGNOFF_LEVELS_DIR)/$(1).signoff), checks $$$$(cat $(SIGNOFF_LEVELS_DIR)/$(1).checks)"
+endef
+
+$(eval $(call signoff_level_rule,kuduro_mcd,signoff/kuduro_mcd.toml -D build=$(BUILD),\
+    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures BUILD=$(BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_eco,\
+    signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start,\
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check \
+    ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_eco_metal,\
+    signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start,\
+    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
+    eco_metal_views eco_metal_check_views eco_metal_masks \
+    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135,\
+    signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD),\
+    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135_eco,\
+    signoff/kuduro_mcd_135_eco.toml -D build=$(GRADE_ECO_BUILD) -D start=$(GRADE_ECO_BUILD)/start,\
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check \
+    GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_BASE=$(GRADE_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135_eco_metal,\
+    signoff/kuduro_mcd_135_eco_metal.toml -D build=$(GRADE_ECO_METAL_BUILD) -D start=$(GRADE_ECO_METAL_BUILD)/start,\
+    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
+    eco_metal_views eco_metal_check_views eco_metal_masks \
+    GRADE=135 BUILD=$(GRADE_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD) ECO_METAL_BASE=$(GRADE_BUILD) \
+    ECO_BUILD=$(GRADE_ECO_BUILD)))
 
 # the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
 .PHONY: clock_figures power_breakdown eco_power_breakdown
@@ -468,7 +528,7 @@ eco_base_sim: eco_rtl
 # the functional ECO's layout, a script on the base's routed database
 ECO_BUILD ?= build/eco_layout
 ECO_BASE ?= $(BUILD)
-ECO_TOP = kuduro_mcd_eco
+ECO_TOP ?= kuduro_mcd_eco
 # hold margin on the ECO's global routes: the base's routed paths read from 0.097 ns up there
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.5
@@ -482,7 +542,12 @@ eco_synth: $(ECO_BUILD)/synth/synth.v
 eco_start: $(ECO_BUILD)/start/route.odb
 eco_patch: $(ECO_BUILD)/patch/patch.tcl
 eco_route: $(ECO_BUILD)/route/route.odb
-eco_gds: $(ECO_BUILD)/gds/$(ECO_TOP).gds
+eco_gds: $(ECO_BUILD)/gds/$(ECO_TOP).gds $(ECO_DESIGN)
+
+# the grade's revisions: the ECO's design description with the grade's pixel clock, for sign-off
+$(ECO_BUILD)/design.json $(ECO_METAL_BUILD)/design.json: $(ECO_DIR)/signoff_design.json flow/grade_design.py
+	mkdir -p $(@D)
+	python3 flow/grade_design.py $(ECO_DIR)/signoff_design.json $(PIX_PERIOD_NS) > $@
 
 # the patched RTL through the base's synthesis script
 $(ECO_BUILD)/synth/inputs.sha: FORCE
@@ -586,7 +651,7 @@ eco_signoff_quick: $(ECO_BUILD)/gds/$(ECO_TOP).gds
 # only connections changed, and routed again on the touched nets alone below Metal5
 ECO_METAL_BUILD ?= build/eco_metal
 ECO_METAL_BASE ?= $(BUILD)
-ECO_METAL_TOP = kuduro_mcd_eco_metal
+ECO_METAL_TOP ?= kuduro_mcd_eco_metal
 # LINK_TWO_BIN's flop stands by the upper neighbours' stage 2 registers, whose qualification it feeds
 ECO_METAL_NEAR ?= u_regs.link_two_bin_q=u_linker.s2_up_ok
 # the stage 2 registers end the loop's failing paths of the metal-only run record, so the change's cone into them
@@ -598,7 +663,7 @@ ECO_METAL_CRITICAL ?= u_linker.s2_*
 eco_metal_start: $(ECO_METAL_BUILD)/start/route.odb
 eco_metal_patch: $(ECO_METAL_BUILD)/patch/patch.tcl
 eco_metal_route: $(ECO_METAL_BUILD)/route/route.odb
-eco_metal_gds: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
+eco_metal_gds: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds $(ECO_METAL_DESIGN)
 
 # the base's routed layout and netlists, and the patched RTL's synthesized netlist, which the revision shares
 # with the ECO revision
@@ -616,12 +681,13 @@ $(ECO_METAL_BUILD)/start/route.odb: $(ECO_METAL_BUILD)/start/inputs.sha
 # connection edits: the changed registers' cones as spare gates, and the new registers on spare flops
 $(ECO_METAL_BUILD)/patch/inputs.sha: $(ECO_METAL_BUILD)/start/route.odb FORCE
 	@$(STAMP) $@ $(ECO_METAL_BUILD)/start/inputs.sha flow/eco_metal_patch.py flow/eco_patch.py flow/net_shapes.py \
-	    flow/wiring_diff.py -- $(ECO_METAL_NEAR) $(ECO_METAL_CRITICAL)
+	    flow/wiring_diff.py -- $(ECO_METAL_NEAR) $(ECO_METAL_CRITICAL) $(ECO_METAL_ARGS)
 
 $(ECO_METAL_BUILD)/patch/patch.tcl: $(ECO_METAL_BUILD)/patch/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/eco_metal_patch.py --base $(ECO_METAL_BUILD)/start/synth.v --patched $(ECO_METAL_BUILD)/synth/synth.v \
 	    $(foreach entry,$(ECO_METAL_NEAR),--near $(entry)) $(foreach entry,$(ECO_METAL_CRITICAL),--critical '$(entry)') \
+	    $(ECO_METAL_ARGS) \
 	    --routed $(ECO_METAL_BUILD)/start/route.v --def $(ECO_METAL_BUILD)/start/route.def --tcl $@ \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    > $(@D)/patch.log || (tail -5 $(@D)/patch.log; false)
@@ -668,6 +734,14 @@ $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds: $(ECO_METAL_BUILD)/route/route.odb 
 	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
+
+# the change's spares and rerouted nets over the base's spare cells and macros
+ECO_METAL_PICTURE ?= $(ECO_METAL_BUILD)/change.png
+.PHONY: eco_metal_picture
+eco_metal_picture: $(ECO_METAL_BUILD)/route/route.odb flow/spares_picture.py
+	python3 flow/spares_picture.py --def $(ECO_METAL_BUILD)/route/route.def --out $(ECO_METAL_PICTURE) \
+	    --used $(ECO_METAL_BUILD)/patch/patch.log --nets $(ECO_METAL_BUILD)/route/touched_nets.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
 # the layers on which the revision's GDS differs from the base's; only the routing layers below Metal5 may
 .PHONY: eco_metal_masks

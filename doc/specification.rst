@@ -987,17 +987,79 @@ against 81.5 mW. The 120 MHz block's drop of 0.19% (2.28 mV) at 71.5 mW
 scales to 0.21% at 80.4 mW, against the 3% limit; sign-off gives the
 grade 0.17%.
 
-Spare cells and the ECO revisions
----------------------------------
+Spare cells
+-----------
 
 The grade's spare groups follow the same plan and flow as the 120 MHz
-block's. The ECO and metal-only revisions are built on the 120 MHz layout,
-where LINK stays on the register tree, and are not graded. Timed at
-7.407 ns, both miss on the linker's SRAM reads (LINK's the worst), so they
-run at 120 MHz only. The grade has no ECO revision. One at 135 MHz would be
-made on the grade's layout, with the new read-data registers among those
-that set the linker branch's lead and, in a metal-only form, the MUX2 ahead
-of each in the read's budget.
+block's: 1,533 gates and 69 flops, with eight flops in LINK's groups along
+its data pins.
+
+LINK_TWO_BIN on the speed grade
+-------------------------------
+
+The grade carries the ECO's change in the same two forms as the 120 MHz
+block: the all-layer revision ``kuduro_mcd_135_eco`` and the metal-only
+revision ``kuduro_mcd_135_eco_metal``. Each is made by the same stages as
+the 120 MHz revision of its form (``make GRADE=135 eco_gds`` and ``make
+GRADE=135 eco_metal_gds``), from the same patched RTL synthesized at
+7.407 ns, on the grade's released routed layout, which stays the grade's
+base. SRAMs, pins and the clock tree stay frozen, and the new flops join
+existing clock leaves and scan chains. The change goals are those of the
+120 MHz revisions: at most 150 cells added and 400 moved, and for the
+metal-only form no cell added, removed, moved or resized, with only Via1 to
+Via3 and Metal2 to Metal4 changed. Both are judged against the grade's
+limits, with power on the two-bin workload at 7.407 ns against 81.5 mW
+(1.21 mW is left on the grade).
+
+The change reaches the linker's SRAM reads through LINK's data bits 13,
+27, 41 and 55 (the strong flags of the row above), which the base's
+synthesis removed as unread. Each gets a new read-data register, so LINK's
+read gains four endpoints. The linker branch clocks LINK, SEG0 and SEG1
+0.52 ns ahead of the mean clock of the 112 registers whose data inputs
+their outputs drive, on the placement's estimate. Sign-off times the launch
+on the branch with the late derate and the capture on the register tree
+with the early one (5% each, about 0.19 ns in all), so the reads see 0.31 to
+0.42 ns of lead. The budget of LINK's new reads at the slow corner is
+below.
+
+================================== ======================== ========================
+Item                               All-layer revision       Metal-only revision
+================================== ======================== ========================
+Register of bits 13, 27, 41, 55    new sg13g2_sdfrbpq_1 on  spare flop of LINK's
+                                   the capture gate's       spare groups, on a
+                                   leaves of LINK's other   register-tree leaf
+                                   read-data registers
+Hold of the value                  capture gate             spare MUX2 ahead of the
+                                                            flop, selected by the
+                                                            capture gate's enable
+Clock at LINK (late)               1.68 ns                  1.68 ns
+Clock at the register (early)      2.02 ns                  2.00 to 2.03 ns
+Lead after the derates             0.34 ns                  0.33 to 0.35 ns
+Access time at the layout's load   6.80 ns                  6.80 ns
+After the data pin                 wire only                MUX2, 0.22 ns, and up
+                                                            to 92 um of wire
+Setup and uncertainty              0.32 and 0.25 ns         0.31 and 0.25 ns
+Left                               0.21 ns                  0.15 ns
+================================== ======================== ========================
+
+In the all-layer form the new registers take the clock of the leaves that
+they join, which belong to the set that the tree stage balanced the lead
+against, so their lead is that of LINK's other read-data registers. In the
+metal-only form they are spare flops, whose data inputs are tied in the base,
+so the tree stage did not count them, and they are timed against the lead
+as it stands. LINK's spare groups lie along its data pins on the register
+tree, and their flops' clock arrives between 0.04 ns before and 0.01 ns
+after the mean clock of the 112 registers that set the lead (2.27 ns, on the
+flow's extraction at the slow corner). SEG0's and SEG1's reads are not
+changed by either form.
+
+In the metal-only form the read-data registers and their MUX2 choose their
+spares before every other register and gate of the change, so that LINK's
+spare groups serve them, and LINK's outputs drive their wires to the MUX2
+without a hop buffer. Loads from 75 um of an x1 spare take a strong spare
+buffer up to 200 um from the driver (100 and 150 um on the 120 MHz block).
+The reasons and the runs that set these values are in the grade's ECO run
+record.
 
 Unit boundaries
 ===============

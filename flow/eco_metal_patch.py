@@ -193,6 +193,9 @@ def main():
                         help="registers whose fan-in cone in the change takes the strong buffers first")
     parser.add_argument("--near", action="append", default=[],
                         help="NEW=REGISTER: the new register stands by that register of the routed design")
+    parser.add_argument("--read-data-first", action="store_true",
+                        help="the new registers fed from a macro's output, and their hold multiplexers, take their "
+                             "spares before every other register and gate, and a macro's output takes no hop buffer")
     args = parser.parse_args()
 
     change = Change(args.base, args.patched, args.routed, args.lef)
@@ -347,6 +350,21 @@ def main():
             return ports[value]
         return None
 
+    def hold_mux(index):
+        data = flops[index]["data"]
+        if data[0] == "new" and driver_of.get(data[1], ("",))[0] == "slot" \
+                and slots[driver_of[data[1]][1]]["master"] == MUX:
+            return driver_of[data[1]]
+        return None
+
+    def macro_data(index):
+        data = flops[index]["data"]
+        if hold_mux(index) is not None:
+            data = slots[hold_mux(index)[1]]["inputs"]["A1"]
+        if data[0] == "routed" and routed.cells[data[1][0]][0].startswith("RM_"):
+            return data
+        return None
+
     def neighbours(key, where):
         if key[0] == "slot" and "beside" in slots[key[1]]:
             return [where[slots[key[1]]["beside"]]] if slots[key[1]]["beside"] in where else []
@@ -357,12 +375,8 @@ def main():
             # a register fed straight from a macro's output stays by that pin, which gives its data late; any
             # other stands by the logic that it feeds
             flop = flops[key[1]]
-            data = flop["data"]
-            if data[0] == "new" and driver_of.get(data[1], ("",))[0] == "slot" \
-                    and slots[driver_of[data[1]][1]]["master"] == MUX:
-                data = slots[driver_of[data[1]][1]]["inputs"]["A1"]
-            macro_fed = data[0] == "routed" and routed.cells[data[1][0]][0].startswith("RM_")
-            if macro_fed:
+            data = macro_data(key[1])
+            if data is not None:
                 return [fixed_place(data)]
             if register_name(flop["name"]) in near:
                 return [near[register_name(flop["name"])]]
@@ -391,6 +405,16 @@ def main():
                     position[key] = mean(found)
 
     keys = [("flop", index) for index in range(len(flops))] + [("slot", index) for index in range(len(slots))]
+    # At 135 MHz a macro's read into a spare flop has about 0.3 ns beside the multiplexer, so these registers
+    # and their multiplexers choose first, and the spares by the macro's data pins go to them.
+    if args.read_data_first:
+        first = []
+        for index in range(len(flops)):
+            if macro_data(index) is not None:
+                first.append(("flop", index))
+                if hold_mux(index) is not None:
+                    first.append(hold_mux(index))
+        keys = first + [key for key in keys if key not in first]
     position = {}
     settle(position)
 
@@ -528,6 +552,9 @@ def main():
     for reference in sorted(takers_of, key=str):
         start = driver_place(reference)
         if start is None:
+            continue
+        # a macro's output drives its wire to the read-data multiplexer faster than a buffer would
+        if args.read_data_first and reference[0] == "routed" and routed.cells[reference[1][0]][0].startswith("RM_"):
             continue
         crowded = False
         if reference[0] == "routed":

@@ -1,0 +1,133 @@
+# the 135 MHz grade's metal-only revision: the ECO's change made on the grade's routed layout with its spare cells
+include = ["signoff/kuduro_mcd_135.limits.toml", "signoff/kuduro_mcd.power.toml"]
+name = "kuduro_mcd_135_eco_metal"
+design = "$design_json"
+
+[vars]
+# the pixel clock period of both modes\' constraints
+pix_period = "7.407"
+# the ECO's design.json with the grade's pixel clock, written by the grade's make (flow/grade_design.py)
+design_json = "$build/design.json"
+build = "build/kuduro_mcd_135_eco_metal"
+start = "build/kuduro_mcd_135_eco_metal/start"
+
+[files]
+synth = "$build/synth/synth.v"
+def = "$build/route/route.def"
+gds = "$build/gds/kuduro_mcd_135_eco_metal.gds"
+
+# Only connections change: the base's cells, fill and places stay, the change's gates and registers are
+# spares of the base, and the grid's masks are held.
+[frozen]
+start = "$start/route.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# functional mode: scan_mode and scan_en low
+[[mode]]
+name = "func"
+sdc = ["constraints/kuduro_mcd_func.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
+
+# scan shift: both clocks at 25 MHz, scan_mode and scan_en high
+[[mode]]
+name = "shift"
+sdc = ["constraints/kuduro_mcd_shift.sdc"]
+vars = { PIX_PERIOD_NS = "$pix_period" }
+
+# line buffers, LINK and NMS rows; the fast view is characterised at -55 C against the cells' -40 C
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# segment table
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan ports in functional mode, at the shift budget's share of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# functional ports keep their budgets at the shift clocks
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mask_*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q"]
+reason = "four-phase request from the clk_reg front end into clk_pix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_pix_q"]
+reason = "acknowledge from the clk_pix register file back to the clk_reg front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write_hold_q", "u_regs.addr_hold_q", "u_regs.wdata_hold_q"]
+reason = "held by the clk_reg front end while the request is high, and loaded on the pixel side by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_pix_q"]
+reason = "held by the pixel side while the acknowledge is high, and loaded by the front end on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "raw resets, released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, and the resets are held inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# The kit's extra rules run on one core and took over 52 minutes on this 3.6 mm2 die without finishing.
+# With over 10,000 cells the block is checked as at a release, on the main rules alone.
+[decks]
+extra_rules = false
