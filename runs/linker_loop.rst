@@ -181,6 +181,9 @@ whose read data both sides share. ``make ... linker_loop_proofs`` runs
   correspondence by induction, then interpolation and PDR). The segment
   unit alone is proved with its merge tables held in registers that load at
   a row end, as ``last_loser`` and ``last_winner`` do in every version.
+- Where the plain miter is undecided, ``tests/linker_loop/relation.py``
+  builds the same miter and proves a relation between the two versions'
+  registers together with the outputs' equality (below).
 
 ======================  =============================  ===================  ==============================
 Change                  Check                          Method               Result
@@ -188,6 +191,8 @@ Change                  Check                          Method               Resu
 cc4832e to fa8604c      segment unit                   induction            proved, 7 s
 cc4832e to fa8604c      whole linker                   induction            undecided (out of time,
                                                                             720 s)
+cc4832e to fa8604c      whole linker, relation on the  induction with       proved, 257 s
+                        pending tables                 relation
 fa8604c to dc6f3fa      dc6f3fa netlist against        equivalence checker  equivalent, 4 s
                         fa8604c RTL
 fa8604c to dc6f3fa      dc6f3fa netlist against its    equivalence checker  equivalent, 2 s
@@ -197,6 +202,10 @@ dc6f3fa to 2c0e39a      segment unit, 2c0e39a's with   induction            unde
                         linker wires them
 dc6f3fa to 2c0e39a      whole linker, clock gates by   induction            undecided (out of time,
                         their function                                      720 s)
+dc6f3fa to 2c0e39a      segment unit as above,         induction with       proved, 26 s
+                        relation on the merge order    relation
+dc6f3fa to 2c0e39a      whole linker as above,         induction with       proved, 280 s
+                        relation on the merge order    relation
 2c0e39a to 75df327      75df327 netlist against        equivalence checker  equivalent, 2 s
                         2c0e39a RTL, and against its
                         own RTL
@@ -210,15 +219,117 @@ Two inputs must fail and do. The ECO netlist with ``link_two_bin`` tied to
 unit that leaves the winner's own merge in ``apply_todo``, so that it is
 applied twice, gives the miter a counterexample in frame 11.
 
-So the clock gates of dc6f3fa, the freeze and the ECO with its bit clear
-are proved cycle-exact, and of fa8604c's change the merge order is. Three
-proofs stay undecided and are listed misses: the redirect change of
-fa8604c at the linker's ports, and both checks of 2c0e39a. In the whole
-linker, register correspondence merged only 342 of 4,890 latches, because
-fa8604c may still redirect an entry that a row end has just cleared, so
-the two versions' tables differ in entries that nothing reads. Earlier
-tries with 900 s of PDR per proof ended the same way (frames 10 and 5).
-Neither version is shown to differ, and the benches below cover them.
+So every change is proved cycle-exact: the clock gates of dc6f3fa, the
+freeze and the ECO with its bit clear by register correspondence,
+fa8604c's merge order by the plain miter, and fa8604c's redirect change
+and 2c0e39a's change through the relations below. The three plain miters
+of the last two stay undecided and are listed misses. In the whole linker of fa8604c, register
+correspondence merged only 342 of 4,890 latches, because fa8604c may still
+redirect an entry that a row end has just cleared, so the two versions'
+tables differ in entries that nothing reads. In 2c0e39a the tables are
+those of dc6f3fa, and it is the merge order's registers that do not
+correspond. Earlier tries with 900 s of PDR per proof ended the same way
+(frames 10 and 5).
+
+Relations between versions
+--------------------------
+
+A register that both versions name is asserted equal, as an output would
+be. The registers that differ are named in a relation
+(``tests/cases/linker_loop/relation_cc_fa.sv``, ``relation_segment_dc_2c.sv``
+and ``relation_dc_2c.sv``, the last two through
+``segment_order_relation.sv``), whose assertions take their place.
+``relation.py`` makes all of these registers visible in the miter, and SBY
+proves the relation and the outputs' equality together by k-induction in
+Yices, with a length of 3 and no assumptions, beside a base case from
+reset. A register that is neither paired by name nor named by the relation
+is left free and listed in ``registers.txt`` in the check's folder. Only
+``s4_redirect`` of fa8604c is.
+
+cc4832e (first) to fa8604c, whole linker:
+
+===================================  ==========================================================
+Register                             Relation
+===================================  ==========================================================
+``pend_valid``, ``pend_count``,      Equal. The count is at most 32, and the valid entries are
+``last_valid``                       exactly those below it.
+``pend_winner``                      Equal in every entry whose ``pend_valid`` bit is set.
+``last_winner``                      Equal in every entry whose ``last_valid`` bit is set.
+``u_segment.apply_todo``,            Equal. ``apply_todo`` lies within ``last_valid``.
+``apply_open``, ``apply_winner``
+``u_segment.apply_same`` of          For each entry, ``apply_todo`` and ``apply_open`` and a
+fa8604c                              ``last_winner`` equal to ``apply_winner``, which is the
+                                     vector that cc4832e computes in the cycle.
+``s4_redirect`` of fa8604c           Free.
+Every other register                 Equal.
+===================================  ==========================================================
+
+An entry is taken at ``pend_count``, and its loser and winner are both
+written then, so an invalid winner is overwritten before it becomes valid.
+Every reader masks the tables with their valid flags: both translations,
+the redirect match, and the segment unit, whose list ``apply_todo`` is
+loaded from the same flags as ``last_valid``. fa8604c takes the redirect
+match from the table of the cycle before, which differs from that of
+cc4832e only where the table changed in that cycle. After a row end it may
+redirect entries that were just cleared, which are invalid. After a merge
+it misses the entry just taken, or redirects one that the merge has
+already redirected, and either entry already holds the new winner, because
+a merge takes the left label and keeps ``s5_label``. The relation is
+inductive in two cycles, since ``s4_redirect`` is left free and is set by
+the cycle before.
+
+dc6f3fa (first) to 2c0e39a, registers of ``u_segment``:
+
+======================================  ==========================================================
+Register                                Relation
+======================================  ==========================================================
+``apply_active``, ``apply_winner``      Equal.
+``apply_todo``, ``apply_same``          Equal while ``apply_own`` of 2c0e39a is clear. While it
+                                        is set, ``apply_todo`` of dc6f3fa is that of 2c0e39a with
+                                        the entry of ``apply_first`` added, and ``apply_same`` of
+                                        dc6f3fa is that entry and every entry of 2c0e39a's
+                                        ``apply_todo`` whose winner is ``apply_winner``.
+                                        ``apply_same`` of 2c0e39a is then empty.
+``apply_own``, ``apply_first`` of       While ``apply_own`` is set, ``apply_active`` is set and
+2c0e39a                                 ``apply_first`` holds one entry, below every entry of
+                                        ``apply_todo``. ``apply_first`` is free otherwise.
+Every other register                    Equal, the linker's tables included.
+======================================  ==========================================================
+
+After a winner's read, dc6f3fa holds every merge into that winner in
+``apply_same``, its own entry included. 2c0e39a has instead moved its own
+entry from ``apply_todo`` to ``apply_first`` and set ``apply_own``, and finds
+the others a cycle later. In that next cycle both read the loser of the
+winner's own entry, and from then on their registers are equal. The
+segment unit alone reads the tables held by the wrapper, and the whole
+linker reads ``last_winner``, asserted equal in full. The relation is
+inductive in one step, with the clock gates modelled as well.
+
+Nothing was reduced for these proofs. The tables keep their 32 entries and
+9-bit labels, and every register of both versions is in the induction. What
+they leave out is what every sequential proof here leaves out: the SRAM
+macros' contents (their pins are compared, their read data is shared and
+free), scan (held off), the clock gate cell itself (modelled by its
+function in the linker check of 2c0e39a), and for the segment unit alone
+the linker around it (tables loaded from free inputs at a row end,
+``row_merges`` free).
+
+Each relation fails on a copy that breaks it, with a counterexample from
+reset. A copy of fa8604c that never redirects pending entry 0
+(``rel_linker_stale``) leaves a stale winner in a valid entry, and the
+relation's winner assertion fails in step 9 (14 s). The plain miter, run
+once by hand on the same copy with 300 s of PDR, found the outputs apart
+in frame 15 after 442 s, so that copy differs at the ports as well. The
+broken segment copy above fails the merge-order relation in step 3 alone
+(4 s), and in step 17 of the clock-gate model inside 2c0e39a's linker
+(28 s).
+
+The relation rows and these failures come from a later run of ``make
+linker_loop_proofs THREADS=4`` with the relation checks added, which runs
+the sequential proofs side by side in three lanes and took 22 min 45 s in
+all. In that run the three plain miters ended undecided again with 600 s
+of PDR (906 s in frame 10, 632 s in frame 5, and 1,330 s out of time), and
+every other check gave the same result as in the table.
 
 The equivalence checker was also tried on the two changes whose registers
 do not correspond. It ended without an answer (exit 2) on both: for
@@ -336,8 +447,9 @@ and not this record's timing of the copied databases as in the rows above.
 Failed and not run
 ==================
 
-- Three proofs are undecided (above): cc4832e to fa8604c at the linker's
-  ports, and dc6f3fa to 2c0e39a for the segment unit and the linker.
+- Three plain miters are undecided (above): cc4832e to fa8604c at the
+  linker's ports, and dc6f3fa to 2c0e39a for the segment unit and the
+  linker. The same three changes are proved with the relations.
 - cc4832e and fa8604c were not synthesized as a whole top, and no version
   before the freeze was placed or routed.
 - The older commits' own top testbench runs fail for want of their cases,

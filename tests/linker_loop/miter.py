@@ -43,7 +43,7 @@ def local(name):
 TABLES = ("merge_loser", "merge_winner")
 
 
-def wrapper(ports, tables):
+def wrapper(ports, tables, observed=(), relation=None, links=()):
     inputs = [(name, width) for name, (direction, width) in ports.items() if direction == "input"]
     held = [(name, width) for name, width in inputs if tables and local(name) in TABLES]
     lines = ["module check ("]
@@ -75,12 +75,22 @@ def wrapper(ports, tables):
             return driven[local(name)]
         return local(name) + ("_table" if (name, width) in held else "")
 
+    for name, width in observed:
+        lines.append(f"  logic [{width - 1}:0] {name.replace('.', '__')};")
+    if observed:
+        lines.append("")
     lines.append("  // reset in the first cycle, functional mode throughout")
     lines.append("  miter u_miter (")
     lines.append(",\n".join(f"    .\\{name} ({source(name, width)})" for name, width in inputs) + ",")
+    lines.extend(f"    .\\{name} ({name.replace('.', '__')})," for name, _ in observed)
     lines.append("    .trigger()")
     lines.append("  );")
     lines.append("")
+    if relation:
+        lines.append(f"  {relation} u_relation (")
+        lines.append(",\n".join(f"    .{port} ({signal})" for port, signal in links))
+        lines.append("  );")
+        lines.append("")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -165,4 +175,9 @@ write_aiger -zinit -B {out}/miter.aig
 
 
 if __name__ == "__main__":
-    main()
+    # a crash is no answer, never a difference
+    try:
+        main()
+    except Exception as error:
+        print(f"no answer: {error}")
+        sys.exit(2)

@@ -40,6 +40,21 @@ check() {
   printf '%-22s %-5s exit %-2s %5d s  %s\n' "$name" "$outcome" "$status" $((SECONDS - start)) "$verdict"
 }
 
+# the sequential proofs run side by side, each line printed at the end; one thread is kept for the
+# base case that every induction runs beside it
+lanes=$((${THREADS:-4} > 1 ? ${THREADS:-4} - 1 : 1))
+launched=()
+
+launch() {
+  local name=$1
+  while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do
+    wait -n
+  done
+  launched+=("$name")
+  rm -f "$out/$name.line"
+  check "$@" > "$out/$name.line" &
+}
+
 # netlists and references of the unit, wrappers as boxes
 for version in fa8604c dc6f3fa 2c0e39a 75df327 eco; do
   tools/linker_loop.sh candidate "$src/$version" "$out/unit_$version/candidate" > /dev/null 2>&1
@@ -62,25 +77,70 @@ check eco_off_vs_75df327  pass equiv eco_off_vs_75df327 75df327 eco link_two_bin
 check eco_on_vs_75df327   fail equiv eco_on_vs_75df327 75df327 eco link_two_bin=1
 
 # registers do not correspond: miters of the RTL, proved by induction
-check seq_segment_cc_fa   pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_cc_fa" \
+launch seq_segment_cc_fa   pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_cc_fa" \
   --gold $(files cc4832e $segment) --gold-top linker_segment \
   --gate $(files fa8604c $segment) --gate-top linker_segment --tables-at-row-end
-check seq_linker_cc_fa    pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_linker_cc_fa" \
+launch seq_linker_cc_fa    pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_linker_cc_fa" \
   --gold $(files cc4832e $unit) --gate $(files fa8604c $unit)
-check seq_segment_dc_2c   pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_dc_2c" \
+launch seq_segment_dc_2c   pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_dc_2c" \
   --gold $(files dc6f3fa $segment) --gold-top linker_segment \
   --gate $(files 2c0e39a $segment) $cases/segment_tables.sv --gate-top segment_tables --tables-at-row-end
-check seq_linker_dc_2c    pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_linker_dc_2c" --clock-gates --gold-tables-in-segment \
+launch seq_linker_dc_2c    pass python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_linker_dc_2c" --clock-gates --gold-tables-in-segment \
   --gold $(files dc6f3fa $unit) $cases/clock_gate_model.sv --gate $(files 2c0e39a $unit) $cases/clock_gate_model.sv
 
 # a broken copy must fail: the winner's own merge left in the list, so it is applied twice
 mkdir -p "$out/broken"
 sed 's/apply_todo <= apply_todo & ~todo_first;/apply_todo <= apply_todo;/' "$src/2c0e39a/rtl/linker_segment.sv" \
   > "$out/broken/linker_segment.sv"
-check seq_segment_broken  fail python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_broken" \
+launch seq_segment_broken  fail python3 tests/linker_loop/miter.py --pdr-seconds $pdr --timeout $budget --out "$out/seq_segment_broken" \
   --gold $(files dc6f3fa $segment) --gold-top linker_segment \
   --gate "$src/2c0e39a/rtl/linker_join.sv" "$out/broken/linker_segment.sv" $cases/segment_tables.sv \
   --gate-top segment_tables --tables-at-row-end
+
+# registers do not correspond: the relation between them proved by induction with the outputs
+relation="python3 tests/linker_loop/relation.py --depth 3 --timeout $budget"
+launch rel_linker_cc_fa   pass $relation --out "$out/rel_linker_cc_fa" \
+  --relation $cases/relation_cc_fa.sv --gold $(files cc4832e $unit) --gate $(files fa8604c $unit)
+launch rel_segment_dc_2c  pass $relation --out "$out/rel_segment_dc_2c" \
+  --relation $cases/relation_segment_dc_2c.sv $cases/segment_order_relation.sv \
+  --gold $(files dc6f3fa $segment) --gold-top linker_segment \
+  --gate $(files 2c0e39a $segment) $cases/segment_tables.sv --gate-top segment_tables --gate-scope u_segment. \
+  --tables-at-row-end
+launch rel_linker_dc_2c   pass $relation --out "$out/rel_linker_dc_2c" --clock-gates --gold-tables-in-segment \
+  --relation $cases/relation_dc_2c.sv $cases/segment_order_relation.sv \
+  --gold $(files dc6f3fa $unit) $cases/clock_gate_model.sv --gate $(files 2c0e39a $unit) $cases/clock_gate_model.sv
+
+# copies that break the relation must fail from reset: deeper base case, same budget
+mutant="python3 tests/linker_loop/relation.py --depth 20 --timeout $budget"
+base="rtl/linker_join.sv rtl/linker_qualify.sv rtl/linker_readout.sv rtl/linker_translate.sv"
+
+# fa8604c that never redirects pending entry 0, so a valid winner goes stale
+sed 's/redirect\[index\] = pend_valid\[index\] & (pend_winner\[index\] == up_after_pend);/redirect[index] = pend_valid[index] \& (pend_winner[index] == up_after_pend) \& (index != 0);/' \
+  "$src/fa8604c/rtl/linker.sv" > "$out/broken/linker.sv"
+launch rel_linker_stale   fail $mutant --out "$out/rel_linker_stale" \
+  --relation $cases/relation_cc_fa.sv --gold $(files cc4832e $unit) \
+  --gate $(files fa8604c $base rtl/linker_segment.sv) "$out/broken/linker.sv"
+launch rel_segment_broken fail $mutant --out "$out/rel_segment_broken" \
+  --relation $cases/relation_segment_dc_2c.sv $cases/segment_order_relation.sv \
+  --gold $(files dc6f3fa $segment) --gold-top linker_segment \
+  --gate "$src/2c0e39a/rtl/linker_join.sv" "$out/broken/linker_segment.sv" $cases/segment_tables.sv \
+  --gate-top segment_tables --gate-scope u_segment. --tables-at-row-end
+launch rel_linker_broken  fail $mutant --out "$out/rel_linker_broken" --clock-gates --gold-tables-in-segment \
+  --relation $cases/relation_dc_2c.sv $cases/segment_order_relation.sv \
+  --gold $(files dc6f3fa $unit) $cases/clock_gate_model.sv \
+  --gate $(files 2c0e39a $base rtl/linker.sv) "$out/broken/linker_segment.sv" $cases/clock_gate_model.sv
+
+wait
+for name in "${launched[@]}"; do
+  if [ -s "$out/$name.line" ]; then
+    cat "$out/$name.line"
+  else
+    echo "$name no result  NOT AS EXPECTED"
+  fi
+  if ! grep -q "  as expected$" "$out/$name.line" 2>/dev/null; then
+    failures=$((failures + 1))
+  fi
+done
 
 echo "$failures not as expected"
 [ $failures -eq 0 ]
