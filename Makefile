@@ -379,34 +379,45 @@ $(eval $(call signoff_level_rule,kuduro_mcd,signoff/kuduro_mcd.toml -D build=$(B
     scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures BUILD=$(BUILD)))
 $(eval $(call signoff_level_rule,kuduro_mcd_eco,\
     signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start,\
-    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check \
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
     ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)))
 $(eval $(call signoff_level_rule,kuduro_mcd_eco_metal,\
     signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start,\
     eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
-    eco_metal_views eco_metal_check_views eco_metal_masks \
+    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
     ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)))
 $(eval $(call signoff_level_rule,kuduro_mcd_135,\
     signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD),\
     scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD)))
 $(eval $(call signoff_level_rule,kuduro_mcd_135_eco,\
     signoff/kuduro_mcd_135_eco.toml -D build=$(GRADE_ECO_BUILD) -D start=$(GRADE_ECO_BUILD)/start,\
-    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check \
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
     GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_BASE=$(GRADE_BUILD)))
 $(eval $(call signoff_level_rule,kuduro_mcd_135_eco_metal,\
     signoff/kuduro_mcd_135_eco_metal.toml -D build=$(GRADE_ECO_METAL_BUILD) -D start=$(GRADE_ECO_METAL_BUILD)/start,\
     eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
-    eco_metal_views eco_metal_check_views eco_metal_masks \
+    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
     GRADE=135 BUILD=$(GRADE_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD) ECO_METAL_BASE=$(GRADE_BUILD) \
     ECO_BUILD=$(GRADE_ECO_BUILD)))
 
 # the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
 .PHONY: clock_figures power_breakdown eco_power_breakdown
+define clock_figures_run
+	IN_ODB=$(1)/route/route.odb SDC=$(FUNC_SDC) SPEF_SLOW=$(1)/route/route_slow.spef \
+	    SPEF_FAST=$(1)/route/route_fast.spef $(PNR) flow/clock_figures.tcl > $(1)/route/clock_figures.log 2>&1 \
+	    || (tail -20 $(1)/route/clock_figures.log; false)
+	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(1)/route/clock_figures.log | tee $(1)/route/clock_figures.txt
+endef
+
+.PHONY: eco_clock_figures eco_metal_clock_figures
 clock_figures: $(BUILD)/route/route.odb flow/clock_figures.tcl
-	IN_ODB=$(BUILD)/route/route.odb SDC=$(FUNC_SDC) SPEF_SLOW=$(BUILD)/route/route_slow.spef \
-	    SPEF_FAST=$(BUILD)/route/route_fast.spef $(PNR) flow/clock_figures.tcl > $(BUILD)/route/clock_figures.log 2>&1 \
-	    || (tail -20 $(BUILD)/route/clock_figures.log; false)
-	grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $(BUILD)/route/clock_figures.log | tee $(BUILD)/route/clock_figures.txt
+	$(call clock_figures_run,$(BUILD))
+
+eco_clock_figures: $(ECO_BUILD)/route/route.odb flow/clock_figures.tcl
+	$(call clock_figures_run,$(ECO_BUILD))
+
+eco_metal_clock_figures: $(ECO_METAL_BUILD)/route/route.odb flow/clock_figures.tcl
+	$(call clock_figures_run,$(ECO_METAL_BUILD))
 
 # power by cell class and unit from a sign-off run (SIGNOFF_RUN: its output folder)
 SIGNOFF_RUN ?= build/signoff/$(TOP)
