@@ -754,13 +754,21 @@ eco_metal_picture: $(ECO_METAL_BUILD)/route/route.odb flow/spares_picture.py
 	    --used $(ECO_METAL_BUILD)/patch/patch.log --nets $(ECO_METAL_BUILD)/route/touched_nets.txt \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 
-# the layers on which the revision's GDS differs from the base's; only the routing layers below Metal5 may
+# the layers on which the revision's GDS differs from the base's; only Metal2 to Metal4 and Via1 to Via3 may, as the
+# revision's goal allows
 .PHONY: eco_metal_masks
 eco_metal_masks: $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds
 	python3 flow/mask_diff.py $(ECO_METAL_BASE)/gds/$(TOP).gds $(ECO_METAL_BUILD)/gds/$(ECO_METAL_TOP).gds \
-	    --map $(PLATFORM_DIR)/sg13g2.map --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 \
+	    --map $(PLATFORM_DIR)/sg13g2.map --allowed Via1 Metal2 Via2 Metal3 Via3 Metal4 \
 	    > $(ECO_METAL_BUILD)/gds/mask_diff.txt || (cat $(ECO_METAL_BUILD)/gds/mask_diff.txt; false)
 	cat $(ECO_METAL_BUILD)/gds/mask_diff.txt
+
+# the all-layer revision, whose new cells change Metal1 and the front-end layers, must fail the masks check
+.PHONY: eco_metal_masks_fault
+eco_metal_masks_fault: $(ECO_BUILD)/gds/$(ECO_TOP).gds
+	! python3 flow/mask_diff.py $(ECO_METAL_BASE)/gds/$(TOP).gds $(ECO_BUILD)/gds/$(ECO_TOP).gds \
+	    --map $(PLATFORM_DIR)/sg13g2.map --allowed Via1 Metal2 Via2 Metal3 Via3 Metal4 > $(ECO_BUILD)/gds/mask_fault.txt
+	grep "^Metal1 .*: changed" $(ECO_BUILD)/gds/mask_fault.txt
 
 eco_metal_signoff:
 	rm -rf $(ECO_METAL_BUILD)

@@ -907,8 +907,10 @@ figures of the answers are those of the grade's sign-off run with
      - The specification states that the grade has no ECO revision, and
        that one at 135 MHz would be made on the grade's layout with the
        new read-data registers in the lead's set and the MUX2 in the read
-       budget.
-     - None: no such revision is built.
+       budget. Release 1.4 builds both forms on the grade's layout, with
+       the budget of each form in the specification (cases G7 to G12).
+     - In release 1.3 none. Release 1.4: sign-off's slack check of both
+       revisions (0.205 and 0.151 ns).
    * - G4
      - The claim that the ECO revisions miss at 7.407 ns on LINK's read
        alone contradicts the plan's own figures, by which SEG0 and SEG1
@@ -946,3 +948,104 @@ lead's shrinking at the fast corner, the line-buffer and NMS reads under
 their two-cycle exception, the crossings and reset synchronisers at
 7.407 ns, the IR drop at 80 mW (0.21%), the power goal's arithmetic, and the
 gate copies' split at the SRAMs.
+
+LINK_TWO_BIN on the speed grade (release 1.4)
+=============================================
+
+The plan of the grade's two revisions, the specification's section LINK_TWO_BIN
+on the speed grade with the sections on the ECO revisions and the speed grade,
+was reviewed with only the requirements beside it. The reviewer recomputed the
+budgets from the kit's Liberty and LEF views and ran nothing on the design.
+The figures of the answers are those of the revisions' sign-off runs with
+``--record`` (``runs/signoff.csv``) and of the grade's ECO run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G7
+     - The lead figures do not agree. A mean capture clock of 2.27 ns and a
+       lead of 0.52 ns give 0.32 ns after the derates, not 0.34 ns, and
+       0.28 ns for spare flops 0.04 ns before the mean. The derate is given
+       as 0.19 ns here and 0.25 ns in the section Linker SRAM clock.
+     - medium
+     - The section now gives every figure of the budget on sign-off's basis
+       (derated, sign-off's extraction), taken from the worst new read of
+       each form in sign-off's report. The 0.52 ns lead is the placement's
+       estimate, and the spare flops' clock is compared on the flow's
+       extraction with the range of LINK's read-data registers, not with the
+       mean of all 112. The section Linker SRAM clock now gives 0.19 ns, 5%
+       of the routed latencies.
+     - Sign-off's slack check of ``kuduro_mcd_135_eco`` (0.205 ns) and
+       ``kuduro_mcd_135_eco_metal`` (0.151 ns).
+   * - G8
+     - The all-layer column adds up to 0.38 ns, not 0.21 ns, so 0.17 ns is
+       unaccounted for, and the metal-only column, recomputed, gives
+       +0.07 ns, or -0.10 ns with the missing term.
+     - medium
+     - The missing term is two inverters that the ECO's repair put between
+       LINK's pin and the new register (0.17 ns). The table now lists it,
+       and both columns add up to sign-off's slack. The metal-only read has
+       no such term, since LINK's pin drives the MUX2 directly, which the
+       read-data registers' first choice of spares keeps within about
+       100 um.
+     - As G7.
+   * - G9
+     - The spares' reach grows at the faster clock: buffers up to 200 um
+       from an x1 driver, with no bound on the groups that one driver feeds.
+       Two groups in opposite directions would give a NOR2_1 0.85 to 1.19 ns
+       of slew.
+     - medium
+     - None to the rule. The longer reach serves hops that had no strong
+       buffer within 150 um, one of which broke the slew limit at 0.84 ns
+       (run before), and the 75 um threshold serves an o21ai_1 whose two
+       loads at 98 and 122 um broke it at 0.61 ns (attempt 1). Sign-off's
+       slew, capacitance and fanout checks judge every pin of the revision,
+       and the change drives no SRAM input.
+     - Sign-off's electrical check of ``kuduro_mcd_135_eco_metal`` (19 of
+       19 items).
+   * - G10
+     - The metal-only goal allows Via1 to Via3 and Metal2 to Metal4 to
+       change, while the stages route on Metal1 to Metal4, and a cut back
+       wire could touch Metal5 or Via4.
+     - medium
+     - The masks check now allows only Via1 to Via3 and Metal2 to Metal4
+       (it allowed Metal1 too), and fails on the all-layer revision's GDS
+       (``make eco_metal_masks_fault``). Cuts are made below Metal5 only,
+       and the routing stage's wiring comparison and sign-off's frozen check
+       hold Via4, Metal5, TopVia1 and TopMetal1. Metal1 is unchanged on both
+       metal-only revisions.
+     - ``make eco_metal_masks`` on both metal-only revisions; sign-off's
+       frozen check.
+   * - G11
+     - Four new registers on the capture gate's leaves could put two on one
+       leaf of seven, which makes nine.
+     - low
+     - None: the ECO stage takes at most one new register a leaf, and only a
+       leaf of seven sinks or fewer, else eight (the specification now says
+       so). The grade's revision puts the four on four leaves.
+     - Sign-off's fanout check; the ECO log's register lines.
+   * - G12
+     - The 1.21 mW left is the base's margin on the plain workload, while
+       the revisions are judged on the two-bin workload, for which no base
+       figure is given.
+     - low
+     - The revisions' power is measured by sign-off on the two-bin workload:
+       80.40 mW (all-layer) and 80.42 mW (metal-only) against 81.5 mW. The
+       release notes give the power left on each level.
+     - Sign-off's power check of both revisions.
+
+Cases that passed: the fast-corner hold of the new reads (about 1.9 ns
+recomputed; 1.96 to 2.04 ns measured on the all-layer form, and 0.34 to
+0.38 ns on the metal-only form's hold loop through the MUX2), the SRAM
+inputs' hold under the lead, the access times, the MUX2's delay (0.22 ns),
+the setup of the scan flops, the delay line's step, the power and IR drop
+arithmetic, and the Metal2 pins of LINK's new data bits. The reviewer did
+not compute the capture enable's path to the MUX2 select pins, and did not
+count the spare MUX2 in LINK's groups. Both are covered by the sign-off
+runs of the metal-only revision.

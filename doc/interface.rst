@@ -83,6 +83,11 @@ Cycle counts are the same in both grades, so the mask latency and the
 record timing in cycles are unchanged and shorter in time by the ratio of
 the periods.
 
+Each grade has the LINK_TWO_BIN change in two revisions with the same ports
+and register map (CONTROL bit 0): ``kuduro_mcd_eco`` and
+``kuduro_mcd_eco_metal`` at 120 MHz, ``kuduro_mcd_135_eco`` and
+``kuduro_mcd_135_eco_metal`` at 135 MHz.
+
 Pixel input
 ===========
 

@@ -2,6 +2,84 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 of Kuduro-MCD delivers the LINK_TWO_BIN change on the 135 MHz
+grade, in the same two forms as on the 120 MHz block: the all-layer
+revision ``kuduro_mcd_135_eco`` and the metal-only revision
+``kuduro_mcd_135_eco_metal``. Both are made by the 120 MHz revisions'
+stages on the grade's routed database, which is release 1.3's layout
+rebuilt bit for bit, so the grade's released masks carry the metal-only
+revision. The four levels of release 1.3 are rebuilt bit for bit. Each of
+the six levels' sign-off runs with ``--record`` (``runs/signoff.csv``,
+commit RECORD_COMMIT) gives SIGNOFF PASS. RELEASE_RUN_SENTENCE
+
+What changed
+------------
+
+- The grade's revisions (``make GRADE=135 eco_gds eco_metal_gds``, in
+  ``build/kuduro_mcd_135_eco`` and ``build/kuduro_mcd_135_eco_metal``):
+  the ECO stages take the grade's routed database as their base and
+  synthesize the patched RTL at 7.407 ns. The metal-only patch takes three
+  settings for the grade alone: the read-data registers of LINK and their
+  MUX2 choose spares first, LINK's outputs take no hop buffer, and loads
+  from 75 um take a strong spare buffer up to 200 um from their driver
+  (the specification, section LINK_TWO_BIN on the speed grade; the
+  grade's ECO run record). With the changed script the 120 MHz metal-only
+  revision rebuilds bit for bit.
+- Sign-off configurations ``signoff/kuduro_mcd_135_eco.toml`` and
+  ``signoff/kuduro_mcd_135_eco_metal.toml``, under the grade's locked
+  limits, with both modes at 7.407 ns, the two-bin workload and a frozen
+  table against the grade's routed layout with the 120 MHz revisions' keep
+  lists and goals.
+- ``make signoff`` builds the six levels and judges three at a time, each
+  sign-off on four cores, with every project check of each level. The
+  masks check of the metal-only revisions allows only Via1 to Via3 and
+  Metal2 to Metal4 (it allowed Metal1 too), and fails on an all-layer
+  revision's GDS (``make eco_metal_masks_fault``). Each revision's clock
+  pins are counted (``make eco_clock_figures``, ``eco_metal_clock_figures``).
+- Finding g of the 1.3 review: the linker loop's three changes whose plain
+  miters stay undecided are proved by k-induction with a stated relation
+  between the two versions' registers, together with the outputs' equality
+  (linker loop record, section Proofs). Each relation fails on a copy that
+  breaks it.
+- Finding h: the README lists what is open, with where each is recorded.
+- Finding i: sign-off's drc ran with the kit's extra rules on the four
+  released GDS of release 1.3 (``signoff/drc_extra_rules.toml``, closure
+  record, section Extra DRC rules).
+
+Figures
+-------
+
+Each level's whole sign-off with ``--record`` (``runs/signoff.csv``). The
+revisions' power is on the two-bin workload.
+
+=====================================  ========  ========  ========  ========  ========  ========
+Figure                                 base      ECO       metal     grade     grade     grade
+                                                                               ECO       metal
+=====================================  ========  ========  ========  ========  ========  ========
+clk_pix period (ns)                    8.333     8.333     8.333     7.407     7.407     7.407
+Power (mW)                             71.47     71.57     71.58     80.29     80.40     80.42
+Power goal (mW)                        72.5      72.5      72.5      81.5      81.5      81.5
+Power left (mW)                        1.03      0.93      0.92      1.21      1.10      1.08
+Setup slack (ns)                       0.700     0.702     0.485     0.213     0.205     0.151
+Hold slack (ns)                        0.126     0.126     0.126     0.131     0.131     0.131
+IR drop                                0.19%     0.19%     0.19%     0.17%     0.17%     0.17%
+Cell area (mm2)                        1.025     1.026     1.025     1.028     1.029     1.028
+Clock pins over 0.25 ns (flow)         0         0         0         0         0         0
+=====================================  ========  ========  ========  ========  ========  ========
+
+Still open
+----------
+
+- A second change on a base with the known change applied was not placed.
+- Not run: density and fill, DRC and LVS inside the SRAMs, and the kit's
+  extra DRC rules on the grade's two revisions. EXTRA_DRC_OPEN
+- The listed misses below stand. Of the linker loop proofs, the three
+  plain miters stay undecided, and the same changes are proved with the
+  relations.
+
 Release 1.3
 ===========
 
@@ -166,8 +244,8 @@ Register clock latency, slow           2.84 ns     2.16 ns     2.16 ns     2.17 
 (sign-off)
 Clock pins over 0.25 ns (flow)         0           0           0           0
 Global route, tightest area            100%        99%         98%
-(``make grt_check``, ``make            (none above) (none      (none
-eco_grt_check``)                                   above)      above; 1.1
+(``make grt_check`` and                (none       (none       (none
+``eco_grt_check``)                     above)      above)      above; 1.1
                                                                ECO: 103%)
 =====================================  ==========  ==========  ==========  ============
 
@@ -406,8 +484,9 @@ Listed misses
 ============================================  ==============================================
 Miss                                          State
 ============================================  ==============================================
-Linker loop proofs                            three sequential proofs undecided
-                                              (linker loop record)
+Linker loop proofs                            three plain sequential miters undecided;
+                                              since release 1.4 the same changes are
+                                              proved with relations (linker loop record)
 Base run ``regs`` at both ``clk_reg``         fail on the ECO RTL in both simulators,
 phases, on the patched RTL                    because the base trace expects CONTROL to
 (``make eco_base_sim``)                       read 0; ``two_bin_regs`` covers the ECO

@@ -925,8 +925,9 @@ address, data and enable inputs are launched by the register tree, and the
 least setup slack among them at 7.407 ns, with no offset, was 1.76 ns (SEG0's
 write data). The offset moves that time to the reads. The branch shares
 only the clock port with the capture registers, so the 5% derates apply to
-both latencies in full (about 0.25 ns at the slow corner) where the register
-tree shared most of its path. On the grade's routed layout, at a lead of
+both latencies in full where the register tree shared most of its path.
+On the routed layout that is 5% of about 1.6 and 2.1 ns, or 0.19 ns at the
+slow corner. On the grade's routed layout, at a lead of
 0.52 ns (five delay buffers), the reads pass with 0.30 ns (LINK), 0.28 ns
 (SEG0) and 0.22 ns (SEG1), and the SRAM inputs keep 1.48 ns or more, on the
 flow's extraction.
@@ -1014,13 +1015,15 @@ limits, with power on the two-bin workload at 7.407 ns against 81.5 mW
 The change reaches the linker's SRAM reads through LINK's data bits 13,
 27, 41 and 55 (the strong flags of the row above), which the base's
 synthesis removed as unread. Each gets a new read-data register, so LINK's
-read gains four endpoints. The linker branch clocks LINK, SEG0 and SEG1
-0.52 ns ahead of the mean clock of the 112 registers whose data inputs
-their outputs drive, on the placement's estimate. Sign-off times the launch
-on the branch with the late derate and the capture on the register tree
-with the early one (5% each, about 0.19 ns in all), so the reads see 0.31 to
-0.42 ns of lead. The budget of LINK's new reads at the slow corner is
-below.
+read gains four endpoints. The clock tree stage sets the linker branch's
+lead against the mean clock of the 112 registers whose data inputs the
+three SRAMs' outputs drive (0.52 ns on the placement's estimate). Sign-off
+times the launch on the branch with the late derate and the capture on the
+register tree with the early one, and on the routed layout that leaves
+0.31 to 0.42 ns between LINK's or SEG1's clock and that of their
+read-data registers. The budget of LINK's new reads at the slow corner is
+below, in sign-off's terms (derated, sign-off's extraction) for the worst
+new read of each form.
 
 ================================== ======================== ========================
 Item                               All-layer revision       Metal-only revision
@@ -1032,34 +1035,52 @@ Register of bits 13, 27, 41, 55    new sg13g2_sdfrbpq_1 on  spare flop of LINK's
 Hold of the value                  capture gate             spare MUX2 ahead of the
                                                             flop, selected by the
                                                             capture gate's enable
+Worst read                         bit 13                   bit 55
 Clock at LINK (late)               1.68 ns                  1.68 ns
-Clock at the register (early)      2.02 ns                  2.00 to 2.03 ns
-Lead after the derates             0.34 ns                  0.33 to 0.35 ns
-Access time at the layout's load   6.80 ns                  6.80 ns
-After the data pin                 wire only                MUX2, 0.22 ns, and up
-                                                            to 92 um of wire
-Setup and uncertainty              0.32 and 0.25 ns         0.31 and 0.25 ns
+Clock at the register (early)      2.02 ns                  2.03 ns
+Lead                               0.34 ns                  0.35 ns
+Access time at the layout's load   6.79 ns                  6.80 ns
+After the data pin                 two inverters that       MUX2 and wire, 0.22 ns
+                                   repair put on the wire
+                                   to the register, 0.17 ns
+Setup                              0.34 ns                  0.33 ns
+Uncertainty                        0.25 ns                  0.25 ns
 Left                               0.21 ns                  0.15 ns
 ================================== ======================== ========================
 
-In the all-layer form the new registers take the clock of the leaves that
-they join, which belong to the set that the tree stage balanced the lead
-against, so their lead is that of LINK's other read-data registers. In the
-metal-only form they are spare flops, whose data inputs are tied in the base,
-so the tree stage did not count them, and they are timed against the lead
-as it stands. LINK's spare groups lie along its data pins on the register
-tree, and their flops' clock arrives between 0.04 ns before and 0.01 ns
-after the mean clock of the 112 registers that set the lead (2.27 ns, on the
-flow's extraction at the slow corner). SEG0's and SEG1's reads are not
-changed by either form.
+The other three new reads of the metal-only form have 0.21 to 0.22 ns,
+with leads of 0.33 to 0.35 ns and 0.17 ns after the pin. In the all-layer
+form the new registers take the clock of the leaves that they join, which
+belong to the set that the tree stage balanced the lead against, so their
+lead is that of LINK's other read-data registers. The stage puts at most
+one new register on a leaf, and only on a leaf of seven sinks or fewer
+(else eight), so no leaf goes over the kit's fanout limit. In the metal-only
+form the new registers are spare flops, whose data inputs are tied in the
+base, so the tree stage did not count them, and they are timed against the
+lead as it stands. LINK's spare groups lie along its data pins on the
+register tree, and on the flow's extraction their flops' clock arrives at
+2.23 to 2.28 ns, within the range of LINK's read-data registers (2.24 to
+2.32 ns), with LINK's own clock at 1.68 ns. SEG0's and SEG1's reads are not
+changed by either form. At the fast corner, on sign-off's parasitics, the
+all-layer form's new read-data registers hold with 1.96 to 2.04 ns, like
+LINK's other reads. The metal-only form's spare flops hold with 0.34 to
+0.38 ns, on the path through their MUX2, whose other input is the flop's
+own output.
 
 In the metal-only form the read-data registers and their MUX2 choose their
 spares before every other register and gate of the change, so that LINK's
 spare groups serve them, and LINK's outputs drive their wires to the MUX2
-without a hop buffer. Loads from 75 um of an x1 spare take a strong spare
-buffer up to 200 um from the driver (100 and 150 um on the 120 MHz block).
-The reasons and the runs that set these values are in the grade's ECO run
-record.
+without a hop buffer. Loads that lie more than 75 um from the spare or base
+gate that drives them take a strong spare buffer up to 200 um from that
+gate (100 and 150 um on the 120 MHz block). The change uses 224 spares (216
+gates, 97 of them hop buffers and 17 repeaters, and 8 flops), and routes
+433 nets again. The reasons and the runs that set these values are in the
+grade's ECO run record.
+
+Both revisions are judged by sign-off against the grade's limits. The
+all-layer form adds 128 cells, removes 65 and moves 1, and draws 80.40 mW
+on the two-bin workload. The metal-only form draws 80.42 mW, and the
+grade's masks change on Via1 to Via3 and Metal2 to Metal4 alone.
 
 Unit boundaries
 ===============

@@ -192,7 +192,7 @@ No.  Change                                                         WNS (ns)  TN
 13a  as 13, hops into the stage 2 registers' cone served first,     -0.172    -0.172
      the cone traced through flops
 13b  as 13a, the cone stopped at flops                              -0.346    -0.368
-14   16 a group                                                     route left a short in the register file
+14   16 a group; the route left a short in the register file        --        --
 15   12 a group, NAND2, NOR2 and AOI21 of x2 drive in the linker    +0.600    0         103 pins, 3
      groups, cut-back stubs lengthened to the minimum area                              fanout
 16   24 a group, a base gate over fanout 8 gives its new loads to   +0.512    0

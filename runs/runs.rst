@@ -143,6 +143,20 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --release
 86   243670a grade        sign-off,        0.213     0         0.131     150       0         2.980      closure
                           --release
+87   grade ECO, 34e01eb   sign-off,        0.205     0         0.131                        2.981      speed_grade_eco
+     scripts              slack only
+88   grade metal-only,    sign-off,        -0.280    -0.280    0.131                        2.980      speed_grade_eco
+     34e01eb scripts      slack only
+89   grade metal-only,    sign-off,        0.149     0         0.131                        2.980      speed_grade_eco
+     working tree         slack only
+90   grade metal-only,    sign-off,        0.033     0         0.131                        2.980      speed_grade_eco
+     working tree         slack only
+91   grade metal-only,    sign-off,        0.151     0         0.131                        2.980      speed_grade_eco
+     d59b705              slack only
+92   e5b7f75 grade ECO    sign-off,        0.205     0         0.131     145       0         2.981      speed_grade_eco
+                          --record
+93   e5b7f75 grade        sign-off,        0.151     0         0.131     --        0         2.980      speed_grade_eco
+     metal-only           --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -231,3 +245,11 @@ whole sign-off runs with ``--record``; their figures equal rows 66 to 68.
 Rows 85 and 86 are the base and the grade rebuilt by the release run of
 commit 243670a, whose figures equal rows 82 and 81; the ECO and metal-only
 revisions' figures in that run equal rows 83 and 84.
+
+Rows 87 to 93 are the grade's LINK_TWO_BIN revisions (the grade's ECO run
+record). Rows 87 and 88 are the released scripts run unchanged on the
+grade's database, rows 89 to 91 the metal-only attempts 1 to 3, timed by
+sign-off's slack and electrical checks, and rows 92 and 93 the whole
+sign-off runs with ``--record`` of both revisions, which pass. The ECO
+row's overflow is that of ``make eco_grt_check GRADE=135``. The rows of the
+release 1.4 run follow in the closure record.

@@ -31,6 +31,38 @@ kuduro_mcd_135,setup_slack_ns,0.213488
 kuduro_mcd_135,synth_cells,34237
 kuduro_mcd_135,timed_endpoints,43614
 kuduro_mcd_135,wire_length_um,3.09714e+06
+kuduro_mcd_135_eco,bench_mask_latency_cycles,10588
+kuduro_mcd_135_eco,bench_stream_cycles,78108
+kuduro_mcd_135_eco,cell_area_um2,1.02871e+06
+kuduro_mcd_135_eco,core_area_um2,3.51397e+06
+kuduro_mcd_135_eco,die_area_um2,3.59735e+06
+kuduro_mcd_135_eco,excepted_endpoints,3538
+kuduro_mcd_135_eco,exceptions,18
+kuduro_mcd_135_eco,hold_slack_ns,0.130581
+kuduro_mcd_135_eco,max_delays_ns,7.407
+kuduro_mcd_135_eco,multicycles,3
+kuduro_mcd_135_eco,period_ns,7.407
+kuduro_mcd_135_eco,power_mw,80.4044
+kuduro_mcd_135_eco,setup_slack_ns,0.205048
+kuduro_mcd_135_eco,synth_cells,34242
+kuduro_mcd_135_eco,timed_endpoints,43648
+kuduro_mcd_135_eco,wire_length_um,3.11639e+06
+kuduro_mcd_135_eco_metal,bench_mask_latency_cycles,10588
+kuduro_mcd_135_eco_metal,bench_stream_cycles,78108
+kuduro_mcd_135_eco_metal,cell_area_um2,1.0277e+06
+kuduro_mcd_135_eco_metal,core_area_um2,3.51397e+06
+kuduro_mcd_135_eco_metal,die_area_um2,3.59735e+06
+kuduro_mcd_135_eco_metal,excepted_endpoints,3536
+kuduro_mcd_135_eco_metal,exceptions,18
+kuduro_mcd_135_eco_metal,hold_slack_ns,0.130668
+kuduro_mcd_135_eco_metal,max_delays_ns,7.407
+kuduro_mcd_135_eco_metal,multicycles,3
+kuduro_mcd_135_eco_metal,period_ns,7.407
+kuduro_mcd_135_eco_metal,power_mw,80.4156
+kuduro_mcd_135_eco_metal,setup_slack_ns,0.150915
+kuduro_mcd_135_eco_metal,synth_cells,34242
+kuduro_mcd_135_eco_metal,timed_endpoints,43630
+kuduro_mcd_135_eco_metal,wire_length_um,3.13483e+06
 kuduro_mcd_eco,bench_mask_latency_cycles,10588
 kuduro_mcd_eco,bench_stream_cycles,78108
 kuduro_mcd_eco,cell_area_um2,1.0262e+06

@@ -126,15 +126,17 @@ bases is in its own run record.
 
 ===  ============================================  =========  =========  ==========  =========
 Run  Spare plan                                    Base grt   ECO grt    Latest      Clock pins
-                                                                         register    over 0.25
-                                                                         clock, slow ns
+                                                                         register    over
+                                                                         clock,      0.25 ns
+                                                                         slow
 ===  ============================================  =========  =========  ==========  =========
 S1   13 linker groups of 24 gates on a 200 um      96%        not run    2.82 ns     none
      grid, 43 grid groups, tree builder's trunk
 S2   as S1, linker channel's groups at 100 um      98%        not run    3.43 ns     none
      (20 linker groups)
 S3   as S2, strong trunk                           97%        102%,      2.85 ns     none
-                                                              0.1% above
+                                                              0.1%
+                                                              above
 S4   as S1, strong trunk                           98%        99%        2.66 ns     none
 S5   as S4, every other linker flop on the pixel   99%        100%       not kept    none
      reset

@@ -12,80 +12,93 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.3 adds a 135 MHz speed grade, `kuduro_mcd_135`, which takes the
-120 MHz block's place in the chip with no change above the block: the same
-RTL, ports, pins, pin order, outline and SRAMs, built by the same flow with
-`clk_pix` at 7.407 ns (`make GRADE=135`). The grade clocks the linker's
-three SRAMs 0.52 ns ahead of their capture registers from a branch of its
-own, since their one-cycle reads missed by 0.226 ns on the 120 MHz layout
-at that period (`runs/speed_grade.rst`). The 120 MHz block `kuduro_mcd`,
-its all-layer ECO revision `kuduro_mcd_eco` and its metal-only revision
-`kuduro_mcd_eco_metal` are release 1.2's layouts, rebuilt bit for bit. Each
-of the four levels gives SIGNOFF PASS in its whole sign-off run with
-`--record` (`runs/signoff.csv`, commit 243670a). A clean `make signoff` of
-commit 243670a under `--release`, run in a clone that stands beside the
-locked limits, rebuilt the four levels in 107 minutes with exactly these
-figures and gave SIGNOFF PASS for each, the lock check included, with
-every project check passing (`runs/closure.rst`, section Release 1.3 run).
-Release 1.2 stays at commit 969a825, 1.1 at 6642272 and 1.0 at 37ef761
+Release 1.4 delivers the LINK_TWO_BIN change on the 135 MHz speed grade
+`kuduro_mcd_135`, in the same two forms as on the 120 MHz block: the
+all-layer revision `kuduro_mcd_135_eco` and the metal-only revision
+`kuduro_mcd_135_eco_metal`, each made by the 120 MHz revisions' stages on
+the grade's released routed database (`make GRADE=135 eco_gds
+eco_metal_gds`, `runs/speed_grade_eco.rst`). The grade takes the 120 MHz
+block's place in the chip with no change above the block: the same RTL,
+ports, pins, pin order, outline and SRAMs, with `clk_pix` at 7.407 ns and
+the linker's three SRAMs clocked ahead of their capture registers from a
+branch of their own (`runs/speed_grade.rst`). The 120 MHz block
+`kuduro_mcd`, its all-layer revision `kuduro_mcd_eco` and its metal-only
+revision `kuduro_mcd_eco_metal`, and the grade itself, are release 1.3's
+layouts, rebuilt bit for bit. Each of the six levels gives SIGNOFF PASS in
+its whole sign-off run with `--record` (`runs/signoff.csv`, commit
+RECORD_COMMIT). RELEASE_RUN_SENTENCE Release 1.3 stays at commit 243670a,
+1.2 at 969a825, 1.1 at 6642272 and 1.0 at 37ef761
 (`doc/release_notes.rst`).
 
-Closed in 1.3: the grade at 7.407 ns in both modes at every corner, its
-power (80.3 of 81.5 mW), its frozen ports, pins, pin order and outline
-against the 120 MHz block, every clock pin under 0.25 ns, its fresh global
-route within capacity (98% at its tightest), and every project check on
-it; the four-state reset check on each level's routed netlist; the release
-run judged against the locked limits. Nothing is pending. Not run: a
-second change on the base with the known change applied, an ECO revision
-of the grade, the kit's extra DRC rules, density and fill, and DRC and LVS
-inside the SRAMs.
+Closed in 1.4: both grade revisions at 7.407 ns in both modes at every
+corner, their power on the two-bin workload (80.40 and 80.42 of 81.5 mW),
+their change goals (128 cells added and 1 moved; the metal-only form with
+no cell added, removed, moved or resized and only Via1 to Via3 and Metal2
+to Metal4 changed), and every project check on each; the linker loop's
+three changes whose plain proofs were undecided, now proved with a stated
+relation between the versions' registers (`runs/linker_loop.rst`); the
+kit's extra DRC rules run on the released GDS (`runs/closure.rst`, section
+Extra DRC rules). Nothing is pending in `signoff/pending`.
+
+Open, and where each is recorded:
+
+| Item | State | Record |
+|---|---|---|
+| Linker loop, plain miters | the three plain sequential proofs of fa8604c and 2c0e39a stay undecided; the same changes are proved with the relations | `runs/linker_loop.rst`, section Proofs |
+| Mutant 107 (`u_records.record_loss_q` never reset) | survives: no input sequence in functional mode shows it at an output | `runs/mutants.rst` |
+| `backtoback` testbench run | 60,188 trace cycles, over the 50,000 allowed for a run other than the workload | `runs/mutants.rst`, release notes (listed misses) |
+| Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
+| Extra DRC rules | EXTRA_DRC_STATE | `runs/closure.rst`, section Extra DRC rules |
+| Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs, the kit's extra DRC rules on the grade's revisions | release notes 1.4 |
 
 ## Targets
 
 Figures come from each level's whole sign-off with `--record`
-(`runs/signoff.csv`, commit 243670a) on the builds of this release's
+(`runs/signoff.csv`, commit RECORD_COMMIT) on the builds of this release's
 flow: `make gds`, `make eco_gds` and `make eco_metal_gds` for the 120 MHz
-block and its revisions, whose layouts equal release 1.2's, and `make
-GRADE=135 gds` for the grade. Where the Run column says so, they come from
-the flow's own reports of the same builds. Each limit is the
-specification's, and the grade's column is judged against the grade's
-limits (the pixel clock at 7.407 ns, the crossings' bound and the power).
+block and its revisions, and the same with `GRADE=135` for the grade and
+its revisions. Where the Run column says so, they come from the flow's own
+reports of the same builds. Each limit is the specification's, and the
+grade's three columns are judged against the grade's limits (the pixel clock
+at 7.407 ns, the crossings' bound and the power). The revisions' power is
+on the two-bin workload.
 
-| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | `kuduro_mcd_135` | Run |
-|---|---|---|---|---|---|---|
-| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | record runs, bench check |
-| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | record runs, bench check |
-| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | record runs |
-| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | record runs |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | 34,237 and 33,009 | record runs |
-| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | 49,522, 1.028 mm2 | record runs |
-| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | 1,533 gates, 69 flops, 22,172 um2 | placement log; `runs/spares.rst` |
-| Pixel clock | 8.333 ns; grade 7.407 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | record runs |
-| Setup slack, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | 0.213 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | 0.131 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | none (0.189 ns) | `make clock_figures` and the same script on each revision |
-| Register clock latency, slow (sign-off) | | 2.16 ns | 2.16 ns | 2.17 ns | 2.13 ns | record runs |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | 0.112 ns | record runs |
-| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | 0.17% | record runs |
-| Power on the workload | at most 72.5 mW; grade 81.5 mW | 71.5 mW (1.0 mW left) | 71.6 mW (0.9 mW left; two-bin workload) | 71.6 mW (0.9 mW left; two-bin workload) | 80.3 mW at 135 MHz (1.2 mW left) | record runs |
-| Parasitics on every loaded net | all | all | all | all | all | record runs |
-| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; stricter deck 0 markers | none; stricter deck 0 markers | none; stricter deck 0 markers in 31 rule categories | record runs; `make antenna_strict` on each level's GDS |
-| Global route within its real capacity | no area over | tightest 99%, none above | tightest 98%, none above | not routed afresh: no cell moves | tightest 98%, none above | `make grt_check`, `make eco_grt_check`, `make grt_check GRADE=135` |
-| DRC (main rules) and LVS | clean | clean | clean | clean | clean | record runs |
-| Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | the same | record runs |
-| Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | record run |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | | record runs |
-| Metal-only frozen check | 0 added, removed, moved, resized; Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; Via4, Metal5, TopVia1, TopMetal1 unchanged; 377 nets rerouted; masks changed: Metal2 to Metal4, Via1 to Via3 | | record runs; `make eco_metal_masks` |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,772 cycles) | the base's, traced; shift passes | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim`, `make scan_sim GRADE=135` |
-| Four-state reset, RTL, synthesized and routed netlists | no control output unknown | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | `make xcheck xcheck_routed` and the revisions' targets |
-| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT; sign-off's equiv and rtl pass | placed netlist EQUIVALENT | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
-| Setup slack at 7.407 ns (not graded) | | -0.226 ns (74 endpoints) | -0.224 ns (75) | -0.441 ns (78) | 0.213 ns | sign-off's slack check with the grade's period |
+| Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | `kuduro_mcd_135` | `kuduro_mcd_135_eco` | `kuduro_mcd_135_eco_metal` | Run |
+|---|---|---|---|---|---|---|---|---|
+| `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | record runs, bench check |
+| `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | record runs, bench check |
+| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | pass, at 7.407 ns | pass, at 7.407 ns | record runs |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | record runs |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | 34,237 and 33,009 | 34,242 and 32,953 | 34,242 and 32,953 (the ECO's netlist) | record runs |
+| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | 49,522, 1.028 mm2 | 49,585, 1.029 mm2 | 49,522, 1.028 mm2 | record runs |
+| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 224 of them used | placement log; `runs/spares.rst`; patch logs |
+| Pixel clock | 8.333 ns; grade 7.407 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | 7.407 ns | 7.407 ns | record runs |
+| Setup slack, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | 0.213 ns | 0.205 ns | 0.151 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | 0.131 ns | 0.131 ns | 0.131 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | none over | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | none (0.189 ns) | none (0.189 ns) | none (0.189 ns) | `make clock_figures`, `eco_clock_figures`, `eco_metal_clock_figures` |
+| Register clock latency, slow (sign-off) | | 2.16 ns | 2.16 ns | 2.17 ns | 2.13 ns | 2.14 ns | 2.14 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | 0.112 ns | 0.112 ns | 0.112 ns | record runs |
+| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | 0.17% | 0.17% | 0.17% | record runs |
+| Power on the workload | at most 72.5 mW; grade 81.5 mW | 71.5 mW (1.0 mW left) | 71.6 mW (0.9 mW left) | 71.6 mW (0.9 mW left) | 80.3 mW at 135 MHz (1.2 mW left) | 80.4 mW (1.1 mW left) | 80.4 mW (1.1 mW left) | record runs |
+| Parasitics on every loaded net | all | all | all | all | all | all | all | record runs |
+| Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | record runs; `make antenna_strict` on each level's GDS |
+| Global route within its real capacity | no area over | tightest 99%, none above | tightest 98%, none above | not routed afresh: no cell moves | tightest 98%, none above | tightest 100%, none above | not routed afresh: no cell moves | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
+| DRC (main rules) and LVS | clean | clean | clean | clean | clean | clean | clean | record runs |
+| Die area | at most 3,597,346 um2 | 3,597,346 um2 | the same | the same | the same | the same | the same | record runs |
+| Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | | | record run |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | | 128 added, 65 removed, 1 moved, 0 resized | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Via4, Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; unchanged; 377 nets rerouted | | | 0, 0, 0, 0; unchanged; 433 nets rerouted | record runs |
+| Masks changed (metal-only) | Via1 to Via3 and Metal2 to Metal4 only | | | Metal2 to Metal4, Via1 to Via3 | | | Metal2 to Metal4, Via1 to Via3 | `make eco_metal_masks` |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,772 cycles) | the base's, traced; shift passes | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,768 cycles) | the base's, traced; shift passes (5,748 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
+| Four-state reset, RTL, synthesized and routed netlists | no control output unknown | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | `make xcheck xcheck_routed` and the revisions' targets |
+| Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
+| Hand-off views against flat timing | within 0.01 ns | pass | pass | pass | pass | pass | pass | `make check_views` and the revisions' targets |
 
 Cell counts are sign-off's: `synth_cells` counts every cell of the
 synthesized netlist, `logic_cells` the same without buffers and ties, and
 `placed_cells` every placed cell of the routed layout without fill, decap
-and taps. The kit's extra DRC rules, density and fill were not run.
+and taps. Density and fill were not run.
 
 ## RTL freeze
 
