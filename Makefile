@@ -375,31 +375,6 @@ signoff_level_$(1):
 	echo "$(1): sign-off $$$$(cat $(SIGNOFF_LEVELS_DIR)/$(1).signoff), checks $$$$(cat $(SIGNOFF_LEVELS_DIR)/$(1).checks)"
 endef
 
-$(eval $(call signoff_level_rule,kuduro_mcd,signoff/kuduro_mcd.toml -D build=$(BUILD),\
-    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures BUILD=$(BUILD)))
-$(eval $(call signoff_level_rule,kuduro_mcd_eco,\
-    signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start,\
-    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
-    ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)))
-$(eval $(call signoff_level_rule,kuduro_mcd_eco_metal,\
-    signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start,\
-    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
-    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
-    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)))
-$(eval $(call signoff_level_rule,kuduro_mcd_135,\
-    signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD),\
-    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD)))
-$(eval $(call signoff_level_rule,kuduro_mcd_135_eco,\
-    signoff/kuduro_mcd_135_eco.toml -D build=$(GRADE_ECO_BUILD) -D start=$(GRADE_ECO_BUILD)/start,\
-    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
-    GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_BASE=$(GRADE_BUILD)))
-$(eval $(call signoff_level_rule,kuduro_mcd_135_eco_metal,\
-    signoff/kuduro_mcd_135_eco_metal.toml -D build=$(GRADE_ECO_METAL_BUILD) -D start=$(GRADE_ECO_METAL_BUILD)/start,\
-    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
-    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
-    GRADE=135 BUILD=$(GRADE_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD) ECO_METAL_BASE=$(GRADE_BUILD) \
-    ECO_BUILD=$(GRADE_ECO_BUILD)))
-
 # the clock network of a routed layout: its cells, wire, worst clock edge over both corners and insertion delay
 .PHONY: clock_figures power_breakdown eco_power_breakdown
 define clock_figures_run
@@ -825,3 +800,29 @@ include flow/eco_equiv.mk
 include flow/antenna.mk
 include flow/xcheck.mk
 include tests/linker_loop/linker_loop.mk
+
+# each level's sign-off and checks, defined once every build folder above and in the includes is set
+$(eval $(call signoff_level_rule,kuduro_mcd,signoff/kuduro_mcd.toml -D build=$(BUILD),\
+    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures BUILD=$(BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_eco,\
+    signoff/kuduro_mcd_eco.toml -D build=$(ECO_BUILD) -D start=$(ECO_BUILD)/start,\
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
+    ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_eco_metal,\
+    signoff/kuduro_mcd_eco_metal.toml -D build=$(ECO_METAL_BUILD) -D start=$(ECO_METAL_BUILD)/start,\
+    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
+    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
+    ECO_METAL_BUILD=$(ECO_METAL_BUILD) ECO_METAL_BASE=$(BUILD) ECO_BUILD=$(ECO_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135,\
+    signoff/kuduro_mcd_135.toml -D build=$(GRADE_BUILD) -D base=$(BUILD),\
+    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures GRADE=135 BUILD=$(GRADE_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135_eco,\
+    signoff/kuduro_mcd_135_eco.toml -D build=$(GRADE_ECO_BUILD) -D start=$(GRADE_ECO_BUILD)/start,\
+    eco_equiv eco_scan_sim eco_xcheck eco_xcheck_routed eco_views eco_check_views eco_grt_check eco_clock_figures \
+    GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_BASE=$(GRADE_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_135_eco_metal,\
+    signoff/kuduro_mcd_135_eco_metal.toml -D build=$(GRADE_ECO_METAL_BUILD) -D start=$(GRADE_ECO_METAL_BUILD)/start,\
+    eco_metal_equiv eco_metal_scan_sim eco_metal_xcheck eco_metal_xcheck_routed eco_metal_xcheck_routed_fault \
+    eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
+    GRADE=135 BUILD=$(GRADE_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD) ECO_METAL_BASE=$(GRADE_BUILD) \
+    ECO_BUILD=$(GRADE_ECO_BUILD)))
