@@ -13,7 +13,7 @@ stages on the grade's routed database, which is release 1.3's layout
 rebuilt bit for bit, so the grade's released masks carry the metal-only
 revision. The four levels of release 1.3 are rebuilt bit for bit. Each of
 the six levels' sign-off runs with ``--record`` (``runs/signoff.csv``,
-commit RECORD_COMMIT) gives SIGNOFF PASS. RELEASE_RUN_SENTENCE
+commit dc0447d for the grade's revisions) gives SIGNOFF PASS. A clean ``make signoff`` of commit 53e483a under ``--release``, run in a clone that stands beside the locked limits, rebuilt the six levels in 143 minutes with exactly these figures and gave SIGNOFF PASS for each, the lock check included, with every project check passing (``runs/closure.rst``, section Release 1.4 run).
 
 What changed
 ------------
@@ -75,7 +75,7 @@ Still open
 
 - A second change on a base with the known change applied was not placed.
 - Not run: density and fill, DRC and LVS inside the SRAMs, and the kit's
-  extra DRC rules on the grade's two revisions. EXTRA_DRC_OPEN
+  extra DRC rules on the grade's two revisions. The extra rules passed on the four GDS of release 1.3, with 0 markers each.
 - The listed misses below stand. Of the linker loop proofs, the three
   plain miters stay undecided, and the same changes are proved with the
   relations.

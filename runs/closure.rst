@@ -608,3 +608,83 @@ grade's clock pins (none over 0.25 ns). The stricter antenna deck, which
 ``make signoff`` does not run, found 0 markers on the grade's GDS of the
 record build; the 120 MHz levels' GDS are release 1.2's, on which it found
 none.
+
+Extra DRC rules
+===============
+
+A whole sign-off at the release bars leaves the kit's extra DRC rules out
+of a block over 10,000 cells, so they had never run on this block. Sign-off's
+own drc ran once with them on the GDS of each level of release 1.3, as
+built by the release 1.3 run, through ``signoff/drc_extra_rules.toml``
+(``--only drc``, ``patience = 8``, two cores), for example::
+
+   signoff run signoff/drc_extra_rules.toml --only drc -j 2 -D level=kuduro_mcd -D build=BUILD --out OUT
+
+Its drc holds the GDS to the routed DEF, runs the main rules on two cores
+and then the extra deck (``sg13g2_maximal.drc``) on one core, flat.
+
+================================  ==========================  ===========  ======================
+Level (release 1.3 GDS)           drc                         Time         Markers
+================================  ==========================  ===========  ======================
+``kuduro_mcd``                    passes, 862 rules           2 h 24 min   0 in 272 categories
+``kuduro_mcd_135``                passes, 862 rules           2 h 26 min   0 in 272 categories
+``kuduro_mcd_eco``                passes, 862 rules           2 h 19 min   0 in 272 categories
+``kuduro_mcd_eco_metal``          passes, 862 rules           2 h 18 min   0 in 272 categories
+================================  ==========================  ===========  ======================
+
+Sign-off's lines of the four runs::
+
+   PASS  drc          3 of 3 items passed, 8614 s
+   PASS  drc          3 of 3 items passed, 8760 s
+   PASS  drc          3 of 3 items passed, 8325 s
+   PASS  drc          3 of 3 items passed, 8295 s
+
+The extra deck took 2 h 14 to 2 h 17 min of the runs and 6.5 GB each. A
+first run of the two 120 MHz revisions, started beside the other two, was
+stopped after 2 h 05 min of the extra deck, unfinished, to leave memory for
+the revisions' sign-off runs (``klayout exited with -9``); their GDS and
+database matched in that run, and the second run is the one in the table.
+The grade's two revisions of release 1.4 were not run with the extra rules.
+
+Release 1.4 run
+===============
+
+Commit 53e483a, which holds the recorded figures of the six levels, was
+cloned into a folder beside the locked limits, and ``make signoff`` ran
+there with an empty HOME, its default ``SIGNOFF_FLAGS=--release`` and
+``SIGNOFF_JOBS=2``, since the extra DRC rules' runs of the two 120 MHz
+revisions took 13 GB beside it. It rebuilt the six levels to GDS in 14
+minutes, judged them two at a time and ran every project check, in
+143 minutes in all::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   all six levels and their checks passed
+
+The lock check passed on each level, and so did each record check, whose
+figures equal the record runs' exactly (setup 0.700, 0.702, 0.485, 0.213,
+0.205 and 0.151 ns, hold 0.126 ns on the 120 MHz levels and 0.131 ns on the
+grade's, 71.466, 71.565, 71.576, 80.291, 80.404 and 80.416 mW). The routed
+DEF of each release 1.3 level equals that of the release 1.3 run, and those
+of the grade's revisions equal their record builds'. Every project check
+passed on the six levels: the scan shift of the eight chains (5,748,
+5,772, 5,748, 5,748, 5,768 and 5,748 cycles), the four-state reset runs of
+the RTL and of the synthesized and routed netlists, both metal-only
+revisions' tied-off LINK_TWO_BIN flop failing as it must, the placed
+netlists EQUIVALENT and both chained proofs of each revision EQUIVALENT,
+the Liberty views of each within 0.01 ns of flat routed timing, the fresh
+global routes (block 99%, grade 98%, ECO 98%, grade's ECO 100%, none above,
+with 155, 150, 169 and 145 tracks into the reserve), the masks of both
+metal-only revisions (Metal2 to Metal4 and Via1 to Via3 only) and no clock
+pin over 0.25 ns on any level. The stricter antenna deck, which ``make
+signoff`` does not run, found 0 markers on the GDS of each level's record
+build.
+
+A first attempt at commit dc0447d was stopped at its first sign-off, since
+the levels' make rules had expanded the 120 MHz revisions' build folders
+before they were set (``-D build=``); 53e483a defines the rules at the end
+of the Makefile.

@@ -157,6 +157,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 93   e5b7f75 grade        sign-off,        0.151     0         0.131     --        0         2.980      speed_grade_eco
      metal-only           --record
+94   53e483a, six levels  sign-off,        0.151     0         0.126     --        0         --         closure
+                          --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -251,5 +253,6 @@ record). Rows 87 and 88 are the released scripts run unchanged on the
 grade's database, rows 89 to 91 the metal-only attempts 1 to 3, timed by
 sign-off's slack and electrical checks, and rows 92 and 93 the whole
 sign-off runs with ``--record`` of both revisions, which pass. The ECO
-row's overflow is that of ``make eco_grt_check GRADE=135``. The rows of the
-release 1.4 run follow in the closure record.
+row's overflow is that of ``make eco_grt_check GRADE=135``. Row 94 is the release
+1.4 run of commit 53e483a, whose six levels' figures equal rows 82 to 84,
+81, 92 and 93.

@@ -26,7 +26,7 @@ branch of their own (`runs/speed_grade.rst`). The 120 MHz block
 revision `kuduro_mcd_eco_metal`, and the grade itself, are release 1.3's
 layouts, rebuilt bit for bit. Each of the six levels gives SIGNOFF PASS in
 its whole sign-off run with `--record` (`runs/signoff.csv`, commit
-RECORD_COMMIT). RELEASE_RUN_SENTENCE Release 1.3 stays at commit 243670a,
+243670a for the release 1.3 levels and dc0447d for the grade's revisions). A clean `make signoff` of commit 53e483a under `--release`, run in a clone that stands beside the locked limits, rebuilt the six levels in 143 minutes with exactly these figures and gave SIGNOFF PASS for each, the lock check included, with every project check passing (`runs/closure.rst`, section Release 1.4 run). Release 1.3 stays at commit 243670a,
 1.2 at 969a825, 1.1 at 6642272 and 1.0 at 37ef761
 (`doc/release_notes.rst`).
 
@@ -48,13 +48,13 @@ Open, and where each is recorded:
 | Mutant 107 (`u_records.record_loss_q` never reset) | survives: no input sequence in functional mode shows it at an output | `runs/mutants.rst` |
 | `backtoback` testbench run | 60,188 trace cycles, over the 50,000 allowed for a run other than the workload | `runs/mutants.rst`, release notes (listed misses) |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Extra DRC rules | EXTRA_DRC_STATE | `runs/closure.rst`, section Extra DRC rules |
+| Extra DRC rules | ran once on the four release 1.3 GDS: 862 rules, 0 markers on each (2 h 18 min to 2 h 26 min each); not run on the grade's two revisions | `runs/closure.rst`, section Extra DRC rules |
 | Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs, the kit's extra DRC rules on the grade's revisions | release notes 1.4 |
 
 ## Targets
 
 Figures come from each level's whole sign-off with `--record`
-(`runs/signoff.csv`, commit RECORD_COMMIT) on the builds of this release's
+(`runs/signoff.csv`, commit 243670a for the release 1.3 levels and dc0447d for the grade's revisions) on the builds of this release's
 flow: `make gds`, `make eco_gds` and `make eco_metal_gds` for the 120 MHz
 block and its revisions, and the same with `GRADE=135` for the grade and
 its revisions. Where the Run column says so, they come from the flow's own
