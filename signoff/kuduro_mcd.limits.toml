@@ -8,6 +8,9 @@ cells = 64000
 
 [limits]
 ir_drop_pct = 3.0
+# the size check's multiple of 'cells' at 1.0, so that 'cells' above is
+# the ceiling itself
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
