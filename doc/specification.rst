@@ -1082,6 +1082,178 @@ all-layer form adds 128 cells, removes 65 and moves 1, and draws 80.40 mW
 on the two-bin workload. The metal-only form draws 80.42 mW, and the
 grade's masks change on Via1 to Via3 and Metal2 to Metal4 alone.
 
+Derivative with 4,096-pixel lines
+=================================
+
+The derivative ``kuduro_mcd_4096`` takes lines of up to 4,096 pixels with
+the same 64 cycles of blanking, at the same 120 MHz pixel clock, so a line
+period is up to 4,160 cycles. Its ports, port budgets, clocks, modes, scan
+chains, register port and map, label pool of 512, pending table of 32,
+thresholds and function are the block's. It is built from the same RTL.
+Each level's design description lists one line package, which sets the
+largest line width as a design constant (``kuduro_line::PIXELS``, from
+``rtl/kuduro_line_2048.sv`` or ``rtl/kuduro_line_4096.sv``), and the
+single-port SRAM wrapper of its macro. Every width below follows from that
+constant, and at 2,048 pixels the synthesized netlist is the released one.
+
+Frame rules at 4,096 pixels
+---------------------------
+
+``W`` is a multiple of 4 from 16 to 4,096 and ``H`` is from 1 to 2,048. A
+first row that runs past 4,096 pixels is a protocol error, as one past
+2,048 is in the block. Every other frame rule, the border margin and the
+protocol errors are the block's.
+
+What widens
+-----------
+
+======================================= =========== ===============
+Item                                    Block       Derivative
+======================================= =========== ===============
+Column ``x`` on the candidate stream    11 bits     12 bits
+Line grid counter and lead column       12 bits     13 bits
+Line-buffer and LINK word address       9 bits      10 bits
+Tile columns, ring of tile counters     32          64
+Tile column field                       5 bits      6 bits
+Segment entry length                    18 bits     16 bits,
+                                                    saturating at
+                                                    65,535
+Segment entry ``xmin`` and ``xmax``     11 bits     12 bits
+Run length inside one row               12 bits     13 bits
+``LINE_LIMIT`` register (0x0E)          free, reads 0x1000
+                                        0x0000
+======================================= =========== ===============
+
+The row ``y`` keeps 11 bits. The segment entry stays 64 bits in SEG0 and
+SEG1, so the two extra ``x`` bits are paid for by the length, which
+saturates at 65,535 pixels in the derivative. A segment longer than that
+covers more than 16 full rows of 4,096 pixels and is reported at 65,535.
+
+Records
+-------
+
+The records keep the block's layout. The derivative puts the bits that the
+block has no room for in bits that the block leaves 0, so a reader of the
+block's format decodes the derivative's records correctly wherever ``x`` is
+below 2,048.
+
+============ =============================================================
+Record       Derivative's additions
+============ =============================================================
+segment      second beat bit 19 is bit 11 of ``xmin`` and bit 18 is bit 11
+             of ``xmax``; the length (first beat, bits 41..24) is at most
+             65,535, so bits 41 and 40 are 0
+tile         bit 15 is bit 5 of the tile column, for tile columns 32 to 63
+============ =============================================================
+
+``ID`` reads 0x4D43 on every level. Software tells the derivative from the
+block by ``LINE_LIMIT`` (0x0E, read-only), which holds the largest line
+width, 0x1000 (4,096), on the derivative. On the block 0x0E is a free
+address and reads 0, as every free address does, so the block's register
+file and every run of the block's testbench are unchanged on the derivative.
+
+Latency and workload
+--------------------
+
+The stage budget is the block's, so ``L = 5 * P + 28`` holds with
+``P = W + 64``. At 4,096-pixel lines ``L`` is 5 x 4,160 + 28 = 20,828
+cycles. The derivative's workload is two back-to-back frames of 4,096 x 16
+pixels with 64 cycles of line blanking: ``32 * 4,160 - 64 = 133,056`` input
+cycles, so ``stream_cycles`` is 133,056 + 20,828 = 153,884 and
+``mask_latency_cycles`` is 20,828. Its other test frames are under 50,000
+cycles, so they have at most eleven 4,096-pixel lines.
+
+Memories
+--------
+
+LB0 to LB7, NMS0, NMS1 and LINK are RM_IHPSG13_1P_1024x64_c2_bm_bist
+(784.48 x 336.46 um) behind a wrapper with the block's ports and a 10-bit
+address. They hold what they hold in the block, four pixels (or four
+entries) per word, with the same schedule: each line buffer and NMS row is
+read once and written once in every four cycles, and its read is captured
+two cycles after the read edge, with the wrapper's ``read_gap`` assertion.
+SEG0 and SEG1 stay RM_IHPSG13_2P_512x32_c2_bm_bist, since the label pool is
+unchanged.
+
+The functional constraints select the line-buffer and NMS macros by their
+role, as the macros behind a line-buffer wrapper (``u_sram``), rather than
+by the 512x64 macro's name, so the same constraints serve both levels.
+
+The larger macro is slower. Its read access at the slow corner is 7.27 to
+7.35 ns before the derate, against 6.42 ns for the 512x64.
+
+=================================== ============================================ ===========
+Path at 8.333 ns, slow corner       Need                                         Left
+=================================== ============================================ ===========
+LINK read (one cycle)               0.25 + 1.05 x 7.27 + 0.32 = 8.20 ns          0.13 ns
+SEG0 and SEG1 reads (one cycle)     0.25 + 1.05 x 6.56 + 0.32 = 7.46 ns          0.87 ns
+Line-buffer and NMS reads           two cycles: 0.25 + 1.05 x 7.35 + 0.32        8.0 ns
+=================================== ============================================ ===========
+
+The 0.13 ns left on LINK's read must cover its wire, the clock skew between
+LINK and its read-data registers and the derate on their unshared clock
+latency, which the layout's clock edge alone takes (about 0.08 ns longer
+access at the layout's clock slew). LINK is therefore clocked ahead of its
+read-data registers by the speed grade's method: the linker branch clocks
+LINK, SEG0 and SEG1 from the trunk with a planned lead over the mean clock
+of the registers that capture their reads. The lead is taken from the
+SRAM inputs' setup slack, over 2.6 ns at 8.333 ns, and is planned at
+0.6 ns, as on the grade, giving LINK's read about 0.4 ns after the unshared
+latency's derate. At the fast corner the reads' hold (2.1 ns with no lead on
+the block) shrinks by the lead, and the SRAM inputs' hold grows by it,
+since their data leave the register tree after the SRAM's clock edge. The
+line buffers and NMS rows stay on the register tree.
+
+Floorplan
+---------
+
+Macro area grows from 1.95 to 3.20 mm2 (eleven 784.48 x 336.46 um and two
+685.49 x 219.77 um macros). Three 336 um macros and their channels take
+about 1,520 um of height, so two facing pairs stack in one column and the
+single-port macros stand in three columns, west to east along the data
+flow. The core is sized by the block's rule (56% starting utilization over
+the core less the macros, near 1.5:1). The outline is fixed at the
+derivative's RTL freeze from its scan netlist's area, and its configuration
+holds it as a goal on ``die_area_um2``.
+
+================ ==========================================================
+Region           Contents
+================ ==========================================================
+West column      LB0 to LB3 in two facing pairs from the top, window tiles
+                 in their channels, pixel input and ``pix_`` pins below
+Spine            between the west and centre columns: window column,
+                 Hessian, ridge, register file with the south-edge pins
+Centre column    LB4 to LB7 in two facing pairs under the segment channel,
+                 window tiles in their channels
+North strip      SEG0 and SEG1 over the centre and east columns, pins
+                 facing down into the segment channel
+East column      LINK facing up into the segment channel, NMS0 and NMS1 as
+                 a facing pair below it, statistics, record FIFO and the
+                 ``mask_`` and ``rec_`` pins at the east edge below them
+================ ==========================================================
+
+The linker sits in the segment channel between LINK and the segment
+tables, as in the block. The ridge response reaches NMS through the centre
+column's channels. Over the macros only Metal5 is free for signals, as in
+the block, and the pins keep the block's edges and order.
+
+Power
+-----
+
+The workload's power is estimated at 82 mW against the 84 mW limit: the
+block's 71.5 mW, plus 7.6 mW for the SRAMs' 21.3 mW at the larger macro's
+access energy (reads 1.33 and writes 1.39 times the 512x64's), 2.4 mW for
+the clock tree and wiring over a core about 1.4 times larger, and 0.6 mW for
+the doubled tile counters. The line rate halves at the same pixel rate, so
+the per-pixel work of the window, Hessian, NMS and linker is unchanged.
+
+Spare cells
+-----------
+
+The derivative carries the block's spare plan, so that the ECO's change
+could later follow it in metal alone. No revision of the derivative is
+made.
+
 Unit boundaries
 ===============
 
