@@ -1,10 +1,11 @@
 {
   "top": "kuduro_mcd",
   "files": [
+    "rtl/line_2048/kuduro_line.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/sram_1p_512x64.sv",
+    "rtl/line_2048/sram_line.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/u_pixin.sv",
     "rtl/window_buffer.sv",

@@ -102,10 +102,12 @@ set_max_delay $pix_period -ignore_clock_latency -from [get_ports {rst_pix_n rst_
 set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]
 
 # line-buffer reads
-set line_buffers [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist && full_name !~ *u_link*"]
+# The line buffers and NMS rows are the macros behind a line-buffer tile's wrapper (u_sram), whichever
+# single-port macro the level has; LINK sits behind the linker's own wrapper and stays single-cycle.
+set line_buffers [get_cells -hierarchical -filter "full_name =~ *u_sram?u_macro"]
 set line_buffer_reads [get_pins -of_objects $line_buffers -filter "name =~ A_DOUT*"]
 # Each line buffer is read at most once in four cycles, so the read word may be captured two cycles after
-# the read edge. The read_gap assertion of sram_1p_512x64 checks in every testbench run that no read
+# the read edge. The read_gap assertion of the wrapper sram_line checks in every testbench run that no read
 # follows a read in the next cycle, and the wrapper loads its capture register two edges after the read.
 set_multicycle_path 2 -setup -through $line_buffer_reads
 # The capture stays on the edge that follows the read for hold.

@@ -40,7 +40,7 @@ module kuduro_mcd #(
   logic        rst_reg_sync_n;
 
   logic [15:0] pixel;
-  logic [11:0] lead;
+  logic [kuduro_line::X_BITS:0] lead;
   logic [1:0]  phase_next;
   logic        sof_accepted;
   logic        idle;
@@ -52,7 +52,7 @@ module kuduro_mcd #(
   logic        mark_abort;
   logic        mark_last_row;
   logic        mark_margin;
-  logic [10:0] mark_x;
+  logic [kuduro_line::X_BITS-1:0] mark_x;
   logic [10:0] mark_y;
   logic [7:0]  mark_frame;
 
@@ -69,7 +69,7 @@ module kuduro_mcd #(
   logic        cs_eof;
   logic        cs_abort;
   logic        cs_last_row;
-  logic [10:0] cs_x;
+  logic [kuduro_line::X_BITS-1:0] cs_x;
   logic [10:0] cs_y;
   logic [7:0]  cs_frame;
   logic        cs_cand;

@@ -8,7 +8,7 @@ module linker (
   input  logic        cs_eol,
   input  logic        cs_eof,
   input  logic        cs_abort,
-  input  logic [10:0] cs_x,
+  input  logic [kuduro_line::X_BITS-1:0] cs_x,
   input  logic [10:0] cs_y,
   input  logic [7:0]  cs_frame,
   input  logic        cs_cand,
@@ -38,7 +38,7 @@ module linker (
   logic        s1_cand;
   logic        s1_strong;
   logic [2:0]  s1_bin;
-  logic [10:0] s1_x;
+  logic [kuduro_line::X_BITS-1:0] s1_x;
   logic [10:0] s1_y;
   logic [7:0]  s1_frame;
 
@@ -69,9 +69,9 @@ module linker (
 
   // entry x + 1 of the row above arrives with pixel x
   logic        link_read;
-  logic [8:0]  link_read_addr;
+  logic [kuduro_line::X_BITS-3:0] link_read_addr;
   logic        link_write;
-  logic [8:0]  link_write_addr;
+  logic [kuduro_line::X_BITS-3:0] link_write_addr;
   logic [63:0] link_wdata;
   logic [63:0] link_rdata;
   logic [1:0]  next_slot;
@@ -89,7 +89,7 @@ module linker (
   end
 
   always_ff @(posedge clk) begin
-    link_read_addr <= cs_x[10:2] + 9'd1;
+    link_read_addr <= cs_x[kuduro_line::X_BITS-1:2] + (kuduro_line::X_BITS-2)'(1);
   end
 
   assign next_slot = cs_x[1:0] + 2'd1;
@@ -109,7 +109,7 @@ module linker (
     above_left <= above_mid;
   end
 
-  sram_1p_512x64 #(
+  sram_line #(
     .READ_CYCLES (1)
   ) u_link (
     .clk       (clk),
@@ -130,7 +130,7 @@ module linker (
   logic        s2_cand;
   logic        s2_strong;
   logic [2:0]  s2_bin;
-  logic [10:0] s2_x;
+  logic [kuduro_line::X_BITS-1:0] s2_x;
   logic [10:0] s2_y;
   logic        s2_left_ok;
   logic        s2_up_ok;
@@ -221,7 +221,7 @@ module linker (
   logic             s3_cand;
   logic             s3_strong;
   logic [2:0]       s3_bin;
-  logic [10:0]      s3_x;
+  logic [kuduro_line::X_BITS-1:0]  s3_x;
   logic [10:0]      s3_y;
   logic             s3_left_ok;
   logic             s3_up_ok;
@@ -270,7 +270,7 @@ module linker (
   logic        s4_cand;
   logic        s4_strong;
   logic [2:0]  s4_bin;
-  logic [10:0] s4_x;
+  logic [kuduro_line::X_BITS-1:0] s4_x;
   logic [10:0] s4_y;
   logic        s4_left_ok;
   logic        s4_up_ok;
@@ -347,7 +347,7 @@ module linker (
   logic        s5_merged;
   logic        s5_strong;
   logic [2:0]  s5_bin;
-  logic [10:0] s5_x;
+  logic [kuduro_line::X_BITS-1:0] s5_x;
   logic [10:0] s5_y;
   logic [8:0]  s5_label;
   logic [8:0]  next_label;
@@ -558,7 +558,7 @@ module linker (
 
   assign link_entry = {s5_strong, s5_linked, s5_bin, s5_linked ? s5_label : 9'd0};
   assign link_write = s5_valid & (s5_x[1:0] == 2'd3);
-  assign link_write_addr = s5_x[10:2];
+  assign link_write_addr = s5_x[kuduro_line::X_BITS-1:2];
   assign link_wdata = {8'd0, link_entry, link_pack[2], link_pack[1], link_pack[0]};
 
   always_ff @(posedge clk) begin

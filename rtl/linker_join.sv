@@ -4,19 +4,25 @@ module linker_join (
   output logic [62:0] joined
 );
 
-  logic [18:0] length_sum;
-  logic [17:0] length;
-  logic [10:0] xmin;
-  logic [10:0] xmax;
+  localparam int X_BITS = kuduro_line::X_BITS;
+  localparam int LENGTH_BITS = 40 - 2 * X_BITS;
+  localparam int XMAX = 22;
+  localparam int XMIN = XMAX + X_BITS;
+  localparam int LENGTH = XMIN + X_BITS;
+
+  logic [LENGTH_BITS:0] length_sum;
+  logic [LENGTH_BITS-1:0] length;
+  logic [X_BITS-1:0] xmin;
+  logic [X_BITS-1:0] xmax;
   logic [10:0] ymin;
   logic [10:0] ymax;
 
-  // length saturates at 262,143
-  assign length_sum = {1'b0, first[61:44]} + {1'b0, second[61:44]};
-  assign length = length_sum[18] ? 18'h3ffff : length_sum[17:0];
+  // length saturates at its largest value
+  assign length_sum = {1'b0, first[LENGTH +: LENGTH_BITS]} + {1'b0, second[LENGTH +: LENGTH_BITS]};
+  assign length = length_sum[LENGTH_BITS] ? '1 : length_sum[LENGTH_BITS-1:0];
 
-  assign xmin = (first[43:33] < second[43:33]) ? first[43:33] : second[43:33];
-  assign xmax = (first[32:22] > second[32:22]) ? first[32:22] : second[32:22];
+  assign xmin = (first[XMIN +: X_BITS] < second[XMIN +: X_BITS]) ? first[XMIN +: X_BITS] : second[XMIN +: X_BITS];
+  assign xmax = (first[XMAX +: X_BITS] > second[XMAX +: X_BITS]) ? first[XMAX +: X_BITS] : second[XMAX +: X_BITS];
   assign ymin = (first[21:11] < second[21:11]) ? first[21:11] : second[21:11];
   assign ymax = (first[10:0] > second[10:0]) ? first[10:0] : second[10:0];
 

@@ -140,8 +140,10 @@ module linker_readout (
         lrec_beat1 <= '0;
       end else begin
         lrec_two <= 1'b1;
-        lrec_beat0 <= {4'd1, active_frame, read_label, entry[62:44], 24'd0};
-        lrec_beat1 <= {entry[43:0], 20'd0};
+        lrec_beat0 <= {4'd1, active_frame, read_label, entry[62], 18'(entry[61:22 + 2 * kuduro_line::X_BITS]), 24'd0};
+        // x beyond 2,047 puts its bit 11 in bits that the 2,048-pixel format leaves 0
+        lrec_beat1 <= {entry[22 + kuduro_line::X_BITS +: 11], entry[22 +: 11], entry[21:0],
+                       (kuduro_line::X_BITS > 11) ? {entry[21 + 2 * kuduro_line::X_BITS], entry[21 + kuduro_line::X_BITS]} : 2'b00, 18'd0};
       end
     end else if (active && !taken && !flight1 && !lrec_valid && remaining == 10'd0) begin
       lrec_two <= 1'b0;

@@ -5,7 +5,7 @@ module linker_segment (
   input  logic             pixel_linked,
   input  logic             pixel_fresh,
   input  logic [8:0]       pixel_label,
-  input  logic [10:0]      pixel_x,
+  input  logic [kuduro_line::X_BITS-1:0] pixel_x,
   input  logic [10:0]      pixel_y,
   input  logic             pixel_strong,
   input  logic             row_done,
@@ -24,7 +24,11 @@ module linker_segment (
   output logic             busy
 );
 
-  localparam logic [62:0] EMPTY = {1'b0, 18'd0, 11'h7ff, 11'd0, 11'h7ff, 11'd0};
+  // entry fields below the merged flag: strong, length, xmin, xmax, ymin, ymax
+  localparam int X_BITS = kuduro_line::X_BITS;
+  localparam int LENGTH_BITS = 40 - 2 * X_BITS;
+  localparam int RUN_BITS = X_BITS + 1;
+  localparam logic [62:0] EMPTY = {1'b0, LENGTH_BITS'(0), {X_BITS{1'b1}}, X_BITS'(0), 11'h7ff, 11'd0};
 
   logic        write_valid;
   logic [8:0]  write_label;
@@ -62,7 +66,7 @@ module linker_segment (
   logic        a2_start;
   logic        a2_fresh;
   logic [8:0]  a2_label;
-  logic [10:0] a2_x;
+  logic [X_BITS-1:0] a2_x;
   logic [10:0] a2_y;
   logic        a2_strong;
 
@@ -88,9 +92,9 @@ module linker_segment (
   logic        acc_fold;
   logic [8:0]  acc_label;
   logic        acc_strong;
-  logic [11:0] acc_length;
-  logic [10:0] acc_first;
-  logic [10:0] acc_last;
+  logic [RUN_BITS-1:0] acc_length;
+  logic [X_BITS-1:0] acc_first;
+  logic [X_BITS-1:0] acc_last;
   logic [10:0] acc_y;
   logic [62:0] acc_stored;
   logic        history1_valid;
@@ -111,7 +115,7 @@ module linker_segment (
                       (history2_valid && history2_label == acc_label) ? history2_data :
                       entry;
   assign stored = acc_fold ? stored_now : acc_stored;
-  assign run_delta = {acc_strong, 6'd0, acc_length, acc_first, acc_last, acc_y, acc_y};
+  assign run_delta = {acc_strong, LENGTH_BITS'(acc_length), acc_first, acc_last, acc_y, acc_y};
 
   linker_join u_run_join (
     .first  (stored),
@@ -151,7 +155,7 @@ module linker_segment (
     if (a2_opens) begin
       acc_label <= a2_label;
       acc_strong <= a2_strong;
-      acc_length <= 12'd1;
+      acc_length <= RUN_BITS'(1);
       acc_first <= a2_x;
       acc_last <= a2_x;
       acc_y <= a2_y;
@@ -160,7 +164,7 @@ module linker_segment (
       acc_stored <= stored;
       if (a2_linked) begin
         acc_strong <= acc_strong | a2_strong;
-        acc_length <= acc_length + 12'd1;
+        acc_length <= acc_length + RUN_BITS'(1);
         acc_last <= a2_x;
       end
     end

@@ -32,8 +32,11 @@ module regs (
   localparam logic [5:0] ADDR_MERGE_LOSSES = 6'h0B;
   localparam logic [5:0] ADDR_RECORD_LOSSES = 6'h0C;
   localparam logic [5:0] ADDR_FRAMES = 6'h0D;
+  localparam logic [5:0] ADDR_LINE_LIMIT = 6'h0E;
 
   localparam logic [15:0] BLOCK_ID = 16'h4D43;
+  // the largest line on levels that take lines over 2,048 pixels; a free address on the block
+  localparam logic [15:0] LINE_LIMIT = (kuduro_line::PIXELS > 2048) ? 16'(kuduro_line::PIXELS) : 16'd0;
   localparam logic [12:0] LOW_RESET = 13'h0300;
   localparam logic [12:0] HIGH_RESET = 13'h0400;
   localparam logic [15:0] DARK_RESET = 16'h1000;
@@ -290,6 +293,7 @@ module regs (
       ADDR_MERGE_LOSSES: read_value = merge_losses_q;
       ADDR_RECORD_LOSSES: read_value = record_losses_q;
       ADDR_FRAMES: read_value = frames_q;
+      ADDR_LINE_LIMIT: read_value = LINE_LIMIT;
       default: read_value = 16'd0;
     endcase
   end

@@ -5,7 +5,7 @@ module stats (
   input  logic        cs_valid,
   input  logic        cs_eol,
   input  logic        cs_last_row,
-  input  logic [10:0] cs_x,
+  input  logic [kuduro_line::X_BITS-1:0] cs_x,
   input  logic [10:0] cs_y,
   input  logic [7:0]  cs_frame,
   input  logic        cs_cand,
@@ -14,9 +14,10 @@ module stats (
   output logic [63:0] trec_beat
 );
 
-  localparam int COLUMNS = 32;
+  localparam int COLUMNS = kuduro_line::PIXELS / 64;
+  localparam int COLUMN_BITS = kuduro_line::X_BITS - 6;
 
-  logic [4:0]               column;
+  logic [COLUMN_BITS-1:0]   column;
   logic                     tile_left;
   logic                     tile_top;
   logic                     tile_right;
@@ -29,7 +30,7 @@ module stats (
   logic [12:0]              dark_sum;
   logic [12:0]              cand_run_q;
   logic [12:0]              dark_run_q;
-  logic [4:0]               position_q;
+  logic [COLUMN_BITS-1:0]   position_q;
   logic                     realign;
   logic                     rotate;
   logic                     counters_clk;
@@ -38,12 +39,12 @@ module stats (
   logic [COLUMNS-1:0][12:0] dark_count_q;
   logic [7:0]               frame_q;
   logic [4:0]               tile_row_q;
-  logic [4:0]               tile_column_q;
+  logic [COLUMN_BITS-1:0]   tile_column_q;
   logic [12:0]              cand_total_q;
   logic [12:0]              dark_total_q;
 
   // tile position
-  assign column = cs_x[10:6];
+  assign column = cs_x[kuduro_line::X_BITS-1:6];
   assign tile_left = cs_x[5:0] == 6'd0;
   assign tile_top = cs_y[5:0] == 6'd0;
   assign tile_right = (cs_x[5:0] == 6'd63) | cs_eol;
@@ -76,17 +77,17 @@ module stats (
     end
   end
 
-  // tile counters in a ring of 32 columns, whose head is the current column
-  // a row of fewer than 32 tiles leaves the ring turned, so it is turned on to the first column in the line blanking
+  // tile counters in a ring of one counter per tile column, whose head is the current column
+  // a row of fewer tiles leaves the ring turned, so it is turned on to the first column in the line blanking
   // what that blanking turn writes lands in columns beyond the frame's width, which are never read
-  assign realign = ~cs_valid & (position_q != 5'd0);
+  assign realign = ~cs_valid & (position_q != '0);
   assign rotate = segment_end | realign;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= '0;
     end else if (rotate) begin
-      position_q <= position_q + 5'd1;
+      position_q <= position_q + COLUMN_BITS'(1);
     end
   end
 
@@ -132,6 +133,8 @@ module stats (
     dark_total_q <= dark_sum;
   end
 
-  assign trec_beat = {4'd3, frame_q, tile_row_q, tile_column_q, cand_total_q, dark_total_q, 16'd0};
+  // tile columns from 32 put their bit 5 in a bit that the 2,048-pixel format leaves 0
+  assign trec_beat = {4'd3, frame_q, tile_row_q, tile_column_q[4:0], cand_total_q, dark_total_q,
+                      (COLUMN_BITS > 5) ? tile_column_q[COLUMN_BITS-1] : 1'b0, 15'd0};
 
 endmodule

@@ -4,7 +4,7 @@ module u_nms (
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic         idle,
-  input  logic [11:0]  lead,
+  input  logic [kuduro_line::X_BITS:0] lead,
   input  logic [1:0]   phase_next,
   input  logic [12:0]  response,
   input  logic [2:0]   bin,
@@ -19,7 +19,7 @@ module u_nms (
   input  logic         mark_abort,
   input  logic         mark_last_row,
   input  logic         mark_margin,
-  input  logic [10:0]  mark_x,
+  input  logic [kuduro_line::X_BITS-1:0] mark_x,
   input  logic [10:0]  mark_y,
   input  logic [7:0]   mark_frame,
   output logic         cs_valid,
@@ -28,7 +28,7 @@ module u_nms (
   output logic         cs_eof,
   output logic         cs_abort,
   output logic         cs_last_row,
-  output logic [10:0]  cs_x,
+  output logic [kuduro_line::X_BITS-1:0] cs_x,
   output logic [10:0]  cs_y,
   output logic [7:0]   cs_frame,
   output logic         cs_cand,
@@ -37,7 +37,7 @@ module u_nms (
   output logic         cs_dark
 );
 
-  logic [5:0][9:0]  word_history;
+  logic [5:0][kuduro_line::X_BITS-2:0] word_history;
   logic             read_issue;
   logic             write_issue;
   logic [15:0]      entry;
@@ -82,12 +82,12 @@ module u_nms (
     end else if (idle) begin
       word_history <= '0;
     end else begin
-      word_history <= {word_history[4:0], ~lead[11], lead[10:2]};
+      word_history <= {word_history[4:0], ~lead[kuduro_line::X_BITS], lead[kuduro_line::X_BITS-1:2]};
     end
   end
 
-  assign read_issue  = (lead[1:0] == 2'd0) & word_history[3][9];
-  assign write_issue = (lead[1:0] == 2'd3) & word_history[5][9];
+  assign read_issue  = (lead[1:0] == 2'd0) & word_history[3][kuduro_line::X_BITS-2];
+  assign write_issue = (lead[1:0] == 2'd3) & word_history[5][kuduro_line::X_BITS-2];
   assign entry       = {response, bin};
 
   window_buffer #(.PACKED(1'b1)) u_nms0 (
@@ -98,9 +98,9 @@ module u_nms (
     .active      (~idle),
     .phase_next  (phase_next),
     .read_issue  (read_issue),
-    .read_word   (word_history[3][8:0]),
+    .read_word   (word_history[3][kuduro_line::X_BITS-3:0]),
     .write_issue (write_issue),
-    .write_word  (word_history[5][8:0]),
+    .write_word  (word_history[5][kuduro_line::X_BITS-3:0]),
     .stream      (entry),
     .cascade     (64'd0),
     .rdata       (rdata_row1),
@@ -115,9 +115,9 @@ module u_nms (
     .active      (~idle),
     .phase_next  (phase_next),
     .read_issue  (read_issue),
-    .read_word   (word_history[3][8:0]),
+    .read_word   (word_history[3][kuduro_line::X_BITS-3:0]),
     .write_issue (1'b0),
-    .write_word  (9'd0),
+    .write_word  ('0),
     .stream      (16'd0),
     .cascade     (rdata_row1),
     .rdata       (rdata_row2),

@@ -8,7 +8,7 @@ module u_pixin (
   input  logic        pix_eol,
   input  logic        pix_eof,
   output logic [15:0] pixel,
-  output logic [11:0] lead,
+  output logic [kuduro_line::X_BITS:0] lead,
   output logic [1:0]  phase_next,
   output logic        sof_accepted,
   output logic        idle,
@@ -20,12 +20,18 @@ module u_pixin (
   output logic        mark_abort,
   output logic        mark_last_row,
   output logic        mark_margin,
-  output logic [10:0] mark_x,
+  output logic [kuduro_line::X_BITS-1:0] mark_x,
   output logic [10:0] mark_y,
   output logic [7:0]  mark_frame
 );
 
   localparam int FIELDS = 12;
+
+  // line grid in columns of the largest line and its blanking
+  localparam int COLUMN_BITS = kuduro_line::X_BITS + 1;
+  localparam logic [COLUMN_BITS-1:0] WIDTH_LAST = COLUMN_BITS'(kuduro_line::PIXELS - 1);
+  localparam logic [COLUMN_BITS-1:0] WIDTH_MARGIN = COLUMN_BITS'(kuduro_line::PIXELS - 5);
+  localparam logic [COLUMN_BITS-1:0] PERIOD_LAST = COLUMN_BITS'(kuduro_line::PIXELS + 63);
 
   // row descriptor fields
   localparam int PRESENTED = 0;
@@ -40,10 +46,10 @@ module u_pixin (
   logic        in_eol;
   logic        in_eof;
   logic        accepted;
-  logic [11:0] column;
-  logic [11:0] period_last;
-  logic [11:0] width_last;
-  logic [11:0] width_margin;
+  logic [COLUMN_BITS-1:0] column;
+  logic [COLUMN_BITS-1:0] period_last;
+  logic [COLUMN_BITS-1:0] width_last;
+  logic [COLUMN_BITS-1:0] width_margin;
   logic        width_known;
   logic        first_row;
   logic        in_frame;
@@ -58,7 +64,7 @@ module u_pixin (
 
   logic [16:0]       start_delay;
   logic [FIELDS-1:0] out_row;
-  logic [11:0]       out_x;
+  logic [COLUMN_BITS-1:0] out_x;
   logic [10:0]       out_y;
   logic              out_bottom;
   logic              frame_done;
@@ -121,15 +127,15 @@ module u_pixin (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column     <= '0;
-      lead       <= 12'd4;
+      lead       <= COLUMN_BITS'(4);
       grid_point <= 1'b1;
     end else if (accept) begin
       column     <= '0;
-      lead       <= 12'd4;
+      lead       <= COLUMN_BITS'(4);
       grid_point <= 1'b1;
     end else begin
-      column     <= (column == period_last) ? 12'd0 : column + 12'd1;
-      lead       <= (lead == period_last) ? 12'd0 : lead + 12'd1;
+      column     <= (column == period_last) ? '0 : column + COLUMN_BITS'(1);
+      lead       <= (lead == period_last) ? '0 : lead + COLUMN_BITS'(1);
       grid_point <= (column == period_last);
     end
   end
@@ -141,9 +147,9 @@ module u_pixin (
   // checks on the registered sample
   assign in_row      = (grid_point & in_frame) | row_open;
   // the first row may end at any allowed width, which must match the grid's when it is known
-  assign eol_allowed = first_row ? ((column[1:0] == 2'd3) & (column >= 12'd15) & ~column[11] & (~width_known | (column == width_last)))
+  assign eol_allowed = first_row ? ((column[1:0] == 2'd3) & (column >= COLUMN_BITS'(15)) & ~column[COLUMN_BITS-1] & (~width_known | (column == width_last)))
                                  : (column == width_last);
-  assign row_limit   = first_row ? (column == 12'd2048) : (column == width_last);
+  assign row_limit   = first_row ? (column == COLUMN_BITS'(kuduro_line::PIXELS)) : (column == width_last);
   assign refused_sof = in_valid & in_sof & ~accepted;
 
   assign frame_error = in_frame & (refused_sof
@@ -193,19 +199,19 @@ module u_pixin (
   always_ff @(posedge width_clk or negedge rst_n) begin
     if (!rst_n) begin
       width_known  <= 1'b0;
-      width_last   <= 12'd2047;
-      width_margin <= 12'd2043;
-      period_last  <= 12'd2111;
+      width_last   <= WIDTH_LAST;
+      width_margin <= WIDTH_MARGIN;
+      period_last  <= PERIOD_LAST;
     end else if (accept & idle_now) begin
       width_known  <= 1'b0;
-      width_last   <= 12'd2047;
-      width_margin <= 12'd2043;
-      period_last  <= 12'd2111;
+      width_last   <= WIDTH_LAST;
+      width_margin <= WIDTH_MARGIN;
+      period_last  <= PERIOD_LAST;
     end else if (row_end & ~width_known) begin
       width_known  <= 1'b1;
       width_last   <= column;
-      width_margin <= column - 12'd4;
-      period_last  <= column + 12'd64;
+      width_margin <= column - COLUMN_BITS'(4);
+      period_last  <= column + COLUMN_BITS'(64);
     end
   end
 
@@ -290,7 +296,7 @@ module u_pixin (
           out_y <= out_y + 11'd1;
         end
       end else begin
-        out_x <= out_x + 12'd1;
+        out_x <= out_x + COLUMN_BITS'(1);
         // a frame start from idle may shorten the width while the last row ends
         if (out_end) begin
           out_row[PRESENTED] <= 1'b0;
@@ -318,13 +324,13 @@ module u_pixin (
       mark_frame    <= '0;
     end else begin
       mark_valid    <= out_valid;
-      mark_sof      <= out_valid & out_row[FIRST] & (out_x == 12'd0);
+      mark_sof      <= out_valid & out_row[FIRST] & (out_x == '0);
       mark_eol      <= out_valid & (out_x == width_last);
       mark_eof      <= out_end;
       mark_abort    <= out_end & out_row[ABORT];
       mark_last_row <= out_valid & out_row[LAST];
-      mark_margin   <= ~out_valid | (out_x < 12'd5) | (out_x >= width_margin) | (out_y < 11'd5) | out_bottom;
-      mark_x        <= out_x[10:0];
+      mark_margin   <= ~out_valid | (out_x < COLUMN_BITS'(5)) | (out_x >= width_margin) | (out_y < 11'd5) | out_bottom;
+      mark_x        <= out_x[COLUMN_BITS-2:0];
       mark_y        <= out_y;
       mark_frame    <= out_row[11:4];
     end

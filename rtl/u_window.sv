@@ -4,27 +4,29 @@ module u_window (
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic         active,
-  input  logic [11:0]  lead,
+  input  logic [kuduro_line::X_BITS:0] lead,
   input  logic [1:0]   phase_next,
   input  logic [15:0]  pixel,
   output logic [143:0] column
 );
 
+  localparam int WORD_BITS = kuduro_line::X_BITS - 2;
+
   logic         read_issue;
-  logic [8:0]   read_word;
+  logic [WORD_BITS-1:0] read_word;
   logic         write_issue;
-  logic [8:0]   write_word;
-  logic [9:0]   lead_word;
+  logic [WORD_BITS-1:0] write_word;
+  logic [WORD_BITS:0]   lead_word;
   logic [15:0]  newest;
   logic [7:0][63:0] rdata;
   logic [7:0][15:0] tap;
 
   // reads at phase 0 of the lead column, packed writes at phase 3
-  assign lead_word   = lead[11:2];
-  assign read_issue  = (lead[1:0] == 2'd0) & ~lead[11];
-  assign read_word   = lead[10:2];
-  assign write_issue = (lead[1:0] == 2'd3) & (lead_word != 10'd0) & (lead_word <= 10'd512);
-  assign write_word  = 9'(lead_word - 10'd1);
+  assign lead_word   = lead[WORD_BITS+2:2];
+  assign read_issue  = (lead[1:0] == 2'd0) & ~lead[WORD_BITS+2];
+  assign read_word   = lead[WORD_BITS+1:2];
+  assign write_issue = (lead[1:0] == 2'd3) & (lead_word != '0) & (lead_word <= (WORD_BITS+1)'(kuduro_line::PIXELS / 4));
+  assign write_word  = WORD_BITS'(lead_word - (WORD_BITS+1)'(1));
 
   always_ff @(posedge clk) begin
     newest <= pixel;

@@ -1,5 +1,6 @@
 module window_buffer #(
-  parameter bit PACKED = 1'b0
+  parameter bit PACKED = 1'b0,
+  parameter int WORD_BITS = kuduro_line::X_BITS - 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,9 +9,9 @@ module window_buffer #(
   input  logic        active,
   input  logic [1:0]  phase_next,
   input  logic        read_issue,
-  input  logic [8:0]  read_word,
+  input  logic [WORD_BITS-1:0] read_word,
   input  logic        write_issue,
-  input  logic [8:0]  write_word,
+  input  logic [WORD_BITS-1:0] write_word,
   input  logic [15:0] stream,
   input  logic [63:0] cascade,
   output logic [63:0] rdata,
@@ -21,7 +22,7 @@ module window_buffer #(
   logic        write_q;
   logic        write_next;
   logic        read_start;
-  logic [8:0]  addr_q;
+  logic [WORD_BITS-1:0] addr_q;
   logic [1:0]  read_delay;
   logic [63:0] wdata;
   logic [1:0]  phase;
@@ -76,7 +77,7 @@ module window_buffer #(
     end
   endgenerate
 
-  sram_1p_512x64 #(
+  sram_line #(
     .READ_CYCLES (2)
   ) u_sram (
     .clk       (clk),

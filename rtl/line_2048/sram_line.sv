@@ -1,4 +1,4 @@
-module sram_1p_512x64 #(
+module sram_line #(
   parameter int READ_CYCLES = 1
 ) (
   input  logic        clk,

@@ -10,7 +10,8 @@ python3 "$here/generate.py" "$build/cases"
 
 verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module linker_tb -Mdir "$build/obj" -o linker_tb \
-  "$root"/rtl/linker.sv "$root"/rtl/linker_*.sv "$root"/rtl/sram_1p_512x64.sv "$root"/rtl/sram_2p_512x32.sv \
+  "$root"/rtl/line_2048/kuduro_line.sv "$root"/rtl/linker.sv "$root"/rtl/linker_*.sv "$root"/rtl/line_2048/sram_line.sv \
+  "$root"/rtl/sram_2p_512x32.sv \
   "$root"/rtl/clock_gate.sv "$root"/tb/cell_models.sv \
   "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
