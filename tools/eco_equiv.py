@@ -51,7 +51,7 @@ def main():
     threads = os.environ.get("THREADS", "4")
     libraries = [
         f"{platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-        f"{sram}/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+        f"{sram}/lib/{os.environ.get('SRAM_1P', 'RM_IHPSG13_1P_512x64_c2_bm_bist')}_slow_1p08V_125C.lib",
         f"{sram}/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
     ]
 

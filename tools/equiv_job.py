@@ -21,7 +21,7 @@ with open(os.path.join(folder, "in", "netlist_noscan.v"), "w") as handle:
 
 libraries = [
     f"{platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{sram}/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+    f"{sram}/lib/{os.environ.get('SRAM_1P', 'RM_IHPSG13_1P_512x64_c2_bm_bist')}_slow_1p08V_125C.lib",
     f"{sram}/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 job = f"""input_paths:

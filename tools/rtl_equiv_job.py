@@ -9,7 +9,7 @@ sram = os.environ["SRAM_DIR"]
 
 libraries = [
     f"{platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{sram}/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+    f"{sram}/lib/{os.environ.get('SRAM_1P', 'RM_IHPSG13_1P_512x64_c2_bm_bist')}_slow_1p08V_125C.lib",
     f"{sram}/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 # registers are free, so copies of a register in the candidate are matched by function

@@ -9,6 +9,8 @@ build=${BENCH_BUILD:-build/bench}
 period_ns=${PERIOD_NS:-8.333}
 build_jobs=${BUILD_JOBS:-4}
 top=tb_kuduro_mcd
+# the level's design description, whose files the bench is built on
+design_json=${DESIGN_JSON:-design.json}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
@@ -16,12 +18,12 @@ root=$(pwd)
 
 # sources: kit models, then the design's files, then the bench
 {
-  for model in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+  for model in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
                RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$sram_models/$model.v"
   done
-  if [ -f design.json ]; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^|$root/|"
+  if [ -f "$design_json" ]; then
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" | sed "s|^|$root/|"
   else
     ls rtl/*_pkg.sv 2>/dev/null | sed "s|^|$root/|"
     ls rtl/*.sv | grep -v '_pkg\.sv$' | sed "s|^|$root/|"

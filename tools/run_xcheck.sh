@@ -12,7 +12,8 @@ mkdir -p "$(dirname "$log")"
 start=$(date +%s)
 poppy sim --threads 1 --build-threads 2 -nospecify -DFUNCTIONAL \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
+  "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -f "$file_list" tests/xcheck/tb_xcheck.sv --top tb_xcheck > "$log" 2>&1
 status=$?

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 
 # slow corner first, since the first library sets the units; macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/$::env(SRAM_1P)_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # without the technology LEF the wire load model of the library is used
