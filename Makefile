@@ -1,7 +1,21 @@
+# line width: 2048, the block, or 4096, its derivative for 4,096-pixel lines (the specification, section
+# Derivative with 4,096-pixel lines), whose design description lists its own line package and SRAM wrapper
+LINE ?= 2048
+ifeq ($(LINE),4096)
+DESIGN_JSON ?= design_4096.json
+SRAM_1P := RM_IHPSG13_1P_1024x64_c2_bm_bist
+else ifeq ($(LINE),2048)
 DESIGN_JSON ?= design.json
+SRAM_1P := RM_IHPSG13_1P_512x64_c2_bm_bist
+else
+$(error LINE is 2048 or 4096)
+endif
 # speed grade: 120, the block, or 135, its 135 MHz grade, built by the same flow in a folder of its own with
 # the pixel clock's period that both modes' constraints read (the specification, section Speed grade)
 GRADE ?= 120
+ifeq ($(GRADE)$(LINE),1354096)
+$(error the derivative for 4,096-pixel lines has no 135 MHz grade)
+endif
 # The grade's linker SRAMs are clocked LINKER_SRAM_OFFSET ns ahead of their capture registers by a branch of
 # their own, and no copy of a clock gate takes registers on both sides of a macro (GATE_MACRO_SPLIT). The
 # 120 MHz block keeps its released tree.
@@ -31,6 +45,19 @@ ECO_METAL_DESIGN = $(ECO_METAL_BUILD)/design.json
 # 100 um broke the slew limit (runs/speed_grade_eco.rst).
 ECO_METAL_ARGS ?= --read-data-first --buffer-reach 200 --hop 75
 ECO_METAL_PICTURE ?= runs/speed_grade_eco_metal.png
+else ifeq ($(GRADE)$(LINE),1204096)
+PIX_PERIOD_NS := 8.333
+# LINK's read of the 1024x64 macro leaves about 0.13 ns at 8.333 ns, so the linker SRAMs take the grade's
+# early branch (the specification, section Derivative with 4,096-pixel lines)
+LINKER_SRAM_OFFSET := 0.6
+GATE_MACRO_SPLIT := 1
+PIN_SOURCE =
+BUILD ?= build/kuduro_mcd_4096
+GRADE_DESIGN =
+SIGNOFF_CONFIG = signoff/kuduro_mcd_4096.toml
+ECO_DESIGN =
+ECO_METAL_DESIGN =
+ECO_METAL_ARGS ?=
 else ifeq ($(GRADE),120)
 PIX_PERIOD_NS := 8.333
 LINKER_SRAM_OFFSET :=
@@ -98,14 +125,14 @@ SLEW_MARGIN ?= 20
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-SRAM_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 FUNC_SDC = constraints/kuduro_mcd_func.sdc
 SHIFT_SDC = constraints/kuduro_mcd_shift.sdc
 
 include tools/tools.mk
 
-export PIX_PERIOD_NS PLATFORM_DIR SRAM_DIR THREADS TOP EXTRACT_RULES ROUTED_REPAIR RULES_SLOW RULES_FAST SLEW_MARGIN
+export PIX_PERIOD_NS PLATFORM_DIR SRAM_DIR SRAM_1P DESIGN_JSON THREADS TOP EXTRACT_RULES ROUTED_REPAIR RULES_SLOW RULES_FAST SLEW_MARGIN
 STAMP = python3 flow/stamp.py
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 
@@ -283,7 +310,7 @@ equiv: $(BUILD)/place/placed.odb
 	cp $(BUILD)/place/placed.v $(BUILD)/equiv/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	$(EQUIV_REFERENCE) --top $(TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
 	    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	    -o $(BUILD)/equiv/in/reference.v $(RTL_FILES) > $(BUILD)/equiv/reference.log 2>&1
 	$(EQUIV_JOB) $(BUILD)/equiv $(TOP)
@@ -293,7 +320,7 @@ equiv: $(BUILD)/place/placed.odb
 # release 1.0's RTL
 RTL_BASE ?= 37ef761
 EQUIV_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    --lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    --lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
     --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The synthesized netlist of the current RTL is compared with the earlier RTL, and the equiv target compares it

@@ -6,11 +6,11 @@ set name $::env(VIEW_NAME)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram/lef/$::env(SRAM_1P).lef
 read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 read_liberty $platform/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$::env(SRAM_CORNER).lib
+read_liberty $sram/lib/$::env(SRAM_1P)_$::env(SRAM_CORNER).lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(SRAM_CORNER).lib
 
 # flat: the hand-off netlist, this corner's SPEF and the SDC without driving cells

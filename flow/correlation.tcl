@@ -3,7 +3,7 @@ set sram $::env(SRAM_DIR)
 
 # one corner a session
 read_liberty $platform/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$::env(SRAM_CORNER).lib
+read_liberty $sram/lib/$::env(SRAM_1P)_$::env(SRAM_CORNER).lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(SRAM_CORNER).lib
 read_db $::env(IN_ODB)
 set_thread_count $::env(THREADS)

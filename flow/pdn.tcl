@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAMs: Metal5 straps across their Metal4 supply pins
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} \
+define_pdn_grid -name sram -macro -cells [list $::env(SRAM_1P) RM_IHPSG13_2P_512x32_c2_bm_bist] \
     -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 25.2 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram/lef/$::env(SRAM_1P).lef
 read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 

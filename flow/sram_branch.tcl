@@ -23,7 +23,7 @@ proc sram_branch_place {inst x y} {
 # macros and their clock pins
 set early_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && ![string match u_linker.* [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_1P) && ![string match u_linker.* [$inst getName]]} {
         set pin [$inst findITerm A_CLK]
         lassign [$pin getAvgXY] found x y
         lappend early_pins [list $pin $x $y]
