@@ -43,6 +43,7 @@ ADDR_LABEL_LOSSES = 0x0A
 ADDR_MERGE_LOSSES = 0x0B
 ADDR_RECORD_LOSSES = 0x0C
 ADDR_FRAMES = 0x0D
+ADDR_LINE_LIMIT = 0x0E
 ID_VALUE = 0x4D43
 CONTROL_LINK_TWO_BIN = 0x0001
 
@@ -50,6 +51,21 @@ RECORD_SEGMENT = 1
 RECORD_MERGE = 2
 RECORD_TILE = 3
 RECORD_FRAME = 4
+
+
+# largest line width of each level: the block (2,048) and the derivative
+# (4,096), whose two wider x fields take the top bits of the entry's length
+LINE_PIXELS = 2048
+LEVELS = {
+    2048: {'length_max': LENGTH_MAX, 'line_limit': 0x0000},
+    4096: {'length_max': (1 << 16) - 1, 'line_limit': 0x1000},
+}
+
+
+def level(line_pixels):
+    if line_pixels not in LEVELS:
+        raise ValueError('no level with %d-pixel lines' % line_pixels)
+    return LEVELS[line_pixels]
 
 
 @dataclass(frozen=True)
@@ -201,7 +217,7 @@ class Segment:
     ymin: int = 0
     ymax: int = 0
 
-    def add_pixel(self, x, y, strong):
+    def add_pixel(self, x, y, strong, limit=LENGTH_MAX):
         if self.length == 0:
             self.xmin = self.xmax = x
             self.ymin = self.ymax = y
@@ -210,15 +226,15 @@ class Segment:
             self.xmax = max(self.xmax, x)
             self.ymin = min(self.ymin, y)
             self.ymax = max(self.ymax, y)
-        self.length = min(LENGTH_MAX, self.length + 1)
+        self.length = min(limit, self.length + 1)
         self.strong = self.strong or bool(strong)
 
-    def absorb(self, other):
+    def absorb(self, other, limit=LENGTH_MAX):
         self.xmin = min(self.xmin, other.xmin)
         self.xmax = max(self.xmax, other.xmax)
         self.ymin = min(self.ymin, other.ymin)
         self.ymax = max(self.ymax, other.ymax)
-        self.length = min(LENGTH_MAX, self.length + other.length)
+        self.length = min(limit, self.length + other.length)
         self.strong = self.strong or other.strong
 
 
@@ -235,12 +251,14 @@ class LinkResult:
     merge_log: list = field(default_factory=list)
 
 
-def link(feat, first_label, rows=None, two_bin=False):
+def link(feat, first_label, rows=None, two_bin=False, line_pixels=LINE_PIXELS):
     """Labels a frame in raster order; returns labels (-1 for none).
 
     two_bin is LINK_TWO_BIN of the ECO revision: two strong pixels whose bins
-    are two apart also link.
+    are two apart also link. line_pixels selects the level, which sets where
+    a segment's length saturates.
     """
+    length_max = level(line_pixels)['length_max']
     candidate, strong, bins = feat.candidate, feat.strong, feat.bins
     height, width = candidate.shape
     rows = height if rows is None else rows
@@ -308,10 +326,10 @@ def link(feat, first_label, rows=None, two_bin=False):
                 segments[label] = Segment()
 
             labels[y, x] = label
-            segments[label].add_pixel(x, y, strong[y, x])
+            segments[label].add_pixel(x, y, strong[y, x], length_max)
 
         for loser, winner in pending:
-            segments[winner].absorb(segments[loser])
+            segments[winner].absorb(segments[loser], length_max)
             segments[loser] = Segment(merged=True, winner=winner)
         if pending:
             merges_per_row[y] = len(pending)
@@ -334,14 +352,19 @@ def segment_records(frame_number, result):
             beats.append((RECORD_SEGMENT << 60) | (frame_number << 52)
                          | (label << 43) | (int(entry.strong) << 42)
                          | (entry.length << 24))
-            beats.append((entry.xmin << 53) | (entry.xmax << 42)
-                         | (entry.ymin << 31) | (entry.ymax << 20))
+            # bit 11 of x goes where the block's format has 0
+            beats.append(((entry.xmin & 0x7FF) << 53)
+                         | ((entry.xmax & 0x7FF) << 42)
+                         | (entry.ymin << 31) | (entry.ymax << 20)
+                         | ((entry.xmin >> 11) << 19)
+                         | ((entry.xmax >> 11) << 18))
     return beats
 
 
 def tile_record(frame_number, tile_row, tile_column, candidates, dark):
     return ((RECORD_TILE << 60) | (frame_number << 52) | (tile_row << 47)
-            | (tile_column << 42) | (candidates << 29) | (dark << 16))
+            | ((tile_column & 0x1F) << 42) | (candidates << 29) | (dark << 16)
+            | ((tile_column >> 5) << 15))
 
 
 def tile_counts(feat, height, width):
@@ -385,12 +408,16 @@ class FrameOutput:
 
 
 def run_frame(image, settings=Settings(), num_scales=2, frame_number=0,
-              first_label=0):
+              first_label=0, line_pixels=LINE_PIXELS):
     image = np.asarray(image, dtype=np.int64)
     height, width = image.shape
+    if width > line_pixels:
+        raise ValueError('a %d-pixel row is longer than the level allows'
+                         % width)
     feat = features(image, settings, num_scales)
     result = link(feat, first_label,
-                  two_bin=bool(settings.control & CONTROL_LINK_TWO_BIN))
+                  two_bin=bool(settings.control & CONTROL_LINK_TWO_BIN),
+                  line_pixels=line_pixels)
     tiles = [tile_record(frame_number, *count)
              for count in tile_counts(feat, height, width)]
     return FrameOutput(feat, result, segment_records(frame_number, result),
@@ -492,9 +519,10 @@ class Access:
 class ProtocolTracker:
     """Follows frames, the grid, idleness and protocol errors per cycle."""
 
-    def __init__(self, trace, reset_windows):
+    def __init__(self, trace, reset_windows, line_pixels=LINE_PIXELS):
         self.trace = trace
         self.reset_windows = sorted(reset_windows)
+        self.line_pixels = line_pixels
 
     def run(self):
         trace = self.trace
@@ -576,7 +604,7 @@ class ProtocolTracker:
                 elif not valid or sof:
                     abort(cycle, self.row)
                     continue
-                elif self.row == 0 and self.column >= 2048:
+                elif self.row == 0 and self.column >= self.line_pixels:
                     abort(cycle, 0)
                     continue
 
@@ -584,7 +612,7 @@ class ProtocolTracker:
             self.column += 1
             if self.row == 0 and eol:
                 width = self.column
-                if (width % 4 or width < 16 or width > 2048
+                if (width % 4 or width < 16 or width > self.line_pixels
                         or (frame.width and width != frame.width)):
                     abort(cycle, 0)
                     continue
@@ -631,13 +659,17 @@ class Model:
     """Runs a whole trace with its events and gives the expected outputs.
 
     eco selects the ECO revision, in which CONTROL holds LINK_TWO_BIN. In the
-    base revision CONTROL reads 0 and its writes change nothing.
+    base revision CONTROL reads 0 and its writes change nothing. line_pixels
+    is the level's largest line width: 2,048 for the block, 4,096 for the
+    derivative.
     """
 
-    def __init__(self, trace, num_scales=2, eco=False):
+    def __init__(self, trace, num_scales=2, eco=False, line_pixels=LINE_PIXELS):
+        level(line_pixels)
         self.trace = trace
         self.num_scales = num_scales
         self.eco = eco
+        self.line_pixels = line_pixels
 
     def _reset_windows(self):
         windows = []
@@ -652,7 +684,8 @@ class Model:
     def run(self, unchecked=0):
         """unchecked: bit k drops the segment and tile records of frame k."""
         trace = self.trace
-        tracker = ProtocolTracker(trace, self._reset_windows())
+        tracker = ProtocolTracker(trace, self._reset_windows(),
+                                  self.line_pixels)
         items, errors = tracker.run()
         self.errors = errors
         self.items = items
@@ -722,7 +755,8 @@ class Model:
         # a frame cut by a reset has no known end, so its tiles are full
         height = image.shape[0] if complete or frame.aborted else 2048
         result = link(feat, frame.first_label, two_bin=bool(
-            frame.settings.control & CONTROL_LINK_TWO_BIN))
+            frame.settings.control & CONTROL_LINK_TWO_BIN),
+            line_pixels=self.line_pixels)
         out['next_label'] = result.next_label
         out['result'] = result
         out['feat'] = feat
@@ -1011,6 +1045,8 @@ class RegisterModel:
                 elif address == ADDR_MERGE_LOSSES:
                     total += result.merge_losses
             return min(0xFFFF, total)
+        if address == ADDR_LINE_LIMIT:
+            return level(self.model.line_pixels)['line_limit']
         return 0
 
     def stable_value(self, address, window):

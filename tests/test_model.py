@@ -276,6 +276,156 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.reads[0][1], 0x400)
 
 
+def span_features(height, width, spans):
+    """Features from (row, first column, last column, bin) spans of
+    candidates."""
+    candidate = np.zeros((height, width), dtype=bool)
+    bins = np.zeros((height, width), dtype=np.int64)
+    for y, first, last, value in spans:
+        candidate[y, first:last + 1] = True
+        bins[y, first:last + 1] = value
+    return km.Features(candidate, candidate.copy(), bins,
+                       np.zeros_like(candidate), np.zeros_like(bins))
+
+
+def long_row_trace(width, line_pixels, lead=64):
+    """One frame of two rows whose first row is width pixels long."""
+    words = [0] * lead
+    for y in range(2):
+        row = [(1 << 19) | 30000] * width
+        if y == 0:
+            row[0] |= 1 << 18
+        row[-1] |= 1 << 17
+        if y == 1:
+            row[-1] |= 1 << 16
+        words += row + [0] * km.BLANKING
+    words += [0] * km.mask_latency(min(width, line_pixels))
+    return km.Trace.from_words(words)
+
+
+class WideLines(unittest.TestCase):
+    def test_levels(self):
+        self.assertEqual(km.level(2048)['length_max'], (1 << 18) - 1)
+        self.assertEqual(km.level(4096)['length_max'], 65535)
+        with self.assertRaises(ValueError):
+            km.level(3072)
+        with self.assertRaises(ValueError):
+            km.run_frame(np.full((12, 2052), 30000))
+
+    def test_segment_record_beyond_2048(self):
+        feat = span_features(3, 4096, [(1, 2040, 2060, 4), (1, 3000, 4095, 4),
+                                       (2, 100, 110, 4)])
+        result = km.link(feat, 0, line_pixels=4096)
+        beats = km.segment_records(7, result)
+        self.assertEqual(len(beats), 6)
+        across, beyond, below = beats[1], beats[3], beats[5]
+        self.assertEqual((beats[0] >> 24) & 0x3FFFF, 21)
+        self.assertEqual((across >> 53) & 0x7FF, 2040)
+        self.assertEqual((across >> 42) & 0x7FF, 2060 - 2048)
+        self.assertEqual(((across >> 19) & 1, (across >> 18) & 1), (0, 1))
+        self.assertEqual((beyond >> 53) & 0x7FF, 3000 - 2048)
+        self.assertEqual((beyond >> 42) & 0x7FF, 4095 - 2048)
+        self.assertEqual(((beyond >> 19) & 1, (beyond >> 18) & 1), (1, 1))
+        self.assertEqual((beyond >> 31) & 0x7FF, 1)
+        self.assertEqual((beyond >> 20) & 0x7FF, 1)
+        self.assertEqual((beats[2] >> 24) & 0x3FFFF, 1096)
+        # below x = 2,048 the block's layout, with bits 19..0 at 0
+        self.assertEqual(below, (100 << 53) | (110 << 42) | (2 << 31)
+                         | (2 << 20))
+
+    def test_tile_columns_32_to_63(self):
+        beat = km.tile_record(3, 1, 45, 9, 2)
+        self.assertEqual((beat >> 42) & 0x1F, 45 - 32)
+        self.assertEqual((beat >> 15) & 1, 1)
+        self.assertEqual((beat >> 47) & 0x1F, 1)
+        self.assertEqual(km.tile_record(3, 1, 31, 9, 2) >> 15 & 1, 0)
+        self.assertEqual(km.tile_record(3, 1, 63, 0, 0) & 0xFFFF, 1 << 15)
+        image = np.full((12, 4092), 30000)
+        image[5, 4080] -= 8000
+        image[5, 4090] -= 8000
+        output = km.run_frame(image, line_pixels=4096)
+        columns = [((t >> 15) & 1) << 5 | (t >> 42) & 0x1F
+                   for t in output.tile_beats]
+        self.assertEqual(columns, list(range(64)))
+        # the dot at x = 4,090 lies in the margin of the 60-column last tile
+        last = output.tile_beats[-1]
+        self.assertEqual((last >> 16) & 0x1FFF, 1)
+        self.assertEqual((last >> 29) & 0x1FFF,
+                         int(output.feat.candidate[:, 4032:].sum()))
+        self.assertGreater((last >> 29) & 0x1FFF, 0)
+        self.assertEqual(sum((t >> 29) & 0x1FFF for t in output.tile_beats[:63]),
+                         0)
+
+    def test_length_saturates_in_the_join(self):
+        # two halves of 17 rows, each under the limit alone, joined by row 17
+        rows = 17
+        spans = [(y, 0, 2047, 4) for y in range(rows)]
+        spans += [(y, 2049, 4095, 4) for y in range(rows)]
+        spans += [(rows, 0, 4095, 4)]
+        feat = span_features(rows + 1, 4096, spans)
+        wide = km.link(feat, 0, line_pixels=4096)
+        self.assertEqual(wide.allocated, [0, 1])
+        self.assertEqual(wide.merges_per_row, {rows: 1})
+        self.assertEqual(wide.merge_log, [(rows, 2049, 1, 0)])
+        self.assertLess(rows * 2048, 65535)
+        self.assertEqual(wide.segments[0].length, 65535)
+        self.assertEqual((wide.segments[0].xmin, wide.segments[0].xmax),
+                         (0, 4095))
+        beats = km.segment_records(0, wide)
+        self.assertEqual((beats[0] >> 24) & 0x3FFFF, 65535)
+        self.assertEqual((beats[0] >> 40) & 3, 0)
+        self.assertEqual(beats[2] >> 60, km.RECORD_MERGE)
+        block = km.link(feat, 0)
+        self.assertEqual(block.segments[0].length, rows * 4095 + 4096)
+        segment = km.Segment(length=65000)
+        segment.absorb(km.Segment(length=600), 65535)
+        self.assertEqual(segment.length, 65535)
+
+    def test_first_row_limit(self):
+        for width, line_pixels, errors in ((4096, 4096, 0), (4100, 4096, 1),
+                                           (4092, 4096, 0), (2052, 2048, 1),
+                                           (4096, 2048, 1), (2048, 2048, 0)):
+            trace = long_row_trace(width, line_pixels)
+            model = km.Model(trace, line_pixels=line_pixels).run()
+            self.assertEqual(len(model.errors), errors, (width, line_pixels))
+            frame = model.frames[0]
+            self.assertEqual(frame.aborted, bool(errors))
+            if errors:
+                # the pixel after the limit is the error, in row 0
+                self.assertEqual(model.errors[0], 64 + line_pixels)
+                self.assertEqual(frame.abort_row, 0)
+                self.assertEqual(model.mask, [])
+            else:
+                self.assertEqual(frame.width, width)
+                self.assertEqual(len(model.mask), 2 * width)
+
+    def test_line_limit_register(self):
+        for line_pixels, value in ((2048, 0x0000), (4096, 0x1000)):
+            trace = flat_trace([(12, 64)])
+            trace.events = [km.Event(10, km.EVENT_READ, km.ADDR_LINE_LIMIT, 1),
+                            km.Event(200, km.EVENT_WRITE, km.ADDR_LINE_LIMIT,
+                                     0, 0x0800),
+                            km.Event(400, km.EVENT_READ, km.ADDR_LINE_LIMIT, 1),
+                            km.Event(600, km.EVENT_READ, km.ADDR_ID, 1)]
+            model = km.Model(trace, line_pixels=line_pixels).run()
+            self.assertEqual([v for _, v in model.reads],
+                             [value, value, km.ID_VALUE])
+
+    def test_workload_figures_at_4096(self):
+        trace = flat_trace([(16, 4096), (16, 4096)])
+        model = km.Model(trace, line_pixels=4096).run()
+        first = model.mask[0] >> 40
+        last = model.mask[-1] >> 40
+        latency = (model.mask[-1] >> 24) & 0xFFFF
+        self.assertEqual(latency, 20828)
+        self.assertEqual(km.mask_latency(4096), 5 * 4160 + 28)
+        self.assertEqual(last - first + 1, 133056)
+        self.assertEqual(last + latency - first + 1, 153884)
+        self.assertEqual(len(model.mask), 2 * 16 * 4096)
+        self.assertEqual(len(model.tiles), 2 * 64)
+        self.assertEqual(model.errors, [])
+
+
 class Cases(unittest.TestCase):
     def test_generation_is_deterministic(self):
         import generate
