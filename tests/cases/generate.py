@@ -549,8 +549,17 @@ def grow_labels(rng, image, settings, target, region, avoid=None, keep=None):
     return image
 
 
-def comb_frame(rng, height, width, settings, first_dot=False):
-    """Frame whose last candidate row merges 32 labels into one root."""
+def dot_frame(rng, height, width):
+    image = np.full((height, width), 30000.0)
+    image[5, 5] -= 4000
+    if height > 20:
+        random_cracks(rng, image, 6, (8, height - 8, 20, width - 20))
+    return finish_image(image)
+
+
+def dotted_comb_frame(rng, height, width, settings, first_dot=False):
+    """Comb frame whose 511 labels come from the comb, two rows of dark
+    pixels above it that open a label each, and dashes between them."""
     image = np.full((height, width), 30000.0)
     bottom = height - 6
     spacing, radius, left = 15, 10, 10
@@ -572,7 +581,12 @@ def comb_frame(rng, height, width, settings, first_dot=False):
         for dx in range(-reach, reach + 1):
             avoid |= np.roll(np.roll(near, dy, axis=0), dx, axis=1)
     avoid[bottom - 2:, :] = True
-    avoid[:12, :18] = True
+
+    # dark pixels three apart in rows 5 and 8, staggered, each alone a
+    # segment; dashes keep four rows off them
+    image[5, 8:width - 5:3] -= 5000
+    image[8, 6:width - 5:3] -= 5000
+    avoid[:13, :] = True
     if first_dot:
         image[5, 5] -= 4000
     image = grow_labels(rng, image, settings, 511,
@@ -582,22 +596,14 @@ def comb_frame(rng, height, width, settings, first_dot=False):
     return finish_image(image)
 
 
-def dot_frame(rng, height, width):
-    image = np.full((height, width), 30000.0)
-    image[5, 5] -= 4000
-    if height > 20:
-        random_cracks(rng, image, 6, (8, height - 8, 20, width - 20))
-    return finish_image(image)
-
-
 def case_backtoback():
     run = Run('backtoback', seed=505)
-    # at two scales the dashes spread wider, and 34 rows left room above
-    # the comb for at most about 430 labels
-    height, width = 44, 512
+    # 32 rows keep the whole run under 50,000 cycles
+    height, width = 32, 512
     settings = km.Settings(LOW, HIGH, DARK)
-    images = [comb_frame(run.rng, height, width, settings),
-              comb_frame(run.rng, height, width, settings, first_dot=True),
+    images = [dotted_comb_frame(run.rng, height, width, settings),
+              dotted_comb_frame(run.rng, height, width, settings,
+                                first_dot=True),
               dot_frame(run.rng, 11, width)]
     run.thresholds(0)
     cycle = FIRST_FRAME
