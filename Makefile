@@ -336,6 +336,19 @@ rtl_equiv: $(BUILD)/synth/synth.v
 	$(RTL_EQUIV_JOB) $(BUILD)/rtl_equiv $(TOP)
 	cd $(realpath $(BUILD))/rtl_equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
+# The block's synthesized netlist is byte for byte that of release 1.4, whose RTL had no line package, so that
+# the released levels rebuild as they were; the released commit is exported and synthesized by its own flow.
+RELEASED ?= 53e483a
+.PHONY: released_netlist
+released_netlist: $(BUILD)/synth/synth.v
+	rm -rf $(BUILD)/released
+	mkdir -p $(BUILD)/released/src
+	git archive $(RELEASED) | tar -x -C $(BUILD)/released/src
+	$(MAKE) -C $(BUILD)/released/src synth BUILD=$(abspath $(BUILD))/released/build THREADS=$(THREADS) \
+	    > $(BUILD)/released/synth.log 2>&1 || (tail -20 $(BUILD)/released/synth.log; false)
+	cmp $(BUILD)/released/build/synth/synth.v $(BUILD)/synth/synth.v
+	@echo "the synthesized netlist is release 1.4's"
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/place/placed.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/placed.def --plan $(BUILD)/floorplan/plan.json \
@@ -363,11 +376,13 @@ SIGNOFF_LEVELS_DIR = build/signoff_levels
 GRADE_BUILD ?= build/kuduro_mcd_135
 GRADE_ECO_BUILD ?= build/kuduro_mcd_135_eco
 GRADE_ECO_METAL_BUILD ?= build/kuduro_mcd_135_eco_metal
-LEVELS = kuduro_mcd kuduro_mcd_eco kuduro_mcd_eco_metal kuduro_mcd_135 kuduro_mcd_135_eco kuduro_mcd_135_eco_metal
+WIDE_BUILD ?= build/kuduro_mcd_4096
+LEVELS = kuduro_mcd kuduro_mcd_eco kuduro_mcd_eco_metal kuduro_mcd_135 kuduro_mcd_135_eco kuduro_mcd_135_eco_metal \
+    kuduro_mcd_4096
 
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(ECO_METAL_BUILD) $(ECO_DIR) $(GRADE_BUILD) $(GRADE_ECO_BUILD) $(GRADE_ECO_METAL_BUILD) \
-	    $(SIGNOFF_LEVELS_DIR)
+	    $(WIDE_BUILD) $(SIGNOFF_LEVELS_DIR)
 	$(MAKE) gds BUILD=$(BUILD)
 	$(MAKE) eco_rtl
 	$(MAKE) eco_gds ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
@@ -375,6 +390,7 @@ signoff:
 	$(MAKE) gds GRADE=135 BUILD=$(GRADE_BUILD)
 	$(MAKE) eco_gds GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD)
 	$(MAKE) eco_metal_gds GRADE=135 BUILD=$(GRADE_BUILD) ECO_BUILD=$(GRADE_ECO_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD)
+	$(MAKE) gds LINE=4096 BUILD=$(WIDE_BUILD)
 	mkdir -p $(SIGNOFF_LEVELS_DIR)
 	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix signoff_level_,$(LEVELS))
 	failed=""; \
@@ -385,7 +401,7 @@ signoff:
 	        test "$$result" = pass || failed="$$failed $$level.$$part"; \
 	    done; \
 	done; \
-	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all six levels and their checks passed"
+	if test -n "$$failed"; then echo "failed:$$failed"; exit 1; fi; echo "all seven levels and their checks passed"
 
 # one level's sign-off, then the project's checks of it; each part leaves pass or fail in the levels' folder
 # $(1) level, $(2) sign-off's arguments, $(3) make's targets and variables for the checks
@@ -439,17 +455,25 @@ versions:
 
 FORCE:
 
-# test cases from the reference model
+# test cases from the reference model, the block's and the derivative's
 cases:
 	python3 tests/cases/generate.py
+	python3 tests/cases/generate_4096.py
 
-# model and unit checks, then the testbench in both simulators
+# model and unit checks, then the level's testbench runs in both simulators
+BENCH_RUNS = $(if $(filter 4096,$(LINE)),tb/runs_4096.txt,tb/runs.txt)
 sim:
 	python3 -m unittest tests.test_model
-	tools/run_bench.sh both
+	tools/run_bench.sh both $(BENCH_RUNS)
+
+# the block's twelve runs on the level's RTL (make block_runs LINE=4096 for the derivative's)
+.PHONY: block_runs
+block_runs:
+	BENCH_BUILD=$(BUILD)/block_runs tools/run_bench.sh both tb/runs.txt
 
 # what CI runs on every landing: sign-off's function checks, the flow to
-# global placement with its checks, equivalence and the early sign-off, and the 135 MHz grade's early sign-off
+# global placement with its checks, equivalence and the early sign-off, the 135 MHz grade's early sign-off, and
+# the derivative's function checks and early sign-off
 ci:
 	python3 -m unittest tests.test_model
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
@@ -458,9 +482,11 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
 	$(MAKE) scan_sim scan_sim_fault scan_chain_list_check xcheck xcheck_fault antenna_count_fault grt_check_fault \
 	    BUILD=$(BUILD)
-	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) equiv released_netlist BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) synth floorplan place early GRADE=135 BUILD=$(GRADE_BUILD) THREADS=$(THREADS)
+	signoff run signoff/kuduro_mcd_4096.toml --only design,bench --out $(WIDE_BUILD)/signoff_ci -j $(THREADS)
+	$(MAKE) synth floorplan place check_floorplan early LINE=4096 BUILD=$(WIDE_BUILD) THREADS=$(THREADS)
 
 # shift through every chain of the stitched netlist
 .PHONY: scan_sim scan_sim_fault xcheck xcheck_fault
@@ -853,3 +879,5 @@ $(eval $(call signoff_level_rule,kuduro_mcd_135_eco_metal,\
     eco_metal_views eco_metal_check_views eco_metal_masks eco_metal_clock_figures \
     GRADE=135 BUILD=$(GRADE_BUILD) ECO_METAL_BUILD=$(GRADE_ECO_METAL_BUILD) ECO_METAL_BASE=$(GRADE_BUILD) \
     ECO_BUILD=$(GRADE_ECO_BUILD)))
+$(eval $(call signoff_level_rule,kuduro_mcd_4096,signoff/kuduro_mcd_4096.toml -D build=$(WIDE_BUILD),\
+    scan_sim xcheck xcheck_routed equiv views check_views grt_check clock_figures LINE=4096 BUILD=$(WIDE_BUILD)))

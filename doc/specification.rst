@@ -1112,7 +1112,7 @@ Item                                    Block       Derivative
 ======================================= =========== ===============
 Column ``x`` on the candidate stream    11 bits     12 bits
 Line grid counter and lead column       12 bits     13 bits
-Line-buffer and LINK word address       9 bits      10 bits
+Line-buffer, NMS and LINK word address  9 bits      10 bits
 Tile columns, ring of tile counters     32          64
 Tile column field                       5 bits      6 bits
 Segment entry length                    18 bits     16 bits,
@@ -1120,37 +1120,41 @@ Segment entry length                    18 bits     16 bits,
                                                     65,535
 Segment entry ``xmin`` and ``xmax``     11 bits     12 bits
 Run length inside one row               12 bits     13 bits
-``LINE_LIMIT`` register (0x0E)          free, reads 0x1000
-                                        0x0000
+``LINE_LIMIT`` register (0x0E)          free        0x1000
 ======================================= =========== ===============
 
 The row ``y`` keeps 11 bits. The segment entry stays 64 bits in SEG0 and
 SEG1, so the two extra ``x`` bits are paid for by the length, which
-saturates at 65,535 pixels in the derivative. A segment longer than that
-covers more than 16 full rows of 4,096 pixels and is reported at 65,535.
+saturates at 65,535 pixels in the derivative, whatever the frame's width.
+This is the one difference of function at widths up to 2,048 pixels: a
+segment of more than 65,535 pixels, which the block reports up to 262,143,
+is reported at 65,535.
 
 Records
 -------
 
 The records keep the block's layout. The derivative puts the bits that the
 block has no room for in bits that the block leaves 0, so a reader of the
-block's format decodes the derivative's records correctly wherever ``x`` is
-below 2,048.
+block's format decodes every record of a frame up to 2,048 pixels wide
+correctly, the length saturation above aside. In a wider frame it must read
+the extra bits.
 
 ============ =============================================================
 Record       Derivative's additions
 ============ =============================================================
-segment      second beat bit 19 is bit 11 of ``xmin`` and bit 18 is bit 11
-             of ``xmax``; the length (first beat, bits 41..24) is at most
-             65,535, so bits 41 and 40 are 0
-tile         bit 15 is bit 5 of the tile column, for tile columns 32 to 63
+segment      second beat bit 19 holds bit 11 of ``xmin`` and bit 18 bit 11
+             of ``xmax``. The length (first beat, bits 41..24) is at most
+             65,535, so bits 41 and 40 are 0.
+tile         bit 15 holds bit 5 of the tile column, for tile columns 32
+             to 63.
 ============ =============================================================
 
 ``ID`` reads 0x4D43 on every level. Software tells the derivative from the
 block by ``LINE_LIMIT`` (0x0E, read-only), which holds the largest line
 width, 0x1000 (4,096), on the derivative. On the block 0x0E is a free
-address and reads 0, as every free address does, so the block's register
-file and every run of the block's testbench are unchanged on the derivative.
+address and reads 0, as every free address does. None of the block's twelve
+testbench runs reads 0x0E or sends a row over 2,048 pixels, and all twelve
+pass on the derivative's RTL (``make block_runs LINE=4096``).
 
 Latency and workload
 --------------------
@@ -1160,8 +1164,15 @@ The stage budget is the block's, so ``L = 5 * P + 28`` holds with
 cycles. The derivative's workload is two back-to-back frames of 4,096 x 16
 pixels with 64 cycles of line blanking: ``32 * 4,160 - 64 = 133,056`` input
 cycles, so ``stream_cycles`` is 133,056 + 20,828 = 153,884 and
-``mask_latency_cycles`` is 20,828. Its other test frames are under 50,000
-cycles, so they have at most eleven 4,096-pixel lines.
+``mask_latency_cycles`` is 20,828. Its other runs have input traces under
+50,000 cycles (the reset lead and the input, as for the block's runs), so a
+frame of 4,096-pixel lines has at most eleven of them, and only row 5 of an
+eleven-row frame lies outside the border margin.
+
+The label pool, the pending table and the blanking in which pending merges
+are applied are the block's, so a wide row holds the same 32 merges and the
+same 512 labels over twice the pixels. Merges beyond the 32nd of a row are
+lost and counted in the frame record, as in the block.
 
 Memories
 --------
@@ -1187,13 +1198,13 @@ Path at 8.333 ns, slow corner       Need                                        
 =================================== ============================================ ===========
 LINK read (one cycle)               0.25 + 1.05 x 7.27 + 0.32 = 8.20 ns          0.13 ns
 SEG0 and SEG1 reads (one cycle)     0.25 + 1.05 x 6.56 + 0.32 = 7.46 ns          0.87 ns
-Line-buffer and NMS reads           two cycles: 0.25 + 1.05 x 7.35 + 0.32        8.0 ns
+Line-buffer and NMS reads           two cycles: 0.25 + 1.05 x 7.35 + 0.32        8.38 ns
 =================================== ============================================ ===========
 
 The 0.13 ns left on LINK's read must cover its wire, the clock skew between
 LINK and its read-data registers and the derate on their unshared clock
-latency, which the layout's clock edge alone takes (about 0.08 ns longer
-access at the layout's clock slew). LINK is therefore clocked ahead of its
+latency. The layout's clock edge alone takes most of it: at the layout's
+clock slew the access is about 7.35 ns, which leaves 0.05 ns. LINK is therefore clocked ahead of its
 read-data registers by the speed grade's method: the linker branch clocks
 LINK, SEG0 and SEG1 from the trunk with a planned lead over the mean clock
 of the registers that capture their reads. The lead is taken from the
@@ -1202,7 +1213,8 @@ SRAM inputs' setup slack, over 2.6 ns at 8.333 ns, and is planned at
 latency's derate. At the fast corner the reads' hold (2.1 ns with no lead on
 the block) shrinks by the lead, and the SRAM inputs' hold grows by it,
 since their data leave the register tree after the SRAM's clock edge. The
-line buffers and NMS rows stay on the register tree.
+line buffers and NMS rows keep the block's early SRAM branch (section Clock
+tree), whose trunk reaches the channel of every facing pair.
 
 Floorplan
 ---------
