@@ -51,8 +51,9 @@ module u_window (
   );
 
   for (genvar k = 1; k < 8; k++) begin : g_buffer
-    // LB6 is packed again from the LB5 pixel stream that crosses the spine
-    window_buffer #(.PACKED(k == 6)) u_lb (
+    // A buffer that the floorplan sets apart from the one before it is packed again from that buffer's
+    // pixel stream, which takes 16 wires across the gap instead of the 64 of a word
+    window_buffer #(.PACKED(kuduro_line::REPACKED[k])) u_lb (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_mode   (scan_mode),
@@ -63,7 +64,7 @@ module u_window (
       .read_word   (read_word),
       .write_issue (write_issue),
       .write_word  (write_word),
-      .stream      (tap[5]),
+      .stream      (tap[k - 1]),
       .cascade     (rdata[k - 1]),
       .rdata       (rdata[k]),
       .tap         (tap[k])
