@@ -53,7 +53,7 @@ module linker (
       s1_valid <= cs_valid;
       s1_sof <= cs_valid & cs_sof;
       s1_eol <= cs_valid & cs_eol;
-      s1_eof <= cs_valid & cs_eof;
+      s1_eof <= (cs_valid | kuduro_line::EMPTY_FRAME_RECORD) & cs_eof;
       s1_cand <= cs_valid & cs_cand;
     end
   end
@@ -530,7 +530,7 @@ module linker (
       frame_labels <= '0;
       frame_label_losses <= '0;
       frame_merge_losses <= '0;
-    end else if (s4_sof) begin
+    end else if (s4_sof | (kuduro_line::EMPTY_FRAME_RECORD & s4_eof & ~s4_valid)) begin
       frame_labels <= '0;
       frame_label_losses <= '0;
       frame_merge_losses <= '0;
@@ -679,7 +679,7 @@ module linker (
       s6_valid <= s5_valid;
       s6_sof <= s5_sof;
       s6_eol <= s5_eol;
-      s6_eof <= s5_eof;
+      s6_eof <= s5_eof & (s5_valid | ~kuduro_line::EMPTY_FRAME_RECORD);
       s6_bit <= s5_linked;
       s6_label <= s5_linked ? s5_label : 9'd0;
       mask_valid <= s6_valid;

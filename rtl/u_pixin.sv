@@ -84,6 +84,7 @@ module u_pixin (
   logic abort_empty;
   logic out_valid;
   logic out_end;
+  logic out_empty;
 
   // frame start, decided at the ports. A frame that ends without a presented row leaves the
   // block idle for the very next cycle.
@@ -307,6 +308,9 @@ module u_pixin (
   end
 
   assign out_valid = out_row[PRESENTED] & (out_x <= width_last);
+  // a frame aborted in its first row leaves a row descriptor that is first but not presented, whose frame end is
+  // marked without a pixel in the row's first cycle, in order with the other frames' ends
+  assign out_empty = kuduro_line::EMPTY_FRAME_RECORD & out_row[FIRST] & ~out_row[PRESENTED] & (out_x == '0);
   assign out_end   = out_row[PRESENTED] & out_row[LAST] & (out_x == width_last);
 
   // candidate stream marks, one stage ahead of the stream
@@ -326,8 +330,8 @@ module u_pixin (
       mark_valid    <= out_valid;
       mark_sof      <= out_valid & out_row[FIRST] & (out_x == '0);
       mark_eol      <= out_valid & (out_x == width_last);
-      mark_eof      <= out_end;
-      mark_abort    <= out_end & out_row[ABORT];
+      mark_eof      <= out_end | out_empty;
+      mark_abort    <= (out_end & out_row[ABORT]) | out_empty;
       mark_last_row <= out_valid & out_row[LAST];
       mark_margin   <= ~out_valid | (out_x < COLUMN_BITS'(5)) | (out_x >= width_margin) | (out_y < 11'd5) | out_bottom;
       mark_x        <= out_x[COLUMN_BITS-2:0];
