@@ -55,6 +55,17 @@ PIN_SOURCE =
 BUILD ?= build/kuduro_mcd_4096
 GRADE_DESIGN =
 SIGNOFF_CONFIG = signoff/kuduro_mcd_4096.toml
+# Three macro columns: the west one on the south edge, so that every pin channel lines up with one of the
+# centre column's, and the NMS pair level with the centre column's lower pair. The 110 um corridor between the
+# centre and east columns carries the linker's and NMS's wires round LINK and NMS0; the runs that set these
+# widths are in the derivative's run record (the specification, section Derivative with 4,096-pixel lines).
+FLOORPLAN_ARGS ?= --west-column bottom --nms-pair bottom --channel 80 --segment-channel 70 --corridor 110 \
+    --min-spine 185
+WEST_GAP ?= 40
+CHANNEL_DENSITY ?= west_channel_1=60 centre_channel_1=60
+# outline fixed at the derivative's RTL freeze from its scan netlist (the specification's floorplan table)
+CORE_WIDTH ?= 2689.92
+CORE_HEIGHT ?= 1818.18
 ECO_DESIGN =
 ECO_METAL_DESIGN =
 ECO_METAL_ARGS ?=
@@ -167,12 +178,12 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v $(PIN_SOURCE) FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
 	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl flow/pin_copy.py $(PIN_SOURCE) $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
-	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(THREADS)
+	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(FLOORPLAN_ARGS) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --utilization $(UTILIZATION) \
-	    --core $(CORE_WIDTH) $(CORE_HEIGHT) --west-gap $(WEST_GAP) \
+	    $(if $(CORE_WIDTH),--core $(CORE_WIDTH) $(CORE_HEIGHT)) --west-gap $(WEST_GAP) $(FLOORPLAN_ARGS) \
 	    --mouth-length $(MOUTH_LENGTH) --mouth-density $(MOUTH_DENSITY) $(foreach entry,$(CHANNEL_DENSITY),--channel-density $(entry)) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
@@ -274,10 +285,11 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/route/route.odb flow/gds.py
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)
 	tail -1 $(@D)/gds.log
 
+POWER_TOML = $(if $(filter 4096,$(LINE)),signoff/kuduro_mcd_4096.power.toml,signoff/kuduro_mcd.power.toml)
 # sign-off feed points, where the chip's TopMetal2 straps are expected to cross the grid's TopMetal1 pins
 power_sources: $(BUILD)/floorplan/floorplan.odb
 	python3 flow/power_sources.py --def $(BUILD)/floorplan/floorplan.def --plan $(BUILD)/floorplan/plan.json \
-	    --out signoff/kuduro_mcd.power.toml
+	    --out $(POWER_TOML)
 
 # layout picture for the README, and the grade's for its run record
 PICTURE_FILE = $(if $(filter 135,$(GRADE)),runs/speed_grade.png,runs/layout.png)
@@ -466,6 +478,12 @@ sim:
 	python3 -m unittest tests.test_model
 	tools/run_bench.sh both $(BENCH_RUNS)
 
+# unit benches of the register file, statistics, record FIFO and linker
+.PHONY: unit
+unit:
+	for unit in regs stats records; do tb/unit/run.sh $$unit > /dev/null || exit 1; echo "$$unit: UNIT PASS"; done
+	tests/unit/linker/run.sh $(BUILD)/unit_linker
+
 # the block's twelve runs on the level's RTL (make block_runs LINE=4096 for the derivative's)
 .PHONY: block_runs
 block_runs:
@@ -476,6 +494,7 @@ block_runs:
 # the derivative's function checks and early sign-off
 ci:
 	python3 -m unittest tests.test_model
+	$(MAKE) unit BUILD=$(BUILD)
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)

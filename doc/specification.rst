@@ -1220,34 +1220,68 @@ Floorplan
 ---------
 
 Macro area grows from 1.95 to 3.20 mm2 (eleven 784.48 x 336.46 um and two
-685.49 x 219.77 um macros). Three 336 um macros and their channels take
-about 1,520 um of height, so two facing pairs stack in one column and the
-single-port macros stand in three columns, west to east along the data
-flow. The core is sized by the block's rule (56% starting utilization over
-the core less the macros, near 1.5:1). The outline is fixed at the
-derivative's RTL freeze from its scan netlist's area, and its configuration
-holds it as a goal on ``die_area_um2``.
+685.49 x 219.77 um macros). Two facing pairs of the 336 um macro with their
+channels take about 1,520 um of height, so a column holds four single-port
+macros and the eleven stand in three columns, west to east along the data
+flow. The core is sized by the block's rule and fixed at the derivative's RTL
+freeze, on its scan netlist.
+
+=========================================== ==================================
+Item                                        Value
+=========================================== ==================================
+Standard cells after scan insertion         0.928 mm2 (35,325 cells)
+SRAMs                                       3.205 mm2
+Core at 56% over core less macros           0.928 / 0.56 + 3.205 = 4.862 mm2,
+                                            2,700.6 x 1,800.4 um at 1.5:1
+Centre column (segment tables, segment      1,818.18 um
+channel, two pairs, on the rows)
+Least width (west corridor, three columns,  2,689.92 um
+spine, east corridor)
+Core                                        2,689.92 x 1,818.18 um (1.48:1)
+Die                                         2,710.08 x 1,840.86 um
+Starting utilization over core less macros  55.1%
+=========================================== ==================================
+
+The centre column sets the height, and the width then keeps the core's area
+until the least width that routes is reached. At 56% exactly (a 40 um east
+corridor and a 248 um spine) the global route ran 2,642 tracks over the
+router's reserve and reached 136% of what detailed routing can fill beside
+LINK. The widths below are the narrowest that the runs in the derivative's
+run record found to route.
 
 ================ ==========================================================
 Region           Contents
 ================ ==========================================================
-West column      LB0 to LB3 in two facing pairs from the top, window tiles
-                 in their channels, pixel input and ``pix_`` pins below
-Spine            between the west and centre columns: window column,
-                 Hessian, ridge, register file with the south-edge pins
+West corridor    40 um of rows between the core's west edge and the west
+                 column
+West column      LB0 to LB3 in two facing pairs standing on the south edge,
+                 window tiles in their channels, and above them the pixel
+                 input with the ``pix_`` pins
+Spine            185 um between the west and centre columns: window
+                 column, Hessian, ridge, register file with the south-edge
+                 pins
 Centre column    LB4 to LB7 in two facing pairs under the segment channel,
-                 window tiles in their channels
-North strip      SEG0 and SEG1 over the centre and east columns, pins
-                 facing down into the segment channel
-East column      LINK facing up into the segment channel, NMS0 and NMS1 as
-                 a facing pair below it, statistics, record FIFO and the
-                 ``mask_`` and ``rec_`` pins at the east edge below them
+                 window tiles in their channels, at the heights of the west
+                 column's channels
+North strip      SEG0 and SEG1 at the east edge, pins facing down into the
+                 segment channel, which runs from the spine to the east edge
+East corridor    110 um between the centre and east columns
+East column      LINK facing up into the segment channel, the statistics,
+                 record FIFO and the ``mask_`` and ``rec_`` pins below it,
+                 and NMS0 and NMS1 as a facing pair on the south edge, with
+                 their channel level with the centre column's lower channel
 ================ ==========================================================
 
-The linker sits in the segment channel between LINK and the segment
-tables, as in the block. The ridge response reaches NMS through the centre
-column's channels. Over the macros only Metal5 is free for signals, as in
-the block, and the pins keep the block's edges and order.
+The linker sits in the segment channel and the corner between SEG0 and the
+spine, as in the block. Every pin channel meets the spine or the corridor at
+one of two heights, so the window's taps, the repacked streams of LB3 and
+LB5 and the ridge response to NMS cross in straight lines. The linker's
+wires to the record FIFO and NMS's to the statistics and linker pass LINK
+and NMS0 through the east corridor. Over the macros only Metal5 is free for
+signals, as in the block, and the pins keep the block's edges and order.
+The channels' bodies between LB2 and LB3 and between LB6 and LB7 are held to
+60% cell density at global placement, as in the block, and so are the
+200 um at each channel's spine end.
 
 Power
 -----

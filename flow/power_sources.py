@@ -36,11 +36,12 @@ def main():
     zones = plan["zones"]
     core = plan["core"]
 
-    # strap rows: both edges and the pin channels of the three facing pairs, which the east column's
+    # strap rows: both edges and the pin channels of the west and centre columns, which the east column's
     # channels and the segment channel lie close to
+    channels = [zone for name, zone in zones.items() if name.startswith(("west_channel_", "centre_channel_"))]
     rows = [core[1] + 20.0]
-    for name in ("west_channel_0", "west_channel_1", "west_channel_2"):
-        rows.append((zones[name][1] + zones[name][3]) / 2)
+    for zone in sorted(channels, key=lambda zone: zone[1]):
+        rows.append((zone[1] + zone[3]) / 2)
     rows.append(core[3] - 20.0)
 
     with open(args.out, "w") as handle:
