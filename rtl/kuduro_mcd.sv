@@ -244,7 +244,9 @@ module kuduro_mcd #(
   );
 
   // tile statistics
-  stats u_stats (
+  stats #(
+    .PIXELS (kuduro_line::PIXELS)
+  ) u_stats (
     .clk         (clk_pix),
     .rst_n       (rst_pix_sync_n),
     .scan_en     (scan_en),
@@ -279,7 +281,9 @@ module kuduro_mcd #(
   );
 
   // register port and register file
-  regs u_regs (
+  regs #(
+    .PIXELS (kuduro_line::PIXELS)
+  ) u_regs (
     .clk_pix        (clk_pix),
     .rst_pix_n      (rst_pix_sync_n),
     .clk_reg        (clk_reg),

@@ -1,4 +1,6 @@
-module regs (
+module regs #(
+  parameter int PIXELS = 2048
+) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,
   input  logic        clk_reg,
@@ -36,7 +38,7 @@ module regs (
 
   localparam logic [15:0] BLOCK_ID = 16'h4D43;
   // the largest line on levels that take lines over 2,048 pixels; a free address on the block
-  localparam logic [15:0] LINE_LIMIT = (kuduro_line::PIXELS > 2048) ? 16'(kuduro_line::PIXELS) : 16'd0;
+  localparam logic [15:0] LINE_LIMIT = (PIXELS > 2048) ? 16'(PIXELS) : 16'd0;
   localparam logic [12:0] LOW_RESET = 13'h0300;
   localparam logic [12:0] HIGH_RESET = 13'h0400;
   localparam logic [15:0] DARK_RESET = 16'h1000;

@@ -1,11 +1,13 @@
-module stats (
+module stats #(
+  parameter int PIXELS = 2048
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        cs_valid,
   input  logic        cs_eol,
   input  logic        cs_last_row,
-  input  logic [kuduro_line::X_BITS-1:0] cs_x,
+  input  logic [$clog2(PIXELS)-1:0] cs_x,
   input  logic [10:0] cs_y,
   input  logic [7:0]  cs_frame,
   input  logic        cs_cand,
@@ -14,8 +16,8 @@ module stats (
   output logic [63:0] trec_beat
 );
 
-  localparam int COLUMNS = kuduro_line::PIXELS / 64;
-  localparam int COLUMN_BITS = kuduro_line::X_BITS - 6;
+  localparam int COLUMNS = PIXELS / 64;
+  localparam int COLUMN_BITS = $clog2(PIXELS) - 6;
 
   logic [COLUMN_BITS-1:0]   column;
   logic                     tile_left;
@@ -44,7 +46,7 @@ module stats (
   logic [12:0]              dark_total_q;
 
   // tile position
-  assign column = cs_x[kuduro_line::X_BITS-1:6];
+  assign column = cs_x[$clog2(PIXELS)-1:6];
   assign tile_left = cs_x[5:0] == 6'd0;
   assign tile_top = cs_y[5:0] == 6'd0;
   assign tile_right = (cs_x[5:0] == 6'd63) | cs_eol;

@@ -15,7 +15,7 @@ import generate as cases  # noqa: E402
 km = cases.km
 
 LINE_PIXELS = 4096
-RUN_LIST = os.path.join(HERE, '..', '..', 'tb', 'runs_4096.txt')
+RUN_LIST = os.path.join(HERE, 'runs_4096.txt')
 
 # trace cycles of every run but the workload; the mask stream of the last
 # row still runs for the latency after the trace
