@@ -1049,3 +1049,158 @@ arithmetic, and the Metal2 pins of LINK's new data bits. The reviewer did
 not compute the capture enable's path to the MUX2 select pins, and did not
 count the spare MUX2 in LINK's groups. Both are covered by the sign-off
 runs of the metal-only revision.
+
+Derivative with 4,096-pixel lines (release 1.5)
+===============================================
+
+The plan of the derivative, the specification's section Derivative with
+4,096-pixel lines, was reviewed twice with only the requirements beside it:
+once with the derivative's limits (cases D1 to D8), and once more after the
+section was written, before the floorplan was set (cases D9 to D18). The
+reviewers recomputed the figures and ran nothing on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The segment entry is full at 64 bits with ``xmin`` and ``xmax`` in
+       11 bits, so a crack from x = 2,100 to 2,300 is recorded as 52 to 252.
+     - high
+     - The derivative's length saturates at 16 bits and ``xmin`` and
+       ``xmax`` take 12. The records carry bit 11 in bits 19 and 18 of the
+       second beat, which the block leaves 0.
+     - ``+test=wide_segments`` (segments from 2,104 to 2,296 and from 1,904
+       to 2,191, and 18 beyond 2,048); the model's tests.
+   * - D2
+     - The tile record's column is 5 bits, so at 64 tiles a row column 32
+       reports as 0.
+     - high
+     - Six-bit column in the derivative, bit 5 in bit 15 of the record.
+     - ``+test=wide_tiles`` (all 64 columns, the last 60 pixels wide).
+   * - D3
+     - The constraints select the line-buffer macros by the 512x64 name, so
+       on the derivative the multicycle line selects nothing and the reads
+       are timed in one cycle.
+     - high
+     - The constraints select the macros behind a line-buffer wrapper
+       (``u_sram``), on both levels; the wrapper keeps ``read_gap``.
+     - Synthesis reports no empty selection on either level; the
+       derivative's timing checks in sign-off.
+   * - D4
+     - The size check allows 1.5 times ``cells``.
+     - high
+     - The locked limits set ``size_ratio = 1.0`` on all three levels.
+     - Sign-off's size check of every level.
+   * - D5
+     - LINK's single-cycle read leaves about 0.13 ns at the smallest access
+       with the scan flop's setup, and less at the layout's clock slew.
+     - medium
+     - LINK, SEG0 and SEG1 take the grade's early branch with a planned lead
+       of 0.6 ns; hold checked at the fast corner.
+     - The derivative's setup and hold at every corner in sign-off.
+   * - D6
+     - The derivative had no power goal.
+     - medium
+     - Locked ``power_mw`` of 84.0 from an estimate of 82 mW.
+     - Sign-off's power check on ``+test=wide_workload``.
+   * - D7
+     - ``ID`` reads 0x4D43 on both levels.
+     - medium
+     - ``LINE_LIMIT`` at 0x0E reads 0x1000 on the derivative and 0 (a free
+       address) on the block, so the block's runs are unchanged.
+     - ``+test=wide_regs``; ``make block_runs LINE=4096``.
+   * - D8
+     - The block's timing plan said a macro's clock could be delayed to ease
+       input hold; delaying it raises the hold need.
+     - low
+     - Text corrected to advanced.
+     - None needed.
+   * - D9
+     - The centre column (segment tables, channel and two pairs) needs
+       1,818 um against a 1,801 um core at 1.5:1.
+     - high
+     - The centre column sets the height and the width gives back the
+       area (1.48:1).
+     - ``runs/derivative_4096.rst``, floorplan table.
+   * - D10
+     - Nothing leads from the east column to the spine, so the linker's
+       wires to the record FIFO and NMS's to the linker must pass LINK and
+       NMS0 over Metal5 or the die margin.
+     - high
+     - A corridor between the centre and east columns (110 um), the NMS
+       pair level with the centre column's lower channel, and the west
+       column on the south edge so that every channel meets the spine in
+       line.
+     - ``runs/derivative_4096.rst``, runs 1 to 15; fresh global route at
+       94%.
+   * - D11
+     - The linker has no room next to LINK: the segment channel gives about
+       0.1 mm2 against 0.25 mm2 of cells.
+     - high
+     - The linker spills into the spine's top corner, which the window's
+       taps no longer reach once the west column stands on the south edge;
+       the corridor beside LINK takes its wires to the record FIFO.
+     - ``runs/derivative_4096.rst``, runs 11 to 15.
+   * - D12
+     - "The line buffers and NMS rows stay on the register tree" contradicts
+       the block's early SRAM branch.
+     - high
+     - Text corrected: they keep the early branch, whose trunk reaches each
+       pair's channel.
+     - The derivative's clock figures and hold in sign-off.
+   * - D13
+     - Eleven 4,096-pixel lines leave one candidate row, so LINK's upper
+       half is read for candidates only in the workload.
+     - low
+     - The count is given on input traces, and the wide frames of the
+       other runs are 2,304 to 2,640 pixels wide where rows matter.
+     - ``+test=wide_workload`` (16 rows), ``+test=wide_segments``,
+       ``+test=wide_random``.
+   * - D14
+     - A segment of 2,000 to 2,100 is misread by a block-format reader,
+       and a segment over 65,535 pixels reads 65,535 even below x = 2,048.
+     - low
+     - The claim is limited to frames up to 2,048 pixels wide, and the
+       saturation is stated as the one difference of function there.
+     - The model's tests of the saturation.
+   * - D15
+     - The claim that the block's runs are unchanged on the derivative was
+       not shown.
+     - low
+     - The twelve runs pass on the derivative's RTL from a make target.
+     - ``make block_runs LINE=4096`` (24 of 24 pass).
+   * - D16
+     - Netlist identity at 2,048 pixels had no check.
+     - low
+     - ``make released_netlist`` in CI compares the block's synthesized
+       netlist with that of the release 1.4 commit, byte for byte.
+     - CI; seen to fail against release 1.0's RTL.
+   * - D17
+     - A wide row holds 32 merges and 512 labels over twice the pixels,
+       which the plan did not say.
+     - low
+     - Stated in the specification; merges beyond the 32nd are lost and
+       counted.
+     - ``+test=wide_labels`` (32 merges in one row).
+   * - D18
+     - Figures: the line-buffer read's margin is 8.38 ns, not 8.0; LINK's
+       access at the layout's clock slew is 7.35 ns; the NMS word address
+       was missing from the table.
+     - low
+     - Corrected.
+     - None needed.
+
+Cases that passed: the field widths at 4,096 and at 16 pixels, the record
+bits, latency (20,828 cycles) and the workload's 153,884 cycles, the macro
+area, the SEG reads' margin (0.87 ns), the fast-corner hold under the lead,
+the power estimate (82.1 mW, about 82.9 mW with the wider row's higher share
+of pixel cycles) and IR drop. Neither reviewer checked LINK's write followed
+by a read on the next cycle at the 1024x64's cycle time, which sign-off's
+timing checks cover, or the width of the input unit's start delay, which
+counts cycles to the next grid point and does not depend on the width.

@@ -88,6 +88,31 @@ and register map (CONTROL bit 0): ``kuduro_mcd_eco`` and
 ``kuduro_mcd_eco_metal`` at 120 MHz, ``kuduro_mcd_135_eco`` and
 ``kuduro_mcd_135_eco_metal`` at 135 MHz.
 
+Derivative for 4,096-pixel lines
+--------------------------------
+
+``kuduro_mcd_4096`` has the block's ports, port budgets, clocks, modes,
+scan chains and register map, with the differences below. Its outline and
+pins are its own (see the integration notes).
+
+================================ ======================= ======================
+Item                             kuduro_mcd              kuduro_mcd_4096
+================================ ======================= ======================
+Line width ``W``                 16 to 2,048             16 to 4,096
+Mask latency at the widest line  10,588 cycles           20,828 cycles
+LINE_LIMIT (0x0E)                free, reads 0           0x1000
+Segment record, length           up to 262,143           up to 65,535
+Segment record, x bit 11         none                    second beat bits 19
+                                                         (``xmin``) and 18
+                                                         (``xmax``)
+Tile record, column bit 5        none                    bit 15
+Frame aborted in its first row   no frame record         frame record with the
+                                                         abort flag
+================================ ======================= ======================
+
+The derivative's records read the same as the block's for frames up to
+2,048 pixels wide, except that a segment's length saturates at 65,535.
+
 Pixel input
 ===========
 
@@ -156,6 +181,9 @@ Address Name             Type Reset    Fields
 0x0B    MERGE_LOSSES     RO   0x0000   lost merges, saturating
 0x0C    RECORD_LOSSES    RO   0x0000   dropped tile records, saturating
 0x0D    FRAMES           RO   0x0000   frames accepted, wrapping
+0x0E    LINE_LIMIT       RO   0x1000   largest line width, on
+                                       ``kuduro_mcd_4096`` only; a free
+                                       address on the other levels
 ======= ================ ==== ======== ====================================
 
 Reading a setting returns the value last written to it (for LOW_THRESHOLD,

@@ -59,8 +59,12 @@ its row ``r``: rows 0 to ``r - 1`` are presented on the mask stream, the last
 of them with ``mask_eof``, and row ``r`` and every later pixel of the frame
 are not. The mask bits and labels of the five rows before row ``r``, and the
 segment, merge and tile records of an aborted frame, are not specified. Its
-frame record carries the abort flag. After an error the block ignores input
-until a ``pix_sof`` arrives while it is idle.
+frame record carries the abort flag, also when the error is in row 0 and no
+row is presented. The block and its speed grade as released send no frame
+record for a frame aborted in its first row, and the frame number of that
+frame is skipped in the frame records (section Derivative with 4,096-pixel
+lines). After an error the block ignores input until a ``pix_sof`` arrives
+while it is idle.
 
 Pixels outside an accepted frame (``pix_valid`` high with no frame in
 progress) are ignored without an error.
@@ -1098,6 +1102,15 @@ constant, and at 2,048 pixels the synthesized netlist is the released one.
 
 Frame rules at 4,096 pixels
 ---------------------------
+
+The derivative sends the frame record of a frame aborted in its first row.
+The released block and grade do not, because their input unit drops the
+row descriptor of such a frame, which no runs of theirs covered. The
+derivative's input unit marks that frame's end without a pixel at the time
+its first row would have reached the candidate stream, so it reaches the
+linker in order with the other frames' ends, and the linker queues a frame
+record with no labels and no losses (the package's ``EMPTY_FRAME_RECORD``).
+The block keeps its released netlist, and its behaviour is listed as open.
 
 ``W`` is a multiple of 4 from 16 to 4,096 and ``H`` is from 1 to 2,048. A
 first row that runs past 4,096 pixels is a protocol error, as one past
