@@ -2,13 +2,18 @@
 # Derivative with 4,096-pixel lines), whose design description lists its own line package and SRAM wrapper
 LINE ?= 2048
 ifeq ($(LINE),4096)
-DESIGN_JSON ?= design_4096.json
+LINE_DESIGN := design_4096.json
 SRAM_1P := RM_IHPSG13_1P_1024x64_c2_bm_bist
 else ifeq ($(LINE),2048)
-DESIGN_JSON ?= design.json
+LINE_DESIGN := design.json
 SRAM_1P := RM_IHPSG13_1P_512x64_c2_bm_bist
 else
 $(error LINE is 2048 or 4096)
+endif
+# the level's description is set here unless given on the command line, since a make of the other level
+# exports it
+ifneq ($(origin DESIGN_JSON),command line)
+DESIGN_JSON := $(LINE_DESIGN)
 endif
 # speed grade: 120, the block, or 135, its 135 MHz grade, built by the same flow in a folder of its own with
 # the pixel clock's period that both modes' constraints read (the specification, section Speed grade)
