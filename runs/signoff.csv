@@ -63,6 +63,22 @@ kuduro_mcd_135_eco_metal,setup_slack_ns,0.150915
 kuduro_mcd_135_eco_metal,synth_cells,34242
 kuduro_mcd_135_eco_metal,timed_endpoints,43630
 kuduro_mcd_135_eco_metal,wire_length_um,3.13483e+06
+kuduro_mcd_4096,bench_mask_latency_cycles,20828
+kuduro_mcd_4096,bench_stream_cycles,153884
+kuduro_mcd_4096,cell_area_um2,1.09036e+06
+kuduro_mcd_4096,core_area_um2,4.89076e+06
+kuduro_mcd_4096,die_area_um2,4.98888e+06
+kuduro_mcd_4096,excepted_endpoints,3566
+kuduro_mcd_4096,exceptions,18
+kuduro_mcd_4096,hold_slack_ns,0.130813
+kuduro_mcd_4096,max_delays_ns,8.333
+kuduro_mcd_4096,multicycles,3
+kuduro_mcd_4096,period_ns,8.333
+kuduro_mcd_4096,power_mw,80.6809
+kuduro_mcd_4096,setup_slack_ns,0.444381
+kuduro_mcd_4096,synth_cells,35394
+kuduro_mcd_4096,timed_endpoints,47279
+kuduro_mcd_4096,wire_length_um,3.303e+06
 kuduro_mcd_eco,bench_mask_latency_cycles,10588
 kuduro_mcd_eco,bench_stream_cycles,78108
 kuduro_mcd_eco,cell_area_um2,1.0262e+06
