@@ -2,6 +2,96 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 of Kuduro-MCD adds the derivative ``kuduro_mcd_4096`` for
+sensors with lines of up to 4,096 pixels, at the same 120 MHz pixel clock,
+with eleven RM_IHPSG13_1P_1024x64 and two RM_IHPSG13_2P_512x32 SRAMs on a
+floorplan of its own (the specification, section Derivative with
+4,096-pixel lines; the derivative's run record). It is built from the same
+RTL as the block, with the line width as a constant of its design
+description. The six levels of release 1.4 keep their netlists byte for
+byte, and their layouts and masks are unchanged. The derivative's sign-off
+with ``--record`` gives SIGNOFF PASS (``runs/signoff.csv``, commit 99567d4).
+
+What changed
+------------
+
+- One RTL for both widths: a line package and a single-port SRAM wrapper
+  per level (``rtl/line_2048``, ``rtl/line_4096``). The column and lead
+  counters, word addresses, tile ring (64 columns), segment entry (16-bit
+  saturating length, 12-bit ``xmin`` and ``xmax``), records and a
+  read-only ``LINE_LIMIT`` register at 0x0E follow the constant. At 2,048
+  pixels the block's, grade's and ECO's synthesized netlists are release
+  1.4's byte for byte, which CI checks (``make released_netlist``).
+- On the derivative alone: LB4 and LB6 are packed again from the pixel
+  streams of LB3 and LB5, and a frame aborted in its first row sends its
+  frame record, which the released levels do not (listed below).
+- The constraints select the line-buffer macros by role, not by the
+  512x64 macro's name.
+- The reference model takes the line width; the derivative's eleven runs
+  (``tests/cases/runs_4096.txt``) and the block's twelve pass on the
+  derivative's RTL (``make sim LINE=4096``, ``make block_runs LINE=4096``).
+- ``make LINE=4096`` builds the derivative; ``make signoff`` builds and
+  judges seven levels; CI adds the derivative's function checks and early
+  sign-off, and the statistics, record FIFO and linker unit benches.
+- Finding j of the 1.4 review: the README's target list and documents list
+  are corrected.
+- Finding k: the kit's extra DRC rules ran on the grade's two revisions
+  (0 markers each) and on the derivative (closure record, section Extra
+  DRC rules).
+- Finding l: the ``backtoback`` run is 46,364 trace cycles (was 60,188),
+  with both comb frames still allocating 511 labels and recording 32 merges
+  into one root; coverage and the mutant catch are unchanged.
+
+Figures
+-------
+
+The derivative's whole sign-off with ``--record``; the other six levels'
+figures are release 1.4's.
+
+========================================  ===============
+Figure                                    kuduro_mcd_4096
+========================================  ===============
+clk_pix period (ns)                       8.333
+``stream_cycles`` (limit 153,884)         153,884
+``mask_latency_cycles`` (limit 20,828)    20,828
+Power (mW)                                80.68
+Power goal (mW)                           84.0
+Power left (mW)                           3.32
+Setup slack (ns)                          0.444
+Hold slack (ns)                           0.131
+Cells, synthesized                        35,394
+Cell area (mm2)                           1.090
+Core                                      2,689.92 x 1,818.18 um
+Die (outline goal)                        2,710.08 x 1,840.86 um,
+                                          4,988,878 um2
+Starting utilization                      55.1%
+Clock pins over 0.25 ns (flow)            0 (worst 0.199 ns)
+========================================  ===============
+
+Power left on the other levels is release 1.4's: 1.03 mW (block), 0.93
+(ECO), 0.92 (metal-only), 1.21 (grade), 1.10 (grade ECO) and 1.08
+(grade metal-only).
+
+Still open
+----------
+
+- A frame aborted in its first row sends no frame record on the block, its
+  grade and their revisions, where the specification sends one with the
+  abort flag. No run of theirs covers it, and their masks are kept; the
+  derivative sends it.
+- The derivative's starting utilization is 55.1%, not 56%: the least
+  width at which its east corridor and spine route.
+- The register file's unit bench (``tb/unit/regs_tb.sv``) expects the
+  thresholds' first reset values and fails 169 of its 5,250 checks on them
+  alone; CI leaves it out.
+- The listed misses of 1.4 stand, except the ``backtoback`` run's length.
+- Not run: density and fill, DRC and LVS inside the SRAMs, a second change
+  on a base with the known change applied. No LINK_TWO_BIN revision of
+  the derivative is made.
+
 Release 1.4
 ===========
 
@@ -492,8 +582,15 @@ phases, on the patched RTL                    because the base trace expects CON
 (``make eco_base_sim``)                       read 0; ``two_bin_regs`` covers the ECO
 Mutant 107 (``u_records.record_loss_q``       survives; no input sequence in functional
 never reset)                                  mode shows it at an output
-``backtoback`` run                            60,188 trace cycles, over the 50,000 allowed
-                                              for a run other than the workload
+``backtoback`` run                            60,188 trace cycles until release 1.5, over
+                                              the 50,000 allowed; 46,364 since
+Frame aborted in its first row                no frame record on the block, its grade and
+                                              their revisions (since release 1.0); the
+                                              derivative sends it
+Register file unit bench                      fails 169 of 5,250 checks on the thresholds'
+(``tb/unit/regs_tb.sv``)                      first reset values, which it still expects
+Derivative mutants 7, 18, 90 and 108          survive on the derivative's runs, within the
+                                              bars
 ============================================  ==============================================
 
 The first release run (commit 0616350) left the base SIGNOFF OPEN on one

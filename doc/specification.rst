@@ -1305,6 +1305,9 @@ access energy (reads 1.33 and writes 1.39 times the 512x64's), 2.4 mW for
 the clock tree and wiring over a core about 1.4 times larger, and 0.6 mW for
 the doubled tile counters. The line rate halves at the same pixel rate, so
 the per-pixel work of the window, Hessian, NMS and linker is unchanged.
+Sign-off measures 80.68 mW on the workload: 29.52 mW in the SRAMs (8.24 mW
+more than the block's 21.28 mW in release 1.0's table), 12.53 mW in the
+clock tree's buffers and 29.71 mW in free-clocked flops.
 
 Spare cells
 -----------

@@ -630,6 +630,9 @@ Level (release 1.3 GDS)           drc                         Time         Marke
 ``kuduro_mcd_135``                passes, 862 rules           2 h 26 min   0 in 272 categories
 ``kuduro_mcd_eco``                passes, 862 rules           2 h 19 min   0 in 272 categories
 ``kuduro_mcd_eco_metal``          passes, 862 rules           2 h 18 min   0 in 272 categories
+``kuduro_mcd_135_eco`` (1.4)      passes                      2 h 22 min   0 in 272 categories
+``kuduro_mcd_135_eco_metal``      passes                      2 h 22 min   0 in 272 categories
+(1.4)
 ================================  ==========================  ===========  ======================
 
 Sign-off's lines of the four runs::
@@ -644,7 +647,13 @@ first run of the two 120 MHz revisions, started beside the other two, was
 stopped after 2 h 05 min of the extra deck, unfinished, to leave memory for
 the revisions' sign-off runs (``klayout exited with -9``); their GDS and
 database matched in that run, and the second run is the one in the table.
-The grade's two revisions of release 1.4 were not run with the extra rules.
+The grade's two revisions ran later, on the GDS of the release 1.4 run
+(``-D level=kuduro_mcd_135_eco`` and ``kuduro_mcd_135_eco_metal``, with each
+revision's build folder and design description), two at a time on two
+cores each::
+
+   PASS  drc          3 of 3 items passed, 8539 s
+   PASS  drc          3 of 3 items passed, 8495 s
 
 Release 1.4 run
 ===============

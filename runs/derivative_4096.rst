@@ -124,3 +124,41 @@ Setup, slow corner (flow's RC)     +0.444 ns
 Hold, fast corner (flow's RC)      +0.132 ns
 Hold, slow corner                  +0.401 ns
 ================================== =============
+
+Sign-off
+========
+
+The whole sign-off of that build with ``--record`` (commit 99567d4) gives
+SIGNOFF PASS, 29 checks passed::
+
+   figures: bench_stream_cycles=1.5388e+05 bench_mask_latency_cycles=20828 synth_cells=35394
+   die_area_um2=4.9889e+06 power_mw=80.681 setup_slack_ns=0.44438 hold_slack_ns=0.13081
+   SIGNOFF PASS kuduro_mcd_4096: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================== =======================================
+Figure                             Value
+================================== =======================================
+Setup, worst mode and corner       0.444 ns (func, slow)
+Hold, worst mode and corner        0.131 ns (func, fast)
+Power on ``+test=wide_workload``   80.68 mW against 84.0 mW
+IR drop                            1.75%
+Line and branch coverage           97.5%, 95.4%
+Mutants caught                     28 of 30, 18 of 20 in control logic
+Clock pins over 0.25 ns (flow)     none, worst 0.199 ns
+Fresh global route                 tightest 94%, none above
+Stricter antenna deck              0 markers in 31 rule categories
+Hand-off views against flat timing within 0.010 ns at every corner
+Scan shift                         8 chains, 6,272 cycles
+Four-state reset                   RTL, synthesized and routed netlists
+Equivalence, placed netlist        EQUIVALENT
+================================== =======================================
+
+The mutants that survive are 7 (``u_regs.done`` stuck at 0 in the pending
+request's logic), 18 (``tile_next`` stuck at 1 in the record FIFO's ready),
+90 (``u_linker.label_loss`` stuck at 0: no derivative run refuses a label)
+and 108 (``u_records.record_loss_q`` never reset, the block's mutant 107).
+The block's runs catch the first three on the block.
+
+By unit, with each unit's SRAMs, the window takes 28.0 mW, the
+Hessian 21.1 mW, NMS 9.1 mW, the linker 8.6 mW and the clock tree's upper
+levels 6.4 mW (``make power_breakdown LINE=4096``).

@@ -159,6 +159,14 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
      metal-only           --record
 94   53e483a, six levels  sign-off,        0.151     0         0.126     --        0         --         closure
                           --release
+95   d642c22 derivative,  global route     0.373     0         0.101     2,504               --         derivative_4096
+     56%, corridor 40
+96   derivative, run 9,   global route     0.195     0         0.053     255                 --         derivative_4096
+     east corridor
+97   derivative, run 15   global route     0.224     0         0.101     79                  --         derivative_4096
+98   adc096c derivative   detailed route   0.444     0         0.132     48        0         4.295      derivative_4096
+99   99567d4 derivative   sign-off,        0.444     0         0.131     --        0         4.295      derivative_4096
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -256,3 +264,11 @@ sign-off runs with ``--record`` of both revisions, which pass. The ECO
 row's overflow is that of ``make eco_grt_check GRADE=135``. Row 94 is the release
 1.4 run of commit 53e483a, whose six levels' figures equal rows 82 to 84,
 81, 92 and 93.
+
+Rows 95 to 99 are the derivative for 4,096-pixel lines (its run record):
+rows 95 to 97 are its floorplan runs 1, 9 and 15, with the flow's global
+route over the router's reserve, row 98 the build of the floorplan in the
+Makefile with the frozen RTL, and row 99 its whole sign-off with
+``--record``, which passes. The area of rows 98 and 99 counts the 1024x64
+macros; rows 95 to 97 were judged at global route and their area was not
+read.
