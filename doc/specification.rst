@@ -1227,7 +1227,10 @@ latency's derate. At the fast corner the reads' hold (2.1 ns with no lead on
 the block) shrinks by the lead, and the SRAM inputs' hold grows by it,
 since their data leave the register tree after the SRAM's clock edge. The
 line buffers and NMS rows keep the block's early SRAM branch (section Clock
-tree), whose trunk reaches the channel of every facing pair.
+tree), whose trunk reaches the channel of every facing pair. On the routed
+layout the linker branch clocks LINK, SEG0 and SEG1 0.58 ns ahead of the
+registers' mean at the slow corner, and sign-off times LINK's read at
+0.444 ns of slack, the derivative's worst setup path.
 
 Floorplan
 ---------
