@@ -30,7 +30,7 @@ What changed
   frame record, which the released levels do not (listed below).
 - The constraints select the line-buffer macros by role, not by the
   512x64 macro's name.
-- The reference model takes the line width; the derivative's eleven runs
+- The reference model takes the line width; the derivative's twelve runs
   (``tests/cases/runs_4096.txt``) and the block's twelve pass on the
   derivative's RTL (``make sim LINE=4096``, ``make block_runs LINE=4096``).
 - ``make LINE=4096`` builds the derivative; ``make signoff`` builds and
@@ -589,8 +589,8 @@ Frame aborted in its first row                no frame record on the block, its 
                                               derivative sends it
 Register file unit bench                      fails 169 of 5,250 checks on the thresholds'
 (``tb/unit/regs_tb.sv``)                      first reset values, which it still expects
-Derivative mutants 7, 18, 90 and 108          survive on the derivative's runs, within the
-                                              bars
+Derivative mutant 108                         survives, as mutant 107 on the block; the
+(``u_records.record_loss_q`` never reset)     derivative's runs catch the other 29 and 19
 ============================================  ==============================================
 
 The first release run (commit 0616350) left the base SIGNOFF OPEN on one

@@ -142,8 +142,8 @@ Setup, worst mode and corner       0.444 ns (func, slow)
 Hold, worst mode and corner        0.131 ns (func, fast)
 Power on ``+test=wide_workload``   80.68 mW against 84.0 mW
 IR drop                            1.75%
-Line and branch coverage           97.5%, 95.4%
-Mutants caught                     28 of 30, 18 of 20 in control logic
+Line and branch coverage           97.5%, 95.4% (98.1%, 97.0% on twelve runs)
+Mutants caught                     28 of 30, 18 of 20 (30, 19 on twelve runs)
 Clock pins over 0.25 ns (flow)     none, worst 0.199 ns
 Fresh global route                 tightest 94%, none above
 Stricter antenna deck              0 markers in 31 rule categories
@@ -153,11 +153,28 @@ Four-state reset                   RTL, synthesized and routed netlists
 Equivalence, placed netlist        EQUIVALENT
 ================================== =======================================
 
-The mutants that survive are 7 (``u_regs.done`` stuck at 0 in the pending
+In that run the mutants 7 (``u_regs.done`` stuck at 0 in the pending
 request's logic), 18 (``tile_next`` stuck at 1 in the record FIFO's ready),
-90 (``u_linker.label_loss`` stuck at 0: no derivative run refuses a label)
-and 108 (``u_records.record_loss_q`` never reset, the block's mutant 107).
-The block's runs catch the first three on the block.
+90 (``u_linker.label_loss`` stuck at 0: no derivative run refused a label)
+and 108 (``u_records.record_loss_q`` never reset, the block's mutant 107)
+survived. The block's runs catch the first three on the block, and the
+derivative's runs were given better tests. ``wide_ends`` now has a STATUS
+clear served just before its protocol error, which catches 7. A twelfth run,
+``wide_losses``, refuses 124 labels beyond x = 2,048 on a 2,560-pixel frame,
+which catches 90, and stalls the record link for 88 cycles at the start of
+its readout, so that the last label record meets a tile record, which
+catches 18. That stall hits a window of two cycles in the readout's timing,
+which the model leaves out, so a change of that timing would let 18 survive
+again. Sign-off's function checks on the twelve runs::
+
+   PASS  coverage     3 of 3 items passed, 84 s
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  mutants      2 of 2 items passed, 378 s
+           note: survivor 108 (control): rtl/records.sv:122: u_records.record_loss_q is never reset
+
+Lines 98.1% and branches 97.0%, mutants 30 of 30 and 19 of 20. Mutant 108
+removes the reset of a register that loads 0 on every clock edge while the
+block is held in reset, so no functional input shows it.
 
 By unit, with each unit's SRAMs, the window takes 28.0 mW, the
 Hessian 21.1 mW, NMS 9.1 mW, the linker 8.6 mW and the clock tree's upper

@@ -216,6 +216,11 @@ def case_ends():
     # soon as the block is idle again
     long_start = 180
     run.first_row(long_start, width + 4)
+    # a STATUS clear issued 20 cycles ahead of the 4,097th pixel is served
+    # before the error, and its request is still high when the error comes;
+    # the error must stay flagged
+    error = long_start + width
+    run.write(error - 20, km.ADDR_STATUS, 1)
     image = single_row_frame(run.rng, width, cracks=20, steep=24, dots=30)
     # both line ends: a crack into the right margin, steep cracks and dark
     # pixels in the last columns that hold candidates, and the same on the left
@@ -263,8 +268,12 @@ def case_ends():
             max(box.xmax for box in boxes.values())),
         'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
                                 for a, v in model.reads)]
-    run.expect(model.errors == [long_start + width],
-               'the 4,097th pixel is not the error')
+    run.expect(model.errors == [error], 'the 4,097th pixel is not the error')
+    clear = [a for a in model.registers.accesses
+             if a.event.address == km.ADDR_STATUS
+             and a.event.kind == km.EVENT_WRITE][0]
+    run.expect(clear.applied[1] < error < clear.end[0],
+               'the STATUS clear is not served just before the error')
     run.expect(frames[0].aborted and not frames[0].rows,
                'the long first row is not refused')
     run.expect(candidates[0] == 5 and candidates[-1] == width - 6,
@@ -861,14 +870,114 @@ def case_random():
     return run
 
 
+# readout timing of the RTL, which the model leaves out, as measured in
+# simulation: the first label record is taken 3 cycles after the mask beat
+# of the frame's last pixel is due, the next every 4 cycles, and a stall on
+# rec_ready delays the readout by its length less the 29 cycles that the
+# record FIFO absorbs
+READOUT_START = 3
+READOUT_STEP = 4
+STALL_ABSORBED = 29
+
+
+def case_losses():
+    run = WideRun('wide_losses', seed=4111)
+    width = 2560
+    period = width + km.BLANKING
+    run.thresholds(0)
+
+    # steep cracks four apart, a label each: the 513th and later are refused
+    # beyond x = 2,048
+    image = cases.cell_background(run.rng, 11, width)
+    for x in range(8, width - 8, 4):
+        steep_crack(image, x, 3000, 1.3, lean=0)
+    start = cases.FIRST_FRAME
+    cycle = run.frame(cases.finish_image(image), start)
+    last_pixel = cycle - km.BLANKING - 1
+
+    # a blank frame on the next grid point, whose tile records pass every
+    # 64 cycles over the first frame's readout
+    second_start = cycle
+    cycle = run.frame(cases.finish_image(cases.cell_background(run.rng, 1,
+                                                               width)), cycle)
+
+    # one stall as the readout starts moves the last label record onto the
+    # cycle in which a tile record of the second frame arrives, so that the
+    # frame record comes next; 87 and 88 cycles both hit it
+    stall = last_pixel + km.mask_latency(width) + READOUT_START
+    stall_length = 88
+    run.event(stall, km.EVENT_READY_LOW, data=stall_length)
+
+    # loss counters once both frames are out
+    probe = cycle - km.BLANKING - 1 + km.mask_latency(width) + 100
+    for address in (km.ADDR_LABEL_LOSSES, km.ADDR_MERGE_LOSSES,
+                    km.ADDR_RECORD_LOSSES, km.ADDR_FRAMES, km.ADDR_STATUS):
+        run.read(probe, address)
+        probe += cases.ACCESS_GAP
+    run.idle_until(probe)
+    model = run.build()
+    run.resolve_reads()
+
+    frames = model.frames
+    result = frames[0].output['result']
+    feat = frames[0].output['feat']
+    refused = [int(x) for x in np.flatnonzero(feat.candidate[ROW]
+                                              & (result.labels[ROW] < 0))]
+    frame_beat = frames[0].output['frame'][0]
+    reads = [(a.event.address, v) for a, v in model.reads]
+    last_label = max(result.allocated)
+    last_push = (stall + READOUT_STEP * (len(result.allocated) - 1)
+                 + stall_length - STALL_ABSORBED)
+    # tile records reach the record FIFO a cycle after the model's pass
+    tile_arrivals = [second_start + column * 64 + 63 + 5 * period
+                     + km.LINK_STAGE + 1 for column in range(width // 64)]
+    first_frame_tiles = start + 10 * period + width - 1 + 5 * period \
+        + km.LINK_STAGE + 1
+    run.summary = [
+        'labels %d, refused %d (x %s), merge losses %d, frame record '
+        '%016x' % (len(result.allocated), result.label_losses,
+                   '%d to %d' % (refused[0], refused[-1]) if refused else '-',
+                   result.merge_losses, frame_beat),
+        'stall %d+%d, last label record about %d, second frame tile records '
+        '%d to %d' % (stall, stall_length, last_push, tile_arrivals[0],
+                      tile_arrivals[-1]),
+        'reads: %s' % ', '.join('%02x=%04x' % read for read in reads)]
+    run.expect(len(result.allocated) == km.LABELS and result.label_losses > 0
+               and result.merge_losses == 0, 'no label refused')
+    run.expect(len(refused) == result.label_losses
+               and all(x > 2048 for x in refused),
+               'refusals before x = 2,048')
+    run.expect((frame_beat >> 41) & 0x3FF == result.label_losses,
+               'label losses in the frame record')
+    run.expect(reads == [(km.ADDR_LABEL_LOSSES, result.label_losses),
+                         (km.ADDR_MERGE_LOSSES, 0),
+                         (km.ADDR_RECORD_LOSSES, 0), (km.ADDR_FRAMES, 2),
+                         (km.ADDR_STATUS, 0)], 'loss counters')
+    run.expect(not result.segments[last_label].merged,
+               'the last label record has one beat')
+    run.expect(second_start == start + 11 * period
+               and not frames[1].output['feat'].candidate.any(),
+               'second frame')
+    run.expect(first_frame_tiles < stall
+               and stall + stall_length < tile_arrivals[0],
+               'a tile record arrives during the stall')
+    run.expect(last_push in tile_arrivals
+               or last_push + 1 in tile_arrivals,
+               'no tile record meets the last label record')
+    run.expect(trace_length(run) < TRACE_LIMIT, 'trace too long')
+    return run
+
+
 CASES = [case_workload, case_ends, case_widths, case_tiles, case_segments,
-         case_labels, case_backtoback, case_resets, case_regs, case_random]
+         case_labels, case_backtoback, case_resets, case_regs, case_random,
+         case_losses]
 
 # the register run twice, as in the block's list
 RUNS = ['+test=wide_workload', '+test=wide_ends', '+test=wide_widths',
         '+test=wide_tiles', '+test=wide_segments', '+test=wide_labels',
         '+test=wide_backtoback', '+test=wide_resets', '+test=wide_regs',
-        '+test=wide_regs +reg_phase_ps=1000', '+test=wide_random']
+        '+test=wide_regs +reg_phase_ps=1000', '+test=wide_random',
+        '+test=wide_losses']
 
 
 def main():

@@ -67,7 +67,7 @@ Open, and where each is recorded:
 | Frame aborted in its first row | no frame record on the block, its grade and their revisions, where the specification sends one with the abort flag; found by the derivative's runs, which pass on the derivative's fix; the released masks are kept | the specification, section Image format; release notes 1.5 |
 | Register file unit bench | `tb/unit/regs_tb.sv` expects the thresholds' first reset values and fails 169 of 5,250 checks on them alone; CI runs the other unit benches | release notes (listed misses) |
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
-| Derivative's mutants 7, 18, 90, 108 | survive its runs, within the bars | `runs/derivative_4096.rst`, section Sign-off |
+| Derivative's mutant 108 (`u_records.record_loss_q` never reset) | survives, as mutant 107 on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
 | Extra DRC rules | ran once on the four release 1.3 GDS and the grade's two revisions: 0 markers on each (2 h 18 min to 2 h 26 min each); the derivative's run is in the closure record | `runs/closure.rst`, section Extra DRC rules |
 | Release run of seven levels | recorded in the closure record when made | `runs/closure.rst` |
@@ -89,8 +89,8 @@ on the two-bin workload.
 |---|---|---|---|---|---|---|---|---|---|
 | `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 153,884 (limit 153,884) | record runs, bench check |
 | `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 20,828 (limit 20,828) | record runs, bench check |
-| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | pass, at 7.407 ns | pass, at 7.407 ns | pass (its eleven runs) | record runs |
-| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 97.5%, 95.4%; 93%, 90% | record runs |
+| Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | pass, at 7.407 ns | pass, at 7.407 ns | pass (its twelve runs) | record runs |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.1%, 97.0%; 100%, 95% | record runs |
 | Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | 34,237 and 33,009 | 34,242 and 32,953 | 34,242 and 32,953 (the ECO's netlist) | 35,394 and 34,058 (ceiling 70,000) | record runs |
 | Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | 49,522, 1.028 mm2 | 49,585, 1.029 mm2 | 49,522, 1.028 mm2 | 50,728, 1.090 mm2 | record runs |
 | Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 224 of them used | 1,604 gates, 71 flops, 23,150 um2 (the block's plan) | placement log; `runs/spares.rst`; patch logs |
@@ -177,7 +177,7 @@ the 135 MHz grade and of the derivative, with the derivative's function checks a
 | `make views`, `make eco_views` | one folder of hand-off views per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC of both modes, routed ODB and DEF |
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
 | `make signoff` | rebuilds the seven levels (the block and its two revisions, the 135 MHz grade and its two revisions, and the derivative) from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`, `SIGNOFF_JOBS` at a time) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route, clock figures |
-| `make LINE=4096 ...` | any stage or check of the block, for the derivative in `build/kuduro_mcd_4096` from `design_4096.json`; `make sim LINE=4096` runs its eleven runs, `make block_runs LINE=4096` the block's twelve on its RTL, `make picture LINE=4096` draws `runs/derivative_4096.png` |
+| `make LINE=4096 ...` | any stage or check of the block, for the derivative in `build/kuduro_mcd_4096` from `design_4096.json`; `make sim LINE=4096` runs its twelve runs, `make block_runs LINE=4096` the block's twelve on its RTL, `make picture LINE=4096` draws `runs/derivative_4096.png` |
 | `make released_netlist` | synthesizes the release 1.4 commit by its own flow and fails unless the block's netlist is the same, byte for byte |
 | `make unit` | the unit benches of the register file, statistics, record FIFO and linker (`UNITS`) |
 | `make GRADE=135 ...` | any stage or check of the 120 MHz block, for the 135 MHz grade in `build/kuduro_mcd_135`, with the pixel clock at 7.407 ns; the block's floorplan is built first, since the grade takes its pins |
