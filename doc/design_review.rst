@@ -1187,7 +1187,8 @@ reviewers recomputed the figures and ran nothing on the design.
      - low
      - Stated in the specification; merges beyond the 32nd are lost and
        counted.
-     - ``+test=wide_labels`` (32 merges in one row).
+     - ``+test=wide_labels`` (32 merges in one row);
+       ``+test=wide_losses`` (512 labels and 124 refused on a wide row).
    * - D18
      - Figures: the line-buffer read's margin is 8.38 ns, not 8.0; LINK's
        access at the layout's clock slew is 7.35 ns; the NMS word address
