@@ -633,6 +633,7 @@ Level (release 1.3 GDS)           drc                         Time         Marke
 ``kuduro_mcd_135_eco`` (1.4)      passes                      2 h 22 min   0 in 272 categories
 ``kuduro_mcd_135_eco_metal``      passes                      2 h 22 min   0 in 272 categories
 (1.4)
+``kuduro_mcd_4096`` (99567d4)     passes                      2 h 53 min   0 in 272 categories
 ================================  ==========================  ===========  ======================
 
 Sign-off's lines of the four runs::
@@ -654,6 +655,12 @@ cores each::
 
    PASS  drc          3 of 3 items passed, 8539 s
    PASS  drc          3 of 3 items passed, 8495 s
+
+The derivative ran on the GDS of its record build (commit 99567d4), with
+``-D sram_1p=RM_IHPSG13_1P_1024x64_c2_bm_bist``, beside those two; its
+extra deck took 2 h 41 min and 5.8 GB::
+
+   PASS  drc          3 of 3 items passed, 10393 s
 
 Release 1.4 run
 ===============

@@ -46,7 +46,8 @@ Closed in 1.5: the derivative at 8.333 ns in both modes at every corner,
 its bench (153,884 stream cycles, 20,828 cycles of latency), power, IR drop
 (1.75%) and outline goal, and every project check on it; the `backtoback`
 run under 50,000 cycles (46,364); the kit's extra DRC rules on the grade's
-two revisions (0 markers each).
+two revisions and on the derivative (0 markers each, `runs/closure.rst`,
+section Extra DRC rules).
 
 Closed in 1.4: both grade revisions at 7.407 ns in both modes at every
 corner, their power on the two-bin workload (80.40 and 80.42 of 81.5 mW),
@@ -69,7 +70,6 @@ Open, and where each is recorded:
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
 | Derivative's mutant 108 (`u_records.record_loss_q` never reset) | survives, as mutant 107 on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Extra DRC rules | ran once on the four release 1.3 GDS and the grade's two revisions: 0 markers on each (2 h 18 min to 2 h 26 min each); the derivative's run is in the closure record | `runs/closure.rst`, section Extra DRC rules |
 | Release run of seven levels | recorded in the closure record when made | `runs/closure.rst` |
 | Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.5 |
 
