@@ -14,6 +14,12 @@ RTL as the block, with the line width as a constant of its design
 description. The six levels of release 1.4 keep their netlists byte for
 byte, and their layouts and masks are unchanged. The derivative's sign-off
 with ``--record`` gives SIGNOFF PASS (``runs/signoff.csv``, commit 99567d4).
+A clean ``make signoff`` of commit 99567d4 under ``--release``, run in a
+clone that stands beside the locked limits, rebuilt the seven levels in 149
+minutes, the six released ones with routed DEFs equal to the release 1.4
+run's, and gave SIGNOFF PASS for each, the lock and record checks included,
+with every project check passing (``runs/closure.rst``, section Release 1.5
+run).
 
 What changed
 ------------

@@ -704,3 +704,40 @@ A first attempt at commit dc0447d was stopped at its first sign-off, since
 the levels' make rules had expanded the 120 MHz revisions' build folders
 before they were set (``-D build=``); 53e483a defines the rules at the end
 of the Makefile.
+
+Release 1.5 run
+===============
+
+Commit 99567d4, which holds the recorded figures of the seven levels, was
+cloned into a folder beside the locked limits, and ``make signoff`` ran
+there with an empty HOME, its default ``SIGNOFF_FLAGS=--release`` and
+``SIGNOFF_JOBS=2``, since the kit's extra DRC rules ran beside it. It
+rebuilt the seven levels to GDS, judged them two at a time and ran every
+project check, in 149 minutes in all::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_4096: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   all seven levels and their checks passed
+
+The lock check and the record check passed on each level, so every figure
+equals its record run's. The routed DEF of each of the six levels of
+release 1.4 equals that of the release 1.4 run, byte for byte, and the
+derivative's equals its record build's. Every project check passed on the
+seven levels; on the derivative: the scan shift of its eight chains (6,272
+cycles), the four-state reset runs of the RTL and of the synthesized and
+routed netlists, the placed netlist EQUIVALENT, the Liberty views within
+0.01 ns of flat routed timing, the fresh global route at 94% with none
+above (55 tracks into the reserve) and no clock pin over 0.25 ns. The
+stricter antenna deck, which ``make signoff`` does not run, found 0 markers
+on the derivative's record build, and the kit's extra DRC rules 0 markers
+(section Extra DRC rules).
+
+The derivative's runs at that commit were eleven. Commit 2a00e76 added a
+twelfth (``wide_losses``) and a register clear to ``wide_ends`` for
+mutants that survived, which changes no recorded figure (the derivative's
+run record, section Sign-off).

@@ -167,6 +167,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
 98   adc096c derivative   detailed route   0.444     0         0.132     48        0         4.295      derivative_4096
 99   99567d4 derivative   sign-off,        0.444     0         0.131     --        0         4.295      derivative_4096
                           --record
+100  99567d4, seven       sign-off,        0.151     0         0.126     --        0         --         closure
+     levels               --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -272,3 +274,5 @@ Makefile with the frozen RTL, and row 99 its whole sign-off with
 ``--record``, which passes. The area of rows 98 and 99 counts the 1024x64
 macros; rows 95 to 97 were judged at global route and their area was not
 read.
+Row 100 is the release 1.5 run of commit 99567d4, whose seven levels'
+figures equal rows 82 to 84, 81, 92, 93 and 99.

@@ -22,7 +22,11 @@ width as a constant of its design description (`design_4096.json`), and at
 byte for byte (`make released_netlist`). Its whole sign-off with `--record`
 gives SIGNOFF PASS (commit 99567d4): setup 0.444 ns, hold 0.131 ns,
 80.68 mW against 84.0 mW, its outline goal met. The six levels below are
-release 1.4's layouts.
+release 1.4's layouts, rebuilt bit for bit. A clean `make signoff` of
+commit 99567d4 (tag v1.5) under `--release`, in a clone beside the locked
+limits, rebuilt the seven levels in 149 minutes and gave SIGNOFF PASS for
+each, the lock and record checks included, with every project check
+passing (`runs/closure.rst`, section Release 1.5 run).
 
 Release 1.4 delivers the LINK_TWO_BIN change on the 135 MHz speed grade
 `kuduro_mcd_135`, in the same two forms as on the 120 MHz block: the
@@ -70,7 +74,6 @@ Open, and where each is recorded:
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
 | Derivative's mutant 108 (`u_records.record_loss_q` never reset) | survives, as mutant 107 on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Release run of seven levels | recorded in the closure record when made | `runs/closure.rst` |
 | Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.5 |
 
 ## Targets
