@@ -484,8 +484,6 @@ sim:
 	tools/run_bench.sh both $(BENCH_RUNS)
 
 # unit benches of the register file, statistics, record FIFO and linker
-# The register file's bench still expects the thresholds' first reset values and fails 169 of its 5,250 checks
-# on them alone, so CI runs the others (UNITS); it is a listed miss of the release notes.
 UNITS ?= regs stats records
 .PHONY: unit
 unit:
@@ -502,7 +500,7 @@ block_runs:
 # the derivative's function checks and early sign-off
 ci:
 	python3 -m unittest tests.test_model
-	$(MAKE) unit UNITS="stats records" BUILD=$(BUILD)
+	$(MAKE) unit BUILD=$(BUILD)
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)

@@ -2,8 +2,8 @@
 
 module regs_tb;
 
-  localparam logic [12:0] LOW_RESET = 13'h0040;
-  localparam logic [12:0] HIGH_RESET = 13'h0100;
+  localparam logic [12:0] LOW_RESET = 13'h0300;
+  localparam logic [12:0] HIGH_RESET = 13'h0400;
   localparam logic [15:0] DARK_RESET = 16'h1000;
 
   logic        clk_pix = 1'b0;
