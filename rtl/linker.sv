@@ -53,7 +53,7 @@ module linker (
       s1_valid <= cs_valid;
       s1_sof <= cs_valid & cs_sof;
       s1_eol <= cs_valid & cs_eol;
-      s1_eof <= (cs_valid | kuduro_line::EMPTY_FRAME_RECORD) & cs_eof;
+      s1_eof <= cs_eof;
       s1_cand <= cs_valid & cs_cand;
     end
   end
@@ -530,7 +530,7 @@ module linker (
       frame_labels <= '0;
       frame_label_losses <= '0;
       frame_merge_losses <= '0;
-    end else if (s4_sof | (kuduro_line::EMPTY_FRAME_RECORD & s4_eof & ~s4_valid)) begin
+    end else if (s4_sof | (s4_eof & ~s4_valid)) begin
       frame_labels <= '0;
       frame_label_losses <= '0;
       frame_merge_losses <= '0;
@@ -545,10 +545,19 @@ module linker (
     end
   end
 
+  // a frame's number and abort flag travel with its end, since the ends of frames aborted in their first row can
+  // come in successive cycles
+  logic [8:0] s2_end;
+  logic [8:0] s3_end;
+  logic [8:0] s4_end;
+
   always_ff @(posedge clk) begin
-    if (s1_eof) begin
-      frame_number <= s1_frame;
-      frame_abort <= s1_abort;
+    s2_end <= {s1_abort, s1_frame};
+    s3_end <= s2_end;
+    s4_end <= s3_end;
+    if (s4_eof) begin
+      frame_number <= s4_end[7:0];
+      frame_abort <= s4_end[8];
     end
   end
 
@@ -635,6 +644,7 @@ module linker (
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .frame_done         (s5_eof),
+    .frame_empty        (~s5_valid),
     .frame_labels       (frame_labels),
     .frame_number       (frame_number),
     .frame_abort        (frame_abort),
@@ -679,7 +689,7 @@ module linker (
       s6_valid <= s5_valid;
       s6_sof <= s5_sof;
       s6_eol <= s5_eol;
-      s6_eof <= s5_eof & (s5_valid | ~kuduro_line::EMPTY_FRAME_RECORD);
+      s6_eof <= s5_eof & s5_valid;
       s6_bit <= s5_linked;
       s6_label <= s5_linked ? s5_label : 9'd0;
       mask_valid <= s6_valid;

@@ -3,6 +3,7 @@ module linker_readout (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        frame_done,
+  input  logic        frame_empty,
   input  logic [9:0]  frame_labels,
   input  logic [7:0]  frame_number,
   input  logic        frame_abort,
@@ -23,30 +24,47 @@ module linker_readout (
 
   // finished frames with their label count, number, abort flag and losses
   logic [3:0][38:0] queue;
+  logic [3:0][11:0] run;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_fill;
   logic [38:0]      head;
+  logic [11:0]      head_run;
   logic [1:0]       queue_last;
+  logic [7:0]       last_next;
   logic             queue_pop;
+  logic             advance;
+  logic             follow;
+  logic             push;
+  logic             lose;
 
   assign head = queue[queue_head];
+  assign head_run = run[queue_head];
   assign queue_last = queue_tail - 2'd1;
+  assign last_next = queue[queue_last][28:21] + run[queue_last][7:0] + 8'd1;
 
+  // Each entry also counts a run of frames aborted in their first row that follow its frame in number order: they have
+  // no labels and no losses, and their frame records follow the entry's own, one per cycle while the link takes them.
+  // Such a frame joins the last entry's run unless that entry's frame record is leaving with an empty run.
+  assign follow = frame_done & frame_empty & (queue_fill != 3'd0) & ~(queue_pop & (queue_fill == 3'd1))
+                & (frame_number == last_next) & (run[queue_last] != '1);
+  assign push = frame_done & ~follow & (queue_fill != 3'd4);
   // a fifth finished frame gives its labels to the fourth and loses its frame record
+  assign lose = frame_done & ~follow & (queue_fill == 3'd4);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_fill <= '0;
     end else begin
-      if (frame_done && queue_fill != 3'd4) begin
+      if (push) begin
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_fill <= queue_fill + {2'd0, frame_done && queue_fill != 3'd4} - {2'd0, queue_pop};
+      queue_fill <= queue_fill + {2'd0, push} - {2'd0, queue_pop};
     end
   end
 
@@ -54,16 +72,34 @@ module linker_readout (
 
   clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (frame_done),
+    .enable      (frame_done | advance),
     .test_enable (scan_en),
     .gclk        (queue_clk)
   );
 
   always_ff @(posedge queue_clk) begin
-    if (queue_fill != 3'd4) begin
+    if (push) begin
       queue[queue_tail] <= {frame_labels, frame_number, frame_abort, frame_label_losses, frame_merge_losses};
-    end else begin
+      run[queue_tail] <= '0;
+    end
+    if (lose) begin
       queue[queue_last][38:29] <= queue[queue_last][38:29] + frame_labels;
+    end
+    // the head's next frame of its run takes the entry's place: no labels, aborted, no losses
+    if (advance) begin
+      queue[queue_head] <= {10'd0, head[28:21] + 8'd1, 1'b1, 20'd0};
+    end
+    if (advance | follow) begin
+      if (advance & follow & (queue_last == queue_head)) begin
+        run[queue_head] <= head_run;
+      end else begin
+        if (advance) begin
+          run[queue_head] <= head_run - 12'd1;
+        end
+        if (follow) begin
+          run[queue_last] <= run[queue_last] + 12'd1;
+        end
+      end
     end
   end
 
@@ -78,7 +114,8 @@ module linker_readout (
 
   assign taken = lrec_valid & lrec_ready;
   assign read_request = active & (remaining != 10'd0) & ~flight1 & ~flight2 & ~lrec_valid;
-  assign queue_pop = taken & record_frame;
+  assign queue_pop = taken & record_frame & (head_run == '0);
+  assign advance = taken & record_frame & (head_run != '0);
   assign label_free = taken & ~record_frame;
   assign active_frame = head[28:21];
 
@@ -100,9 +137,9 @@ module linker_readout (
           remaining <= head[38:29];
         end
       end else if (taken) begin
-        lrec_valid <= 1'b0;
+        lrec_valid <= advance;
         if (record_frame) begin
-          active <= 1'b0;
+          active <= advance;
         end else begin
           remaining <= remaining - 10'd1;
           read_label <= read_label + 9'd1;
@@ -123,7 +160,7 @@ module linker_readout (
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      ((active & (flight2 | ~lrec_valid)) | ~rst_n),
+    .enable      ((active & (flight2 | ~lrec_valid)) | advance | ~rst_n),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
@@ -132,6 +169,10 @@ module linker_readout (
     if (!rst_n) begin
       lrec_two <= 1'b0;
       lrec_beat0 <= '0;
+      lrec_beat1 <= '0;
+    end else if (advance) begin
+      lrec_two <= 1'b0;
+      lrec_beat0 <= {4'd4, head[28:21] + 8'd1, 1'b1, 51'd0};
       lrec_beat1 <= '0;
     end else if (active && !taken && flight2) begin
       if (entry[63]) begin

@@ -58,11 +58,12 @@ module u_pixin (
   logic [7:0]  frame_count;
   logic [2:0]  frames_open;
 
-  logic [5:0][FIELDS-1:0] descriptor;
-  logic [5:0][FIELDS-1:0] descriptor_next;
+  logic [4:0][FIELDS-1:0] descriptor;
+  logic [4:0][FIELDS-1:0] descriptor_next;
   logic [FIELDS-1:0]      new_row;
 
   logic [16:0]       start_delay;
+  logic [16:0][FIELDS-1:0] start_row;
   logic [FIELDS-1:0] out_row;
   logic [COLUMN_BITS-1:0] out_x;
   logic [10:0]       out_y;
@@ -225,7 +226,7 @@ module u_pixin (
 
     descriptor_next = descriptor;
     if (grid_point) begin
-      descriptor_next = {descriptor[4:0], new_row};
+      descriptor_next = {descriptor[3:0], new_row};
       if (frame_error & ~accepted) begin
         descriptor_next[1][LAST]  = 1'b1;
         descriptor_next[1][ABORT] = 1'b1;
@@ -262,6 +263,9 @@ module u_pixin (
   end
 
   // row descriptors taken 5P + 18 cycles after their grid point
+  // Each grid point carries the descriptor that it moves out of the queue, five grid points after its push, along the
+  // delay line, so that every descriptor is taken once and in order even where grid points come closer than the delay:
+  // after a frame aborted in its first row the block is idle at once, and each accepted pix_sof restarts the grid.
   // the delay line is clocked only while it holds a grid point or takes one
   logic start_clk;
 
@@ -280,6 +284,11 @@ module u_pixin (
     end
   end
 
+  // no reset: a stage is read only where start_delay holds a grid point
+  always_ff @(posedge start_clk) begin
+    start_row <= {start_row[15:0], descriptor[4]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_row     <= '0;
@@ -288,12 +297,13 @@ module u_pixin (
       out_bottom  <= 1'b0;
     end else begin
       if (start_delay[16]) begin
-        out_row    <= descriptor[5];
+        out_row    <= start_row[16];
         out_x      <= '0;
-        out_bottom <= descriptor[5][LAST] | descriptor[4][LAST] | descriptor[3][LAST] | descriptor[2][LAST] | descriptor[1][LAST];
-        if (descriptor[5][FIRST]) begin
+        // the four rows after a presented row are in the queue, whose grid points are a line period apart
+        out_bottom <= start_row[16][LAST] | descriptor[4][LAST] | descriptor[3][LAST] | descriptor[2][LAST] | descriptor[1][LAST];
+        if (start_row[16][FIRST]) begin
           out_y <= '0;
-        end else if (descriptor[5][PRESENTED]) begin
+        end else if (start_row[16][PRESENTED]) begin
           out_y <= out_y + 11'd1;
         end
       end else begin
@@ -310,7 +320,7 @@ module u_pixin (
   assign out_valid = out_row[PRESENTED] & (out_x <= width_last);
   // a frame aborted in its first row leaves a row descriptor that is first but not presented, whose frame end is
   // marked without a pixel in the row's first cycle, in order with the other frames' ends
-  assign out_empty = kuduro_line::EMPTY_FRAME_RECORD & out_row[FIRST] & ~out_row[PRESENTED] & (out_x == '0);
+  assign out_empty = out_row[FIRST] & ~out_row[PRESENTED] & (out_x == '0);
   assign out_end   = out_row[PRESENTED] & out_row[LAST] & (out_x == width_last);
 
   // candidate stream marks, one stage ahead of the stream

@@ -6,7 +6,4 @@ package kuduro_line;
   // line buffers packed again from the previous buffer's pixel stream: LB6, across the spine from LB5
   localparam logic [7:0] REPACKED = 8'b0100_0000;
 
-  // a frame aborted in its first row sends no frame record on the released block
-  localparam bit EMPTY_FRAME_RECORD = 1'b0;
-
 endpackage

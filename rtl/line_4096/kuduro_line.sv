@@ -6,7 +6,4 @@ package kuduro_line;
   // line buffers packed again from the previous buffer's pixel stream: LB4, across the spine from LB3, and LB6, past the back of LB4 from LB5
   localparam logic [7:0] REPACKED = 8'b0101_0000;
 
-  // a frame aborted in its first row still sends its frame record
-  localparam bit EMPTY_FRAME_RECORD = 1'b1;
-
 endpackage
