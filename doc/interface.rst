@@ -9,7 +9,9 @@ Ports
 =====
 
 Every input is sampled on the rising edge of its clock, and every output is
-driven from a register on the rising edge of its clock.
+driven from a register on the rising edge of its clock. Cycle ``t`` is the
+rising edge ``t``. An input in cycle ``t`` is sampled at that edge, and an
+output in cycle ``t`` is the value that the receiver samples at it.
 
 ================= === ===== ======= ====== =================================
 Port              Dir Width Clock   Edge   Function
@@ -106,8 +108,6 @@ Segment record, x bit 11         none                    second beat bits 19
                                                          (``xmin``) and 18
                                                          (``xmax``)
 Tile record, column bit 5        none                    bit 15
-Frame aborted in its first row   no frame record         frame record with the
-                                                         abort flag
 ================================ ======================= ======================
 
 The derivative's records read the same as the block's for frames up to
@@ -137,7 +137,7 @@ low, ``rec_valid`` and ``rec_data`` hold. ``rec_ready`` may be high or low
 at any time. The record formats are in the specification, section Records.
 While the receiver holds ``rec_ready`` low the FIFO of 16 beats fills, the
 segment readout waits, and a tile record that finds no room is dropped and
-counted.
+counted. No tile record is dropped while ``rec_ready`` stays high.
 
 Register port
 =============
@@ -177,8 +177,12 @@ Address Name             Type Reset    Fields
                                        1 to clear), bit 1 busy (not idle,
                                        read only)
 0x09    PROTOCOL_ERRORS  RO   0x0000   protocol errors, saturating
-0x0A    LABEL_LOSSES     RO   0x0000   refused labels, saturating
-0x0B    MERGE_LOSSES     RO   0x0000   lost merges, saturating
+0x0A    LABEL_LOSSES     RO   0x0000   refused labels, saturating, counted
+                                       as the linker meets the pixel,
+                                       before its mask beat
+0x0B    MERGE_LOSSES     RO   0x0000   lost merges, saturating, counted as
+                                       the linker meets the pixel, before
+                                       its mask beat
 0x0C    RECORD_LOSSES    RO   0x0000   dropped tile records, saturating
 0x0D    FRAMES           RO   0x0000   frames accepted, wrapping
 0x0E    LINE_LIMIT       RO   0x1000   largest line width, on
@@ -273,8 +277,10 @@ Resets
 ======
 
 Either reset must be held low for at least 200 ns (8 ``clk_reg`` cycles, 24
-``clk_pix`` cycles), and may be asserted at any time. ``pix_sof`` is
-accepted from the 8th ``clk_pix`` cycle after ``rst_pix_n`` rises. Pixels
+``clk_pix`` cycles), and may be asserted at any time. A ``pix_sof`` is
+accepted from the 9th rising edge of ``clk_pix`` after ``rst_pix_n`` rises,
+or from the 10th when the rise falls within the synchroniser's setup
+window. Pixels
 before the first accepted ``pix_sof`` are ignored. While ``rst_pix_n`` is
 low, ``mask_valid``, ``rec_valid`` and the pixel-domain acknowledge are low.
 While ``rst_reg_n`` is low, ``reg_ack`` is low and requests are not taken.

@@ -34,8 +34,10 @@ frame's last row.
 
 The block is idle from reset, and again from the cycle after the last mask
 pixel of the last frame has been presented, until the next accepted
-``pix_sof``. A ``pix_sof`` that arrives while the block is idle is accepted
-and starts a new grid. While the block is not idle, ``pix_sof`` is accepted
+``pix_sof``. A frame aborted in its first row presents no pixel, so after it
+the block is idle from the cycle after the error, unless an earlier frame is
+still being presented. A ``pix_sof`` that arrives while the block is idle is
+accepted and starts a new grid. While the block is not idle, ``pix_sof`` is accepted
 only on a grid point.
 
 Protocol errors
@@ -50,7 +52,11 @@ Each of the following is a protocol error:
   missing pixel (``pix_valid`` low) inside a row,
 * ``pix_eol`` on a pixel other than column ``W - 1`` of the frame, or a first
   row whose width is not a multiple of 4 from 16 to 2,048,
-* ``pix_eof`` without ``pix_eol``, or a row longer than ``W``.
+* no ``pix_eol`` on column ``W - 1`` (a row longer than ``W``), which aborts
+  the frame in that row,
+* ``pix_eof`` without ``pix_eol``,
+* a valid pixel in the blanking between two rows, which aborts the frame in
+  the next row.
 
 A protocol error sets the sticky error bit and increments the error counter
 (see the interface specification). A ``pix_sof`` that is refused is ignored
@@ -60,11 +66,18 @@ of them with ``mask_eof``, and row ``r`` and every later pixel of the frame
 are not. The mask bits and labels of the five rows before row ``r``, and the
 segment, merge and tile records of an aborted frame, are not specified. Its
 frame record carries the abort flag, also when the error is in row 0 and no
-row is presented. The block and its speed grade as released send no frame
-record for a frame aborted in its first row, and the frame number of that
-frame is skipped in the frame records (section Derivative with 4,096-pixel
-lines). After an error the block ignores input until a ``pix_sof`` arrives
-while it is idle.
+row is presented. After an error the block ignores input, ``pix_sof``
+included, with no further error, until a ``pix_sof`` arrives while it is
+idle.
+
+A frame aborted in its first row has a frame record with no labels and no
+losses, which follows the records of every earlier frame. Its end reaches the
+linker after five more grid points, which are at most one line period of the
+largest width (``2,048 + 64`` cycles) apart. With the record link free and no
+earlier frame's records waiting, its frame record leaves at most
+``5 * (2,048 + 64) + 96`` cycles (10,656) after its ``pix_sof``: 31 cycles
+through the candidate stream, readout and FIFO, and up to one row end's
+merges in the linker.
 
 Pixels outside an accepted frame (``pix_valid`` high with no frame in
 progress) are ignored without an error.
@@ -211,9 +224,16 @@ A pixel c survives if ``R(c) > R(c - d)`` and ``R(c) >= R(c + d)``. A
 survivor outside the border margin with ``R(c) >= LOW_THRESHOLD`` is a
 candidate, and a candidate with ``R(c) >= HIGH_THRESHOLD`` is strong. The
 thresholds are 13-bit values. Their reset values, 768 and 1,024, lie above
-the side lobes, tips and noise response of a crack at two scales (about 6%
-of its response), so that a straight crack some 2,000 to 4,500 counts deep
-on a 20,000 to 40,000 count background comes out as one segment.
+the side lobes and noise response along a crack at two scales, so that a
+straight crack some 2,000 to 4,500 counts deep on a 20,000 to 40,000 count
+background, whose depth fades over about 20 pixels at each end, comes out
+as one segment. Beside a crack that ends abruptly the response is far larger:
+two rows above and below each end of a horizontal crack 4,500 counts deep and
+one pixel wide, it reaches 1,164 to 1,515 in bins 2 and 6, or 21 to 28% of
+the crack's 5,484 in bin 4. Such pixels survive and pass both thresholds,
+so a crack with abrupt ends can come out with segments of one or two
+pixels, weak or strong, beside its ends (three segments of 2, 90 and 2
+pixels in that case, and one at 2,000 counts deep).
 
 Dark pixels
 ===========
@@ -352,8 +372,8 @@ Records
 =======
 
 Records are one or two 64-bit beats. Bits 63 to 60 of the first beat hold
-the type and bits 59 to 52 the frame number (frames accepted since reset,
-modulo 256). Unused bits are 0.
+the type and bits 59 to 52 the frame number (frames accepted since reset
+before this one, modulo 256). Unused bits are 0.
 
 ============ ===== ==========================================================
 Record       Beats First beat fields below bit 52; second beat
@@ -376,9 +396,13 @@ frame's frame record follows all of that frame's other records. The merge
 record's winner is the label named by the entry, which may itself have a
 merge record, so a label is resolved downstream by following the chain.
 
-Up to four finished frames can wait for their readout. A frame that ends
-while four wait, which takes a stall of the record link over several frames,
-has its labels read out with the fourth, and its frame record is lost.
+Frame records leave in frame order. Up to four finished frames can wait for
+their readout. A frame that ends while four wait, which takes a stall of the
+record link over several frames, has its labels read out with the fourth,
+under the fourth's frame number, and its frame record is lost. Frames aborted
+in their first row that end right after the last waiting frame take no place
+of their own: up to 4,095 of them follow it, and their frame records leave
+after its own, one per cycle while the link takes them.
 
 Label and merge losses count the frame's refused labels and lost merges.
 Record losses count tile records dropped because the record FIFO was full,
@@ -473,8 +497,9 @@ drops that write. Every register then holds its old value or the new one.
 Minimum reset length is 200 ns for either reset, which is 8 cycles of
 ``clk_reg`` and 24 of ``clk_pix`` (27 in the 135 MHz grade): enough for both synchronisers, and for the
 other side to see a request or acknowledge fall and drop its own. A
-``pix_sof`` is accepted from the 8th ``clk_pix`` cycle after ``rst_pix_n``
-rises. A request raised while ``rst_reg_n`` is low or just after it rises is
+``pix_sof`` is accepted from the 9th rising edge of ``clk_pix`` after
+``rst_pix_n`` rises, or from the 10th when the rise falls within the
+synchroniser's setup window. A request raised while ``rst_reg_n`` is low or just after it rises is
 served once the front end leaves reset.
 
 The modes are ``func`` and ``shift``. ``scan_mode`` is static in test and
@@ -964,8 +989,8 @@ sink in the strip between NMS1 and the south edge only round the SRAM's west
 end. After repair on the global routes, a clock pin still over the 0.25 ns
 limit behind a sg13g2_buf_16 gets a sg13g2_buf_16 repeater beside the SRAM,
 at the point that splits the shortest path round it most evenly. This step
-acts only where such a pin exists. The 120 MHz block has none, so its tree
-is the released one.
+acts only where such a pin exists. The 120 MHz block has none, so on it the
+step changes nothing.
 
 Pins and floorplan
 ------------------
@@ -1096,26 +1121,20 @@ chains, register port and map, label pool of 512, pending table of 32,
 thresholds and function are the block's. It is built from the same RTL.
 Each level's design description lists one line package, which sets the
 largest line width as a design constant (``kuduro_line::PIXELS``, from
-``rtl/kuduro_line_2048.sv`` or ``rtl/kuduro_line_4096.sv``), and the
-single-port SRAM wrapper of its macro. Every width below follows from that
-constant, and at 2,048 pixels the synthesized netlist is the released one.
+``rtl/line_2048/kuduro_line.sv`` or ``rtl/line_4096/kuduro_line.sv``), and
+the single-port SRAM wrapper of its macro. Every width below follows from
+that constant.
 
 Frame rules at 4,096 pixels
 ---------------------------
 
-The derivative sends the frame record of a frame aborted in its first row.
-The released block and grade do not, because their input unit drops the
-row descriptor of such a frame, which no runs of theirs covered. The
-derivative's input unit marks that frame's end without a pixel at the time
-its first row would have reached the candidate stream, so it reaches the
-linker in order with the other frames' ends, and the linker queues a frame
-record with no labels and no losses (the package's ``EMPTY_FRAME_RECORD``).
-The block keeps its released netlist, and its behaviour is listed as open.
-
 ``W`` is a multiple of 4 from 16 to 4,096 and ``H`` is from 1 to 2,048. A
 first row that runs past 4,096 pixels is a protocol error, as one past
 2,048 is in the block. Every other frame rule, the border margin and the
-protocol errors are the block's.
+protocol errors are the block's. With the record link free and no earlier
+frame's records waiting, the frame record of a frame aborted in its first
+row leaves at most ``5 * (4,096 + 64) + 96`` cycles (20,896) after its
+``pix_sof``.
 
 What widens
 -----------
