@@ -714,42 +714,153 @@ def case_tiles():
     return run
 
 
+class PresetRun(Run):
+    """A run with reads whose values the case works out itself, for figures
+    that the model leaves out."""
+
+    def __init__(self, name, seed=1):
+        super().__init__(name, seed)
+        self.preset = []
+
+    def preset_read(self, cycle, address):
+        self.read(cycle, address)
+        return self.events[-1]
+
+    def resolve_reads(self):
+        super().resolve_reads()
+        for event, value in self.preset:
+            event.data = value
+
+
+def merge_comb_frame(height, width, teeth):
+    """Teeth that bend into a crack along the last candidate row, which takes
+    the first tooth's label and meets each other tooth from below, so that
+    row needs one merge fewer than there are teeth. The cell is flat because
+    noise can part a tooth from the crack."""
+    image = np.full((height, width), 30000.0)
+    bottom = height - 6
+    spacing, radius, left = 15, 10, 10
+    for tooth in range(teeth):
+        x = left + tooth * spacing
+        angles = np.linspace(np.pi, np.pi / 2, 12)
+        bend = [(x + radius + radius * np.cos(a),
+                 bottom - radius + radius * np.sin(a)) for a in angles]
+        draw_path(image, [(x, bottom - radius - 3)] + bend, 3000, 1.4,
+                  taper=6)
+    draw_crack(image, (left + radius - 1, bottom),
+               (left + (teeth - 1) * spacing + radius + 8, bottom), 3000, 1.4,
+               taper=6)
+    return finish_image(image)
+
+
+def steep_crack_frame(rng, height, width, columns):
+    """One steep crack from edge to edge at each column, one segment each."""
+    image = cell_background(rng, height, width)
+    for x in columns:
+        lean = rng.uniform(-2, 2)
+        draw_crack(image, (x - lean, -4.0), (x + lean, height + 4.0),
+                   rng.uniform(2500, 3500), rng.uniform(1.3, 1.4), taper=0)
+    return finish_image(image)
+
+
 def case_ends():
-    run = Run('ends', seed=707)
+    run = PresetRun('ends', seed=707)
     run.thresholds(0)
-    height, width = 30, 256
-    period = width + km.BLANKING
-    latency = km.mask_latency(width)
-    images = []
-    for _ in range(4):
-        image = cell_background(run.rng, height, width)
-        random_cracks(run.rng, image, 10, (6, height - 6, 6, width - 6))
-        draw_dark_pixels(image, run.rng, 20, (5, height - 5, 5, width - 5))
-        images.append(finish_image(image))
-    starts = [FIRST_FRAME]
-    cycle = run.frame(images[0], starts[0])
+
+    # frame 0: 34 teeth need 33 merges in one row, one more than the
+    # pending table holds
+    comb_height, comb_width = 22, 544
+    comb_latency = km.mask_latency(comb_width)
+    cycle = run.frame(merge_comb_frame(comb_height, comb_width, 34),
+                      FIRST_FRAME)
     # frame 0 and its readout see rec_ready low in a random half of cycles
+    random_end = cycle + comb_latency + 500
     run.event(FIRST_FRAME, km.EVENT_READY_RANDOM,
-              data=height * period + latency + 1500)
-    cycle += latency + 1600
+              data=random_end - FIRST_FRAME)
+    probe = cycle - km.BLANKING + comb_latency + 200
+    run.read(probe, km.ADDR_MERGE_LOSSES)
+    run.read(probe + ACCESS_GAP, km.ADDR_RECORD_LOSSES)
+
+    # frames 1 and 2 back to back after idle
+    height, width = 24, 256
+    period = width + km.BLANKING
+    starts = [FIRST_FRAME, random_end + 800]
+    cycle = run.frame(steep_crack_frame(run.rng, height, width,
+                                        (24, 70, 116, 162, 208)), starts[1])
+    images = []
+    for _ in range(2):
+        image = cell_background(run.rng, height, width)
+        random_cracks(run.rng, image, 8, (6, height - 6, 6, width - 6))
+        draw_dark_pixels(image, run.rng, 16, (5, height - 5, 5, width - 5))
+        images.append(finish_image(image))
     starts.append(cycle)
-    cycle = run.frame(images[1], cycle)
-    starts.append(cycle)
-    cycle = run.frame(images[2], cycle)
-    # frame 1's readout fills the record FIFO behind a long stall, so frame
-    # 2's tile records find no room and are dropped
-    stall = starts[1] + (height - 1) * period + latency
-    run.event(stall, km.EVENT_READY_LOW, data=height * period + 200)
-    # the drops come before frame 1's frame record leaves, so that record
-    # counts them: neither frame's records can be foretold
-    run.unchecked |= (1 << 1) | (1 << 2)
-    cycle = stall + height * period + 200 + 3000
+    run.frame(images[0], starts[2])
+
+    # The stall below fixes the record losses whatever the FIFO's timing.
+    # It starts in frame 1's last row, long after the link went idle, and no
+    # beat leaves during it but the first, which moves into the output
+    # register. Frame 1 (one tile row) sends its tile records, its segment
+    # and merge records and its frame record: 4 + 10 + 1 beats, so 14 wait.
+    # The linker is taken while at most 13 wait, so none of these is held
+    # back, and the frame record goes in with no losses while frame 2's
+    # margin rows pass the linker. Frame 2's four tile records come 64
+    # cycles apart as its last row passes, 24 rows later: the first two fill
+    # the FIFO to 16 and the last two are dropped. Frame 2's readout starts
+    # after its last row and waits behind the full FIFO, so its frame
+    # record, taken after the stall, counts both drops.
+    fifo_depth, linker_limit = 16, 13
+    stall = starts[1] + (height - 1) * period
+    first_tile = stall + 63 + 5 * period + km.LINK_STAGE
+    last_tile = (starts[2] + (height - 1) * period + width - 1 + 5 * period
+                 + km.LINK_STAGE)
+    stall_end = last_tile + 300
+    run.event(stall, km.EVENT_READY_LOW, data=stall_end - stall)
+    probe = stall_end + 300
+    run.read(probe, km.ADDR_MERGE_LOSSES)
+    record_read = run.preset_read(probe + ACCESS_GAP, km.ADDR_RECORD_LOSSES)
+
     # the last frame is followed by nothing
-    run.frame(images[3], cycle)
+    starts.append(probe + 2 * ACCESS_GAP + 300)
+    run.frame(images[1], starts[3])
     model = run.build(tail=tail(width))
-    run.summary = ['frames %d, labels %s, frames 1 and 2 unchecked (tile '
-                   'records dropped)' % (len(model.frames), [
-                       len(f.output['result'].allocated) for f in model.frames])]
+
+    # the model leaves the FIFO out: drop frame 2's last tile records and
+    # count them in its frame record and RECORD_LOSSES
+    outputs = [frame.output for frame in model.frames]
+    tiles = [list(output['tiles']) for output in outputs]
+    sent = len(tiles[1]) + len(outputs[1]['segments']) + 1
+    waiting = sent - 1
+    dropped = len(tiles[2]) - (fifo_depth - waiting)
+    comb = outputs[0]['result']
+    run.checks += [len(model.frames) == 4, model.unchecked == 0,
+                   comb.merges_per_row.get(comb_height - 6) == 32,
+                   comb.merge_losses == 1,
+                   all(output['result'].merge_losses == 0
+                       for output in outputs[1:]),
+                   all(output['result'].label_losses == 0
+                       for output in outputs),
+                   random_end < stall < first_tile, stall_end > last_tile,
+                   len(tiles[1]) == len(tiles[2]) == 4,
+                   waiting - 1 <= linker_limit, 0 < dropped < len(tiles[2]),
+                   dropped != comb.merge_losses,
+                   all((beat >> 23) & 0xFF == 0 for beat in model.frame_beats),
+                   (model.frame_beats[2] >> 52) & 0xFF == 2,
+                   len(model.trace.valid) < 50000]
+    del tiles[2][len(tiles[2]) - dropped:]
+    model.tiles[:] = [beat for frame_tiles in tiles for beat in frame_tiles]
+    model.frame_beats[2] |= dropped << 23
+    run.preset.append((record_read, dropped))
+    run.resolve_reads()
+    run.summary = [
+        'frame 0: %d labels, %d merges in row %d, merge losses %d' % (
+            len(comb.allocated), comb.merges_per_row.get(comb_height - 6, 0),
+            comb_height - 6, comb.merge_losses),
+        'frame 1: %d beats held in the stall; frame 2: %d of %d tile records '
+        'dropped' % (sent, dropped, len(outputs[2]['tiles'])),
+        'labels %s' % [len(output['result'].allocated) for output in outputs],
+        'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, a.event.data)
+                                for a, _ in model.reads
+                                if a.event.kind == km.EVENT_READ)]
     return run
 
 
