@@ -992,27 +992,124 @@ def plain_frame(rng, height, width):
     return finish_image(image)
 
 
+ABORT_BITS = {'sof': 1 << 18, 'eol': 1 << 17, 'eof': 1 << 16}
+
+# bursts of frames aborted in their first row: spacing of the pix_sof, column
+# of the error and its causes in turn
+ABORT_BURSTS = ((1, 0, ('eol', 'eof')), (2, 1, ('missing',)), (3, 2, ('sof',)),
+                (5, 4, ('eof',)), (9, 7, ('eol',)), (17, 16, ('missing',)))
+
+
+def first_row_abort(run, start, column, cause):
+    """A frame start whose first row breaks at column: a missing pixel, a
+    second pix_sof, pix_eol at a width the row may not have, or pix_eof
+    without pix_eol. Returns the cycle after the error."""
+    assert column > 0 or cause in ('eol', 'eof')
+    run.idle_until(start)
+    words = np.full(column + 1, (1 << 19) | 30000, dtype=np.int64)
+    words[0] |= 1 << 18
+    if cause == 'missing':
+        words[-1] = 0
+    else:
+        words[-1] |= ABORT_BITS[cause]
+    run.words(words)
+    return start + column + 1
+
+
+def abort_burst(run, start, spacing, column, causes, count=10):
+    assert column < spacing
+    for index in range(count):
+        end = first_row_abort(run, start + index * spacing, column,
+                              causes[index % len(causes)])
+    return end
+
+
+def abort_bursts(run, cycle):
+    """The bursts of ABORT_BURSTS from idle at cycle, each with a one-row
+    frame in the place of an eleventh frame, whose grid points carry the last
+    five frame ends. Returns the cycle in which the block is idle again."""
+    for spacing, column, causes in ABORT_BURSTS:
+        abort_burst(run, cycle, spacing, column, causes)
+        flush = cycle + 10 * spacing
+        if spacing == 3:
+            cycle = grid_point_abort(run, flush)
+            continue
+        run.frame(blank_row(16), flush)
+        cycle = flush + 16 + km.mask_latency(16)
+    return cycle
+
+
+def abort_chain(run, cycle, bursts):
+    """Bursts one after another, each from idle in the cycle after the last
+    error of the one before, whose first five frame starts carry the last
+    five frame ends of that burst. Returns the cycle after the last error."""
+    for spacing, column, causes in bursts:
+        cycle = abort_burst(run, cycle, spacing, column, causes)
+    return cycle
+
+
+def grid_point_abort(run, start):
+    """A 32 x 1 frame, a first row of 16 pixels on its next grid point, and on
+    the one after it a frame that is ignored, since the block is not idle.
+    Returns the cycle in which the block is idle again."""
+    short = 32
+    period = short + km.BLANKING
+    run.frame(blank_row(short), start)
+    first_row_abort(run, start + period, 15, 'eol')
+    run.frame(blank_row(short), start + 2 * period)
+    return start + short + km.mask_latency(short)
+
+
+def blank_row(width):
+    return finish_image(np.full((1, width), 30000.0))
+
+
+def dotted_frame(height, width):
+    """Dark pixels at a pitch of four, every other row shifted by two: a
+    label for nearly every dot inside the margin."""
+    dots = np.full((height, width), 30000.0)
+    dots[::4, ::4] -= 8000
+    dots[2::4, 2::4] -= 8000
+    return finish_image(dots)
+
+
+def first_row_aborts(model):
+    return [f for f in model.frames if f.aborted and f.abort_row == 0]
+
+
 def case_gaps():
     run = Run('gaps', seed=1010)
     height, width = 14, 256
     period = width + km.BLANKING
-    latency = km.mask_latency(width)
     run.thresholds(0)
     cycle = FIRST_FRAME
     for gap in (0, 0, 1, 2, 5):
         cycle = run.frame(plain_frame(run.rng, height, width),
                           cycle + gap * period)
-    # 65 blank cycles after the last pixel: off the grid while busy
+    # 65 blank cycles after the last pixel: off the grid while busy. The
+    # block goes idle while the ignored frame is still coming in.
     last_pixel = cycle - km.BLANKING - 1
     cycle = run.frame(plain_frame(run.rng, 8, width), last_pixel + 66)
-    # a frame after idle, then a start 1,065 blank cycles after it
-    cycle = run.frame(plain_frame(run.rng, height, width),
-                      cycle + latency + 200)
+    # a frame after idle, then a start 1,065 blank cycles after it. A frame
+    # aborted in its first row starts 15 cycles ahead of it, after idle.
+    after_idle = cycle + 100
+    first_row_abort(run, after_idle - 15, 1, 'missing')
+    cycle = run.frame(plain_frame(run.rng, height, width), after_idle)
     last_pixel = cycle - km.BLANKING - 1
     cycle = run.frame(plain_frame(run.rng, 4, width), last_pixel + 1066)
+    # 81 labels after idle, then ten frames aborted in their first row from
+    # the cycle in which the block is idle, and the first burst right behind
+    # them. Its frame starts are the grid points that take the ten frame ends
+    # to the linker during the readout, so their frame records wait for it.
+    dotted = 64
+    dotted_start = cycle + 100
+    cycle = run.frame(dotted_frame(14, dotted), dotted_start)
+    burst = cycle - km.BLANKING + km.mask_latency(dotted)
+    cycle = abort_burst(run, burst, 2, 1, ('sof',))
+    cycle = abort_chain(run, cycle, ABORT_BURSTS[:1])
     # another width after idle
     narrow = 128
-    cycle = run.frame(plain_frame(run.rng, 16, narrow), cycle + latency + 300)
+    cycle = run.frame(plain_frame(run.rng, 16, narrow), cycle + 1)
     # a frame that stops in row 14 with a setting write waiting
     stopped = cycle + 2 * (narrow + km.BLANKING)
     image = plain_frame(run.rng, 24, narrow)
@@ -1036,6 +1133,19 @@ def case_gaps():
     run.read(idle, km.ADDR_STATUS)
     run.read(idle + ACCESS_GAP, km.ADDR_PROTOCOL_ERRORS)
     run.idle_until(idle + 2 * ACCESS_GAP)
+
+    # the other bursts back to back, the last followed by a 32 x 1 frame
+    # whose grid points carry its last five frame ends
+    cycle = abort_chain(run, idle + 2 * ACCESS_GAP, ABORT_BURSTS[1:])
+    cycle = grid_point_abort(run, cycle)
+
+    # one frame aborted in its first row with nothing after it, and STATUS
+    # read as the block is idle again
+    end = first_row_abort(run, cycle, 5, 'missing')
+    run.read(end, km.ADDR_STATUS)
+    run.read(end + ACCESS_GAP, km.ADDR_PROTOCOL_ERRORS)
+    run.read(end + 2 * ACCESS_GAP, km.ADDR_FRAMES)
+    run.idle_until(end + 3 * ACCESS_GAP)
     model = run.build(tail=200)
     run.resolve_reads()
     run.summary = ['frames %s, errors at %s' % (
@@ -1044,7 +1154,39 @@ def case_gaps():
                   for f in model.frames), model.errors),
         'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
                                 for a, v in model.reads)]
-    run.checks += [len(model.errors) == 4, model.reads[-2][1] == 1]
+    aborts = first_row_aborts(model)
+    status = [v for a, v in model.reads if a.event.address == km.ADDR_STATUS]
+    numbers = [(beat >> 52) & 0xFF for beat in model.frame_beats]
+    run.summary.append('aborted in row 0: frames %s' % ' '.join(
+        str(f.number) for f in aborts))
+
+    # The dotted frame's readout starts after its last pixel has passed the
+    # linker and takes at least one link cycle per record beat. The last of
+    # the ten frame ends reaches the linker with the fifth frame start after
+    # its own at the latest, and must come before the readout ends.
+    dotted_info = next(f for f in model.frames if f.start == dotted_start)
+    dotted_out = dotted_info.output
+    dotted_period = dotted + km.BLANKING
+    passes = (dotted_start + (len(dotted_info.rows) - 1) * dotted_period
+              + dotted - 1 + 5 * dotted_period + km.LINK_STAGE)
+    readout_end = passes + len(dotted_out['segments'])
+    queued = [f for f in aborts if burst <= f.start < burst + 20]
+    later = [f.start for f in model.frames if f.start > queued[-1].start][:5]
+    arrival = later[-1] + km.LINK_STAGE
+    run.summary.append(
+        'dotted frame: %d labels, %d beats read out by cycle %d at the '
+        'earliest, last of the ten frame ends at the linker by cycle %d' % (
+            len(dotted_out['result'].allocated), len(dotted_out['segments']),
+            readout_end, arrival))
+    run.checks += [len(aborts) == 2 + 10 * (len(ABORT_BURSTS) + 1) + 1,
+                   len(model.errors) == 4 + len(aborts),
+                   status[2:] == [1, 1],
+                   numbers == list(range(len(model.frames))),
+                   all(f.number < 32 for f in model.frames
+                       if f.aborted and f.abort_row),
+                   len(queued) == 10 and len(later) == 5,
+                   arrival < readout_end,
+                   len(model.trace.valid) < 50000]
     return run
 
 

@@ -968,16 +968,83 @@ def case_losses():
     return run
 
 
+def case_aborts():
+    run = WideRun('wide_aborts', seed=4112)
+    run.thresholds(0)
+
+    # a frame aborted in its first row after idle, between two 64 x 12 frames
+    # from idle, the second 15 cycles after it
+    width = 64
+    cycle = run.frame(cases.plain_frame(run.rng, 12, width), cases.FIRST_FRAME)
+    between = cycle - km.BLANKING + km.mask_latency(width)
+    cases.first_row_abort(run, between, 1, 'missing')
+    cycle = run.frame(cases.plain_frame(run.rng, 12, width), between + 15)
+
+    # 185 labels, then ten frames aborted in their first row from the cycle in
+    # which the block is idle, whose frame records wait for the readout, and a
+    # one-row frame whose grid points carry the last five frame ends
+    dotted = 256
+    cycle = run.frame(cases.dotted_frame(12, dotted),
+                      cycle - km.BLANKING + km.mask_latency(width) + 100)
+    burst = cycle - km.BLANKING + km.mask_latency(dotted)
+    flush = cases.abort_burst(run, burst, 2, 1, ('sof',))
+    run.frame(cases.blank_row(16), flush)
+    cycle = cases.abort_bursts(run, flush + 16 + km.mask_latency(16))
+
+    # ten frames 2 cycles apart with nothing after them: the last five end on
+    # grid points of the largest width's period. STATUS reads not busy.
+    burst = cycle
+    end = cases.abort_burst(run, burst, 2, 1, ('missing',))
+    run.read(end, km.ADDR_STATUS)
+
+    # alone at the end, a first row that stops with pix_eof beyond x = 2,048
+    lone = burst + 5 * (LINE_PIXELS + km.BLANKING) + 200
+    end = cases.first_row_abort(run, lone, 3000, 'eof')
+    for address in (km.ADDR_STATUS, km.ADDR_PROTOCOL_ERRORS, km.ADDR_FRAMES):
+        run.read(end, address)
+        end += cases.ACCESS_GAP
+    run.idle_until(end)
+    model = run.build()
+    run.resolve_reads()
+
+    frames = model.frames
+    aborts = cases.first_row_aborts(model)
+    numbers = [(beat >> 52) & 0xFF for beat in model.frame_beats]
+    reads = [value for _, value in model.reads]
+    labels = [len(f.output['result'].allocated) for f in frames
+              if f.width == dotted and f.complete]
+    run.summary = [
+        'frames %s' % ', '.join('%d:%dx%d%s' % (
+            f.start, f.width, len(f.rows), ' aborted' if f.aborted else '')
+            for f in frames[:6]),
+        'labels of the dotted frame %s' % labels,
+        'aborted in row 0: %d frames, errors %d, frame records %d' % (
+            len(aborts), len(model.errors), len(model.frame_beats)),
+        'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
+                                for a, v in model.reads)]
+    run.expect(len(aborts) == 1 + 10 * (len(cases.ABORT_BURSTS) + 2) + 2,
+               'frames aborted in row 0')
+    run.expect(all(f.complete or f.abort_row == 0 for f in frames),
+               'a frame was aborted after its first row')
+    run.expect(len(model.errors) == len(aborts), 'errors')
+    run.expect(numbers == list(range(len(frames))), 'frame numbers')
+    run.expect(labels and labels[0] > 150, 'labels of the dotted frame')
+    run.expect(frames[-1].abort_cycle == lone + 3000, 'the last frame')
+    run.expect(reads == [1, 1, len(aborts), len(frames)], 'reads %s' % reads)
+    run.expect(trace_length(run) < TRACE_LIMIT, 'trace too long')
+    return run
+
+
 CASES = [case_workload, case_ends, case_widths, case_tiles, case_segments,
          case_labels, case_backtoback, case_resets, case_regs, case_random,
-         case_losses]
+         case_losses, case_aborts]
 
 # the register run twice, as in the block's list
 RUNS = ['+test=wide_workload', '+test=wide_ends', '+test=wide_widths',
         '+test=wide_tiles', '+test=wide_segments', '+test=wide_labels',
         '+test=wide_backtoback', '+test=wide_resets', '+test=wide_regs',
         '+test=wide_regs +reg_phase_ps=1000', '+test=wide_random',
-        '+test=wide_losses']
+        '+test=wide_losses', '+test=wide_aborts']
 
 
 def main():
