@@ -334,8 +334,9 @@ equiv: $(BUILD)/place/placed.odb
 	cd $(realpath $(BUILD))/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 # the RTL against an earlier commit's, cycle by cycle after reset
-# release 1.0's RTL
-RTL_BASE ?= 37ef761
+# The repair of the frame record of a frame aborted in its first row (54b55fa) changed the function, so the base is
+# that commit; release 1.0's RTL (37ef761) proves equal up to commit cfe33d4.
+RTL_BASE ?= 54b55fa
 EQUIV_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     --lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
     --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -353,8 +354,9 @@ rtl_equiv: $(BUILD)/synth/synth.v
 	$(RTL_EQUIV_JOB) $(BUILD)/rtl_equiv $(TOP)
 	cd $(realpath $(BUILD))/rtl_equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
-# The block's synthesized netlist is byte for byte that of release 1.4, whose RTL had no line package, so that
-# the released levels rebuild as they were; the released commit is exported and synthesized by its own flow.
+# The block's synthesized netlist against that of release 1.4, whose RTL had no line package, byte for byte; the
+# released commit is exported and synthesized by its own flow. It passes up to commit cfe33d4: the repair of the
+# frame record of a frame aborted in its first row changes the netlist, so CI no longer runs it.
 RELEASED ?= 53e483a
 .PHONY: released_netlist
 released_netlist: $(BUILD)/synth/synth.v
@@ -480,7 +482,7 @@ cases:
 # model and unit checks, then the level's testbench runs in both simulators
 BENCH_RUNS = $(if $(filter 4096,$(LINE)),tests/cases/runs_4096.txt,tb/runs.txt)
 sim:
-	python3 -m unittest tests.test_model
+	python3 -m unittest tests.test_model tests.test_crack_ends
 	tools/run_bench.sh both $(BENCH_RUNS)
 
 # unit benches of the register file, statistics, record FIFO and linker
@@ -499,7 +501,7 @@ block_runs:
 # global placement with its checks, equivalence and the early sign-off, the 135 MHz grade's early sign-off, and
 # the derivative's function checks and early sign-off
 ci:
-	python3 -m unittest tests.test_model
+	python3 -m unittest tests.test_model tests.test_crack_ends
 	$(MAKE) unit BUILD=$(BUILD)
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
@@ -507,7 +509,7 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_case BUILD=$(BUILD)
 	$(MAKE) scan_sim scan_sim_fault scan_chain_list_check xcheck xcheck_fault antenna_count_fault grt_check_fault \
 	    BUILD=$(BUILD)
-	$(MAKE) equiv released_netlist BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) equiv BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) early BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) synth floorplan place early GRADE=135 BUILD=$(GRADE_BUILD) THREADS=$(THREADS)
 	signoff run signoff/kuduro_mcd_4096.toml --only design,bench --out $(WIDE_BUILD)/signoff_ci -j $(THREADS)

@@ -93,7 +93,7 @@ module u_pixin (
   assign accept   = started & pix_valid & pix_sof & (idle_now | ((column == period_last) & ~in_frame & ~locked));
 
   // the input is ignored for six cycles after the synchronised reset, so that with the two-flop
-  // synchroniser a frame start is taken from the 8th cycle after rst_pix_n rises
+  // synchroniser a frame start is taken from the 9th rising edge after rst_pix_n rises
   assign started = (startup == 3'd6);
 
   always_ff @(posedge clk or negedge rst_n) begin
