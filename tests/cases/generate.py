@@ -1024,21 +1024,6 @@ def abort_burst(run, start, spacing, column, causes, count=10):
     return end
 
 
-def abort_bursts(run, cycle):
-    """The bursts of ABORT_BURSTS from idle at cycle, each with a one-row
-    frame in the place of an eleventh frame, whose grid points carry the last
-    five frame ends. Returns the cycle in which the block is idle again."""
-    for spacing, column, causes in ABORT_BURSTS:
-        abort_burst(run, cycle, spacing, column, causes)
-        flush = cycle + 10 * spacing
-        if spacing == 3:
-            cycle = grid_point_abort(run, flush)
-            continue
-        run.frame(blank_row(16), flush)
-        cycle = flush + 16 + km.mask_latency(16)
-    return cycle
-
-
 def abort_chain(run, cycle, bursts):
     """Bursts one after another, each from idle in the cycle after the last
     error of the one before, whose first five frame starts carry the last
@@ -1134,9 +1119,20 @@ def case_gaps():
     run.read(idle + ACCESS_GAP, km.ADDR_PROTOCOL_ERRORS)
     run.idle_until(idle + 2 * ACCESS_GAP)
 
+    # Ten frames 3 cycles apart from idle, with no frame end pending and no
+    # record waiting, and a 16 x 1 frame in the place of an eleventh. Their
+    # first six ends reach the linker 3 cycles apart, so that each of them
+    # after the first comes in the cycle in which the only queued frame
+    # record is taken.
+    quiet = idle + 2 * ACCESS_GAP
+    abort_burst(run, quiet, 3, 1, ('missing',))
+    flush = quiet + 10 * 3
+    run.frame(blank_row(16), flush)
+    idle = flush + 16 + km.mask_latency(16)
+
     # the other bursts back to back, the last followed by a 32 x 1 frame
     # whose grid points carry its last five frame ends
-    cycle = abort_chain(run, idle + 2 * ACCESS_GAP, ABORT_BURSTS[1:])
+    cycle = abort_chain(run, idle, ABORT_BURSTS[1:])
     cycle = grid_point_abort(run, cycle)
 
     # one frame aborted in its first row with nothing after it, and STATUS
@@ -1178,7 +1174,31 @@ def case_gaps():
         'earliest, last of the ten frame ends at the linker by cycle %d' % (
             len(dotted_out['result'].allocated), len(dotted_out['segments']),
             readout_end, arrival))
-    run.checks += [len(aborts) == 2 + 10 * (len(ABORT_BURSTS) + 1) + 1,
+
+    # The quiet burst's first frame starts while the block is idle, after
+    # the five grid points that carry every earlier first-row abort's end.
+    # A frame end reaches the linker with the fifth grid point after its
+    # frame start.
+    earlier = [f for f in model.frames if f.start < quiet]
+    burst_frames = [f for f in model.frames if quiet <= f.start < flush]
+    grid = sorted(s for f in model.frames for s in f.row_starts)
+    pending = [f.number for f in earlier
+               if f.aborted and f.abort_row == 0
+               and len([s for s in grid if f.start < s < quiet]) < 5]
+    ends = [[s for s in grid if s > f.start][4] for f in burst_frames[:6]]
+    run.summary.append(
+        'quiet burst: frames %s from cycle %d, idle from cycle %d, ends at '
+        'the linker %s, earlier ends pending %s' % (
+            ' '.join(str(f.number) for f in burst_frames), quiet,
+            max(f.idle_from for f in earlier),
+            ' '.join(str(e + km.LINK_STAGE) for e in ends), pending))
+    run.checks += [len(burst_frames) == 10,
+                   all(f.aborted and f.abort_row == 0 for f in burst_frames),
+                   max(f.idle_from for f in earlier) <= quiet,
+                   not pending,
+                   list(np.diff(ends)) == [3] * 5]
+
+    run.checks += [len(aborts) == 2 + 10 * (len(ABORT_BURSTS) + 2) + 1,
                    len(model.errors) == 4 + len(aborts),
                    status[2:] == [1, 1],
                    numbers == list(range(len(model.frames))),

@@ -886,12 +886,17 @@ def case_losses():
     period = width + km.BLANKING
     run.thresholds(0)
 
+    # bursts of frames aborted in their first row, back to back from idle.
+    # The first frame starts in the cycle after the last error, so that its
+    # grid points carry the last burst's frame ends.
+    bursts = cases.FIRST_FRAME
+    start = cases.abort_chain(run, bursts, cases.ABORT_BURSTS)
+
     # steep cracks four apart, a label each: the 513th and later are refused
     # beyond x = 2,048
     image = cases.cell_background(run.rng, 11, width)
     for x in range(8, width - 8, 4):
         steep_crack(image, x, 3000, 1.3, lean=0)
-    start = cases.FIRST_FRAME
     cycle = run.frame(cases.finish_image(image), start)
     last_pixel = cycle - km.BLANKING - 1
 
@@ -914,16 +919,33 @@ def case_losses():
                     km.ADDR_RECORD_LOSSES, km.ADDR_FRAMES, km.ADDR_STATUS):
         run.read(probe, address)
         probe += cases.ACCESS_GAP
-    run.idle_until(probe)
+
+    # a frame aborted in its first row after idle, and a 16 x 1 frame from
+    # idle 15 cycles after it
+    between = probe
+    cases.first_row_abort(run, between, 1, 'missing')
+    narrow = 16
+    cycle = run.frame(cases.blank_row(narrow), between + 15)
+
+    # alone at the end, from idle, a first row that stops with pix_eof
+    # beyond x = 2,048. Its frame end waits for five grid points of the idle
+    # grid, so its record comes long after the trace.
+    lone = cycle - km.BLANKING + km.mask_latency(narrow)
+    end = cases.first_row_abort(run, lone, 3000, 'eof')
+    for address in (km.ADDR_STATUS, km.ADDR_PROTOCOL_ERRORS, km.ADDR_FRAMES):
+        run.read(end, address)
+        end += cases.ACCESS_GAP
+    run.idle_until(end)
     model = run.build()
     run.resolve_reads()
 
     frames = model.frames
-    result = frames[0].output['result']
-    feat = frames[0].output['feat']
+    wide = [f for f in frames if f.width == width]
+    result = wide[0].output['result']
+    feat = wide[0].output['feat']
     refused = [int(x) for x in np.flatnonzero(feat.candidate[ROW]
                                               & (result.labels[ROW] < 0))]
-    frame_beat = frames[0].output['frame'][0]
+    frame_beat = wide[0].output['frame'][0]
     reads = [(a.event.address, v) for a, v in model.reads]
     last_label = max(result.allocated)
     last_push = (stall + READOUT_STEP * (len(result.allocated) - 1)
@@ -933,6 +955,9 @@ def case_losses():
                      + km.LINK_STAGE + 1 for column in range(width // 64)]
     first_frame_tiles = start + 10 * period + width - 1 + 5 * period \
         + km.LINK_STAGE + 1
+    aborts = cases.first_row_aborts(model)
+    numbers = [(beat >> 52) & 0xFF for beat in model.frame_beats]
+    index = next(k for k, f in enumerate(frames) if f is wide[1])
     run.summary = [
         'labels %d, refused %d (x %s), merge losses %d, frame record '
         '%016x' % (len(result.allocated), result.label_losses,
@@ -941,6 +966,12 @@ def case_losses():
         'stall %d+%d, last label record about %d, second frame tile records '
         '%d to %d' % (stall, stall_length, last_push, tile_arrivals[0],
                       tile_arrivals[-1]),
+        'aborted in row 0: %d frames, errors %d, frame records %d; '
+        'frames %s' % (len(aborts), len(model.errors), len(model.frame_beats),
+                       ', '.join('%d:%dx%d%s' % (
+                           f.start, f.width, len(f.rows),
+                           ' aborted' if f.aborted else '')
+                           for f in frames[index - 1:])),
         'reads: %s' % ', '.join('%02x=%04x' % read for read in reads)]
     run.expect(len(result.allocated) == km.LABELS and result.label_losses > 0
                and result.merge_losses == 0, 'no label refused')
@@ -951,12 +982,17 @@ def case_losses():
                'label losses in the frame record')
     run.expect(reads == [(km.ADDR_LABEL_LOSSES, result.label_losses),
                          (km.ADDR_MERGE_LOSSES, 0),
-                         (km.ADDR_RECORD_LOSSES, 0), (km.ADDR_FRAMES, 2),
-                         (km.ADDR_STATUS, 0)], 'loss counters')
+                         (km.ADDR_RECORD_LOSSES, 0),
+                         (km.ADDR_FRAMES, index + 1),
+                         (km.ADDR_STATUS, 1),
+                         (km.ADDR_STATUS, 1),
+                         (km.ADDR_PROTOCOL_ERRORS, len(aborts)),
+                         (km.ADDR_FRAMES, len(frames))],
+               'reads %s' % reads)
     run.expect(not result.segments[last_label].merged,
                'the last label record has one beat')
-    run.expect(second_start == start + 11 * period
-               and not frames[1].output['feat'].candidate.any(),
+    run.expect(len(wide) == 2 and second_start == start + 11 * period
+               and not wide[1].output['feat'].candidate.any(),
                'second frame')
     run.expect(first_frame_tiles < stall
                and stall + stall_length < tile_arrivals[0],
@@ -964,87 +1000,54 @@ def case_losses():
     run.expect(last_push in tile_arrivals
                or last_push + 1 in tile_arrivals,
                'no tile record meets the last label record')
-    run.expect(trace_length(run) < TRACE_LIMIT, 'trace too long')
-    return run
 
-
-def case_aborts():
-    run = WideRun('wide_aborts', seed=4112)
-    run.thresholds(0)
-
-    # a frame aborted in its first row after idle, between two 64 x 12 frames
-    # from idle, the second 15 cycles after it
-    width = 64
-    cycle = run.frame(cases.plain_frame(run.rng, 12, width), cases.FIRST_FRAME)
-    between = cycle - km.BLANKING + km.mask_latency(width)
-    cases.first_row_abort(run, between, 1, 'missing')
-    cycle = run.frame(cases.plain_frame(run.rng, 12, width), between + 15)
-
-    # 185 labels, then ten frames aborted in their first row from the cycle in
-    # which the block is idle, whose frame records wait for the readout, and a
-    # one-row frame whose grid points carry the last five frame ends
-    dotted = 256
-    cycle = run.frame(cases.dotted_frame(12, dotted),
-                      cycle - km.BLANKING + km.mask_latency(width) + 100)
-    burst = cycle - km.BLANKING + km.mask_latency(dotted)
-    flush = cases.abort_burst(run, burst, 2, 1, ('sof',))
-    run.frame(cases.blank_row(16), flush)
-    cycle = cases.abort_bursts(run, flush + 16 + km.mask_latency(16))
-
-    # ten frames 2 cycles apart with nothing after them: the last five end on
-    # grid points of the largest width's period. STATUS reads not busy.
-    burst = cycle
-    end = cases.abort_burst(run, burst, 2, 1, ('missing',))
-    run.read(end, km.ADDR_STATUS)
-
-    # alone at the end, a first row that stops with pix_eof beyond x = 2,048
-    lone = burst + 5 * (LINE_PIXELS + km.BLANKING) + 200
-    end = cases.first_row_abort(run, lone, 3000, 'eof')
-    for address in (km.ADDR_STATUS, km.ADDR_PROTOCOL_ERRORS, km.ADDR_FRAMES):
-        run.read(end, address)
-        end += cases.ACCESS_GAP
-    run.idle_until(end)
-    model = run.build()
-    run.resolve_reads()
-
-    frames = model.frames
-    aborts = cases.first_row_aborts(model)
-    numbers = [(beat >> 52) & 0xFF for beat in model.frame_beats]
-    reads = [value for _, value in model.reads]
-    labels = [len(f.output['result'].allocated) for f in frames
-              if f.width == dotted and f.complete]
-    run.summary = [
-        'frames %s' % ', '.join('%d:%dx%d%s' % (
-            f.start, f.width, len(f.rows), ' aborted' if f.aborted else '')
-            for f in frames[:6]),
-        'labels of the dotted frame %s' % labels,
-        'aborted in row 0: %d frames, errors %d, frame records %d' % (
-            len(aborts), len(model.errors), len(model.frame_beats)),
-        'reads: %s' % ', '.join('%02x=%04x' % (a.event.address, v)
-                                for a, v in model.reads)]
-    run.expect(len(aborts) == 1 + 10 * (len(cases.ABORT_BURSTS) + 2) + 2,
+    # frames aborted in their first row
+    run.expect(len(aborts) == 10 * len(cases.ABORT_BURSTS) + 2
+               and all(f.complete or f.abort_row == 0 for f in frames),
                'frames aborted in row 0')
-    run.expect(all(f.complete or f.abort_row == 0 for f in frames),
-               'a frame was aborted after its first row')
-    run.expect(len(model.errors) == len(aborts), 'errors')
+    run.expect(len(model.errors) == len(aborts), 'errors %d' %
+               len(model.errors))
     run.expect(numbers == list(range(len(frames))), 'frame numbers')
-    run.expect(labels and labels[0] > 150, 'labels of the dotted frame')
-    run.expect(frames[-1].abort_cycle == lone + 3000, 'the last frame')
-    run.expect(reads == [1, 1, len(aborts), len(frames)], 'reads %s' % reads)
+    run.expect(all(f.output['frame'] == [km.frame_record(f.number, True,
+                                                         0, 0, 0)]
+                   for f in aborts), 'frame records of the aborted frames')
+    chain = bursts
+    for number, (spacing, column, _) in enumerate(cases.ABORT_BURSTS):
+        burst = aborts[10 * number:10 * number + 10]
+        run.expect([f.start for f in burst]
+                   == [chain + k * spacing for k in range(10)]
+                   and all(f.abort_cycle == f.start + column for f in burst),
+                   'burst %d apart' % spacing)
+        chain = burst[-1].abort_cycle + 1 if burst else chain
+    run.expect(wide[0].start == chain and len(wide[0].rows) > 5,
+               'the last burst\'s frame ends wait for the first frame')
+    later = frames[index + 1:]
+    run.expect(len(later) == 3, '%d frames after the second' % len(later))
+    if len(later) == 3:
+        middle, after, last = later
+        run.expect(middle.abort_row == 0 and middle.start >= wide[1].idle_from
+                   and after.complete and after.start == middle.start + 15
+                   and after.start >= middle.idle_from,
+                   'the frame aborted between two frames')
+        run.expect(last.abort_row == 0 and last.start == lone
+                   and lone >= after.idle_from
+                   and last.abort_cycle == lone + 3000, 'the last frame')
+    run.expect(lone + 5 * (LINE_PIXELS + km.BLANKING) > trace_length(run),
+               'the last frame record is due within the trace')
     run.expect(trace_length(run) < TRACE_LIMIT, 'trace too long')
     return run
 
 
 CASES = [case_workload, case_ends, case_widths, case_tiles, case_segments,
          case_labels, case_backtoback, case_resets, case_regs, case_random,
-         case_losses, case_aborts]
+         case_losses]
 
 # the register run twice, as in the block's list
 RUNS = ['+test=wide_workload', '+test=wide_ends', '+test=wide_widths',
         '+test=wide_tiles', '+test=wide_segments', '+test=wide_labels',
         '+test=wide_backtoback', '+test=wide_resets', '+test=wide_regs',
         '+test=wide_regs +reg_phase_ps=1000', '+test=wide_random',
-        '+test=wide_losses', '+test=wide_aborts']
+        '+test=wide_losses']
 
 
 def main():
