@@ -84,7 +84,9 @@ GRADE_DESIGN =
 SIGNOFF_CONFIG = signoff/kuduro_mcd.toml
 ECO_DESIGN =
 ECO_METAL_DESIGN =
-ECO_METAL_ARGS ?=
+# the multiplexer that holds LINK's new read-data register stands 83 um from the x1 read_d1 flop, whose wire to it
+# broke the slew limit (0.597 ns against 0.59), so loads from 75 um take a buffer
+ECO_METAL_ARGS ?= --hop 75
 else
 $(error GRADE is 120 or 135)
 endif

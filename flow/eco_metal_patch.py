@@ -42,6 +42,7 @@ SPARE_FORMS = {
 OUTPUT_PIN = {"sg13g2_xor2_1": "X", "sg13g2_mux2_1": "X", "sg13g2_buf_2": "X", "sg13g2_buf_4": "X"}
 # the strong spare buffer that takes a driver's far loads
 REPEATER = "sg13g2_buf_4"
+WEAK_BUFFER = "sg13g2_buf_2"
 # spares of twice the drive that serve a form's x1 gate, with the same pins
 STRONGER = {"sg13g2_nand2_1": "sg13g2_nand2_2", "sg13g2_nor2_1": "sg13g2_nor2_2", "sg13g2_a21oi_1": "sg13g2_a21oi_2"}
 MUX = "sg13g2_mux2_1"
@@ -195,7 +196,8 @@ def main():
                         help="NEW=REGISTER: the new register stands by that register of the routed design")
     parser.add_argument("--read-data-first", action="store_true",
                         help="the new registers fed from a macro's output, and their hold multiplexers, take their "
-                             "spares before every other register and gate, and a macro's output takes no hop buffer")
+                             "spares before every other register and gate, and neither a macro's output nor such a "
+                             "multiplexer takes a hop buffer")
     args = parser.parse_args()
 
     change = Change(args.base, args.patched, args.routed, args.lef)
@@ -548,13 +550,18 @@ def main():
         for pin, net in connections.items():
             if pin not in outputs.get(master, ()):
                 base_fanout[net] += 1
+    read_data_holds = {slots[hold_mux(index)[1]]["output"] for index in range(len(flops))
+                       if macro_data(index) is not None and hold_mux(index) is not None}
     hops = []
     for reference in sorted(takers_of, key=str):
         start = driver_place(reference)
         if start is None:
             continue
-        # a macro's output drives its wire to the read-data multiplexer faster than a buffer would
+        # a macro's output drives its wire to the read-data multiplexer, and that multiplexer its wire to the
+        # register, faster than a buffer would
         if args.read_data_first and reference[0] == "routed" and routed.cells[reference[1][0]][0].startswith("RM_"):
+            continue
+        if args.read_data_first and reference[0] == "new" and reference[1] in read_data_holds:
             continue
         crowded = False
         if reference[0] == "routed":
@@ -579,6 +586,39 @@ def main():
     hops.sort(key=lambda hop: hop[:3])
 
     repeaters = [name for name in free.get(REPEATER, []) if name not in taken]
+
+    # Buffers that copy a driver's signal beside it: base buffers on a routed driver's net and buffers that the
+    # change put on a new net. A hop's buffer takes its input from the base buffer that stands nearest it, if one
+    # is nearer than the driver, and a hop that finds no free strong buffer takes a copy beside the driver, so that
+    # an x1 driver (a flop's output, a spare gate) does not drive the long wire itself.
+    def copies(reference):
+        found = []
+        if reference[0] == "routed":
+            cell, pin = reference[1]
+            net = routed.cells[cell][1].get(pin)
+            for name, (master, connections) in sorted(routed.cells.items()):
+                if master.startswith("sg13g2_buf_") and connections.get("A") == net and not SPARE.match(name):
+                    output = connections.get("X")
+                    found.append((("routed", (name, "X")), pin_place(places, macro_pins, sizes, name, "X"),
+                                  base_fanout[output]))
+        elif reference[0] == "new":
+            for index, slot in enumerate(slots):
+                if slot["master"].startswith("sg13g2_buf_") and slot["inputs"].get("A") == reference \
+                        and ("slot", index) in assigned:
+                    label = slot["output"]
+                    found.append((("new", label), spare_place(assigned[("slot", index)]),
+                                  len(loads.get(label, [])) + len(takers_of.get(("new", label), []))))
+        return found
+
+    def retarget(group, label_reference):
+        for taker, _ in group:
+            if taker[0] == "slot":
+                slots[taker[1]]["inputs"][taker[2]] = label_reference
+            elif taker[0] == "flop":
+                flops[taker[1]]["data"] = label_reference
+            else:
+                sink_source[taker[1]] = label_reference
+
     # a routed driver's fanout as the change leaves it, and the first buffer that each crowded driver got
     fanout_now = {}
     first_buffer = {}
@@ -595,14 +635,44 @@ def main():
         # driver, which it relieves wherever it stands
         near = distance(spare_place(choice), start, macros)
         if near > args.buffer_reach or (not crowded and near >= distance(spare_place(choice), middle, macros)):
-            print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} kept"
-                  f" unbuffered: the nearest free strong buffer is {near:.0f} um from its driver")
-            continue
-        repeaters.remove(choice)
+            beside = [copy for copy in copies(reference)
+                      if distance(copy[1], start, macros) <= args.buffer_reach
+                      and distance(copy[1], start, macros) < distance(copy[1], middle, macros)
+                      and copy[2] + len(group) <= args.fanout]
+            if beside:
+                copy = min(beside, key=lambda copy: (distance(copy[1], middle, macros), str(copy[0])))
+                retarget(group, copy[0])
+                if reference in fanout_now:
+                    fanout_now[reference] -= len(group)
+                print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} taken by"
+                      f" its copy {copy[0][1]}, {distance(copy[1], start, macros):.0f} um from the driver: the"
+                      f" nearest free strong buffer is {near:.0f} um away")
+                continue
+            # else a free x2 buffer within reach, which still keeps the long wire off an x1 driver
+            weak = [name for name in free.get(WEAK_BUFFER, []) if name not in taken]
+            second = min(weak, key=lambda name: (distance(spare_place(name), start, macros), name), default=None)
+            if second is None or distance(spare_place(second), start, macros) > args.buffer_reach \
+                    or distance(spare_place(second), start, macros) >= distance(spare_place(second), middle, macros):
+                print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} kept"
+                      f" unbuffered: the nearest free strong buffer is {near:.0f} um from its driver")
+                continue
+            choice, master = second, WEAK_BUFFER
+        else:
+            master = REPEATER
+            repeaters.remove(choice)
         taken.add(choice)
         label = f"eco_net_hop{len(slots)}"
         label_of_net.setdefault(label, label)
-        slots.append({"master": REPEATER, "inputs": {"A": reference}, "output": label,
+        feed = reference
+        # only a base buffer feeds a hop's buffer: a copy that the change made is itself a buffer of a hop
+        nearer = [copy for copy in copies(reference) if copy[0][0] == "routed"
+                  and distance(copy[1], spare_place(choice), macros) < distance(start, spare_place(choice), macros)
+                  and copy[2] < args.fanout]
+        if nearer:
+            copy = min(nearer, key=lambda copy: (distance(copy[1], spare_place(choice), macros), str(copy[0])))
+            feed = copy[0]
+            print(f"buffer {choice} takes its input from {copy[0][1]}, the copy of {reference[1]} nearest it")
+        slots.append({"master": master, "inputs": {"A": feed}, "output": label,
                       "for": f"buffer of a long hop ({len(group)} loads)"})
         key = ("slot", len(slots) - 1)
         assigned[key] = choice
@@ -617,9 +687,10 @@ def main():
             else:
                 sink_source[taker[1]] = ("new", label)
         print(f"buffer {choice} for {len(group)} loads {distance(start, middle, macros):.0f} um from their driver"
-              f"{' (critical)' if any(is_critical(taker) for taker, _ in group) else ''}")
+              f"{' (critical)' if any(is_critical(taker) for taker, _ in group) else ''}"
+              f"{' (x2: no strong buffer in reach)' if master == WEAK_BUFFER else ''}")
         if reference in fanout_now:
-            fanout_now[reference] -= len(group) - 1
+            fanout_now[reference] -= len(group) - (1 if feed == reference else 0)
             if crowded:
                 first_buffer.setdefault(reference, (choice, label))
 
