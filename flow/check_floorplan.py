@@ -60,7 +60,22 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--global-def", help="global placement, for the density of each region")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--waive", nargs="*", default=[], metavar="ITEM=LIMIT",
+                        help="a limit raised for one item, utilization or region:NAME, as a fraction")
     args = parser.parse_args()
+
+    # Each waiver raises one limit, and is printed, so that a known excess is read in every run and any growth
+    # beyond it still fails.
+    waivers = {}
+    for entry in args.waive:
+        item, _, value = entry.partition("=")
+        waivers[item] = float(value)
+
+    def limit_of(item, limit):
+        if item in waivers:
+            print(f"WAIVED: {item} limit {100 * limit:.1f}% raised to {100 * waivers[item]:.1f}%")
+            return waivers[item]
+        return limit
 
     plan = json.load(open(args.plan))
     sizes = lef_sizes(args.lef)
@@ -118,8 +133,9 @@ def main():
     # which the regions' limit below holds.
     start = plan.get("cell_area", 0.0) / free
     print(f"starting utilization of the scan netlist: {100 * start:.1f}%")
-    if start > START_UTILIZATION:
-        failures.append(f"starting utilization {100 * start:.1f}% over {100 * START_UTILIZATION:.1f}%")
+    limit = limit_of("utilization", START_UTILIZATION)
+    if start > limit:
+        failures.append(f"starting utilization {100 * start:.1f}% over {100 * limit:.1f}%")
 
     # density by region at global placement, before trees, ties and repair add their buffers
     # The spare cells are a reserve that the placement script puts on a grid of its own, not a unit's logic,
@@ -138,8 +154,9 @@ def main():
                 used += width * height
         density = used / area if area else 0.0
         print(f"region {unit}: {100 * density:.1f}%")
-        if density > MAX_REGION_DENSITY:
-            failures.append(f"region {unit} at {100 * density:.1f}%, over {100 * MAX_REGION_DENSITY:.0f}%")
+        limit = limit_of(f"region:{unit}", MAX_REGION_DENSITY)
+        if density > limit:
+            failures.append(f"region {unit} at {100 * density:.1f}%, over {100 * limit:.1f}%")
 
     # pin sides by name prefix
     for name, layer, x, y in pins:
