@@ -741,3 +741,47 @@ The derivative's runs at that commit were eleven. Commit 2a00e76 added a
 twelfth (``wide_losses``) and a register clear to ``wide_ends`` for
 mutants that survived, which changes no recorded figure (the derivative's
 run record, section Sign-off).
+
+
+Release 1.6 run
+===============
+
+Release 1.6 changes the RTL that every level shares (the record of frames
+aborted in their first row), so all seven layouts are new. Commit 3093cb6
+was cloned into a folder beside the locked limits, and ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` ran there with ``SIGNOFF_JOBS=3`` and
+``SIGNOFF_THREADS=4``. It rebuilt the seven levels to GDS, judged them three
+at a time, wrote their figures to ``runs/signoff.csv`` and ran every project
+check::
+
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN kuduro_mcd_135 (not signed off): 29 passed; open: parasitics; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN kuduro_mcd_135_eco (not signed off): 29 passed; open: parasitics; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN kuduro_mcd_135_eco_metal (not signed off): 28 passed; open: parasitics, electrical; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_4096: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock check passed on each level. The record check was not applicable,
+since the run wrote the figures that it would compare. The open items are
+the rows of ``signoff/pending``: on the grade's three levels, sign-off's
+extraction of the spare tie net ``spare_grid8_8_low`` leaves the flop pin
+``spare_grid8_15/D`` on a node of its own, while the router's extraction of
+the same DEF joins all nine pins and ``make opens`` finds every net joined
+(the fault of section Release 1.2 run, first plan, on another net of the same
+kind); on the grade's metal-only revision, four slew pins of one spare gate
+pair read up to 0.78 ns against 0.59 ns.
+
+The project checks of the block, its ECO revision, the grade, its ECO
+revision and the derivative stopped at the fresh global route, which
+reaches 104 to 110% of what detailed routing can fill in one area on each
+base (``make grt_check`` and ``make eco_grt_check``; the run record of
+frames aborted in their first row, section Layouts). The checks before it
+passed on all seven levels: scan shift, four-state reset runs, equivalence
+and the Liberty views within 0.01 ns of flat routed timing. The clock
+figures, which follow the global route check, ran apart on the same
+layouts (their routed DEFs equal the run's byte for byte): three clock pins
+of the block and its revisions read 0.256 ns in the flow's report, against
+0.25 ns. The stricter antenna deck, which ``make signoff`` does not run,
+found 0 markers on each of the seven GDS of the run. The kit's extra DRC
+rules were not run on the release 1.6 layouts.

@@ -169,6 +169,20 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
                           --record
 100  99567d4, seven       sign-off,        0.151     0         0.126     --        0         --         closure
      levels               --release
+101  3093cb6 block        sign-off,        0.636     0         0.105     1,730     0       3.006      aborted_first_row
+                          --record
+102  3093cb6 ECO          sign-off,        0.639     0         0.105     1,883     0       3.007      aborted_first_row
+                          --record
+103  3093cb6 metal-only   sign-off,        0.433     0         0.105     --        0       3.006      aborted_first_row
+                          --record
+104  3093cb6 grade        sign-off,        0.174     0         0.106     54        0       3.009      aborted_first_row
+                          --record
+105  3093cb6 grade ECO    sign-off,        0.175     0         0.106     78        0       3.010      aborted_first_row
+                          --record
+106  3093cb6 grade        sign-off,        0.114     0         0.106     --        0       3.009      aborted_first_row
+     metal-only           --record
+107  3093cb6 derivative   sign-off,        0.329     0         0.124     477       0       4.324      aborted_first_row
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -276,3 +290,12 @@ macros; rows 95 to 97 were judged at global route and their area was not
 read.
 Row 100 is the release 1.5 run of commit 99567d4, whose seven levels'
 figures equal rows 82 to 84, 81, 92, 93 and 99.
+
+Rows 101 to 107 are the seven levels of release 1.6, laid out again for the
+repair of the record of frames aborted in their first row, with their whole
+sign-off runs with ``--record`` in a clean clone of commit 3093cb6 (the
+closure record, section Release 1.6 run). The overflow column gives the
+fresh global route's tracks into the router's reserve (``make grt_check`` and
+``make eco_grt_check``), which reach over what detailed routing can fill at
+the tightest area of each base; rows 104 to 106 are SIGNOFF OPEN on the
+pending rows.
