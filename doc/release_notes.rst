@@ -2,6 +2,113 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 of Kuduro-MCD repairs the frame record of a frame aborted in
+its first row. Up to release 1.5 the block, the grade and their revisions
+sent none, and the derivative repeated, lost or misnumbered such records
+when the frames came less than 17 cycles apart. Every level now sends one
+frame record for every accepted frame, with the abort flag and the frame's
+own number, in frame order (the specification, sections Protocol errors and
+Records; the run record of frames aborted in their first row). The change is
+in the RTL that every level shares, so all seven levels are new layouts.
+Each level's whole sign-off with ``--record`` ran on a clean build of
+commit 3093cb6 (``runs/signoff.csv``; closure record, section Release 1.6
+run): the block, its two revisions and the derivative give SIGNOFF PASS;
+the grade and its two revisions give SIGNOFF OPEN on rows of
+``signoff/pending``.
+
+What changed
+------------
+
+- Every level sends one frame record for every accepted frame, also for a
+  frame aborted in its first row, with the abort flag and the frame's own
+  number, in frame order, at any spacing of such frames (the specification,
+  sections Protocol errors and Records). The input unit carries each row
+  descriptor along its start delay line, so that every descriptor is taken
+  once and in order even where grid points come one cycle apart; the linker
+  carries each frame end's number and abort flag with it; and each readout
+  queue entry counts a run of frames aborted in their first row that follow
+  its frame, whose frame records leave one per cycle. The line package's
+  ``EMPTY_FRAME_RECORD`` is gone. RTL commit 54b55fa.
+- All seven levels are laid out again from synthesis by the release 1.5
+  flow and settings, and the four revisions made again by the ECO stages on
+  the new routed databases. The metal-only patch feeds a long hop's buffer
+  from a base buffer of the same signal where that stands nearer, gives a
+  hop with no strong buffer in reach the buffer of its net beside the
+  driver or a free x2 buffer, and, with ``--read-data-first``, no hop
+  buffer to a read-data hold multiplexer; on the block, loads from 75 um
+  take a buffer (the run record of frames aborted in their first row,
+  section Metal-only revisions).
+- ``gaps`` holds frames aborted in their first row between two good frames,
+  ten queued behind a readout of 81 labels, bursts 1, 2, 3, 5, 9 and 17
+  cycles apart, one burst from an idle block with nothing queued, and one
+  frame alone at the end; ``wide_losses`` holds bursts, a frame between two
+  good frames and one alone at the end at 4,096 pixels, within the
+  derivative's twelve runs. Both fail on the RTL before the repair.
+- ``ends`` checks every frame in full: one lost merge (33 merges in a row)
+  and two dropped tile records, with MERGE_LOSSES and RECORD_LOSSES read
+  through the register port. It fails with the register file's loss inputs
+  swapped.
+- The register file's unit bench expects the register map's reset values
+  and runs in CI with the other unit benches.
+- ``make released_netlist`` (the block's netlist against release 1.4's,
+  byte for byte) leaves CI: it passes up to commit cfe33d4. ``make
+  rtl_equiv`` takes the repair's RTL (54b55fa) as its base; release 1.0's
+  RTL proves equal up to cfe33d4.
+- The specification, interface and integration notes close the points
+  that they left open at the ports (resets, cycle numbering, protocol
+  errors, frame numbers, idle after a frame aborted in its first row, loss
+  counting, tile records with the link free), and the claim of one segment
+  per crack is narrowed to cracks whose depth fades at their ends.
+
+Figures
+-------
+
+Each level's whole sign-off with ``--record`` at commit 3093cb6.
+
+=====================================  ========  ========  ========  ========  ========  ========  ========
+Figure                                 block     ECO       metal     grade     grade     grade     deriv.
+                                                           only                ECO       metal     ative
+                                                                                         only
+=====================================  ========  ========  ========  ========  ========  ========  ========
+Verdict                                PASS      PASS      PASS      OPEN      OPEN      OPEN      PASS
+clk_pix period (ns)                    8.333     8.333     8.333     7.407     7.407     7.407     8.333
+Power (mW)                             72.02     72.12     72.12     80.81     80.92     80.93     81.58
+Power goal (mW)                        72.5      72.5      72.5      81.5      81.5      81.5      84.0
+Setup slack (ns)                       0.636     0.639     0.433     0.174     0.175     0.114     0.329
+Hold slack (ns)                        0.105     0.105     0.105     0.106     0.106     0.106     0.124
+Cells, synthesized                     35,150    35,146    35,146    35,137    35,141    35,141    36,159
+Cell area (mm2)                        1.054     1.055     1.054     1.056     1.057     1.056     1.119
+IR drop                                0.17%     0.17%     0.17%     0.17%     0.17%     0.17%     2.09%
+=====================================  ========  ========  ========  ========  ========  ========  ========
+
+Still open
+----------
+
+- The grade and its two revisions: sign-off's extraction leaves out one
+  Metal2 segment of the spare tie net ``spare_grid8_8_low``, which the
+  router's extraction and ``make opens`` find joined (a fault of the sign-off
+  command, on the pending list with a reason that starts with ``tool:``).
+- The grade's metal-only revision: four slew pins of one spare gate pair in
+  the register file's corner, up to 0.78 ns against 0.59 ns, with no free
+  spare buffer in reach (pending).
+- The block's floorplan check reads its starting utilization at 57.1% and
+  three regions at 65.3 to 66.0% at global placement, over its limits of
+  56.5% and 65%, inside the outline fixed at the RTL freeze; CI waives these
+  four items at their measured values.
+- The fresh global route of each base reaches 104 to 110% of what detailed
+  routing can fill in one area (``make grt_check``), and three clock pins
+  of the block and its revisions read 0.256 ns against 0.25 ns in the flow's
+  report. Detailed routing is clean, and sign-off's routing, electrical and
+  clock checks pass.
+- The derivative's starting utilization is 55.1%, not 56%.
+- Not run: the kit's extra DRC rules on the release 1.6 layouts, density and
+  fill, DRC and LVS inside the SRAMs, a second change on a base with the
+  known change applied. No LINK_TWO_BIN revision of the derivative is made.
+- The listed misses and known weaknesses below.
+
 Release 1.5
 ===========
 
@@ -573,6 +680,24 @@ Known weaknesses
 - The test of the record link's tile record beside the readout depends on a
   stall of 85 or 86 cycles. A change to the readout's pace can move that
   window, and the mutant check will then report the mutant again.
+- The testbench compares the frame records' order and contents, not the
+  cycle in which they leave. The bound on the frame record of a frame
+  aborted in its first row (the specification, section Protocol errors) was
+  seen met only by a directed bench outside the tree (10,591 and 20,831
+  cycles against 10,656 and 20,896).
+- The testbench stops 1,000 cycles after the last expected record, so an
+  extra record later than that, such as a repeated frame record five line
+  periods on, would not be seen.
+- The model predicts no record losses. The ``ends`` run's generator sets its
+  two dropped tile records itself, from a stall whose outcome rests on the
+  record FIFO's own rules: 16 beats besides the link's output register, and
+  the linker taken while at most 13 wait.
+- The specification does not say at which pixel a first row longer than the
+  grid's width is flagged in a frame that starts on the grid: the block
+  flags it at its ``pix_eol`` or at pixel 2,049 (4,097 on the derivative).
+  No run covers it.
+- The case generators write the case files before they report a failed
+  check (they exit with 1), and they do not say which check failed.
 
 Listed misses
 -------------
@@ -586,17 +711,19 @@ Linker loop proofs                            three plain sequential miters unde
 Base run ``regs`` at both ``clk_reg``         fail on the ECO RTL in both simulators,
 phases, on the patched RTL                    because the base trace expects CONTROL to
 (``make eco_base_sim``)                       read 0; ``two_bin_regs`` covers the ECO
-Mutant 107 (``u_records.record_loss_q``       survives; no input sequence in functional
-never reset)                                  mode shows it at an output
+Mutant 109 (``u_records.record_loss_q``       survives; no input sequence in functional
+never reset), 107 up to release 1.5           mode shows it at an output
 ``backtoback`` run                            60,188 trace cycles until release 1.5, over
                                               the 50,000 allowed; 46,364 since
 Frame aborted in its first row                no frame record on the block, its grade and
-                                              their revisions (since release 1.0); the
-                                              derivative sends it
-Register file unit bench                      fails 169 of 5,250 checks on the thresholds'
-(``tb/unit/regs_tb.sv``)                      first reset values, which it still expects
-Derivative mutant 108                         survives, as mutant 107 on the block; the
-(``u_records.record_loss_q`` never reset)     derivative's runs catch the other 29 and 19
+                                              their revisions, and repeated or lost ones
+                                              on the derivative, up to release 1.5
+Register file unit bench                      failed 169 of 5,250 checks on the
+(``tb/unit/regs_tb.sv``)                      thresholds' first reset values up to
+                                              release 1.5; passes since, in CI
+Derivative mutant 109                         survives, as on the block (108 in release
+(``u_records.record_loss_q`` never reset)     1.5); the derivative's runs catch the other
+                                              29 and 19
 ============================================  ==============================================
 
 The first release run (commit 0616350) left the base SIGNOFF OPEN on one

@@ -523,7 +523,7 @@ gate only where the register already holds zero and would load zero again.
 =================== ============================================ ===== ==========================================
 Unit                Registers                                    Bits  Enable
 =================== ============================================ ===== ==========================================
-u_linker.u_readout  ``queue``                                    156   ``frame_done``
+u_linker.u_readout  ``queue``, ``run``                           204   ``frame_done``, or a run's next frame
 u_linker.u_readout  ``lrec_two``, ``lrec_beat0``, ``lrec_beat1`` 129   a beat loads, or reset
 u_linker.u_segment  ``acc_*``                                    118   ``a2_linked | acc_fold``
 u_linker.u_segment  ``apply_active``, ``apply_todo``,            66    ``row_done | apply_active``, or reset
@@ -539,12 +539,12 @@ u_stats             tile record fields                           44    ``tile_en
 u_nms               ``word_history``                             60    idle or a word boundary, or reset
 u_regs (clk_reg)    holds of the port, ``rdata_q``               39    capture; acknowledge edge
 u_regs (clk_pix)    taken write, five counters, read data        119   take; a counted event or reset; a read
-u_pixin             width, descriptor, start delay               126   frame start or row end; grid point,
-                                                                       error or frame end; start delay running
+u_pixin             width, descriptor, start delay and the       318   frame start or row end; grid point,
+                    descriptors that it carries                        error or frame end; start delay running
 =================== ============================================ ===== ==========================================
 
-These 21 gates hold 1,282 bits, which the release 1.0 power table put at
-about 6 mW of clock-pin power on the workload. SRAM clocks are not gated.
+These 21 gates hold 1,522 bits. The 1,282 of release 1.0 were put by its
+power table at about 6 mW of clock-pin power on the workload. SRAM clocks are not gated.
 With MEN low, WEN and REN are low too, and the SRAM Liberty gives such an
 edge no internal energy, so an idle edge costs only its 3.8 fF clock pin,
 less than a gate's own clock pin and internal energy.
@@ -742,8 +742,8 @@ Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
                        channel, clear of the linker's regions
 =============== ====== =========================================================
 
-In all, 1,533 spare gates and 69 spare flops take 22,172 um2, 2.2% of the
-placed standard-cell area (1.025 mm2), and 25,416 um2 (2.5%) with the tie cells that hold
+In all, 1,533 spare gates and 69 spare flops take 22,172 um2, 2.1% of the
+placed standard-cell area (1.054 mm2), and 25,402 um2 (2.4%) with the tie cells that hold
 their inputs. The spare gates are sg13g2_inv_2,
 sg13g2_buf_2, sg13g2_buf_4, the x2 cells named above and the x1 cells of
 the other functions. Each group's cells stand together in rows about 16 um
@@ -804,8 +804,8 @@ flop never makes a leaf of nine. The LINK_TWO_BIN flop joins the leaf with
 the sharpest clock edge, and room, among the linker registers nearest by name
 to the stage 2 register ``u_linker.s2_left_ok`` that its logic feeds (that
 register first), found by query on the routed base, and the scan chain ahead
-of the register whose leaf it takes. On the release 1.2 base that is the
-leaf of ``u_linker.s4_up_label[5]``. The base's synthesis removed the upper neighbours'
+of the register whose leaf it takes. On the release 1.6 base that is the
+leaf of ``u_linker.s3_eol``. The base's synthesis removed the upper neighbours'
 strong flags as unread, so the ECO also adds those seven flops back on
 linker leaves with room, each listed in the ECO's run record. New cells are
 legalised with every base cell held, but for the unused spare gates, which
@@ -838,7 +838,7 @@ the change no longer reads stays in place, without loads. A NAND2, NOR2 or
 AOI21 of the change may take the x2 spare of its function.
 
 Once every gate and register has its spare, the loads of each driver, a
-spare or a base gate that takes new loads, that lie more than 100 um from it
+spare or a base gate that takes new loads, that lie more than 75 um from it
 are taken through a strong spare buffer within 150 um of the driver and
 nearer to it than to the loads, one buffer for each group of such loads
 (loads within 200 um of one another). These distances are measured round
@@ -955,10 +955,10 @@ least setup slack among them at 7.407 ns, with no offset, was 1.76 ns (SEG0's
 write data). The offset moves that time to the reads. The branch shares
 only the clock port with the capture registers, so the 5% derates apply to
 both latencies in full where the register tree shared most of its path.
-On the routed layout that is 5% of about 1.6 and 2.1 ns, or 0.19 ns at the
+On the routed layout that is 5% of about 1.7 and 2.3 ns, or 0.20 ns at the
 slow corner. On the grade's routed layout, at a lead of
-0.52 ns (five delay buffers), the reads pass with 0.30 ns (LINK), 0.28 ns
-(SEG0) and 0.22 ns (SEG1), and the SRAM inputs keep 1.48 ns or more, on the
+0.60 ns (six delay buffers), the reads pass with 0.25 ns (LINK), 0.24 ns
+(SEG0) and 0.15 ns (SEG1), and the SRAM inputs keep 2.18 ns or more, on the
 flow's extraction.
 
 At the fast corner the reads' hold had 2.1 ns with no offset, and the
@@ -989,8 +989,8 @@ sink in the strip between NMS1 and the south edge only round the SRAM's west
 end. After repair on the global routes, a clock pin still over the 0.25 ns
 limit behind a sg13g2_buf_16 gets a sg13g2_buf_16 repeater beside the SRAM,
 at the point that splits the shortest path round it most evenly. This step
-acts only where such a pin exists. The 120 MHz block has none, so on it the
-step changes nothing.
+acts only where such a pin exists. In release 1.6 it adds four repeaters on
+the 120 MHz block and none on the grade.
 
 Pins and floorplan
 ------------------
@@ -1002,19 +1002,22 @@ crowded the segment channel and the spine's corner at its west end, where
 the third west channel's wires also turn (595 tracks over the router's
 reserve, 103% of what detailed routing can fill at the tightest). The
 segment channel is therefore held to 60% cell density over its whole length,
-with the spine's corner at its mouth, which leaves 98% at the tightest.
+with the spine's corner at its mouth, which left 98% at the tightest in
+release 1.3. The release 1.6 layout's global route reaches 106% at the
+tightest, in the spine at (1,037, 1,138) um, with 54 tracks over the
+reserve.
 
 Power and IR drop
 -----------------
 
 Leakage is 0.02 mW, so power follows the clock. The released 120 MHz layout
-drew 71.47 mW on the workload, which gives 80.40 mW at 135 MHz for the same
+drew 72.02 mW on the workload, which gives 81.03 mW at 135 MHz for the same
 netlist. The grade's netlist is its own (synthesis and repair at 7.407 ns),
-the linker branch adds nine buffers (five of them its delay line), and the
-clock gates have 193 copies against the 120 MHz block's 94.
-Sign-off measures the grade at 80.29 mW on the workload run at 7.407 ns,
-against 81.5 mW. The 120 MHz block's drop of 0.19% (2.28 mV) at 71.5 mW
-scales to 0.21% at 80.4 mW, against the 3% limit; sign-off gives the
+the linker branch adds ten buffers (six of them its delay line), and the
+clock gates have 178 copies against the 120 MHz block's 108.
+Sign-off measures the grade at 80.81 mW on the workload run at 7.407 ns,
+against 81.5 mW. The 120 MHz block's drop of 0.17% (2.07 mV) at 72.0 mW
+scales to 0.19% at 81.0 mW, against the 3% limit; sign-off gives the
 grade 0.17%.
 
 Spare cells
@@ -1039,17 +1042,17 @@ existing clock leaves and scan chains. The change goals are those of the
 metal-only form no cell added, removed, moved or resized, with only Via1 to
 Via3 and Metal2 to Metal4 changed. Both are judged against the grade's
 limits, with power on the two-bin workload at 7.407 ns against 81.5 mW
-(1.21 mW is left on the grade).
+(0.69 mW is left on the grade).
 
 The change reaches the linker's SRAM reads through LINK's data bits 13,
 27, 41 and 55 (the strong flags of the row above), which the base's
 synthesis removed as unread. Each gets a new read-data register, so LINK's
 read gains four endpoints. The clock tree stage sets the linker branch's
-lead against the mean clock of the 112 registers whose data inputs the
-three SRAMs' outputs drive (0.52 ns on the placement's estimate). Sign-off
+lead against the mean clock of the 110 registers whose data inputs the
+three SRAMs' outputs drive (0.60 ns on the placement's estimate). Sign-off
 times the launch on the branch with the late derate and the capture on the
 register tree with the early one, and on the routed layout that leaves
-0.31 to 0.42 ns between LINK's or SEG1's clock and that of their
+0.38 to 0.52 ns between LINK's or SEG1's clock and that of their
 read-data registers. The budget of LINK's new reads at the slow corner is
 below, in sign-off's terms (derated, sign-off's extraction) for the worst
 new read of each form.
@@ -1061,25 +1064,27 @@ Register of bits 13, 27, 41, 55    new sg13g2_sdfrbpq_1 on  spare flop of LINK's
                                    the capture gate's       spare groups, on a
                                    leaves of LINK's other   register-tree leaf
                                    read-data registers
+                                   (bits 27 and 41 sized
+                                   up to sg13g2_sdfrbpq_2)
 Hold of the value                  capture gate             spare MUX2 ahead of the
                                                             flop, selected by the
                                                             capture gate's enable
-Worst read                         bit 13                   bit 55
-Clock at LINK (late)               1.68 ns                  1.68 ns
-Clock at the register (early)      2.02 ns                  2.03 ns
-Lead                               0.34 ns                  0.35 ns
-Access time at the layout's load   6.79 ns                  6.80 ns
-After the data pin                 two inverters that       MUX2 and wire, 0.22 ns
+Worst read                         bit 41                   bit 55
+Clock at LINK (late)               1.86 ns                  1.86 ns
+Clock at the register (early)      2.38 ns                  2.24 ns
+Lead                               0.52 ns                  0.38 ns
+Access time at the layout's load   6.80 ns                  6.79 ns
+After the data pin                 two inverters that       MUX2 and wire, 0.28 ns
                                    repair put on the wire
                                    to the register, 0.17 ns
-Setup                              0.34 ns                  0.33 ns
+Setup                              0.34 ns                  0.36 ns
 Uncertainty                        0.25 ns                  0.25 ns
-Left                               0.21 ns                  0.15 ns
+Left                               0.37 ns                  0.11 ns
 ================================== ======================== ========================
 
-The other three new reads of the metal-only form have 0.21 to 0.22 ns,
-with leads of 0.33 to 0.35 ns and 0.17 ns after the pin. In the all-layer
-form the new registers take the clock of the leaves that they join, which
+The other three new reads of the metal-only form have 0.30 to 0.37 ns,
+with leads of 0.39 to 0.46 ns and 0.16 to 0.17 ns after the pin. In the
+all-layer form the new registers take the clock of the leaves that they join, which
 belong to the set that the tree stage balanced the lead against, so their
 lead is that of LINK's other read-data registers. The stage puts at most
 one new register on a leaf, and only on a leaf of seven sinks or fewer
@@ -1088,12 +1093,12 @@ form the new registers are spare flops, whose data inputs are tied in the
 base, so the tree stage did not count them, and they are timed against the
 lead as it stands. LINK's spare groups lie along its data pins on the
 register tree, and on the flow's extraction their flops' clock arrives at
-2.23 to 2.28 ns, within the range of LINK's read-data registers (2.24 to
-2.32 ns), with LINK's own clock at 1.68 ns. SEG0's and SEG1's reads are not
+2.29 to 2.37 ns, against 2.31 to 2.43 ns at LINK's read-data registers,
+with LINK's own clock at 1.73 ns. SEG0's and SEG1's reads are not
 changed by either form. At the fast corner, on sign-off's parasitics, the
-all-layer form's new read-data registers hold with 1.96 to 2.04 ns, like
-LINK's other reads. The metal-only form's spare flops hold with 0.34 to
-0.38 ns, on the path through their MUX2, whose other input is the flop's
+all-layer form's new read-data registers hold with 1.91 to 1.96 ns, like
+LINK's other reads. The metal-only form's spare flops hold with 0.32 to
+0.39 ns, on the path through their MUX2, whose other input is the flop's
 own output.
 
 In the metal-only form the read-data registers and their MUX2 choose their
@@ -1101,15 +1106,20 @@ spares before every other register and gate of the change, so that LINK's
 spare groups serve them, and LINK's outputs drive their wires to the MUX2
 without a hop buffer. Loads that lie more than 75 um from the spare or base
 gate that drives them take a strong spare buffer up to 200 um from that
-gate (100 and 150 um on the 120 MHz block). The change uses 224 spares (216
-gates, 97 of them hop buffers and 17 repeaters, and 8 flops), and routes
-433 nets again. The reasons and the runs that set these values are in the
+gate (75 and 150 um on the 120 MHz block). The change uses 214 spares (206
+gates, 88 of them hop buffers and 14 repeaters, and 8 flops), and routes
+412 nets again. The reasons and the runs that set these values are in the
 grade's ECO run record.
 
 Both revisions are judged by sign-off against the grade's limits. The
-all-layer form adds 128 cells, removes 65 and moves 1, and draws 80.40 mW
-on the two-bin workload. The metal-only form draws 80.42 mW, and the
-grade's masks change on Via1 to Via3 and Metal2 to Metal4 alone.
+all-layer form adds 136 cells, removes 64 and moves 2, and draws 80.92 mW
+on the two-bin workload. The metal-only form draws 80.93 mW, and the
+grade's masks change on Via1 to Via3 and Metal2 to Metal4 alone. Sign-off
+gives the grade and both revisions SIGNOFF OPEN, because their parasitics
+row is pending. Sign-off's extraction leaves part of one spare tie net
+(``spare_grid8_8_low``) out, which the router's extraction joins. The
+metal-only form is also open on four slew pins over the 0.59 ns limit
+(0.78 ns at worst), where no free spare buffer is left within reach.
 
 Derivative with 4,096-pixel lines
 =================================
@@ -1247,9 +1257,11 @@ the block) shrinks by the lead, and the SRAM inputs' hold grows by it,
 since their data leave the register tree after the SRAM's clock edge. The
 line buffers and NMS rows keep the block's early SRAM branch (section Clock
 tree), whose trunk reaches the channel of every facing pair. On the routed
-layout the linker branch clocks LINK, SEG0 and SEG1 0.58 ns ahead of the
+layout the linker branch clocks LINK, SEG0 and SEG1 0.60 ns ahead of the
 registers' mean at the slow corner, and sign-off times LINK's read at
-0.444 ns of slack, the derivative's worst setup path.
+0.415 ns of slack. The derivative's worst setup path, at 0.329 ns, is the
+linker's redirect from ``u_linker.s3_up_label[6]`` into
+``u_linker.s4_redirect[5]``.
 
 Floorplan
 ---------
@@ -1321,15 +1333,15 @@ The channels' bodies between LB2 and LB3 and between LB6 and LB7 are held to
 Power
 -----
 
-The workload's power is estimated at 82 mW against the 84 mW limit: the
-block's 71.5 mW, plus 7.6 mW for the SRAMs' 21.3 mW at the larger macro's
+The workload's power is estimated at 83 mW against the 84 mW limit: the
+block's 72.0 mW, plus 7.6 mW for the SRAMs' 21.3 mW at the larger macro's
 access energy (reads 1.33 and writes 1.39 times the 512x64's), 2.4 mW for
 the clock tree and wiring over a core about 1.4 times larger, and 0.6 mW for
 the doubled tile counters. The line rate halves at the same pixel rate, so
 the per-pixel work of the window, Hessian, NMS and linker is unchanged.
-Sign-off measures 80.68 mW on the workload: 29.52 mW in the SRAMs (8.24 mW
-more than the block's 21.28 mW in release 1.0's table), 12.53 mW in the
-clock tree's buffers and 29.71 mW in free-clocked flops.
+Sign-off measures 81.58 mW on the workload: 29.52 mW in the SRAMs (8.24 mW
+more than the block's 21.28 mW in release 1.0's table), 13.37 mW in the
+clock tree's buffers and 31.45 mW in free-clocked flops.
 
 Spare cells
 -----------

@@ -182,6 +182,14 @@ constraints' 0.25 ns; the grade's worst pin reads 0.206 ns and the
 derivative's 0.222 ns. Sign-off's electrical and clock checks pass on these
 pins.
 
+The block's floorplan check (``make check_floorplan``, which CI runs) read
+four items over its limits: the scan netlist's starting utilization 57.1%
+against 56.5%, since the outline stays the one fixed at the RTL freeze, and
+at global placement the regions u_stats 65.3%, u_records 66.0% and the spine
+65.8% against 65%. They are waived at their measured values
+(``FLOORPLAN_WAIVERS``), printed as waived in each run, and any growth
+beyond them fails. The derivative's check passes.
+
 Every other project check passed on each level: the scan shift (5,900
 cycles on the block and grade, 5,916 and 5,908 on their ECO revisions,
 6,424 on the derivative), the four-state reset runs, equivalence (the placed

@@ -12,110 +12,107 @@ SRAMs. Thresholds and status are reached through a register port on its own
 
 ![Routed layout](runs/layout.png)
 
-Release 1.5 adds the derivative `kuduro_mcd_4096` for lines of up to 4,096
-pixels at the same 120 MHz pixel clock, with eleven 1024x64 single-port
-SRAMs on a three-column floorplan of its own (`make LINE=4096`, the
-specification's section Derivative with 4,096-pixel lines,
-`runs/derivative_4096.rst`). It is built from the block's RTL with the line
-width as a constant of its design description (`design_4096.json`), and at
-2,048 pixels the block's, grade's and ECO's netlists stay release 1.4's
-byte for byte (`make released_netlist`). Its whole sign-off with `--record`
-gives SIGNOFF PASS (commit 99567d4): setup 0.444 ns, hold 0.131 ns,
-80.68 mW against 84.0 mW, its outline goal met. The six levels below are
-release 1.4's layouts, rebuilt bit for bit. A clean `make signoff` of
-commit 99567d4 (tag v1.5) under `--release`, in a clone beside the locked
-limits, rebuilt the seven levels in 149 minutes and gave SIGNOFF PASS for
-each, the lock and record checks included, with every project check
-passing (`runs/closure.rst`, section Release 1.5 run).
+The block is delivered at seven levels, all built from one RTL:
 
-Release 1.4 delivers the LINK_TWO_BIN change on the 135 MHz speed grade
-`kuduro_mcd_135`, in the same two forms as on the 120 MHz block: the
-all-layer revision `kuduro_mcd_135_eco` and the metal-only revision
-`kuduro_mcd_135_eco_metal`, each made by the 120 MHz revisions' stages on
-the grade's released routed database (`make GRADE=135 eco_gds
-eco_metal_gds`, `runs/speed_grade_eco.rst`). The grade takes the 120 MHz
-block's place in the chip with no change above the block: the same RTL,
-ports, pins, pin order, outline and SRAMs, with `clk_pix` at 7.407 ns and
-the linker's three SRAMs clocked ahead of their capture registers from a
-branch of their own (`runs/speed_grade.rst`). The 120 MHz block
-`kuduro_mcd`, its all-layer revision `kuduro_mcd_eco` and its metal-only
-revision `kuduro_mcd_eco_metal`, and the grade itself, are release 1.3's
-layouts, rebuilt bit for bit. Each of the six levels gives SIGNOFF PASS in
-its whole sign-off run with `--record` (`runs/signoff.csv`, commit
-243670a for the release 1.3 levels and dc0447d for the grade's revisions). A clean `make signoff` of commit 53e483a under `--release`, run in a clone that stands beside the locked limits, rebuilt the six levels in 143 minutes with exactly these figures and gave SIGNOFF PASS for each, the lock check included, with every project check passing (`runs/closure.rst`, section Release 1.4 run). Release 1.3 stays at commit 243670a,
-1.2 at 969a825, 1.1 at 6642272 and 1.0 at 37ef761
+| Level | What it is | Built by |
+|---|---|---|
+| `kuduro_mcd` | the block at 120 MHz | `make gds` |
+| `kuduro_mcd_eco` | the LINK_TWO_BIN change (a two-bin orientation step links two strong pixels, behind CONTROL bit 0) made on the block's routed database, on all layers | `make eco_gds` |
+| `kuduro_mcd_eco_metal` | the same change made of the block's spare cells, on Via1 to Via3 and Metal2 to Metal4 only | `make eco_metal_gds` |
+| `kuduro_mcd_135` | the 135 MHz speed grade, which takes the block's place in the chip with the same ports, pins, outline and SRAMs (`runs/speed_grade.rst`) | `make gds GRADE=135` |
+| `kuduro_mcd_135_eco`, `kuduro_mcd_135_eco_metal` | the change on the grade, in both forms (`runs/speed_grade_eco.rst`) | `make eco_gds eco_metal_gds GRADE=135` |
+| `kuduro_mcd_4096` | the derivative for lines of up to 4,096 pixels, with eleven 1024x64 single-port SRAMs on a three-column floorplan of its own (`runs/derivative_4096.rst`) | `make gds LINE=4096` |
+
+Release 1.6 repairs the frame record of a frame aborted in its first row
+(commit 54b55fa, `runs/aborted_first_row.rst`). Every level now sends one
+frame record for every accepted frame, with the abort flag and the frame's
+own number, in frame order, however close together such frames come (the
+specification, sections Protocol errors and Records). The change is in the
+RTL that every level shares, so the seven levels are laid out again from
+synthesis by the flow of release 1.5, and the four revisions are made again
+by the ECO stages on the new routed databases. In the whole sign-off of
+each level with `--record` (commit 3093cb6, `runs/closure.rst`, section
+Release 1.6 run), the block, its two revisions and the derivative give
+SIGNOFF PASS. The grade and its two revisions give SIGNOFF OPEN on rows of
+`signoff/pending`: sign-off's extraction leaves out one Metal2 segment of a
+spare tie net that the router's extraction and `make opens` find joined, a
+fault of the sign-off command, and the grade's metal-only revision has four
+slew pins over the limit. Two of the project's own targets are unmet on the
+new layouts: the fresh global route of each base reaches 104 to 110% of
+what detailed routing can fill in one small area, although detailed routing
+is clean, and three clock pins of the block read 0.256 ns against 0.25 ns in
+the flow's report.
+
+Closed in 1.6: the frame record of a frame aborted in its first row on
+every level, with runs that fail on the RTL before the repair (`gaps` on the
+block, `wide_losses` on the derivative); the `ends` run checked in full,
+with one lost merge and two dropped tile records in its frame records and
+the loss counters read through the register port; the register file's unit
+bench in CI; and the behaviour at the ports that the specification and the
+interface left open. Release 1.5 is at commit 99567d4 (tag v1.5), 1.4 at
+53e483a, 1.3 at 243670a, 1.2 at 969a825, 1.1 at 6642272 and 1.0 at 37ef761
 (`doc/release_notes.rst`).
-
-Closed in 1.5: the derivative at 8.333 ns in both modes at every corner,
-its bench (153,884 stream cycles, 20,828 cycles of latency), power, IR drop
-(1.75%) and outline goal, and every project check on it; the `backtoback`
-run under 50,000 cycles (46,364); the kit's extra DRC rules on the grade's
-two revisions and on the derivative (0 markers each, `runs/closure.rst`,
-section Extra DRC rules).
-
-Closed in 1.4: both grade revisions at 7.407 ns in both modes at every
-corner, their power on the two-bin workload (80.40 and 80.42 of 81.5 mW),
-their change goals (128 cells added and 1 moved; the metal-only form with
-no cell added, removed, moved or resized and only Via1 to Via3 and Metal2
-to Metal4 changed), and every project check on each; the linker loop's
-three changes whose plain proofs were undecided, now proved with a stated
-relation between the versions' registers (`runs/linker_loop.rst`); the
-kit's extra DRC rules run on the released GDS (`runs/closure.rst`, section
-Extra DRC rules). Nothing is pending in `signoff/pending`.
 
 Open, and where each is recorded:
 
 | Item | State | Record |
 |---|---|---|
 | Linker loop, plain miters | the three plain sequential proofs of fa8604c and 2c0e39a stay undecided; the same changes are proved with the relations | `runs/linker_loop.rst`, section Proofs |
-| Mutant 107 (`u_records.record_loss_q` never reset) | survives: no input sequence in functional mode shows it at an output | `runs/mutants.rst` |
-| Frame aborted in its first row | no frame record on the block, its grade and their revisions, where the specification sends one with the abort flag; found by the derivative's runs, which pass on the derivative's fix; the released masks are kept | the specification, section Image format; release notes 1.5 |
-| Register file unit bench | `tb/unit/regs_tb.sv` expects the thresholds' first reset values and fails 169 of 5,250 checks on them alone; CI runs the other unit benches | release notes (listed misses) |
+| Grade's parasitics (`kuduro_mcd_135` and its revisions) | tool: sign-off's extraction leaves out the Metal2 segment from the spare tie net `spare_grid8_8_low` to `spare_grid8_15/D`, which the router's extraction of the same DEF joins; `make opens` stands in and finds all 50,237 nets joined | `signoff/pending`; `runs/closure.rst`, section Release 1.6 run |
+| Grade's metal-only revision, slew | four pins of one spare gate pair in the register file's corner over the 0.59 ns limit, 0.78 ns at worst: no free spare buffer is left within reach of their 240 um wire | `signoff/pending`; `runs/aborted_first_row.rst`, section Metal-only revisions |
+| Fresh global route of the final placement | over what detailed routing can fill in one area of 28.8 um square: block 108% and its ECO revision 110% at LINK's data pins in the segment channel, grade 106% and its ECO revision 106% in the spine, derivative 104%; detailed routing is clean on every level and sign-off's routing check passes. Holding the block's segment channel to 60% at placement, as on the grade, gave 101% there (a run outside the record) | `runs/aborted_first_row.rst`, section Layouts |
+| Block's floorplan check | starting utilization 57.1% against 56.5% inside the outline fixed at the RTL freeze, and the regions u_stats, u_records and the spine at 65.3 to 66.0% against 65% at global placement; waived at these values in CI (`FLOORPLAN_WAIVERS`), so any growth fails | `runs/aborted_first_row.rst`, section Layouts |
+| Clock pins of the block and its revisions | three leaf buffers behind one clock gate read 0.256 ns in the flow's routed report, against the constraints' 0.25 ns; sign-off's electrical and clock checks pass | `runs/aborted_first_row.rst`, section Layouts |
+| Mutant 109 (`u_records.record_loss_q` never reset; 107 up to release 1.5) | survives: no input sequence in functional mode shows it at an output | `runs/mutants.rst` |
+| Timing of frame records | the testbench checks the frame records' order and contents, not the cycle in which they leave; the bound for a frame aborted in its first row was seen met only by a directed bench outside the tree | release notes (known weaknesses) |
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
-| Derivative's mutant 108 (`u_records.record_loss_q` never reset) | survives, as mutant 107 on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
+| Derivative's mutant 109 (`u_records.record_loss_q` never reset; 108 in release 1.5) | survives, as on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.5 |
+| Not run | the kit's extra DRC rules on the release 1.6 layouts, a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
 
 ## Targets
 
 Figures come from each level's whole sign-off with `--record`
-(`runs/signoff.csv`, commit 243670a for the release 1.3 levels, dc0447d for the grade's revisions and 99567d4 for the derivative) on the builds of this release's
-flow: `make gds`, `make eco_gds` and `make eco_metal_gds` for the 120 MHz
-block and its revisions, the same with `GRADE=135` for the grade and
-its revisions, and `make gds LINE=4096` for the derivative, which is judged against its own limits. Where the Run column says so, they come from the flow's own
-reports of the same builds. Each limit is the specification's, and the
-grade's three columns are judged against the grade's limits (the pixel clock
-at 7.407 ns, the crossings' bound and the power). The revisions' power is
-on the two-bin workload.
+(`runs/signoff.csv`, commit 3093cb6 for all seven levels, built by `make
+signoff` in a clean clone): `make gds`, `make eco_gds` and `make
+eco_metal_gds` for the 120 MHz block and its revisions, the same with
+`GRADE=135` for the grade and its revisions, and `make gds LINE=4096` for the
+derivative, which is judged against its own limits. Where the Run column
+says so, they come from the flow's own reports or the project's checks of
+the same builds. Each limit is the specification's, and the grade's three
+columns are judged against the grade's limits (the pixel clock at 7.407 ns,
+the crossings' bound and the power). The revisions' power is on the two-bin
+workload.
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | `kuduro_mcd_135` | `kuduro_mcd_135_eco` | `kuduro_mcd_135_eco_metal` | `kuduro_mcd_4096` | Run |
 |---|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | OPEN: parasitics (tool) | OPEN: parasitics (tool) | OPEN: parasitics (tool), electrical | PASS | record runs |
 | `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 153,884 (limit 153,884) | record runs, bench check |
 | `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 20,828 (limit 20,828) | record runs, bench check |
 | Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | pass, at 7.407 ns | pass, at 7.407 ns | pass (its twelve runs) | record runs |
-| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | pass; mutants 100%, 95% | pass; 100%, 95% | pass; 100%, 95% | 98.6%, 97.2%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.6%, 97.3%; 100%, 95% | 98.1%, 97.0%; 100%, 95% | record runs |
-| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 34,231 and 32,868 | 34,232 and 32,839 | 34,232 and 32,839 (the ECO's netlist) | 34,237 and 33,009 | 34,242 and 32,953 | 34,242 and 32,953 (the ECO's netlist) | 35,394 and 34,058 (ceiling 70,000) | record runs |
-| Cells placed (`placed_cells`), cell area | | 48,821, 1.025 mm2 | 48,882, 1.026 mm2 | 48,821, 1.025 mm2 | 49,522, 1.028 mm2 | 49,585, 1.029 mm2 | 49,522, 1.028 mm2 | 50,728, 1.090 mm2 | record runs |
-| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 184 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 224 of them used | 1,604 gates, 71 flops, 23,150 um2 (the block's plan) | placement log; `runs/spares.rst`; patch logs |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.9%, 97.9%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 98.9%, 97.9%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 98.2%, 97.1%; 100%, 95% | record runs |
+| Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 35,150 and 33,810 | 35,146 and 33,801 | 35,146 and 33,801 (the ECO's netlist) | 35,137 and 33,870 | 35,141 and 33,907 | 35,141 and 33,907 (the ECO's netlist) | 36,159 and 34,810 (ceiling 70,000) | record runs |
+| Cells placed (`placed_cells`), cell area | | 50,632, 1.054 mm2 | 50,692, 1.055 mm2 | 50,632, 1.054 mm2 | 50,967, 1.056 mm2 | 51,039, 1.057 mm2 | 50,967, 1.056 mm2 | 52,346, 1.119 mm2 | record runs |
+| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 198 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 214 of them used | 1,604 gates, 71 flops, 23,150 um2 (the block's plan) | placement log; `runs/spares.rst`; patch logs |
 | Pixel clock | 8.333 ns; grade 7.407 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | 7.407 ns | 7.407 ns | 8.333 ns | record runs |
-| Setup slack, every mode and corner | at least 0 | 0.700 ns | 0.702 ns | 0.485 ns | 0.213 ns | 0.205 ns | 0.151 ns | 0.444 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.126 ns | 0.126 ns | 0.126 ns | 0.131 ns | 0.131 ns | 0.131 ns | 0.131 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | none over | none over | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.183 ns) | none (0.183 ns) | none (0.183 ns) | none (0.189 ns) | none (0.189 ns) | none (0.189 ns) | none (0.199 ns) | `make clock_figures`, `eco_clock_figures`, `eco_metal_clock_figures` |
-| Register clock latency, slow (sign-off) | | 2.16 ns | 2.16 ns | 2.17 ns | 2.13 ns | 2.14 ns | 2.14 ns | 2.52 ns | record runs |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.095 ns | 0.094 ns | 0.093 ns | 0.112 ns | 0.112 ns | 0.112 ns | 0.066 ns | record runs |
-| Static IR drop | at most 3% | 0.19% | 0.19% | 0.19% | 0.17% | 0.17% | 0.17% | 1.75% | record runs |
-| Power on the workload | at most 72.5 mW; grade 81.5 mW; derivative 84.0 mW | 71.5 mW (1.0 mW left) | 71.6 mW (0.9 mW left) | 71.6 mW (0.9 mW left) | 80.3 mW at 135 MHz (1.2 mW left) | 80.4 mW (1.1 mW left) | 80.4 mW (1.1 mW left) | 80.7 mW of 84.0 (3.3 mW left) | record runs |
-| Parasitics on every loaded net | all | all | all | all | all | all | all | all | record runs |
+| Setup slack, every mode and corner | at least 0 | 0.636 ns | 0.639 ns | 0.433 ns | 0.174 ns | 0.175 ns | 0.114 ns | 0.329 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.105 ns | 0.105 ns | 0.105 ns | 0.106 ns | 0.106 ns | 0.106 ns | 0.124 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | none over | 4 slew pins over, 0.78 ns at worst (pending) | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | 3 (0.256 ns) | 3 (0.256 ns) | 3 (0.256 ns) | none (worst 0.206 ns) | none (0.206 ns) | none (0.206 ns) | none (0.222 ns) | `make clock_figures`, `eco_clock_figures`, `eco_metal_clock_figures` |
+| Register clock latency, slow (sign-off) | | 2.57 ns | 2.57 ns | 2.57 ns | 2.37 ns | 2.37 ns | 2.37 ns | 2.73 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.260 ns | 0.264 ns | 0.260 ns | 0.121 ns | 0.120 ns | 0.120 ns | 0.126 ns | record runs |
+| Static IR drop | at most 3% | 0.17% | 0.17% | 0.17% | 0.17% | 0.17% | 0.17% | 2.09% | record runs |
+| Power on the workload | at most 72.5 mW; grade 81.5 mW; derivative 84.0 mW | 72.0 mW (0.5 mW left) | 72.1 mW (0.4 mW left) | 72.1 mW (0.4 mW left) | 80.8 mW at 135 MHz (0.7 mW left) | 80.9 mW (0.6 mW left) | 80.9 mW (0.6 mW left) | 81.6 mW of 84.0 (2.4 mW left) | record runs |
+| Parasitics on every loaded net | all | all | all | all | one spare tie net partial in sign-off's extraction (tool, pending) | the same | the same | all | record runs |
 | Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | record runs; `make antenna_strict` on each level's GDS |
-| Global route within its real capacity | no area over | tightest 99%, none above | tightest 98%, none above | not routed afresh: no cell moves | tightest 98%, none above | tightest 100%, none above | not routed afresh: no cell moves | tightest 94%, none above | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
+| Global route within its real capacity | no area over | tightest 108%, 1,730 tracks into the reserve | tightest 110%, 1,883 tracks | not routed afresh: no cell moves | tightest 106%, 54 tracks | tightest 106%, 78 tracks | not routed afresh: no cell moves | tightest 104%, 477 tracks | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
 | DRC (main rules) and LVS | clean | clean | clean | clean | clean | clean | clean | clean | record runs |
 | Die area | at most 3,597,346 um2; derivative 4,988,878 um2 | 3,597,346 um2 | the same | the same | the same | the same | the same | 4,988,878 um2 (its own goal) | record runs |
 | Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | | | its own pins and outline | record run |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 123 added, 62 removed, 43 moved (unused spares), 0 resized | | | 128 added, 65 removed, 1 moved, 0 resized |  | | record runs |
-| Metal-only frozen check | 0 added, removed, moved, resized; Via4, Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; unchanged; 377 nets rerouted | | | 0, 0, 0, 0; unchanged; 433 nets rerouted |  | record runs |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 121 added, 61 removed, 71 moved, 0 resized | | | 136 added, 64 removed, 2 moved, 0 resized |  | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Via4, Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; unchanged; 392 nets rerouted | | | 0, 0, 0, 0; unchanged; 412 nets rerouted |  | record runs |
 | Masks changed (metal-only) | Via1 to Via3 and Metal2 to Metal4 only | | | Metal2 to Metal4, Via1 to Via3 | | | Metal2 to Metal4, Via1 to Via3 |  | `make eco_metal_masks` |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,772 cycles) | the base's, traced; shift passes | 1,424 or 1,425 flops each, and 71; shift passes (5,748 cycles) | traced; shift passes (5,768 cycles) | the base's, traced; shift passes (5,748 cycles) | 1,555 or 1,556 flops each, and 71; shift passes (6,272 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,916 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,908 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,593 or 1,594 flops each, and 71; shift passes (6,424 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
 | Four-state reset, RTL, synthesized and routed netlists | no control output unknown | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | `make xcheck xcheck_routed` and the revisions' targets |
 | Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | placed netlist EQUIVALENT | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
 | Hand-off views against flat timing | within 0.01 ns | pass | pass | pass | pass | pass | pass | pass | `make check_views` and the revisions' targets |
@@ -136,9 +133,12 @@ signed-off path ran from the lead flag `u_pixin.lead[1]` in the west to LB7's
 taps in the east, so each line buffer now registers its own copy of the tap
 select. Release 1.1 changed it once more, at 03349ea, for a reason from
 sign-off's power table: 21 clock gates hold 1,282 register bits that the
-workload loads on few cycles. `make rtl_equiv` proves the synthesized
-netlist of the current RTL equal to release 1.0's RTL (commit 37ef761),
-cycle by cycle after reset.
+workload loads on few cycles. Release 1.5 added the line package of each
+level, and release 1.6 changes the function at 54b55fa, for the frame
+record of a frame aborted in its first row. `make rtl_equiv` proves the
+synthesized netlist of the current RTL equal to the RTL of 54b55fa, cycle
+by cycle after reset; release 1.0's RTL (commit 37ef761) proves equal up to
+commit cfe33d4.
 
 ## ECO revision
 
@@ -168,7 +168,7 @@ simulator, sign-off's function checks (design, bench, coverage, mutants), the
 flow from synthesis to global placement with its floorplan check, the scan
 shift simulation and the four-state reset check with their failing inputs,
 the scan chain tracer's check against the stitching's own list, the failing
-inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, the byte-for-byte check of the block's netlist against release 1.4's, the unit benches, and sign-off's early
+inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, the unit benches of the register file, statistics, record FIFO and linker, and sign-off's early
 checks of the constraints on the placed layout, of the 120 MHz block, of
 the 135 MHz grade and of the derivative, with the derivative's function checks and floorplan check. Other targets:
 
@@ -181,7 +181,7 @@ the 135 MHz grade and of the derivative, with the derivative's function checks a
 | `make check_views`, `make eco_check_views` | each Liberty view against flat routed timing at its corner (`check_views_fault` must fail) |
 | `make signoff` | rebuilds the seven levels (the block and its two revisions, the 135 MHz grade and its two revisions, and the derivative) from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`, `SIGNOFF_JOBS` at a time) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route, clock figures |
 | `make LINE=4096 ...` | any stage or check of the block, for the derivative in `build/kuduro_mcd_4096` from `design_4096.json`; `make sim LINE=4096` runs its twelve runs, `make block_runs LINE=4096` the block's twelve on its RTL, `make picture LINE=4096` draws `runs/derivative_4096.png` |
-| `make released_netlist` | synthesizes the release 1.4 commit by its own flow and fails unless the block's netlist is the same, byte for byte |
+| `make released_netlist` | synthesizes the release 1.4 commit by its own flow and fails unless the block's netlist is the same, byte for byte; it passes up to commit cfe33d4, and CI no longer runs it, since release 1.6 changes the netlist |
 | `make unit` | the unit benches of the register file, statistics, record FIFO and linker (`UNITS`) |
 | `make GRADE=135 ...` | any stage or check of the 120 MHz block, for the 135 MHz grade in `build/kuduro_mcd_135`, with the pixel clock at 7.407 ns; the block's floorplan is built first, since the grade takes its pins |
 | `make xcheck_routed`, `make eco_xcheck_routed`, `make eco_metal_xcheck_routed` | the four-state reset check on each level's routed netlist (`eco_metal_xcheck_routed_fault`, the metal-only revision's LINK_TWO_BIN flop with its reset tied off, must fail) |
@@ -192,7 +192,7 @@ the 135 MHz grade and of the derivative, with the derivative's function checks a
 | `make opens` | every net of a routed DEF reaches all its pins (`OPENS_DEF`) |
 | `make spares_picture` | the picture of the spare cells on the base layout (`runs/spares.png`) |
 | `make signoff_quick` | sign-off's slack and electrical checks on the current layout |
-| `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`, release 1.0's by default) |
+| `make rtl_equiv` | the synthesized netlist against the RTL of an earlier commit (`RTL_BASE`, by default 54b55fa, the repair of the frame record of a frame aborted in its first row) |
 | `make eco_equiv` | the ECO's routed netlist against the patched RTL (`eco_equiv_fault` must fail) |
 | `make eco_scan_sim`, `make eco_xcheck` | the ECO's chains traced from its routed netlist and shifted through (`eco_scan_sim_fault` must fail), and its four-state reset check |
 | `make antenna_strict` | the kit's antenna deck made stricter (a diode that only a higher metal joins no longer counts) on a GDS (`ANTENNA_GDS`); any marker fails (`antenna_count_fault` must fail) |
@@ -214,5 +214,5 @@ all results and is not committed.
 - `doc/interface.rst`: ports, registers, their timing and where requests meet
 - `doc/design_review.rst`: the failing cases found in review and what covers them
 - `doc/integration.rst`: notes for chip integration
-- `doc/release_notes.rst`: each release (1.0 to 1.5), what is delivered, signed off and open
+- `doc/release_notes.rst`: each release (1.0 to 1.6), what is delivered, signed off and open
 - `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something
