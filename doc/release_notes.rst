@@ -98,8 +98,9 @@ Still open
   three regions at 65.3 to 66.0% at global placement, over its limits of
   56.5% and 65%, inside the outline fixed at the RTL freeze; CI waives these
   four items at their measured values.
-- The fresh global route of each base reaches 104 to 110% of what detailed
-  routing can fill in one area (``make grt_check``), and three clock pins
+- The fresh global route of each base and all-layer revision reaches 104 to
+  110% of what detailed routing can fill in one area (``make grt_check``),
+  and three clock pins
   of the block and its revisions read 0.256 ns against 0.25 ns in the flow's
   report. Detailed routing is clean, and sign-off's routing, electrical and
   clock checks pass.

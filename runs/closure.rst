@@ -775,7 +775,7 @@ pair read up to 0.78 ns against 0.59 ns.
 The project checks of the block, its ECO revision, the grade, its ECO
 revision and the derivative stopped at the fresh global route, which
 reaches 104 to 110% of what detailed routing can fill in one area on each
-base (``make grt_check`` and ``make eco_grt_check``; the run record of
+of them (``make grt_check`` and ``make eco_grt_check``; the run record of
 frames aborted in their first row, section Layouts). The checks before it
 passed on all seven levels: scan shift, four-state reset runs, equivalence
 and the Liberty views within 0.01 ns of flat routed timing. The clock

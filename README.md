@@ -38,7 +38,7 @@ SIGNOFF PASS. The grade and its two revisions give SIGNOFF OPEN on rows of
 spare tie net that the router's extraction and `make opens` find joined, a
 fault of the sign-off command, and the grade's metal-only revision has four
 slew pins over the limit. Two of the project's own targets are unmet on the
-new layouts: the fresh global route of each base reaches 104 to 110% of
+new layouts: the fresh global route of each base and all-layer revision reaches 104 to 110% of
 what detailed routing can fill in one small area, although detailed routing
 is clean, and three clock pins of the block read 0.256 ns against 0.25 ns in
 the flow's report.
