@@ -175,7 +175,11 @@ um on the derivative (477 tracks). Detailed routing is clean on every
 level, and sign-off's routing check passes. Outside the record, holding the
 block's segment channel to 60% at placement, as the grade does, moved its
 tightest area to the NMS channel at 101% (320 tracks); adding that channel
-at 60% gave 102% at the west column's top channel mouth. Three leaf buffers
+at 60% gave 102% at the west column's top channel mouth. Judged at global
+route only, the segment channel at 55% gave 118%, the segment channel at
+60% with spine-end mouths of 250 um gave 105%, and the segment and NMS
+channels at 60% with the mouths at 55% gave 90% with no area over (975
+tracks into the reserve); that setting was not carried to a routed layout. Three leaf buffers
 behind one clock gate of the block (``clkbuf_leaf_0`` to ``2`` of
 ``_00894_``) read 0.256 ns in the flow's routed report against the
 constraints' 0.25 ns; the grade's worst pin reads 0.206 ns and the
