@@ -49,7 +49,7 @@ block, `wide_losses` on the derivative); the `ends` run checked in full,
 with one lost merge and two dropped tile records in its frame records and
 the loss counters read through the register port; the register file's unit
 bench in CI; and the behaviour at the ports that the specification and the
-interface left open. Release 1.5 is at commit 99567d4 (tag v1.5), 1.4 at
+interface left open. Release 1.5 is at commit 99567d4, 1.4 at
 53e483a, 1.3 at 243670a, 1.2 at 969a825, 1.1 at 6642272 and 1.0 at 37ef761
 (`doc/release_notes.rst`).
 
