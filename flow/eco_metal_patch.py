@@ -198,6 +198,12 @@ def main():
                         help="the new registers fed from a macro's output, and their hold multiplexers, take their "
                              "spares before every other register and gate, and neither a macro's output nor such a "
                              "multiplexer takes a hop buffer")
+    parser.add_argument("--rescue-hops", action="store_true",
+                        help="a hop that finds no buffer moves its spare driver to a better free spare, or else takes "
+                             "a pair of free inverters, one beside its driver and one beside its loads")
+    parser.add_argument("--rescue-length", type=float, default=150.0,
+                        help="the longest drive-weighted wire, in um, that a spare driver moved by --rescue-hops "
+                             "may be left with")
     args = parser.parse_args()
 
     change = Change(args.base, args.patched, args.routed, args.lef)
@@ -627,6 +633,7 @@ def main():
             cell, pin = reference[1]
             fanout_now[reference] = base_fanout[routed.cells[cell][1].get(pin)] + len(takers_of[reference])
     long_hops = []
+    unbuffered = []
     for _, _, _, reference, start, middle, group, crowded in hops:
         if not repeaters:
             sys.exit("eco_metal: no free strong spare buffer for a long hop")
@@ -634,7 +641,10 @@ def main():
         # the buffer stands within reach of the driver and nearer to it than to the loads, but for a crowded
         # driver, which it relieves wherever it stands
         near = distance(spare_place(choice), start, macros)
-        if near > args.buffer_reach or (not crowded and near >= distance(spare_place(choice), middle, macros)):
+        # with --rescue-hops a buffer within half of --hop of the driver stands beside it, wherever the loads lie
+        beside_driver = args.rescue_hops and near <= args.hop / 2
+        if near > args.buffer_reach or (not crowded and not beside_driver
+                                        and near >= distance(spare_place(choice), middle, macros)):
             beside = [copy for copy in copies(reference)
                       if distance(copy[1], start, macros) <= args.buffer_reach
                       and distance(copy[1], start, macros) < distance(copy[1], middle, macros)
@@ -655,6 +665,7 @@ def main():
                     or distance(spare_place(second), start, macros) >= distance(spare_place(second), middle, macros):
                 print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} kept"
                       f" unbuffered: the nearest free strong buffer is {near:.0f} um from its driver")
+                unbuffered.append((reference, group))
                 continue
             choice, master = second, WEAK_BUFFER
         else:
@@ -731,6 +742,140 @@ def main():
                 flops[taker[1]]["data"] = ("new", last_label)
             else:
                 sink_source[taker[1]] = ("new", last_label)
+
+    # A hop that found no buffer, with --rescue-hops. A drive-weighted length is a wire's length over its
+    # driver's drive (1 for an x1 gate or a flop, 2 for an x2, 4 for a strong buffer). First, a spare gate that
+    # drives such a hop takes the free spare of its kind, or of twice its drive, that gives the least longest
+    # drive-weighted wire among its inputs and its output, if that is at most --rescue-length. Then a hop that is
+    # still longer than --hop and driven by less than a strong buffer takes a free strong buffer within half of
+    # --hop of its driver, or else a pair of free x2 inverters, each within --hop of its end: one beside its
+    # driver, which drives the long wire, and one beside its loads, which restores the signal.
+    def drive(reference):
+        if reference[0] == "new":
+            key = driver_of[reference[1]]
+            master = routed.cells[assigned[key]][0] if key in assigned else "sg13g2_sdfrbpq_1"
+        elif reference[0] == "routed":
+            master = routed.cells[reference[1][0]][0]
+        else:
+            return 1
+        match = re.search(r"_(\d+)$", master)
+        return int(match.group(1)) if match and not master.startswith("RM_") else 1
+
+    def taker_place(taker):
+        if taker[0] in ("slot", "flop"):
+            return spare_place(assigned[(taker[0], taker[1])])
+        return sink_place(taker[1])
+
+    def takers_now(reference):
+        found = []
+        for index, slot in enumerate(slots):
+            for pin, value in sorted(slot["inputs"].items()):
+                if value == reference and ("slot", index) in assigned:
+                    found.append(("slot", index, pin))
+        for index, flop in enumerate(flops):
+            if flop["data"] == reference:
+                found.append(("flop", index))
+        for index, value in sorted(sink_source.items()):
+            if value == reference:
+                found.append(("sink", index))
+        return found
+
+    def worst_wire(key, spare):
+        """The longest drive-weighted wire of slot key if it stood at spare."""
+        here = spare_place(spare)
+        strength = int(re.search(r"_(\d+)$", routed.cells[spare][0]).group(1))
+        lengths = [distance(here, taker_place(taker), macros) / strength
+                   for taker in takers_now(("new", slots[key[1]]["output"]))]
+        for value in slots[key[1]]["inputs"].values():
+            if value[0] in ("new", "routed", "port"):
+                where = driver_place(value) if value[0] != "port" else ports[value[1]]
+                lengths.append(distance(where, here, macros) / drive(value))
+        return max(lengths, default=0.0)
+
+    def rescue_hops(unbuffered):
+        for reference, group in unbuffered:
+            key = driver_of.get(reference[1]) if reference[0] == "new" else None
+            if key is None or key[0] != "slot":
+                continue
+            now = assigned[key]
+            candidates = [name for name in pool_of(key) if name not in taken] + [now]
+            best = min(candidates, key=lambda name: (worst_wire(key, name), name))
+            if best != now and worst_wire(key, best) <= args.rescue_length \
+                    and worst_wire(key, best) < worst_wire(key, now):
+                taken.discard(now)
+                taken.add(best)
+                assigned[key] = best
+                print(f"gate of {reference[1]} moved from {now} to {best}: its longest drive-weighted wire"
+                      f" {worst_wire(key, now):.0f} um becomes {worst_wire(key, best):.0f} um")
+        # the longest drive-weighted hops take the inverters first
+        remaining = []
+        for reference, group in unbuffered:
+            start = driver_place(reference)
+            takers = [taker for taker in takers_now(reference)
+                      if any(taker == other for other, _ in group)]
+            if not takers:
+                continue
+            middle = mean([taker_place(taker) for taker in takers])
+            span = max(distance(start, taker_place(taker), macros) for taker in takers)
+            remaining.append((-span / drive(reference), str(reference), reference, start, middle, span, takers))
+        remaining.sort(key=lambda hop: hop[:2])
+        for _, _, reference, start, middle, span, takers in remaining:
+            if span <= args.hop or drive(reference) >= 4:
+                print(f"hop of {reference[1]} now reaches {span:.0f} um, driven at x{drive(reference)}")
+                continue
+            # a free strong buffer beside the driver takes the loads, wherever they lie
+            beside = [name for name in repeaters if name not in taken
+                      and distance(spare_place(name), start, macros) <= args.hop / 2]
+            if beside:
+                choice = min(beside, key=lambda name: (distance(spare_place(name), start, macros), name))
+                repeaters.remove(choice)
+                taken.add(choice)
+                label = f"eco_net_hop{len(slots)}"
+                label_of_net.setdefault(label, label)
+                slots.append({"master": REPEATER, "inputs": {"A": reference}, "output": label,
+                              "for": f"buffer of a long hop ({len(takers)} loads)"})
+                buffer_key = ("slot", len(slots) - 1)
+                assigned[buffer_key] = choice
+                position[buffer_key] = spare_place(choice)
+                driver_of[label] = buffer_key
+                retarget([(taker, None) for taker in takers], ("new", label))
+                if reference in fanout_now:
+                    fanout_now[reference] -= len(takers) - 1
+                print(f"buffer {choice} beside the driver for {len(takers)} loads of {reference[1]} up to"
+                      f" {span:.0f} um away, {distance(spare_place(choice), start, macros):.0f} um from the driver")
+                continue
+            inverters = [name for name in free.get("sg13g2_inv_2", []) if name not in taken]
+            near = [name for name in inverters if distance(spare_place(name), start, macros) <= args.hop
+                    and distance(spare_place(name), start, macros) < distance(spare_place(name), middle, macros)]
+            first = min(near, key=lambda name: (distance(spare_place(name), start, macros), name), default=None)
+            far = [name for name in inverters if name != first
+                   and distance(spare_place(name), middle, macros) <= args.hop
+                   and distance(spare_place(name), middle, macros) < distance(spare_place(name), start, macros)]
+            second = min(far, key=lambda name: (distance(spare_place(name), middle, macros), name), default=None)
+            if first is None or second is None:
+                print(f"hop of {reference[1]}, {span:.0f} um, kept unbuffered: no free inverter pair")
+                continue
+            labels = []
+            for name, feed in ((first, reference), (second, None)):
+                label = f"eco_net_pair{len(slots)}"
+                label_of_net.setdefault(label, label)
+                slots.append({"master": "sg13g2_inv_2", "inputs": {"A": feed or ("new", labels[-1])},
+                              "output": label, "for": f"inverter pair of a long hop ({len(takers)} loads)"})
+                pair_key = ("slot", len(slots) - 1)
+                assigned[pair_key] = name
+                position[pair_key] = spare_place(name)
+                driver_of[label] = pair_key
+                taken.add(name)
+                labels.append(label)
+            retarget([(taker, None) for taker in takers], ("new", labels[-1]))
+            if reference in fanout_now:
+                fanout_now[reference] -= len(takers) - 1
+            print(f"inverter pair {first} and {second} for {len(takers)} loads {span:.0f} um from their driver,"
+                  f" {distance(spare_place(first), start, macros):.0f} and"
+                  f" {distance(spare_place(second), middle, macros):.0f} um from its ends")
+
+    if args.rescue_hops:
+        rescue_hops(unbuffered)
 
     # A crowded driver that is still over the limit once its new loads are behind buffers (a base gate that
     # already drives eight) hands its base loads nearest its first buffer over to that buffer.
