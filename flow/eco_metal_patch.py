@@ -597,6 +597,9 @@ def main():
     # change put on a new net. A hop's buffer takes its input from the base buffer that stands nearest it, if one
     # is nearer than the driver, and a hop that finds no free strong buffer takes a copy beside the driver, so that
     # an x1 driver (a flop's output, a spare gate) does not drive the long wire itself.
+    # loads that the change has handed to a base copy so far, which count towards its fanout
+    copy_loads = collections.Counter()
+
     def copies(reference):
         found = []
         if reference[0] == "routed":
@@ -605,8 +608,9 @@ def main():
             for name, (master, connections) in sorted(routed.cells.items()):
                 if master.startswith("sg13g2_buf_") and connections.get("A") == net and not SPARE.match(name):
                     output = connections.get("X")
-                    found.append((("routed", (name, "X")), pin_place(places, macro_pins, sizes, name, "X"),
-                                  base_fanout[output]))
+                    copy = ("routed", (name, "X"))
+                    found.append((copy, pin_place(places, macro_pins, sizes, name, "X"),
+                                  fanout_now.get(copy, base_fanout[output]) + copy_loads[copy]))
         elif reference[0] == "new":
             for index, slot in enumerate(slots):
                 if slot["master"].startswith("sg13g2_buf_") and slot["inputs"].get("A") == reference \
@@ -643,7 +647,15 @@ def main():
         near = distance(spare_place(choice), start, macros)
         # with --rescue-hops a buffer within half of --hop of the driver stands beside it, wherever the loads lie
         beside_driver = args.rescue_hops and near <= args.hop / 2
-        if near > args.buffer_reach or (not crowded and not beside_driver
+        # with --rescue-hops a buffer within reach that stands nearer the loads is fed from a strong base copy of
+        # the signal beside the driver, with room for one load, which then drives the wire to it
+        fed_by = None
+        if args.rescue_hops and not beside_driver and near <= args.buffer_reach:
+            room = [copy for copy in copies(reference) if copy[0][0] == "routed"
+                    and distance(copy[1], start, macros) <= args.hop / 2 and copy[2] < args.fanout
+                    and int(re.search(r"_(\d+)$", routed.cells[copy[0][1][0]][0]).group(1)) >= 4]
+            fed_by = min(room, key=lambda copy: (distance(copy[1], start, macros), str(copy[0])), default=None)
+        if near > args.buffer_reach or (not crowded and not beside_driver and fed_by is None
                                         and near >= distance(spare_place(choice), middle, macros)):
             beside = [copy for copy in copies(reference)
                       if distance(copy[1], start, macros) <= args.buffer_reach
@@ -652,6 +664,7 @@ def main():
             if beside:
                 copy = min(beside, key=lambda copy: (distance(copy[1], middle, macros), str(copy[0])))
                 retarget(group, copy[0])
+                copy_loads[copy[0]] += len(group)
                 if reference in fanout_now:
                     fanout_now[reference] -= len(group)
                 print(f"long hop of {len(group)} loads of {reference[1]} at {start[0]:.0f} {start[1]:.0f} taken by"
@@ -679,9 +692,14 @@ def main():
         nearer = [copy for copy in copies(reference) if copy[0][0] == "routed"
                   and distance(copy[1], spare_place(choice), macros) < distance(start, spare_place(choice), macros)
                   and copy[2] < args.fanout]
-        if nearer:
+        if fed_by is not None:
+            feed = fed_by[0]
+            copy_loads[feed] += 1
+            print(f"buffer {choice} takes its input from {feed[1]}, the strong copy of {reference[1]} beside it")
+        elif nearer:
             copy = min(nearer, key=lambda copy: (distance(copy[1], spare_place(choice), macros), str(copy[0])))
             feed = copy[0]
+            copy_loads[copy[0]] += 1
             print(f"buffer {choice} takes its input from {copy[0][1]}, the copy of {reference[1]} nearest it")
         slots.append({"master": master, "inputs": {"A": feed}, "output": label,
                       "for": f"buffer of a long hop ({len(group)} loads)"})
