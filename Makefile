@@ -32,8 +32,9 @@ GATE_MACRO_SPLIT := 1
 PIN_SOURCE = $(BASE_BUILD)/floorplan/floorplan.def
 # On the 120 MHz block's pins the grade's linker logic and pending merge table crowded the segment channel and
 # the spine's corner at its mouth (595 tracks over the reserve there, 103% at the tightest), so the channel is
-# held to 60% over its whole length and the corner with it.
-CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60 segment_channel=60
+# held to 60% over its whole length and the corner with it. Release 1.6's repair then crowded the spine below the
+# channel's west end (106% there), so that stretch of the spine is held to 60% too (segment_mouth).
+CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60 segment_channel=60 segment_mouth=60
 BUILD ?= build/kuduro_mcd_135
 GRADE_DESIGN = $(BUILD)/design.json
 SIGNOFF_CONFIG = signoff/kuduro_mcd_135.toml
@@ -47,8 +48,10 @@ ECO_METAL_DESIGN = $(ECO_METAL_BUILD)/design.json
 # LINK's read into a spare flop behind its multiplexer has about 0.3 ns at 7.407 ns, so the read-data registers
 # take the spares by LINK's data pins first, and LINK's outputs take no hop buffer. Loads from 75 um take the
 # strong spare buffers, which may stand up to 200 um from the driver: an x1 spare's 370 um hop and an o21ai_1's
-# 100 um broke the slew limit (runs/speed_grade_eco.rst).
-ECO_METAL_ARGS ?= --read-data-first --buffer-reach 200 --hop 75
+# 100 um broke the slew limit (runs/speed_grade_eco.rst). In the register file's corner no free strong buffer is
+# left within reach, and two spare NAND2 x1 drove a NOR2 340 um away over the limit, so such a hop moves its spare
+# driver or takes a pair of free inverters (runs/aborted_first_row.rst).
+ECO_METAL_ARGS ?= --read-data-first --buffer-reach 200 --hop 75 --rescue-hops
 ECO_METAL_PICTURE ?= runs/speed_grade_eco_metal.png
 else ifeq ($(GRADE)$(LINE),1204096)
 PIX_PERIOD_NS := 8.333
@@ -67,7 +70,11 @@ SIGNOFF_CONFIG = signoff/kuduro_mcd_4096.toml
 FLOORPLAN_ARGS ?= --west-column bottom --nms-pair bottom --channel 80 --segment-channel 70 --corridor 110 \
     --min-spine 185
 WEST_GAP ?= 40
-CHANNEL_DENSITY ?= west_channel_1=60 centre_channel_1=60
+# Release 1.6's repair crowded the spine below the segment channel (104% of what detailed routing can fill). The
+# east corridor's top 200 um held to 50% leave no area over (runs/aborted_first_row.rst, section Global route), and
+# push u_pixin to 65.2% at global placement, which the floorplan check waives at that value.
+CHANNEL_DENSITY ?= west_channel_1=60 centre_channel_1=60 corridor_mouth=50
+FLOORPLAN_WAIVERS ?= region:u_pixin=0.653
 # outline fixed at the derivative's RTL freeze from its scan netlist (the specification's floorplan table)
 CORE_WIDTH ?= 2689.92
 CORE_HEIGHT ?= 1818.18
@@ -79,18 +86,29 @@ PIX_PERIOD_NS := 8.333
 LINKER_SRAM_OFFSET :=
 GATE_MACRO_SPLIT := 0
 PIN_SOURCE =
+# the block's pins as the chip places it (the integration notes' pin table), held from one layout to the next
+PIN_FILE = constraints/kuduro_mcd_pins.tcl
+# Release 1.6's repair crowded LINK's data pins in the segment channel (108% of what detailed routing can fill),
+# so the segment channel and the NMS channel are held to 60% over their length, as the grade's segment channel,
+# and the channels' spine ends to 55% (runs/aborted_first_row.rst, section Global route)
+MOUTH_DENSITY ?= 55
+CHANNEL_DENSITY ?= west_channel_1=60 east_channel_0=60 segment_channel=60 east_channel_1=60
 BUILD ?= build/kuduro_mcd
 GRADE_DESIGN =
 SIGNOFF_CONFIG = signoff/kuduro_mcd.toml
 # Release 1.6's repair of the record of frames aborted in their first row added 919 cells inside the outline fixed
-# at the RTL freeze, so the block's floorplan check reads these four items over its limits; they are waived at
-# their measured values, and any further growth fails
-FLOORPLAN_WAIVERS ?= utilization=0.572 region:u_stats=0.654 region:u_records=0.661 region:spine=0.659
+# at the RTL freeze, and the channels held below push the cells that they keep out into the units' regions, so the
+# block's floorplan check reads these five items over its limits; they are waived at their measured values, and
+# any further growth fails. The fresh global route of the final placement (make grt_check) judges the room.
+FLOORPLAN_WAIVERS ?= utilization=0.572 region:u_pixin=0.680 region:u_stats=0.693 region:u_records=0.695 \
+    region:spine=0.674
 ECO_DESIGN =
 ECO_METAL_DESIGN =
 # the multiplexer that holds LINK's new read-data register stands 83 um from the x1 read_d1 flop, whose wire to it
-# broke the slew limit (0.597 ns against 0.59), so loads from 75 um take a buffer
-ECO_METAL_ARGS ?= --hop 75
+# broke the slew limit (0.597 ns against 0.59), so loads from 75 um take a buffer. On the base laid out again with
+# the held channels an x1 base gate drove two new loads 105 um away over the limit (0.63 ns), with a strong buffer
+# 36 um from it, nearer the loads' mean than the gate: a hop that finds no buffer is rescued as on the grade.
+ECO_METAL_ARGS ?= --hop 75 --rescue-hops
 else
 $(error GRADE is 120 or 135)
 endif
@@ -186,9 +204,9 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	grep -E "^(area|wns|tns) " $(@D)/synth.log
 
 # floorplan, pins, grid and scan flops
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v $(PIN_SOURCE) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v $(PIN_SOURCE) $(PIN_FILE) FORCE
 	@$(STAMP) $@ $(BUILD)/synth/inputs.sha flow/floorplan.py flow/floorplan.tcl flow/read_design.tcl \
-	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl flow/pin_copy.py $(PIN_SOURCE) $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    flow/scan_swap.tcl flow/tracks.tcl flow/pdn.tcl flow/pin_copy.py $(PIN_SOURCE) $(PIN_FILE) $(FUNC_SDC) -- $(PIX_PERIOD_NS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) \
 	    $(WEST_GAP) $(MOUTH_LENGTH) $(MOUTH_DENSITY) $(CHANNEL_DENSITY) $(FLOORPLAN_ARGS) $(THREADS)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
@@ -199,7 +217,8 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	    --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	$(if $(PIN_SOURCE),python3 flow/pin_copy.py $(PIN_SOURCE) > $(@D)/pins.tcl)
-	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) PIN_COPY=$(if $(PIN_SOURCE),$(@D)/pins.tcl) \
+	$(if $(PIN_FILE),cp $(PIN_FILE) $(@D)/pins.tcl)
+	NETLIST=$(BUILD)/synth/synth.v PLAN=$(@D)/plan.tcl OUT_DIR=$(@D) PIN_COPY=$(if $(PIN_SOURCE)$(PIN_FILE),$(@D)/pins.tcl) \
 	    $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -30 $(@D)/floorplan.log; false)
 
 # global placement, scan chains, placement repair
@@ -379,6 +398,16 @@ check_floorplan: $(BUILD)/place/placed.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/placed.def --plan $(BUILD)/floorplan/plan.json \
 	    --global-def $(BUILD)/place/global.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(if $(FLOORPLAN_WAIVERS),--waive $(FLOORPLAN_WAIVERS))
+
+# the block's frozen pins, written again from a routed DEF of the block (PINS_DEF) with each pin where that DEF has it
+.PHONY: pins_frozen
+PINS_DEF ?= $(BUILD)/route/route.def
+pins_frozen:
+	test -f $(PINS_DEF)
+	{ echo "# Generated by flow/pin_copy.py (make pins_frozen) from the routed DEF of kuduro_mcd at release 1.6:"; \
+	  echo "# every signal pin of the block, held from one layout to the next."; \
+	  python3 flow/pin_copy.py $(PINS_DEF); } > constraints/kuduro_mcd_pins.tcl.new
+	mv constraints/kuduro_mcd_pins.tcl.new constraints/kuduro_mcd_pins.tcl
 
 # the check must fail on a layout with a rotated macro
 check_floorplan_case:

@@ -169,7 +169,9 @@ def main():
     parser.add_argument("--mouth-density", type=float, default=0.0,
                         help="largest cell density in percent at the channels' spine ends; 0 for the placer's own")
     parser.add_argument("--channel-density", action="append", default=[], metavar="ZONE=PERCENT",
-                        help="largest cell density in percent over a channel short of its spine end")
+                        help="largest cell density in percent over a channel short of its spine end, or, as "
+                             "segment_mouth, over the spine below the segment channel's west end, or, as "
+                             "corridor_mouth, over the top of the east corridor")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -615,6 +617,19 @@ def main():
                 partial.append(((zone[0], zone[1], round(zone[0] + args.mouth_length, 3), zone[3]), args.mouth_density))
     for entry in args.channel_density:
         name, density = entry.split("=")
+        if name == "segment_mouth":
+            # the spine below the segment channel's west end, where the channel's wires turn down into the spine
+            channel = zones["segment_channel"]
+            area = (spine[0], round(channel[1] - args.mouth_length, 3), round(channel[0] + args.mouth_length, 3),
+                    channel[1])
+            partial.append((area, float(density)))
+            continue
+        if name == "corridor_mouth":
+            # the top of the derivative's east corridor, where its wires turn into the segment channel
+            corridor = zones["east_corridor"]
+            area = (corridor[0], round(corridor[3] - args.mouth_length, 3), corridor[2], corridor[3])
+            partial.append((area, float(density)))
+            continue
         zone = zones[name]
         if name == "segment_channel":
             # The linker's channel opens onto the spine's corner, where the third west channel's wires turn too,
