@@ -532,12 +532,37 @@ unit:
 block_runs:
 	BENCH_BUILD=$(BUILD)/block_runs tools/run_bench.sh both tb/runs.txt
 
+# frame records' timing on each level's RTL, the bound following its line package (the specification, sections
+# Protocol errors and Derivative with 4,096-pixel lines)
+RECORD_TIMING_BUILD ?= build/record_timing
+# the RTL before the repair of the frame record of frames aborted in their first row
+RECORD_TIMING_FAULT ?= 12f6a04
+.PHONY: record_timing record_timing_4096 record_timing_fault
+
+record_timing:
+	tools/run_record_timing.sh design.json $(RECORD_TIMING_BUILD)/block
+
+record_timing_4096:
+	tools/run_record_timing.sh design_4096.json $(RECORD_TIMING_BUILD)/derivative
+
+# the RTL before the repair must fail on both levels: the block sends no frame record for such a frame, and the
+# derivative sends a burst's records out of order and repeated
+record_timing_fault:
+	rm -rf $(RECORD_TIMING_BUILD)/fault
+	mkdir -p $(RECORD_TIMING_BUILD)/fault/src
+	git archive $(RECORD_TIMING_FAULT) rtl design.json design_4096.json | tar -x -C $(RECORD_TIMING_BUILD)/fault/src
+	! tools/run_record_timing.sh $(RECORD_TIMING_BUILD)/fault/src/design.json $(RECORD_TIMING_BUILD)/fault/block
+	grep -q "^ERROR cycle [0-9]*: frame 1: no frame record within 10656 cycles" $(RECORD_TIMING_BUILD)/fault/block/record_timing.log
+	! tools/run_record_timing.sh $(RECORD_TIMING_BUILD)/fault/src/design_4096.json $(RECORD_TIMING_BUILD)/fault/derivative
+	grep -q "^ERROR cycle [0-9]*: frame 2: frame 6's record came first" $(RECORD_TIMING_BUILD)/fault/derivative/record_timing.log
+
 # what CI runs on every landing: sign-off's function checks, the flow to
 # global placement with its checks, equivalence and the early sign-off, the 135 MHz grade's early sign-off, and
 # the derivative's function checks and early sign-off
 ci:
 	python3 -m unittest tests.test_model tests.test_crack_ends
 	$(MAKE) unit BUILD=$(BUILD)
+	$(MAKE) record_timing record_timing_4096 record_timing_fault RECORD_TIMING_BUILD=$(BUILD)/record_timing
 	BENCH_BUILD=$(BUILD)/bench tools/run_bench.sh $(SIM_TOOL)
 	signoff run signoff/kuduro_mcd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) synth floorplan place BUILD=$(BUILD) THREADS=$(THREADS)
