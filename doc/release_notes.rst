@@ -14,10 +14,8 @@ own number, in frame order (the specification, sections Protocol errors and
 Records; the run record of frames aborted in their first row). The change is
 in the RTL that every level shares, so all seven levels are new layouts.
 Each level's whole sign-off with ``--record`` ran on a clean build of
-commit 3093cb6 (``runs/signoff.csv``; closure record, section Release 1.6
-run): the block, its two revisions and the derivative give SIGNOFF PASS;
-the grade and its two revisions give SIGNOFF OPEN on rows of
-``signoff/pending``.
+commit 9f2f06a (``runs/signoff.csv``; closure record, section Release 1.6
+run): all seven levels give SIGNOFF PASS, with no pending row.
 
 What changed
 ------------
@@ -32,15 +30,32 @@ What changed
   queue entry counts a run of frames aborted in their first row that follow
   its frame, whose frame records leave one per cycle. The line package's
   ``EMPTY_FRAME_RECORD`` is gone. RTL commit 54b55fa.
-- All seven levels are laid out again from synthesis by the release 1.5
-  flow and settings, and the four revisions made again by the ECO stages on
-  the new routed databases. The metal-only patch feeds a long hop's buffer
-  from a base buffer of the same signal where that stands nearer, gives a
-  hop with no strong buffer in reach the buffer of its net beside the
-  driver or a free x2 buffer, and, with ``--read-data-first``, no hop
-  buffer to a read-data hold multiplexer; on the block, loads from 75 um
-  take a buffer (the run record of frames aborted in their first row,
-  section Metal-only revisions).
+- All seven levels are laid out again from synthesis, and the four
+  revisions made again by the ECO stages on the new routed databases. More
+  of the floorplan is held at global placement, so that the fresh global
+  route of each level fits what detailed routing can fill: on the block the
+  segment and NMS channels at 60% and the channels' spine ends at 55%, on
+  the grade the spine below the segment channel's west end at 60%, and on
+  the derivative the east corridor's top 200 um at 50% (the specification,
+  section Floorplan, and the run record of frames aborted in their first
+  row, section Global route).
+- Most pins on the south edge (register port, clocks, resets and scan) and
+  some ``rec_data`` and ``mask_`` pins on the east edge are not where
+  release 1.5 had them, since the pin placer's choice follows the netlist,
+  which the repair changed. The integration notes' pin table gives the
+  places of this release, and the grade's pins are the block's as before. From this release on
+  the block's pins are read from ``constraints/kuduro_mcd_pins.tcl``, so
+  that they stay where they are from one layout to the next.
+- The metal-only patch feeds a long hop's buffer from a base buffer of the
+  same signal where that stands nearer, gives a hop with no strong buffer
+  in reach the buffer of its net beside the driver or a free x2 buffer,
+  and, with ``--read-data-first``, no hop buffer to a read-data hold
+  multiplexer. Loads from 75 um take a buffer on the block too. A hop that
+  still finds none is rescued (``--rescue-hops``) by a strong buffer beside
+  its driver, by a far buffer fed from a strong base copy, by moving its
+  spare driver, or by a pair of free inverters, and a base copy's new loads
+  count towards its fanout (the run record, section Metal-only revisions of
+  the second layouts).
 - ``gaps`` holds frames aborted in their first row between two good frames,
   ten queued behind a readout of 81 labels, bursts 1, 2, 3, 5, 9 and 17
   cycles apart, one burst from an idle block with nothing queued, and one
@@ -66,48 +81,44 @@ What changed
 Figures
 -------
 
-Each level's whole sign-off with ``--record`` at commit 3093cb6.
+Each level's whole sign-off with ``--record`` at commit 9f2f06a.
 
 =====================================  ========  ========  ========  ========  ========  ========  ========
 Figure                                 block     ECO       metal     grade     grade     grade     deriv.
                                                            only                ECO       metal     ative
                                                                                          only
 =====================================  ========  ========  ========  ========  ========  ========  ========
-Verdict                                PASS      PASS      PASS      OPEN      OPEN      OPEN      PASS
+Verdict                                PASS      PASS      PASS      PASS      PASS      PASS      PASS
 clk_pix period (ns)                    8.333     8.333     8.333     7.407     7.407     7.407     8.333
-Power (mW)                             72.02     72.12     72.12     80.81     80.92     80.93     81.58
+Power (mW)                             71.85     71.95     71.95     79.68     79.80     79.81     81.16
 Power goal (mW)                        72.5      72.5      72.5      81.5      81.5      81.5      84.0
-Setup slack (ns)                       0.636     0.639     0.433     0.174     0.175     0.114     0.329
-Hold slack (ns)                        0.105     0.105     0.105     0.106     0.106     0.106     0.124
+Setup slack (ns)                       0.747     0.746     0.233     0.235     0.160     0.066     0.343
+Hold slack (ns)                        0.119     0.118     0.119     0.125     0.125     0.125     0.103
 Cells, synthesized                     35,150    35,146    35,146    35,137    35,141    35,141    36,159
-Cell area (mm2)                        1.054     1.055     1.054     1.056     1.057     1.056     1.119
-IR drop                                0.17%     0.17%     0.17%     0.17%     0.17%     0.17%     2.09%
+Cell area (mm2)                        1.049     1.050     1.049     1.056     1.057     1.056     1.119
+IR drop                                0.17%     0.17%     0.17%     0.16%     0.16%     0.16%     1.96%
+Global route, tightest area            100%      99%       --        97%       96%       --        100%
 =====================================  ========  ========  ========  ========  ========  ========  ========
 
 Still open
 ----------
 
-- The grade and its two revisions: sign-off's extraction leaves out one
-  Metal2 segment of the spare tie net ``spare_grid8_8_low``, which the
-  router's extraction and ``make opens`` find joined (a fault of the sign-off
-  command, on the pending list with a reason that starts with ``tool:``).
-- The grade's metal-only revision: four slew pins of one spare gate pair in
-  the register file's corner, up to 0.78 ns against 0.59 ns, with no free
-  spare buffer in reach (pending).
-- The block's floorplan check reads its starting utilization at 57.1% and
-  three regions at 65.3 to 66.0% at global placement, over its limits of
-  56.5% and 65%, inside the outline fixed at the RTL freeze; CI waives these
-  four items at their measured values.
-- The fresh global route of each base and all-layer revision reaches 104 to
-  110% of what detailed routing can fill in one area (``make grt_check``),
-  and three clock pins
-  of the block and its revisions read 0.256 ns against 0.25 ns in the flow's
-  report. Detailed routing is clean, and sign-off's routing, electrical and
-  clock checks pass.
+- The floorplan checks: the block's starting utilization is 57.1% against
+  56.5% inside the outline fixed at the RTL freeze, and at global placement
+  its regions u_pixin, u_stats, u_records and the spine read 67.3 to 69.4%,
+  and the derivative's u_pixin 65.2%, against 65%, since the held channels
+  push cells into them. CI waives these items at their measured values, and
+  the fresh global route of the final placement, which passes on every
+  level, judges the room.
 - The derivative's starting utilization is 55.1%, not 56%.
-- Not run: the kit's extra DRC rules on the release 1.6 layouts, density and
-  fill, DRC and LVS inside the SRAMs, a second change on a base with the
-  known change applied. No LINK_TWO_BIN revision of the derivative is made.
+- The derivative's pins are placed by the pin placer and are not held: on
+  the second layouts the south row starts at 860 um (was 861) and the east
+  row spans 875 to 1,189 um (was 883 to 1,191).
+- Not run: the kit's extra DRC rules on the release 1.6 layouts other than
+  the block's, which passed with 0 markers in 272 rule categories (closure
+  record, section Release 1.6 run), density and fill, DRC and LVS inside
+  the SRAMs, a second change on a base with the known change applied. No
+  LINK_TWO_BIN revision of the derivative is made.
 - The listed misses and known weaknesses below.
 
 Release 1.5
@@ -682,13 +693,23 @@ Known weaknesses
   stall of 85 or 86 cycles. A change to the readout's pace can move that
   window, and the mutant check will then report the mutant again.
 - The testbench compares the frame records' order and contents, not the
-  cycle in which they leave. The bound on the frame record of a frame
-  aborted in its first row (the specification, section Protocol errors) was
-  seen met only by a directed bench outside the tree (10,591 and 20,831
-  cycles against 10,656 and 20,896).
+  cycle in which they leave. The frame records' timing bench (``make
+  record_timing``) checks the bound on the frame record of a frame aborted
+  in its first row (the specification, section Protocol errors) on its own
+  cases only: a frame after a good frame, a burst 2 cycles apart and one
+  alone at the end, with the link free (65 cycles to spare on the block and
+  on the derivative).
 - The testbench stops 1,000 cycles after the last expected record, so an
   extra record later than that, such as a repeated frame record five line
-  periods on, would not be seen.
+  periods on, would not be seen in its runs. The timing bench watches six
+  line periods after its own last record.
+- On two layouts that were replaced (the grade's first layout of this
+  release, at commit 3093cb6, and a derivative layout with the corridor's
+  top at 45%),
+  sign-off's extraction left one pin of a spare tie net on a node of its
+  own, where the router's extraction and ``make opens`` join every net.
+  The released layouts are not affected, but the fault of the sign-off
+  command can return on any new layout.
 - The model predicts no record losses. The ``ends`` run's generator sets its
   two dropped tile records itself, from a stall whose outcome rests on the
   record FIFO's own rules: 16 beats besides the link's output register, and

@@ -656,11 +656,14 @@ the macros only Metal5 is free for signals, so north-south traffic uses the
 spine or the west corridor.
 
 Every wire between a channel's pins and the spine passes the channel's spine
-end. The last 200 um of each channel at that end are held to 60% of the
+end. The last 200 um of each channel at that end are held to 55% of the
 placer's density by partial placement blockages. The two middle channels,
-between LB2 and LB3 and between LB6 and LB7, are held so over their whole
-length, since the spine's logic and the linker's readout otherwise spill
-into them and add half again to the wires that pass their ends. These blockages act at
+between LB2 and LB3 and between LB6 and LB7, are held to 60% over their
+whole length, since the spine's logic and the linker's readout otherwise
+spill into them and add half again to the wires that pass their ends. So
+are the segment channel, with the spine's corner at its west end, and the
+NMS channel between NMS0 and NMS1, where the linker's logic crowded LINK's
+data pins once release 1.6's repair had added 919 cells. These blockages act at
 global placement only and are removed before legalisation, which would take
 them for keep-outs. The first 20 um of the spine in front of each channel
 take no cells at global placement (soft blockages), and the placer swells
@@ -675,7 +678,16 @@ the corridor and the held channel ends and middle channels, the global route
 of release 1.1 has no area above what detailed routing can fill (the
 tightest, in the corridor beside LB3, at 100%) and 327 tracks of overflow
 into the routing reserve, against 4,390. The figures of each floorplan
-tried are in the run record of the channels.
+tried are in the run record of the channels. With release 1.6's 919 cells
+more and the held areas above, the fresh global route of the final
+placement reaches 100% at the tightest, with no area over.
+
+The pins are those of the integration notes' pin table, held from one
+layout to the next: the floorplan places each signal pin where
+``constraints/kuduro_mcd_pins.tcl`` puts it, a file that ``make
+pins_frozen`` writes from a routed DEF of the block. The pin placer's own
+choice follows the netlist and the held areas, and moved 96 pins when the
+segment and NMS channels were held.
 
 Tied pins share tie cells. Repair gives each tied pin a tie cell of its own
 (about 4,000, most on the SRAMs' test and mask pins and on the reset pins of
@@ -743,7 +755,7 @@ Grid            43     2 INV, 2 NAND2, 2 NOR2, 1 AOI22, 1 AOI21, 1 OAI21,
 =============== ====== =========================================================
 
 In all, 1,533 spare gates and 69 spare flops take 22,172 um2, 2.1% of the
-placed standard-cell area (1.054 mm2), and 25,402 um2 (2.4%) with the tie cells that hold
+placed standard-cell area (1.049 mm2), and 25,402 um2 (2.4%) with the tie cells that hold
 their inputs. The spare gates are sg13g2_inv_2,
 sg13g2_buf_2, sg13g2_buf_4, the x2 cells named above and the x1 cells of
 the other functions. Each group's cells stand together in rows about 16 um
@@ -855,6 +867,16 @@ it over eight gives all of them to buffers, and if it still drives more than
 eight it hands as many of its base logic loads as the limit needs, the
 nearest first, to its first buffer, so that the kit's fanout limit holds. A register's,
 a clock gate's or an SRAM's pin is never handed over.
+
+A hop that finds no buffer so is rescued. A strong buffer within 37.5 um of
+its driver takes it wherever its loads lie, and a strong buffer in reach
+nearer the loads takes it when a strong base copy of the signal beside the
+driver has room to feed that buffer. A spare gate that drives such a hop
+moves to the free spare of its kind, or of twice its drive, that gives the
+least longest wire weighted by drive, and a hop that is still long takes a
+pair of free x2 inverters, one within 75 um of each end. A base buffer that
+copies a driver's signal takes the change's loads only within the fanout
+limit, its new loads counted.
 
 The change's nets are then routed on Metal1 to Metal4 alone. A net whose pins
 have not changed keeps its wire. A net that only gains pins keeps its wire and
@@ -989,8 +1011,8 @@ sink in the strip between NMS1 and the south edge only round the SRAM's west
 end. After repair on the global routes, a clock pin still over the 0.25 ns
 limit behind a sg13g2_buf_16 gets a sg13g2_buf_16 repeater beside the SRAM,
 at the point that splits the shortest path round it most evenly. This step
-acts only where such a pin exists. In release 1.6 it adds four repeaters on
-the 120 MHz block and none on the grade.
+acts only where such a pin exists. In release 1.6 it adds three repeaters on
+the 120 MHz block, two on the derivative and none on the grade.
 
 Pins and floorplan
 ------------------
@@ -1003,22 +1025,24 @@ the third west channel's wires also turn (595 tracks over the router's
 reserve, 103% of what detailed routing can fill at the tightest). The
 segment channel is therefore held to 60% cell density over its whole length,
 with the spine's corner at its mouth, which left 98% at the tightest in
-release 1.3. The release 1.6 layout's global route reaches 106% at the
-tightest, in the spine at (1,037, 1,138) um, with 54 tracks over the
-reserve.
+release 1.3. Release 1.6's repair then crowded the spine just below the
+channel's west end, where the linker's wires turn down into the spine
+(106% at the tightest). That stretch of the spine, 200 um down from the
+channel and up to 200 um east of the channel's end, is held to 60% as well,
+which leaves 97% at the tightest and 17 tracks over the reserve.
 
 Power and IR drop
 -----------------
 
 Leakage is 0.02 mW, so power follows the clock. The released 120 MHz layout
-drew 72.02 mW on the workload, which gives 81.03 mW at 135 MHz for the same
+draws 71.85 mW on the workload, which gives 80.83 mW at 135 MHz for the same
 netlist. The grade's netlist is its own (synthesis and repair at 7.407 ns),
 the linker branch adds ten buffers (six of them its delay line), and the
-clock gates have 178 copies against the 120 MHz block's 108.
-Sign-off measures the grade at 80.81 mW on the workload run at 7.407 ns,
-against 81.5 mW. The 120 MHz block's drop of 0.17% (2.07 mV) at 72.0 mW
-scales to 0.19% at 81.0 mW, against the 3% limit; sign-off gives the
-grade 0.17%.
+clock gates have 185 copies against the 120 MHz block's 99.
+Sign-off measures the grade at 79.68 mW on the workload run at 7.407 ns,
+against 81.5 mW. The 120 MHz block's drop of 0.17% (2.0 mV) at 71.9 mW
+scales to 0.19% at 80.8 mW, against the 3% limit; sign-off gives the
+grade 0.16%.
 
 Spare cells
 -----------
@@ -1042,7 +1066,7 @@ existing clock leaves and scan chains. The change goals are those of the
 metal-only form no cell added, removed, moved or resized, with only Via1 to
 Via3 and Metal2 to Metal4 changed. Both are judged against the grade's
 limits, with power on the two-bin workload at 7.407 ns against 81.5 mW
-(0.69 mW is left on the grade).
+(1.82 mW is left on the grade).
 
 The change reaches the linker's SRAM reads through LINK's data bits 13,
 27, 41 and 55 (the strong flags of the row above), which the base's
@@ -1106,20 +1130,16 @@ spares before every other register and gate of the change, so that LINK's
 spare groups serve them, and LINK's outputs drive their wires to the MUX2
 without a hop buffer. Loads that lie more than 75 um from the spare or base
 gate that drives them take a strong spare buffer up to 200 um from that
-gate (75 and 150 um on the 120 MHz block). The change uses 214 spares (206
-gates, 88 of them hop buffers and 14 repeaters, and 8 flops), and routes
-412 nets again. The reasons and the runs that set these values are in the
+gate (75 and 150 um on the 120 MHz block). The change uses 230 spares (222
+gates, 99 of them hop buffers, 13 repeaters and three inverter pairs, and
+8 flops), and routes 437 nets again. The reasons and the runs that set these values are in the
 grade's ECO run record.
 
 Both revisions are judged by sign-off against the grade's limits. The
-all-layer form adds 136 cells, removes 64 and moves 2, and draws 80.92 mW
-on the two-bin workload. The metal-only form draws 80.93 mW, and the
+all-layer form adds 139 cells, removes 69 and moves 2, and draws 79.80 mW
+on the two-bin workload. The metal-only form draws 79.81 mW, and the
 grade's masks change on Via1 to Via3 and Metal2 to Metal4 alone. Sign-off
-gives the grade and both revisions SIGNOFF OPEN, because their parasitics
-row is pending. Sign-off's extraction leaves part of one spare tie net
-(``spare_grid8_8_low``) out, which the router's extraction joins. The
-metal-only form is also open on four slew pins over the 0.59 ns limit
-(0.78 ns at worst), where no free spare buffer is left within reach.
+gives the grade and both revisions SIGNOFF PASS.
 
 Derivative with 4,096-pixel lines
 =================================
@@ -1258,10 +1278,9 @@ since their data leave the register tree after the SRAM's clock edge. The
 line buffers and NMS rows keep the block's early SRAM branch (section Clock
 tree), whose trunk reaches the channel of every facing pair. On the routed
 layout the linker branch clocks LINK, SEG0 and SEG1 0.60 ns ahead of the
-registers' mean at the slow corner, and sign-off times LINK's read at
-0.415 ns of slack. The derivative's worst setup path, at 0.329 ns, is the
-linker's redirect from ``u_linker.s3_up_label[6]`` into
-``u_linker.s4_redirect[5]``.
+registers' mean at the slow corner, and sign-off times LINK's read into
+``u_linker.u_link.rdata_q[45]`` at 0.343 ns of slack, the derivative's worst
+setup path.
 
 Floorplan
 ---------
@@ -1328,7 +1347,12 @@ and NMS0 through the east corridor. Over the macros only Metal5 is free for
 signals, as in the block, and the pins keep the block's edges and order.
 The channels' bodies between LB2 and LB3 and between LB6 and LB7 are held to
 60% cell density at global placement, as in the block, and so are the
-200 um at each channel's spine end.
+200 um at each channel's spine end. The east corridor's top 200 um, where
+its wires turn into the segment channel, are held to 50%: with release
+1.6's repair the fresh global route otherwise reached 104% of what detailed
+routing can fill in the spine below the segment channel, and holding that
+stretch of the spine moved the crowd to the corridor's top. The tightest
+area is then at 100%, with none over.
 
 Power
 -----
@@ -1339,9 +1363,9 @@ access energy (reads 1.33 and writes 1.39 times the 512x64's), 2.4 mW for
 the clock tree and wiring over a core about 1.4 times larger, and 0.6 mW for
 the doubled tile counters. The line rate halves at the same pixel rate, so
 the per-pixel work of the window, Hessian, NMS and linker is unchanged.
-Sign-off measures 81.58 mW on the workload: 29.52 mW in the SRAMs (8.24 mW
-more than the block's 21.28 mW in release 1.0's table), 13.37 mW in the
-clock tree's buffers and 31.45 mW in free-clocked flops.
+Sign-off measures 81.16 mW on the workload: 29.52 mW in the SRAMs (8.24 mW
+more than the block's 21.28 mW in release 1.0's table), 12.81 mW in the
+clock tree's buffers and 29.89 mW in free-clocked flops.
 
 Spare cells
 -----------

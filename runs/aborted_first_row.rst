@@ -124,10 +124,12 @@ buffer between its hold multiplexer and its flop and missed setup by
 The grade's metal-only revision keeps four pins over the limit: the spare
 NAND2 pair ``spare_grid36_2`` and ``spare_grid36_3`` drive the NOR2
 ``spare_regs_pix_18`` 240 um away, in the register file's corner, where
-every spare buffer within reach is taken. The pins are on the pending list.
+every spare buffer within reach is taken. The pins were on the pending list
+of commit 3093cb6; section Metal-only revisions of the second layouts gives
+the repair.
 
-Layouts
-=======
+First layouts
+=============
 
 The seven levels were laid out again from synthesis by the flow and
 settings of release 1.5, and the revisions made by the ECO stages (with the
@@ -202,3 +204,173 @@ Liberty views within 0.01 ns of flat routed timing, and the metal-only
 revisions' masks (Metal2 to Metal4 and Via1 to Via3 changed). The stricter
 antenna deck found 0 markers in 31 rule categories on each of the seven
 GDS. The kit's extra DRC rules were not run on these layouts.
+
+Global route
+============
+
+The fresh global route of the first layouts' final placement was over what
+detailed routing can fill on the block, the grade, the derivative and both
+ECO revisions. Each setting below was judged at global route alone (``make
+grt_check`` on the placement before detailed routing, and the flow's setup
+slack at the slow corner at global route), from the synthesized netlists of
+commit 3093cb6. The held areas act at global placement only, as partial
+placement blockages (the specification, section Floorplan).
+
+==========  ================================================  =========  ========  ================  ==========
+Run         Held areas                                        Tightest   Tracks    Tightest area     Setup (ns)
+                                                                         into the  (um)
+                                                                         reserve
+==========  ================================================  =========  ========  ================  ==========
+block       first layout: two middle channels 60%, spine      108%       1,730     (1,670, 1,267)    0.548
+            ends 60%
+block a     and the segment and NMS channels 60%, spine       90%        975       (1,627, 763)      0.693
+            ends 55%, pins placed by the floorplan
+block b     as a, with the first layout's pins                100%       731       (907, 1,282)      0.769
+grade       first layout: as the block's, and the segment     106%       54        (1,037, 1,138)    0.149
+            channel 60%
+grade a     as block a                                        103%       136       (1,037, 1,138)    0.005
+grade b     first layout's, and the spine below the segment   97%        17        (1,469, 259)      0.194
+            channel's west end 60%
+derivative  first layout: the middle channels of the west     104%       477       (936, 1,469)      0.399
+            and centre columns 60%, spine ends 60%
+deriv. a    and the segment channel 60%, spine ends 55%       110%       1,308     (979, 1,498)      0.395
+deriv. b    and the spine below the segment channel 60%       110%       1,318     (1,886, 1,526)    0.410
+deriv. c    and the spine below the segment channel 65%       107%       752       (1,886, 1,512)    0.311
+deriv. d    as b, and the east corridor's top 200 um 50%      101%       787       (1,656, 1,555)    0.419
+deriv. e    first layout's, and the east corridor's top 50%   100%       485       (893, 1,512)      0.360
+deriv. f    first layout's, and the east corridor's top 55%   104%       1,203     (936, 1,512)      0.308
+deriv. g    first layout's, and the east corridor's top 45%   100%       1,037     (1,627, 1,584)    0.182
+==========  ================================================  =========  ========  ================  ==========
+
+On the block the first layout's crowd sat at LINK's data pins in the
+segment channel. Holding that channel, as the grade does, moved it to the
+NMS channel and then to the west column's top channel mouth (section First
+layouts); holding both channels and the spine ends at 55% left none over.
+Block a's floorplan placed the pins with the placer's pin step, which gave
+different places for 96 of the 163 signal pins once the held areas changed: the block's pins
+are now read from ``constraints/kuduro_mcd_pins.tcl`` (written by ``make
+pins_frozen`` from the first layout's routed DEF), and block b is block a
+with them. On the grade the crowd sat in the spine just below the segment
+channel's west end, where the linker's wires turn down into the spine; the
+new zone ``segment_mouth`` holds the spine there, from its west edge to
+200 um east of the channel's end and 200 um down. On the derivative,
+holding that stretch of the spine moved the crowd to the top of the east
+corridor, where the corridor's wires turn into the segment channel; the
+new zone ``corridor_mouth`` holds the corridor's top 200 um. Runs e and g
+leave no area over. Run g kept the floorplan check within its limits, but
+on its routed layout sign-off's extraction left the pin
+``spare_loop2_55/A`` of the spare tie net ``spare_loop2_45_low`` on a node
+of its own, while the router's extraction joined all nine pins and ``make
+opens`` found all 51,529 nets joined: the fault of sign-off's extraction
+recorded in section First layouts. Run e routed with setup 0.352 ns in the
+flow's report (run g 0.250 ns), sign-off's extraction gave it every net
+whole, and the floorplan check reads its u_pixin region at 65.2%, 0.2
+points over the limit, which is waived at that value.
+
+The held areas push the cells that they keep out into the units' regions.
+The block's floorplan check reads u_pixin at 67.9%, u_stats 69.2%,
+u_records 69.4% and the spine 67.3% at global placement (was 63.8 to
+66.0%), with the starting utilization unchanged at 57.1%; these five items
+are waived at their measured values. The grade's check, which neither CI
+nor ``make signoff`` runs, reads 57.2% at the start and u_pixin 67.3%,
+u_stats 68.6%, u_records 69.0% and the spine 65.6%.
+
+On the routed block b, grade b and derivative e the flow's report reads no
+clock pin over 0.25 ns (the first block had three at 0.256 ns), and
+detailed routing is clean. The ECO revisions made on block b and grade b
+reach 99% and 96% in their fresh global route (first layouts 110% and
+106%).
+
+Metal-only revisions of the second layouts
+==========================================
+
+The patch script gained ``--rescue-hops`` (the Makefile gives it to both
+metal-only revisions): a hop that finds no strong buffer, copy or x2 buffer
+in reach
+
+- takes a free strong buffer within half of ``--hop`` of its driver,
+  wherever its loads lie, or a free strong buffer within reach fed from a
+  strong base copy of the signal beside the driver;
+- if its driver is a spare gate, moves that gate to the free spare of its
+  kind, or of twice its drive, that gives the least longest wire weighted
+  by drive (length over the driver's x-number);
+- if still longer than ``--hop``, takes a pair of free x2 inverters, one
+  within ``--hop`` of each end.
+
+A base copy's new loads now count towards its fanout. Each attempt was
+judged by sign-off's frozen, equivalence, slack, electrical and routing
+checks:
+
+========  ====================================================  ==========  =====================
+Attempt   Base and patch                                        Setup (ns)  Electrical
+========  ====================================================  ==========  =====================
+grade 5   first layout, rescue by moves and pairs               0.115       no pin over
+block 7   block b, committed script of the first layouts        0.236       slew: 5 pins, 0.631 ns
+block 8   block b, buffer beside the driver (committed)         0.233       pass
+grade 6   grade b, as block 8                                   0.069       fanout: 9 on one copy
+grade 7   grade b, copies' new loads counted, far buffer fed     0.066       pass
+          from a strong copy (committed)
+========  ====================================================  ==========  =====================
+
+Grade 5's electrical check found no pin over and failed only on the stale
+pending row of the four slew pins, which was then removed.
+
+On the first grade layout the NAND2 that drove the NOR2 340 um away moved
+to an x2 spare beside that NOR2, and the other NAND2's wire took an
+inverter pair 9 and 20 um from its ends. On block b the x1 base gate
+``_50397_`` drove two new loads 105 um away over the limit, with a strong
+buffer 36 um from it that stood nearer the loads' mean; that buffer now
+takes them. On grade b the base copy ``load_slew51992`` of LINK's
+``read_d1`` had fed one hop buffer and then took the two new read-data
+multiplexers' selects, for nine loads; they now take a strong buffer fed
+from that copy.
+
+Second layouts
+==============
+
+The seven levels were laid out again with the held areas of section Global
+route (block b, grade b, derivative e) and the block's pins held, and the
+revisions made on them with ``--rescue-hops``. ``make signoff_level_*`` with
+``SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 9f2f06a, beside
+the locked limits, three levels at a time on four cores each (the closure
+record, section Release 1.6 run). Each routed DEF equals the one judged in
+the runs above.
+
+========================  ========  ========  ========  ========  =============
+Level                     Setup     Hold      Power     IR drop   Verdict
+                          (ns)      (ns)      (mW)
+========================  ========  ========  ========  ========  =============
+kuduro_mcd                0.747     0.119     71.85     0.17%     PASS
+kuduro_mcd_eco            0.746     0.118     71.95     0.17%     PASS
+kuduro_mcd_eco_metal      0.233     0.119     71.95     0.17%     PASS
+kuduro_mcd_135            0.235     0.125     79.68     0.16%     PASS
+kuduro_mcd_135_eco        0.160     0.125     79.80     0.16%     PASS
+kuduro_mcd_135_eco_metal  0.066     0.125     79.81     0.16%     PASS
+kuduro_mcd_4096           0.343     0.103     81.16     1.96%     PASS
+========================  ========  ========  ========  ========  =============
+
+Against the first layouts, setup rose on the block (0.636 to 0.747 ns), the
+grade (0.174 to 0.235 ns) and the derivative (0.329 to 0.343 ns), and fell
+on the metal-only revisions (0.433 to 0.233 ns on the block, 0.114 to 0.066
+ns on the grade), whose new paths take the spares that the new placement
+left in reach. The registers' clock latency at the slow corner fell from
+2.57 to 2.26 ns on the block and from 2.37 to 2.00 ns on the grade, and
+power fell by 0.17 mW on the block, 1.13 mW on the grade and 0.42 mW on the
+derivative. The derivative's hold slack fell from 0.124 to 0.103 ns.
+
+Sign-off's parasitics check passed on every level, so its row left the
+pending list, which is empty. The fault of sign-off's extraction is still
+in the command: on the first grade layout it failed again in this session's
+run of the check alone (signoff 1.6d), and on derivative run g it took
+another spare tie net apart.
+
+Every project check passed on each level: the fresh global route (block
+100%, ECO 99%, grade 97%, grade ECO 96%, derivative 100%, none over), no
+clock pin over 0.25 ns (worst 0.170, 0.172, 0.170, 0.183, 0.183, 0.183 and
+0.196 ns), the scan shift (5,900 cycles on the block, grade and both
+metal-only revisions, 5,920 and 5,916 on the ECO revisions, 6,424 on the
+derivative), the four-state reset runs, equivalence, the Liberty views
+within 0.01 ns of flat routed timing, and the metal-only revisions' masks
+(Metal2 to Metal4 and Via1 to Via3 changed). The ECO revisions add 125 and
+139 cells and remove 58 and 69; the metal-only revisions use 214 and 230
+spares and route 408 and 437 nets again.

@@ -743,8 +743,8 @@ mutants that survived, which changes no recorded figure (the derivative's
 run record, section Sign-off).
 
 
-Release 1.6 run
-===============
+Release 1.6 first layouts
+=========================
 
 Release 1.6 changes the RTL that every level shares (the record of frames
 aborted in their first row), so all seven layouts are new. Commit 3093cb6
@@ -785,3 +785,45 @@ of the block and its revisions read 0.256 ns in the flow's report, against
 0.25 ns. The stricter antenna deck, which ``make signoff`` does not run,
 found 0 markers on each of the seven GDS of the run. The kit's extra DRC
 rules were not run on the release 1.6 layouts.
+
+Release 1.6 run
+===============
+
+The first layouts of release 1.6 left the fresh global route over what
+detailed routing can fill and the grade's levels open (section Release 1.6
+first layouts). The layouts of commit 9f2f06a hold more of each floorplan
+at global placement and keep the block's pins, and both metal-only
+revisions rescue the hops that find no buffer (the run record of frames
+aborted in their first row, sections Global route and Metal-only revisions
+of the second layouts). Commit 9f2f06a was cloned into a folder beside the
+locked limits, where ``make signoff`` rebuilt the seven levels to GDS. Its
+sign-off runs had been given ``--release --record`` together, which
+sign-off refuses (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so the seven level rules were run
+again on the same builds with ``SIGNOFF_FLAGS=--record``, three at a time on
+four cores each, in 68 minutes. The metal-only revision of the block was
+killed for memory in that run, beside two runs of the kit's extra DRC
+rules, and ran again alone::
+
+   SIGNOFF PASS kuduro_mcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_135: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_135_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_135_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kuduro_mcd_4096: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock check passed on each level, and the pending list was empty. The
+figures are in ``runs/signoff.csv`` and in the run record's section Second
+layouts. Every project check of the seven levels passed, the fresh global
+route and the clock figures included.
+
+
+The kit's extra DRC rules ran on the block's GDS of this run through
+``signoff/drc_extra_rules.toml`` (``--only drc``, two cores), beside the
+sign-off runs, and found 0 markers in 272 rule categories::
+
+   PASS  drc          3 of 3 items passed, 5597 s
+
+A run of the grade's GDS started beside it was stopped after 38 minutes to
+leave memory for the sign-off runs.

@@ -183,6 +183,20 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
      metal-only           --record
 107  3093cb6 derivative   sign-off,        0.329     0         0.124     477       0       4.324      aborted_first_row
                           --record
+108  9f2f06a block        sign-off,        0.747     0         0.119     731       0       3.001      aborted_first_row
+                          --record
+109  9f2f06a ECO          sign-off,        0.746     0         0.118     694       0       3.002      aborted_first_row
+                          --record
+110  9f2f06a metal-only   sign-off,        0.233     0         0.119     --        0       3.001      aborted_first_row
+                          --record
+111  9f2f06a grade        sign-off,        0.235     0         0.125     17        0       3.008      aborted_first_row
+                          --record
+112  9f2f06a grade ECO    sign-off,        0.160     0         0.125     65        0       3.009      aborted_first_row
+                          --record
+113  9f2f06a grade        sign-off,        0.066     0         0.125     --        0       3.008      aborted_first_row
+     metal-only           --record
+114  9f2f06a derivative   sign-off,        0.343     0         0.103     485       0       4.324      aborted_first_row
+                          --record
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -299,3 +313,9 @@ fresh global route's tracks into the router's reserve (``make grt_check`` and
 ``make eco_grt_check``), which reach over what detailed routing can fill at
 the tightest area of each base; rows 104 to 106 are SIGNOFF OPEN on the
 pending rows.
+
+Rows 108 to 114 are the second layouts of release 1.6, with more of each
+floorplan held at global placement, and their sign-off runs with
+``--record`` in a clean clone of commit 9f2f06a (the closure record,
+section Release 1.6 run). All seven pass, and each fresh global route is
+within what detailed routing can fill.

@@ -29,23 +29,18 @@ frame record for every accepted frame, with the abort flag and the frame's
 own number, in frame order, however close together such frames come (the
 specification, sections Protocol errors and Records). The change is in the
 RTL that every level shares, so the seven levels are laid out again from
-synthesis by the flow of release 1.5, and the four revisions are made again
-by the ECO stages on the new routed databases. In the whole sign-off of
-each level with `--record` (commit 3093cb6, `runs/closure.rst`, section
-Release 1.6 run), the block, its two revisions and the derivative give
-SIGNOFF PASS. The grade and its two revisions give SIGNOFF OPEN on rows of
-`signoff/pending`: sign-off's extraction leaves out one Metal2 segment of a
-spare tie net that the router's extraction and `make opens` find joined, a
-fault of the sign-off command, and the grade's metal-only revision has four
-slew pins over the limit. Two of the project's own targets are unmet on the
-new layouts: the fresh global route of each base and all-layer revision reaches 104 to 110% of
-what detailed routing can fill in one small area, although detailed routing
-is clean, and three clock pins of the block read 0.256 ns against 0.25 ns in
-the flow's report.
+synthesis, and the four revisions are made again by the ECO stages on the
+new routed databases. More of each floorplan is held at global placement,
+so that the fresh global route of every level fits what detailed routing
+can fill, and the block's pins are read from a file that keeps them where
+they are. In the whole sign-off of each level with `--record` (commit
+9f2f06a, `runs/closure.rst`, section Release 1.6 run), all seven levels
+give SIGNOFF PASS, with no pending row, and every project check passes.
 
 Closed in 1.6: the frame record of a frame aborted in its first row on
 every level, with runs that fail on the RTL before the repair (`gaps` on the
-block, `wide_losses` on the derivative); the `ends` run checked in full,
+block, `wide_losses` on the derivative) and a bench that times these records
+against their bound (`make record_timing`); the `ends` run checked in full,
 with one lost merge and two dropped tile records in its frame records and
 the loss counters read through the register port; the register file's unit
 bench in CI; and the behaviour at the ports that the specification and the
@@ -58,22 +53,19 @@ Open, and where each is recorded:
 | Item | State | Record |
 |---|---|---|
 | Linker loop, plain miters | the three plain sequential proofs of fa8604c and 2c0e39a stay undecided; the same changes are proved with the relations | `runs/linker_loop.rst`, section Proofs |
-| Grade's parasitics (`kuduro_mcd_135` and its revisions) | tool: sign-off's extraction leaves out the Metal2 segment from the spare tie net `spare_grid8_8_low` to `spare_grid8_15/D`, which the router's extraction of the same DEF joins; `make opens` stands in and finds all 50,237 nets joined | `signoff/pending`; `runs/closure.rst`, section Release 1.6 run |
-| Grade's metal-only revision, slew | four pins of one spare gate pair in the register file's corner over the 0.59 ns limit, 0.78 ns at worst: no free spare buffer is left within reach of their 240 um wire | `signoff/pending`; `runs/aborted_first_row.rst`, section Metal-only revisions |
-| Fresh global route of the final placement | over what detailed routing can fill in one area of 28.8 um square: block 108% and its ECO revision 110% at LINK's data pins in the segment channel, grade 106% and its ECO revision 106% in the spine, derivative 104%; detailed routing is clean on every level and sign-off's routing check passes. Holding the block's segment channel to 60% at placement, as on the grade, gave 101% there (a run outside the record) | `runs/aborted_first_row.rst`, section Layouts |
-| Block's floorplan check | starting utilization 57.1% against 56.5% inside the outline fixed at the RTL freeze, and the regions u_stats, u_records and the spine at 65.3 to 66.0% against 65% at global placement; waived at these values in CI (`FLOORPLAN_WAIVERS`), so any growth fails | `runs/aborted_first_row.rst`, section Layouts |
-| Clock pins of the block and its revisions | three leaf buffers behind one clock gate read 0.256 ns in the flow's routed report, against the constraints' 0.25 ns; sign-off's electrical and clock checks pass | `runs/aborted_first_row.rst`, section Layouts |
+| Floorplan checks of the block and the derivative | the block's starting utilization 57.1% against 56.5% inside the outline fixed at the RTL freeze, and at global placement its regions u_pixin, u_stats, u_records and the spine at 67.3 to 69.4% against 65%, since the held channels push cells into them; the derivative's u_pixin at 65.2%. Waived at these values in CI (`FLOORPLAN_WAIVERS`), so any growth fails; the fresh global route of the final placement (`make grt_check`) judges the room and passes | `runs/aborted_first_row.rst`, section Global route |
 | Mutant 109 (`u_records.record_loss_q` never reset; 107 up to release 1.5) | survives: no input sequence in functional mode shows it at an output | `runs/mutants.rst` |
-| Timing of frame records | the testbench checks the frame records' order and contents, not the cycle in which they leave; the bound for a frame aborted in its first row was seen met only by a directed bench outside the tree | release notes (known weaknesses) |
+| Records after the last expected one | the testbench stops 1,000 cycles after the last expected record; the frame records' timing bench (`make record_timing`) watches six line periods after its own last record, on its own cases only | release notes (known weaknesses) |
+| Derivative's pins | placed by the pin placer, not held: on the second layouts of release 1.6 the south row starts at 860 um (was 861) and the east row spans 875 to 1,189 um (was 883 to 1,191) | integration notes, section Derivative for 4,096-pixel lines |
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
 | Derivative's mutant 109 (`u_records.record_loss_q` never reset; 108 in release 1.5) | survives, as on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Not run | the kit's extra DRC rules on the release 1.6 layouts, a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
+| Not run | the kit's extra DRC rules on the release 1.6 layouts but the block's (0 markers in 272 categories), a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
 
 ## Targets
 
 Figures come from each level's whole sign-off with `--record`
-(`runs/signoff.csv`, commit 3093cb6 for all seven levels, built by `make
+(`runs/signoff.csv`, commit 9f2f06a for all seven levels, built by `make
 signoff` in a clean clone): `make gds`, `make eco_gds` and `make
 eco_metal_gds` for the 120 MHz block and its revisions, the same with
 `GRADE=135` for the grade and its revisions, and `make gds LINE=4096` for the
@@ -86,33 +78,33 @@ workload.
 
 | Target | Limit | `kuduro_mcd` | `kuduro_mcd_eco` | `kuduro_mcd_eco_metal` | `kuduro_mcd_135` | `kuduro_mcd_135_eco` | `kuduro_mcd_135_eco_metal` | `kuduro_mcd_4096` | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | OPEN: parasitics (tool) | OPEN: parasitics (tool) | OPEN: parasitics (tool), electrical | PASS | record runs |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | record runs |
 | `stream_cycles` (workload) | at most 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 78,108 | 153,884 (limit 153,884) | record runs, bench check |
 | `mask_latency_cycles` (workload) | at most 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 10,588 | 20,828 (limit 20,828) | record runs, bench check |
 | Bench runs on the RTL and the final netlist | all pass | pass | pass | pass | pass, at 7.407 ns | pass, at 7.407 ns | pass, at 7.407 ns | pass (its twelve runs) | record runs |
 | Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.9%, 97.9%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 98.9%, 97.9%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 99.0%, 98.0%; 100%, 95% | 98.2%, 97.1%; 100%, 95% | record runs |
 | Cells, synthesized netlist (`synth_cells`, `logic_cells`) | planned 32,000, ceiling 64,000 logic cells | 35,150 and 33,810 | 35,146 and 33,801 | 35,146 and 33,801 (the ECO's netlist) | 35,137 and 33,870 | 35,141 and 33,907 | 35,141 and 33,907 (the ECO's netlist) | 36,159 and 34,810 (ceiling 70,000) | record runs |
-| Cells placed (`placed_cells`), cell area | | 50,632, 1.054 mm2 | 50,692, 1.055 mm2 | 50,632, 1.054 mm2 | 50,967, 1.056 mm2 | 51,039, 1.057 mm2 | 50,967, 1.056 mm2 | 52,346, 1.119 mm2 | record runs |
-| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 198 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 214 of them used | 1,604 gates, 71 flops, 23,150 um2 (the block's plan) | placement log; `runs/spares.rst`; patch logs |
+| Cells placed (`placed_cells`), cell area | | 50,026, 1.049 mm2 | 50,093, 1.050 mm2 | 50,026, 1.049 mm2 | 51,095, 1.056 mm2 | 51,165, 1.057 mm2 | 51,095, 1.056 mm2 | 52,090, 1.119 mm2 | record runs |
+| Spare cells | | 1,533 gates, 69 flops, 22,172 um2 | the same | 214 of them used | 1,533 gates, 69 flops, 22,172 um2 | the same | 230 of them used | 1,604 gates, 71 flops, 23,150 um2 (the block's plan) | placement log; `runs/spares.rst`; patch logs |
 | Pixel clock | 8.333 ns; grade 7.407 ns | 8.333 ns | 8.333 ns | 8.333 ns | 7.407 ns | 7.407 ns | 7.407 ns | 8.333 ns | record runs |
-| Setup slack, every mode and corner | at least 0 | 0.636 ns | 0.639 ns | 0.433 ns | 0.174 ns | 0.175 ns | 0.114 ns | 0.329 ns | record runs |
-| Hold slack, every mode and corner | at least 0 | 0.105 ns | 0.105 ns | 0.105 ns | 0.106 ns | 0.106 ns | 0.106 ns | 0.124 ns | record runs |
-| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | none over | 4 slew pins over, 0.78 ns at worst (pending) | none over | record runs |
-| Clock pins over the 0.25 ns clock limit, flow's routed report | none | 3 (0.256 ns) | 3 (0.256 ns) | 3 (0.256 ns) | none (worst 0.206 ns) | none (0.206 ns) | none (0.206 ns) | none (0.222 ns) | `make clock_figures`, `eco_clock_figures`, `eco_metal_clock_figures` |
-| Register clock latency, slow (sign-off) | | 2.57 ns | 2.57 ns | 2.57 ns | 2.37 ns | 2.37 ns | 2.37 ns | 2.73 ns | record runs |
-| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.260 ns | 0.264 ns | 0.260 ns | 0.121 ns | 0.120 ns | 0.120 ns | 0.126 ns | record runs |
-| Static IR drop | at most 3% | 0.17% | 0.17% | 0.17% | 0.17% | 0.17% | 0.17% | 2.09% | record runs |
-| Power on the workload | at most 72.5 mW; grade 81.5 mW; derivative 84.0 mW | 72.0 mW (0.5 mW left) | 72.1 mW (0.4 mW left) | 72.1 mW (0.4 mW left) | 80.8 mW at 135 MHz (0.7 mW left) | 80.9 mW (0.6 mW left) | 80.9 mW (0.6 mW left) | 81.6 mW of 84.0 (2.4 mW left) | record runs |
-| Parasitics on every loaded net | all | all | all | all | one spare tie net partial in sign-off's extraction (tool, pending) | the same | the same | all | record runs |
+| Setup slack, every mode and corner | at least 0 | 0.747 ns | 0.746 ns | 0.233 ns | 0.235 ns | 0.160 ns | 0.066 ns | 0.343 ns | record runs |
+| Hold slack, every mode and corner | at least 0 | 0.119 ns | 0.118 ns | 0.119 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.103 ns | record runs |
+| Slew, capacitance, fanout against the design rules | none over | none over | none over | none over | none over | none over | none over | none over | record runs |
+| Clock pins over the 0.25 ns clock limit, flow's routed report | none | none (worst 0.170 ns) | none (0.172 ns) | none (0.170 ns) | none (0.183 ns) | none (0.183 ns) | none (0.183 ns) | none (0.196 ns) | `make clock_figures`, `eco_clock_figures`, `eco_metal_clock_figures` |
+| Register clock latency, slow (sign-off) | | 2.26 ns | 2.26 ns | 2.26 ns | 2.00 ns | 2.00 ns | 2.00 ns | 2.56 ns | record runs |
+| Port registers' clock arrival from their mean (clk_pix) | at most 0.5 ns | 0.075 ns | 0.074 ns | 0.074 ns | 0.179 ns | 0.178 ns | 0.180 ns | 0.093 ns | record runs |
+| Static IR drop | at most 3% | 0.17% | 0.17% | 0.17% | 0.16% | 0.16% | 0.16% | 1.96% | record runs |
+| Power on the workload | at most 72.5 mW; grade 81.5 mW; derivative 84.0 mW | 71.9 mW (0.6 mW left) | 71.9 mW (0.6 mW left) | 72.0 mW (0.5 mW left) | 79.7 mW at 135 MHz (1.8 mW left) | 79.8 mW (1.7 mW left) | 79.8 mW (1.7 mW left) | 81.2 mW of 84.0 (2.8 mW left) | record runs |
+| Parasitics on every loaded net | all | all | all | all | all | all | all | all | record runs |
 | Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | record runs; `make antenna_strict` on each level's GDS |
-| Global route within its real capacity | no area over | tightest 108%, 1,730 tracks into the reserve | tightest 110%, 1,883 tracks | not routed afresh: no cell moves | tightest 106%, 54 tracks | tightest 106%, 78 tracks | not routed afresh: no cell moves | tightest 104%, 477 tracks | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
+| Global route within its real capacity | no area over | tightest 100%, 731 tracks into the reserve | tightest 99%, 694 tracks | not routed afresh: no cell moves | tightest 97%, 17 tracks | tightest 96%, 65 tracks | not routed afresh: no cell moves | tightest 100%, 485 tracks | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
 | DRC (main rules) and LVS | clean | clean | clean | clean | clean | clean | clean | clean | record runs |
 | Die area | at most 3,597,346 um2; derivative 4,988,878 um2 | 3,597,346 um2 | the same | the same | the same | the same | the same | 4,988,878 um2 (its own goal) | record runs |
 | Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | | | its own pins and outline | record run |
-| ECO cells added and moved (frozen check) | at most 150 and 400 | | 121 added, 61 removed, 71 moved, 0 resized | | | 136 added, 64 removed, 2 moved, 0 resized |  | | record runs |
-| Metal-only frozen check | 0 added, removed, moved, resized; Via4, Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; unchanged; 392 nets rerouted | | | 0, 0, 0, 0; unchanged; 412 nets rerouted |  | record runs |
+| ECO cells added and moved (frozen check) | at most 150 and 400 | | 125 added, 58 removed, 0 moved, 0 resized | | | 139 added, 69 removed, 2 moved, 0 resized |  | | record runs |
+| Metal-only frozen check | 0 added, removed, moved, resized; Via4, Metal5, TopVia1, TopMetal1 kept | | | 0, 0, 0, 0; unchanged; 408 nets rerouted | | | 0, 0, 0, 0; unchanged; 437 nets rerouted |  | record runs |
 | Masks changed (metal-only) | Via1 to Via3 and Metal2 to Metal4 only | | | Metal2 to Metal4, Via1 to Via3 | | | Metal2 to Metal4, Via1 to Via3 |  | `make eco_metal_masks` |
-| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,916 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,908 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,593 or 1,594 flops each, and 71; shift passes (6,424 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
+| Scan chains | 7 balanced on clk_pix, 1 on clk_reg | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,920 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,462 or 1,463 flops each, and 71; shift passes (5,900 cycles) | traced; shift passes (5,916 cycles) | the base's, traced; shift passes (5,900 cycles) | 1,593 or 1,594 flops each, and 71; shift passes (6,424 cycles) | `make scan_sim`, `make eco_scan_sim`, `make eco_metal_scan_sim` |
 | Four-state reset, RTL, synthesized and routed netlists | no control output unknown | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | pass | pass; its tied-off LINK_TWO_BIN flop fails | pass | `make xcheck xcheck_routed` and the revisions' targets |
 | Equivalence with the RTL | proved | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | placed netlist EQUIVALENT | both proofs EQUIVALENT | both proofs EQUIVALENT | placed netlist EQUIVALENT | `make equiv`, `make eco_equiv`, `make eco_metal_equiv` |
 | Hand-off views against flat timing | within 0.01 ns | pass | pass | pass | pass | pass | pass | pass | `make check_views` and the revisions' targets |
