@@ -43,9 +43,10 @@ What changed
   some ``rec_data`` and ``mask_`` pins on the east edge are not where
   release 1.5 had them, since the pin placer's choice follows the netlist,
   which the repair changed. The integration notes' pin table gives the
-  places of this release, and the grade's pins are the block's as before. From this release on
-  the block's pins are read from ``constraints/kuduro_mcd_pins.tcl``, so
-  that they stay where they are from one layout to the next.
+  places of this release, and the grade's pins are the block's as before.
+  From this release on the block's pins are read from
+  ``constraints/kuduro_mcd_pins.tcl``, so that they stay where they are from
+  one layout to the next.
 - The metal-only patch feeds a long hop's buffer from a base buffer of the
   same signal where that stands nearer, gives a hop with no strong buffer
   in reach the buffer of its net beside the driver or a free x2 buffer,
@@ -62,6 +63,14 @@ What changed
   frame alone at the end; ``wide_losses`` holds bursts, a frame between two
   good frames and one alone at the end at 4,096 pixels, within the
   derivative's twelve runs. Both fail on the RTL before the repair.
+- The frame records' timing bench (``make record_timing`` and
+  ``record_timing_4096``, in CI) drives a frame aborted in its first row
+  after a good frame, a burst of ten 2 cycles apart and one alone at the
+  end, checks each frame record's number, abort flag, order and the cycle
+  in which it leaves against the specification's bound, and watches six
+  line periods after the last record. The smallest margin is 65 cycles on
+  both levels. It fails on the RTL before the repair (``make
+  record_timing_fault``).
 - ``ends`` checks every frame in full: one lost merge (33 merges in a row)
   and two dropped tile records, with MERGE_LOSSES and RECORD_LOSSES read
   through the register port. It fails with the register file's loss inputs

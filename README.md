@@ -160,7 +160,7 @@ simulator, sign-off's function checks (design, bench, coverage, mutants), the
 flow from synthesis to global placement with its floorplan check, the scan
 shift simulation and the four-state reset check with their failing inputs,
 the scan chain tracer's check against the stitching's own list, the failing
-inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, the unit benches of the register file, statistics, record FIFO and linker, and sign-off's early
+inputs of the antenna marker count and of the global-route check, the equivalence of the placed netlist with the RTL, the unit benches of the register file, statistics, record FIFO and linker, the frame records' timing bench on both line widths with its failing input, and sign-off's early
 checks of the constraints on the placed layout, of the 120 MHz block, of
 the 135 MHz grade and of the derivative, with the derivative's function checks and floorplan check. Other targets:
 
@@ -174,6 +174,8 @@ the 135 MHz grade and of the derivative, with the derivative's function checks a
 | `make signoff` | rebuilds the seven levels (the block and its two revisions, the 135 MHz grade and its two revisions, and the derivative) from a clean build to GDS, runs each one's whole sign-off (`SIGNOFF_FLAGS`, by default `--release`, `SIGNOFF_JOBS` at a time) and the project's own checks on each: scan shift, four-state reset, equivalence, views, fresh global route, clock figures |
 | `make LINE=4096 ...` | any stage or check of the block, for the derivative in `build/kuduro_mcd_4096` from `design_4096.json`; `make sim LINE=4096` runs its twelve runs, `make block_runs LINE=4096` the block's twelve on its RTL, `make picture LINE=4096` draws `runs/derivative_4096.png` |
 | `make released_netlist` | synthesizes the release 1.4 commit by its own flow and fails unless the block's netlist is the same, byte for byte; it passes up to commit cfe33d4, and CI no longer runs it, since release 1.6 changes the netlist |
+| `make record_timing`, `make record_timing_4096` | the frame records' timing bench: frames aborted in their first row after a good frame, in a burst and alone at the end, each frame record checked against the specification's bound on when it leaves, and no record in six line periods after the last (`record_timing_fault`, the RTL before the repair, must fail) |
+| `make pins_frozen` | writes `constraints/kuduro_mcd_pins.tcl` again from a routed DEF of the block (`PINS_DEF`) |
 | `make unit` | the unit benches of the register file, statistics, record FIFO and linker (`UNITS`) |
 | `make GRADE=135 ...` | any stage or check of the 120 MHz block, for the 135 MHz grade in `build/kuduro_mcd_135`, with the pixel clock at 7.407 ns; the block's floorplan is built first, since the grade takes its pins |
 | `make xcheck_routed`, `make eco_xcheck_routed`, `make eco_metal_xcheck_routed` | the four-state reset check on each level's routed netlist (`eco_metal_xcheck_routed_fault`, the metal-only revision's LINK_TWO_BIN flop with its reset tied off, must fail) |
