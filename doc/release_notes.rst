@@ -15,7 +15,9 @@ Records; the run record of frames aborted in their first row). The change is
 in the RTL that every level shares, so all seven levels are new layouts.
 Each level's whole sign-off with ``--record`` ran on a clean build of
 commit 9f2f06a (``runs/signoff.csv``; closure record, section Release 1.6
-run): all seven levels give SIGNOFF PASS, with no pending row.
+run): all seven levels give SIGNOFF PASS, with no pending row. ``make
+signoff`` at the release bars then rebuilt the seven levels from commit
+933038c, and all seven passed, with figures equal to the record's.
 
 What changed
 ------------
@@ -123,9 +125,10 @@ Still open
 - The derivative's pins are placed by the pin placer and are not held: on
   the second layouts the south row starts at 860 um (was 861) and the east
   row spans 875 to 1,189 um (was 883 to 1,191).
-- Not run: the kit's extra DRC rules on the release 1.6 layouts other than
-  the block's, which passed with 0 markers in 272 rule categories (closure
-  record, section Release 1.6 run), density and fill, DRC and LVS inside
+- Not run: the kit's extra DRC rules on the revisions and the derivative of
+  release 1.6 (on the block's and the grade's GDS they found 0 markers in
+  272 rule categories; closure record, section Release 1.6 run), density
+  and fill, DRC and LVS inside
   the SRAMs, a second change on a base with the known change applied. No
   LINK_TWO_BIN revision of the derivative is made.
 - The listed misses and known weaknesses below.

@@ -825,5 +825,29 @@ sign-off runs, and found 0 markers in 272 rule categories::
 
    PASS  drc          3 of 3 items passed, 5597 s
 
-A run of the grade's GDS started beside it was stopped after 38 minutes to
-leave memory for the sign-off runs.
+The grade's GDS ran the same way once the sign-off runs had ended (a first
+run beside them was stopped after 38 minutes to leave them memory), and
+also found 0 markers in 272 rule categories::
+
+   PASS  drc          3 of 3 items passed, 4901 s
+
+The stricter antenna deck (``make antenna_strict``) found 0 markers in 31
+rule categories on each of the seven GDS of this run.
+
+Commit 933038c, which holds the record, was then cloned into another folder
+beside the locked limits, and ``make signoff`` ran there with its default
+``SIGNOFF_FLAGS=--release``, ``SIGNOFF_JOBS=3`` and ``THREADS=8``. It
+rebuilt the seven levels from a clean build to GDS, judged them against the
+release bars and the record, and ran every project check, in 78 minutes::
+
+   SIGNOFF PASS kuduro_mcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_135_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kuduro_mcd_4096: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   all seven levels and their checks passed
+
+The record check passed on each level, so every figure equals the record
+run's, and each routed DEF equals the record build's, byte for byte.

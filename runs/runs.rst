@@ -197,6 +197,8 @@ Run  Netlist              Stage reached    WNS (ns)  TNS (ns)  Hold      Overflo
      metal-only           --record
 114  9f2f06a derivative   sign-off,        0.343     0         0.103     485       0       4.324      aborted_first_row
                           --record
+115  933038c, seven       sign-off,        0.066     0         0.103     --        0       --         closure
+     levels               --release
 ===  ===================  ===============  ========  ========  ========  ========  ======  =========  ====================
 
 Sign-off's own extraction and timing of run 16 (slack and electrical only)
@@ -318,4 +320,5 @@ Rows 108 to 114 are the second layouts of release 1.6, with more of each
 floorplan held at global placement, and their sign-off runs with
 ``--record`` in a clean clone of commit 9f2f06a (the closure record,
 section Release 1.6 run). All seven pass, and each fresh global route is
-within what detailed routing can fill.
+within what detailed routing can fill. Row 115 is the release run of commit
+933038c, whose seven levels' figures equal rows 108 to 114.

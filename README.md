@@ -36,6 +36,9 @@ can fill, and the block's pins are read from a file that keeps them where
 they are. In the whole sign-off of each level with `--record` (commit
 9f2f06a, `runs/closure.rst`, section Release 1.6 run), all seven levels
 give SIGNOFF PASS, with no pending row, and every project check passes.
+`make signoff` at the release bars (`--release`) then rebuilt the seven
+levels in a clean clone of commit 933038c, and all seven passed, with
+figures equal to the record's.
 
 Closed in 1.6: the frame record of a frame aborted in its first row on
 every level, with runs that fail on the RTL before the repair (`gaps` on the
@@ -60,7 +63,7 @@ Open, and where each is recorded:
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
 | Derivative's mutant 109 (`u_records.record_loss_q` never reset; 108 in release 1.5) | survives, as on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Not run | the kit's extra DRC rules on the release 1.6 layouts but the block's (0 markers in 272 categories), a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
+| Not run | the kit's extra DRC rules on the revisions and the derivative of release 1.6 (the block's and the grade's GDS: 0 markers in 272 categories), a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
 
 ## Targets
 
