@@ -1178,9 +1178,13 @@ reviewers recomputed the figures and ran nothing on the design.
    * - D16
      - Netlist identity at 2,048 pixels had no check.
      - low
-     - ``make released_netlist`` in CI compares the block's synthesized
-       netlist with that of the release 1.4 commit, byte for byte.
-     - CI; seen to fail against release 1.0's RTL.
+     - ``make released_netlist`` compares the block's synthesized netlist
+       with that of the release 1.4 commit, byte for byte. It passes up to
+       commit cfe33d4; the repair of the frame record of a frame aborted in
+       its first row changes the netlist, so the target is run by hand on
+       commits up to cfe33d4 and is not part of CI.
+     - ``make released_netlist``, run by hand, not in CI; seen to fail
+       against release 1.0's RTL.
    * - D17
      - A wide row holds 32 merges and 512 labels over twice the pixels,
        which the plan did not say.

@@ -231,8 +231,8 @@ as one segment. Beside a crack that ends abruptly the response is far larger:
 two rows above and below each end of a horizontal crack 4,500 counts deep and
 one pixel wide, it reaches 1,164 to 1,515 in bins 2 and 6, or 21 to 28% of
 the crack's 5,484 in bin 4. Such pixels survive and pass both thresholds,
-so a crack with abrupt ends can come out with segments of one or two
-pixels, weak or strong, beside its ends (three segments of 2, 90 and 2
+so a crack with abrupt ends can come out with short segments, of one to
+five pixels, weak or strong, beside its ends (three segments of 2, 90 and 2
 pixels in that case, and one at 2,000 counts deep).
 
 Dark pixels
