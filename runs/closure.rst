@@ -831,6 +831,21 @@ also found 0 markers in 272 rule categories::
 
    PASS  drc          3 of 3 items passed, 4901 s
 
+The four revisions and the derivative ran the same way on the GDS of the
+release run of commit 933038c below, whose routed DEFs equal the record
+builds', five at a time on two cores each, with each level's build folder
+and design description (``-D level=kuduro_mcd_eco``, ``kuduro_mcd_eco_metal``,
+``kuduro_mcd_135_eco`` and ``kuduro_mcd_135_eco_metal``, and the derivative
+with ``-D level=kuduro_mcd -D design_json=design_4096.json -D
+sram_1p=RM_IHPSG13_1P_1024x64_c2_bm_bist``). Each found 0 markers in 272
+rule categories, and each run took at most 6.7 GB, the derivative's 7.2 GB::
+
+   PASS  drc          3 of 3 items passed, 4715 s    (kuduro_mcd_eco)
+   PASS  drc          3 of 3 items passed, 4780 s    (kuduro_mcd_eco_metal)
+   PASS  drc          3 of 3 items passed, 4662 s    (kuduro_mcd_135_eco)
+   PASS  drc          3 of 3 items passed, 4655 s    (kuduro_mcd_135_eco_metal)
+   PASS  drc          3 of 3 items passed, 5707 s    (kuduro_mcd_4096)
+
 The stricter antenna deck (``make antenna_strict``) found 0 markers in 31
 rule categories on each of the seven GDS of this run.
 

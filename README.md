@@ -63,7 +63,7 @@ Open, and where each is recorded:
 | Derivative's utilization | 55.1% at the start of placement, not 56%: the least width at which its corridor and spine route | `runs/derivative_4096.rst` |
 | Derivative's mutant 109 (`u_records.record_loss_q` never reset; 108 in release 1.5) | survives, as on the block: no functional input shows it | `runs/derivative_4096.rst`, section Sign-off |
 | Base `regs` run on the patched RTL (`make eco_base_sim`) | fails in both simulators, since the base trace expects CONTROL to read 0; `two_bin_regs` covers the revisions | `eco/README.rst`, release notes (listed misses) |
-| Not run | the kit's extra DRC rules on the revisions and the derivative of release 1.6 (the block's and the grade's GDS: 0 markers in 272 categories), a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
+| Not run | a second change on a base with the known change applied, density and fill, DRC and LVS inside the SRAMs; no LINK_TWO_BIN revision of the derivative | release notes 1.6 |
 
 ## Targets
 
@@ -102,6 +102,7 @@ workload.
 | Antenna (sign-off), stricter deck | none | none; stricter deck 0 markers in 31 rule categories | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | none; 0 markers | record runs; `make antenna_strict` on each level's GDS |
 | Global route within its real capacity | no area over | tightest 100%, 731 tracks into the reserve | tightest 99%, 694 tracks | not routed afresh: no cell moves | tightest 97%, 17 tracks | tightest 96%, 65 tracks | not routed afresh: no cell moves | tightest 100%, 485 tracks | `make grt_check`, `make eco_grt_check` (with `GRADE=135` for the grade) |
 | DRC (main rules) and LVS | clean | clean | clean | clean | clean | clean | clean | clean | record runs |
+| DRC, the kit's extra rules | no marker | 0 markers in 272 rule categories | 0 markers | 0 markers | 0 markers | 0 markers | 0 markers | 0 markers | `signoff/drc_extra_rules.toml` (`--only drc`) on the GDS of the release 1.6 record and release runs; closure record, section Release 1.6 run |
 | Die area | at most 3,597,346 um2; derivative 4,988,878 um2 | 3,597,346 um2 | the same | the same | the same | the same | the same | 4,988,878 um2 (its own goal) | record runs |
 | Ports, pins, pin order and outline against `kuduro_mcd` (frozen check) | unchanged | | | | unchanged | | | its own pins and outline | record run |
 | ECO cells added and moved (frozen check) | at most 150 and 400 | | 125 added, 58 removed, 0 moved, 0 resized | | | 139 added, 69 removed, 2 moved, 0 resized |  | | record runs |
